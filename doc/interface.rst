@@ -1,0 +1,303 @@
+Interface
+=========
+
+Scrubwren-UTD is seen from outside through six groups of ports on one clock, ``clk``, and the register ring on ``ring_clk``. This manual gives what is visible at those ports and in the ring's registers, and what happens wherever two requests can meet on one address or resource. The arithmetic behind the data is in the specification (Arithmetic).
+
+Conventions
+-----------
+
+Every stream port is a valid/ready handshake. A transfer happens at a rising edge of ``clk`` at which valid and ready are both 1. A source holds valid and its data steady until the transfer. A sink may raise or lower ready at any time. Ready may depend on nothing but registers. Buses of the four channels are packed, channel c in the bits ``[W*c + W-1 : W*c]`` of a bus of W bits per channel.
+
+No port accepts a transfer while the logic behind it is in reset, and no output stream offers one. During a reset every valid and ready output is 0.
+
+Top-level ports (``scrubwren``)
+-------------------------------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== ===========================================================
+port           dir   width description
+============== ===== ===== ===========================================================
+clk            in    1     117.76 MHz system clock
+ring_clk       in    1     20 MHz ring clock, asynchronous to ``clk``
+rst_n          in    1     reset of the ``clk`` domain, active low, asynchronous assert
+ring_rst_n     in    1     reset of the ``ring_clk`` domain, active low, asynchronous assert
+test_mode      in    1     1 in scan test; 0 in use
+scan_en        in    1     scan shift enable
+scan_in        in    21    chain inputs (see below)
+scan_out       out   21    chain outputs
+============== ===== ===== ===========================================================
+
+Chains 0 to 15 are the partitions' chains, chain 4c + k being chain k of channel c. Chains 16 to 19 are the top's ``clk`` domain and chain 20 holds the ring's registers. Every chain shifts on ``clk`` with ``test_mode`` and ``scan_en`` at 1.
+
+Samples (west edge)
+~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== ===========================================================
+port           dir   width description
+============== ===== ===== ===========================================================
+smp_valid      in    4     sample offered, per channel
+smp_ready      out   4     sample accepted, per channel
+smp_i          in    40    in-phase sample, 10-bit two's complement per channel
+smp_q          in    40    quadrature sample, 10-bit two's complement per channel
+============== ===== ===== ===========================================================
+
+Each channel takes samples at two per chip. The sustained rate is one sample per 11.5 cycles, and a channel accepts up to one sample per cycle while it has room. ``smp_ready`` of a channel is 0 while the channel is in reset (``rst_n``, or its hold from the ring), while it is isolated, and while its chip buffer has no free half (see Flow control).
+
+MAC map port and frame strobe (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== ===========================================================
+port           dir   width description
+============== ===== ===== ===========================================================
+mac_map_valid  in    1     map write offered
+mac_map_ready  out   1     map write accepted
+mac_map_data   in    32    map write word
+mac_frame      in    1     frame strobe, one cycle per frame
+mac_frame_len  in    3     intervals in the frame minus one, read with the strobe
+============== ===== ===== ===========================================================
+
+The map word is laid out as follows.
+
+========= ======== ====================================================
+bits      field    meaning
+========= ======== ====================================================
+31        granted  1 if the minislot is granted to a modem
+30:26     (zero)   ignored
+25:16     modem    modem number, 0 to 1,023
+15:9      (zero)   ignored
+8         bank     map bank (the parity of the frame that will use it)
+7:6       channel  channel 0 to 3
+5:0       minislot minislot 0 to 63
+========= ======== ====================================================
+
+The frame strobe starts a frame on every channel. Frames are numbered from 0 after ``rst_n``, and frame n uses map bank n mod 2. At the strobe each channel that is not in reset records a mark with the frame's bank and length, and the next sample that the channel accepts is sample 0 of that frame. A frame has ``mac_frame_len`` + 1 intervals of 128 chips, so 256 samples per interval.
+
+Ranging reports (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== ===========================================================
+port           dir   width description
+============== ===== ===== ===========================================================
+rng_valid      out   1     report offered
+rng_ready      in    1     report accepted
+rng_data       out   32    report word
+============== ===== ===== ===========================================================
+
+========= ========== ==================================================
+bits      field      meaning
+========= ========== ==================================================
+31:22     modem      modem number
+21:0      error sum  sum of the modem's metrics since its last report, two's complement, saturated
+========= ========== ==================================================
+
+Symbol streams (east edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== ===========================================================
+port           dir   width description
+============== ===== ===== ===========================================================
+sym_valid      out   4     entry offered, per channel
+sym_ready      in    4     entry accepted, per channel
+sym_i          out   48    on-time in-phase symbol, 12-bit two's complement per channel
+sym_q          out   48    on-time quadrature symbol, 12-bit two's complement per channel
+sym_metric     out   32    early-late metric, 8-bit two's complement per channel
+sym_code       out   28    code 0 to 127, 7 bits per channel
+sym_interval   out   12    interval within the frame, 3 bits per channel
+sym_last       out   4     1 on the frame's last entry
+============== ===== ===== ===========================================================
+
+A frame of K intervals leaves as 128 x K entries in minislot order. Minislot m holds codes 2m and 2m + 1. For m from 0 to 63, for interval t from 0 to K - 1, the entry of code 2m comes before that of code 2m + 1. Every code is sent, granted or not.
+
+Register ring (southwest corner)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== ===========================================================
+port           dir   width description
+============== ===== ===== ===========================================================
+ring_in_data   in    8     ring byte in, on ``ring_clk``
+ring_in_frame  in    1     1 on a packet's first byte
+ring_out_data  out   8     ring byte out, on ``ring_clk``
+ring_out_frame out   1     1 on a packet's first byte
+============== ===== ===== ===========================================================
+
+Flow control
+------------
+
+A channel's chip buffer holds two intervals, and its two frame buffers hold one frame each. Every half and every frame buffer is either free or full. The chip writer waits for a free half before it writes the first chip of an interval, and the despreader frees a half when its last pass has read it. The frame writer waits for a free frame buffer before it writes the first entry of a frame, and the drain frees it when the frame's last entry has left. A wait stops the interpolator and then the sample port, so ``smp_ready`` falls and no sample is lost or overwritten.
+
+An entry leaves a partition only when both the symbol port path and the timing accumulator can take it, so ``sym_ready`` at 0 stops that channel's metrics too, and a stalled timing accumulator stops the channel's symbols. The frame loop takes every entry without a wait.
+
+Throughput: with ``sym_ready`` at 1 and ``rng_ready`` at 1, a channel sustains samples at one per 11.5 cycles indefinitely, and the first entry of a frame leaves at most 2,944 cycles after the frame's last sample was accepted.
+
+Register ring
+-------------
+
+Packets
+~~~~~~~
+
+A packet is two bytes on consecutive ``ring_clk`` cycles: a header with ``ring_in_frame`` at 1, then a data byte with ``ring_in_frame`` at 0. Outside packets ``ring_in_frame`` is 0 and the data is ignored.
+
+========= ======== ======================================================
+bits      field    meaning
+========= ======== ======================================================
+7         read     1 read, 0 write
+6:4       node     0 the global node, 1 to 4 channels 0 to 3; 5 to 7 match nothing
+3:0       register register within the node
+========= ======== ======================================================
+
+The ring passes every byte through five nodes in order (global, channel 0 to channel 3) and leaves ``ring_out_`` exactly 7 ``ring_clk`` cycles after it entered. A write stores the data byte in the addressed register and the packet leaves unchanged. A read leaves with the data byte replaced by the register's value. A header followed by another header is dropped with no effect. Packets may follow each other with no gap. A write to a read-only or missing register has no effect, and a read of a missing register returns 0.
+
+Global node (node 0)
+~~~~~~~~~~~~~~~~~~~~
+
+==== ============= ====== ======= ==============================================================
+reg  name          access reset   fields
+==== ============= ====== ======= ==============================================================
+0    ID            r      0x5C    block identity
+1    BIST_CTRL     rw     0x00    bit 0 start: write 1 to start a BIST; reads 1 until the BIST has started
+2    BIST_STATUS   r      0x00    bit 0 done, bit 1 busy, bit 2 pass (every tested macro passed)
+3    BIST_FAIL0    r      0x00    fail flags of macros 0 to 7
+4    BIST_FAIL1    r      0x00    fail flags of macros 8 to 14 in bits 6:0
+5    BIST_TESTED0  r      0x00    tested flags of macros 0 to 7
+6    BIST_TESTED1  r      0x00    tested flags of macros 8 to 14 in bits 6:0
+7    REPORT_COUNT  rw     0x10    entries per ranging report; 0 means 256
+8    TOP_STATUS    r      0x00    bit 0 memories cleared after ``rst_n``
+==== ============= ====== ======= ==============================================================
+
+Macro numbers: 3c is channel c's chip buffer, 3c + 1 and 3c + 2 its frame buffers 0 and 1, 12 the map, 13 and 14 timing tables 0 and 1.
+
+Channel nodes (nodes 1 to 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==== ============= ====== ======= ==============================================================
+reg  name          access reset   fields
+==== ============= ====== ======= ==============================================================
+0    CTRL          rw     0x0F    bit 0 hold, bit 1 isolate, bit 2 clock on, bit 3 powered, bit 4 loop on
+1    GAIN          rw     0x00    frame loop gain, unsigned
+2    PHASE         r      0x80    bits 9:2 of the channel's interpolator phase
+3    STATUS        rw1c   0x03    bit 0 mark dropped (sticky, write 1 to clear), bit 1 in reset, bit 2 isolated
+4    FRAMES        r      0x00    frames whose phase update was sent, modulo 256
+==== ============= ====== ======= ==============================================================
+
+Values read from the ``clk`` domain (PHASE, STATUS bits 1 and 2, FRAMES, BIST results) are at most 4 ``ring_clk`` cycles old. A write to CTRL or GAIN reaches the ``clk`` domain within 3 ``ring_clk`` and 3 ``clk`` cycles.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through synchronizers. The minimum lengths below let every clock, pipeline and handshake that the reset must clear settle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles, ``clk`` running
+     - Every ``clk`` register of the top is reset. Every channel is held in reset and isolated, with its clock on. Map and timing tables are cleared after the release.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles, ``ring_clk`` running
+     - Every ring register takes its reset value, so every channel is held and isolated within 3 ``clk`` cycles. The ``clk`` domain of the top is not reset.
+   * - channel hold
+     - CTRL.hold at 1 for 4 ``clk`` cycles
+     - The partition and the channel's registers in the top are reset. Other channels and the top go on.
+
+After ``rst_n`` ends, the top clears both timing tables and the map (every minislot not granted) in 512 cycles. ``mac_map_ready`` is 0 until the clear is done, and no entry is taken from any channel before then. TOP_STATUS bit 0 then reads 1.
+
+After ``rst_n`` alone, each channel leaves reset as its CTRL register says: one whose CTRL has hold and isolate at 0 runs again two cycles after the release, with a new stream.
+
+After ``ring_rst_n`` alone, the channels stay held and isolated until the ring releases them. Timing tables, the map and ranging reports go on. A BIST already running goes on to its end, and the ring reset never starts one.
+
+A channel in reset forgets its samples, marks and frames. The first sample that it accepts after its reset ends starts a new stream: the interpolator's window holds zeros before it, and it belongs to no frame until the next mark.
+
+Channel power
+-------------
+
+A channel is powered down in this order by ring writes: stop its traffic, set CTRL.hold, set CTRL.isolate, clear CTRL.clock_on, clear CTRL.powered, then remove ``VDD_CH``. Power-up is: apply ``VDD_CH``, set CTRL.powered and CTRL.clock_on, wait at least 4 ``clk`` cycles with the clock running, clear CTRL.isolate, then clear CTRL.hold.
+
+The channel control enforces the order whatever the writes. A channel leaves reset only one cycle after its isolation has been removed, and isolation changes only while the channel is in reset. A write that clears hold and isolate at once releases isolation first and reset one cycle later. A write that sets isolate with hold at 0 puts the channel into reset first and isolates it one cycle later.
+
+While a channel is isolated, every output of its partition is forced to 0 at the top: its ``smp_ready``, its entries and its BIST read data. All four ``VDD_CH`` partitions share one supply, so CTRL.powered must be cleared for all four before the supply is removed.
+
+Conflicts
+---------
+
+============================================== ==================================================================
+case                                           outcome
+============================================== ==================================================================
+map write and a lookup of the same entry       the lookup reads the old value; a write to a bank in use waits
+in one cycle                                   anyway (below), so this happens only on a bank with no frame
+map write to a bank in use                     ``mac_map_ready`` stays 0 until every channel's frame of that bank
+                                               has left the timing accumulator; writes to the other bank proceed
+two channels' metrics for one modem in one     both are added; the lower channel's update is applied first
+cycle
+one modem's runs back to back                  both updates are applied in order, none is lost
+ranging report stalled by ``rng_ready``        the report keeps the value it was issued with; the modem's word was
+while its modem is updated again               cleared at issue and collects the new metrics; when a second report
+                                               is due while the first waits, metric updates stop until
+                                               ``rng_ready`` takes the first
+ring write to a running channel's GAIN         the frame loop uses the value it holds at its filter step; a frame
+                                               never mixes two gains
+ring write of CTRL.hold to a running channel   the channel is reset in mid-traffic; its unfinished frame is lost
+                                               and its map bank is released
+BIST start during traffic                      every channel marked powered is held in reset for the BIST and
+                                               then returns to its CTRL state; the map port and the timing
+                                               accumulator pause; memory contents are lost
+frame strobe before a channel has taken the    the mark is dropped at that channel, the frame in progress goes on,
+last sample of its frame                       and STATUS bit 0 is set
+second strobe before the channel accepted a    the newer mark replaces the older one
+sample
+============================================== ==================================================================
+
+BIST
+----
+
+A write of 1 to BIST_CTRL bit 0 runs a March C- test of every macro. A channel whose CTRL.powered is 1 is tested with its clock on, isolation off and its functional logic held in reset. A channel with CTRL.powered at 0 is skipped, and its macros read as not tested. The top's macros are always tested. The run takes about 16,000 ``clk`` cycles, after which BIST_STATUS reads done and the fail and tested flags are valid until the next start. Before a start they read 0.
+
+Partition ports (``channel``)
+-----------------------------
+
+These are internal to the block and listed for integration of the partitions.
+
+================== ===== ===== ===========================================================
+port               dir   width description
+================== ===== ===== ===========================================================
+clk                in    1     gated ``clk`` from the top
+rst_n              in    1     synchronous reset, active low, from the channel control
+test_mode          in    1     scan test
+scan_en            in    1     scan shift enable
+scan_in            in    4     chain inputs
+scan_out           out   4     chain outputs
+in_valid           in    1     sample offered
+in_ready           out   1     sample accepted
+in_i               in    10    in-phase sample
+in_q               in    10    quadrature sample
+in_mark            in    1     sample 0 of a frame
+in_bank            in    1     the frame's map bank, with the mark
+in_len             in    3     intervals minus one, with the mark
+mark_dropped       out   1     one-cycle pulse: a mark arrived during a frame and was dropped
+phase_valid        in    1     new phase from the frame loop
+phase              in    10    phase, unsigned, 1,024 steps per sample
+out_valid          out   1     entry offered
+out_ready          in    1     entry accepted
+out_sym_i          out   12    on-time in-phase symbol
+out_sym_q          out   12    on-time quadrature symbol
+out_metric         out   8     early-late metric
+out_code           out   7     code
+out_interval       out   3     interval
+out_last           out   1     last entry of the frame
+out_bank           out   1     the frame's map bank
+bist_en            in    1     the three macros on their BIST ports
+bist_mem_en        in    3     chip buffer, frame buffer 0, frame buffer 1
+bist_write_en      in    1     BIST write
+bist_read_en       in    1     BIST read
+bist_addr          in    9     BIST address; the chip buffer uses bits 7:0
+bist_write_data    in    64    BIST write data
+bist_read_select   in    2     0 chip buffer, 1 frame buffer 0, 2 frame buffer 1
+bist_read_data     out   64    read data of the selected macro
+================== ===== ===== ===========================================================
+
+Every partition output comes from a register. Every input goes to a register, except ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and ``scan_in``. The BIST path registers are not on ``rst_n``: BIST inputs are registered once on entry, and ``bist_read_data`` is the macro's read data registered at the macro, selected, and registered again, so read data reaches the port two cycles after the read.

@@ -1,0 +1,249 @@
+Specification
+=============
+
+Scrubwren-UTD is the upstream S-CDMA burst timing and despread core of a four-channel DOCSIS 2.0 cable headend receiver. Each of its four channels takes complex samples at two per chip, interpolates them to the frame's chip timing, despreads every interval against all 128 codes of the S-CDMA code set at three timing phases, and sends the despread symbols with an early-late timing metric for every code. The shared top maps each minislot to its modem, accumulates every modem's timing error in two tables, issues ranging reports, and closes a timing loop per channel that steers the interpolator from the frame's code-weighted mean error.
+
+The block is built on IHP SG13G2 at 117.76 MHz, 23 clock cycles per chip of the 5.12 Mchip/s upstream. It has two levels: four copies of one hardened partition, ``channel`` (instances ``u_channel0`` to ``u_channel3``), on the switched supply ``VDD_CH``, and the top level, ``scrubwren``, on the always-on supply ``VDD``. The ports, the register ring and the outcome of every conflict are given in the interface manual (doc/interface.rst).
+
+Channel data flow
+-----------------
+
+A channel receives a sample every 11.5 cycles on average, a chip every 23 cycles, and an interval of 128 chips every 2,944 cycles.
+
+================ ============================================================================================
+unit             function
+================ ============================================================================================
+``sample_in``    port register and a two-entry skid buffer; attaches the frame mark to the sample it came with
+``farrow``       cubic Lagrange interpolator in Farrow form; one interpolant per input sample at the chip's phase
+``chip_writer``  packs early, on-time and late I and Q of a chip into a 64-bit row of the chip buffer
+chip buffer      ``RM_IHPSG13_1P_256x64_c2_bm_bist``, two halves of 128 rows, one interval each
+``despreader``   pass sequencer, two-stage read broadcast and ``LANES`` despread lanes with code generators
+``frame_writer`` rounds symbols, forms metrics and writes two entries per word of the filling frame buffer
+frame buffers    two ``RM_IHPSG13_1P_512x64_c2_bm_bist``, one frame each
+``frame_drain``  reads the full frame buffer in minislot order and sends one entry per cycle at most
+``frame_ctrl``   frame and interval counts from the marks, half and buffer states, phase register
+================ ============================================================================================
+
+Frames
+~~~~~~
+
+The frame strobe marks, on each channel, the next sample that the channel accepts as sample 0 of a frame of K = ``mac_frame_len`` + 1 intervals. The mark, the frame's map bank and K travel with that sample through the sample port and into the partition. The frame takes samples 0 to 256K - 1 after its mark and then ends. Samples between frames still pass through the interpolator's window but give no chips. A mark that arrives while a frame is still taking samples is dropped, and the partition pulses ``mark_dropped``.
+
+Code set
+~~~~~~~~
+
+The DOCSIS 2.0 S-CDMA code set (DOCSIS 2.0 Radio Frequency Interface Specification, S-CDMA spreader section) has 128 codes of 128 chips. Code 0 is 128 chips of +1. Codes 1 to 127 are cyclic shifts of one 127-chip maximal-length sequence, each extended with a final chip of +1. Distinct shifts of the sequence correlate to -1 and the extra chip adds +1, so all 128 codes are orthogonal.
+
+The base sequence here comes from the recurrence b(n) = b(n - 1) xor b(n - 7), which is the polynomial x^7 + x^6 + 1, started with b(0) to b(6) all 1. A bit of 0 is a chip of +1 and a bit of 1 a chip of -1. Chip j of code k (k from 1 to 127) is the chip of b((j + k - 1) mod 127) for j from 0 to 126, and chip 127 is +1. The polynomial and start state have not been checked against the standard's own text, which was not available while this was written. The reference model checks orthogonality of the set as built.
+
+Each lane steps a 7-bit Fibonacci register through the sequence. The register returns to its start state after the 127 steps of a pass, and chip 127 is taken as +1 without a step. Between passes the lane jumps its register by the difference of its code numbers, which is LANES div 3 or LANES div 3 + 1, by one of two fixed linear maps.
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator keeps a window of the latest samples. For the sample with index m it evaluates one interpolant between x(m - 2) and x(m - 1) at the fraction d = phase / 1024 of a sample, from the four samples x(m - 3) to x(m). The evaluation is exact integer arithmetic, the same for I and Q, with ``>>>`` an arithmetic shift right (rounding toward minus infinity):
+
+.. code-block:: text
+
+   k3 = -x(m-3) + 3 x(m-2) - 3 x(m-1) + x(m)
+   k2 = 3 x(m-3) - 6 x(m-2) + 3 x(m-1)
+   k1 = -2 x(m-3) - 3 x(m-2) + 6 x(m-1) - x(m)
+   h2 = ((k3 * phase) >>> 10) + k2
+   h1 = ((h2 * phase) >>> 10) + k1
+   h0 = (h1 * phase) >>> 10
+   y(m) = sat10(x(m-2) + ((h0 * 10923 + 32768) >>> 16))
+
+The k are six times the Lagrange coefficients, and 10,923 / 65,536 is the nearest such fraction to 1/6. ``sat10`` limits to -512 and 511. At phase 0 the interpolant is x(m - 2). The window holds zeros after a channel reset.
+
+With sample 0 of a frame at index m0, chip k of the frame has early value y(m0 + 2k - 1), on-time y(m0 + 2k) and late y(m0 + 2k + 1), all three evaluated at one phase: the value of the phase register when chip k starts, which is when sample 2k of the frame enters the interpolator. The late value of a chip is reused as the next chip's early value when the phase has not changed, and evaluated again when it has, so a chip never mixes two phases. The phase register resets to 512 and is loaded from ``phase`` whenever ``phase_valid`` is 1.
+
+The datapath is shared by I and Q and evaluates two interpolants for each chip, so four evaluations per 23 cycles, three extra on a chip after a phase change. Each evaluation takes three multiplies in a pipeline.
+
+Chip buffer
+~~~~~~~~~~~
+
+A chip is one 64-bit row:
+
+========= ====================
+bits      value
+========= ====================
+9:0       early I
+19:10     early Q
+29:20     on-time I
+39:30     on-time Q
+49:40     late I
+59:50     late Q
+63:60     0
+========= ====================
+
+The row address is the half in bit 7 and the chip's index within its interval in bits 6:0. The half is a toggle that flips at the start of every interval written. It never restarts at a frame mark, so consecutive intervals always use different halves whatever the frame length.
+
+Each half is free or full. It becomes full when the chip writer has written its 128th row, and free when the despreader has issued the last read of its last pass. The chip writer waits for the next half to be free before it writes chip 0 of an interval, and the wait stops the interpolator and then the sample port.
+
+Despreader
+~~~~~~~~~~
+
+An interval is despread in P = ceil(384 / LANES) passes of 128 reads, rows 0 to 127 of its half. In pass p, lane j takes index i = p x LANES + j of the 384 code and phase pairs, code i div 3 and phase i mod 3 (0 early, 1 on-time, 2 late); lanes with i of 384 or more are idle. Each lane accumulates, in 17-bit two's complement that wraps, the I and Q values of its phase times its code's chip:
+
+.. code-block:: text
+
+   A_I(c, p) = sum over chips j of code_c(j) * X_I(p, j)      (mod 2^17)
+
+The buffer has one port. A chip write that is pending takes one cycle from the pass, and the lost read travels down the broadcast pipeline as an empty slot that no lane accumulates. An interval therefore needs 128 x P + 128 cycles, 2,176 at 24 lanes, 2,688 at 20 and 1,664 at 32, against 2,944.
+
+A read is registered at the macro, then again in each group of about six lanes, placed at that group. A lane selects 20 bits of its phase from the 60 with a 3-to-1 multiplexer.
+
+``LANES`` is a parameter of ``channel`` from 20 to 32. It is set to 24, which gives the cell count nearest the plan's 16,000 per partition.
+
+Symbols and metrics
+~~~~~~~~~~~~~~~~~~~
+
+For each code c of an interval the frame writer forms one entry from the on-time (P), early (E) and late (L) sums:
+
+.. code-block:: text
+
+   sym_i  = sat12((A_I(c, P) + 16) >>> 5)
+   sym_q  = sat12((A_Q(c, P) + 16) >>> 5)
+   mag(x) = abs(A_I(c, x)) + abs(A_Q(c, x))
+   metric = sat8((mag(E) - mag(L)) >>> 4)
+
+``sat12`` limits to -2,048 and 2,047 and ``sat8`` to -128 and 127. A positive metric means that the peak lies before the on-time instant.
+
+An entry is 32 bits, ``sym_i`` in bits 11:0, ``sym_q`` in 23:12 and the metric in 31:24. A frame buffer word holds the entries of codes 2m (bits 31:0) and 2m + 1 (bits 63:32) of interval t, at address 8m + t. The drain reads the words in address order, skipping intervals beyond the frame's K, and sends the two entries of each word in turn. A frame buffer is free or full like a chip buffer half: the writer waits for a free buffer before the first entry of a frame, and the drain frees it after the frame's last entry.
+
+Top-level functions
+-------------------
+
+Channel slices
+~~~~~~~~~~~~~~
+
+Each channel has a slice in the top above its partition: the sample path from the west edge (port register, one register slice with a skid buffer on runs over 2 mm), the isolation clamp on every partition output, the entry path to the east edge, the frame loop, the ring node, the BIST collar and the channel control. An entry from the partition is taken when the symbol path and the timing accumulator can both take it, and the frame loop sees every entry taken.
+
+Frame loop
+~~~~~~~~~~
+
+The frame loop of a channel accumulates over every entry of a frame the weight w = abs(sym_i) + abs(sym_q) and the weighted error w x metric:
+
+.. code-block:: text
+
+   W = sum of w                  (23 bits)
+   E = sum of w * metric         (31 bits, two's complement)
+   q = trunc((E * 256) / W)      toward zero, saturated to 16 bits; 0 when W is 0
+   delta = (q * GAIN) >>> 12
+   phase = clamp(phase - delta, 0, 1023)
+
+On the frame's last entry, with CTRL.loop_on at 1, the loop sends the new phase to the partition. Its own copy of the phase resets to 512 with the channel.
+
+The loop's latency is held to 12 cycles from the partition's output register holding the frame's last entry to the interpolator's phase register holding the new phase:
+
+===== ========================================================================
+cycle step
+===== ========================================================================
+0     last entry in the partition's output register
+1     top input register after the clamp
+2     sums of weight and weighted error closed
+3-6   divider, four quotient bits a cycle, 16-bit quotient
+7     loop filter: phase less quotient times gain
+8     top output register to the partition
+9     partition input register
+10    interpolator phase register
+===== ========================================================================
+
+Two cycles are left for the divider. A stall of the entry stream by ``sym_ready`` or by the timing accumulator is contention and is not counted: the count starts at the handshake of the last entry at the partition's output.
+
+Map and timing tables
+~~~~~~~~~~~~~~~~~~~~~
+
+The map (``RM_IHPSG13_1P_512x16_c2_bm_bist``) holds one 16-bit entry per bank, channel and minislot at address {bank, channel, minislot}: bit 15 granted and bits 9:0 the modem. Frame n is looked up in bank n mod 2. A write to a bank waits while any channel has a frame of that bank that has not yet left the timing accumulator, counted from the acceptance of the frame's marked sample; so the MAC loads frame n + 2's grants while frame n + 1 runs and frame n drains.
+
+Two timing tables (``RM_IHPSG13_1P_512x64_c2_bm_bist``) hold one 64-bit word per modem, table (modem mod 2) at address modem div 2: bits 31:0 the error sum, two's complement and saturated, and bits 47:32 the count of entries, saturated.
+
+The timing accumulator takes the four entry streams in turn. For each entry it looks up the minislot (code div 2) in the frame's bank. Entries of granted minislots with the same modem that follow each other in one channel's stream form a run, ended by an entry of another modem or not granted, or by the frame's last entry. At the end of a run the modem's word gets the run's metric sum and entry count added. When the new count reaches REPORT_COUNT, the accumulator issues a report with the saturated sum and clears the word. Each table takes one update every two cycles: a read, then the write.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring is a chain of five nodes on ``ring_clk``, one register stage each, between an input and an output register at the southwest corner. Each channel node sits in its slice, and the global node beside the BIST sequencer. Control bits cross to ``clk`` through two-stage synchronizers. GAIN and the BIST start cross as qualified transfers whose enable is synchronized. Status bits come back through two-stage synchronizers.
+
+Channel control
+~~~~~~~~~~~~~~~
+
+The channel control of each channel drives the partition's clock gate, its synchronous reset and its clamp enable from the ring's CTRL bits. The channel reset is ``rst_n`` or CTRL.hold, and it resets the partition and the channel's registers in the top: port registers, slices, frame loop and its map bank counts. It also forces the channel's ``smp_ready`` port register to 0 directly. During either reset a channel is isolated, held and clocked. The order rules of the interface manual (Channel power) are kept by two registers: the effective hold follows hold or isolate or the effective isolate, and the effective isolate may change only while the effective hold is 1.
+
+Memory BIST
+~~~~~~~~~~~
+
+A central March C- sequencer drives five collars: one above each partition for its three macros, and one for the top's three. A collar expands the data background to 64 bits, drives the macros' BIST ports and compares the read data. The sequencer tests macro slot 0 (chip buffers and map), then slot 1 (frame buffers 0 and table 0), then slot 2 (frame buffers 1 and table 1), each over 512 addresses. A chip buffer takes no access at addresses of 256 and above. The march is up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with all-zero and all-one words. A channel marked powered is held in reset with its clock on and isolation off for the run, and the partition's BIST path registers are not on that reset. A channel marked unpowered is skipped and reported as not tested.
+
+Clocks and modes
+----------------
+
+========== ========== ========== =========================================================
+mode       ``clk``    ring_clk   case analysis
+========== ========== ========== =========================================================
+func       8.49 ns    50 ns      ``scan_en`` 0, ``test_mode`` 0, isolation enables 0
+chanoff    8.49 ns    50 ns      as func, every isolation enable 1, every partition clock gate off
+shift      40 ns      unused     ``scan_en`` 1, ``test_mode`` 1
+========== ========== ========== =========================================================
+
+``clk`` and ``ring_clk`` are asynchronous. Every crossing passes through a synchronizer wrapper or a qualified transfer whose enable is synchronized.
+
+Full scan is inserted by the flow and every chain shifts on ``clk`` at 25 MHz: four chains in each partition, four in the top's ``clk`` domain and one through the ring's registers, which the test clock mux clocks from ``clk`` when ``test_mode`` is 1. No chain crosses a power domain, and none ends on a synchronizer's first stage. In ``test_mode`` isolation is forced off, partition clock gates on and partition resets inactive, and both reset synchronizers pass their reset port straight through. Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their test enable on ``scan_en``: the partition clocks, the lane array, the interpolator, the frame loops, the timing accumulator and the BIST sequencer are gated.
+
+Power domains
+-------------
+
+The top, its clamps and the ranging state run on ``VDD``. The four partitions run on ``VDD_CH``, which the board switches off at low traffic. Both rails are 1.2 V. The clamps are AND gates of the kit behind the ``iso_and`` wrapper, in the top on every partition output, enabled by the channel control. The power sequences are in the interface manual (Channel power).
+
+Pipelines and budgets
+---------------------
+
+An SRAM gives read data 6.4 to 6.6 ns after its clock at the slow corner, which leaves about 1.1 ns of the 8.49 ns period after 5% derate, 0.24 ns uncertainty and setup. Every SRAM output therefore goes straight into a register placed at the macro's pins, and no macro is clocked later than its capture registers.
+
+Every partition port is driven by a register or goes to one, with at most a clamp between it and the top's register, and the top registers every block port at its edge. Port budgets outside the block count from the mean clock arrival at the port registers.
+
+=========== ============ =============================================
+interface   edge         budget outside the block
+=========== ============ =============================================
+``smp_``    west         3.3 ns both ways
+``mac_``    north        4.1 ns both ways
+``rng_``    north        4.1 ns both ways
+``sym_``    east         3.7 ns both ways
+ring        southwest    20 ns each way, on ``ring_clk``
+scan        southwest    8 ns each way at 25 MHz in shift
+=========== ============ =============================================
+
+The scan budget is 20% of the shift period. The despread of an interval must end before the next interval is complete, and a frame's first entry must leave within 2,944 cycles of the frame's last sample.
+
+Floorplan
+---------
+
+The block is a rectangle of about 3:1. The four partitions sit in a row along the south edge with channels of 20 um between them, and the top's strip runs along the north edge. Channels and side margins hold power spines and no cells. Utilization is standard cells plus macros over the area where the level's cells can be placed: the partition's core, and for the top the strip alone. Macros have a 10 um halo and the partitions a 10 um keep-out in the top. Macros are placed in R0 or MX only.
+
+================================ =================================================
+item                             value
+================================ =================================================
+partition cells at synthesis     16,000 cells, 0.28 mm2, and 0.393 mm2 of macros
+partition outline at 54%         1.25 mm2, about 1,035 x 1,205 um
+top cells at synthesis           12,500 cells, 0.22 mm2, and 0.345 mm2 of macros
+top strip at 52%                 1.09 mm2, about 4,240 x 257 um
+block                            about 4,240 x 1,462 um (2.9:1)
+================================ =================================================
+
+These estimates are recomputed from the first synthesis and the outline is fixed at RTL freeze.
+
+In a partition the three macros are stacked along the south edge and centred: frame buffer 1 at the bottom with pins facing north, frame buffer 0 above it with pins facing south across a band of about 60 um that holds the frame writer and drain, and the chip buffer above them with pins facing north. The broadcast registers and the lane array fill the area above the chip buffer. The sample port, interpolator and output port logic sit at the north-west. All signal pins and the clock pin lie in one group at the west end of the north edge: samples, control, BIST, outputs and scan. The columns of about 125 um each side of the macro stack carry the traffic between the frame band and the north.
+
+The top's strip carries the port registers, the channel slices above each partition's pin group, the timing accumulator and the clock trunk. The top's three macros lie along the north edge of the strip with pins facing south, each above the pin-free east part of a partition: the timing tables above partitions 1 and 2 and the map above partition 3, with the timing accumulator between the tables. The band of about 55 um under each top macro holds its read and write registers.
+
+Clock distribution
+------------------
+
+``clk`` enters at the southwest corner, runs up the west margin to the strip and along it to the strip's centre. A balanced binary trunk in the strip reaches four taps, one at each partition's clock pin. With about 5.2 mm of buffered upper-metal trunk and a partition tree of about 1.5 ns, insertion delay is about 3.5 to 4 ns against the limit of 5.1 ns. The top's registers hang on local trees from the same taps, padded to the partitions' internal latency, to keep the skew across the block within 0.7 ns.
+
+Power grid
+----------
+
+Partitions use Metal5 horizontal and TopMetal1 vertical straps, with Metal5 straps across each SRAM's Metal4 supply pins, and supply pins on TopMetal1. The top owns TopMetal2. Over each partition a vertical TopMetal2 ``VDD_CH`` spine runs through the partition's centre with its tap at its middle, and horizontal fingers leave it east and west. Vertical ``VSS`` spines run over the partition edges and channels from the south edge to the strip, with ``VSS`` fingers between the ``VDD_CH`` fingers. In the strip TopMetal2 carries ``VDD`` and ``VSS`` straps over the top's own Metal5 and TopMetal1 grid. ``VDD`` enters at six taps on the north edge, ``VDD_CH`` at four (one over each partition) and ``VSS`` at six, three on each long edge.
+
+Static IR drop is limited to 2% at 1.25 times the workload's power, so to 1.6% at the workload's power, shared as 0.8% in the top and 0.8% in the partition.
