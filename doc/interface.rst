@@ -43,7 +43,7 @@ smp_i          in    40    in-phase sample, 10-bit two's complement per channel
 smp_q          in    40    quadrature sample, 10-bit two's complement per channel
 ============== ===== ===== ===========================================================
 
-Each channel takes samples at two per chip. The sustained rate is one sample per 11.5 cycles, and a channel accepts up to one sample per cycle while it has room. ``smp_ready`` of a channel is 0 while the channel is in reset (``rst_n``, or its hold from the ring), while it is isolated, and while its chip buffer has no free half (see Flow control).
+Each channel takes samples at two per chip. The sustained rate is one sample per 11.5 cycles, and a channel accepts up to one sample per cycle while it has room. ``smp_ready`` of a channel is 0 while the channel is in reset (``rst_n``, or its hold from the ring), while it is isolated, and once the interpolator's input buffer is full because the chip buffer has no free half (see Flow control).
 
 MAC map port and frame strobe (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,7 +177,7 @@ reg  name          access reset   fields
 0    CTRL          rw     0x0F    bit 0 hold, bit 1 isolate, bit 2 clock on, bit 3 powered, bit 4 loop on
 1    GAIN          rw     0x00    frame loop gain, unsigned
 2    PHASE         r      0x80    bits 9:2 of the channel's interpolator phase
-3    STATUS        rw1c   0x03    bit 0 mark dropped (sticky, write 1 to clear), bit 1 in reset, bit 2 isolated
+3    STATUS        rw1c   0x06    bit 0 mark dropped (sticky, write 1 to clear), bit 1 in reset, bit 2 isolated
 4    FRAMES        r      0x00    frames whose phase update was sent, modulo 256
 ==== ============= ====== ======= ==============================================================
 
@@ -300,4 +300,4 @@ bist_read_select   in    2     0 chip buffer, 1 frame buffer 0, 2 frame buffer 1
 bist_read_data     out   64    read data of the selected macro
 ================== ===== ===== ===========================================================
 
-Every partition output comes from a register. Every input goes to a register, except ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and ``scan_in``. The BIST path registers are not on ``rst_n``: BIST inputs are registered once on entry, and ``bist_read_data`` is the macro's read data registered at the macro, selected, and registered again, so read data reaches the port two cycles after the read.
+Every partition output comes from a register. Every input goes to a register, except ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and ``scan_in``, and ``out_ready``, which acts on the output register and the frame buffer's read enable through a few gates in the same cycle. The BIST path registers are not on ``rst_n``: BIST inputs are registered once on entry, and ``bist_read_data`` is the macro's read data registered at the macro, selected, and registered again, so read data reaches the port two cycles after the macro's read, three cycles after the command is at the port. ``bist_read_select`` travels with its command. The chip buffer takes no access while ``bist_addr`` bit 8 is 1, and ``bist_read_data`` holds its value between reads.

@@ -57,7 +57,7 @@ The k are six times the Lagrange coefficients, and 10,923 / 65,536 is the neares
 
 With sample 0 of a frame at index m0, chip k of the frame has early value y(m0 + 2k - 1), on-time y(m0 + 2k) and late y(m0 + 2k + 1), all three evaluated at one phase: the value of the phase register when chip k starts, which is when sample 2k of the frame enters the interpolator. The late value of a chip is reused as the next chip's early value when the phase has not changed, and evaluated again when it has, so a chip never mixes two phases. The phase register resets to 512 and is loaded from ``phase`` whenever ``phase_valid`` is 1.
 
-The datapath is shared by I and Q and evaluates two interpolants for each chip, so four evaluations per 23 cycles, three extra on a chip after a phase change. Each evaluation takes three multiplies in a pipeline.
+The datapath is shared by I and Q and evaluates two interpolants for each chip, so four evaluations per 23 cycles, and two more (early I and Q) on a chip after a phase change. Each evaluation takes three multiplies in a pipeline.
 
 Chip buffer
 ~~~~~~~~~~~
