@@ -72,7 +72,7 @@ bits      field    meaning
 5:0       minislot minislot 0 to 63
 ========= ======== ====================================================
 
-The frame strobe starts a frame on every channel. Frames are numbered from 0 after ``rst_n``, and frame n uses map bank n mod 2. At the strobe each channel that is not in reset records a mark with the frame's bank and length, and the next sample that the channel accepts is sample 0 of that frame. A frame has ``mac_frame_len`` + 1 intervals of 128 chips, so 256 samples per interval.
+The frame strobe starts a frame on every channel. Frames are numbered from 0 after ``rst_n``, and frame n uses map bank n mod 2. Every strobe outside ``rst_n`` counts as a frame, whether or not a channel drops its mark, and a strobe in the first cycle after ``rst_n`` ends has no effect. At the strobe each channel that is not in reset records a mark with the frame's bank and length, and the first sample that the channel accepts in a later cycle is sample 0 of that frame. A frame has ``mac_frame_len`` + 1 intervals of 128 chips, so 256 samples per interval.
 
 Ranging reports (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,7 +181,7 @@ reg  name          access reset   fields
 4    FRAMES        r      0x00    frames whose phase update was sent, modulo 256
 ==== ============= ====== ======= ==============================================================
 
-Values read from the ``clk`` domain (PHASE, STATUS bits 1 and 2, FRAMES, BIST results) are at most 4 ``ring_clk`` cycles old. A write to CTRL or GAIN reaches the ``clk`` domain within 3 ``ring_clk`` and 3 ``clk`` cycles.
+Values read from the ``clk`` domain (PHASE, STATUS bits 1 and 2, FRAMES, BIST results) are at most 4 ``ring_clk`` cycles old. A write to CTRL or GAIN reaches the ``clk`` domain within 3 ``ring_clk`` and 3 ``clk`` cycles of the ``ring_clk`` edge that stores it.
 
 Resets
 ------
@@ -207,9 +207,9 @@ Resets
 
 After ``rst_n`` ends, the top clears both timing tables and the map (every minislot not granted) in 512 cycles. ``mac_map_ready`` is 0 until the clear is done, and no entry is taken from any channel before then. TOP_STATUS bit 0 then reads 1.
 
-After ``rst_n`` alone, each channel leaves reset as its CTRL register says: one whose CTRL has hold and isolate at 0 runs again two cycles after the release, with a new stream.
+After ``rst_n`` alone, each channel leaves reset as its CTRL register says: one whose CTRL has hold and isolate at 0 accepts samples again within 8 cycles of the release, as a new stream. The ``clk`` side's copy of GAIN resets to 0 with ``rst_n`` and reloads from the ring's register within 3 ``ring_clk`` cycles. The map and tables hold undefined values after a BIST, and ``rst_n`` clears them.
 
-After ``ring_rst_n`` alone, the channels stay held and isolated until the ring releases them. Timing tables, the map and ranging reports go on. A BIST already running goes on to its end, and the ring reset never starts one.
+After ``ring_rst_n`` alone, the channels stay held and isolated until the ring releases them, GAIN is 0, and a packet whose header enters within 2 ``ring_clk`` cycles of the release may be lost whole. Timing tables, the map and ranging reports go on. A BIST already running goes on to its end, and the ring reset never starts one.
 
 A channel in reset forgets its samples, marks and frames. The first sample that it accepts after its reset ends starts a new stream: the interpolator's window holds zeros before it, and it belongs to no frame until the next mark.
 
@@ -241,8 +241,8 @@ while its modem is updated again               cleared at issue and collects the
                                                ``rng_ready`` takes the first
 ring write to a running channel's GAIN         the frame loop uses the value it holds at its filter step; a frame
                                                never mixes two gains
-ring write of CTRL.hold to a running channel   the channel is reset in mid-traffic; its unfinished frame is lost
-                                               and its map bank is released
+ring write of CTRL.hold to a running channel   the channel is reset in mid-traffic; its unfinished frame and any
+                                               open run are lost, and its map bank is released
 BIST start during traffic                      every channel marked powered is held in reset for the BIST and
                                                then returns to its CTRL state; the map port and the timing
                                                accumulator pause; memory contents are lost

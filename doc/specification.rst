@@ -158,7 +158,7 @@ The map (``RM_IHPSG13_1P_512x16_c2_bm_bist``) holds one 16-bit entry per bank, c
 
 Two timing tables (``RM_IHPSG13_1P_512x64_c2_bm_bist``) hold one 64-bit word per modem, table (modem mod 2) at address modem div 2: bits 31:0 the error sum, two's complement and saturated, and bits 47:32 the count of entries, saturated.
 
-The timing accumulator takes the four entry streams in turn. For each entry it looks up the minislot (code div 2) in the frame's bank. Entries of granted minislots with the same modem that follow each other in one channel's stream form a run, ended by an entry of another modem or not granted, or by the frame's last entry. At the end of a run the modem's word gets the run's metric sum and entry count added. When the new count reaches REPORT_COUNT, the accumulator issues a report with the saturated sum and clears the word. Each table takes one update every two cycles: a read, then the write.
+The timing accumulator takes the four entry streams in turn. For each entry it looks up the minislot (code div 2) in the frame's bank. Entries of granted minislots with the same modem that follow each other in one channel's stream form a run, ended by an entry of another modem or not granted, or by the frame's last entry. At the end of a run the modem's word gets the run's metric sum and entry count added. When the new count reaches or passes REPORT_COUNT, the accumulator issues a report with the sum saturated to 22 bits and clears the word. Each table takes one update every two cycles: a read, then the write.
 
 Register ring
 ~~~~~~~~~~~~~

@@ -8,11 +8,11 @@ gds = "build/channel/results/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/channel_func.sdc"]
+sdc = ["constraints/channel/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/channel_shift.sdc"]
+sdc = ["constraints/channel/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

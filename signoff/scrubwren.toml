@@ -9,15 +9,15 @@ gds = "build/scrubwren/results/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/scrubwren_func.sdc"]
+sdc = ["constraints/scrubwren/func.sdc"]
 
 [[mode]]
 name = "chanoff"
-sdc = ["constraints/scrubwren_chanoff.sdc"]
+sdc = ["constraints/scrubwren/chanoff.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/scrubwren_shift.sdc"]
+sdc = ["constraints/scrubwren/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"

@@ -1,0 +1,369 @@
+import argparse
+import os
+import sys
+
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+from pathlib import Path
+
+from scenario import CHANNELS, PRE_SAMPLES, SAMPLES_PER_INTERVAL, Run
+from top import MINISLOTS, map_word
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+ALL = list(range(CHANNELS))
+
+
+def top_word(bank, c, minislot, grants):
+    return map_word(bank, c, minislot, grants.get((c, minislot)))
+
+
+def grouped_grants(rng, channels, pool, shared=None, granted=1.0, longest=3):
+    """Grants in runs of 1 to longest minislots, each run a modem from pool(channel) or not granted."""
+    grants = {}
+    for c in channels:
+        minislot = 0
+        previous = None
+        while minislot < MINISLOTS:
+            length = int(rng.integers(1, longest + 1))
+            modem = None
+            if rng.random() < granted:
+                choices = [m for m in pool(c) if m != previous]
+                modem = int(rng.choice(choices))
+            for _ in range(length):
+                if minislot < MINISLOTS:
+                    grants[(c, minislot)] = modem
+                    minislot += 1
+            previous = modem
+    for modem, places in (shared or {}).items():
+        for c, minislot in places:
+            grants[(c, minislot)] = modem
+            for neighbour in (minislot - 1, minislot + 1):
+                if 0 <= neighbour < MINISLOTS and grants.get((c, neighbour)) == modem:
+                    grants[(c, neighbour)] = None
+    return grants
+
+
+def workload():
+    run = Run("workload", 1)
+    run.reset_both()
+    run.set_report_count(32)
+    for c in ALL:
+        run.set_loop(c, True, 0)
+
+    def pool(c):
+        return range(100 * c + 1, 100 * c + 31)
+
+    shared = {1000: [(0, 10), (1, 10)], 1001: [(2, 20), (3, 20)]}
+    first = grouped_grants(run.rng, ALL, pool, shared)
+    second = grouped_grants(run.rng, ALL, pool, shared)
+    second[(2, 0)] = first[(2, 63)] = 250
+    third = grouped_grants(run.rng, ALL, pool, shared)
+    run.apply_map(run.map_block(first, 0))
+    run.apply_map(run.map_block(second, 1))
+
+    lead = 6
+    frame_samples = 8 * SAMPLES_PER_INTERVAL
+    signals = {c: run.signal(lead + 3 * frame_samples, lead, 0.1 + 0.1 * c) for c in ALL}
+    for c in ALL:
+        run.feed(c, signals[c][:lead])
+    for frame in range(3):
+        if frame == 2:
+            run.apply_map(run.map_block(third, 0))
+        start = lead + frame * frame_samples
+        run.frame(ALL, 8, {c: signals[c][start:start + frame_samples] for c in ALL})
+        run.close_epoch()
+    return run
+
+
+def exclusive_pool(size, base=0):
+    def pool(c):
+        return range(base + 100 * c + 1, base + 100 * c + 1 + size)
+    return pool
+
+
+def frames():
+    run = Run("frames", 2)
+    run.reset_both()
+    run.set_report_count(24)
+    for c in ALL:
+        run.set_loop(c, c < 2, 0)
+    grants = grouped_grants(run.rng, ALL, exclusive_pool(12), granted=0.8)
+    run.apply_map(run.map_block(grants, 0))
+    run.apply_map(run.map_block(grants, 1))
+
+    lead = 5
+    lengths = [1, 3, 5, 7, 1]
+    signals = {c: run.signal(lead + sum(lengths) * SAMPLES_PER_INTERVAL, lead, 0.05 + 0.12 * c) for c in ALL}
+    for c in ALL:
+        run.feed(c, signals[c][:lead])
+    start = lead
+    for intervals in lengths:
+        count = intervals * SAMPLES_PER_INTERVAL
+        run.frame(ALL, intervals, {c: signals[c][start:start + count] for c in ALL})
+        run.close_epoch()
+        start += count
+        if intervals == 7:
+            run.strobe()
+            run.strobe()
+    return run
+
+
+SWEEP_POINTS = 24
+
+
+def sweep():
+    run = Run("sweep", 3)
+    run.reset_both()
+    run.set_report_count(0)
+    first = grouped_grants(run.rng, [0], exclusive_pool(4), granted=0.7)
+    second = grouped_grants(run.rng, [0], exclusive_pool(4), granted=0.7)
+    run.apply_map(run.map_block(first, 0))
+    run.apply_map(run.map_block(second, 1))
+    codes = run.rng.choice(128, 24, replace=False)
+    for point in range(SWEEP_POINTS):
+        gain = int(run.rng.integers(0x20, 0x100))
+        run.mark(gain)
+        run.set_loop(0, True, gain)
+        run.gap(0)
+        run.frame([0], 1, pre=PRE_SAMPLES, offset=float(run.rng.uniform(0.0, 0.5)), codes=codes)
+        run.close_epoch()
+        run.expect_phase(0)
+    return run
+
+
+HOLD_ITERATIONS = 21
+HOLD_CHANNELS = [0, 3]
+HOLD_GAINS = {0: 0x60, 3: 0xC0}
+
+
+def hold():
+    run = Run("hold", 4)
+    run.reset_both()
+    grants = grouped_grants(run.rng, HOLD_CHANNELS, exclusive_pool(8), granted=0.8)
+    run.apply_map(run.map_block(grants, 0))
+    run.apply_map(run.map_block({}, 1))
+    for c in HOLD_CHANNELS:
+        run.set_loop(c, True, HOLD_GAINS[c])
+        run.mark(HOLD_GAINS[c])
+    for iteration in range(HOLD_ITERATIONS):
+        for c in HOLD_CHANNELS:
+            run.reset_channel(c)
+            run.feed_filler(c)
+        run.frame(HOLD_CHANNELS, 1, codes=run.rng.choice(128, 32, replace=False),
+                  offset=float(run.rng.uniform(0.0, 0.5)))
+        run.mark(run.reports_so_far())
+        for c in HOLD_CHANNELS:
+            run.expect_phase(c)
+        run.strobe()
+    return run
+
+
+def resets():
+    run = Run("resets", 5)
+    run.reset_both()
+    run.set_report_count(20)
+    for c in ALL:
+        run.set_loop(c, True, 0)
+
+    # phase A: a frame, then a frame of filler cut by rst_n
+    first = grouped_grants(run.rng, ALL, exclusive_pool(10), granted=0.8)
+    second = grouped_grants(run.rng, ALL, exclusive_pool(10), granted=0.8)
+    run.apply_map(run.map_block(first, 0))
+    run.apply_map(run.map_block(second, 1))
+    run.frame(ALL, 2, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+    run.strobe()
+    both = grouped_grants(run.rng, ALL, exclusive_pool(10), granted=0.8)
+    held = top_word(1, 0, 5, both)
+    run.map_single(held)
+
+    # phase B: rst_n, then a replaced mark and two frames
+    run.reset_clk()
+    run.apply_map([held])
+    run.apply_map(run.map_block(both, 0) + run.map_block(both, 1))
+    for c in ALL:
+        run.feed_filler(c)
+    run.strobe()
+    run.frame(ALL, 1)
+    run.close_epoch()
+    run.frame(ALL, 2)
+    run.mark(run.reports_so_far())
+
+    # one report left waiting on rng_ready across the ring reset
+    single = {(0, minislot): 77 for minislot in range(56, 64)}
+    run.apply_map(run.map_block(single, 0) + run.map_block(single, 1))
+    before = run.reports_so_far()
+    run.frame(ALL, 2)
+    assert run.reports_so_far() == before + 1, "the frame before the ring reset must give exactly one report"
+    run.mark(run.reports_so_far())
+    run.strobe()
+    run.map_single(top_word(0, 0, 56, single))
+
+    # phase D: ring_rst_n alone, then new streams; the tables keep their sums
+    run.reset_ring()
+    for c in ALL:
+        run.set_loop(c, False, 0)
+    again = grouped_grants(run.rng, ALL, exclusive_pool(10), granted=0.9)
+    run.apply_map(run.map_block(again, 0) + run.map_block(again, 1))
+    for c in ALL:
+        run.feed_filler(c)
+    run.frame(ALL, 2)
+    run.mark(run.reports_so_far())
+    return run
+
+
+def reset_min():
+    run = Run("reset_min", 6)
+    run.reset_both()
+    grants = grouped_grants(run.rng, ALL, exclusive_pool(10), granted=0.8)
+    words = run.map_block(grants, 0) + run.map_block(grants, 1)
+    run.apply_map(words)
+    for c in ALL:
+        run.set_loop(c, True, 0)
+    run.frame(ALL, 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+
+    # rst_n alone at its minimum length, during a frame of filler
+    run.strobe()
+    run.reset_clk()
+    run.apply_map(run.map_block(grants, 0) + run.map_block(grants, 1))
+    for c in ALL:
+        run.feed_filler(c)
+    run.frame(ALL, 1)
+    run.mark(run.reports_so_far())
+
+    # ring_rst_n alone at its minimum length, during a frame of filler
+    run.strobe()
+    run.reset_ring()
+    for c in ALL:
+        run.set_loop(c, True, 0)
+        run.feed_filler(c)
+    run.frame(ALL, 1)
+    run.mark(run.reports_so_far())
+
+    # short channel holds during a frame of filler
+    run.strobe()
+    for c in ALL:
+        run.reset_channel(c)
+        run.gap(c)
+    run.frame(ALL, 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+
+    # resets during ring-to-clk transfers, then a last frame after a new map load
+    run.reset_both()
+    for c in ALL:
+        run.set_loop(c, True, 0)
+    run.apply_map(run.map_block(grants, 0) + run.map_block(grants, 1))
+    run.frame(ALL, 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+    return run
+
+
+BACKPRESSURE_FRAMES = 10
+
+
+def backpressure():
+    run = Run("backpressure", 7)
+    run.reset_both()
+    run.set_report_count(6)
+    for c in ALL:
+        run.set_loop(c, True, 0)
+    first = grouped_grants(run.rng, ALL, exclusive_pool(16), granted=0.9)
+    second = grouped_grants(run.rng, ALL, exclusive_pool(16), granted=0.9)
+    third = grouped_grants(run.rng, ALL, exclusive_pool(16), granted=0.9)
+    run.apply_map(run.map_block(first, 0))
+    run.apply_map(run.map_block(second, 1))
+
+    frames_total = BACKPRESSURE_FRAMES + 2
+    count = SAMPLES_PER_INTERVAL
+    signals = {c: run.signal(PRE_SAMPLES + frames_total * count, PRE_SAMPLES, 0.2) for c in ALL}
+    for c in ALL:
+        run.feed(c, signals[c][:PRE_SAMPLES])
+    for frame in range(frames_total):
+        if frame == BACKPRESSURE_FRAMES:
+            run.apply_map(run.map_block(third, 0))
+            changed = dict(second)
+            changed[(3, 63)] = 399
+            run.apply_map([run.map_single(top_word(1, 3, 63, changed))])
+        start = PRE_SAMPLES + frame * count
+        run.frame(ALL, 1, {c: signals[c][start:start + count] for c in ALL})
+        run.close_epoch()
+    return run
+
+
+def power():
+    run = Run("power", 8)
+    run.reset_both()
+    grants = grouped_grants(run.rng, ALL, exclusive_pool(10), granted=0.8)
+    run.apply_map(run.map_block(grants, 0) + run.map_block(grants, 1))
+    run.set_loop(3, True, 0)
+    run.frame(ALL, 2, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+
+    # power-down, chanoff with map loads and a BIST of the top macros, rst_n, then power-up
+    for c in ALL:
+        run.reset_channel(c)
+    run.map_block(grants, 0)
+    run.memories_lost()
+    run.reset_clk()
+    later = grouped_grants(run.rng, ALL, exclusive_pool(10, 500), granted=0.8)
+    run.apply_map(run.map_block(later, 0) + run.map_block(later, 1))
+    run.frame(ALL, 2, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+    return run
+
+
+def bist():
+    run = Run("bist", 9)
+    run.reset_both()
+    run.memories_lost()
+
+    # rst_n clears what the BIST left, then a frame shows the channels working
+    run.reset_clk()
+    grants = grouped_grants(run.rng, ALL, exclusive_pool(10), granted=0.8)
+    run.apply_map(run.map_block(grants, 0) + run.map_block(grants, 1))
+    run.frame(ALL, 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+
+    # a BIST started during a frame of filler holds every powered channel for its run
+    run.strobe()
+    for c in ALL:
+        run.reset_channel(c)
+    run.memories_lost()
+    run.reset_clk()
+    run.apply_map(run.map_block(grants, 0) + run.map_block(grants, 1))
+    for c in ALL:
+        run.gap(c)
+    run.frame(ALL, 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+    return run
+
+
+CASE_BUILDERS = {
+    "workload": workload,
+    "frames": frames,
+    "sweep": sweep,
+    "hold": hold,
+    "resets": resets,
+    "reset_min": reset_min,
+    "backpressure": backpressure,
+    "power": power,
+    "bist": bist,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the bench's stimulus and expected data under tests/cases")
+    parser.add_argument("cases", nargs="*", help="cases to write; default all")
+    args = parser.parse_args()
+    names = args.cases or list(CASE_BUILDERS)
+    for name in names:
+        run = CASE_BUILDERS[name]()
+        sizes = run.write(CASES)
+        print(f"{name:14s} " + " ".join(f"{key} {value}" for key, value in sizes.items()))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

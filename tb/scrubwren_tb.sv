@@ -1,0 +1,1887 @@
+`timescale 1ns/1ps
+
+module scrubwren_tb;
+
+  localparam int CHANNELS = 4;
+  localparam int SAMPLE_DEPTH = 16384;
+  localparam int ENTRY_DEPTH = 8192;
+  localparam int REPORT_DEPTH = 4096;
+  localparam int MAP_DEPTH = 4096;
+  localparam int PHASE_DEPTH = 256;
+  localparam int COUNT_DEPTH = 128;
+  localparam int SAMPLES_PER_INTERVAL = 256;
+  localparam int ENTRIES_PER_INTERVAL = 128;
+  localparam int PRE_SAMPLES = 4;
+  localparam int BANK_WORDS = 256;
+
+  // counts.hex layout
+  localparam int COUNT_SAMPLES = 0;
+  localparam int COUNT_ENTRIES = 4;
+  localparam int COUNT_REPORTS = 8;
+  localparam int COUNT_MAP = 9;
+  localparam int COUNT_PHASES = 10;
+  localparam int COUNT_MARKS = 16;
+
+  // ring nodes and registers
+  localparam logic [2:0] NODE_GLOBAL = 3'd0;
+  localparam logic [3:0] REG_ID = 4'd0;
+  localparam logic [3:0] REG_BIST_CTRL = 4'd1;
+  localparam logic [3:0] REG_BIST_STATUS = 4'd2;
+  localparam logic [3:0] REG_BIST_FAIL0 = 4'd3;
+  localparam logic [3:0] REG_BIST_FAIL1 = 4'd4;
+  localparam logic [3:0] REG_BIST_TESTED0 = 4'd5;
+  localparam logic [3:0] REG_BIST_TESTED1 = 4'd6;
+  localparam logic [3:0] REG_REPORT_COUNT = 4'd7;
+  localparam logic [3:0] REG_TOP_STATUS = 4'd8;
+  localparam logic [3:0] REG_CTRL = 4'd0;
+  localparam logic [3:0] REG_GAIN = 4'd1;
+  localparam logic [3:0] REG_PHASE = 4'd2;
+  localparam logic [3:0] REG_STATUS = 4'd3;
+  localparam logic [3:0] REG_FRAMES = 4'd4;
+
+  localparam logic [7:0] CTRL_HOLD = 8'h01;
+  localparam logic [7:0] CTRL_ISOLATE = 8'h02;
+  localparam logic [7:0] CTRL_CLOCK_ON = 8'h04;
+  localparam logic [7:0] CTRL_POWERED = 8'h08;
+  localparam logic [7:0] CTRL_LOOP_ON = 8'h10;
+  localparam logic [7:0] CTRL_RESET = 8'h0F;
+  localparam logic [7:0] CTRL_RUN = CTRL_CLOCK_ON | CTRL_POWERED;
+  localparam logic [7:0] CTRL_RUN_LOOP = CTRL_RUN | CTRL_LOOP_ON;
+
+  localparam logic [7:0] STATUS_IN_RESET = 8'h02;
+  localparam logic [7:0] STATUS_ISOLATED = 8'h04;
+  localparam logic [7:0] STATUS_HELD = STATUS_IN_RESET | STATUS_ISOLATED;
+
+  // ports
+  logic        clk;
+  logic        ring_clk;
+  logic        rst_n;
+  logic        ring_rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
+  logic [3:0]  smp_valid;
+  logic [3:0]  smp_ready;
+  logic [39:0] smp_i;
+  logic [39:0] smp_q;
+  logic        mac_map_valid;
+  logic        mac_map_ready;
+  logic [31:0] mac_map_data;
+  logic        mac_frame;
+  logic [2:0]  mac_frame_len;
+  logic        rng_valid;
+  logic        rng_ready;
+  logic [31:0] rng_data;
+  logic [3:0]  sym_valid;
+  logic [3:0]  sym_ready;
+  logic [47:0] sym_i;
+  logic [47:0] sym_q;
+  logic [31:0] sym_metric;
+  logic [27:0] sym_code;
+  logic [11:0] sym_interval;
+  logic [3:0]  sym_last;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+
+  scrubwren dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .smp_valid      (smp_valid),
+    .smp_ready      (smp_ready),
+    .smp_i          (smp_i),
+    .smp_q          (smp_q),
+    .mac_map_valid  (mac_map_valid),
+    .mac_map_ready  (mac_map_ready),
+    .mac_map_data   (mac_map_data),
+    .mac_frame      (mac_frame),
+    .mac_frame_len  (mac_frame_len),
+    .rng_valid      (rng_valid),
+    .rng_ready      (rng_ready),
+    .rng_data       (rng_data),
+    .sym_valid      (sym_valid),
+    .sym_ready      (sym_ready),
+    .sym_i          (sym_i),
+    .sym_q          (sym_q),
+    .sym_metric     (sym_metric),
+    .sym_code       (sym_code),
+    .sym_interval   (sym_interval),
+    .sym_last       (sym_last),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  // clocks
+  real clk_period;
+  longint cycle;
+  int ring_cycle;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 8.49;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #13.7;
+    forever #25.0 ring_clk = ~ring_clk;
+  end
+
+  // errors and watchdog
+  int error_count;
+  longint watchdog_limit;
+  string test_name;
+  bit checks_on;
+  bit steady_checks_on;
+  bit show_entries;
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= 25)
+      $display("ERROR at cycle %0d: %s", cycle, message);
+    if (error_count >= 50 && !show_entries) begin
+      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+      $finish;
+    end
+  endtask
+
+  realtime clk_rise_time;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    cycle <= cycle + 1;
+    if (cycle > watchdog_limit) begin
+      $display("ERROR at cycle %0d: watchdog expired in %s", cycle, test_name);
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+  end
+
+  // case data
+  logic [19:0] sample_memory [CHANNELS * SAMPLE_DEPTH];
+  logic [43:0] entry_memory [CHANNELS * ENTRY_DEPTH];
+  logic [32:0] report_memory [REPORT_DEPTH];
+  logic [31:0] map_memory [MAP_DEPTH];
+  logic [7:0]  phase_memory [PHASE_DEPTH];
+  logic [31:0] counts [COUNT_DEPTH];
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    for (int index = 0; index < COUNT_DEPTH; index++)
+      counts[index] = '0;
+    $readmemh({folder, "counts.hex"}, counts);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (counts[COUNT_SAMPLES + c] > SAMPLE_DEPTH || counts[COUNT_ENTRIES + c] > ENTRY_DEPTH)
+        fail($sformatf("case %s is larger than the bench's memories", name));
+      if (counts[COUNT_SAMPLES + c] != 0)
+        $readmemh({folder, $sformatf("samples%0d.hex", c)}, sample_memory, c * SAMPLE_DEPTH,
+                  c * SAMPLE_DEPTH + counts[COUNT_SAMPLES + c] - 1);
+      if (counts[COUNT_ENTRIES + c] != 0)
+        $readmemh({folder, $sformatf("entries%0d.hex", c)}, entry_memory, c * ENTRY_DEPTH,
+                  c * ENTRY_DEPTH + counts[COUNT_ENTRIES + c] - 1);
+    end
+    if (counts[COUNT_REPORTS] > REPORT_DEPTH || counts[COUNT_MAP] > MAP_DEPTH || counts[COUNT_PHASES] > PHASE_DEPTH)
+      fail($sformatf("case %s is larger than the bench's memories", name));
+    if (counts[COUNT_REPORTS] != 0)
+      $readmemh({folder, "reports.hex"}, report_memory, 0, counts[COUNT_REPORTS] - 1);
+    if (counts[COUNT_MAP] != 0)
+      $readmemh({folder, "map.hex"}, map_memory, 0, counts[COUNT_MAP] - 1);
+    if (counts[COUNT_PHASES] != 0)
+      $readmemh({folder, "phases.hex"}, phase_memory, 0, counts[COUNT_PHASES] - 1);
+  endtask
+
+  function automatic int mark(input int index);
+    return int'(counts[COUNT_MARKS + index]);
+  endfunction
+
+  // transfers decided at the falling edge must be the ones at the rising edge, as ready and valid come from registers
+  logic [3:0] smp_decided;
+  logic [3:0] sym_decided;
+  logic       rng_decided;
+  logic       map_decided;
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      if ((smp_valid & smp_ready) !== smp_decided || (sym_valid & sym_ready) !== sym_decided
+          || (rng_valid & rng_ready) !== rng_decided || (mac_map_valid & mac_map_ready) !== map_decided)
+        fail($sformatf("a ready or valid output changed between clock edges: smp %b/%b sym %b/%b rng %b/%b map %b/%b",
+                       smp_valid & smp_ready, smp_decided, sym_valid & sym_ready, sym_decided,
+                       rng_valid & rng_ready, rng_decided, mac_map_valid & mac_map_ready, map_decided));
+    end
+  end
+
+  // sample sources
+  int      array_next [CHANNELS];
+  int      array_stop [CHANNELS];
+  bit      filler_on [CHANNELS];
+  int      period [CHANNELS];
+  longint  earliest [CHANNELS];
+  bit      pending [CHANNELS];
+  bit      pending_filler [CHANNELS];
+  bit      long_gap [CHANNELS];
+  longint  last_transfer [CHANNELS];
+  logic [19:0] offered [CHANNELS];
+  longint  sample_cycle [CHANNELS * SAMPLE_DEPTH];
+  bit      ready_seen_low [CHANNELS];
+  bit      fall_armed [CHANNELS];
+  longint  fall_cycle [CHANNELS];
+  longint  fall_last_transfer [CHANNELS];
+  bit      rise_armed [CHANNELS];
+  longint  rise_cycle [CHANNELS];
+
+  function automatic logic [19:0] filler_word(input int c);
+    case (c)
+      0: return {10'(-150), 10'(201)};
+      1: return {10'(88), 10'(-173)};
+      2: return {10'(233), 10'(140)};
+      default: return {10'(-207), 10'(-95)};
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (fall_armed[c] && smp_ready[c] === 1'b0) begin
+        fall_armed[c] = 1'b0;
+        fall_cycle[c] = cycle + 1;
+        fall_last_transfer[c] = last_transfer[c];
+      end
+      if (rise_armed[c] && smp_ready[c] === 1'b1) begin
+        rise_armed[c] = 1'b0;
+        rise_cycle[c] = cycle + 1;
+      end
+      if (!pending[c] && cycle + 1 >= earliest[c]) begin
+        if (array_next[c] < array_stop[c]) begin
+          pending[c] = 1'b1;
+          pending_filler[c] = 1'b0;
+          offered[c] = sample_memory[c * SAMPLE_DEPTH + array_next[c]];
+        end else if (filler_on[c]) begin
+          pending[c] = 1'b1;
+          pending_filler[c] = 1'b1;
+          offered[c] = filler_word(c);
+        end
+      end
+      smp_valid[c] = pending[c];
+      smp_i[10 * c +: 10] = offered[c][9:0];
+      smp_q[10 * c +: 10] = offered[c][19:10];
+      if (pending[c] && smp_ready[c] === 1'b0)
+        ready_seen_low[c] = 1'b1;
+      smp_decided[c] = pending[c] && smp_ready[c] === 1'b1;
+      if (pending[c] && smp_ready[c] === 1'b1) begin
+        pending[c] = 1'b0;
+        if (!pending_filler[c]) begin
+          sample_cycle[c * SAMPLE_DEPTH + array_next[c]] = cycle + 1;
+          array_next[c]++;
+        end
+        last_transfer[c] = cycle + 1;
+        if (period[c] == 0) begin
+          earliest[c] = cycle + 1 + (long_gap[c] ? 12 : 11);
+          long_gap[c] = !long_gap[c];
+        end else begin
+          earliest[c] = cycle + 1 + period[c];
+        end
+      end
+    end
+  end
+
+  // entry streams
+  int      check_mode [CHANNELS];
+  int      entry_next [CHANNELS];
+  int      entry_stop [CHANNELS];
+  bit      any_after_stop [CHANNELS];
+  int      sym_ready_mode [CHANNELS];
+  int      entries_taken [CHANNELS];
+  longint  entry_cycle [CHANNELS * ENTRY_DEPTH];
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_COMPARE = 1;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_SPARSE = 3;
+
+  function automatic logic ready_value(input int mode);
+    case (mode)
+      READY_HIGH: return 1'b1;
+      READY_LOW: return 1'b0;
+      READY_SPARSE: return $urandom_range(7) == 0;
+      default: return 1'($urandom_range(1));
+    endcase
+  endfunction
+
+  function automatic logic [43:0] entry_word(input int c);
+    return {sym_code[7 * c +: 7], sym_interval[3 * c +: 3], sym_last[c],
+            sym_metric[8 * c +: 8], sym_q[12 * c +: 12], sym_i[12 * c +: 12]};
+  endfunction
+
+  task automatic take_entry(input int c);
+    logic [43:0] got;
+    logic [43:0] expected;
+    got = entry_word(c);
+    entries_taken[c]++;
+    if (show_entries)
+      $display("entry %0d %0d %h", c, cycle + 1, got);
+    case (check_mode[c])
+      CHECK_COMPARE: begin
+        if (entry_next[c] >= entry_stop[c]) begin
+          if (!any_after_stop[c])
+            fail($sformatf("channel %0d sent an entry beyond the expected %0d: code %0d interval %0d",
+                         c, entry_stop[c], got[42:36], got[35:33]));
+        end else begin
+          expected = entry_memory[c * ENTRY_DEPTH + entry_next[c]];
+          if (got !== expected)
+            fail($sformatf("channel %0d entry %0d: expected code %0d interval %0d last %0d i %0d q %0d metric %0d, got code %0d interval %0d last %0d i %0d q %0d metric %0d",
+                           c, entry_next[c], expected[42:36], expected[35:33], expected[32],
+                           $signed(expected[11:0]), $signed(expected[23:12]), $signed(expected[31:24]),
+                           got[42:36], got[35:33], got[32], $signed(got[11:0]), $signed(got[23:12]), $signed(got[31:24])));
+          entry_cycle[c * ENTRY_DEPTH + entry_next[c]] = cycle + 1;
+          entry_next[c]++;
+        end
+      end
+      default: fail($sformatf("channel %0d sent an entry when none was due: code %0d interval %0d", c, got[42:36], got[35:33]));
+    endcase
+  endtask
+
+  // an entry on offer stays as it is until taken
+  logic [3:0]  sym_offered;
+  logic [43:0] sym_offer [CHANNELS];
+
+  always @(negedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (steady_checks_on && sym_offered[c] && (sym_valid[c] !== 1'b1 || entry_word(c) !== sym_offer[c]))
+        fail($sformatf("channel %0d withdrew or changed an entry on offer", c));
+      sym_ready[c] = ready_value(sym_ready_mode[c]);
+      sym_decided[c] = sym_valid[c] === 1'b1 && sym_ready[c];
+      sym_offered[c] = sym_valid[c] === 1'b1 && !sym_ready[c];
+      sym_offer[c] = entry_word(c);
+      if (checks_on && sym_decided[c])
+        take_entry(c);
+    end
+  end
+
+  // ranging reports
+  bit      report_matched [REPORT_DEPTH];
+  int      report_stop;
+  int      reports_received;
+  int      rng_ready_mode;
+
+  task automatic take_report(input logic [31:0] word);
+    int first_same;
+    int match;
+    first_same = -1;
+    match = -1;
+    for (int index = 0; index < report_stop; index++) begin
+      if (!report_matched[index] && report_memory[index][31:22] == word[31:22]) begin
+        if (first_same < 0)
+          first_same = index;
+        if (match < 0 && report_memory[index][31:0] == word)
+          match = index;
+      end
+    end
+    reports_received++;
+    if (match < 0)
+      fail($sformatf("unexpected report: modem %0d sum %0d", word[31:22], $signed(word[21:0])));
+    else if (report_memory[first_same][32] && match != first_same)
+      fail($sformatf("report out of order: modem %0d sum %0d, expected sum %0d first",
+                     word[31:22], $signed(word[21:0]), $signed(report_memory[first_same][21:0])));
+    else
+      report_matched[match] = 1'b1;
+  endtask
+
+  logic        rng_offered;
+  logic [31:0] rng_offer;
+
+  always @(negedge clk) begin
+    if (steady_checks_on && rng_offered && (rng_valid !== 1'b1 || rng_data !== rng_offer))
+      fail("a report on offer was withdrawn or changed");
+    rng_ready = ready_value(rng_ready_mode);
+    rng_decided = rng_valid === 1'b1 && rng_ready;
+    rng_offered = rng_valid === 1'b1 && !rng_ready;
+    rng_offer = rng_data;
+    if (checks_on && rng_decided)
+      take_report(rng_data);
+  end
+
+  // map port and frame strobe
+  int      map_next;
+  int      map_stop;
+  bit      map_pending;
+  longint  map_cycle [MAP_DEPTH];
+  bit      strobe_request;
+  logic [2:0] strobe_length;
+  int      strobes_sent;
+
+  always @(negedge clk) begin
+    if (!map_pending && map_next < map_stop) begin
+      map_pending = 1'b1;
+      mac_map_data = map_memory[map_next];
+    end
+    mac_map_valid = map_pending;
+    map_decided = map_pending && mac_map_ready === 1'b1;
+    if (map_pending && mac_map_ready === 1'b1) begin
+      map_cycle[map_next] = cycle + 1;
+      map_next++;
+      map_pending = 1'b0;
+    end
+
+    mac_frame = strobe_request;
+    mac_frame_len = strobe_length;
+    if (strobe_request) begin
+      strobe_request = 1'b0;
+      strobes_sent++;
+    end
+  end
+
+  // outputs held at 0 in reset
+  bit      expect_held [CHANNELS];
+  longint  rst_low_since;
+
+  always @(negedge clk) begin
+    if (checks_on && !rst_n && cycle > rst_low_since) begin
+      if (smp_ready !== 4'b0 || sym_valid !== 4'b0 || rng_valid !== 1'b0 || mac_map_ready !== 1'b0)
+        fail($sformatf("an output is not 0 in rst_n: smp_ready %b sym_valid %b rng_valid %b mac_map_ready %b",
+                       smp_ready, sym_valid, rng_valid, mac_map_ready));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (checks_on && expect_held[c] && (smp_ready[c] !== 1'b0 || sym_valid[c] !== 1'b0))
+        fail($sformatf("channel %0d is due to be in reset but smp_ready %b sym_valid %b",
+                       c, smp_ready[c], sym_valid[c]));
+    end
+  end
+
+  // register ring
+  logic [8:0] ring_queue [64];
+  int      ring_head;
+  int      ring_tail;
+  int      ring_byte_cycle [64];
+  logic [8:0] ring_in_history [64];
+  logic [8:0] ring_out_history [64];
+  longint  ring_edge_clk [64];
+  realtime ring_edge_phase [64];
+  int      ring_check_from;
+  bit      ring_latency_errors_on;
+
+  always @(negedge ring_clk) begin
+    if (ring_head != ring_tail) begin
+      {ring_in_frame, ring_in_data} = ring_queue[ring_head % 64];
+      ring_byte_cycle[ring_head % 64] = ring_cycle + 1;
+      ring_head++;
+    end else begin
+      ring_in_frame = 1'b0;
+      ring_in_data = 8'h00;
+    end
+  end
+
+  function automatic bit read_replaced(input logic [8:0] header);
+    return header[8] && header[7] && header[6:4] <= 3'd4;
+  endfunction
+
+  // tasks read the ring's cycle count and history at falling edges only
+  always @(posedge ring_clk) begin
+    logic [8:0] sent;
+    logic [8:0] header;
+    ring_cycle = ring_cycle + 1;
+    ring_edge_clk[ring_cycle % 64] = cycle;
+    ring_edge_phase[ring_cycle % 64] = $realtime - clk_rise_time;
+    ring_in_history[ring_cycle % 64] = {ring_in_frame, ring_in_data};
+    ring_out_history[ring_cycle % 64] = {ring_out_frame, ring_out_data};
+    if (ring_latency_errors_on && checks_on && ring_cycle >= ring_check_from) begin
+      sent = ring_in_history[(ring_cycle - 7) % 64];
+      header = ring_in_history[(ring_cycle - 8) % 64];
+      if ({ring_out_frame, ring_out_data} !== sent && !(!sent[8] && read_replaced(header) && ring_out_frame === 1'b0))
+        fail($sformatf("ring byte %0d out as %h, sent 7 cycles before as %h", ring_cycle,
+                       {ring_out_frame, ring_out_data}, sent));
+    end
+  end
+
+  function automatic logic [7:0] header_of(input bit read, input logic [2:0] node, input logic [3:0] register);
+    return {read, node, register};
+  endfunction
+
+  task automatic ring_send(input logic [7:0] header, input logic [7:0] data, output int header_index);
+    while (ring_tail - ring_head > 60)
+      @(negedge ring_clk);
+    header_index = ring_tail;
+    ring_queue[ring_tail % 64] = {1'b1, header};
+    ring_queue[(ring_tail + 1) % 64] = {1'b0, data};
+    ring_tail += 2;
+  endtask
+
+  task automatic ring_raw(input logic frame, input logic [7:0] data);
+    while (ring_tail - ring_head > 60)
+      @(negedge ring_clk);
+    ring_queue[ring_tail % 64] = {frame, data};
+    ring_tail++;
+  endtask
+
+  // the ring cycle at which a queued byte was taken in, known from the falling edge after it
+  task automatic ring_sent_cycle(input int index, output int taken);
+    while (ring_head <= index)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    taken = ring_byte_cycle[index % 64];
+  endtask
+
+  task automatic ring_wait_cycle(input int target);
+    while (ring_cycle < target)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic ring_write(input logic [2:0] node, input logic [3:0] register, input logic [7:0] value);
+    int index;
+    ring_send(header_of(1'b0, node, register), value, index);
+  endtask
+
+  task automatic ring_write_index(input logic [2:0] node, input logic [3:0] register, input logic [7:0] value,
+                                  output int index);
+    ring_send(header_of(1'b0, node, register), value, index);
+  endtask
+
+  // waits until every write queued so far has reached the clk domain
+  task automatic ring_settle();
+    int index;
+    int taken;
+    if (ring_tail == 0)
+      return;
+    index = ring_tail - 1;
+    ring_sent_cycle(index, taken);
+    ring_wait_cycle(taken + 10);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic ring_read(input logic [2:0] node, input logic [3:0] register, output logic [7:0] value);
+    ring_read_data(node, register, 8'h00, value);
+  endtask
+
+  task automatic ring_read_data(input logic [2:0] node, input logic [3:0] register, input logic [7:0] data,
+                                output logic [7:0] value);
+    int index;
+    int taken;
+    ring_send(header_of(1'b1, node, register), data, index);
+    ring_sent_cycle(index + 1, taken);
+    ring_wait_cycle(taken + 7);
+    if (ring_out_history[(taken + 7) % 64][8] !== 1'b0 || ring_out_history[(taken + 6) % 64] !== {1'b1, header_of(1'b1, node, register)}) begin
+      fail($sformatf("ring read of node %0d register %0d did not come back after 7 cycles", node, register));
+      for (int k = taken - 2; k <= taken + 9; k++)
+        $display("  ring cycle %0d in %h out %h", k, ring_in_history[k % 64], ring_out_history[k % 64]);
+    end
+    value = ring_out_history[(taken + 7) % 64][7:0];
+  endtask
+
+  task automatic ring_expect(input logic [2:0] node, input logic [3:0] register, input logic [7:0] expected,
+                             input string what);
+    logic [7:0] value;
+    ring_read(node, register, value);
+    if (value !== expected)
+      fail($sformatf("%s: node %0d register %0d reads %h, expected %h", what, node, register, value, expected));
+  endtask
+
+  function automatic logic [2:0] node_of(input int c);
+    return 3'(c + 1);
+  endfunction
+
+  // resets
+  task automatic assert_rst(input real after);
+    @(posedge clk);
+    #(after);
+    rst_n = 1'b0;
+    rst_low_since = cycle;
+  endtask
+
+  // the release comes at a falling clk edge, so the next rising edge is the first cycle out of reset
+  task automatic release_rst();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  longint ring_rst_cycle;
+
+  task automatic assert_ring_rst();
+    @(posedge ring_clk);
+    #(11.3);
+    ring_rst_n = 1'b0;
+    ring_rst_cycle = cycle;
+    ring_latency_errors_on = 1'b0;
+  endtask
+
+  task automatic release_ring_rst();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_check_from = ring_cycle + 12;
+    ring_latency_errors_on = 1'b1;
+  endtask
+
+  task automatic reset_both();
+    fork
+      begin
+        assert_rst(2.0);
+        repeat (16) @(posedge clk);
+        release_rst();
+      end
+      begin
+        assert_ring_rst();
+        repeat (6) @(posedge ring_clk);
+        release_ring_rst();
+        repeat (4) @(negedge ring_clk);
+      end
+    join
+    checks_on = 1'b1;
+  endtask
+
+  // polls the memory clear flag after rst_n
+  task automatic wait_clear();
+    longint start;
+    logic [7:0] value;
+    start = cycle;
+    do begin
+      ring_read(NODE_GLOBAL, REG_TOP_STATUS, value);
+      if (cycle - start > 1200) begin
+        fail("TOP_STATUS did not show the memories cleared within 1200 cycles of rst_n");
+        break;
+      end
+    end while (value !== 8'h01);
+  endtask
+
+  // map writes of case words first to last - 1
+  task automatic map_send(input int first, input int last);
+    if (map_next != map_stop)
+      fail("map writes queued while others wait");
+    map_next = first;
+    map_stop = last;
+  endtask
+
+  task automatic map_wait(input int timeout);
+    longint start;
+    start = cycle;
+    while (map_next < map_stop) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("map writes %0d to %0d not taken within %0d cycles", map_next, map_stop - 1, timeout));
+        break;
+      end
+    end
+  endtask
+
+  // frames
+  task automatic strobe(input int intervals);
+    int count_before;
+    count_before = strobes_sent;
+    @(posedge clk);
+    strobe_length = 3'(intervals - 1);
+    strobe_request = 1'b1;
+    while (strobes_sent == count_before)
+      @(posedge clk);
+  endtask
+
+  function automatic bit stopped(input int c);
+    return array_next[c] == array_stop[c] && !pending[c] && !filler_on[c];
+  endfunction
+
+  task automatic wait_stopped(input logic [3:0] channels, input int timeout);
+    longint start;
+    bit all;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      all = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c] && !stopped(c))
+          all = 1'b0;
+      if (cycle - start > timeout) begin
+        fail($sformatf("channels %b did not take their samples within %0d cycles", channels, timeout));
+        all = 1'b1;
+      end
+    end while (!all);
+  endtask
+
+  // strobes a frame whose sample 0 is the next array sample of each listed channel
+  task automatic start_frame(input logic [3:0] channels, input int intervals);
+    wait_stopped(channels, 40000);
+    repeat (4) @(posedge clk);
+    strobe(intervals);
+    repeat (5) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c])
+        array_stop[c] += SAMPLES_PER_INTERVAL * intervals;
+  endtask
+
+  task automatic expect_entries(input int c, input int count);
+    check_mode[c] = CHECK_COMPARE;
+    entry_stop[c] += count;
+  endtask
+
+  task automatic wait_entries(input logic [3:0] channels, input int timeout);
+    longint start;
+    bit all;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      all = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c] && entry_next[c] < entry_stop[c])
+          all = 1'b0;
+      if (cycle - start > timeout) begin
+        for (int c = 0; c < CHANNELS; c++)
+          if (channels[c] && entry_next[c] < entry_stop[c])
+            fail($sformatf("channel %0d sent %0d of %0d expected entries within %0d cycles (samples %0d of %0d, smp_ready %b, sym_valid %b, reports %0d of %0d, strobes %0d)",
+                           c, entry_next[c], entry_stop[c], timeout, array_next[c], array_stop[c], smp_ready[c],
+                           sym_valid[c], reports_received, report_stop, strobes_sent));
+        all = 1'b1;
+      end
+    end while (!all);
+  endtask
+
+  task automatic wait_entry_count(input logic [3:0] channels, input int count, input int timeout);
+    longint start;
+    bit all;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      all = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c] && entry_next[c] < count)
+          all = 1'b0;
+      if (cycle - start > timeout) begin
+        fail($sformatf("channels %b did not send %0d entries within %0d cycles", channels, count, timeout));
+        all = 1'b1;
+      end
+    end while (!all);
+  endtask
+
+  task automatic wait_reports(input int count, input int timeout);
+    longint start;
+    start = cycle;
+    while (reports_received < count) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%0d of %0d reports arrived within %0d cycles", reports_received, count, timeout));
+        break;
+      end
+    end
+  endtask
+
+  // every expected entry and report has arrived and nothing more follows
+  task automatic finish_traffic(input int timeout);
+    wait_entries(4'b1111, timeout);
+    wait_reports(report_stop, timeout);
+    repeat (300) @(posedge clk);
+    for (int index = 0; index < report_stop; index++)
+      if (!report_matched[index]) begin
+        fail($sformatf("report %0d (modem %0d) never arrived", index, report_memory[index][31:22]));
+        break;
+      end
+  endtask
+
+  task automatic wait_pending(input logic [3:0] channels);
+    longint start;
+    bit all;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      all = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c] && !pending[c])
+          all = 1'b0;
+      if (cycle - start > 100) begin
+        fail($sformatf("channels %b offer no sample", channels));
+        all = 1'b1;
+      end
+    end while (!all);
+  endtask
+
+  // keeps the sample on offer and offers no more filler after it
+  task automatic hold_filler(input logic [3:0] channels);
+    wait_pending(channels);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c])
+        filler_on[c] = 1'b0;
+  endtask
+
+  task automatic release_channels(input logic [3:0] channels, input logic [7:0] ctrl);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c])
+        ring_write(node_of(c), REG_CTRL, ctrl);
+    ring_settle();
+  endtask
+
+  task automatic set_gains(input logic [3:0] channels, input logic [7:0] gain);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c])
+        ring_write(node_of(c), REG_GAIN, gain);
+  endtask
+
+  // tests
+
+  // full load: every channel, code and minislot, frames of eight intervals at the nominal sample rate
+  localparam int LEAD = 6;
+  localparam int FRAME_SAMPLES = 8 * SAMPLES_PER_INTERVAL;
+  localparam int FRAME_ENTRIES = 8 * ENTRIES_PER_INTERVAL;
+
+  task automatic test_workload();
+    longint figure;
+    longint latency;
+    watchdog_limit = 110000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd32);
+    set_gains(4'b1111, 8'h00);
+    release_channels(4'b1111, CTRL_RUN_LOOP);
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+
+    report_stop = counts[COUNT_REPORTS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      period[c] = 0;
+      array_stop[c] = LEAD;
+      expect_entries(c, 3 * FRAME_ENTRIES);
+    end
+    start_frame(4'b1111, 8);
+    start_frame(4'b1111, 8);
+
+    // frame 2's grants go to bank 0 while frame 0 still drains; they must wait for it
+    wait (entry_next[0] > 0 || entry_next[1] > 0 || entry_next[2] > 0 || entry_next[3] > 0);
+    map_send(2 * BANK_WORDS, 3 * BANK_WORDS);
+    map_wait(12000);
+    for (int c = 0; c < CHANNELS; c++)
+      if (entry_next[c] < FRAME_ENTRIES - 8 || map_cycle[2 * BANK_WORDS] < entry_cycle[c * ENTRY_DEPTH + FRAME_ENTRIES - 9])
+        fail($sformatf("a map write to bank 0 was taken while channel %0d still had frame 0 entries to send", c));
+
+    start_frame(4'b1111, 8);
+    finish_traffic(40000);
+
+    figure = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int frame = 0; frame < 3; frame++) begin
+        latency = entry_cycle[c * ENTRY_DEPTH + frame * FRAME_ENTRIES]
+                  - sample_cycle[c * SAMPLE_DEPTH + LEAD + (frame + 1) * FRAME_SAMPLES - 1];
+        if (latency > figure)
+          figure = latency;
+      end
+    $display("FIGURE despread_cycles %0d", figure);
+    if (figure > 2944)
+      fail($sformatf("a frame's first entry left %0d cycles after its last sample, over 2944", figure));
+  endtask
+
+  // frames of 1, 3, 5 and 7 intervals back to back, samples offered in every cycle
+  task automatic test_frames();
+    int lengths [5];
+    lengths = '{1, 3, 5, 7, 1};
+    watchdog_limit = 90000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd24);
+    release_channels(4'b0011, CTRL_RUN_LOOP);
+    release_channels(4'b1100, CTRL_RUN);
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+
+    report_stop = counts[COUNT_REPORTS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      period[c] = 1;
+      array_stop[c] = 5;
+      expect_entries(c, counts[COUNT_ENTRIES + c]);
+    end
+    for (int frame = 0; frame < 5; frame++) begin
+      start_frame(4'b1111, lengths[frame]);
+      if (lengths[frame] == 7) begin
+        // both strobes come while every channel takes samples of this frame, so both are dropped
+        wait (array_next[0] > array_stop[0] - 3 * SAMPLES_PER_INTERVAL);
+        strobe(2);
+        strobe(4);
+      end
+    end
+    finish_traffic(60000);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_expect(node_of(c), REG_STATUS, 8'h01, "dropped mark");
+      ring_write(node_of(c), REG_STATUS, 8'h01);
+    end
+    ring_settle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_expect(node_of(c), REG_STATUS, 8'h00, "dropped mark cleared");
+      ring_expect(node_of(c), REG_FRAMES, c < 2 ? 8'd5 : 8'd0, "frames with a phase update");
+    end
+  endtask
+
+  // frame loop with the frame's end moved over the 23 cycles of a chip
+  task automatic test_sweep();
+    watchdog_limit = 150000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+    report_stop = counts[COUNT_REPORTS];
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd0);
+    release_channels(4'b1110, CTRL_RUN);
+    ring_write(node_of(0), REG_GAIN, 8'(mark(0)));
+    release_channels(4'b0001, CTRL_RUN_LOOP);
+
+    period[0] = 2;
+    for (int point = 0; point < 24; point++) begin
+      array_stop[0] += PRE_SAMPLES;
+      expect_entries(0, ENTRIES_PER_INTERVAL);
+      start_frame(4'b0001, 1);
+      wait_stopped(4'b0001, 20000);
+
+      // filler at the nominal rate from one cycle later at every point
+      long_gap[0] = 1'b0;
+      period[0] = 0;
+      earliest[0] = last_transfer[0] + 11 + point;
+      filler_on[0] = 1'b1;
+
+      wait_entries(4'b0001, 8000);
+      repeat (16) @(posedge clk);
+      repeat (5) @(negedge ring_clk);
+      ring_expect(node_of(0), REG_PHASE, phase_memory[point], $sformatf("phase after sweep frame %0d", point));
+      if (point + 1 < 24) begin
+        ring_write(node_of(0), REG_GAIN, 8'(mark(point + 1)));
+        ring_settle();
+      end
+      filler_on[0] = 1'b0;
+      while (pending[0])
+        @(posedge clk);
+      period[0] = 2;
+    end
+    finish_traffic(10000);
+    ring_expect(node_of(0), REG_FRAMES, 8'd24, "frames with a phase update");
+  endtask
+
+  // lowest offset not yet covered, 1 to 12
+  function automatic int next_offset(input int covered, input int iteration);
+    for (int offset = 1; offset <= 12; offset++)
+      if (!covered[offset - 1])
+        return offset;
+    return 1 + iteration % 12;
+  endfunction
+
+  // places the filler transfers of channel c so that the hold is due to land offset cycles after one
+  task automatic align_filler(input int c, input longint landing, input int offset);
+    longint transfer;
+    transfer = landing - offset;
+    while (transfer < cycle + 3)
+      transfer += 12;
+    earliest[c] = transfer;
+    fall_armed[c] = 1'b1;
+  endtask
+
+  // the hold's landing moves by a cycle with the phase of ring_clk to clk, so it is predicted from the
+  // earlier hold whose ring edge fell nearest in phase
+  realtime seen_phase [2][32];
+  int      seen_latency [2][32];
+  int      seen_count [2];
+
+  function automatic int predicted_latency(input int k, input realtime phase, input int guess);
+    realtime best;
+    realtime distance;
+    int latency;
+    latency = guess;
+    best = clk_period;
+    for (int index = 0; index < seen_count[k] && index < 32; index++) begin
+      distance = phase > seen_phase[k][index] ? phase - seen_phase[k][index] : seen_phase[k][index] - phase;
+      if (clk_period - distance < distance)
+        distance = clk_period - distance;
+      if (distance < best) begin
+        best = distance;
+        latency = seen_latency[k][index];
+      end
+    end
+    return latency;
+  endfunction
+
+  // ring holds of channels 0 and 3 at each of the 12 cycle offsets of a sample transfer
+  task automatic test_hold();
+    int held [2];
+    int covered [2];
+    int guess [2];
+    int index [2];
+    int taken [2];
+    int offset;
+    int latency;
+    int iteration;
+    int base [2];
+    bit done;
+    held = '{0, 3};
+    covered = '{0, 0};
+    guess = '{21, 39};
+    seen_count = '{0, 0};
+    watchdog_limit = 220000;
+    reset_both();
+    wait_clear();
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+    ring_write(node_of(0), REG_GAIN, 8'(mark(0)));
+    ring_write(node_of(3), REG_GAIN, 8'(mark(1)));
+    for (int k = 0; k < 2; k++) begin
+      period[held[k]] = 12;
+      filler_on[held[k]] = 1'b1;
+    end
+    hold_filler(4'b1001);
+    release_channels(4'b1001, CTRL_RUN_LOOP);
+
+    done = 1'b0;
+    for (iteration = 0; iteration < 21 && !done; iteration++) begin
+      done = covered[0] == 12'hFFF && covered[1] == 12'hFFF;
+
+      // the held filler sample went first; the checked frame follows it
+      report_stop = mark(2 + iteration);
+      for (int k = 0; k < 2; k++) begin
+        period[held[k]] = 2;
+        expect_entries(held[k], ENTRIES_PER_INTERVAL);
+        any_after_stop[held[k]] = 1'b1;
+      end
+      start_frame(4'b1001, 1);
+      wait_stopped(4'b1001, 20000);
+      if (!done) begin
+        for (int k = 0; k < 2; k++) begin
+          period[held[k]] = 1;
+          filler_on[held[k]] = 1'b1;
+        end
+        strobe(1);
+      end
+      wait_entries(4'b1001, 8000);
+      for (int k = 0; k < 2; k++) begin
+        base[k] = entries_taken[held[k]];
+        period[held[k]] = 12;
+      end
+      repeat (16) @(posedge clk);
+      repeat (5) @(negedge ring_clk);
+      for (int k = 0; k < 2; k++)
+        ring_expect(node_of(held[k]), REG_PHASE, phase_memory[2 * iteration + k],
+                    $sformatf("phase after hold frame %0d", iteration));
+      if (done)
+        break;
+
+      // the hold lands while the filler frame drains, so the frame loop holds part of its sums
+      while (entries_taken[0] == base[0] || entries_taken[3] == base[1])
+        @(posedge clk);
+      for (int k = 0; k < 2; k++)
+        sym_ready_mode[held[k]] = READY_RANDOM;
+      ring_write_index(node_of(3), REG_CTRL, CTRL_RUN_LOOP | CTRL_HOLD, index[1]);
+      ring_write_index(node_of(0), REG_CTRL, CTRL_RUN_LOOP | CTRL_HOLD, index[0]);
+      for (int k = 1; k >= 0; k--) begin
+        ring_sent_cycle(index[k], taken[k]);
+        align_filler(held[k], ring_edge_clk[taken[k] % 64]
+                     + predicted_latency(k, ring_edge_phase[taken[k] % 64], guess[k]),
+                     next_offset(covered[k], iteration));
+      end
+      for (int k = 0; k < 2; k++) begin
+        while (fall_armed[held[k]] && cycle < ring_edge_clk[taken[k] % 64] + 200)
+          @(posedge clk);
+        if (fall_armed[held[k]]) begin
+          fail($sformatf("smp_ready of channel %0d did not fall after its hold", held[k]));
+          fall_armed[held[k]] = 1'b0;
+        end
+        expect_held[held[k]] = 1'b1;
+        offset = int'(fall_cycle[held[k]] - fall_last_transfer[held[k]]);
+        if (offset >= 1 && offset <= 12)
+          covered[k][offset - 1] = 1'b1;
+        latency = int'(fall_cycle[held[k]] - ring_edge_clk[taken[k] % 64]);
+        seen_phase[k][seen_count[k] % 32] = ring_edge_phase[taken[k] % 64];
+        seen_latency[k][seen_count[k] % 32] = latency;
+        seen_count[k]++;
+      end
+
+      // no sample is taken in reset; the one on offer is kept for the new stream
+      hold_filler(4'b1001);
+      repeat (8) @(posedge clk);
+      ring_expect(node_of(0), REG_STATUS, STATUS_IN_RESET, "channel 0 in its hold");
+      ring_expect(node_of(3), REG_PHASE, 8'h80, "phase of channel 3 in its hold");
+      for (int k = 0; k < 2; k++) begin
+        expect_held[held[k]] = 1'b0;
+        sym_ready_mode[held[k]] = READY_HIGH;
+        any_after_stop[held[k]] = 1'b0;
+      end
+      ring_write(node_of(3), REG_CTRL, CTRL_RUN_LOOP);
+      ring_write(node_of(0), REG_CTRL, CTRL_RUN_LOOP);
+      ring_settle();
+
+      // the filler frame's bank was released by the holds
+      map_send(BANK_WORDS, BANK_WORDS + 1);
+      map_wait(300);
+    end
+    finish_traffic(10000);
+    for (int k = 0; k < 2; k++)
+      if (covered[k] != 12'hFFF)
+        fail($sformatf("holds of channel %0d landed at offsets %b of 1 to 12 only", held[k], covered[k]));
+    $display("holds: %0d, offsets covered %h %h", iteration, covered[0], covered[1]);
+  endtask
+
+  // rst_n alone and ring_rst_n alone in mid-traffic, with accesses in the first cycle after each
+  task automatic test_resets();
+    longint release_cycle;
+    longint took;
+    int index;
+    int taken;
+    int reports_before;
+    logic [7:0] value;
+    bit passed;
+    watchdog_limit = 120000;
+    reset_both();
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd20);
+    release_channels(4'b1111, CTRL_RUN_LOOP);
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+
+    // a checked frame, then a frame of filler
+    report_stop = mark(0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      array_stop[c] = PRE_SAMPLES;
+      expect_entries(c, 2 * ENTRIES_PER_INTERVAL);
+    end
+    start_frame(4'b1111, 2);
+    wait_stopped(4'b1111, 20000);
+    for (int c = 0; c < CHANNELS; c++)
+      filler_on[c] = 1'b1;
+    strobe(8);
+    repeat (40) @(posedge clk);
+    map_send(2 * BANK_WORDS, 2 * BANK_WORDS + 1);
+    wait_entries(4'b1111, 12000);
+    wait_reports(report_stop, 3000);
+    if (map_next != 2 * BANK_WORDS)
+      fail("a map write to the bank of a running frame was taken");
+
+    // rst_n alone; a strobe, a sample on every channel and a map write in the first cycle after it
+    assert_rst(3.1);
+    repeat (16) @(posedge clk);
+    hold_filler(4'b1111);
+    @(posedge clk);
+    strobe_length = 3'd2;
+    strobe_request = 1'b1;
+    release_rst();
+    release_cycle = cycle;
+    ring_expect(NODE_GLOBAL, REG_TOP_STATUS, 8'h00, "memories still being cleared");
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (last_transfer[c] <= release_cycle && cycle < release_cycle + 200)
+        @(posedge clk);
+      took = last_transfer[c] - release_cycle;
+      $display("channel %0d took its first sample %0d cycles after rst_n", c, took);
+      if (took > 8)
+        fail($sformatf("channel %0d took its first sample %0d cycles after rst_n", c, took));
+    end
+    map_wait(800);
+    took = map_cycle[2 * BANK_WORDS] - release_cycle;
+    $display("the map write held through rst_n was taken %0d cycles after it", took);
+    if (took < 512 || took > 600)
+      fail($sformatf("the map write held through rst_n was taken %0d cycles after it, not after the 512 of the clear", took));
+    wait_clear();
+    map_send(2 * BANK_WORDS + 1, 4 * BANK_WORDS + 1);
+    map_wait(2000);
+
+    // that strobe met logic in reset; the second of two strobes before a sample makes the frame
+    report_stop = mark(1);
+    wait_stopped(4'b1111, 100);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_entries(c, 3 * ENTRIES_PER_INTERVAL);
+    repeat (4) @(posedge clk);
+    strobe(5);
+    repeat (3) @(posedge clk);
+    strobe(1);
+    repeat (5) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++)
+      array_stop[c] += SAMPLES_PER_INTERVAL;
+    start_frame(4'b1111, 2);
+    wait_entries(4'b1111, 20000);
+    wait_reports(report_stop, 3000);
+
+    // one report waits on rng_ready across the ring reset
+    map_send(4 * BANK_WORDS + 1, 6 * BANK_WORDS + 1);
+    map_wait(2000);
+    rng_ready_mode = READY_LOW;
+    report_stop = mark(2);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_entries(c, 2 * ENTRIES_PER_INTERVAL);
+    start_frame(4'b1111, 2);
+    wait_stopped(4'b1111, 20000);
+    for (int c = 0; c < CHANNELS; c++)
+      filler_on[c] = 1'b1;
+    strobe(8);
+    wait_entries(4'b1111, 12000);
+    repeat (300) @(posedge clk);
+    reports_before = reports_received;
+
+    // ring_rst_n alone; the map port goes on, and a packet follows in the first ring cycle after it
+    fork
+      begin
+        assert_ring_rst();
+        repeat (6) @(posedge ring_clk);
+        ring_send(header_of(1'b0, node_of(1), REG_GAIN), 8'h5A, index);
+        release_ring_rst();
+      end
+      begin
+        for (int c = 0; c < CHANNELS; c++)
+          fall_armed[c] = 1'b1;
+        repeat (4) @(posedge clk);
+        for (int c = 0; c < CHANNELS; c++)
+          expect_held[c] = 1'b1;
+        map_send(6 * BANK_WORDS + 1, 6 * BANK_WORDS + 2);
+        map_wait(300);
+      end
+    join
+    for (int c = 0; c < CHANNELS; c++)
+      $display("smp_ready of channel %0d fell at the %0d-th rising clk edge after ring_rst_n", c,
+               fall_cycle[c] - ring_rst_cycle);
+    ring_sent_cycle(index, taken);
+    ring_wait_cycle(taken + 9);
+    passed = ring_out_history[(taken + 7) % 64] === {1'b1, header_of(1'b0, node_of(1), REG_GAIN)}
+             && ring_out_history[(taken + 8) % 64] === {1'b0, 8'h5A};
+    if (passed)
+      $display("the packet in the first ring cycle after ring_rst_n was taken");
+    else
+      $display("the packet in the first ring cycle after ring_rst_n was lost");
+    ring_expect(node_of(1), REG_GAIN, passed ? 8'h5A : 8'h00, "packet in the first cycle after ring_rst_n");
+    ring_expect(NODE_GLOBAL, REG_REPORT_COUNT, 8'h10, "REPORT_COUNT after ring_rst_n");
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_expect(node_of(c), REG_CTRL, CTRL_RESET, "CTRL after ring_rst_n");
+      ring_expect(node_of(c), REG_STATUS, STATUS_HELD, "STATUS after ring_rst_n");
+    end
+    if (reports_received != reports_before)
+      fail("a report was taken while rng_ready was low");
+    rng_ready_mode = READY_HIGH;
+    wait_reports(report_stop, 500);
+
+    // new streams after the ring reset; the tables kept their sums
+    hold_filler(4'b1111);
+    map_send(6 * BANK_WORDS + 2, 8 * BANK_WORDS + 2);
+    map_wait(2000);
+    report_stop = mark(3);
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_entries(c, 2 * ENTRIES_PER_INTERVAL);
+      expect_held[c] = 1'b0;
+    end
+    release_channels(4'b1111, CTRL_RUN_LOOP);
+    start_frame(4'b1111, 2);
+    finish_traffic(20000);
+  endtask
+
+  task automatic check_reset_values();
+    logic [7:0] value;
+    ring_expect(NODE_GLOBAL, REG_ID, 8'h5C, "ID");
+    ring_expect(NODE_GLOBAL, REG_BIST_CTRL, 8'h00, "BIST_CTRL after reset");
+    ring_expect(NODE_GLOBAL, REG_BIST_STATUS, 8'h00, "BIST_STATUS after reset");
+    ring_expect(NODE_GLOBAL, REG_BIST_FAIL0, 8'h00, "BIST_FAIL0 after reset");
+    ring_expect(NODE_GLOBAL, REG_BIST_FAIL1, 8'h00, "BIST_FAIL1 after reset");
+    ring_expect(NODE_GLOBAL, REG_BIST_TESTED0, 8'h00, "BIST_TESTED0 after reset");
+    ring_expect(NODE_GLOBAL, REG_BIST_TESTED1, 8'h00, "BIST_TESTED1 after reset");
+    ring_expect(NODE_GLOBAL, REG_REPORT_COUNT, 8'h10, "REPORT_COUNT after reset");
+    ring_expect(NODE_GLOBAL, 4'd9, 8'h00, "missing global register");
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_expect(node_of(c), REG_CTRL, CTRL_RESET, "CTRL after reset");
+      ring_expect(node_of(c), REG_GAIN, 8'h00, "GAIN after reset");
+      ring_expect(node_of(c), REG_PHASE, 8'h80, "PHASE after reset");
+      ring_expect(node_of(c), REG_STATUS, STATUS_HELD, "STATUS after reset");
+      ring_expect(node_of(c), REG_FRAMES, 8'h00, "FRAMES after reset");
+      ring_expect(node_of(c), 4'd5, 8'h00, "missing channel register");
+    end
+    ring_read_data(3'd5, 4'd0, 8'hA5, value);
+    if (value !== 8'hA5)
+      fail($sformatf("a read of node 5 came back with %h, not unchanged", value));
+    ring_write(NODE_GLOBAL, REG_ID, 8'h00);
+    ring_raw(1'b1, header_of(1'b0, node_of(1), REG_GAIN));
+    ring_raw(1'b1, header_of(1'b0, node_of(0), REG_GAIN));
+    ring_raw(1'b0, 8'h33);
+    ring_settle();
+    ring_expect(NODE_GLOBAL, REG_ID, 8'h5C, "ID after a write");
+    ring_expect(node_of(1), REG_GAIN, 8'h00, "GAIN after a header followed by a header");
+    ring_expect(node_of(0), REG_GAIN, 8'h33, "GAIN written by the second header");
+    ring_write(node_of(0), REG_GAIN, 8'h00);
+  endtask
+
+  // a checked frame of one interval on every channel
+  task automatic checked_frame(input int reports, input int pre);
+    report_stop = reports;
+    for (int c = 0; c < CHANNELS; c++) begin
+      array_stop[c] += pre;
+      expect_entries(c, ENTRIES_PER_INTERVAL);
+    end
+    start_frame(4'b1111, 1);
+    wait_entries(4'b1111, 12000);
+    wait_reports(report_stop, 3000);
+  endtask
+
+  task automatic filler_frame();
+    wait_stopped(4'b1111, 2000);
+    for (int c = 0; c < CHANNELS; c++)
+      filler_on[c] = 1'b1;
+    strobe(8);
+    repeat (200) @(posedge clk);
+  endtask
+
+  // resets at their minimum lengths: together from the run's start state, alone in traffic,
+  // and in each cycle of a ring-to-clk transfer
+  task automatic test_reset_min();
+    int index;
+    int taken;
+    longint target;
+    logic [7:0] value;
+    watchdog_limit = 140000;
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        release_rst();
+      end
+      begin
+        repeat (4) @(posedge ring_clk);
+        release_ring_rst();
+        repeat (4) @(negedge ring_clk);
+      end
+      begin
+        repeat (2) @(posedge clk);
+        checks_on = 1'b1;
+      end
+    join
+    for (int c = 0; c < CHANNELS; c++)
+      expect_held[c] = 1'b1;
+    wait_clear();
+    check_reset_values();
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      period[c] = 2;
+      expect_held[c] = 1'b0;
+    end
+    release_channels(4'b1111, CTRL_RUN_LOOP);
+    checked_frame(mark(0), PRE_SAMPLES);
+
+    // rst_n alone
+    filler_frame();
+    assert_rst(4.4);
+    repeat (8) @(posedge clk);
+    hold_filler(4'b1111);
+    release_rst();
+    wait_clear();
+    map_send(2 * BANK_WORDS, 4 * BANK_WORDS);
+    map_wait(2000);
+    checked_frame(mark(1), 0);
+
+    // ring_rst_n alone
+    filler_frame();
+    fork
+      begin
+        assert_ring_rst();
+        repeat (4) @(posedge ring_clk);
+        release_ring_rst();
+        repeat (4) @(negedge ring_clk);
+      end
+      begin
+        repeat (4) @(posedge clk);
+        for (int c = 0; c < CHANNELS; c++)
+          expect_held[c] = 1'b1;
+      end
+    join
+    ring_expect(node_of(0), REG_CTRL, CTRL_RESET, "CTRL after ring_rst_n");
+    hold_filler(4'b1111);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_held[c] = 1'b0;
+    release_channels(4'b1111, CTRL_RUN_LOOP);
+    checked_frame(mark(2), 0);
+
+    // channel holds of about 2 ring cycles, the shortest that a hold and a release packet allow
+    filler_frame();
+    for (int c = 0; c < CHANNELS; c++) begin
+      fall_armed[c] = 1'b1;
+      ring_write(node_of(c), REG_CTRL, CTRL_RUN_LOOP | CTRL_HOLD);
+      ring_write(node_of(c), REG_CTRL, CTRL_RUN_LOOP);
+    end
+    ring_settle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (fall_armed[c])
+        fail($sformatf("smp_ready of channel %0d did not fall in a short hold", c));
+      fall_armed[c] = 1'b0;
+      filler_on[c] = 1'b0;
+    end
+    checked_frame(mark(3), PRE_SAMPLES);
+
+    // rst_n in each cycle of a CTRL transfer of channel 1, which alternates between run and hold
+    release_channels(4'b1101, CTRL_RESET);
+    for (int step = 0; step < 36; step++) begin
+      value = step[0] ? CTRL_RESET : CTRL_RUN;
+      ring_write_index(node_of(1), REG_CTRL, value, index);
+      ring_sent_cycle(index, taken);
+      target = ring_edge_clk[taken % 64] + 6 + step;
+      while (cycle < target)
+        @(posedge clk);
+      #(1.7);
+      rst_n = 1'b0;
+      rst_low_since = cycle;
+      repeat (8) @(posedge clk);
+      release_rst();
+      ring_settle();
+      repeat (8) @(posedge clk);
+      if (smp_ready[1] !== (value == CTRL_RUN))
+        fail($sformatf("channel 1 after rst_n %0d cycles into a CTRL transfer: smp_ready %b with CTRL %h",
+                       step, smp_ready[1], value));
+    end
+
+    // ring_rst_n in each cycle of a CTRL transfer that releases channel 1
+    for (int step = 0; step < 36; step++) begin
+      expect_held[1] = 1'b0;
+      ring_write_index(node_of(1), REG_CTRL, CTRL_RUN, index);
+      ring_sent_cycle(index, taken);
+      target = ring_edge_clk[taken % 64] + 6 + step;
+      while (cycle < target)
+        @(posedge clk);
+      fork
+        begin
+          #(1.3);
+          ring_rst_n = 1'b0;
+          ring_latency_errors_on = 1'b0;
+          repeat (4) @(posedge ring_clk);
+          release_ring_rst();
+          repeat (4) @(negedge ring_clk);
+        end
+        begin
+          repeat (4) @(posedge clk);
+          for (int c = 0; c < CHANNELS; c++)
+            expect_held[c] = 1'b1;
+        end
+      join
+    end
+
+    for (int c = 0; c < CHANNELS; c++)
+      expect_held[c] = 1'b0;
+    wait_clear();
+    map_send(4 * BANK_WORDS, 6 * BANK_WORDS);
+    map_wait(2000);
+    release_channels(4'b1111, CTRL_RUN_LOOP);
+    checked_frame(mark(4), PRE_SAMPLES);
+    finish_traffic(3000);
+  endtask
+
+  // reports and then channel 0 symbols held off until the sample ports push back
+  bit stalls_done;
+
+  task automatic stall_schedule();
+    longint start;
+    fork
+      begin
+        wait (strobes_sent >= 2);
+        for (int c = 0; c < CHANNELS; c++)
+          ready_seen_low[c] = 1'b0;
+        rng_ready_mode = READY_LOW;
+        start = cycle;
+        while (!(ready_seen_low[0] && ready_seen_low[2] && ready_seen_low[3]) && cycle - start < 30000)
+          @(posedge clk);
+        if (!(ready_seen_low[0] && ready_seen_low[2] && ready_seen_low[3]))
+          fail("smp_ready did not fall on every channel while rng_ready was low");
+        repeat (500) @(posedge clk);
+        rng_ready_mode = READY_HIGH;
+      end
+      begin
+        wait (strobes_sent >= 5);
+        sym_ready_mode[3] = READY_LOW;
+        repeat (4000) @(posedge clk);
+        sym_ready_mode[3] = READY_HIGH;
+      end
+    join
+    wait (strobes_sent >= 7);
+    ready_seen_low[0] = 1'b0;
+    sym_ready_mode[0] = READY_LOW;
+    start = cycle;
+    while (!ready_seen_low[0] && cycle - start < 30000)
+      @(posedge clk);
+    if (!ready_seen_low[0])
+      fail("smp_ready of channel 0 did not fall while its sym_ready was low");
+    repeat (500) @(posedge clk);
+    sym_ready_mode[0] = READY_HIGH;
+    stalls_done = 1'b1;
+  endtask
+
+  // long backpressure on sym_ready and rng_ready, then a map load during lookups with a gap before the next frame
+  task automatic test_backpressure();
+    longint last_entry;
+    watchdog_limit = 180000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd6);
+    release_channels(4'b1111, CTRL_RUN_LOOP);
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+
+    report_stop = counts[COUNT_REPORTS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      period[c] = c == 1 ? 1 : 0;
+      array_stop[c] = PRE_SAMPLES;
+      expect_entries(c, counts[COUNT_ENTRIES + c]);
+    end
+    sym_ready_mode[1] = READY_RANDOM;
+    stalls_done = 1'b0;
+    fork
+      stall_schedule();
+    join_none
+    for (int frame = 0; frame < 10; frame++)
+      start_frame(4'b1111, 1);
+    wait (stalls_done);
+
+    // frame 10's grants go to bank 0 while frame 9 is looked up in bank 1; a write to bank 1 waits
+    wait_stopped(4'b1111, 40000);
+    while (entry_next[0] <= 9 * ENTRIES_PER_INTERVAL)
+      @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++)
+      sym_ready_mode[c] = READY_SPARSE;
+    map_send(2 * BANK_WORDS, 3 * BANK_WORDS);
+    map_wait(3000);
+    map_send(3 * BANK_WORDS, 3 * BANK_WORDS + 1);
+    wait_entry_count(4'b1111, 10 * ENTRIES_PER_INTERVAL, 20000);
+    sym_ready_mode[0] = READY_HIGH;
+    sym_ready_mode[1] = READY_RANDOM;
+    sym_ready_mode[2] = READY_HIGH;
+    sym_ready_mode[3] = READY_HIGH;
+    map_wait(2000);
+    last_entry = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (entry_cycle[c * ENTRY_DEPTH + 10 * ENTRIES_PER_INTERVAL - 1] > last_entry)
+        last_entry = entry_cycle[c * ENTRY_DEPTH + 10 * ENTRIES_PER_INTERVAL - 1];
+      if (map_cycle[3 * BANK_WORDS] < entry_cycle[c * ENTRY_DEPTH + 10 * ENTRIES_PER_INTERVAL - 9])
+        fail($sformatf("a map write to bank 1 was taken while channel %0d still sent frame 9", c));
+    end
+    if (map_cycle[2 * BANK_WORDS] > last_entry)
+      fail("no write to the free bank was taken while frame 9 was being looked up");
+
+    start_frame(4'b1111, 1);
+    start_frame(4'b1111, 1);
+    finish_traffic(20000);
+  endtask
+
+  task automatic bist_run(input logic [7:0] tested0, input logic [7:0] tested1);
+    logic [7:0] status;
+    longint start;
+    bit busy_seen;
+    ring_write(NODE_GLOBAL, REG_BIST_CTRL, 8'h01);
+    ring_settle();
+    busy_seen = 1'b0;
+    start = cycle;
+    do begin
+      repeat (400) @(posedge clk);
+      ring_read(NODE_GLOBAL, REG_BIST_STATUS, status);
+      busy_seen |= status[1];
+      if (cycle - start > 30000) begin
+        fail("the BIST did not finish within 30000 cycles");
+        break;
+      end
+    end while (status[0] !== 1'b1);
+    $display("BIST finished after about %0d cycles", cycle - start);
+    if (!busy_seen)
+      fail("BIST_STATUS never showed busy");
+    ring_expect(NODE_GLOBAL, REG_BIST_STATUS, 8'h05, "BIST_STATUS after the run");
+    ring_expect(NODE_GLOBAL, REG_BIST_CTRL, 8'h00, "BIST_CTRL after the run");
+    ring_expect(NODE_GLOBAL, REG_BIST_FAIL0, 8'h00, "BIST_FAIL0");
+    ring_expect(NODE_GLOBAL, REG_BIST_FAIL1, 8'h00, "BIST_FAIL1");
+    ring_expect(NODE_GLOBAL, REG_BIST_TESTED0, tested0, "BIST_TESTED0");
+    ring_expect(NODE_GLOBAL, REG_BIST_TESTED1, tested1, "BIST_TESTED1");
+  endtask
+
+  task automatic power_up_in_order(input int c, input logic [7:0] ctrl);
+    ring_write(node_of(c), REG_CTRL, CTRL_RESET);
+    ring_settle();
+    repeat (4) @(posedge clk);
+    ring_write(node_of(c), REG_CTRL, CTRL_RUN | CTRL_HOLD);
+    ring_settle();
+    ring_expect(node_of(c), REG_STATUS, STATUS_IN_RESET, "isolation removed, reset held");
+    expect_held[c] = 1'b0;
+    ring_write(node_of(c), REG_CTRL, ctrl);
+    ring_settle();
+    repeat (4) @(posedge clk);
+    if (smp_ready[c] !== 1'b1)
+      fail($sformatf("channel %0d does not take samples after its power-up", c));
+  endtask
+
+  task automatic power_down_in_order(input int c, input logic [7:0] ctrl);
+    ring_write(node_of(c), REG_CTRL, ctrl | CTRL_HOLD);
+    ring_settle();
+    expect_held[c] = 1'b1;
+    ring_expect(node_of(c), REG_STATUS, STATUS_IN_RESET, "held before isolation");
+    ring_write(node_of(c), REG_CTRL, ctrl | CTRL_HOLD | CTRL_ISOLATE);
+    ring_write(node_of(c), REG_CTRL, (ctrl | CTRL_HOLD | CTRL_ISOLATE) & ~CTRL_CLOCK_ON);
+    ring_write(node_of(c), REG_CTRL, (ctrl | CTRL_HOLD | CTRL_ISOLATE) & ~(CTRL_CLOCK_ON | CTRL_POWERED));
+    ring_settle();
+    ring_expect(node_of(c), REG_STATUS, STATUS_HELD, "powered down");
+  endtask
+
+  // channel power-down and power-up through the ring, and the chanoff state with the top running
+  task automatic test_power();
+    watchdog_limit = 100000;
+    reset_both();
+    for (int c = 0; c < CHANNELS; c++)
+      expect_held[c] = 1'b1;
+    wait_clear();
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+
+    power_up_in_order(0, CTRL_RUN);
+    power_up_in_order(3, CTRL_RUN_LOOP);
+    // hold cleared before isolation, which the channel control puts back in order
+    ring_write(node_of(1), REG_CTRL, CTRL_RUN | CTRL_ISOLATE);
+    ring_settle();
+    ring_expect(node_of(1), REG_STATUS, STATUS_HELD, "hold cleared while isolated");
+    expect_held[1] = 1'b0;
+    ring_write(node_of(1), REG_CTRL, CTRL_RUN);
+    // hold and isolation cleared in one write
+    expect_held[2] = 1'b0;
+    ring_write(node_of(2), REG_CTRL, CTRL_RUN);
+    ring_settle();
+    for (int c = 0; c < CHANNELS; c++)
+      ring_expect(node_of(c), REG_STATUS, 8'h00, "running after power-up");
+
+    report_stop = mark(0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      array_stop[c] = PRE_SAMPLES;
+      period[c] = 2;
+      expect_entries(c, 2 * ENTRIES_PER_INTERVAL);
+    end
+    start_frame(4'b1111, 2);
+    wait_entries(4'b1111, 20000);
+    wait_reports(report_stop, 3000);
+
+    power_down_in_order(0, CTRL_RUN);
+    power_down_in_order(3, CTRL_RUN_LOOP);
+    // isolation set with hold at 0: the channel control resets first
+    ring_write(node_of(1), REG_CTRL, CTRL_RUN | CTRL_ISOLATE);
+    ring_settle();
+    expect_held[1] = 1'b1;
+    ring_expect(node_of(1), REG_STATUS, STATUS_HELD, "isolated with hold at 0");
+    ring_write(node_of(1), REG_CTRL, CTRL_HOLD | CTRL_ISOLATE);
+    // everything in one write
+    ring_write(node_of(2), REG_CTRL, CTRL_HOLD | CTRL_ISOLATE);
+    ring_settle();
+    expect_held[2] = 1'b1;
+    for (int c = 0; c < CHANNELS; c++)
+      ring_expect(node_of(c), REG_STATUS, STATUS_HELD, "chanoff");
+
+    // chanoff: map loads, strobes and a BIST of the top's macros go on
+    map_send(2 * BANK_WORDS, 3 * BANK_WORDS);
+    map_wait(1000);
+    strobe(1);
+    repeat (20) @(posedge clk);
+    strobe(2);
+    bist_run(8'h00, 8'h70);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_expect(node_of(c), REG_STATUS, STATUS_HELD, "chanoff after the BIST");
+      ring_expect(node_of(c), REG_PHASE, 8'h80, "phase in chanoff");
+    end
+
+    // the BIST left the memories without valid data; rst_n clears them
+    assert_rst(2.7);
+    repeat (16) @(posedge clk);
+    release_rst();
+    wait_clear();
+    map_send(3 * BANK_WORDS, 5 * BANK_WORDS);
+    map_wait(2000);
+
+    for (int c = 0; c < CHANNELS; c++)
+      power_up_in_order(c, c == 3 ? CTRL_RUN_LOOP : CTRL_RUN);
+    report_stop = mark(1);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_entries(c, 2 * ENTRIES_PER_INTERVAL);
+    for (int c = 0; c < CHANNELS; c++)
+      array_stop[c] += PRE_SAMPLES;
+    start_frame(4'b1111, 2);
+    finish_traffic(20000);
+  endtask
+
+  // BIST of every macro right after both resets, then a BIST started during traffic
+  task automatic test_bist();
+    longint start;
+    longint asked;
+    longint busy_asked;
+    logic [7:0] status;
+    watchdog_limit = 80000;
+    reset_both();
+    for (int c = 0; c < CHANNELS; c++)
+      expect_held[c] = 1'b1;
+    bist_run(8'hFF, 8'h7F);
+    for (int c = 0; c < CHANNELS; c++)
+      ring_expect(node_of(c), REG_STATUS, STATUS_HELD, "back in the CTRL state after the BIST");
+
+    // the BIST left the memories without valid data; rst_n clears them
+    assert_rst(3.3);
+    repeat (16) @(posedge clk);
+    release_rst();
+    wait_clear();
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_held[c] = 1'b0;
+      period[c] = 2;
+    end
+    release_channels(4'b1111, CTRL_RUN_LOOP);
+    checked_frame(mark(0), PRE_SAMPLES);
+
+    // a BIST during a frame of filler: channels held for its run, map writes paused
+    filler_frame();
+    for (int c = 0; c < CHANNELS; c++)
+      fall_armed[c] = 1'b1;
+    ring_write(NODE_GLOBAL, REG_BIST_CTRL, 8'h01);
+    ring_settle();
+    start = cycle;
+    while ((fall_armed[0] || fall_armed[1] || fall_armed[2] || fall_armed[3]) && cycle - start < 100)
+      @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (fall_armed[c])
+        fail($sformatf("channel %0d went on taking samples after the BIST started", c));
+      fall_armed[c] = 1'b0;
+      rise_armed[c] = 1'b1;
+    end
+    map_send(2 * BANK_WORDS, 2 * BANK_WORDS + 1);
+    busy_asked = start;
+    do begin
+      repeat (400) @(posedge clk);
+      asked = cycle;
+      ring_read(NODE_GLOBAL, REG_BIST_STATUS, status);
+      if (status[1] === 1'b1) begin
+        busy_asked = asked;
+        if (map_next != 2 * BANK_WORDS)
+          fail("a map write was taken while the BIST ran");
+      end
+      if (cycle - start > 30000) begin
+        fail("the BIST did not finish within 30000 cycles");
+        break;
+      end
+    end while (status[0] !== 1'b1);
+    for (int c = 0; c < CHANNELS; c++)
+      if (!rise_armed[c] && rise_cycle[c] < busy_asked)
+        fail($sformatf("channel %0d took samples again while the BIST still ran", c));
+    ring_expect(NODE_GLOBAL, REG_BIST_STATUS, 8'h05, "BIST_STATUS after a run during traffic");
+    ring_expect(NODE_GLOBAL, REG_BIST_TESTED0, 8'hFF, "BIST_TESTED0 after a run during traffic");
+    ring_expect(NODE_GLOBAL, REG_BIST_TESTED1, 8'h7F, "BIST_TESTED1 after a run during traffic");
+    map_wait(400);
+
+    // the channels return to their CTRL state, running, and take filler again
+    start = cycle;
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (last_transfer[c] <= start && cycle - start < 200)
+        @(posedge clk);
+      if (last_transfer[c] <= start)
+        fail($sformatf("channel %0d took no sample after the BIST", c));
+      filler_on[c] = 1'b0;
+    end
+    assert_rst(1.9);
+    repeat (16) @(posedge clk);
+    release_rst();
+    wait_clear();
+    map_send(2 * BANK_WORDS + 1, 4 * BANK_WORDS + 1);
+    map_wait(2000);
+    checked_frame(mark(1), PRE_SAMPLES);
+    finish_traffic(3000);
+  endtask
+
+  // test selection
+
+  initial begin
+    cycle = 0;
+    ring_cycle = 0;
+    clk_rise_time = 0.0;
+    error_count = 0;
+    watchdog_limit = 1000;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    smp_valid = '0;
+    smp_i = '0;
+    smp_q = '0;
+    mac_map_valid = 1'b0;
+    mac_map_data = '0;
+    mac_frame = 1'b0;
+    mac_frame_len = '0;
+    rng_ready = 1'b0;
+    sym_ready = '0;
+    ring_in_data = '0;
+    ring_in_frame = 1'b0;
+    checks_on = 1'b0;
+    steady_checks_on = 1'b0;
+    smp_decided = '0;
+    sym_decided = '0;
+    rng_decided = 1'b0;
+    map_decided = 1'b0;
+    sym_offered = '0;
+    rng_offered = 1'b0;
+    rng_offer = '0;
+    stalls_done = 1'b0;
+    rst_low_since = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      array_next[c] = 0;
+      array_stop[c] = 0;
+      filler_on[c] = 1'b0;
+      period[c] = 0;
+      earliest[c] = 0;
+      pending[c] = 1'b0;
+      pending_filler[c] = 1'b0;
+      long_gap[c] = 1'b0;
+      last_transfer[c] = 0;
+      offered[c] = '0;
+      ready_seen_low[c] = 1'b0;
+      check_mode[c] = CHECK_NONE;
+      entry_next[c] = 0;
+      entry_stop[c] = 0;
+      sym_ready_mode[c] = READY_HIGH;
+      entries_taken[c] = 0;
+      expect_held[c] = 1'b0;
+      sym_offer[c] = '0;
+      any_after_stop[c] = 1'b0;
+      fall_armed[c] = 1'b0;
+      fall_cycle[c] = 0;
+      fall_last_transfer[c] = 0;
+      rise_armed[c] = 1'b0;
+      rise_cycle[c] = 0;
+    end
+    for (int index = 0; index < REPORT_DEPTH; index++)
+      report_matched[index] = 1'b0;
+    report_stop = 0;
+    reports_received = 0;
+    rng_ready_mode = READY_HIGH;
+    map_next = 0;
+    map_stop = 0;
+    map_pending = 1'b0;
+    strobe_request = 1'b0;
+    strobe_length = '0;
+    strobes_sent = 0;
+    ring_head = 0;
+    ring_tail = 0;
+    ring_check_from = 1 << 30;
+    ring_latency_errors_on = 1'b0;
+
+    show_entries = $test$plusargs("show_entries");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    // reset_min starts in both resets from time 0; the others assert them later
+    rst_n = test_name != "reset_min";
+    ring_rst_n = test_name != "reset_min";
+    load_case(test_name);
+    $display("test %s", test_name);
+    case (test_name)
+      "workload": test_workload();
+      "frames": test_frames();
+      "sweep": test_sweep();
+      "hold": test_hold();
+      "resets": test_resets();
+      "reset_min": test_reset_min();
+      "backpressure": test_backpressure();
+      "power": test_power();
+      "bist": test_bist();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+    $finish;
+  end
+
+endmodule
