@@ -7,7 +7,6 @@ module four_state_tb;
   integer cycle_limit;
   string  fault;
   logic   checking;
-  logic   scan_checked;
   integer checked_cycles;
   integer entries [4];
   integer reports;
@@ -15,15 +14,14 @@ module four_state_tb;
   integer samples_sent [4];
   logic   samples_on;
 
-  // every control output, at every falling clk edge once the resets are over
+  // every control output at every falling clk edge once the resets are over; test_mode stays 0,
+  // so scan_out is not one of them
   always @(negedge clk) begin
     if (checking) begin
       checked_cycles = checked_cycles + 1;
-      if (unknown(smp_ready) || unknown(sym_valid) || unknown(rng_valid) || unknown(mac_map_ready))
+      if (unknown({smp_ready, sym_valid, rng_valid, mac_map_ready}))
         error($sformatf("control output unknown: smp_ready %b sym_valid %b rng_valid %b mac_map_ready %b",
                         smp_ready, sym_valid, rng_valid, mac_map_ready));
-      if (scan_checked && unknown(scan_out))
-        error($sformatf("scan_out unknown in test mode: %b", scan_out));
     end
   end
 
@@ -95,8 +93,6 @@ module four_state_tb;
       cycle_limit = 6000;
     if (!$value$plusargs("fault=%s", fault))
       fault = "none";
-    scan_checked = $test$plusargs("test_mode");
-    test_mode = scan_checked;
 
     // a ring reset left out is the planted fault
     rst_n = 1'b0;

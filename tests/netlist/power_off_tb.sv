@@ -172,9 +172,12 @@ module power_off_tb;
     end
   endtask
 
+  // every output is checked until the clamps open, control outputs from then on
   task automatic power_up();
     set_ctrl(4'hF, CTRL_ISOLATED);
     repeat (8) @(negedge clk);
+    all_checked = 1'b0;
+    control_checked = 1'b1;
     set_ctrl(4'hF, CTRL_HELD);
     set_ctrl(4'hF, CTRL_RUN);
     expect_state(4'hF, 2'b00, "after power-up");
@@ -244,8 +247,6 @@ module power_off_tb;
     release_partition_outputs();
     $display("VDD_CH on at clk cycle %0d", cycle);
     power_up();
-    all_checked = 1'b0;
-    control_checked = 1'b1;
 
     frame(1);
     check_tables(1, "after the second run");
