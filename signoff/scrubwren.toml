@@ -39,3 +39,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chains are stitched by the flow after global placement"
+
+# every other port, clocks and resets among them
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20

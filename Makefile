@@ -1,0 +1,112 @@
+PROJECT_ROOT := $(CURDIR)
+BUILD := $(PROJECT_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+# eight threads in total, so that runs repeat exactly
+NUM_CORES ?= 8
+
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	PROJECT_ROOT=$(PROJECT_ROOT) \
+	NUM_CORES=$(NUM_CORES) \
+	RTL_FILES="$(RTL_FILES)"
+
+# each level's results, reports, logs and objects lie in build/LEVEL
+level = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports \
+	LOG_DIR=$(BUILD)/$(1)/logs OBJECTS_DIR=$(BUILD)/$(1)/objects
+CHANNEL = $(call level,channel)
+SCRUBWREN = $(call level,scrubwren)
+
+CHANNEL_RESULTS = $(BUILD)/channel/results
+SCRUBWREN_RESULTS = $(BUILD)/scrubwren/results
+CHANNEL_VIEWS = $(BUILD)/channel/views
+
+# the stock flow does not follow its hook scripts, so a stage whose scripts changed is cleared first
+CHANNEL_SCRIPTS = $(wildcard flow/lib/* flow/channel/* constraints/channel/*)
+SCRUBWREN_SCRIPTS = $(wildcard flow/lib/* flow/scrubwren/* constraints/scrubwren/*)
+changed = $(shell find $(1) -newer $(2) 2>/dev/null | head -1)$(if $(wildcard $(2)),,missing)
+
+.PHONY: synth-channel floorplan-channel place-channel abstract-channel check-channel eco-channel
+.PHONY: synth-scrubwren floorplan-scrubwren place-scrubwren check-scrubwren eco-scrubwren
+.PHONY: ci ci-flow clean-channel clean-scrubwren
+
+# channel partition
+synth-channel:
+	$(CHANNEL) synth
+	cp -p $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_RESULTS)/1_synth.v
+	@echo "channel: $$(grep -c '^ *sg13g2_' $(CHANNEL_RESULTS)/1_2_yosys.v) cells at synthesis, \
+	$$(grep -c '^ *sg13g2_buf_' $(CHANNEL_RESULTS)/1_2_yosys.v) of them buffers from abc"
+
+floorplan-channel: synth-channel
+	$(if $(call changed,$(CHANNEL_SCRIPTS),$(CHANNEL_RESULTS)/2_floorplan.odb),$(CHANNEL) clean_floorplan clean_place)
+	$(CHANNEL) floorplan
+
+place-channel: floorplan-channel
+	$(if $(call changed,$(CHANNEL_SCRIPTS),$(CHANNEL_RESULTS)/3_place.odb),$(CHANNEL) clean_place)
+	$(CHANNEL) place
+
+# placement-stage views of the partition for the top, one corner a session, each library named for its corner
+abstract-channel: place-channel
+	$(MAKE) $(CHANNEL_VIEWS)/channel.lef
+
+$(CHANNEL_VIEWS)/channel.lef: $(CHANNEL_RESULTS)/3_place.odb
+	mkdir -p $(CHANNEL_VIEWS)
+	for corner in slow typ fast; do \
+	  $(CHANNEL) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	  sed "1s/^library (channel)/library (channel_$$corner)/" $(CHANNEL_RESULTS)/channel_$$corner.lib \
+	    > $(CHANNEL_VIEWS)/channel_$$corner.lib; \
+	done
+	cp $(CHANNEL_RESULTS)/channel.lef $@
+
+check-channel:
+	$(PYTHON) scripts/check_floorplan.py channel $(BUILD)/channel
+	for mode in func shift; do \
+	  $(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/check_placed.tcl RUN_LOG_NAME_STEM=check_$$mode MODE=$$mode || exit 1; \
+	done
+
+eco-channel:
+	$(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_round.tcl RUN_LOG_NAME_STEM=6_eco
+
+# top level, on the partition's views
+synth-scrubwren: abstract-channel
+	$(SCRUBWREN) synth
+	cp -p $(SCRUBWREN_RESULTS)/1_2_yosys.v $(SCRUBWREN_RESULTS)/1_synth.v
+	@echo "scrubwren: $$(grep -c '^ *sg13g2_' $(SCRUBWREN_RESULTS)/1_2_yosys.v) cells at synthesis, \
+	$$(grep -c '^ *sg13g2_buf_' $(SCRUBWREN_RESULTS)/1_2_yosys.v) of them buffers from abc"
+
+floorplan-scrubwren: synth-scrubwren
+	$(if $(call changed,$(SCRUBWREN_SCRIPTS) $(CHANNEL_VIEWS)/channel.lef,$(SCRUBWREN_RESULTS)/2_floorplan.odb),$(SCRUBWREN) clean_floorplan clean_place)
+	$(SCRUBWREN) floorplan
+
+place-scrubwren: floorplan-scrubwren
+	$(if $(call changed,$(SCRUBWREN_SCRIPTS),$(SCRUBWREN_RESULTS)/3_place.odb),$(SCRUBWREN) clean_place)
+	$(SCRUBWREN) place
+
+check-scrubwren:
+	$(PYTHON) scripts/check_floorplan.py scrubwren $(BUILD)/scrubwren
+	for mode in func chanoff shift; do \
+	  $(SCRUBWREN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/check_placed.tcl RUN_LOG_NAME_STEM=check_$$mode MODE=$$mode || exit 1; \
+	done
+
+eco-scrubwren:
+	$(SCRUBWREN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_round.tcl RUN_LOG_NAME_STEM=6_eco
+
+# the partition through placement with its floorplan, scan and constraint checks
+ci-flow: place-channel
+	$(MAKE) check-channel
+
+# what CI runs: that flow, the top placed on the partition's views, and sign-off's early checks on both;
+# the top is placed because its own scan chains, which its constraints name, exist only from then on
+ci: ci-flow place-scrubwren
+	signoff run signoff/channel.toml --early $(CHANNEL_RESULTS)/3_place.odb
+	signoff run signoff/scrubwren.toml --early $(SCRUBWREN_RESULTS)/3_place.odb
+
+clean-channel:
+	rm -rf $(BUILD)/channel
+
+clean-scrubwren:
+	rm -rf $(BUILD)/scrubwren

@@ -1,0 +1,24 @@
+# corners: slow for setup, fast for hold
+export CORNERS = slow fast
+export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_REPEATABLE_BUILD = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8490
+# the area script maps for delay and gives the faster netlist on this kit
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export MAKE_TRACKS = $(FLOW_LIB)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05

@@ -1,0 +1,48 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = scrubwren
+export DESIGN_NICKNAME = scrubwren
+
+export LEVEL_DIR = $(PROJECT_ROOT)/flow/scrubwren
+export FLOW_LIB = $(PROJECT_ROOT)/flow/lib
+
+# sources and constraints
+# the partition enters as its abstract, so its own module is left out of the sources
+export VERILOG_FILES = $(filter-out %/channel.sv,$(RTL_FILES))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/scrubwren/flow.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# memories and the hardened partition, whose views come from its own run
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+CHANNEL_VIEWS = $(PROJECT_ROOT)/build/channel/views
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(CHANNEL_VIEWS)/channel.lef
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) $(CHANNEL_VIEWS)/channel_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CHANNEL_VIEWS)/channel_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) $(CHANNEL_VIEWS)/channel_typ.lib
+# the chip buffer's view lets the partition's sources, which the top reads too, elaborate
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+include $(FLOW_LIB)/settings.mk
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_replace.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/spines.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
+
+# clock tree
+export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+
+# power
+export PWR_NETS_VOLTAGES = VDD 1.2 VDD_CH 1.2
+export GND_NETS_VOLTAGES = VSS 0.0
