@@ -32,7 +32,7 @@ changed = $(shell find $(1) -newer $(2) 2>/dev/null | head -1)$(if $(wildcard $(
 
 .PHONY: synth-channel floorplan-channel place-channel abstract-channel check-channel eco-channel
 .PHONY: synth-scrubwren floorplan-scrubwren place-scrubwren check-scrubwren eco-scrubwren
-.PHONY: ci ci-flow clean-channel clean-scrubwren
+.PHONY: ci ci-flow ci-function test-lanes20 clean-channel clean-scrubwren
 
 # channel partition
 synth-channel:
@@ -99,11 +99,23 @@ eco-scrubwren:
 ci-flow: place-channel
 	$(MAKE) check-channel
 
-# what CI runs: that flow, the top placed on the partition's views, and sign-off's early checks on both;
+# what CI runs: the bench, mutants and coverage at both levels, the partition through placement with its
+# checks, the top placed on the partition's views, and sign-off's early checks on both placed levels;
 # the top is placed because its own scan chains, which its constraints name, exist only from then on
-ci: ci-flow place-scrubwren
-	signoff run signoff/channel.toml --early $(CHANNEL_RESULTS)/3_place.odb
-	signoff run signoff/scrubwren.toml --early $(SCRUBWREN_RESULTS)/3_place.odb
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+
+ci-function:
+	signoff run signoff/channel.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/channel -j $(NUM_CORES)
+	signoff run signoff/scrubwren.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/scrubwren -j $(NUM_CORES)
+
+ci: ci-function test-lanes20 ci-flow place-scrubwren
+	$(MAKE) check-scrubwren
+	signoff run signoff/channel.toml --early $(CHANNEL_RESULTS)/3_place.odb --out $(BUILD)/ci/channel.early
+	signoff run signoff/scrubwren.toml --early $(SCRUBWREN_RESULTS)/3_place.odb --out $(BUILD)/ci/scrubwren.early
+
+# the workload at the smallest lane count, which the bench cannot set itself
+test-lanes20:
+	$(PYTHON) tb/run_bench.py --lanes 20 +test=workload
 
 clean-channel:
 	rm -rf $(BUILD)/channel
