@@ -7,7 +7,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_REPEATABLE_BUILD = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8490
-# the area script maps for delay and gives the faster netlist on this kit
+# the area script gives the smaller netlist, and the partition meets timing with it
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 

@@ -25,6 +25,10 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_2
 
 include $(FLOW_LIB)/settings.mk
 
+# the frame loops' dividers need the speed script: with the area script abc maps their
+# prefix adders into ripple carries and the top misses by 4 ns at placement
+export ABC_AREA = 0
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_replace.tcl

@@ -1,0 +1,71 @@
+Runs
+====
+
+Every implementation run, newest last. Slack is setup at the slow corner (1.08 V, 125 C) with 5% derate and 0.24 ns of uncertainty, as the flow's placement stage estimates it. Cells are counted at synthesis without the buffers that abc inserts. A dash is a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - P1
+     - channel
+     - 70bdbd4
+     - placement
+     - +0.32
+     - 0
+     - -
+     - -
+     - -
+     - 18,472
+     - core 1,034.9 x 1,258.7 um, 61.2% placed
+   * - P2
+     - channel
+     - 70bdbd4
+     - synthesis, ``LANES`` 20, 22, 26
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19,051, 20,126, 22,499
+     - -
+   * - P3
+     - scrubwren
+     - efce0e4
+     - placement, area script
+     - -4.11
+     - -307.3
+     - -
+     - -
+     - -
+     - 24,132
+     - block 4,301.3 x 1,614.1 um, strip 321.3 um, 59.1% of the strip placed
+   * - P4
+     - scrubwren
+     - efce0e4
+     - placement, speed script
+     - -0.54
+     - -8.1
+     - -
+     - -
+     - -
+     - 24,791
+     - as P3
+
+Records
+-------
+
+.. toctree::
+
+   lanes
+   frame_loop_divider
