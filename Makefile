@@ -30,7 +30,18 @@ CHANNEL_SCRIPTS = $(wildcard flow/lib/* flow/channel/* constraints/channel/*)
 SCRUBWREN_SCRIPTS = $(wildcard flow/lib/* flow/scrubwren/* constraints/scrubwren/*)
 changed = $(shell find $(1) -newer $(2) 2>/dev/null | head -1)$(if $(wildcard $(2)),,missing)
 
+# hook scripts that only later stages read, so that editing them leaves the earlier stages standing
+CTS_SCRIPTS = $(wildcard flow/*/tree.tcl flow/*/clock.tcl) flow/lib/memory_clocks.tcl
+ROUTE_SCRIPTS = flow/lib/global_route.tcl flow/lib/antenna_margin.tcl flow/lib/fill.tcl flow/lib/antenna_route.tcl
+REPAIR_SCRIPTS = flow/lib/extract.tcl flow/lib/route_repair.tcl
+VIEWS_SCRIPTS = flow/lib/views.tcl
+up_to_place = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(REPAIR_SCRIPTS) $(VIEWS_SCRIPTS),$(1))
+up_to_cts = $(filter-out $(ROUTE_SCRIPTS) $(REPAIR_SCRIPTS) $(VIEWS_SCRIPTS),$(1))
+up_to_route = $(filter-out $(REPAIR_SCRIPTS) $(VIEWS_SCRIPTS),$(1))
+up_to_final = $(filter-out $(VIEWS_SCRIPTS),$(1))
+
 .PHONY: synth-channel floorplan-channel place-channel abstract-channel check-channel eco-channel
+.PHONY: cts-channel grt-channel route-channel final-channel views-channel
 .PHONY: synth-scrubwren floorplan-scrubwren place-scrubwren check-scrubwren eco-scrubwren
 .PHONY: ci ci-flow ci-function test-lanes20 clean-channel clean-scrubwren
 
@@ -42,25 +53,61 @@ synth-channel:
 	$$(grep -c '^ *sg13g2_buf_' $(CHANNEL_RESULTS)/1_2_yosys.v) of them buffers from abc"
 
 floorplan-channel: synth-channel
-	$(if $(call changed,$(CHANNEL_SCRIPTS),$(CHANNEL_RESULTS)/2_floorplan.odb),$(CHANNEL) clean_floorplan clean_place)
+	$(if $(call changed,$(call up_to_place,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/2_floorplan.odb),$(CHANNEL) clean_floorplan clean_place)
 	$(CHANNEL) floorplan
 
 place-channel: floorplan-channel
-	$(if $(call changed,$(CHANNEL_SCRIPTS),$(CHANNEL_RESULTS)/3_place.odb),$(CHANNEL) clean_place)
+	$(if $(call changed,$(call up_to_place,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/3_place.odb),$(CHANNEL) clean_place)
 	$(CHANNEL) place
 
-# placement-stage views of the partition for the top, one corner a session, each library named for its corner
+cts-channel: place-channel
+	$(if $(call changed,$(call up_to_cts,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/4_cts.odb),$(CHANNEL) clean_cts)
+	$(CHANNEL) cts
+
+# global route alone, to judge overflow and timing before the detailed router starts
+grt-channel: cts-channel
+	$(if $(call changed,$(call up_to_route,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/5_1_grt.odb),$(CHANNEL) clean_route)
+	$(CHANNEL) grt
+
+route-channel: grt-channel
+	$(if $(call changed,$(call up_to_route,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/5_route.odb),$(CHANNEL) clean_route)
+	$(CHANNEL) route
+	$(MAKE) $(CHANNEL_RESULTS)/5_4_repair.odb
+
+# the routed partition repaired on its extracted parasitics, in place of the stock 5_route
+$(CHANNEL_RESULTS)/5_4_repair.odb: $(CHANNEL_RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS) flow/lib/antenna_route.tcl
+	rm -f $@
+	$(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	cp $@ $(CHANNEL_RESULTS)/5_route.odb
+	cp $(CHANNEL_RESULTS)/5_4_repair.sdc $(CHANNEL_RESULTS)/5_route.sdc
+
+final-channel: route-channel
+	$(if $(call changed,$(call up_to_final,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/6_final.gds),$(CHANNEL) clean_finish)
+	$(CHANNEL) finish
+
+# views of the partition for the top, one corner a session, each library named for its corner
+define channel_views
+	mkdir -p $(CHANNEL_VIEWS)
+	for corner in slow typ fast; do \
+	  $(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEWS_SOURCE=$(1) CORNERS=$$corner || exit 1; \
+	  sed "1s/^library (channel)/library (channel_$$corner)/" $(CHANNEL_RESULTS)/channel_$$corner.lib \
+	    > $(CHANNEL_VIEWS)/channel_$$corner.lib; \
+	done
+	cp $(CHANNEL_RESULTS)/channel.lef $(CHANNEL_VIEWS)/channel.lef
+endef
+
+# placement-stage views, so that the top can start before the partition is routed
 abstract-channel: place-channel
 	$(MAKE) $(CHANNEL_VIEWS)/channel.lef
 
 $(CHANNEL_VIEWS)/channel.lef: $(CHANNEL_RESULTS)/3_place.odb
-	mkdir -p $(CHANNEL_VIEWS)
-	for corner in slow typ fast; do \
-	  $(CHANNEL) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
-	  sed "1s/^library (channel)/library (channel_$$corner)/" $(CHANNEL_RESULTS)/channel_$$corner.lib \
-	    > $(CHANNEL_VIEWS)/channel_$$corner.lib; \
-	done
-	cp $(CHANNEL_RESULTS)/channel.lef $@
+	$(call channel_views,3_place)
+
+# views of the routed partition, which replace the placement-stage ones
+views-channel: final-channel
+	$(call channel_views,6_final)
 
 check-channel:
 	$(PYTHON) scripts/check_floorplan.py channel $(BUILD)/channel
@@ -79,11 +126,11 @@ synth-scrubwren: abstract-channel
 	$$(grep -c '^ *sg13g2_buf_' $(SCRUBWREN_RESULTS)/1_2_yosys.v) of them buffers from abc"
 
 floorplan-scrubwren: synth-scrubwren
-	$(if $(call changed,$(SCRUBWREN_SCRIPTS) $(CHANNEL_VIEWS)/channel.lef,$(SCRUBWREN_RESULTS)/2_floorplan.odb),$(SCRUBWREN) clean_floorplan clean_place)
+	$(if $(call changed,$(call up_to_place,$(SCRUBWREN_SCRIPTS)) $(CHANNEL_VIEWS)/channel.lef,$(SCRUBWREN_RESULTS)/2_floorplan.odb),$(SCRUBWREN) clean_floorplan clean_place)
 	$(SCRUBWREN) floorplan
 
 place-scrubwren: floorplan-scrubwren
-	$(if $(call changed,$(SCRUBWREN_SCRIPTS),$(SCRUBWREN_RESULTS)/3_place.odb),$(SCRUBWREN) clean_place)
+	$(if $(call changed,$(call up_to_place,$(SCRUBWREN_SCRIPTS)),$(SCRUBWREN_RESULTS)/3_place.odb),$(SCRUBWREN) clean_place)
 	$(SCRUBWREN) place
 
 check-scrubwren:

@@ -22,6 +22,7 @@
     "rtl/skid_buffer.sv",
     "rtl/register_slice.sv",
     "rtl/prefix_adder.sv",
+    "rtl/divider_multiple.sv",
     "rtl/loop_divider.sv",
     "rtl/frame_loop.sv",
     "rtl/chan_ctrl.sv",
@@ -81,7 +82,9 @@
       "+test=reset_min +verilator+rand+reset+2",
       "+test=backpressure",
       "+test=power",
-      "+test=bist"
+      "+test=bist",
+      "+test=map",
+      "+test=settings"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,22 +19,22 @@ Faults
      - high
      - At 24 lanes the passes read the one-port chip buffer for 2,048 cycles in a row while about 89 chip writes of the next interval arrive, so chips are lost or rows skipped.
      - A pending chip write takes one cycle from the pass, and the lost read travels down the broadcast as an empty slot. An interval needs 2,176 cycles at 24 lanes and 2,688 at 20.
-     - Bench workload at ``LANES`` = 24 and the project target at 20, against the model, with the RTL assertion that a read and a write never reach the macro in one cycle; despread_cycles at most 2,944.
+     - Bench run ``workload`` at ``LANES`` = 24 and ``make test-lanes20``, against the model, with the RTL assertion that a read and a write never reach the macro in one cycle. Both pass, at 2,198 and 2,713 cycles against 2,944.
    * - R2
      - medium
      - With the chip buffer half taken from the interval count, a frame of 3 intervals puts interval 2 and the next frame's interval 0 in one half, and pass 15 reads overwritten rows.
      - The half is a free-running toggle that flips at every interval and never restarts at a frame mark.
-     - Bench run with frames of 1, 3, 5 and 7 intervals against the model, with the RTL assertion that the writer never addresses the half being read.
+     - Bench run ``frames`` with frames of 1, 3, 5 and 7 intervals against the model, with the RTL assertion that the writer never addresses the half being read. Passes.
    * - R3
      - high
      - The new phase reached the partition at cycle 9 but was used only at the next chip start, up to 23 cycles later: 32 cycles against 12.
      - The phase register is loaded on arrival at cycle 10, and the datapath copies it at its next chip start, recomputing the early value so that a chip never mixes two phases.
-     - Bench frame-loop sweep over all 23 positions of the frame's end within a chip, with the RTL assertion that fails on more than 12 cycles.
+     - Bench run ``sweep`` over all 23 positions of the frame's end within a chip, with the RTL assertion that fails on more than 12 cycles. Passes at 11 cycles.
    * - R4
      - high
      - A channel reset reached only the partition. The top's registers kept running and ``smp_ready`` fell three cycles late, so about one reset in four accepted a sample, and a frame loop cut mid-drain kept stale sums.
      - The channel reset also resets the channel's registers in the top and forces its ``smp_ready`` port register to 0 directly.
-     - Bench reset runs: ``ring_rst_n`` alone, and a hold of channels 0 and 3 at each of the 12 offsets of a sample transfer. No sample is taken in reset, the first sample after release is new, and results after release match the model.
+     - Bench runs ``resets``, ``reset_min`` and ``hold``: each reset alone in mid-traffic, at its minimum length from a random start, and a hold of channels 0 and 3 at each of the 12 offsets of a sample transfer. No sample is taken in reset, the first sample after release is new, and results after release match the model. All pass.
    * - R5
      - medium
      - In shift the reset synchronizer flops are scan flops, so a shifted 0 resets every top flop and clears the chains.
@@ -49,7 +49,7 @@ Faults
      - medium
      - BIST after both resets found every partition held with its clock gated and its outputs clamped, so all 12 partition macros failed, and failed again with ``VDD_CH`` off.
      - A channel marked powered is tested with its clock on, isolation off and functional logic held, and its BIST path registers are not on that reset. An unpowered channel is skipped and reported as not tested.
-     - Bench BIST runs right after both resets: 15 macros pass, and with channels marked unpowered 3 pass and 12 read not tested. BIST on the final netlist is not run yet.
+     - Bench run ``bist`` right after both resets: 15 macros pass, and with channels marked unpowered the unpowered channels' macros read not tested. The netlist BIST check passes on the placed netlists; the final netlist is not run yet.
    * - R8
      - medium
      - The top reached 52% only by counting channels and margins. Over the strip alone it was 58%, and the 229 um strip left no room for read registers under the top macros.
@@ -59,17 +59,17 @@ Faults
      - high
      - A minislot granted to modem A in frame n and to modem B in frame n + 1 is looked up during frame n + 1, after a MAC that loads before each frame has overwritten it, so A's error is credited to B.
      - The map has two banks, one per frame parity. Each frame carries its bank with its mark, lookups use the frame's bank, and a write to a bank waits until every frame of that bank has left the timing accumulator.
-     - Bench map run in which grants change from frame to frame, with a write held for a busy bank.
+     - Bench run ``map``: twelve frames in which no granted minislot keeps its modem from the frame before, with the next load held for a busy bank. Passes.
    * - M2
      - high
      - With ``sym_ready`` low through a drain, or samples in a burst at one per cycle, a writer reaches a chip buffer half or frame buffer still being read and overwrites it.
      - Every chip buffer half and frame buffer is free or full. A writer waits for a free one, and the wait reaches ``smp_ready``.
-     - Bench backpressure run on ``sym_ready`` and ``rng_ready``, and a burst of samples at one per cycle, against the model.
+     - Bench runs ``backpressure`` (long stalls of ``sym_ready`` and ``rng_ready``) and ``frames`` (samples at one per cycle), against the model. Both pass.
    * - M3
      - high
      - Power-up released reset before isolation, so the top offered a sample that the partition took again every cycle while its ready was still clamped.
      - The channel control releases isolation while the channel is still in reset and releases reset one cycle later, and on power-down asserts reset before isolation, whatever the order of the ring writes.
-     - Bench power-up run with the writes in both orders, with no sample repeated.
+     - Bench run ``power``, with the ring writes in both orders and no sample repeated. Passes.
 
 Risks
 -----

@@ -6,7 +6,7 @@ Scrubwren-UTD is seen from outside through six groups of ports on one clock, ``c
 Conventions
 -----------
 
-Every stream port is a valid/ready handshake. A transfer happens at a rising edge of ``clk`` at which valid and ready are both 1. A source holds valid and its data steady until the transfer. A sink may raise or lower ready at any time. Ready may depend on nothing but registers. Buses of the four channels are packed, channel c in the bits ``[W*c + W-1 : W*c]`` of a bus of W bits per channel.
+Every stream port is a valid/ready handshake. A transfer happens at a rising edge of ``clk`` at which valid and ready are both 1. A source raises valid without waiting for ready, and holds valid and its data steady until the transfer. A sink may raise or lower ready at any time. Ready may depend on nothing but registers. Buses of the four channels are packed, channel c in the bits ``[W*c + W-1 : W*c]`` of a bus of W bits per channel.
 
 No port accepts a transfer while the logic behind it is in reset, and no output stream offers one. During a reset every valid and ready output is 0.
 
@@ -216,7 +216,7 @@ A channel in reset forgets its samples, marks and frames. The first sample that 
 Channel power
 -------------
 
-A channel is powered down in this order by ring writes: stop its traffic, set CTRL.hold, set CTRL.isolate, clear CTRL.clock_on, clear CTRL.powered, then remove ``VDD_CH``. Power-up is: apply ``VDD_CH``, set CTRL.powered and CTRL.clock_on, wait at least 4 ``clk`` cycles with the clock running, clear CTRL.isolate, then clear CTRL.hold.
+CTRL.clock_on acts only while the channel is held: a running channel's clock stays on. A channel is powered down in this order by ring writes: stop its traffic, set CTRL.hold, set CTRL.isolate, clear CTRL.clock_on, clear CTRL.powered, then remove ``VDD_CH``. Power-up is: apply ``VDD_CH``, set CTRL.powered and CTRL.clock_on, wait at least 4 ``clk`` cycles with the clock running, clear CTRL.isolate, then clear CTRL.hold.
 
 The channel control enforces the order whatever the writes. A channel leaves reset only one cycle after its isolation has been removed, and isolation changes only while the channel is in reset. A write that clears hold and isolate at once releases isolation first and reset one cycle later. A write that sets isolate with hold at 0 puts the channel into reset first and isolates it one cycle later.
 

@@ -134,29 +134,30 @@ The frame loop of a channel accumulates over every entry of a frame the weight w
 
 On the frame's last entry, with CTRL.loop_on at 1, the loop sends the new phase to the partition. Its own copy of the phase resets to 512 with the channel.
 
-The loop's latency is held to 12 cycles from the partition's output register holding the frame's last entry to the interpolator's phase register holding the new phase:
+The loop's latency is held to 12 cycles from the partition's output register holding the frame's last entry to the interpolator's phase register holding the new phase. It takes 11:
 
 ===== ========================================================================
 cycle step
 ===== ========================================================================
 0     last entry in the partition's output register
-1     top input register after the clamp
-2     sums of weight and weighted error closed
-3-6   divider, four quotient bits a cycle, 16-bit quotient
-7     loop filter: phase less quotient times gain
-8     top output register to the partition
-9     partition input register
-10    interpolator phase register
+1     top input register after the clamp; weight sum closed
+2     weighted error closed, multiply and add in one carry-save tree
+3-7   divider, three quotient bits a cycle (a radix-4 and a radix-2 step)
+      on a carry-save remainder; the filter's product is built group by group
+8     loop filter's last group, clamp and the top's phase register
+9     top output register to the partition
+10    partition input register
+11    interpolator phase register
 ===== ========================================================================
 
-Two cycles are left for the divider. A stall of the entry stream by ``sym_ready`` or by the timing accumulator is contention and is not counted: the count starts at the handshake of the last entry at the partition's output.
+The divider loads E div 128 as a signed remainder, so its digits give floor(256 E / W) + 2^15, and the filter corrects the offset and the rounding toward zero. E always fits in 30 bits, since K is at most 8 and a symbol at most 2,048, and q lies between -32,768 and 32,512, so the saturation to 16 bits never acts. An RTL assertion fails a simulation whenever the count from the last entry's handshake at the partition's output exceeds 12. A stall of the entry stream by ``sym_ready`` or by the timing accumulator is contention and is not counted, since the count starts at that handshake.
 
 Map and timing tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-The map (``RM_IHPSG13_1P_512x16_c2_bm_bist``) holds one 16-bit entry per bank, channel and minislot at address {bank, channel, minislot}: bit 15 granted and bits 9:0 the modem. Frame n is looked up in bank n mod 2. A write to a bank waits while any channel has a frame of that bank that has not yet left the timing accumulator, counted from the acceptance of the frame's marked sample; so the MAC loads frame n + 2's grants while frame n + 1 runs and frame n drains.
+The map (``RM_IHPSG13_1P_512x16_c2_bm_bist``) holds one 16-bit entry per bank, channel and minislot at address {bank, channel, minislot}: bit 15 granted and bits 9:0 the modem. Frame n is looked up in bank n mod 2. A write to a bank waits while any channel has a frame of that bank that has not yet left the timing accumulator, counted from the partition's acceptance of the frame's marked sample; so the MAC loads frame n + 2's grants while frame n + 1 runs and frame n drains.
 
-Two timing tables (``RM_IHPSG13_1P_512x64_c2_bm_bist``) hold one 64-bit word per modem, table (modem mod 2) at address modem div 2: bits 31:0 the error sum, two's complement and saturated, and bits 47:32 the count of entries, saturated.
+Two timing tables (``RM_IHPSG13_1P_512x64_c2_bm_bist``) hold one 64-bit word per modem, table (modem mod 2) at address modem div 2: bits 31:0 the error sum in two's complement, and bits 47:32 the count of entries. A word is cleared when its count reaches REPORT_COUNT, at most 256, so neither field can overflow, and the report's 22-bit sum never saturates.
 
 The timing accumulator takes the four entry streams in turn. For each entry it looks up the minislot (code div 2) in the frame's bank. Entries of granted minislots with the same modem that follow each other in one channel's stream form a run, ended by an entry of another modem or not granted, or by the frame's last entry. At the end of a run the modem's word gets the run's metric sum and entry count added. When the new count reaches or passes REPORT_COUNT, the accumulator issues a report with the sum saturated to 22 bits and clears the word. Each table takes one update every two cycles: a read, then the write.
 
@@ -244,6 +245,6 @@ Clock distribution
 Power grid
 ----------
 
-Partitions use Metal5 horizontal and TopMetal1 vertical straps, with Metal5 straps across each SRAM's Metal4 supply pins, and supply pins on TopMetal1. The top owns TopMetal2. Over each partition a vertical TopMetal2 ``VDD_CH`` spine runs through the partition's centre with its tap at its middle, and horizontal fingers leave it east and west. Vertical ``VSS`` spines run over the partition edges and channels from the south edge to the strip, with ``VSS`` fingers between the ``VDD_CH`` fingers. In the strip TopMetal2 carries ``VDD`` and ``VSS`` straps over the top's own Metal5 and TopMetal1 grid. ``VDD`` enters at six taps on the north edge, ``VDD_CH`` at four (one over each partition) and ``VSS`` at six, three on each long edge.
+Partitions tie their Metal1 rails to vertical TopMetal1 straps, with Metal5 straps across each SRAM's Metal4 supply pins, and supply pins on TopMetal1. The plan's horizontal Metal5 straps over the cell rows were dropped, because the grid generator builds no strap parallel to the Metal1 rails on the next routing layer pair (PDN-0179). The top owns TopMetal2. Over each partition a vertical TopMetal2 ``VDD_CH`` spine runs through the partition's centre with its tap at its middle, and horizontal fingers leave it east and west. A TopMetal1 ``VDD_CH`` bar in the keep-out band above the partitions joins the four spines, so that the rail is one net before the board ties its taps. Vertical ``VSS`` spines run over the partition edges and channels from the south edge to the strip, with ``VSS`` fingers between the ``VDD_CH`` fingers. In the strip TopMetal2 carries ``VDD`` and ``VSS`` straps over the top's own Metal5 and TopMetal1 grid. ``VDD`` enters at six taps on the north edge, ``VDD_CH`` at four (one over each partition) and ``VSS`` at six, three on each long edge.
 
 Static IR drop is limited to 2% at 1.25 times the workload's power, so to 1.6% at the workload's power, shared as 0.8% in the top and 0.8% in the partition.

@@ -340,6 +340,146 @@ def bist():
     return run
 
 
+MAP_LENGTHS = [2, 2, 3, 2, 2, 2, 2, 2, 2, 2, 1, 1]
+MAP_LOADED = 10
+MAP_GAINS = [0x00, 0x00, 0x90, 0xF0]
+
+
+def changed_grants(rng, before, channels, pool):
+    """Grants for the next frame in which no granted minislot keeps its modem."""
+    after = grouped_grants(rng, channels, pool, granted=0.85)
+    for key, modem in after.items():
+        if modem is not None and modem == before.get(key):
+            choices = [m for m in pool(key[0]) if m != modem]
+            after[key] = int(rng.choice(choices))
+    return after
+
+
+def map_banks():
+    run = Run("map", 10)
+    run.reset_both()
+    run.set_report_count(8)
+    for c in ALL:
+        run.set_loop(c, c < 2, MAP_GAINS[c])
+        run.mark(MAP_GAINS[c])
+    pool = exclusive_pool(12)
+    grants = [grouped_grants(run.rng, ALL, pool, granted=0.85)]
+    for _ in range(MAP_LOADED - 1):
+        grants.append(changed_grants(run.rng, grants[-1], ALL, pool))
+    last = changed_grants(run.rng, grants[-2], ALL, pool)
+
+    # frame n + 1's grants go to the other bank while frame n runs and frame n - 1 drains
+    run.apply_map(run.map_block(grants[0], 0))
+    for frame in range(MAP_LOADED):
+        run.frame(ALL, MAP_LENGTHS[frame], pre=PRE_SAMPLES if frame == 0 else 0)
+        if frame + 1 < MAP_LOADED:
+            run.apply_map(run.map_block(grants[frame + 1], (frame + 1) % 2))
+
+    # frame 10's mark is dropped on every channel and holds no bank
+    run.strobe()
+    run.apply_map(run.map_block(last, 0))
+    run.frame(ALL, MAP_LENGTHS[MAP_LOADED])
+    run.frame(ALL, MAP_LENGTHS[MAP_LOADED + 1])
+    for c in ALL:
+        run.expect_phase(c)
+    return run
+
+
+def full_scale_chips(rng, length):
+    """Samples of -512 or 511, I and Q apart, each value held for the two samples of one chip."""
+    levels = rng.choice([-512, 511], (length // 2, 2))
+    return [tuple(int(v) for v in levels[n // 2]) for n in range(length)]
+
+
+SETTINGS_GAINS = [0x35, 0x5A, 0x9C, 0xE1]
+SETTINGS_LOST_GAINS = [0x77, 0x28, 0xB3, 0x4E]
+SETTINGS_LATE_GAINS = [0xB8, 0xE7, 0xC5, 0xF2]
+SETTINGS_REPORT_COUNTS = [40, 0, 3, 200, 17, 90]
+SETTINGS_LENGTHS = [4, 8, 3, 5, 8, 6]
+SETTINGS_FULL_SCALE = (8,)
+CUT_CHANNEL = 3
+CUT_FROM = 8
+
+
+def settings():
+    run = Run("settings", 11)
+    for value in SETTINGS_GAINS + SETTINGS_LOST_GAINS + SETTINGS_LATE_GAINS + SETTINGS_REPORT_COUNTS:
+        run.mark(value)
+    run.reset_both()
+    grants = grouped_grants(run.rng, ALL, exclusive_pool(10), granted=0.8)
+    run.apply_map(run.map_block(grants, 0) + run.map_block(grants, 1))
+    for c in ALL:
+        run.set_loop(c, True, 0)
+    run.frame(ALL, 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+
+    # GAIN writes in flight when rst_n comes: the clk side loses its copy and reloads the ring's value
+    run.reset_clk()
+    for c in ALL:
+        run.set_loop(c, True, SETTINGS_GAINS[c])
+    run.apply_map(run.map_block(grants, 0) + run.map_block(grants, 1))
+    run.frame(ALL, 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+    for c in ALL:
+        run.expect_phase(c)
+
+    # GAIN writes just before ring_rst_n: GAIN is 0 after it on both sides
+    run.reset_ring()
+    for c in ALL:
+        run.set_loop(c, True, 0)
+    run.frame(ALL, 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+    for c in ALL:
+        run.expect_phase(c)
+
+    # channel 1 held with its clock stopped while the others run a frame
+    run.reset_channel(1)
+    run.frame([0, 2, 3], 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+    run.frame(ALL, 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+
+    # REPORT_COUNT changed between frames while the tables hold partial counts
+    for c in ALL:
+        run.set_loop(c, True, SETTINGS_LATE_GAINS[c])
+    long_runs = grouped_grants(run.rng, ALL, exclusive_pool(3, 700), granted=0.9, longest=6)
+    run.apply_map(run.map_block(long_runs, 0) + run.map_block(long_runs, 1))
+    for count, intervals in zip(SETTINGS_REPORT_COUNTS, SETTINGS_LENGTHS):
+        run.set_report_count(count)
+        if intervals in SETTINGS_FULL_SCALE:
+            # full-scale chips held for both samples of a chip, which drive the frame loop's weight sum past 2^18
+            noise = {c: full_scale_chips(run.rng, PRE_SAMPLES + intervals * SAMPLES_PER_INTERVAL) for c in ALL}
+            for c in ALL:
+                run.feed(c, noise[c][:PRE_SAMPLES])
+            run.frame(ALL, intervals, {c: noise[c][PRE_SAMPLES:] for c in ALL})
+        else:
+            run.frame(ALL, intervals, pre=PRE_SAMPLES)
+        run.mark(run.reports_so_far())
+
+    # a report per run of two entries, so reports stall the tables and the update queue fills
+    run.set_report_count(2)
+    alternating = {(c, m): 600 + 10 * c + m % 2 for c in ALL for m in range(MINISLOTS)}
+    cut = dict(alternating)
+    cut.update({(CUT_CHANNEL, m): 699 for m in range(CUT_FROM, MINISLOTS)})
+    first_bank = run.frame_number % 2
+    run.apply_map(run.map_block(alternating, first_bank) + run.map_block(cut, 1 - first_bank))
+    run.frame(ALL, 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+
+    # channel 3 held while the stalled accumulator holds its entries: its open run is lost
+    run.frame(ALL, 1, pre=PRE_SAMPLES, lost={CUT_CHANNEL: range(CUT_FROM, MINISLOTS)})
+    run.reset_channel(CUT_CHANNEL)
+    run.mark(run.reports_so_far())
+    rewritten = dict(cut)
+    rewritten[(0, 0)] = 698
+    run.apply_map([run.map_single(top_word(1 - first_bank, 0, 0, rewritten))])
+    run.frame(ALL, 1, pre=PRE_SAMPLES)
+    run.mark(run.reports_so_far())
+    for c in ALL:
+        run.expect_phase(c)
+    return run
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "frames": frames,
@@ -350,6 +490,8 @@ CASE_BUILDERS = {
     "backpressure": backpressure,
     "power": power,
     "bist": bist,
+    "map": map_banks,
+    "settings": settings,
 }
 
 

@@ -122,11 +122,14 @@ class Run:
     def strobe(self):
         self.frame_number += 1
 
-    def frame(self, channels, intervals, samples=None, checked=True, offset=0.25, codes=None, pre=0):
+    def frame(self, channels, intervals, samples=None, checked=True, offset=0.25, codes=None, pre=0, lost=None):
         """A frame on the given channels from their next samples; returns the first expected index per channel.
 
-        samples gives each channel's frame samples; otherwise pre samples and the frame are made here.
+        samples gives each channel's frame samples; otherwise pre samples and the frame are made here. lost maps
+        a channel that a hold cuts during its drain to the minislots whose entries the cut discards; that
+        channel's frame loop gives no update.
         """
+        lost = lost or {}
         bank = self.frame_number % 2
         self.strobe()
         first = {}
@@ -143,9 +146,12 @@ class Run:
             entries = channel.frame_entries(self.streams[c], mark, intervals, self.phase[c])
             first[c] = len(self.entries[c])
             if checked:
+                grants = self.map.bank(bank)
+                for minislot in lost.get(c, ()):
+                    grants[(c, minislot)] = None
                 self.entries[c] += [entry.word() for entry in entries]
-                self.epoch_frames.append((c, entries, self.map.bank(bank)))
-            if self.loop_on[c]:
+                self.epoch_frames.append((c, entries, grants))
+            if self.loop_on[c] and c not in lost:
                 self.phase[c] = channel.loop_update(entries, self.phase[c], self.gain[c])
         return first
 

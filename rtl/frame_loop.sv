@@ -21,37 +21,47 @@ module frame_loop (
   logic        clear_seen;
   logic        clear_start;
 
-  logic [11:0] magnitude_i;
-  logic [11:0] magnitude_q;
+  logic [11:0] ones_i;
+  logic [11:0] ones_q;
   logic [12:0] weight;
-  logic [20:0] weighted_error;
+  logic [22:0] weight_base;
+  logic [22:0] weight_sum;
+  logic        restart;
   logic        term_valid;
   logic        term_last;
   logic [12:0] term_weight;
-  logic [20:0] term_error;
-  logic [22:0] weight_sum;
+  logic [7:0]  term_metric;
+  logic [7:0]  metric_inverted;
+  logic [7:0][30:0] rows;
+  logic [61:0] compress_a;
+  logic [61:0] compress_b;
+  logic [61:0] compress_c;
+  logic [61:0] compress_d;
+  logic [61:0] compress_e;
+  logic [61:0] compress_f;
+  logic [61:0] compress_g;
   logic [30:0] error_sum;
-  logic [22:0] weight_next;
   logic [30:0] error_next;
-  logic        restart;
   logic        frame_end;
 
   logic        divider_busy;
   logic        divider_done;
   logic        negative;
-  logic        top_bit;
+  logic        inexact;
   logic [2:0]  group;
-  logic [2:0]  group_used;
   logic        group_valid;
   logic        group_first;
   logic [7:0]  frame_gain;
   logic [10:0] group_product;
-  logic [19:0] product;
-  logic [19:0] product_base;
-  logic [22:0] product_next;
-
-  logic [10:0] step;
-  logic        step_round;
+  logic [21:0] first_adjust;
+  logic [12:0] filter_low_less;
+  logic        borrow_exact;
+  logic        borrow_inexact;
+  logic        borrow;
+  logic [12:0] candidate_less;
+  logic [21:0] filter;
+  logic [21:0] filter_base;
+  logic [21:0] filter_next;
   logic [12:0] candidate;
   logic [9:0]  phase_next;
   logic        send;
@@ -69,48 +79,89 @@ module frame_loop (
     .gated_clk   (loop_clk)
   );
 
-  // each entry's weight |i| + |q| and weighted error, registered before the sums
-  assign magnitude_i = entry_sym_i[11] ? -entry_sym_i : entry_sym_i;
-  assign magnitude_q = entry_sym_q[11] ? -entry_sym_q : entry_sym_q;
-  assign weight = {1'b0, magnitude_i} + {1'b0, magnitude_q};
-  assign weighted_error = $signed({1'b0, weight}) * $signed(entry_metric);
+  // weight |i| + |q| straight into the weight sum
+  assign ones_i = entry_sym_i ^ {12{entry_sym_i[11]}};
+  assign ones_q = entry_sym_q ^ {12{entry_sym_q[11]}};
+  assign weight = {1'b0, ones_i} + {1'b0, ones_q} + {12'd0, entry_sym_i[11]} + {12'd0, entry_sym_q[11]};
+  assign weight_base = restart ? 23'd0 : weight_sum;
 
   always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
+      weight_sum  <= '0;
+      restart     <= 1'b0;
       term_valid  <= 1'b0;
       term_last   <= 1'b0;
       term_weight <= '0;
-      term_error  <= '0;
+      term_metric <= '0;
+      metric_inverted <= '1;
     end else if (clear) begin
+      weight_sum <= '0;
+      restart    <= 1'b0;
       term_valid <= 1'b0;
     end else begin
       term_valid <= entry_valid;
       if (entry_valid) begin
+        weight_sum  <= weight_base + {10'd0, ones_i} + {10'd0, ones_q} + {22'd0, entry_sym_i[11]} + {22'd0, entry_sym_q[11]};
+        restart     <= entry_last;
         term_last   <= entry_last;
         term_weight <= weight;
-        term_error  <= weighted_error;
+        term_metric <= entry_metric;
+        metric_inverted <= ~entry_metric;
       end
     end
   end
 
-  // sums over the frame; the divider loads the closed sums straight from the adders
-  assign weight_next = (restart ? 23'd0 : weight_sum) + {10'd0, term_weight};
-  assign error_next = (restart ? 31'd0 : error_sum) + {{10{term_error[20]}}, term_error};
+  // three words to a sum and a carry word
+  function automatic logic [61:0] carry_save(input logic [30:0] first, input logic [30:0] second, input logic [30:0] third);
+    logic [29:0] majority;
+    majority = (first[29:0] & second[29:0]) | (first[29:0] & third[29:0]) | (second[29:0] & third[29:0]);
+    return {first ^ second ^ third, majority, 1'b0};
+  endfunction
+
+  // error sum, product rows and old sum in one carry-save tree; the metric is held
+  // in both polarities so that each register bit drives half a row
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_row
+    logic [12:0] selected;
+    assign selected = {term_weight[12:7] & ~{6{metric_inverted[bit_index]}}, term_weight[6:0] & {7{term_metric[bit_index]}}};
+    if (bit_index < 7) begin : g_positive
+      assign rows[bit_index] = {18'd0, selected} << bit_index;
+    end else begin : g_negative
+      assign rows[bit_index] = ~({18'd0, selected} << bit_index);
+    end
+  end
+
+  assign compress_a = carry_save(rows[0], rows[1], rows[2]);
+  assign compress_b = carry_save(rows[3], rows[4], rows[5]);
+  assign compress_c = carry_save(rows[6], rows[7], error_sum);
+  assign compress_d = carry_save(compress_a[61:31], compress_a[30:0], compress_b[61:31]);
+  assign compress_e = carry_save(compress_b[30:0], compress_c[61:31], compress_c[30:0]);
+  assign compress_f = carry_save(compress_d[61:31], compress_d[30:0], compress_e[61:31]);
+  assign compress_g = carry_save(compress_f[61:31], compress_f[30:0], compress_e[30:0]);
+
+  prefix_adder #(
+    .WIDTH (31)
+  ) u_error_sum (
+    .a        (compress_g[61:31]),
+    .b        (compress_g[30:0]),
+    .carry_in (1'b1),
+    .sum      (error_next)
+  );
+
   assign frame_end = term_valid & term_last;
 
+  // the sum clears behind the frame's last term, and the divider loads the closed
+  // sum straight from the adder
   always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight_sum <= '0;
-      error_sum  <= '0;
-      restart    <= 1'b0;
+      error_sum <= '0;
+      negative  <= 1'b0;
     end else if (clear) begin
-      weight_sum <= '0;
-      error_sum  <= '0;
-      restart    <= 1'b0;
+      error_sum <= '0;
     end else if (term_valid) begin
-      weight_sum <= weight_next;
-      error_sum  <= error_next;
-      restart    <= term_last;
+      error_sum <= frame_end ? 31'd0 : error_next;
+      if (term_last) begin
+        negative <= error_next[30];
+      end
     end
   end
 
@@ -119,28 +170,41 @@ module frame_loop (
     .rst_n    (rst_n),
     .clear    (clear),
     .start    (frame_end),
-    .dividend (error_next),
-    .divisor  (weight_next),
+    .dividend (error_next[29:0]),
+    .divisor  (weight_sum),
     .busy     (divider_busy),
     .done     (divider_done),
-    .negative (negative),
-    .top_bit  (top_bit),
-    .group    (group)
+    .group    (group),
+    .inexact  (inexact)
   );
 
-  // q * GAIN three quotient bits a cycle as the divider delivers them, the gain
-  // taken once per frame; quotient bit 15 enters as the starting value
-  assign group_used = top_bit ? 3'd0 : group;
-  assign group_product = group_used * frame_gain;
-  assign product_base = group_first ? (top_bit ? {12'd0, frame_gain} : 20'd0) : product;
-  assign product_next = {product_base, 3'b000} + {12'd0, group_product};
+  // phase limits
+  function automatic logic [9:0] clamp(input logic [12:0] value);
+    if (value[12]) begin
+      return 10'd0;
+    end else if (value[11:10] != 2'b00) begin
+      return 10'd1023;
+    end else begin
+      return value[9:0];
+    end
+  endfunction
+
+  // loop filter, one quotient group a cycle. The filter works toward
+  // 4096 phase + 4095 - q GAIN, whose bits 24:12 are phase - delta for either sign
+  // of q, and keeps only its low 22 bits. For E < 0 the divider's digits are
+  // floor(256 E / W) + 2^15, so the first group takes 2^15 GAIN back and the last
+  // takes GAIN once more when the division left a remainder.
+  assign group_product = group * frame_gain;
+  assign first_adjust = group_first && negative ? {11'd0, frame_gain, 3'b000} : 22'd0;
+  assign filter_base = group_first ? {12'd0, phase} : {filter[18:0], 3'b111};
+  assign filter_next = filter_base - {11'd0, group_product} + first_adjust;
 
   always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_valid <= 1'b0;
       group_first <= 1'b0;
       frame_gain  <= '0;
-      product     <= '0;
+      filter      <= '0;
     end else if (clear) begin
       group_valid <= 1'b0;
     end else begin
@@ -150,27 +214,20 @@ module frame_loop (
         frame_gain <= gain;
       end
       if (group_valid) begin
-        product <= product_next[19:0];
+        filter <= filter_next;
       end
     end
   end
 
-  // loop filter on the last group: (q * GAIN) >>> 12 of a negative q is minus the
-  // rounded-up magnitude
-  assign step = product_next[22:12];
-  assign step_round = product_next[11:0] != 12'd0;
-  assign candidate = negative ? {3'b000, phase} + {2'b00, step} + {12'd0, step_round}
-                              : {3'b000, phase} - {2'b00, step};
-
-  always_comb begin
-    if (candidate[12]) begin
-      phase_next = 10'd0;
-    end else if (candidate[11:10] != 2'b00) begin
-      phase_next = 10'd1023;
-    end else begin
-      phase_next = candidate[9:0];
-    end
-  end
+  // the last group takes less than 4096 from the shifted filter, so the new phase
+  // is its upper bits less one borrow, formed with and without the extra GAIN
+  assign filter_low_less = {1'b0, filter[8:0], 3'b111} - {5'd0, frame_gain};
+  assign borrow_exact = {filter[8:0], 3'b111} < {1'b0, group_product};
+  assign borrow_inexact = filter_low_less[12] || filter_low_less[11:0] < {1'b0, group_product};
+  assign borrow = negative && inexact ? borrow_inexact : borrow_exact;
+  assign candidate = filter[21:9];
+  assign candidate_less = candidate - 13'd1;
+  assign phase_next = borrow ? clamp(candidate_less) : clamp(candidate);
 
   assign send = divider_done & loop_on;
 

@@ -62,10 +62,32 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 24,791
      - as P3
 
+   * - P5
+     - scrubwren
+     - frame loop with a carry-save divider
+     - placement, speed script
+     - -0.12
+     - -1.65
+     - -
+     - -
+     - -
+     - not counted
+     - as P3
+   * - P6
+     - channel
+     - 70bdbd4
+     - routed, GDS
+     - +0.87
+     - 0
+     - 14 misses at fast
+     - 0
+     - 0
+     - 18,472
+     - as P1
+
 Records
 -------
 
-.. toctree::
-
-   lanes
-   frame_loop_divider
+- lanes.rst: the lane count from the first synthesis (P1, P2)
+- frame_loop_divider.rst: the frame loop's divider at the top's first placements (P3 to P5)
+- own_checks.rst: the project's netlist checks and the floorplan check on the placed levels

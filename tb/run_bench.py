@@ -20,6 +20,8 @@ RUNS = [
     "+test=backpressure",
     "+test=power",
     "+test=bist",
+    "+test=map",
+    "+test=settings",
 ]
 MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"]
 

@@ -357,6 +357,7 @@ module scrubwren_tb;
   // an entry on offer stays as it is until taken
   logic [3:0]  sym_offered;
   logic [43:0] sym_offer [CHANNELS];
+  logic [3:0]  sym_offered_unready;
 
   always @(negedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -365,6 +366,8 @@ module scrubwren_tb;
       sym_ready[c] = ready_value(sym_ready_mode[c]);
       sym_decided[c] = sym_valid[c] === 1'b1 && sym_ready[c];
       sym_offered[c] = sym_valid[c] === 1'b1 && !sym_ready[c];
+      if (sym_offered[c])
+        sym_offered_unready[c] = 1'b1;
       sym_offer[c] = entry_word(c);
       if (checks_on && sym_decided[c])
         take_entry(c);
@@ -402,6 +405,7 @@ module scrubwren_tb;
 
   logic        rng_offered;
   logic [31:0] rng_offer;
+  logic        rng_offered_unready;
 
   always @(negedge clk) begin
     if (steady_checks_on && rng_offered && (rng_valid !== 1'b1 || rng_data !== rng_offer))
@@ -409,6 +413,8 @@ module scrubwren_tb;
     rng_ready = ready_value(rng_ready_mode);
     rng_decided = rng_valid === 1'b1 && rng_ready;
     rng_offered = rng_valid === 1'b1 && !rng_ready;
+    if (rng_offered)
+      rng_offered_unready = 1'b1;
     rng_offer = rng_data;
     if (checks_on && rng_decided)
       take_report(rng_data);
@@ -1292,6 +1298,15 @@ module scrubwren_tb;
     if (value !== 8'hA5)
       fail($sformatf("a read of node 5 came back with %h, not unchanged", value));
     ring_write(NODE_GLOBAL, REG_ID, 8'h00);
+    for (int c = 0; c < CHANNELS; c++)
+      ring_raw(1'b1, header_of(1'b0, node_of(c), REG_GAIN));
+    ring_raw(1'b1, header_of(1'b0, NODE_GLOBAL, REG_REPORT_COUNT));
+    ring_raw(1'b1, header_of(1'b0, NODE_GLOBAL, REG_ID));
+    ring_raw(1'b0, 8'hC3);
+    ring_settle();
+    ring_expect(NODE_GLOBAL, REG_REPORT_COUNT, 8'h10, "REPORT_COUNT after a header followed by a header");
+    for (int c = 0; c < CHANNELS; c++)
+      ring_expect(node_of(c), REG_GAIN, 8'h00, "GAIN after a header followed by a header");
     ring_raw(1'b1, header_of(1'b0, node_of(1), REG_GAIN));
     ring_raw(1'b1, header_of(1'b0, node_of(0), REG_GAIN));
     ring_raw(1'b0, 8'h33);
@@ -1473,6 +1488,7 @@ module scrubwren_tb;
         wait (strobes_sent >= 2);
         for (int c = 0; c < CHANNELS; c++)
           ready_seen_low[c] = 1'b0;
+        rng_offered_unready = 1'b0;
         rng_ready_mode = READY_LOW;
         start = cycle;
         while (!(ready_seen_low[0] && ready_seen_low[2] && ready_seen_low[3]) && cycle - start < 30000)
@@ -1480,23 +1496,31 @@ module scrubwren_tb;
         if (!(ready_seen_low[0] && ready_seen_low[2] && ready_seen_low[3]))
           fail("smp_ready did not fall on every channel while rng_ready was low");
         repeat (500) @(posedge clk);
+        if (!rng_offered_unready)
+          fail("no report was offered while rng_ready was low");
         rng_ready_mode = READY_HIGH;
       end
       begin
         wait (strobes_sent >= 5);
+        sym_offered_unready[3] = 1'b0;
         sym_ready_mode[3] = READY_LOW;
         repeat (4000) @(posedge clk);
+        if (!sym_offered_unready[3])
+          fail("channel 3 offered no entry while its sym_ready was low");
         sym_ready_mode[3] = READY_HIGH;
       end
     join
     wait (strobes_sent >= 7);
     ready_seen_low[0] = 1'b0;
+    sym_offered_unready[0] = 1'b0;
     sym_ready_mode[0] = READY_LOW;
     start = cycle;
     while (!ready_seen_low[0] && cycle - start < 30000)
       @(posedge clk);
     if (!ready_seen_low[0])
       fail("smp_ready of channel 0 did not fall while its sym_ready was low");
+    if (!sym_offered_unready[0])
+      fail("channel 0 offered no entry while its sym_ready was low");
     repeat (500) @(posedge clk);
     sym_ready_mode[0] = READY_HIGH;
     stalls_done = 1'b1;
@@ -1571,6 +1595,8 @@ module scrubwren_tb;
       repeat (400) @(posedge clk);
       ring_read(NODE_GLOBAL, REG_BIST_STATUS, status);
       busy_seen |= status[1];
+      if (status[1] === 1'b1 && status[0] !== 1'b0)
+        fail("BIST_STATUS shows done while the BIST runs");
       if (cycle - start > 30000) begin
         fail("the BIST did not finish within 30000 cycles");
         break;
@@ -1709,6 +1735,13 @@ module scrubwren_tb;
     for (int c = 0; c < CHANNELS; c++)
       ring_expect(node_of(c), REG_STATUS, STATUS_HELD, "back in the CTRL state after the BIST");
 
+    // a second run with channel 2 marked unpowered replaces the first run's results
+    ring_write(node_of(2), REG_CTRL, CTRL_RESET & ~CTRL_POWERED);
+    ring_settle();
+    bist_run(8'h3F, 8'h7E);
+    ring_write(node_of(2), REG_CTRL, CTRL_RESET);
+    ring_settle();
+
     // the BIST left the memories without valid data; rst_n clears them
     assert_rst(3.3);
     repeat (16) @(posedge clk);
@@ -1781,6 +1814,326 @@ module scrubwren_tb;
     finish_traffic(3000);
   endtask
 
+  // map writes of the next count case words
+  task automatic map_more(input int count);
+    map_send(map_stop, map_stop + count);
+  endtask
+
+  // the next expected PHASE values, once the last frame's update has crossed to the ring
+  int phase_next;
+
+  task automatic expect_phases(input logic [3:0] channels, input string what);
+    repeat (16) @(posedge clk);
+    repeat (5) @(negedge ring_clk);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c]) begin
+        ring_expect(node_of(c), REG_PHASE, phase_memory[phase_next], $sformatf("phase of channel %0d %s", c, what));
+        phase_next++;
+      end
+  endtask
+
+  // a checked frame on the listed channels
+  task automatic checked_frame_on(input logic [3:0] channels, input int intervals, input int reports,
+                                  input int pre);
+    report_stop = reports;
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c]) begin
+        array_stop[c] += pre;
+        expect_entries(c, intervals * ENTRIES_PER_INTERVAL);
+      end
+    start_frame(channels, intervals);
+    wait_entries(channels, 6000 + 3000 * intervals);
+    wait_reports(report_stop, 3000);
+  endtask
+
+  // waits until no channel has sent an entry for 64 cycles
+  task automatic wait_stall(input string what);
+    int seen [CHANNELS];
+    int quiet;
+    longint start;
+    start = cycle;
+    quiet = 0;
+    while (quiet < 64) begin
+      for (int c = 0; c < CHANNELS; c++)
+        seen[c] = entries_taken[c];
+      @(posedge clk);
+      quiet++;
+      for (int c = 0; c < CHANNELS; c++)
+        if (entries_taken[c] != seen[c])
+          quiet = 0;
+      if (cycle - start > 3000) begin
+        fail($sformatf("the entry streams did not stop within 3000 cycles %s", what));
+        break;
+      end
+    end
+  endtask
+
+  // a write held for its bank is taken once every channel's frame of that bank has left, and not much later
+  task automatic check_held_write(input int word, input int first, input int count, input longint offered,
+                                  input string what);
+    longint latest;
+    latest = offered;
+    wait_entry_count(4'b1111, first + count, 20000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (entry_cycle[c * ENTRY_DEPTH + first + count - 1] > latest)
+        latest = entry_cycle[c * ENTRY_DEPTH + first + count - 1];
+      if (map_cycle[word] < entry_cycle[c * ENTRY_DEPTH + first + count - 9])
+        fail($sformatf("%s was taken while channel %0d still sent that bank's frame", what, c));
+    end
+    if (map_cycle[word] > latest + 100)
+      fail($sformatf("%s was held %0d cycles after the bank's last frame had left", what, map_cycle[word] - latest));
+  endtask
+
+  // map case M1: each frame's grants differ from the last, frame n + 1's bank is loaded while frame n runs,
+  // and its writes wait for frame n - 1 to leave, with each channel in turn the last to drain each bank;
+  // a dropped mark holds no bank
+  localparam int MAP_FRAMES = 12;
+  localparam int MAP_LOADED = 10;
+
+  task automatic test_map();
+    int length [MAP_FRAMES];
+    int first [MAP_FRAMES];
+    int slow [MAP_LOADED];
+    longint offered;
+    length = '{2, 2, 3, 2, 2, 2, 2, 2, 2, 2, 1, 1};
+    slow = '{0, 0, 2, 1, 0, 3, 3, 0, 1, 2};
+    first[0] = 0;
+    for (int frame = 1; frame < MAP_FRAMES; frame++)
+      first[frame] = first[frame - 1] + length[frame - 1] * ENTRIES_PER_INTERVAL;
+    watchdog_limit = 250000;
+    phase_next = 0;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd8);
+    for (int c = 0; c < CHANNELS; c++)
+      ring_write(node_of(c), REG_GAIN, 8'(mark(c)));
+    release_channels(4'b0011, CTRL_RUN_LOOP);
+    release_channels(4'b1100, CTRL_RUN);
+    map_send(0, BANK_WORDS);
+    map_wait(1000);
+
+    report_stop = counts[COUNT_REPORTS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      period[c] = 0;
+      array_stop[c] = PRE_SAMPLES;
+      expect_entries(c, counts[COUNT_ENTRIES + c]);
+    end
+
+    // frame 0 on bank 0 while bank 1 takes frame 1's grants
+    start_frame(4'b1111, length[0]);
+    map_more(BANK_WORDS);
+    map_wait(2000);
+    for (int c = 0; c < CHANNELS; c++)
+      if (entry_next[c] != 0)
+        fail($sformatf("bank 1 was loaded only after channel %0d began to send frame 0", c));
+
+    // frame n + 1's grants wait for every channel's frame n - 1, channel slow[n + 1] the last to send it
+    for (int frame = 1; frame < MAP_LOADED; frame++) begin
+      start_frame(4'b1111, length[frame]);
+      if (frame + 1 < MAP_LOADED) begin
+        sym_ready_mode[slow[frame + 1]] = READY_SPARSE;
+        offered = cycle;
+        map_more(BANK_WORDS);
+        map_wait(12000);
+        sym_ready_mode[slow[frame + 1]] = READY_HIGH;
+        check_held_write((frame + 1) * BANK_WORDS, first[frame - 1], length[frame - 1] * ENTRIES_PER_INTERVAL,
+                         offered, $sformatf("frame %0d's first map write", frame + 1));
+      end
+    end
+
+    // frame 10's strobe comes while every channel takes frame 9
+    for (int c = 0; c < CHANNELS; c++)
+      while (array_next[c] < array_stop[c] - SAMPLES_PER_INTERVAL)
+        @(posedge clk);
+    strobe(1);
+    for (int c = 0; c < CHANNELS; c++)
+      if (array_next[c] >= array_stop[c] - 4)
+        fail($sformatf("channel %0d had taken frame 9 before frame 10's strobe", c));
+
+    // with frame 8 sent and frame 10 dropped, bank 0 is free
+    wait_entry_count(4'b1111, first[MAP_LOADED - 1], 20000);
+    offered = cycle;
+    map_more(BANK_WORDS);
+    map_wait(1500);
+    if (map_cycle[MAP_LOADED * BANK_WORDS] > offered + 50)
+      fail($sformatf("a write to bank 0 waited %0d cycles with no frame of bank 0 left",
+                     map_cycle[MAP_LOADED * BANK_WORDS] - offered));
+
+    start_frame(4'b1111, length[MAP_LOADED]);
+    start_frame(4'b1111, length[MAP_LOADED + 1]);
+    finish_traffic(30000);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_expect(node_of(c), REG_STATUS, 8'h01, "dropped mark of frame 10");
+      ring_expect(node_of(c), REG_FRAMES, c < 2 ? 8'(MAP_FRAMES) : 8'd0, "frames with a phase update");
+    end
+    expect_phases(4'b1111, "after the map frames");
+  endtask
+
+  // register settings against resets and traffic: GAIN written around rst_n and ring_rst_n, a held channel
+  // with its clock stopped, REPORT_COUNT changed between frames, and a hold while the stalled timing
+  // accumulator holds the channel's entries
+  localparam int MARK_GAINS = 0;
+  localparam int MARK_LOST_GAINS = 4;
+  localparam int MARK_LATE_GAINS = 8;
+  localparam int MARK_REPORT_COUNTS = 12;
+  localparam int MARK_REPORTS = 18;
+  localparam int REPORT_COUNT_LENGTHS [6] = '{4, 8, 3, 5, 8, 6};
+  localparam int CUT_CHANNEL = 3;
+  localparam int CUT_FROM = 8;
+
+  task automatic test_settings();
+    int index [CHANNELS];
+    int base [CHANNELS];
+    int taken;
+    int reports;
+    watchdog_limit = 300000;
+    reports = MARK_REPORTS;
+    phase_next = 0;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+    for (int c = 0; c < CHANNELS; c++)
+      period[c] = 2;
+    release_channels(4'b1111, CTRL_RUN_LOOP);
+    checked_frame(mark(reports++), PRE_SAMPLES);
+
+    // rst_n comes while the GAIN writes cross to clk; the clk side reloads them after it
+    for (int c = 0; c < CHANNELS; c++)
+      ring_write_index(node_of(c), REG_GAIN, 8'(mark(MARK_GAINS + c)), index[c]);
+    ring_sent_cycle(index[1] + 1, taken);
+    assert_rst(2.3);
+    repeat (8) @(posedge clk);
+    release_rst();
+    wait_clear();
+    map_more(2 * BANK_WORDS);
+    map_wait(2000);
+    checked_frame(mark(reports++), PRE_SAMPLES);
+    expect_phases(4'b1111, "after GAIN writes through rst_n");
+    for (int c = 0; c < CHANNELS; c++)
+      ring_expect(node_of(c), REG_GAIN, 8'(mark(MARK_GAINS + c)), "GAIN written through rst_n");
+
+    // ring_rst_n just after GAIN writes reach the nodes, before channel 3's crosses to clk
+    for (int c = 0; c < CHANNELS; c++)
+      ring_write_index(node_of(c), REG_GAIN, 8'(mark(MARK_LOST_GAINS + c)), index[c]);
+    ring_sent_cycle(index[3] + 1, taken);
+    ring_wait_cycle(taken + 5);
+    fork
+      begin
+        assert_ring_rst();
+        repeat (4) @(posedge ring_clk);
+        release_ring_rst();
+        repeat (4) @(negedge ring_clk);
+      end
+      begin
+        wait (ring_rst_n === 1'b0);
+        repeat (3) @(posedge clk);
+        for (int c = 0; c < CHANNELS; c++)
+          expect_held[c] = 1'b1;
+      end
+    join
+    ring_expect(NODE_GLOBAL, REG_REPORT_COUNT, 8'h10, "REPORT_COUNT after ring_rst_n");
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_expect(node_of(c), REG_GAIN, 8'h00, "GAIN after ring_rst_n");
+      expect_held[c] = 1'b0;
+    end
+    release_channels(4'b1111, CTRL_RUN_LOOP);
+    checked_frame(mark(reports++), PRE_SAMPLES);
+    expect_phases(4'b1111, "with the GAIN left by ring_rst_n");
+    for (int c = 0; c < CHANNELS; c++)
+      ring_expect(node_of(c), REG_FRAMES, 8'd1, "frames after ring_rst_n");
+
+    // channel 1 held with its partition clock stopped, then isolated, then run again
+    ring_write(node_of(1), REG_CTRL, CTRL_POWERED | CTRL_HOLD);
+    ring_settle();
+    expect_held[1] = 1'b1;
+    ring_expect(node_of(1), REG_STATUS, STATUS_IN_RESET, "held with its clock stopped");
+    checked_frame_on(4'b1101, 1, mark(reports++), PRE_SAMPLES);
+    ring_write(node_of(1), REG_CTRL, CTRL_POWERED | CTRL_HOLD | CTRL_ISOLATE);
+    ring_settle();
+    ring_expect(node_of(1), REG_STATUS, STATUS_HELD, "isolated with its clock stopped");
+    ring_expect(node_of(1), REG_PHASE, 8'h80, "phase with the clock stopped");
+    expect_held[1] = 1'b0;
+    ring_write(node_of(1), REG_CTRL, CTRL_RUN_LOOP);
+    ring_settle();
+    ring_expect(node_of(1), REG_STATUS, 8'h00, "running after its clock was stopped");
+    checked_frame(mark(reports++), PRE_SAMPLES);
+
+    // REPORT_COUNT changed between frames
+    for (int c = 0; c < CHANNELS; c++)
+      ring_write(node_of(c), REG_GAIN, 8'(mark(MARK_LATE_GAINS + c)));
+    map_more(2 * BANK_WORDS);
+    map_wait(2000);
+    for (int step = 0; step < 6; step++) begin
+      ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'(mark(MARK_REPORT_COUNTS + step)));
+      ring_settle();
+      checked_frame_on(4'b1111, REPORT_COUNT_LENGTHS[step], mark(reports++), PRE_SAMPLES);
+    end
+
+    // every run of two entries reports; reports held by rng_ready stall the tables while the queue is full
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd2);
+    ring_settle();
+    map_more(2 * BANK_WORDS);
+    map_wait(2000);
+    report_stop = mark(reports++);
+    for (int c = 0; c < CHANNELS; c++) begin
+      array_stop[c] += PRE_SAMPLES;
+      base[c] = entry_stop[c];
+      expect_entries(c, ENTRIES_PER_INTERVAL);
+    end
+    start_frame(4'b1111, 1);
+    while (entry_next[0] < base[0] + 40)
+      @(posedge clk);
+    rng_offered_unready = 1'b0;
+    rng_ready_mode = READY_LOW;
+    wait_stall("with rng_ready low");
+    repeat (300) @(posedge clk);
+    if (!rng_offered_unready)
+      fail("no report was offered while rng_ready was low");
+    rng_ready_mode = READY_HIGH;
+    wait_entries(4'b1111, 12000);
+    wait_reports(report_stop, 3000);
+
+    // channel 3 held while the stalled accumulator holds its entries, in the middle of one modem's run
+    report_stop = mark(reports++);
+    for (int c = 0; c < CHANNELS; c++) begin
+      array_stop[c] += PRE_SAMPLES;
+      base[c] = entry_stop[c];
+      expect_entries(c, ENTRIES_PER_INTERVAL);
+    end
+    start_frame(4'b1111, 1);
+    while (entry_next[CUT_CHANNEL] < base[CUT_CHANNEL] + 2 * CUT_FROM + 8)
+      @(posedge clk);
+    rng_ready_mode = READY_LOW;
+    wait_stall("before the hold");
+    if (entry_next[CUT_CHANNEL] > base[CUT_CHANNEL] + ENTRIES_PER_INTERVAL - 8)
+      fail("channel 3 sent its frame before the accumulator stalled");
+    ring_write(node_of(CUT_CHANNEL), REG_CTRL, CTRL_RUN_LOOP | CTRL_HOLD);
+    ring_settle();
+    expect_held[CUT_CHANNEL] = 1'b1;
+    entry_stop[CUT_CHANNEL] = entry_next[CUT_CHANNEL];
+    $display("channel 3 held after %0d entries of its frame", entry_next[CUT_CHANNEL] - base[CUT_CHANNEL]);
+    rng_ready_mode = READY_HIGH;
+    wait_entries(4'b0111, 12000);
+    wait_reports(report_stop, 3000);
+    ring_expect(node_of(CUT_CHANNEL), REG_PHASE, 8'h80, "phase of the channel held in its drain");
+
+    // the hold released the cut frame's bank
+    map_more(1);
+    map_wait(300);
+    entry_next[CUT_CHANNEL] = base[CUT_CHANNEL] + ENTRIES_PER_INTERVAL;
+    entry_stop[CUT_CHANNEL] = entry_next[CUT_CHANNEL];
+    expect_held[CUT_CHANNEL] = 1'b0;
+    ring_write(node_of(CUT_CHANNEL), REG_CTRL, CTRL_RUN_LOOP);
+    ring_settle();
+    checked_frame(mark(reports++), PRE_SAMPLES);
+    expect_phases(4'b1111, "after the REPORT_COUNT and hold frames");
+    finish_traffic(3000);
+  endtask
+
   // test selection
 
   initial begin
@@ -1810,7 +2163,9 @@ module scrubwren_tb;
     rng_decided = 1'b0;
     map_decided = 1'b0;
     sym_offered = '0;
+    sym_offered_unready = '0;
     rng_offered = 1'b0;
+    rng_offered_unready = 1'b0;
     rng_offer = '0;
     stalls_done = 1'b0;
     rst_low_since = 0;
@@ -1874,6 +2229,8 @@ module scrubwren_tb;
       "backpressure": test_backpressure();
       "power": test_power();
       "bist": test_bist();
+      "map": test_map();
+      "settings": test_settings();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 

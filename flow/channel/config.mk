@@ -22,6 +22,9 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 include $(FLOW_LIB)/settings.mk
 
+# signals stay below TopMetal1, which holds the supply straps and pins that the top joins
+export MAX_ROUTING_LAYER = Metal5
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_replace.tcl
@@ -32,12 +35,18 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# antenna diodes and hold buffers load nets after repair, so repair leaves room under the limits
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(LEVEL_DIR)/tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+# setup reads worse at global route than after the tree, so the tree's repair leaves room
+export SETUP_SLACK_MARGIN = 0.3
 
 # power
 export PWR_NETS_VOLTAGES = VDD_CH 1.2

@@ -22,3 +22,13 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/antenna_margin.tcl
+
+# detailed route
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIB)/fill.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_LIB)/antenna_route.tcl

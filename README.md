@@ -4,11 +4,26 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![placed block](doc/images/scrubwren_placed.png)
 
-The block is not signed off. It has been taken through placement at both levels; clock trees, routing and sign-off runs are still to come.
+The block is not signed off. Both levels are placed at 8.49 ns, and the partition has been routed to GDS once. The top's clock trunk, its routing, the flat timing, IR drop and the sign-off runs of both levels are still to come, and every target that needs them is open.
 
 ## Targets and results
 
-FIGURES_TABLE
+Each figure names its run (runs/runs.rst) and the commit of the RTL it was made from. Bench figures come from the bench's runs under `signoff run --only bench`.
+
+| target | limit | measured | run, commit | state |
+|---|---|---|---|---|
+| clock | 117.76 MHz (8.49 ns), slow corner, 5% OCV, 0.24 ns uncertainty | partition routed: setup +0.87 ns, 14 hold misses at the fast corner; top placed: WNS -0.12 ns, TNS -1.65 ns | P6 and P5, commit of this README | open: top not routed, hold not closed |
+| throughput | frame's first entry within 2,944 cycles of its last sample | 2,198 cycles at `LANES` 24, 2,713 at 20 | bench workload | met |
+| frame loop | 12 cycles from the last entry to the phase register | 11 cycles, held by an RTL assertion in every run | bench sweep | met |
+| setup and hold in func, chanoff and shift, slow and fast | no negative slack | not measured on routed levels with sign-off's extraction | | open |
+| static IR drop on `VDD`, `VDD_CH`, `VSS` | 2% at 1.25 times the workload's power | not run | | open |
+| clock insertion delay and skew across the block | 5.1 ns and 0.7 ns | not run (the top's trunk is not built) | | open |
+| power-off simulation | no top output or table word unknown; channels pass again | pass on the placed netlists | own_checks, P1 and P3 | final netlist not run |
+| memory BIST | 15 macros pass; 3 with `VDD_CH` off and 12 not tested | pass on the placed netlists | own_checks, P1 and P3 | final netlist not run |
+| utilization at sizing | 54% partition, 52% top strip | 53.9%, 51.7% | P1, P3 | met |
+| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 24,791 top | P1, P4 | over the estimate, see runs/lanes.rst |
+| coverage | 90% of lines and branches | top 99.2% and 98.6%, partition 99.3% and 99.2% | bench | met |
+| mutants | 26 of 30 and 14 of 20 | see `make ci` | bench | CI |
 
 ## Documents
 
