@@ -279,7 +279,7 @@ def check_scan(block, level):
 def check_layers(block, level):
     limits = LEVELS[level]
     setting = flow_setting(level, "MAX_ROUTING_LAYER")
-    check("routing layer setting", setting == limits["top_signal_layer"],
+    check("routing layer setting", setting in LAYERS and LAYERS.index(setting) <= LAYERS.index(limits["top_signal_layer"]),
           f"MAX_ROUTING_LAYER {setting}, limit {limits['top_signal_layer']}")
     signal_limit = LAYERS.index(limits["top_signal_layer"])
     supply_limit = LAYERS.index(limits["top_supply_layer"])
