@@ -85,6 +85,18 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 18,472
      - as P1
 
+   * - P7
+     - both
+     - 111e570
+     - placement, clean clone as CI runs it
+     - partition met, top -0.06
+     - top -0.67
+     - -
+     - -
+     - -
+     - 18,472 and 25,768
+     - as P1 and P3
+
 Records
 -------
 

@@ -12,7 +12,7 @@ Each figure names its run (runs/runs.rst) and the commit of the RTL it was made 
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| clock | 117.76 MHz (8.49 ns), slow corner, 5% OCV, 0.24 ns uncertainty | partition routed: setup +0.87 ns, 14 hold misses at the fast corner; top placed: WNS -0.12 ns, TNS -1.65 ns | P6 and P5 (runs/runs.rst) | open: top not routed, hold not closed |
+| clock | 117.76 MHz (8.49 ns), slow corner, 5% OCV, 0.24 ns uncertainty | partition routed: setup +0.87 ns, 14 hold misses at the fast corner; top placed: WNS -0.06 ns, TNS -0.67 ns | P6 and P7 (runs/runs.rst) | open: top not routed, hold not closed |
 | throughput | frame's first entry within 2,944 cycles of its last sample | 2,198 cycles at `LANES` 24, 2,713 at 20 | bench workload | met |
 | frame loop | 12 cycles from the last entry to the phase register | 11 cycles, held by an RTL assertion in every run | bench sweep | met |
 | setup and hold in func, chanoff and shift, slow and fast | no negative slack | not measured on routed levels with sign-off's extraction | | open |
@@ -21,14 +21,14 @@ Each figure names its run (runs/runs.rst) and the commit of the RTL it was made 
 | power-off simulation | no top output or table word unknown; channels pass again | pass on the placed netlists | own_checks, P1 and P3 | final netlist not run |
 | memory BIST | 15 macros pass; 3 with `VDD_CH` off and 12 not tested | pass on the placed netlists | own_checks, P1 and P3 | final netlist not run |
 | utilization at sizing | 54% partition, 52% top strip | 53.9%, 51.7% | P1, P3 | met |
-| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 24,791 top | P1, P4 | over the estimate, see runs/lanes.rst |
+| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 25,768 top | P1, P7 | over the estimate, see runs/lanes.rst |
 | coverage | 90% of lines and branches | top 99.2% and 98.6%, partition 99.3% and 99.2% | bench | met |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 17, partition 28 and 17; at seed 2 top 26 and 18, partition 27 and 19 | bench, before the divider change | met; CI repeats it on every landing |
 
 ## Open items and known weaknesses
 
-- The top synthesizes to about 24,800 cells against the plan's estimate of 12,500, most of it in the four frame loops (about 5,000 cells each with their dividers), and the partition to 18,472 against 16,000. The strip was sized from the real count (321 um instead of 257 um).
-- The placed top misses setup by 0.12 ns in the frame loops' divider step. A radix-8 step would remove one compare from the path at about 900 cells a loop, and is not made.
+- The top synthesizes to 25,768 cells (P7) against the plan's estimate of 12,500, just over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar of 1.5 times that, most of it in the four frame loops (about 5,000 cells each with their dividers), and the partition to 18,472 against 16,000. The strip was sized from the real count (321 um instead of 257 um).
+- The placed top misses setup by 0.06 ns (P7) in the frame loops' divider step. A radix-8 step would remove one compare from the path at about 900 cells a loop, and is not made.
 - The routed partition (P6) has 14 hold misses at the fast corner in the flow's own report, and has not yet been through a whole sign-off run.
 - The top's clock trunk from the southwest corner is not built, and neither the top's routing, the flat timing across both levels, the IR drop of the three rails nor the clock-slew measurement has run.
 - The code set's polynomial and start state were not checked against the DOCSIS 2.0 text, which was not available here.
