@@ -233,7 +233,7 @@ block                            about 4,240 x 1,462 um (2.9:1)
 
 These estimates are recomputed from the first synthesis and the outline is fixed at RTL freeze.
 
-In a partition the three macros are stacked along the south edge and centred: frame buffer 1 at the bottom with pins facing north, frame buffer 0 above it with pins facing south across a band of about 60 um that holds the frame writer and drain, and the chip buffer above them with pins facing north. The broadcast registers and the lane array fill the area above the chip buffer. The sample port, interpolator and output port logic sit at the north-west. All signal pins and the clock pin lie in one group at the west end of the north edge: samples, control, BIST, outputs and scan. The columns of about 125 um each side of the macro stack carry the traffic between the frame band and the north.
+In a partition the three macros are stacked along the south edge and centred: frame buffer 1 at the bottom with pins facing north, frame buffer 0 above it with pins facing south across a band of 72 um that holds the frame writer, the drain and the read registers of both, and the chip buffer above them with pins facing north. The broadcast registers and the lane array fill the area above the chip buffer. The sample port, interpolator and output port logic sit at the north-west. All signal pins and the clock pin lie in one group at the west end of the north edge: samples, control, BIST, outputs and scan. The columns of about 125 um each side of the macro stack carry the traffic between the frame band and the north.
 
 The top's strip carries the port registers, the channel slices above each partition's pin group, the timing accumulator and the clock trunk. The top's three macros lie along the north edge of the strip with pins facing south, each above the pin-free east part of a partition: the timing tables above partitions 1 and 2 and the map above partition 3, with the timing accumulator between the tables. The band of about 55 um under each top macro holds its read and write registers.
 

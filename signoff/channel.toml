@@ -1,4 +1,4 @@
-include = "signoff/channel.limits.toml"
+include = ["signoff/channel.limits.toml", "signoff/channel.sources.toml"]
 design = "designs/channel.json"
 
 [files]
@@ -88,3 +88,8 @@ input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-mode logic of its own: its clock gates take scan_en as test enable, and the top's channel control holds the partition's reset and isolation in test mode"

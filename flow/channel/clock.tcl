@@ -3,6 +3,8 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+flow::sinks_to_leaves clk
+
 # memories on the tree well ahead of the registers that capture their read data: a memory
 # samples its inputs about 1 ns after its clock edge at the slow corner (setup -0.9 ns, hold 1.0 ns),
 # so the lead returns that time to its write paths, which have ample setup slack

@@ -13,8 +13,9 @@ set y [flow::microns [$core yMin]]
 # frame buffer 1 at the bottom, pins facing north
 flow::place_block $frame1 $x $y MX $::flow::halo
 
-# frame buffer 0 with pins facing south across the band of the frame writer and drain
-set y [expr {$y + [flow::microns [[$frame1 getMaster] getHeight]] + 60.0}]
+# frame buffer 0 with pins facing south across the band of the frame writer and drain, whose east
+# mouth overflowed global routing at 60 um once the read registers and hold buffers stood at the pins
+set y [expr {$y + [flow::microns [[$frame1 getMaster] getHeight]] + 72.0}]
 flow::place_block $frame0 $x $y R0 $::flow::halo
 
 # chip buffer on top, pins facing north to the broadcast registers

@@ -1,5 +1,5 @@
 source $::env(FLOW_LIB)/scan.tcl
-source $::env(FLOW_LIB)/memory_clocks.tcl
+source $::env(FLOW_LIB)/clock_tree.tcl
 
 # the tree builder would balance the memories against the registers and clock them late, after
 # their capture registers, so they join the built tree instead

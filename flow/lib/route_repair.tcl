@@ -1,7 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set stem $::env(REPAIR_SOURCE)
+load_design $stem.odb 5_1_grt.sdc
+source $::env(FLOW_LIB)/scan.tcl
+
+# nets that repair adds have no parasitics until the next round extracts them
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_$corner.spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/${stem}_$corner.spef
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -12,11 +16,58 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# slew, load and timing repaired on the extracted parasitics, which the global route's estimates
-# missed by up to half again on nets beside the memories
+# the fill comes out, and the global routes open for the nets that change
 remove_fillers
 global_route -start_incremental
-repair_design_helper
+
+# nets within a tenth of a slew or load limit on the extracted parasitics get a strong driver: a buffer
+# is sized up, any other driver gets a buffer beside it. repair_design would estimate each net again and
+# miss the detours around the memories that made these nets long, and sign-off's extraction reads up to
+# 1% above this one.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_count 1000
+set checks [sta::redirect_string_end]
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set nets {}
+foreach line [split $checks "\n"] {
+  if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((VIOLATED|MET)\)} $line -> name limit value]
+      && $value > 0.9 * $limit} {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    if {$net ni $nets && [$net getSigType] ne "CLOCK"} {
+      lappend nets $net
+    }
+  }
+}
+set tag [string map {_ {}} $::env(REPAIR_TARGET)]
+set index 0
+foreach net $nets {
+  set driver [flow::driver $net]
+  if {$driver eq "" || [[$driver getInst] getMaster] in [list $strong [[ord::get_db] findMaster sg13g2_buf_16]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $strong
+    continue
+  }
+  set buffer [odb::dbInst_create $block $strong "drive_${tag}_$index"]
+  set driven [odb::dbNet_create $block "driven_${tag}_$index"]
+  foreach load [flow::loads $net] {
+    $load disconnect
+    $load connect $driven
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $driven
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+utl::info FLW 931 "[llength $nets] nets within a tenth of a slew or load limit, $index of them buffered"
+
 repair_timing_helper
 detailed_placement
 global_connect
@@ -40,16 +91,18 @@ foreach inst [$block getInsts] {
 utl::info FLW 930 "$rerouted nets rerouted after repair"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+set drc_report $::env(REPORTS_DIR)/$::env(REPAIR_TARGET)_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 source $::env(FLOW_LIB)/antenna_route.tcl
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(REPAIR_TARGET)_antennas.log
 if {![design_is_routed]} {
   error "nets left unrouted after repair"
 }
 
+remove_fillers
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-write_db $::env(RESULTS_DIR)/5_4_repair.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_repair.sdc
+write_db $::env(RESULTS_DIR)/$::env(REPAIR_TARGET).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(REPAIR_TARGET).sdc

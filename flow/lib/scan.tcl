@@ -186,8 +186,45 @@ proc flow::split_chains {units count} {
   return $chains
 }
 
+# a buffer beside a scan port that synthesis left unread or tied, which the flow's port buffering
+# passed over; returns the net on the inner side
+proc flow::port_buffer {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set outer [$bterm getNet]
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${name}_buffer"]
+  set inner [odb::dbNet_create $block "${name}_inner"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+  } else {
+    odb::dbNet_destroy $inner
+    set inner $outer
+    set outer [odb::dbNet_create $block "${name}_outer"]
+    $bterm disconnect
+    $bterm connect $outer
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $outer
+  }
+  set core [$block getCoreArea]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $inner
+}
+
 proc flow::stitch_chain {flops scan_in scan_out enable_net} {
   set previous [flow::input_net $scan_in]
+  if {[llength [$previous getBTerms]]} {
+    set previous [flow::port_buffer $scan_in]
+  }
   foreach flop $flops {
     [$flop findITerm SCD] connect $previous
     [$flop findITerm SCE] connect $enable_net
@@ -197,6 +234,9 @@ proc flow::stitch_chain {flops scan_in scan_out enable_net} {
   set tie_net [$sink getNet]
   $sink disconnect
   $sink connect $previous
+  if {$sink eq [[ord::get_db_block] findBTerm $scan_out]} {
+    flow::port_buffer $scan_out
+  }
   if {![llength [flow::loads $tie_net]] && ![llength [$tie_net getBTerms]]} {
     set tie [[flow::driver $tie_net] getInst]
     odb::dbInst_destroy $tie

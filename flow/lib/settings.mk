@@ -25,7 +25,6 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/antenna_margin.tcl
 
 # detailed route
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

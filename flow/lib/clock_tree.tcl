@@ -144,3 +144,99 @@ proc flow::attach_memory_clocks {detached lead cell} {
     incr index
   }
 }
+
+proc flow::is_clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  set output [$inst findITerm X]
+  return [expr {[string match sg13g2_buf_* $master] && $output ne "NULL" && [$output getNet] ne "NULL"}]
+}
+
+# nets of the tree below a net, through buffers only: {net ...}
+proc flow::tree_below {net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      lappend found $current
+      foreach load [flow::loads $current] {
+        if {[flow::is_clock_buffer [$load getInst]]} {
+          lappend next [[[$load getInst] findITerm X] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# a register that the tree builder hung straight from a branch, beside its buffers, sees the
+# branch's long wire, so it moves to the nearest leaf below that branch
+proc flow::sinks_to_leaves {clock_port} {
+  set block [ord::get_db_block]
+  set moved 0
+  set nets {}
+  set roots [list [[$block findBTerm $clock_port] getNet]]
+  while {[llength $roots]} {
+    set root [lindex $roots 0]
+    set roots [lrange $roots 1 end]
+    foreach net [flow::tree_below $root] {
+      lappend nets $net
+      foreach load [flow::loads $net] {
+        set gated [[$load getInst] findITerm GCLK]
+        if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+          lappend roots [$gated getNet]
+        }
+      }
+    }
+  }
+  foreach net $nets {
+    set strays {}
+    set branch 0
+    foreach load [flow::loads $net] {
+      set inst [$load getInst]
+      if {[flow::is_clock_buffer $inst]} {
+        set branch 1
+      } elseif {[[$load getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+        lappend strays $load
+      }
+    }
+    if {!$branch || ![llength $strays]} {
+      continue
+    }
+    set leaves {}
+    foreach below [lrange [flow::tree_below $net] 1 end] {
+      set leaf 1
+      foreach load [flow::loads $below] {
+        if {[flow::is_clock_buffer [$load getInst]]} {
+          set leaf 0
+        }
+      }
+      if {$leaf} {
+        lappend leaves $below
+      }
+    }
+    foreach stray $strays {
+      lassign [$stray getAvgXY] found x y
+      set best ""
+      set distance 1e12
+      foreach leaf $leaves {
+        if {[llength [flow::loads $leaf]] >= 8} {
+          continue
+        }
+        lassign [[[flow::driver $leaf] getInst] getLocation] lx ly
+        set d [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$d < $distance} {
+          set distance $d
+          set best $leaf
+        }
+      }
+      if {$best ne ""} {
+        $stray disconnect
+        $stray connect $best
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 922 "$moved registers moved from branches of the tree to its leaves"
+}
