@@ -2214,9 +2214,14 @@ module scrubwren_tb;
     show_entries = $test$plusargs("show_entries");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    // reset_min starts in both resets from time 0; the others assert them later
-    rst_n = test_name != "reset_min";
-    ring_rst_n = test_name != "reset_min";
+    // both resets fall just after time 0, since a reset that is low from time 0 gives the simulator no
+    // falling edge, and registers of a random start state would run unreset until the first clock edge;
+    // reset_min holds them for its minimum length, the other tests assert them again
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.5;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     load_case(test_name);
     $display("test %s", test_name);
     case (test_name)
