@@ -31,8 +31,8 @@ SCRUBWREN_SCRIPTS = $(wildcard flow/lib/* flow/scrubwren/* constraints/scrubwren
 changed = $(shell find $(1) -newer $(2) 2>/dev/null | head -1)$(if $(wildcard $(2)),,missing)
 
 # hook scripts that only later stages read, so that editing them leaves the earlier stages standing
-CTS_SCRIPTS = $(wildcard flow/*/tree.tcl flow/*/clock.tcl) flow/lib/memory_clocks.tcl
-ROUTE_SCRIPTS = flow/lib/global_route.tcl flow/lib/antenna_margin.tcl flow/lib/fill.tcl flow/lib/antenna_route.tcl
+CTS_SCRIPTS = $(wildcard flow/*/tree.tcl flow/*/clock.tcl) flow/lib/clock_tree.tcl
+ROUTE_SCRIPTS = flow/lib/global_route.tcl flow/lib/fill.tcl flow/lib/antenna_route.tcl
 REPAIR_SCRIPTS = flow/lib/extract.tcl flow/lib/route_repair.tcl
 VIEWS_SCRIPTS = flow/lib/views.tcl
 up_to_place = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(REPAIR_SCRIPTS) $(VIEWS_SCRIPTS),$(1))
@@ -44,6 +44,7 @@ up_to_final = $(filter-out $(VIEWS_SCRIPTS),$(1))
 .PHONY: cts-channel grt-channel route-channel final-channel views-channel
 .PHONY: synth-scrubwren floorplan-scrubwren place-scrubwren check-scrubwren eco-scrubwren
 .PHONY: ci ci-flow ci-function test-lanes20 clean-channel clean-scrubwren
+.PHONY: signoff sources-channel own-flat-timing own-ir own-utilization own-four-state own-scan own-power-off own-bist
 
 # channel partition
 synth-channel:
@@ -69,18 +70,26 @@ grt-channel: cts-channel
 	$(if $(call changed,$(call up_to_route,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/5_1_grt.odb),$(CHANNEL) clean_route)
 	$(CHANNEL) grt
 
+# the global route's check covers the detailed router's hooks too
 route-channel: grt-channel
-	$(if $(call changed,$(call up_to_route,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/5_route.odb),$(CHANNEL) clean_route)
 	$(CHANNEL) route
-	$(MAKE) $(CHANNEL_RESULTS)/5_4_repair.odb
+	$(MAKE) $(CHANNEL_RESULTS)/5_5_repair.odb
 
-# the routed partition repaired on its extracted parasitics, in place of the stock 5_route
-$(CHANNEL_RESULTS)/5_4_repair.odb: $(CHANNEL_RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS) flow/lib/antenna_route.tcl
-	rm -f $@
-	$(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+# the routed partition repaired on its extracted parasitics, in place of the stock 5_route: the
+# second round sees the first round's new nets extracted
+define channel_repair
+	$(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=$(2)_extract REPAIR_SOURCE=$(1)
+	$(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=$(2) \
+	  REPAIR_SOURCE=$(1) REPAIR_TARGET=$(2)
+	test -f $(CHANNEL_RESULTS)/$(2).odb
+endef
+
+$(CHANNEL_RESULTS)/5_5_repair.odb: $(CHANNEL_RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS) flow/lib/antenna_route.tcl
+	rm -f $(CHANNEL_RESULTS)/5_4_repair.odb $@
+	$(call channel_repair,5_3_fillcell,5_4_repair)
+	$(call channel_repair,5_4_repair,5_5_repair)
 	cp $@ $(CHANNEL_RESULTS)/5_route.odb
-	cp $(CHANNEL_RESULTS)/5_4_repair.sdc $(CHANNEL_RESULTS)/5_route.sdc
+	cp $(CHANNEL_RESULTS)/5_5_repair.sdc $(CHANNEL_RESULTS)/5_route.sdc
 
 final-channel: route-channel
 	$(if $(call changed,$(call up_to_final,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/6_final.gds),$(CHANNEL) clean_finish)
@@ -169,3 +178,48 @@ clean-channel:
 
 clean-scrubwren:
 	rm -rf $(BUILD)/scrubwren
+
+# the partition's IR feed points: where the top's fingers cross its straps, from the top's grid
+CHANNEL_SOURCES = signoff/channel.sources.toml
+
+sources-channel: floorplan-scrubwren
+	TOP_DB=$(SCRUBWREN_RESULTS)/2_floorplan.odb SOURCES=$(BUILD)/channel.sources.toml \
+	  openroad -exit -no_init -no_splash scripts/partition_sources.tcl
+	cmp $(BUILD)/channel.sources.toml $(CHANNEL_SOURCES) || \
+	  { echo "$(CHANNEL_SOURCES) differs from the top's grid: copy $(BUILD)/channel.sources.toml over it"; exit 1; }
+
+# the whole sign-off: both levels to GDS, the command at each level, then the project's own checks,
+# every one of which runs even when an earlier one fails
+SIGNOFF_OUT = $(BUILD)/signoff
+OWN_CHECKS = own-flat-timing own-ir own-utilization own-four-state own-scan own-power-off own-bist
+
+signoff:
+	$(MAKE) views-channel
+	$(MAKE) final-scrubwren
+	$(MAKE) sources-channel
+	signoff run signoff/channel.toml --out $(SIGNOFF_OUT)/channel -j $(NUM_CORES)
+	signoff run signoff/scrubwren.toml --out $(SIGNOFF_OUT)/scrubwren -j $(NUM_CORES)
+	$(MAKE) -k $(OWN_CHECKS)
+
+own-flat-timing:
+	$(PYTHON) scripts/flat_timing.py --report $(SIGNOFF_OUT)/flat_timing.txt
+
+own-ir:
+	$(PYTHON) scripts/ir_sum.py --images $(SIGNOFF_OUT)/ir_maps
+
+own-utilization:
+	$(PYTHON) scripts/check_floorplan.py channel $(BUILD)/channel 6_final.odb
+	$(PYTHON) scripts/check_floorplan.py scrubwren $(BUILD)/scrubwren 6_final.odb
+
+own-four-state:
+	$(PYTHON) scripts/four_state.py --netlist --stage final
+
+own-scan:
+	$(PYTHON) scripts/scan_shift.py --level channel --stage final
+	$(PYTHON) scripts/scan_shift.py --level scrubwren --stage final
+
+own-power-off:
+	$(PYTHON) scripts/power_off.py --stage final
+
+own-bist:
+	$(PYTHON) scripts/bist_netlist.py --stage final

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed level and the flow's settings to the floorplan and scan targets of the specification.
 
-usage: check_floorplan.py channel|scrubwren LEVEL_BUILD_DIR
+usage: check_floorplan.py channel|scrubwren LEVEL_BUILD_DIR [DATABASE]
 """
 
 import os
@@ -131,6 +131,54 @@ def check_macros(block):
         margins = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
         check(f"halo {name}", min(margins) >= halo and not inside,
               f"{um(min(margins)):.1f} um, {len(inside)} rows inside the keep-out")
+
+# read registers stand at their memory's pins, no further than this from the pin that feeds them
+READ_DISTANCE_UM = 100.0
+
+
+def read_registers(inst):
+    """Flops whose data input a memory's read data reaches through buffers only, each with its pin."""
+    found = []
+    frontier = [(iterm, iterm.getNet()) for iterm in inst.getITerms()
+                if iterm.getMTerm().getName().startswith("A_DOUT") and iterm.getNet() is not None]
+    seen = set()
+    while frontier:
+        pin, net = frontier.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for load in net.getITerms():
+            if load.getMTerm().getIoType() != "INPUT":
+                continue
+            cell = load.getInst()
+            if cell.getMaster().getName().startswith("sg13g2_buf_"):
+                output = cell.findITerm("X")
+                if output is not None and output.getNet() is not None:
+                    frontier.append((pin, output.getNet()))
+            elif cell.findITerm("CLK") is not None and load.getMTerm().getName() == "D":
+                found.append((cell, pin))
+    return found
+
+
+def check_read_registers(block):
+    """Every memory's read data goes straight into registers placed at its pins."""
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock() or not any(m.getName().startswith("A_DOUT") for m in master.getMTerms()):
+            continue
+        registers = read_registers(inst)
+        far = []
+        for register, pin in registers:
+            found, pin_x, pin_y = pin.getAvgXY()
+            x, y = register.getLocation()
+            distance = um(abs(x - pin_x) + abs(y - pin_y))
+            if distance > READ_DISTANCE_UM:
+                far.append((distance, register.getName()))
+        detail = f"{len(registers)} registers, {len(far)} further than {READ_DISTANCE_UM:.0f} um from their pin"
+        if far:
+            distance, name = max(far)
+            detail += f", furthest {name} at {distance:.0f} um"
+        check(f"read registers {inst.getName()}", bool(registers) and not far, detail)
 
 
 def edge_of(bterm, die):
@@ -305,13 +353,14 @@ def check_layers(block, level):
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in LEVELS:
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in LEVELS:
         print(__doc__.strip().splitlines()[-1])
         sys.exit(2)
     level, build_dir = sys.argv[1], sys.argv[2]
-    database = os.path.join(build_dir, "results", "3_place.odb")
+    # the placed database by default; the routed one for the final figures
+    database = os.path.join(build_dir, "results", sys.argv[3] if len(sys.argv) == 4 else "3_place.odb")
     if not os.path.exists(database):
-        print(f"FAIL no placed database at {database}")
+        print(f"FAIL no database at {database}")
         sys.exit(1)
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
@@ -319,6 +368,7 @@ def main():
     checks = [
         lambda: check_utilization(block, build_dir, LEVELS[level]["utilization"]),
         lambda: check_macros(block),
+        lambda: check_read_registers(block),
         lambda: check_pins(block, level),
         lambda: check_scan(block, level),
         lambda: check_layers(block, level),

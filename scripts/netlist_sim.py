@@ -57,11 +57,11 @@ def kit():
 
 
 def results(level):
-    return ROOT / "build" / level / "results" / "ihp-sg13g2" / level / "base"
+    return ROOT / "build" / level / "results"
 
 
 def reports(level):
-    return ROOT / "build" / level / "reports" / "ihp-sg13g2" / level / "base"
+    return ROOT / "build" / level / "reports"
 
 
 def netlist(level, stage, given):

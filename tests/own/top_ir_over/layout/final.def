@@ -1,0 +1,1 @@
+../../top_ir/layout/final.def
