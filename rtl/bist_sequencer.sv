@@ -9,6 +9,7 @@ module bist_sequencer (
   input  logic [14:0] fail,
   output logic        ack,
   output logic        busy,
+  output logic        busy_status,
   output logic        done,
   output logic        pass,
   output logic [14:0] tested,
@@ -61,6 +62,16 @@ module bist_sequencer (
   assign clear_fails = start;
   assign hold = busy ? channel_enable : 4'd0;
   assign pass = fail == 15'd0;
+
+  // the ring's copy of busy crosses to ring_clk, so it is a register on the free clock rather than a
+  // decode of the state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_status <= 1'b0;
+    end else begin
+      busy_status <= busy;
+    end
+  end
 
   clock_gate u_clock_gate (
     .clk         (clk),

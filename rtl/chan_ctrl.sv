@@ -97,6 +97,16 @@ module chan_ctrl (
     end
   end
 
+  // the flag crosses to ring_clk, so it is a register of its own rather than a decode of the count;
+  // it is high exactly while the count is not zero
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= 1'b0;
+    end else begin
+      dropped <= mark_dropped | (dropped_count > 4'd1);
+    end
+  end
+
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (clock_on | test_mode),
@@ -111,6 +121,5 @@ module chan_ctrl (
   assign powered = ctrl[3];
   assign in_reset = hold;
   assign isolated = isolate;
-  assign dropped = dropped_count != 4'd0;
 
 endmodule

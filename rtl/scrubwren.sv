@@ -152,6 +152,7 @@ module scrubwren (
   // BIST
   logic              bist_ack;
   logic              bist_busy;
+  logic              bist_busy_status;
   logic              bist_done;
   logic              bist_pass;
   logic [14:0]       bist_tested;
@@ -660,6 +661,7 @@ module scrubwren (
     .fail                (bist_fail),
     .ack                 (bist_ack),
     .busy                (bist_busy),
+    .busy_status         (bist_busy_status),
     .done                (bist_done),
     .pass                (bist_pass),
     .tested              (bist_tested),
@@ -725,7 +727,7 @@ module scrubwren (
     .out_frame           (ring_frame[0]),
     .bist_ack            (bist_ack),
     .bist_done           (bist_done),
-    .bist_busy           (bist_busy),
+    .bist_busy           (bist_busy_status),
     .bist_pass           (bist_pass),
     .bist_fail           (bist_fail),
     .bist_tested         (bist_tested),

@@ -34,6 +34,65 @@ lef = "build/channel/views/channel.lef"
 gds = "build/channel/results/6_final.gds"
 lib = { slow = "build/channel/views/channel_slow.lib", typical = "build/channel/views/channel_typ.lib", fast = "build/channel/views/channel_fast.lib" }
 
+# clock domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_chan_ctrl.in_reset", "g_channel[*].u_chan_ctrl.isolated", "g_channel[*].u_chan_ctrl.dropped", "g_channel[*].u_frame_loop.status_toggle", "g_channel[*].u_ring_node.ctrl", "g_channel[*].u_ring_node.gain_stable", "u_bist_sequencer.ack", "u_bist_sequencer.done", "u_bist_sequencer.busy_status", "u_map_port.clear_done", "u_ring_global.bist_request", "u_ring_global.report_count_stable"]
+reason = "single-bit control and status registers, each through a two-stage sync_cell in the receiving domain (interface manual, register ring)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "rst_n is asserted asynchronously and released through the clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "ring_rst_n is asserted asynchronously and released through the ring_clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset_sync.stage2"]
+reason = "the ring's reset clears the clk side's synchronizers of ring bits, so that a ring reset holds the channels within three clk cycles; it reaches only those synchronizer chains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_global.report_count"]
+to = ["u_timing_acc.report_count"]
+reason = "the count is written only while its stable flag is low, and the timing accumulator loads it on the synchronized flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].u_ring_node.gain"]
+to = ["g_channel[*].u_chan_ctrl.gain"]
+reason = "the gain is written only while its stable flag is low, and the channel control loads it on the synchronized flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].u_frame_loop.phase", "g_channel[*].u_frame_loop.frames"]
+to = ["g_channel[*].u_ring_node.phase_copy", "g_channel[*].u_ring_node.frames_copy"]
+reason = "the frame loop changes its phase and frame count only as it flips the status toggle, at most once a frame, and the ring node copies them on the synchronized toggle, thousands of cycles before the next change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_sequencer.tested", "g_channel[*].u_bist_collar.fail", "u_bist_macro_collar.fail"]
+to = ["u_ring_global.tested_copy", "u_ring_global.fail_copy", "u_ring_global.pass_copy"]
+reason = "the tested and fail flags settle before done rises and hold until the next start, and the ring copies them on the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+reason = "scan inputs, which move data only in shift, where the shift mode times them on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the last register of the ring's chain, whichever the stitching chose, drives its scan output, which moves data only in shift, where the test clock mux clocks the ring's registers from clk"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
