@@ -32,7 +32,7 @@ changed = $(shell find $(1) -newer $(2) 2>/dev/null | head -1)$(if $(wildcard $(
 
 # hook scripts that only later stages read, so that editing them leaves the earlier stages standing
 CTS_SCRIPTS = $(wildcard flow/*/tree.tcl flow/*/clock.tcl) flow/lib/clock_tree.tcl
-ROUTE_SCRIPTS = flow/lib/global_route.tcl flow/lib/fill.tcl flow/lib/antenna_route.tcl
+ROUTE_SCRIPTS = $(wildcard flow/*/global_route.tcl) flow/lib/global_route.tcl flow/scrubwren/buffer_chains.tcl flow/lib/fill.tcl flow/lib/antenna_route.tcl
 REPAIR_SCRIPTS = flow/lib/extract.tcl flow/lib/route_repair.tcl
 VIEWS_SCRIPTS = flow/lib/views.tcl
 up_to_place = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(REPAIR_SCRIPTS) $(VIEWS_SCRIPTS),$(1))
@@ -43,6 +43,7 @@ up_to_final = $(filter-out $(VIEWS_SCRIPTS),$(1))
 .PHONY: synth-channel floorplan-channel place-channel abstract-channel check-channel eco-channel
 .PHONY: cts-channel grt-channel route-channel final-channel views-channel
 .PHONY: synth-scrubwren floorplan-scrubwren place-scrubwren check-scrubwren eco-scrubwren
+.PHONY: cts-scrubwren grt-scrubwren route-scrubwren final-scrubwren
 .PHONY: ci ci-flow ci-function test-lanes20 clean-channel clean-scrubwren
 .PHONY: signoff sources-channel own-flat-timing own-ir own-utilization own-four-state own-scan own-power-off own-bist
 
@@ -74,6 +75,8 @@ grt-channel: cts-channel
 route-channel: grt-channel
 	$(CHANNEL) route
 	$(MAKE) $(CHANNEL_RESULTS)/5_5_repair.odb
+	cp $(CHANNEL_RESULTS)/5_5_repair.odb $(CHANNEL_RESULTS)/5_route.odb
+	cp $(CHANNEL_RESULTS)/5_5_repair.sdc $(CHANNEL_RESULTS)/5_route.sdc
 
 # the routed partition repaired on its extracted parasitics, in place of the stock 5_route: the
 # second round sees the first round's new nets extracted
@@ -88,12 +91,17 @@ $(CHANNEL_RESULTS)/5_5_repair.odb: $(CHANNEL_RESULTS)/5_3_fillcell.odb $(REPAIR_
 	rm -f $(CHANNEL_RESULTS)/5_4_repair.odb $@
 	$(call channel_repair,5_3_fillcell,5_4_repair)
 	$(call channel_repair,5_4_repair,5_5_repair)
-	cp $@ $(CHANNEL_RESULTS)/5_route.odb
-	cp $(CHANNEL_RESULTS)/5_5_repair.sdc $(CHANNEL_RESULTS)/5_route.sdc
 
+# the finishing steps run on the repaired database by their do- targets, since the stock targets
+# follow the dates of every earlier stage and the RTL, and can copy the unrepaired 5_3_fillcell over it
 final-channel: route-channel
-	$(if $(call changed,$(call up_to_final,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/6_final.gds),$(CHANNEL) clean_finish)
-	$(CHANNEL) finish
+	$(MAKE) $(CHANNEL_RESULTS)/6_final.gds
+
+$(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/5_5_repair.odb $(call up_to_final,$(CHANNEL_SCRIPTS))
+	$(CHANNEL) clean_finish
+	$(CHANNEL) do-finish
+	$(CHANNEL) do-gds
+	test -f $@
 
 # views of the partition for the top, one corner a session, each library named for its corner
 define channel_views
@@ -103,6 +111,7 @@ define channel_views
 	    VIEWS_SOURCE=$(1) CORNERS=$$corner || exit 1; \
 	  sed "1s/^library (channel)/library (channel_$$corner)/" $(CHANNEL_RESULTS)/channel_$$corner.lib \
 	    > $(CHANNEL_VIEWS)/channel_$$corner.lib; \
+	  cp $(CHANNEL_RESULTS)/channel_latency_$$corner.txt $(CHANNEL_VIEWS)/latency_$$corner.txt; \
 	done
 	cp $(CHANNEL_RESULTS)/channel.lef $(CHANNEL_VIEWS)/channel.lef
 endef
@@ -113,10 +122,12 @@ abstract-channel: place-channel
 
 $(CHANNEL_VIEWS)/channel.lef: $(CHANNEL_RESULTS)/3_place.odb
 	$(call channel_views,3_place)
+	rm -f $(CHANNEL_VIEWS)/channel.gds
 
-# views of the routed partition, which replace the placement-stage ones
+# views of the routed partition, which replace the placement-stage ones, with its layout for the top's GDS
 views-channel: final-channel
 	$(call channel_views,6_final)
+	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/channel.gds
 
 check-channel:
 	$(PYTHON) scripts/check_floorplan.py channel $(BUILD)/channel
@@ -141,6 +152,39 @@ floorplan-scrubwren: synth-scrubwren
 place-scrubwren: floorplan-scrubwren
 	$(if $(call changed,$(call up_to_place,$(SCRUBWREN_SCRIPTS)),$(SCRUBWREN_RESULTS)/3_place.odb),$(SCRUBWREN) clean_place)
 	$(SCRUBWREN) place
+
+# the trunk and the padded local trees, which follow the partition's latency in its views
+cts-scrubwren: place-scrubwren
+	$(if $(call changed,$(call up_to_cts,$(SCRUBWREN_SCRIPTS)) $(wildcard $(CHANNEL_VIEWS)/latency_*.txt),$(SCRUBWREN_RESULTS)/4_cts.odb),$(SCRUBWREN) clean_cts)
+	$(SCRUBWREN) cts
+
+grt-scrubwren: cts-scrubwren
+	$(if $(call changed,$(call up_to_route,$(SCRUBWREN_SCRIPTS)),$(SCRUBWREN_RESULTS)/5_1_grt.odb),$(SCRUBWREN) clean_route)
+	$(SCRUBWREN) grt
+
+route-scrubwren: grt-scrubwren
+	$(SCRUBWREN) route
+	$(MAKE) $(SCRUBWREN_RESULTS)/5_4_repair.odb
+	cp $(SCRUBWREN_RESULTS)/5_4_repair.odb $(SCRUBWREN_RESULTS)/5_route.odb
+	cp $(SCRUBWREN_RESULTS)/5_4_repair.sdc $(SCRUBWREN_RESULTS)/5_route.sdc
+
+# one round of repair on the extracted parasitics, in place of the stock 5_route
+$(SCRUBWREN_RESULTS)/5_4_repair.odb: $(SCRUBWREN_RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS) flow/lib/antenna_route.tcl
+	rm -f $@
+	$(SCRUBWREN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_repair_extract REPAIR_SOURCE=5_3_fillcell
+	$(SCRUBWREN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+	  REPAIR_SOURCE=5_3_fillcell REPAIR_TARGET=5_4_repair
+	test -f $@
+
+# finished by the do- targets, as the partition is
+final-scrubwren: route-scrubwren
+	$(MAKE) $(SCRUBWREN_RESULTS)/6_final.gds
+
+$(SCRUBWREN_RESULTS)/6_final.gds: $(SCRUBWREN_RESULTS)/5_4_repair.odb $(call up_to_final,$(SCRUBWREN_SCRIPTS))
+	$(SCRUBWREN) clean_finish
+	$(SCRUBWREN) do-finish
+	$(SCRUBWREN) do-gds
+	test -f $@
 
 check-scrubwren:
 	$(PYTHON) scripts/check_floorplan.py scrubwren $(BUILD)/scrubwren

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every implementation run, newest last. Slack is setup at the slow corner (1.08 V, 125 C) with 5% derate and 0.24 ns of uncertainty, as the flow's placement stage estimates it. Cells are counted at synthesis without the buffers that abc inserts. A dash is a figure that the stage does not give.
+Every implementation run, newest last. Slack is setup at the slow corner (1.08 V, 125 C) with 5% derate and 0.24 ns of uncertainty, as the flow's placement stage estimates it, or as the sign-off run reports it for a run that reached one. Hold is the worst corner's. Cells are counted at synthesis without the buffers that abc inserts. A dash is a figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -97,9 +97,55 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 18,472 and 25,768
      - as P1 and P3
 
+   * - P8
+     - channel
+     - 14d05cf
+     - global route, failed
+     - -
+     - -
+     - -
+     - 3 cells over by one track
+     - -
+     - 18,472
+     - as P1, frame band 60 um
+   * - P9
+     - channel
+     - 14d05cf
+     - routed, GDS, sign-off
+     - +0.589
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 18,472
+     - as P1, frame band 72 um
+   * - P10
+     - channel
+     - 14d05cf
+     - GDS from the unrepaired database, sign-off
+     - -
+     - -
+     - -0.063
+     - 0
+     - -
+     - 18,472
+     - as P9
+   * - P11
+     - channel
+     - 14d05cf
+     - GDS, SIGNOFF PASS
+     - +0.674
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 18,472
+     - die 1,050.24 x 1,273.86 um, 65.6% with tree and repair
+
 Records
 -------
 
 - lanes.rst: the lane count from the first synthesis (P1, P2)
 - frame_loop_divider.rst: the frame loop's divider at the top's first placements (P3 to P5)
 - own_checks.rst: the project's netlist checks and the floorplan check on the placed levels
+- partition_signoff.rst: the partition from the read-register placement to its sign-off pass (P8 to P11)

@@ -29,4 +29,21 @@ set_clock_latency -source 0 [all_clocks]
 foreach corner $::env(CORNERS) {
   write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 }
+
+# the latency from the clock port to the registers, which the top pads its own registers to; the
+# arrivals are read without naming a corner, so the session holds one
+if {[llength $::env(CORNERS)] != 1} {
+  error "views are written one corner a session, not for $::env(CORNERS)"
+}
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set latency [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_latency_$::env(CORNERS).txt w]
+puts $latency [format "mean %.3f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $latency [format "min %.3f" [tcl::mathfunc::min {*}$arrivals]]
+puts $latency [format "max %.3f" [tcl::mathfunc::max {*}$arrivals]]
+close $latency
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -1,3 +1,191 @@
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# register clock pins below a net, through buffers, delay cells, inverters and clock gates
+proc registers_below {net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      foreach load [flow::loads $current] {
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+          set output [$inst findITerm GCLK]
+        } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+          set output [$inst findITerm X]
+          if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+          }
+        } elseif {[[$load getMTerm] getName] eq "CLK"} {
+          lappend found $load
+          continue
+        } else {
+          continue
+        }
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+proc arrivals {iterms side} {
+  set times {}
+  foreach iterm $iterms {
+    lappend times [flow::pin_arrival $iterm $side]
+  }
+  return $times
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# the partition's own latency from its clock pin to its registers, as its views give it
+proc partition_latency {corner} {
+  set file [open $::env(CHANNEL_VIEWS)/latency_$corner.txt]
+  set latency [dict create {*}[read $file]]
+  close $file
+  return $latency
+}
+set latency_slow [partition_latency slow]
+set latency_fast [partition_latency fast]
+
+# each group's registers are clocked, on average, when the partition's registers at its tap are
+# at the slow corner: delay cells go in ahead of the group's root buffer until the mean is within
+# a small cell's delay of that
+proc padding_cell {missing} {
+  if {$missing > 0.45} {
+    return sg13g2_dlygate4sd3_1
+  } elseif {$missing > 0.18} {
+    return sg13g2_dlygate4sd1_1
+  } elseif {$missing > 0.07} {
+    return sg13g2_buf_2
+  }
+  return ""
+}
+
+proc pad {root index master} {
+  set block [ord::get_db_block]
+  set group [string map {clkbuf_ {}} [$root getName]]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkpad_${group}_$index]
+  set padded [odb::dbNet_create $block clknet_pad_${group}_$index]
+  $padded setSigType CLOCK
+  set input [$root findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  $input connect $padded
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $padded
+  $cell setLocation {*}[$root getLocation]
+  $cell setPlacementStatus PLACED
+}
+
+set targets {}
+foreach partition $::tap_partitions {
+  set pin [[$block findInst $partition] findITerm clk]
+  lappend targets [expr {[flow::pin_arrival $pin max] + [dict get $latency_slow mean]}]
+}
+set pending $::clock_groups
+set padding [dict create]
+for {set round 0} {$round < 16 && [llength $pending]} {incr round} {
+  estimate_parasitics -placement
+  set next {}
+  foreach group $pending {
+    lassign $group tap root_name
+    set root [$block findInst $root_name]
+    set registers [registers_below [[$root findITerm X] getNet]]
+    set missing [expr {[lindex $targets $tap] - [mean [arrivals $registers max]]}]
+    set master [padding_cell $missing]
+    if {$master eq ""} {
+      continue
+    }
+    dict incr padding $root_name
+    pad $root [dict get $padding $root_name] $master
+    lappend next $group
+  }
+  set pending $next
+}
+estimate_parasitics -placement
+
+# insertion and skew at each corner, the partitions' registers taken from their pins and latency
+set report [open $::env(REPORTS_DIR)/clock_groups.txt w]
+set everything [dict create max {} min {}]
+foreach group $::clock_groups {
+  lassign $group tap root_name
+  set registers [registers_below [[[$block findInst $root_name] findITerm X] getNet]]
+  set line [format "%-16s tap %d registers %4d padding %2d target %.3f" $root_name $tap [llength $registers] \
+    [expr {[dict exists $padding $root_name] ? [dict get $padding $root_name] : 0}] [lindex $targets $tap]]
+  foreach side {max min} {
+    set times [arrivals $registers $side]
+    dict lappend everything $side {*}$times
+    append line [format ", %s mean %.3f from %.3f to %.3f" $side [mean $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  puts $report $line
+}
+foreach partition $::tap_partitions {
+  set pin [[$block findInst $partition] findITerm clk]
+  set line [format "%-16s" $partition]
+  foreach side {max min} latency [list $latency_slow $latency_fast] {
+    set arrival [flow::pin_arrival $pin $side]
+    set first [expr {$arrival + [dict get $latency min]}]
+    set last [expr {$arrival + [dict get $latency max]}]
+    dict lappend everything $side $first $last
+    append line [format ", %s clock pin %.3f, registers from %.3f to %.3f" $side $arrival $first $last]
+  }
+  puts $report $line
+}
+foreach side {max min} corner {slow fast} {
+  set times [dict get $everything $side]
+  set summary [format "%s corner: insertion %.3f ns, skew %.3f ns across the block" $corner \
+    [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  puts $report $summary
+  utl::info FLW 941 $summary
+}
+close $report
+
+# memories on the tree well ahead of the registers that capture their read data, as in the partition
+flow::attach_memory_clocks $::memory_clocks 0.9 sg13g2_buf_8
+
+# where sinks are packed tightly the tree builder can leave a buffer over the fanout limit of 8: a
+# twin on the same input takes the eastern half of its loads, and the net above is checked in turn
+set split 1
+while {$split} {
+  set split 0
+  foreach net [$block getNets] {
+    set loads [flow::loads $net]
+    set driver [flow::driver $net]
+    if {[$net getSigType] ne "CLOCK" || [llength $loads] <= 8 || $driver eq ""
+        || ![flow::is_buffer [$driver getInst]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_twin]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    $twin setLocation {*}[$buffer getLocation]
+    $twin setPlacementStatus PLACED
+    set by_x [lsort -integer -index 0 [lmap load $loads {list [lindex [$load getAvgXY] 1] $load}]]
+    foreach entry [lrange $by_x [expr {[llength $by_x] / 2}] end] {
+      set load [lindex $entry 1]
+      $load disconnect
+      $load connect $twin_net
+    }
+    utl::info FLW 942 "[$net getName]: [llength $loads] loads shared with [$twin getName]"
+    set split 1
+  }
+}
+detailed_placement
+global_connect
+
 # with the tree built the port budgets count from the mean arrival at the registers, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -7,3 +195,4 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+global_connect

@@ -14,9 +14,11 @@ export LEVEL_SDC = $(SDC_FILE)
 # memories and the hardened partition, whose views come from its own run
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-CHANNEL_VIEWS = $(PROJECT_ROOT)/build/channel/views
+export CHANNEL_VIEWS = $(PROJECT_ROOT)/build/channel/views
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(CHANNEL_VIEWS)/channel.lef
-export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+# the partition's layout joins the GDS once its views come from the routed partition
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(wildcard $(CHANNEL_VIEWS)/channel.gds)
+export GDS_ALLOW_EMPTY = $(if $(wildcard $(CHANNEL_VIEWS)/channel.gds),,channel)
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) $(CHANNEL_VIEWS)/channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CHANNEL_VIEWS)/channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) $(CHANNEL_VIEWS)/channel_typ.lib
@@ -45,7 +47,18 @@ export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
 
 # clock tree
+# a trunk of its own from the port to each partition's clock pin, with padded local trees at its taps
+export PRE_CTS_TCL = $(LEVEL_DIR)/tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+# setup reads worse at global route than after the tree, so the tree's repair leaves room
+export SETUP_SLACK_MARGIN = 0.3
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/buffer_chains.tcl
+# antenna diodes and hold buffers load nets after repair, so repair leaves room under the limits
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # power
 export PWR_NETS_VOLTAGES = VDD 1.2 VDD_CH 1.2
