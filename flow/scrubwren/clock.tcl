@@ -155,6 +155,7 @@ flow::attach_memory_clocks $::memory_clocks 0.9 sg13g2_buf_8
 
 # where sinks are packed tightly the tree builder can leave a buffer over the fanout limit of 8: a
 # twin on the same input takes the eastern half of its loads, and the net above is checked in turn
+set twins 0
 set split 1
 while {$split} {
   set split 0
@@ -166,8 +167,9 @@ while {$split} {
       continue
     }
     set buffer [$driver getInst]
-    set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_twin]
-    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    set twin [odb::dbInst_create $block [$buffer getMaster] clkbuf_twin_$twins]
+    set twin_net [odb::dbNet_create $block clknet_twin_$twins]
+    incr twins
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect [[$buffer findITerm A] getNet]
     [$twin findITerm X] connect $twin_net

@@ -18,7 +18,9 @@ export CHANNEL_VIEWS = $(PROJECT_ROOT)/build/channel/views
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(CHANNEL_VIEWS)/channel.lef
 # the partition's layout joins the GDS once its views come from the routed partition
 export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(wildcard $(CHANNEL_VIEWS)/channel.gds)
-export GDS_ALLOW_EMPTY = $(if $(wildcard $(CHANNEL_VIEWS)/channel.gds),,channel)
+# the platform sets its list of empty cells after this file, so it is repeated here with the partition added
+override GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$(if $(wildcard $(CHANNEL_VIEWS)/channel.gds),,|channel)
+export GDS_ALLOW_EMPTY
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) $(CHANNEL_VIEWS)/channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CHANNEL_VIEWS)/channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) $(CHANNEL_VIEWS)/channel_typ.lib
