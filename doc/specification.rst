@@ -231,7 +231,20 @@ top strip at 52%                 1.09 mm2, about 4,240 x 257 um
 block                            about 4,240 x 1,462 um (2.9:1)
 ================================ =================================================
 
-These estimates are recomputed from the first synthesis and the outline is fixed at RTL freeze.
+These estimates were recomputed from the first synthesis. The outline below is fixed at RTL freeze. Cells and areas are counted at synthesis without the buffers that abc inserts, and each level's core is sized from them at its starting utilization.
+
+================================ ======================================== ========================================
+item                             partition (``channel``)                  top (``scrubwren``)
+================================ ======================================== ========================================
+cells at synthesis               18,472                                   25,843
+cell area at synthesis           309,268 um2                              421,117 um2
+macro area                       393,385 um2 (3 macros)                   345,514 um2 (3 macros)
+utilization at sizing            53.9% of the core                        51.4% of the strip
+core                             1,034.88 x 1,258.74 um                   strip 4,285.92 x 347.76 um
+die                              1,050.24 x 1,273.86 um                   4,301.28 x 1,640.52 um (2.6:1)
+================================ ======================================== ========================================
+
+The block is wider than 2.9:1 would give because both levels came out larger than estimated. The top's strip is snapped up to whole rows, which leaves it at 51.4%.
 
 In a partition the three macros are stacked along the south edge and centred: frame buffer 1 at the bottom with pins facing north, frame buffer 0 above it with pins facing south across a band of 72 um that holds the frame writer, the drain and the read registers of both, and the chip buffer above them with pins facing north. The broadcast registers and the lane array fill the area above the chip buffer. The sample port, interpolator and output port logic sit at the north-west. All signal pins and the clock pin lie in one group at the west end of the north edge: samples, control, BIST, outputs and scan. The columns of about 125 um each side of the macro stack carry the traffic between the frame band and the north.
 
@@ -240,7 +253,10 @@ The top's strip carries the port registers, the channel slices above each partit
 Clock distribution
 ------------------
 
-``clk`` enters at the southwest corner, runs up the west margin to the strip and along it to the strip's centre. A balanced binary trunk in the strip reaches four taps, one at each partition's clock pin. With about 5.2 mm of buffered upper-metal trunk and a partition tree of about 1.5 ns, insertion delay is about 3.5 to 4 ns against the limit of 5.1 ns. The top's registers hang on local trees from the same taps, padded to the partitions' internal latency, to keep the skew across the block within 0.7 ns.
+``clk`` enters at the southwest corner and runs up the west margin to the strip, unbuffered because the margins hold no cells. Along the strip's bottom row it is buffered to the centre of the four partition clock pins (about 1,675 um from the west edge, not the strip's centre, since each partition's pins sit at its west end), and from there a balanced binary trunk reaches four taps, one at each partition's clock pin. Every tap is eight ``sg13g2_buf_16`` from the port over equal lengths, in steps of at most 550 um. Each partition's clock gate stands beside its pin on its tap.
+
+The top's registers hang on local trees from the tap nearest each of them, one ungated tree and one tree behind each clock gate. Each tree's root is padded with delay cells so that its registers' mean arrival meets the arrival at its partition's clock pin plus the partition's own mean latency from its clock pin to its registers, which the partition's views record for each corner. Every SRAM is clocked from the tree 0.9 ns ahead of the registers that capture its read data. Insertion delay (limit 5.1 ns) and skew across the block (limit 0.7 ns) are measured on the routed levels by the project's flat timing script.
+
 
 Power grid
 ----------

@@ -142,6 +142,18 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 18,472
      - die 1,050.24 x 1,273.86 um, 65.6% with tree and repair
 
+   * - P12
+     - scrubwren
+     - c8c38fc
+     - GDS, sign-off open (hold and port skew in shift)
+     - +0.112
+     - 0
+     - -1.139 in shift, +0.040 in func
+     - 0
+     - 0
+     - 25,843
+     - block 4,301.28 x 1,640.52 um, strip 347.76 um, 61.6% of the strip with tree and repair
+
 Records
 -------
 
@@ -149,3 +161,4 @@ Records
 - frame_loop_divider.rst: the frame loop's divider at the top's first placements (P3 to P5)
 - own_checks.rst: the project's netlist checks and the floorplan check on the placed levels
 - partition_signoff.rst: the partition from the read-register placement to its sign-off pass (P8 to P11)
+- top_signoff.rst: the top's clock trunk, routing, sign-off run and the project's checks across both levels (P12)

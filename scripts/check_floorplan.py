@@ -232,7 +232,8 @@ def driver(net):
 
 
 def is_buffer(inst):
-    return inst.getMaster().getName().startswith("sg13g2_buf_")
+    """Buffers and the delay cells that hold repair puts in a chain after routing."""
+    return inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate"))
 
 
 def clock_root(iterm):

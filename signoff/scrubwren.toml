@@ -93,6 +93,11 @@ from = ["*"]
 to = ["scan_out"]
 reason = "the last register of the ring's chain, whichever the stitching chose, drives its scan output, which moves data only in shift, where the test clock mux clocks the ring's registers from clk"
 
+[[allow]]
+what = "unread_input"
+names = ["mac_map_data[9]", "mac_map_data[10]", "mac_map_data[11]", "mac_map_data[12]", "mac_map_data[13]", "mac_map_data[14]", "mac_map_data[15]", "mac_map_data[26]", "mac_map_data[27]", "mac_map_data[28]", "mac_map_data[29]", "mac_map_data[30]"]
+reason = "bits 30:26 and 15:9 of the map word are ignored by the interface manual's map word layout"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
