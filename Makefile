@@ -14,10 +14,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	RTL_FILES="$(RTL_FILES)"
 
-# each level's results, reports, logs and objects lie in build/LEVEL
+# each level's results, reports, logs and objects lie in build/LEVEL, and the top reads the partition's
+# views from the same folder
 level = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
 	RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports \
-	LOG_DIR=$(BUILD)/$(1)/logs OBJECTS_DIR=$(BUILD)/$(1)/objects
+	LOG_DIR=$(BUILD)/$(1)/logs OBJECTS_DIR=$(BUILD)/$(1)/objects CHANNEL_VIEWS=$(CHANNEL_VIEWS)
 CHANNEL = $(call level,channel)
 SCRUBWREN = $(call level,scrubwren)
 
@@ -25,86 +26,133 @@ CHANNEL_RESULTS = $(BUILD)/channel/results
 SCRUBWREN_RESULTS = $(BUILD)/scrubwren/results
 CHANNEL_VIEWS = $(BUILD)/channel/views
 
-# the stock flow does not follow its hook scripts, so a stage whose scripts changed is cleared first
+# hook scripts by the stage that reads them first; the floorplan reads the rest
 CHANNEL_SCRIPTS = $(wildcard flow/lib/* flow/channel/* constraints/channel/*)
 SCRUBWREN_SCRIPTS = $(wildcard flow/lib/* flow/scrubwren/* constraints/scrubwren/*)
-changed = $(shell find $(1) -newer $(2) 2>/dev/null | head -1)$(if $(wildcard $(2)),,missing)
-
-# hook scripts that only later stages read, so that editing them leaves the earlier stages standing
 CTS_SCRIPTS = $(wildcard flow/*/tree.tcl flow/*/clock.tcl) flow/lib/clock_tree.tcl
-ROUTE_SCRIPTS = $(wildcard flow/*/global_route.tcl) flow/lib/global_route.tcl flow/scrubwren/buffer_chains.tcl flow/lib/fill.tcl flow/lib/antenna_route.tcl
+GRT_SCRIPTS = $(wildcard flow/*/global_route.tcl) flow/lib/global_route.tcl flow/scrubwren/buffer_chains.tcl
+ROUTE_SCRIPTS = flow/lib/fill.tcl flow/lib/antenna_route.tcl
 REPAIR_SCRIPTS = flow/lib/extract.tcl flow/lib/route_repair.tcl
 VIEWS_SCRIPTS = flow/lib/views.tcl
-up_to_place = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(REPAIR_SCRIPTS) $(VIEWS_SCRIPTS),$(1))
-up_to_cts = $(filter-out $(ROUTE_SCRIPTS) $(REPAIR_SCRIPTS) $(VIEWS_SCRIPTS),$(1))
-up_to_route = $(filter-out $(REPAIR_SCRIPTS) $(VIEWS_SCRIPTS),$(1))
-up_to_final = $(filter-out $(VIEWS_SCRIPTS),$(1))
+up_to_place = $(filter-out $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS) $(REPAIR_SCRIPTS) $(VIEWS_SCRIPTS),$(1))
 
-.PHONY: synth-channel floorplan-channel place-channel abstract-channel check-channel eco-channel
-.PHONY: cts-channel grt-channel route-channel final-channel views-channel
-.PHONY: synth-scrubwren floorplan-scrubwren place-scrubwren check-scrubwren eco-scrubwren
-.PHONY: cts-scrubwren grt-scrubwren route-scrubwren final-scrubwren
-.PHONY: ci ci-flow ci-function test-lanes20 clean-channel clean-scrubwren
-.PHONY: signoff sources-channel own-flat-timing own-ir own-utilization own-four-state own-scan own-power-off own-bist
+# stage digests: the content of a stage's own inputs and the digest of the stage before it, so that an
+# edit reaches every later stage; each is worked out once a run, when first needed, because the top's
+# digests read the partition's views
+DIGEST = $(PYTHON) scripts/stage_digest.py
+COMMAND_VARIABLES = $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
+RESULT_SETTINGS = --text=FLOW_HOME=$(FLOW_HOME) --text=PDK_ROOT=$(PDK_ROOT) --text=NUM_CORES=$(NUM_CORES) \
+	$(foreach name,$(sort $(filter-out BUILD PYTHON FLOW_HOME NUM_CORES,$(COMMAND_VARIABLES))),'--text=$(name)=$($(name))')
+digest = $(or $($(1).sha256),$(eval $(1).sha256 := $(or $(shell $(DIGEST) $(2)),$(error no digest for $(1))))$($(1).sha256))
 
-# channel partition
-synth-channel:
-	$(CHANNEL) synth
-	cp -p $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_RESULTS)/1_synth.v
-	@echo "channel: $$(grep -c '^ *sg13g2_' $(CHANNEL_RESULTS)/1_2_yosys.v) cells at synthesis, \
-	$$(grep -c '^ *sg13g2_buf_' $(CHANNEL_RESULTS)/1_2_yosys.v) of them buffers from abc"
+channel_synth = $(call digest,channel_synth,$(RESULT_SETTINGS) $(RTL_FILES) flow/channel/config.mk flow/lib/settings.mk \
+	constraints/channel/flow.sdc constraints/channel/func.sdc)
+channel_floorplan = $(call digest,channel_floorplan,--text=$(channel_synth) $(call up_to_place,$(CHANNEL_SCRIPTS)))
+channel_place = $(call digest,channel_place,--text=$(channel_floorplan) --text=place)
+channel_cts = $(call digest,channel_cts,--text=$(channel_place) $(filter $(CTS_SCRIPTS),$(CHANNEL_SCRIPTS)))
+channel_grt = $(call digest,channel_grt,--text=$(channel_cts) $(filter $(GRT_SCRIPTS),$(CHANNEL_SCRIPTS)))
+channel_route = $(call digest,channel_route,--text=$(channel_grt) $(ROUTE_SCRIPTS))
+channel_repair = $(call digest,channel_repair,--text=$(channel_route) $(REPAIR_SCRIPTS))
+channel_final = $(call digest,channel_final,--text=$(channel_repair) --text=final)
+channel_abstract = $(call digest,channel_abstract,--text=$(channel_place) --text=3_place $(VIEWS_SCRIPTS))
+channel_views = $(call digest,channel_views,--text=$(channel_final) --text=6_final $(VIEWS_SCRIPTS))
 
-floorplan-channel: synth-channel
-	$(if $(call changed,$(call up_to_place,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/2_floorplan.odb),$(CHANNEL) clean_floorplan clean_place)
-	$(CHANNEL) floorplan
+# the partition's views enter the top where its stages read them: abstract and libraries at synthesis,
+# latency at the tree, layout at the finish; a view that is missing counts as such
+CHANNEL_ABSTRACT = $(foreach view,channel.lef channel_slow.lib channel_typ.lib channel_fast.lib,--optional=$(CHANNEL_VIEWS)/$(view))
+CHANNEL_LATENCY = $(foreach corner,slow typ fast,--optional=$(CHANNEL_VIEWS)/latency_$(corner).txt)
 
-place-channel: floorplan-channel
-	$(if $(call changed,$(call up_to_place,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/3_place.odb),$(CHANNEL) clean_place)
-	$(CHANNEL) place
+scrubwren_synth = $(call digest,scrubwren_synth,$(RESULT_SETTINGS) $(RTL_FILES) flow/scrubwren/config.mk flow/lib/settings.mk \
+	constraints/scrubwren/flow.sdc constraints/scrubwren/func.sdc $(CHANNEL_ABSTRACT))
+scrubwren_floorplan = $(call digest,scrubwren_floorplan,--text=$(scrubwren_synth) $(call up_to_place,$(SCRUBWREN_SCRIPTS)))
+scrubwren_place = $(call digest,scrubwren_place,--text=$(scrubwren_floorplan) --text=place)
+scrubwren_cts = $(call digest,scrubwren_cts,--text=$(scrubwren_place) $(filter $(CTS_SCRIPTS),$(SCRUBWREN_SCRIPTS)) $(CHANNEL_LATENCY))
+scrubwren_grt = $(call digest,scrubwren_grt,--text=$(scrubwren_cts) $(filter $(GRT_SCRIPTS),$(SCRUBWREN_SCRIPTS)))
+scrubwren_route = $(call digest,scrubwren_route,--text=$(scrubwren_grt) $(ROUTE_SCRIPTS))
+scrubwren_repair = $(call digest,scrubwren_repair,--text=$(scrubwren_route) $(REPAIR_SCRIPTS))
+scrubwren_final = $(call digest,scrubwren_final,--text=$(scrubwren_repair) --text=final --optional=$(CHANNEL_VIEWS)/channel.gds)
 
-cts-channel: place-channel
-	$(if $(call changed,$(call up_to_cts,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/4_cts.odb),$(CHANNEL) clean_cts)
-	$(CHANNEL) cts
+# a stage runs when its database or stamp is missing or the stamp differs from its digest; it clears
+# its own stamp and those of the stages after it first, and writes its stamp once it has run through
+STAGES = synth floorplan place cts grt route repair final views
+stamps = $(BUILD)/$(1)/stamps
+onward = $(if $(filter $(1),$(firstword $(2))),$(2),$(if $(2),$(call onward,$(1),$(wordlist 2,$(words $(2)),$(2)))))
+stale = $(shell test -f $(BUILD)/$(1)/$(3) && test "$$(cat $(call stamps,$(1))/$(2).sha256 2>/dev/null)" = $(4) || echo stale)
 
-# global route alone, to judge overflow and timing before the detailed router starts
-grt-channel: cts-channel
-	$(if $(call changed,$(call up_to_route,$(CHANNEL_SCRIPTS)),$(CHANNEL_RESULTS)/5_1_grt.odb),$(CHANNEL) clean_route)
-	$(CHANNEL) grt
-
-# the global route's check covers the detailed router's hooks too
-route-channel: grt-channel
-	$(CHANNEL) route
-	$(MAKE) $(CHANNEL_RESULTS)/5_5_repair.odb
-	cp $(CHANNEL_RESULTS)/5_5_repair.odb $(CHANNEL_RESULTS)/5_route.odb
-	cp $(CHANNEL_RESULTS)/5_5_repair.sdc $(CHANNEL_RESULTS)/5_route.sdc
-
-# the routed partition repaired on its extracted parasitics, in place of the stock 5_route: the
-# second round sees the first round's new nets extracted
-define channel_repair
-	$(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=$(2)_extract REPAIR_SOURCE=$(1)
-	$(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=$(2) \
-	  REPAIR_SOURCE=$(1) REPAIR_TARGET=$(2)
-	test -f $(CHANNEL_RESULTS)/$(2).odb
+define rerun
+	@echo "$(1): $(2) runs"
+	rm -f $(foreach name,$(call onward,$(2),$(STAGES)),$(call stamps,$(1))/$(name).sha256)
+	$(5)
+	mkdir -p $(call stamps,$(1))
+	echo $(4) > $(call stamps,$(1))/$(2).sha256
 endef
 
-$(CHANNEL_RESULTS)/5_5_repair.odb: $(CHANNEL_RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS) flow/lib/antenna_route.tcl
-	rm -f $(CHANNEL_RESULTS)/5_4_repair.odb $@
-	$(call channel_repair,5_3_fillcell,5_4_repair)
-	$(call channel_repair,5_4_repair,5_5_repair)
+# $(1) level, $(2) stage, $(3) its database under build/LEVEL, $(4) its digest, $(5) its steps
+stage = $(if $(call stale,$(1),$(2),$(3),$(4)),$(call rerun,$(1),$(2),$(3),$(4),$(5)),@echo "$(1): $(2) is current")
 
-# the finishing steps run on the repaired database by their do- targets, since the stock targets
-# follow the dates of every earlier stage and the RTL, and can copy the unrepaired 5_3_fillcell over it
-final-channel: route-channel
-	$(MAKE) $(CHANNEL_RESULTS)/6_final.gds
+# steps of each stage; the stock stages run by their do- targets, one make each, since the stock
+# targets follow the dates of every earlier stage and the RTL
+define synth_steps
+	$(call level,$(1)) clean_synth
+	$(call level,$(1)) do-yosys-canonicalize
+	$(call level,$(1)) do-yosys
+	$(call level,$(1)) do-1_synth
+	cp -p $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v
+endef
 
-$(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/5_5_repair.odb $(call up_to_final,$(CHANNEL_SCRIPTS))
-	$(CHANNEL) clean_finish
-	$(CHANNEL) do-finish
-	$(CHANNEL) do-gds
-	test -f $@
+define floorplan_steps
+	$(call level,$(1)) clean_floorplan
+	$(call level,$(1)) do-floorplan
+endef
 
-# views of the partition for the top, one corner a session, each library named for its corner
-define channel_views
+define place_steps
+	$(call level,$(1)) clean_place
+	$(call level,$(1)) do-place
+endef
+
+define cts_steps
+	$(call level,$(1)) clean_cts
+	$(call level,$(1)) do-cts
+endef
+
+define grt_steps
+	$(call level,$(1)) clean_route
+	$(call level,$(1)) do-5_1_grt
+endef
+
+define route_steps
+	rm -f $(BUILD)/$(1)/results/5_2_route.odb $(BUILD)/$(1)/results/5_3_fillcell.odb
+	$(call level,$(1)) do-5_2_route
+	$(call level,$(1)) do-5_3_fillcell
+endef
+
+# the routed level repaired on its extracted parasitics, in place of the stock 5_route; the partition
+# takes a second round, which sees the first round's new nets extracted
+define repair_round
+	$(call level,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=$(3)_extract REPAIR_SOURCE=$(2)
+	$(call level,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=$(3) \
+	  REPAIR_SOURCE=$(2) REPAIR_TARGET=$(3)
+	test -f $(BUILD)/$(1)/results/$(3).odb
+endef
+
+define repair_steps
+	rm -f $(foreach stem,5_4_repair 5_5_repair 5_route,$(BUILD)/$(1)/results/$(stem).odb) $(BUILD)/$(1)/results/5_route.sdc
+	$(call repair_round,$(1),5_3_fillcell,5_4_repair)
+	$(if $(filter 5_5_repair,$(2)),$(call repair_round,$(1),5_4_repair,5_5_repair))
+	cp $(BUILD)/$(1)/results/$(2).odb $(BUILD)/$(1)/results/5_route.odb
+	cp $(BUILD)/$(1)/results/$(2).sdc $(BUILD)/$(1)/results/5_route.sdc
+endef
+
+define final_steps
+	$(call level,$(1)) clean_finish
+	$(call level,$(1)) do-finish
+	$(call level,$(1)) do-gds
+	test -f $(BUILD)/$(1)/results/6_final.gds
+endef
+
+# views of the partition for the top, one corner a session, each library named for its corner; the
+# routed partition's views carry its layout for the top's GDS
+define views_steps
 	mkdir -p $(CHANNEL_VIEWS)
 	for corner in slow typ fast; do \
 	  $(CHANNEL) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -114,20 +162,75 @@ define channel_views
 	  cp $(CHANNEL_RESULTS)/channel_latency_$$corner.txt $(CHANNEL_VIEWS)/latency_$$corner.txt; \
 	done
 	cp $(CHANNEL_RESULTS)/channel.lef $(CHANNEL_VIEWS)/channel.lef
+	$(if $(filter 6_final,$(1)),cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/channel.gds,rm -f $(CHANNEL_VIEWS)/channel.gds)
 endef
 
-# placement-stage views, so that the top can start before the partition is routed
+# stamps for databases built before the stamps were: a stage is taken as built from the present files
+# when its database and the stamp of the stage before it exist
+define adopt
+	@if test -f $(BUILD)/$(1)/$(3) $(if $(5),&& test -f $(call stamps,$(1))/$(5).sha256); then \
+	  mkdir -p $(call stamps,$(1)) && echo $(4) > $(call stamps,$(1))/$(2).sha256 && echo "$(1): $(2) stamped"; fi
+endef
+
+.PHONY: synth-channel floorplan-channel place-channel abstract-channel check-channel eco-channel
+.PHONY: cts-channel grt-channel route-channel detail-route-channel repair-channel final-channel views-channel
+.PHONY: synth-scrubwren floorplan-scrubwren place-scrubwren check-scrubwren eco-scrubwren
+.PHONY: cts-scrubwren grt-scrubwren route-scrubwren detail-route-scrubwren repair-scrubwren final-scrubwren
+.PHONY: stamp-channel stamp-scrubwren
+.PHONY: ci ci-flow ci-function test-lanes20 clean-channel clean-scrubwren
+.PHONY: signoff sources-channel own-flat-timing own-ir own-utilization own-four-state own-scan own-power-off own-bist
+
+# channel partition
+synth-channel:
+	$(call stage,channel,synth,results/1_synth.odb,$(channel_synth),$(call synth_steps,channel))
+	@echo "channel: $$(grep -c '^ *sg13g2_' $(CHANNEL_RESULTS)/1_2_yosys.v) cells at synthesis, \
+	$$(grep -c '^ *sg13g2_buf_' $(CHANNEL_RESULTS)/1_2_yosys.v) of them buffers from abc"
+
+floorplan-channel: synth-channel
+	$(call stage,channel,floorplan,results/2_floorplan.odb,$(channel_floorplan),$(call floorplan_steps,channel))
+
+place-channel: floorplan-channel
+	$(call stage,channel,place,results/3_place.odb,$(channel_place),$(call place_steps,channel))
+
+cts-channel: place-channel
+	$(call stage,channel,cts,results/4_cts.odb,$(channel_cts),$(call cts_steps,channel))
+
+# global route alone, to judge overflow and timing before the detailed router starts
+grt-channel: cts-channel
+	$(call stage,channel,grt,results/5_1_grt.odb,$(channel_grt),$(call grt_steps,channel))
+
+# the detailed route and the repair rounds are stages of their own, so that each is judged after the
+# one before it has run
+route-channel: repair-channel
+
+detail-route-channel: grt-channel
+	$(call stage,channel,route,results/5_3_fillcell.odb,$(channel_route),$(call route_steps,channel))
+
+repair-channel: detail-route-channel
+	$(call stage,channel,repair,results/5_route.odb,$(channel_repair),$(call repair_steps,channel,5_5_repair))
+
+final-channel: route-channel
+	$(call stage,channel,final,results/6_final.gds,$(channel_final),$(call final_steps,channel))
+
+# placement-stage views, so that the top can start before the partition is routed; views of the routed
+# partition are kept while they are current
 abstract-channel: place-channel
-	$(MAKE) $(CHANNEL_VIEWS)/channel.lef
+	$(if $(call stale,channel,views,views/channel.lef,$(channel_views)),$(call stage,channel,views,views/channel.lef,$(channel_abstract),$(call views_steps,3_place)),@echo "channel: views of the routed partition are current")
 
-$(CHANNEL_VIEWS)/channel.lef: $(CHANNEL_RESULTS)/3_place.odb
-	$(call channel_views,3_place)
-	rm -f $(CHANNEL_VIEWS)/channel.gds
-
-# views of the routed partition, which replace the placement-stage ones, with its layout for the top's GDS
 views-channel: final-channel
-	$(call channel_views,6_final)
-	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/channel.gds
+	$(call stage,channel,views,views/channel.lef,$(channel_views),$(call views_steps,6_final))
+
+stamp-channel:
+	rm -f $(call stamps,channel)/*.sha256
+	$(call adopt,channel,synth,results/1_synth.odb,$(channel_synth))
+	$(call adopt,channel,floorplan,results/2_floorplan.odb,$(channel_floorplan),synth)
+	$(call adopt,channel,place,results/3_place.odb,$(channel_place),floorplan)
+	$(call adopt,channel,cts,results/4_cts.odb,$(channel_cts),place)
+	$(call adopt,channel,grt,results/5_1_grt.odb,$(channel_grt),cts)
+	$(call adopt,channel,route,results/5_3_fillcell.odb,$(channel_route),grt)
+	$(call adopt,channel,repair,results/5_route.odb,$(channel_repair),route)
+	$(call adopt,channel,final,results/6_final.gds,$(channel_final),repair)
+	$(if $(wildcard $(CHANNEL_VIEWS)/channel.gds),$(call adopt,channel,views,views/channel.lef,$(channel_views),final),$(call adopt,channel,views,views/channel.lef,$(channel_abstract),place))
 
 check-channel:
 	$(PYTHON) scripts/check_floorplan.py channel $(BUILD)/channel
@@ -140,51 +243,44 @@ eco-channel:
 
 # top level, on the partition's views
 synth-scrubwren: abstract-channel
-	$(SCRUBWREN) synth
-	cp -p $(SCRUBWREN_RESULTS)/1_2_yosys.v $(SCRUBWREN_RESULTS)/1_synth.v
+	$(call stage,scrubwren,synth,results/1_synth.odb,$(scrubwren_synth),$(call synth_steps,scrubwren))
 	@echo "scrubwren: $$(grep -c '^ *sg13g2_' $(SCRUBWREN_RESULTS)/1_2_yosys.v) cells at synthesis, \
 	$$(grep -c '^ *sg13g2_buf_' $(SCRUBWREN_RESULTS)/1_2_yosys.v) of them buffers from abc"
 
 floorplan-scrubwren: synth-scrubwren
-	$(if $(call changed,$(call up_to_place,$(SCRUBWREN_SCRIPTS)) $(CHANNEL_VIEWS)/channel.lef,$(SCRUBWREN_RESULTS)/2_floorplan.odb),$(SCRUBWREN) clean_floorplan clean_place)
-	$(SCRUBWREN) floorplan
+	$(call stage,scrubwren,floorplan,results/2_floorplan.odb,$(scrubwren_floorplan),$(call floorplan_steps,scrubwren))
 
 place-scrubwren: floorplan-scrubwren
-	$(if $(call changed,$(call up_to_place,$(SCRUBWREN_SCRIPTS)),$(SCRUBWREN_RESULTS)/3_place.odb),$(SCRUBWREN) clean_place)
-	$(SCRUBWREN) place
+	$(call stage,scrubwren,place,results/3_place.odb,$(scrubwren_place),$(call place_steps,scrubwren))
 
 # the trunk and the padded local trees, which follow the partition's latency in its views
 cts-scrubwren: place-scrubwren
-	$(if $(call changed,$(call up_to_cts,$(SCRUBWREN_SCRIPTS)) $(wildcard $(CHANNEL_VIEWS)/latency_*.txt),$(SCRUBWREN_RESULTS)/4_cts.odb),$(SCRUBWREN) clean_cts)
-	$(SCRUBWREN) cts
+	$(call stage,scrubwren,cts,results/4_cts.odb,$(scrubwren_cts),$(call cts_steps,scrubwren))
 
 grt-scrubwren: cts-scrubwren
-	$(if $(call changed,$(call up_to_route,$(SCRUBWREN_SCRIPTS)),$(SCRUBWREN_RESULTS)/5_1_grt.odb),$(SCRUBWREN) clean_route)
-	$(SCRUBWREN) grt
+	$(call stage,scrubwren,grt,results/5_1_grt.odb,$(scrubwren_grt),$(call grt_steps,scrubwren))
 
-route-scrubwren: grt-scrubwren
-	$(SCRUBWREN) route
-	$(MAKE) $(SCRUBWREN_RESULTS)/5_4_repair.odb
-	cp $(SCRUBWREN_RESULTS)/5_4_repair.odb $(SCRUBWREN_RESULTS)/5_route.odb
-	cp $(SCRUBWREN_RESULTS)/5_4_repair.sdc $(SCRUBWREN_RESULTS)/5_route.sdc
+route-scrubwren: repair-scrubwren
 
-# one round of repair on the extracted parasitics, in place of the stock 5_route
-$(SCRUBWREN_RESULTS)/5_4_repair.odb: $(SCRUBWREN_RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS) flow/lib/antenna_route.tcl
-	rm -f $@
-	$(SCRUBWREN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_repair_extract REPAIR_SOURCE=5_3_fillcell
-	$(SCRUBWREN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
-	  REPAIR_SOURCE=5_3_fillcell REPAIR_TARGET=5_4_repair
-	test -f $@
+detail-route-scrubwren: grt-scrubwren
+	$(call stage,scrubwren,route,results/5_3_fillcell.odb,$(scrubwren_route),$(call route_steps,scrubwren))
 
-# finished by the do- targets, as the partition is
+repair-scrubwren: detail-route-scrubwren
+	$(call stage,scrubwren,repair,results/5_route.odb,$(scrubwren_repair),$(call repair_steps,scrubwren,5_4_repair))
+
 final-scrubwren: route-scrubwren
-	$(MAKE) $(SCRUBWREN_RESULTS)/6_final.gds
+	$(call stage,scrubwren,final,results/6_final.gds,$(scrubwren_final),$(call final_steps,scrubwren))
 
-$(SCRUBWREN_RESULTS)/6_final.gds: $(SCRUBWREN_RESULTS)/5_4_repair.odb $(call up_to_final,$(SCRUBWREN_SCRIPTS))
-	$(SCRUBWREN) clean_finish
-	$(SCRUBWREN) do-finish
-	$(SCRUBWREN) do-gds
-	test -f $@
+stamp-scrubwren:
+	rm -f $(call stamps,scrubwren)/*.sha256
+	$(call adopt,scrubwren,synth,results/1_synth.odb,$(scrubwren_synth))
+	$(call adopt,scrubwren,floorplan,results/2_floorplan.odb,$(scrubwren_floorplan),synth)
+	$(call adopt,scrubwren,place,results/3_place.odb,$(scrubwren_place),floorplan)
+	$(call adopt,scrubwren,cts,results/4_cts.odb,$(scrubwren_cts),place)
+	$(call adopt,scrubwren,grt,results/5_1_grt.odb,$(scrubwren_grt),cts)
+	$(call adopt,scrubwren,route,results/5_3_fillcell.odb,$(scrubwren_route),grt)
+	$(call adopt,scrubwren,repair,results/5_route.odb,$(scrubwren_repair),route)
+	$(call adopt,scrubwren,final,results/6_final.gds,$(scrubwren_final),repair)
 
 check-scrubwren:
 	$(PYTHON) scripts/check_floorplan.py scrubwren $(BUILD)/scrubwren
