@@ -162,3 +162,4 @@ Records
 - own_checks.rst: the project's netlist checks and the floorplan check on the placed levels
 - partition_signoff.rst: the partition from the read-register placement to its sign-off pass (P8 to P11)
 - top_signoff.rst: the top's clock trunk, routing, sign-off run and the project's checks across both levels (P12)
+- stage_digest.rst: stages restarted by the content of their inputs, shown on the partition and on copies of P12's build

@@ -47,7 +47,6 @@ The RTL is frozen at commit c8c38fc. Later RTL changes need a reason from a repo
 - The code set's polynomial and start state were not checked against the DOCSIS 2.0 text, which was not available here.
 - The UPF files have not been read by any tool. OpenROAD's reader takes only a subset and stops at `upf_version` and `create_power_domain -include_scope`.
 - The partition's grid has no Metal5 straps over its rows, because the grid generator refuses them there (see the specification's Power grid).
-- The flow restarts a stage when one of its scripts is newer than the stage's database, which follows dates rather than content. The finishing steps run through the stock flow's `do-` targets for that reason (runs/partition_signoff.rst, P10).
 - The platform's density fill step only copies the database, so no metal fill is drawn; sign-off's DRC passes without it.
 - The stricter antenna deck of the kit has not been run on the top's GDS.
 - Mutants that survive change only timing that no port shows, unused reads, power-saving enables or registers that need no reset.
@@ -90,9 +89,12 @@ The test command is `make ci`. It runs sign-off's function checks (lock, design,
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (`own-flat-timing`, `own-ir`, `own-utilization`, `own-four-state`, `own-scan`, `own-power-off`, `own-bist`); it takes about three hours on eight threads |
 | `make views-channel`, `make final-scrubwren` | the partition to GDS with its views per corner, and the top to GDS on them |
 | `make place-channel`, `make place-scrubwren` | a level through placement, every stage saved under build/LEVEL |
+| `make stamp-channel`, `make stamp-scrubwren` | stamps for a build folder made before the stamps existed, which take its databases as built from the present files |
 | `make check-channel`, `make check-scrubwren` | floorplan and scan check of a placed level, and unconstrained paths in every mode |
 | `python3 tb/run_bench.py` | every bench run, quickly, with `--lanes N` for another lane count |
 | `python3 scripts/four_state.py` | four-state reset simulation, on RTL or with `--netlist` |
 | `python3 scripts/power_off.py`, `scripts/bist_netlist.py`, `scripts/scan_shift.py` | power-off, BIST and scan shift simulations on netlists |
 
-`build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
+A stage runs again only when the sha256 digest of its inputs (scripts, constraints, RTL, settings, thread count and the stage before it) differs from its stamp in build/LEVEL/stamps, or its database is missing, and every stage after it then runs too. File dates play no part (runs/stage_digest.rst).
+
+`build/` may be a link to a cache folder. Every result is rebuilt from the committed files. `BUILD=DIR` puts the flow results of both levels in DIR instead.
