@@ -9,11 +9,12 @@ set report [open $::env(REPORTS_DIR)/synth_cells.txt w]
 puts $report $summary
 close $report
 
-# core as wide as the macro stack with a traffic column of 125 um each side, and as tall as 54% needs
+# core as wide as the macro stack with a traffic column of 165 um each side, and as tall as 54% needs;
+# the columns are wider than the traffic needs so that four partitions and the strip make a block of about 3:1
 set site_width 0.48
 set row_height 3.78
 set stack_width [flow::microns [[[flow::find_macro u_frame_buffer0/*] getMaster] getWidth]]
-set core_width [flow::snap [expr {$stack_width + 2 * 125.0}] $site_width]
+set core_width [flow::snap [expr {$stack_width + 2 * 165.0}] $site_width]
 set core_height [flow::snap [expr {($cell_area + $macro_area) / 0.54 / $core_width}] $row_height]
 
 # margins of a few sites and rows between core and edge
