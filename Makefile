@@ -127,18 +127,19 @@ define route_steps
 endef
 
 # the routed level repaired on its extracted parasitics, in place of the stock 5_route; the partition
-# takes a second round, which sees the first round's new nets extracted
+# takes a second round, which sees the first round's new nets extracted, and the top a second round that
+# repairs hold on the constraints of shift, where the test clock mux puts the ring's registers on clk
 define repair_round
 	$(call level,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=$(3)_extract REPAIR_SOURCE=$(2)
 	$(call level,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=$(3) \
-	  REPAIR_SOURCE=$(2) REPAIR_TARGET=$(3)
+	  REPAIR_SOURCE=$(2) REPAIR_TARGET=$(3) REPAIR_MODE=$(4)
 	test -f $(BUILD)/$(1)/results/$(3).odb
 endef
 
 define repair_steps
 	rm -f $(foreach stem,5_4_repair 5_5_repair 5_route,$(BUILD)/$(1)/results/$(stem).odb) $(BUILD)/$(1)/results/5_route.sdc
 	$(call repair_round,$(1),5_3_fillcell,5_4_repair)
-	$(if $(filter 5_5_repair,$(2)),$(call repair_round,$(1),5_4_repair,5_5_repair))
+	$(if $(filter 5_5_repair,$(2)),$(call repair_round,$(1),5_4_repair,5_5_repair,$(3)))
 	cp $(BUILD)/$(1)/results/$(2).odb $(BUILD)/$(1)/results/5_route.odb
 	cp $(BUILD)/$(1)/results/$(2).sdc $(BUILD)/$(1)/results/5_route.sdc
 endef
@@ -178,7 +179,7 @@ endef
 .PHONY: cts-scrubwren grt-scrubwren route-scrubwren detail-route-scrubwren repair-scrubwren final-scrubwren
 .PHONY: stamp-channel stamp-scrubwren
 .PHONY: ci ci-flow ci-function test-lanes20 clean-channel clean-scrubwren
-.PHONY: signoff sources-channel own-flat-timing own-ir own-utilization own-four-state own-scan own-power-off own-bist
+.PHONY: signoff handoff sources-channel own-flat-timing own-clock-slew own-ir own-utilization own-upf own-four-state own-scan own-power-off own-bist
 
 # channel partition
 synth-channel:
@@ -266,7 +267,7 @@ detail-route-scrubwren: grt-scrubwren
 	$(call stage,scrubwren,route,results/5_3_fillcell.odb,$(scrubwren_route),$(call route_steps,scrubwren))
 
 repair-scrubwren: detail-route-scrubwren
-	$(call stage,scrubwren,repair,results/5_route.odb,$(scrubwren_repair),$(call repair_steps,scrubwren,5_4_repair))
+	$(call stage,scrubwren,repair,results/5_route.odb,$(scrubwren_repair),$(call repair_steps,scrubwren,5_5_repair,shift))
 
 final-scrubwren: route-scrubwren
 	$(call stage,scrubwren,final,results/6_final.gds,$(scrubwren_final),$(call final_steps,scrubwren))
@@ -331,7 +332,7 @@ sources-channel: floorplan-scrubwren
 # the whole sign-off: both levels to GDS, the command at each level, then the project's own checks,
 # every one of which runs even when an earlier one fails
 SIGNOFF_OUT = $(BUILD)/signoff
-OWN_CHECKS = own-flat-timing own-ir own-utilization own-four-state own-scan own-power-off own-bist
+OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-four-state own-scan own-power-off own-bist
 
 signoff:
 	$(MAKE) views-channel
@@ -344,12 +345,26 @@ signoff:
 own-flat-timing:
 	$(PYTHON) scripts/flat_timing.py --report $(SIGNOFF_OUT)/flat_timing.txt
 
+own-clock-slew:
+	$(PYTHON) scripts/clock_slew.py --top $(SIGNOFF_OUT)/scrubwren --partition $(SIGNOFF_OUT)/channel \
+	  --report $(SIGNOFF_OUT)/clock_slew.txt
+
 own-ir:
 	$(PYTHON) scripts/ir_sum.py --images $(SIGNOFF_OUT)/ir_maps
 
 own-utilization:
 	$(PYTHON) scripts/check_floorplan.py channel $(BUILD)/channel 6_final.odb
 	$(PYTHON) scripts/check_floorplan.py scrubwren $(BUILD)/scrubwren 6_final.odb
+
+own-upf:
+	$(PYTHON) scripts/upf_check.py --work $(SIGNOFF_OUT)/upf_check
+
+# hand-off views of both levels and of the whole block from the final databases and the sign-off
+# parasitics, each read back once by an installed tool
+HANDOFF_OUT = $(BUILD)/handoff
+
+handoff:
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF_OUT)
 
 own-four-state:
 	$(PYTHON) scripts/four_state.py --netlist --stage final

@@ -1,7 +1,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stem $::env(REPAIR_SOURCE)
-load_design $stem.odb 5_1_grt.sdc
 source $::env(FLOW_LIB)/scan.tcl
+
+# a round in another mode reads that mode's own constraints in place of the flow's, and repairs hold only:
+# the flow's constraints time the ring's registers on ring_clk alone, so its shift paths get no hold repair
+set mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : ""}]
+if {$mode eq ""} {
+  load_design $stem.odb 5_1_grt.sdc
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$stem.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 # nets that repair adds have no parasitics until the next round extracts them
 foreach corner $::env(CORNERS) {
@@ -20,55 +32,59 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# nets within a tenth of a slew or load limit on the extracted parasitics get a strong driver: a buffer
-# is sized up, any other driver gets a buffer beside it. repair_design would estimate each net again and
-# miss the detours around the memories that made these nets long, and sign-off's extraction reads up to
-# 1% above this one.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_count 1000
-set checks [sta::redirect_string_end]
-set strong [[ord::get_db] findMaster sg13g2_buf_8]
-set nets {}
-foreach line [split $checks "\n"] {
-  if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((VIOLATED|MET)\)} $line -> name limit value]
-      && $value > 0.9 * $limit} {
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
-    if {$net ni $nets && [$net getSigType] ne "CLOCK"} {
-      lappend nets $net
+if {$mode eq ""} {
+  # nets within a tenth of a slew or load limit on the extracted parasitics get a strong driver: a buffer
+  # is sized up, any other driver gets a buffer beside it. repair_design would estimate each net again and
+  # miss the detours around the memories that made these nets long, and sign-off's extraction reads up to
+  # 1% above this one.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 1000
+  set checks [sta::redirect_string_end]
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
+  set nets {}
+  foreach line [split $checks "\n"] {
+    if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((VIOLATED|MET)\)} $line -> name limit value]
+        && $value > 0.9 * $limit} {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+      if {$net ni $nets && [$net getSigType] ne "CLOCK"} {
+        lappend nets $net
+      }
     }
   }
-}
-set tag [string map {_ {}} $::env(REPAIR_TARGET)]
-set index 0
-foreach net $nets {
-  set driver [flow::driver $net]
-  if {$driver eq "" || [[$driver getInst] getMaster] in [list $strong [[ord::get_db] findMaster sg13g2_buf_16]]} {
-    continue
+  set tag [string map {_ {}} $::env(REPAIR_TARGET)]
+  set index 0
+  foreach net $nets {
+    set driver [flow::driver $net]
+    if {$driver eq "" || [[$driver getInst] getMaster] in [list $strong [[ord::get_db] findMaster sg13g2_buf_16]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst swapMaster $strong
+      continue
+    }
+    set buffer [odb::dbInst_create $block $strong "drive_${tag}_$index"]
+    set driven [odb::dbNet_create $block "driven_${tag}_$index"]
+    foreach load [flow::loads $net] {
+      $load disconnect
+      $load connect $driven
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
   }
-  set inst [$driver getInst]
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    $inst swapMaster $strong
-    continue
-  }
-  set buffer [odb::dbInst_create $block $strong "drive_${tag}_$index"]
-  set driven [odb::dbNet_create $block "driven_${tag}_$index"]
-  foreach load [flow::loads $net] {
-    $load disconnect
-    $load connect $driven
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $driven
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $driven
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  incr index
-}
-utl::info FLW 931 "[llength $nets] nets within a tenth of a slew or load limit, $index of them buffered"
+  utl::info FLW 931 "[llength $nets] nets within a tenth of a slew or load limit, $index of them buffered"
 
-repair_timing_helper
+  repair_timing_helper
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -verbose
+}
 detailed_placement
 global_connect
 
@@ -105,4 +121,8 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/$::env(REPAIR_TARGET).odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(REPAIR_TARGET).sdc
+if {$mode eq ""} {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(REPAIR_TARGET).sdc
+} else {
+  file copy -force $::env(RESULTS_DIR)/$stem.sdc $::env(RESULTS_DIR)/$::env(REPAIR_TARGET).sdc
+}

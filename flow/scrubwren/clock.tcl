@@ -1,39 +1,6 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# register clock pins below a net, through buffers, delay cells, inverters and clock gates
-proc registers_below {net} {
-  set found {}
-  set frontier [list $net]
-  while {[llength $frontier]} {
-    set next {}
-    foreach current $frontier {
-      foreach load [flow::loads $current] {
-        set inst [$load getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_slgcp* $master]} {
-          set output [$inst findITerm GCLK]
-        } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
-          set output [$inst findITerm X]
-          if {$output eq "NULL"} {
-            set output [$inst findITerm Y]
-          }
-        } elseif {[[$load getMTerm] getName] eq "CLK"} {
-          lappend found $load
-          continue
-        } else {
-          continue
-        }
-        if {[$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $found
-}
-
 proc arrivals {iterms side} {
   set times {}
   foreach iterm $iterms {
@@ -56,69 +23,34 @@ proc partition_latency {corner} {
 set latency_slow [partition_latency slow]
 set latency_fast [partition_latency fast]
 
-# each group's registers are clocked, on average, when the partition's registers at its tap are
-# at the slow corner: delay cells go in ahead of the group's root buffer until the mean is within
-# a small cell's delay of that
-proc padding_cell {missing} {
-  if {$missing > 0.45} {
-    return sg13g2_dlygate4sd3_1
-  } elseif {$missing > 0.18} {
-    return sg13g2_dlygate4sd1_1
-  } elseif {$missing > 0.07} {
-    return sg13g2_buf_2
-  }
-  return ""
-}
+# while the padding is set, the ring's registers are timed on clk through the test clock mux, as in shift
+set ring_mux_cell [get_cells u_ring_clock_mux/u_cell]
+set_case_analysis 1 [get_ports test_mode]
+unset_disable_timing -from A1 -to X $ring_mux_cell
+set_disable_timing -from A0 -to X $ring_mux_cell
 
-proc pad {root index master} {
-  set block [ord::get_db_block]
-  set group [string map {clkbuf_ {}} [$root getName]]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkpad_${group}_$index]
-  set padded [odb::dbNet_create $block clknet_pad_${group}_$index]
-  $padded setSigType CLOCK
-  set input [$root findITerm A]
-  set net [$input getNet]
-  $input disconnect
-  $input connect $padded
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $padded
-  $cell setLocation {*}[$root getLocation]
-  $cell setPlacementStatus PLACED
-}
-
+estimate_parasitics -placement
 set targets {}
 foreach partition $::tap_partitions {
   set pin [[$block findInst $partition] findITerm clk]
   lappend targets [expr {[flow::pin_arrival $pin max] + [dict get $latency_slow mean]}]
 }
-set pending $::clock_groups
-set padding [dict create]
-for {set round 0} {$round < 16 && [llength $pending]} {incr round} {
-  estimate_parasitics -placement
-  set next {}
-  foreach group $pending {
-    lassign $group tap root_name
-    set root [$block findInst $root_name]
-    set registers [registers_below [[$root findITerm X] getNet]]
-    set missing [expr {[lindex $targets $tap] - [mean [arrivals $registers max]]}]
-    set master [padding_cell $missing]
-    if {$master eq ""} {
-      continue
-    }
-    dict incr padding $root_name
-    pad $root [dict get $padding $root_name] $master
-    lappend next $group
-  }
-  set pending $next
+
+# each group's registers are clocked, on average, when the partition's registers at its tap are
+# at the slow corner
+set roots {}
+foreach group $::clock_groups {
+  lassign $group tap root_name
+  lappend roots [list $root_name [lindex $targets $tap]]
 }
-estimate_parasitics -placement
+set padding [flow::pad_to_targets $roots]
 
 # insertion and skew at each corner, the partitions' registers taken from their pins and latency
 set report [open $::env(REPORTS_DIR)/clock_groups.txt w]
 set everything [dict create max {} min {}]
 foreach group $::clock_groups {
   lassign $group tap root_name
-  set registers [registers_below [[[$block findInst $root_name] findITerm X] getNet]]
+  set registers [flow::registers_below [[[$block findInst $root_name] findITerm X] getNet]]
   set line [format "%-16s tap %d registers %4d padding %2d target %.3f" $root_name $tap [llength $registers] \
     [expr {[dict exists $padding $root_name] ? [dict get $padding $root_name] : 0}] [lindex $targets $tap]]
   foreach side {max min} {
@@ -149,6 +81,10 @@ foreach side {max min} corner {slow fast} {
   utl::info FLW 941 $summary
 }
 close $report
+
+unset_case_analysis [get_ports test_mode]
+unset_disable_timing -from A0 -to X $ring_mux_cell
+set_disable_timing -from A1 -to X $ring_mux_cell
 
 # memories on the tree well ahead of the registers that capture their read data, as in the partition
 flow::attach_memory_clocks $::memory_clocks 0.9 sg13g2_buf_8

@@ -19,10 +19,9 @@ set report [open $::env(REPORTS_DIR)/synth_cells.txt w]
 puts $report $summary
 close $report
 
-# four partitions in a row along the south edge, 20 um apart, with a 20 um margin each side
-set channel_gap 20.0
-set side_margin 20.0
-set block_width [flow::snap [expr {4 * $partition_width + 3 * $channel_gap + 2 * $side_margin}] 0.48]
+# four partitions in a row along the south edge, with the margins and channels of the setup
+set block_width [flow::snap [expr {4 * $partition_width + 3 * $::flow::channel_gap + $::flow::west_margin \
+  + $::flow::east_margin}] 0.48]
 
 # the strip: full width above the partitions' keep-out, as tall as 52% needs
 set row_height 3.78
@@ -31,7 +30,8 @@ set strip_width [expr {$block_width - 2 * $strip_left}]
 set strip_bottom [flow::strip_bottom]
 set strip_height [flow::snap [expr {($cell_area + $macro_area) / 0.52 / $strip_width}] $row_height]
 set block_height [expr {$strip_bottom + $strip_height + 2 * $row_height}]
-utl::info FLW 911 [format "scrubwren block %.2f x %.2f um, strip %.2f um tall" $block_width $block_height $strip_height]
+utl::info FLW 911 [format "scrubwren block %.2f x %.2f um (%.2f:1), strip %.2f um tall" $block_width $block_height \
+  [expr {$block_width / $block_height}] $strip_height]
 
 # the core is the whole block, since the floorplan and the placer refuse a partition taller than the core;
 # rows and placement stay in the strip

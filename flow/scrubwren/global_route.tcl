@@ -1,18 +1,19 @@
 source $::env(FLOW_LIB)/global_route.tcl
+source $::env(LEVEL_DIR)/setup.tcl
 source $::env(FLOW_LIB)/floorplan.tcl
 source $::env(FLOW_LIB)/scan.tcl
 
 # the west margin carries every southwest port up to the strip, and with Metal2 at its usual
 # adjustment sixteen of them crossed the first partition; Metal2 keeps 80% there and in the
 # channels, and the strip its usual 35%
-set strip [flow::rows_box]
+set strip [flow::strip_box]
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_region_adjustment [list [flow::microns [$strip xMin]] [flow::microns [$strip yMin]] \
   [flow::microns [$strip xMax]] [flow::microns [$strip yMax]]] -layer Metal2 -adjustment 0.56
 
 # the strip's horizontal traffic converges on the timing accumulator between the timing tables,
 # where Metal3 at its usual 0.5 overflowed by some 1,000 routing cells; 0.3 routed clean
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.15
 
 # the partition's abstract has no antenna values, so the router's check passes nets across its edge
 # that break the rule in the layout: a diode goes beside each of its inputs, on the strip's bottom

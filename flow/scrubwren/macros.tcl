@@ -4,15 +4,15 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# partitions in a row along the south edge, 20 um apart, with a 20 um margin each side
+# partitions in a row along the south edge, after the west margin and the channels between them
 # their keep-out is the gap to the strip, so they carry no halo, which would cut the strip's grid short
-set x 20.0
+set x $::flow::west_margin
 foreach index {0 1 2 3} {
   set partition [flow::find_macro u_channel$index]
   flow::place_block $partition $x 0.0 R0 0
   set partition_x($index) $x
   set partition_width [flow::microns [[$partition getMaster] getWidth]]
-  set x [expr {$x + $partition_width + 20.0}]
+  set x [expr {$x + $partition_width + $::flow::channel_gap}]
 }
 
 set strip_top [flow::microns [$core yMax]]

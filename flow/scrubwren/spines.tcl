@@ -118,5 +118,31 @@ foreach centre [list [lindex $spine_centres 0] [lindex $spine_centres 2] [lindex
     [expr {$centre + $spine_width / 2}] 20.0
 }
 
+# the column's TopMetal1 straps run on into the strip's, which start a few rows higher
+set top_metal1 [[[ord::get_db] getTech] findLayer TopMetal1]
+set column_top [flow::microns [[lindex [$::flow::column_region getBoundaries] 0] yMax]]
+foreach net [list $vdd $vss] {
+  foreach shape [flow::net_shapes $net TopMetal1] {
+    set box [lindex $shape 0]
+    if {[flow::microns [$box yMax]] > $column_top + 0.01} {
+      continue
+    }
+    set joined 0
+    foreach upper [flow::net_shapes $net TopMetal1] {
+      set upper_box [lindex $upper 0]
+      if {[$upper_box xMin] == [$box xMin] && [$upper_box xMax] == [$box xMax] && [$upper_box yMin] >= [$box yMax]} {
+        flow::supply_box $net $top_metal1 [flow::microns [$box xMin]] [expr {[flow::microns [$box yMax]] - 1.0}] \
+          [flow::microns [$box xMax]] [expr {[flow::microns [$upper_box yMin]] + 1.0}]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      error "[$net getName] strap of the trunk's column meets no strap of the strip"
+    }
+  }
+}
+odb::dbRegion_destroy $::flow::column_region
+
 # the core is the whole block again for the placer
 $block setCoreArea $::flow::full_core

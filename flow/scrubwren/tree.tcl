@@ -1,5 +1,4 @@
-source $::env(FLOW_LIB)/floorplan.tcl
-source $::env(FLOW_LIB)/scan.tcl
+source $::env(LEVEL_DIR)/setup.tcl
 source $::env(FLOW_LIB)/clock_tree.tcl
 
 set block [ord::get_db_block]
@@ -18,9 +17,9 @@ foreach entry [flow::detach_memory_clocks] {
   }
 }
 set clock_net [[$block findBTerm clk] getNet]
-set rows [flow::rows_box]
-set strip_x [flow::microns [$rows xMin]]
-set strip_y [flow::microns [$rows yMin]]
+set strip [flow::strip_box]
+set strip_x [flow::microns [$strip xMin]]
+set strip_y [flow::microns [$strip yMin]]
 
 # non-leaf clock nets run on Metal4 to TopMetal1, and are estimated as Metal5
 set tech [[ord::get_db] getTech]
@@ -87,30 +86,60 @@ foreach entry [lsort -integer -index 0 $partitions] {
   lappend partition_gates [[flow::driver [$pin getNet]] getInst]
 }
 
-# sinks of the port: registers, clock gates and the ring's test clock
+# sinks of the port: registers, clock gates and the ring's test clock mux
 set sinks {}
+set ring_mux ""
 foreach load [flow::loads $clock_net] {
   $load disconnect
-  if {[$load getInst] ni $partition_gates} {
+  if {[[[$load getInst] getMaster] getName] eq "sg13g2_mux2_1"} {
+    set ring_mux $load
+  } elseif {[$load getInst] ni $partition_gates} {
     lappend sinks $load
   }
 }
+if {$ring_mux eq ""} {
+  error "no test clock mux on the clock port's net"
+}
 
-# trunk: up the west margin unbuffered, since the margins hold no cells, then buffered along the
-# strip's bottom row to the centre of the taps and down a binary tree to each partition's clock pin
-# buf_16 every 550 um of Metal5 keeps the slew at each buffer under 0.1 ns at the slow corner
+# trunk: a buffer at the port in the southwest corner, buffers up the column of the west margin to the
+# strip, then along the strip's bottom row to the centre of the taps and down a binary tree to each
+# partition's clock pin; buf_16 every 550 um of Metal5 keeps the slew at each buffer under 0.1 ns at the
+# slow corner
 set ::trunk_cell sg13g2_buf_16
 set ::trunk_spacing 550.0
-set net [clock_buffer $clock_net $::trunk_cell $strip_x $strip_y trunk]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_y [flow::microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set column_x [expr {$strip_x + 2.0}]
+set net [clock_buffer $clock_net $::trunk_cell $column_x $port_y trunk]
+set net [trunk_run $net $column_x $port_y $column_x $strip_y column]
+set strip_entry $net
 set root [expr {([lindex $taps 0] + [lindex $taps end]) / 2.0}]
-set net [trunk_run $net $strip_x $strip_y $root $strip_y root]
+set net [trunk_run $net $column_x $strip_y $root $strip_y root]
 set tap_nets [binary_trunk $net $root $strip_y $taps tap]
 
-# each partition's clock gate beside its pin, on its tap
+# the trunk's long runs on wide wires at double spacing, for less resistance and coupling
+create_ndr -name trunk -width {Metal4 0.4 Metal5 0.4 TopMetal1 3.28} -spacing {Metal4 0.42 Metal5 0.42 TopMetal1 1.64}
+foreach trunk_net [$block getNets] {
+  if {[regexp {^clknet_(trunk|column|root|tap)} [$trunk_net getName]]} {
+    assign_ndr -ndr trunk -net [$trunk_net getName]
+  }
+}
+
+# each partition's clock gate beside its pin, on its tap; the gate, a weak cell, drives only a buffer,
+# which drives the partition's clock pin and the wire inside the partition to its tree's root
+set index 0
 foreach gate $partition_gates tap_x $taps tap_net $tap_nets {
   $gate setLocation [flow::dbu $tap_x] [flow::dbu $strip_y]
   $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect $tap_net
+  set gated [[$gate findITerm GCLK] getNet]
+  set pins [flow::loads $gated]
+  set partition_net [clock_buffer $gated $::trunk_cell $tap_x $strip_y partition_$index]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $partition_net
+  }
+  incr index
 }
 
 proc nearest_tap {iterm taps y} {
@@ -157,7 +186,24 @@ dict for {tap loads} $local {
   lappend tree_nets clknet_$name
 }
 
-# the ring's clock, behind its test clock mux
+# the ring's registers lie along the whole strip, so their tree behind the test clock mux is long: in
+# shift the mux takes clk from the strip's entry, well ahead of the taps, and its root is padded there
+set name ring_mux
+set root_net [clock_buffer $strip_entry $::trunk_cell $column_x $strip_y $name]
+$ring_mux connect $root_net
+
+# ring_clk climbs the column beside clk, buffered from its port, to the mux's functional input
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+set ring_loads [flow::loads $ring_port_net]
+set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_y [flow::microns [expr {([$ring_box yMin] + [$ring_box yMax]) / 2}]]
+set ring_net [clock_buffer $ring_port_net $::trunk_cell [expr {$column_x + 12.0}] $ring_y ring_port]
+set ring_net [trunk_run $ring_net [expr {$column_x + 12.0}] $ring_y [expr {$column_x + 12.0}] $strip_y ring_column]
+foreach load $ring_loads {
+  $load disconnect
+  $load connect $ring_net
+}
+lappend ::clock_groups [list [nearest_tap $ring_mux $taps $strip_y] clkbuf_$name]
 lappend tree_nets ring_clock
 
 # the stage reads the tree builder's arguments after this script; IHP's fanout limit of 8
