@@ -34,11 +34,11 @@ add_pst_state all_on -pst scrubwren_pst -state {ON ON GND}
 add_pst_state channels_off -pst scrubwren_pst -state {ON OFF GND}
 
 # the clamps are kit AND gates in the RTL (iso_clamp), on VDD in the top, one set per partition;
-# each strategy names the clamp enable of its channel and maps onto those cells
-set_isolation iso_channel0 -domain PD_CHANNELS -elements {u_channel0} -applies_to outputs -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -isolation_signal g_channel[0].u_chan_ctrl/iso_pass -isolation_sense low -location parent
-set_isolation iso_channel1 -domain PD_CHANNELS -elements {u_channel1} -applies_to outputs -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -isolation_signal g_channel[1].u_chan_ctrl/iso_pass -isolation_sense low -location parent
-set_isolation iso_channel2 -domain PD_CHANNELS -elements {u_channel2} -applies_to outputs -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -isolation_signal g_channel[2].u_chan_ctrl/iso_pass -isolation_sense low -location parent
-set_isolation iso_channel3 -domain PD_CHANNELS -elements {u_channel3} -applies_to outputs -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -isolation_signal g_channel[3].u_chan_ctrl/iso_pass -isolation_sense low -location parent
+# each strategy names the clamp enable of its channel, the top's own net iso_pass, and maps onto those cells
+set_isolation iso_channel0 -domain PD_CHANNELS -elements {u_channel0} -applies_to outputs -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -isolation_signal iso_pass[0] -isolation_sense low -location parent
+set_isolation iso_channel1 -domain PD_CHANNELS -elements {u_channel1} -applies_to outputs -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -isolation_signal iso_pass[1] -isolation_sense low -location parent
+set_isolation iso_channel2 -domain PD_CHANNELS -elements {u_channel2} -applies_to outputs -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -isolation_signal iso_pass[2] -isolation_sense low -location parent
+set_isolation iso_channel3 -domain PD_CHANNELS -elements {u_channel3} -applies_to outputs -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -isolation_signal iso_pass[3] -isolation_sense low -location parent
 use_interface_cell iso_cells0 -strategy iso_channel0 -domain PD_CHANNELS -lib_cells {sg13g2_and2_1}
 use_interface_cell iso_cells1 -strategy iso_channel1 -domain PD_CHANNELS -lib_cells {sg13g2_and2_1}
 use_interface_cell iso_cells2 -strategy iso_channel2 -domain PD_CHANNELS -lib_cells {sg13g2_and2_1}
