@@ -9,6 +9,9 @@ set_case_analysis 0 [get_ports scan_en]
 # test_mode is low in use, so clamps, clock gates and resets follow their controls
 set_case_analysis 0 [get_ports test_mode]
 
+# clock tree slew
+set_max_transition -clock_path 0.3 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

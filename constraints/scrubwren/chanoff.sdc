@@ -30,6 +30,9 @@ set_case_analysis 0 [get_pins {g_channel*.u_iso_clamp/u_and/*.u_cell/B}]
 # every partition clock gate is closed, so no partition register is clocked
 set_case_analysis 0 [get_pins {g_channel*.u_chan_ctrl/u_clock_gate/u_cell/GATE}]
 
+# clock tree slew
+set_max_transition -clock_path 0.3 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -24,6 +24,9 @@ set_case_analysis 0 [get_ports test_mode]
 # with test_mode at 0 the ring registers run on ring_clk alone, but the timer keeps the mux's test arc
 set_disable_timing -from A1 -to X [get_cells u_ring_clock_mux/u_cell]
 
+# clock tree slew
+set_max_transition -clock_path 0.3 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

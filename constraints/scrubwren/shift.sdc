@@ -11,6 +11,9 @@ set_case_analysis 1 [get_ports test_mode]
 # ring_clk is held low in shift, the test clock mux having moved the ring registers onto clk
 set_case_analysis 0 [get_ports ring_clk]
 
+# clock tree slew
+set_max_transition -clock_path 0.3 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
