@@ -32,6 +32,9 @@ LEVELS = {
 }
 
 HALO_UM = 10.0
+# the specification's outline: about 3:1, with channels between partitions no wider than 30 um
+ASPECT_RANGE = (2.9, 3.1)
+CHANNEL_MAX_UM = 30.0
 SIZING_TOLERANCE = 1.0
 # scan twins, tie cells and the placer's repairs add area after the core is sized
 GROWTH_ALLOWANCE = 12.0
@@ -75,7 +78,12 @@ def area(box):
 
 
 def rows_box(block):
+    """Where the level's cells can go; at the top the strip alone, not the trunk's column below it."""
     boxes = [row.getBBox() for row in block.getRows()]
+    widest = max(box.xMax() - box.xMin() for box in boxes)
+    if block.getName() == "scrubwren":
+        bottom = min(box.yMin() for box in boxes if box.xMax() - box.xMin() > widest / 2)
+        boxes = [box for box in boxes if box.yMin() >= bottom]
     return (min(box.xMin() for box in boxes), min(box.yMin() for box in boxes),
             max(box.xMax() for box in boxes), max(box.yMax() for box in boxes))
 
@@ -85,6 +93,7 @@ def check_utilization(block, build_dir, target):
     x1, y1, x2, y2 = rows_box(block)
     placeable = um(x2 - x1) * um(y2 - y1)
     placed_cells = 0.0
+    placed_count = 0
     macros = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -95,6 +104,7 @@ def check_utilization(block, build_dir, target):
                 macros += size
         elif not master.isFiller() and master.getType() not in ("CORE_WELLTAP", "CORE_ANTENNACELL"):
             placed_cells += size
+            placed_count += 1
     cells, cell_area, _ = synthesized_area(build_dir)
     sizing = 100.0 * (cell_area + macros) / placeable
     placed = 100.0 * (placed_cells + macros) / placeable
@@ -102,6 +112,8 @@ def check_utilization(block, build_dir, target):
           f"{sizing:.1f}% of {placeable:.0f} um2 from {cells} synthesized cells, target {target:.0f}%")
     check("utilization placed", target <= placed <= target + GROWTH_ALLOWANCE,
           f"{placed:.1f}%, allowed {target:.0f}% to {target + GROWTH_ALLOWANCE:.0f}%")
+    # logic, tree and repair cells, without fill, taps and antenna diodes
+    print(f"INFO placed cells: {placed_count}, {placed_cells:.0f} um2")
 
 
 def check_macros(block):
@@ -131,6 +143,32 @@ def check_macros(block):
         margins = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
         check(f"halo {name}", min(margins) >= halo and not inside,
               f"{um(min(margins)):.1f} um, {len(inside)} rows inside the keep-out")
+
+def check_outline(block):
+    """The block's aspect ratio, the partitions in one row along the south edge, the channels between
+    them, and nothing but the trunk's buffers and the southwest ports' repeaters below the strip."""
+    die = block.getDieArea()
+    aspect = (die.xMax() - die.xMin()) / (die.yMax() - die.yMin())
+    check("aspect ratio", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
+          f"{um(die.xMax() - die.xMin()):.2f} x {um(die.yMax() - die.yMin()):.2f} um, {aspect:.2f}:1, "
+          f"allowed {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+    partitions = sorted((inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "channel"),
+                        key=lambda box: box.xMin())
+    check("partitions", len(partitions) == 4 and all(box.yMin() == die.yMin() for box in partitions),
+          f"{len(partitions)} on the south edge")
+    gaps = [um(right.xMin() - left.xMax()) for left, right in zip(partitions, partitions[1:])]
+    check("channel width", bool(gaps) and all(0 < gap <= CHANNEL_MAX_UM for gap in gaps),
+          f"{', '.join(f'{gap:.2f}' for gap in gaps)} um, at most {CHANNEL_MAX_UM:.0f}")
+    strip_bottom = rows_box(block)[1]
+    below = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isFiller() or inst.getBBox().yMax() > strip_bottom:
+            continue
+        if not re.match(r"sg13g2_(buf|inv|dlygate|antennanp)", master.getName()):
+            below.append(inst.getName())
+    check("below the strip", not below, f"{len(below)} cells other than buffers and diodes, first {below[:3]}")
+
 
 # read registers stand at their memory's pins, no further than this from the pin that feeds them
 READ_DISTANCE_UM = 100.0
@@ -374,6 +412,8 @@ def main():
         lambda: check_scan(block, level),
         lambda: check_layers(block, level),
     ]
+    if level == "scrubwren":
+        checks.append(lambda: check_outline(block))
     for run in checks:
         try:
             run()
