@@ -209,7 +209,7 @@ After ``rst_n`` ends, the top clears both timing tables and the map (every minis
 
 After ``rst_n`` alone, each channel leaves reset as its CTRL register says: one whose CTRL has hold and isolate at 0 accepts samples again within 8 cycles of the release, as a new stream. The ``clk`` side's copy of GAIN resets to 0 with ``rst_n`` and reloads from the ring's register within 3 ``ring_clk`` cycles. The map and tables hold undefined values after a BIST, and ``rst_n`` clears them.
 
-After ``ring_rst_n`` alone, the channels stay held and isolated until the ring releases them, GAIN is 0, and a packet whose header enters within 2 ``ring_clk`` cycles of the release may be lost whole. Timing tables, the map and ranging reports go on. A BIST already running goes on to its end, and the ring reset never starts one.
+After ``ring_rst_n`` alone, the channels stay held and isolated until the ring releases them, GAIN is 0, and a packet whose header enters within 2 ``ring_clk`` cycles of the release may be lost whole. Timing tables, the map and ranging reports go on. A BIST already running goes on to its end, and the ring reset never starts one. The release itself changes no control bit on the ``clk`` side, so CTRL acts as 0x0F until the ring writes it. The ``clk`` side's copies of GAIN and REPORT_COUNT take the reset values 0 and 0x10 within 1 ``ring_clk`` and 3 ``clk`` cycles after the release.
 
 A channel in reset forgets its samples, marks and frames. The first sample that it accepts after its reset ends starts a new stream: the interpolator's window holds zeros before it, and it belongs to no frame until the next mark.
 
