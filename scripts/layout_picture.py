@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write a PNG of a placed or routed database: python3 scripts/layout_picture.py DB PNG [--width N]."""
+"""Write a PNG of a placed or routed database, or of a final GDS with every partition's layout in place:
+python3 scripts/layout_picture.py DB|GDS PNG [--width N]."""
 import argparse
 import glob
 import os
@@ -31,6 +32,43 @@ view.set_config("cell-box-color", "#808080")
 view.save_image(png, int(width), int(height))
 '''
 
+# a GDS in the kit's colours, signal metals and diffusion only, every level of the hierarchy drawn; the
+# top metals carry power straps that would hide the rest
+RENDER_GDS = r'''
+view = pya.LayoutView()
+view.load_layout(gds_file, True)
+view.load_layer_props(layer_properties)
+shown = ("Metal2", "Metal3", "Metal4", "Metal5", "Activ")
+for layer in view.each_layer():
+    layer.visible = layer.name.startswith(shown) and layer.source_datatype == 0
+view.max_hier()
+view.zoom_fit()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.save_image(png, int(width), int(height))
+'''
+
+
+def render_gds(args):
+    layout = subprocess.run([os.environ.get("PYTHON_EXE", "python3"), "-c",
+                             "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); "
+                             "box = layout.top_cell().dbbox(); print(box.width(), box.height())", args.database],
+                            check=True, capture_output=True, text=True).stdout.split()
+    ratio = float(layout[1]) / float(layout[0])
+    properties = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
+    with tempfile.TemporaryDirectory() as folder:
+        render = os.path.join(folder, "render.py")
+        with open(render, "w") as handle:
+            handle.write(RENDER_GDS)
+        command = ["klayout", "-zz", "-r", render, "-rd", f"gds_file={os.path.abspath(args.database)}",
+                   "-rd", f"layer_properties={properties}", "-rd", f"png={os.path.abspath(args.png)}",
+                   "-rd", f"width={args.width}", "-rd", f"height={max(200, int(args.width * ratio))}"]
+        if not os.environ.get("DISPLAY"):
+            command = ["xvfb-run", "-a"] + command
+        subprocess.run(command, check=True)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -40,6 +78,12 @@ def main():
     args = parser.parse_args()
     if not os.path.exists(args.database):
         sys.exit(f"LAYOUT_PICTURE FAIL: no database {args.database}")
+    if args.database.endswith(".gds"):
+        render_gds(args)
+        if not os.path.exists(args.png):
+            sys.exit("LAYOUT_PICTURE FAIL: no picture written")
+        print(f"LAYOUT_PICTURE {args.png}")
+        return
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
