@@ -12,8 +12,11 @@ set_global_routing_region_adjustment [list [flow::microns [$strip xMin]] [flow::
   [flow::microns [$strip xMax]] [flow::microns [$strip yMax]]] -layer Metal2 -adjustment 0.56
 
 # the strip's horizontal traffic converges on the timing accumulator between the timing tables,
-# where Metal3 at its usual 0.5 overflowed by some 1,000 routing cells; 0.3 routed clean
-set_global_routing_layer_adjustment Metal3 0.15
+# where Metal3 at its usual 0.5 overflowed by some 1,000 routing cells and 0.3 routed clean in a strip of
+# 347.76 um; in the strip of 321.30 um the band under the first table's east end still overflowed by
+# four cells at 0.15 on Metal3 and Metal5
+set_global_routing_layer_adjustment Metal3 0.12
+set_global_routing_layer_adjustment Metal5 0.10
 
 # the partition's abstract has no antenna values, so the router's check passes nets across its edge
 # that break the rule in the layout: a diode goes beside each of its inputs, on the strip's bottom
