@@ -179,7 +179,7 @@ endef
 .PHONY: cts-scrubwren grt-scrubwren route-scrubwren detail-route-scrubwren repair-scrubwren final-scrubwren
 .PHONY: stamp-channel stamp-scrubwren
 .PHONY: ci ci-flow ci-function test-lanes20 clean-channel clean-scrubwren
-.PHONY: signoff handoff sources-channel own-flat-timing own-clock-slew own-ir own-utilization own-upf own-four-state own-scan own-power-off own-bist
+.PHONY: signoff handoff sources-channel own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna own-four-state own-scan own-power-off own-bist
 
 # channel partition
 synth-channel:
@@ -332,7 +332,7 @@ sources-channel: floorplan-scrubwren
 # the whole sign-off: both levels to GDS, the command at each level, then the project's own checks,
 # every one of which runs even when an earlier one fails
 SIGNOFF_OUT = $(BUILD)/signoff
-OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-four-state own-scan own-power-off own-bist
+OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna own-four-state own-scan own-power-off own-bist
 
 signoff:
 	$(MAKE) views-channel
@@ -358,6 +358,12 @@ own-utilization:
 
 own-upf:
 	$(PYTHON) scripts/upf_check.py --work $(SIGNOFF_OUT)/upf_check
+
+# the kit's antenna deck made stricter at run time, on the whole block's GDS with the partitions' layouts,
+# since the partition's abstract has no antenna values and the router's check passes nets across its edge
+own-antenna:
+	$(PYTHON) scripts/antenna_strict.py $(SCRUBWREN_RESULTS)/6_final.gds --top scrubwren --partition-cell channel \
+	  --work $(BUILD)/antenna --report $(SIGNOFF_OUT)/antenna.txt
 
 # hand-off views of both levels and of the whole block from the final databases and the sign-off
 # parasitics, each read back once by an installed tool
