@@ -71,6 +71,53 @@ Faults
      - The channel control releases isolation while the channel is still in reset and releases reset one cycle later, and on power-down asserts reset before isolation, whatever the order of the ring writes.
      - Bench run ``power``, with the ring writes in both orders and no sample repeated. Passes.
 
+Outline of 3:1
+--------------
+
+The outline fixed at the first freeze was 2.62:1. The new floorplan (specification, Floorplan) was read against the requirements alone, with the same rules: only faults shown by a failing case with its numbers. Every figure it states was recomputed, and the partition (1,336,854 um2) and block (7,067,810 um2, 3.05:1) lie within their die-area goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - F1
+     - high
+     - Read without the clock section, the symbol registers at the east edge sit about 5.8 mm of trunk from the southwest clock port, so 5.1 ns of insertion would leave the 3.7 ns output budget 0.55 ns short.
+     - None needed in the outline: every port budget counts from the mean clock arrival at the port registers (specification, Pipelines and budgets), so insertion does not eat the budget. The clock section gives the trunk, the buffer after each partition clock gate and the band's own branch.
+     - Sign-off's port budgets at the top and the flat timing script's insertion and skew, run P14.
+   * - F2
+     - medium
+     - ``ring_clk`` and the ring, scan and reset ports enter at the southwest corner, 1,194 um below the strip, with no cell on the way, so ``ring_clk`` reached the test clock mux at 0.74 ns of slew.
+     - ``ring_clk`` climbs the column beside ``clk``, buffered from its port, and the column also takes the repeaters that repair puts on the other southwest ports. The floorplan check allows buffers and diodes below the strip and nothing else.
+     - Clock slew script and floorplan check, run P14.
+   * - F3
+     - medium
+     - The block synthesizes to 4 x 18,472 + 25,843 = 99,731 cells against about 76,500, and the top to twice its estimate, so that growth, not the floorplan, sets the strip at 321.30 um and the columns at 165 um.
+     - None in the floorplan; the sizes at synthesis stand in the RTL freeze table and the growth is recorded by unit in runs/lanes.rst. The README lists the block's placed cells against the estimate.
+     - README targets table.
+   * - F4
+     - medium
+     - The requirements put the partition's grid on Metal5 and TopMetal1, and the derivation under review named TopMetal1 alone, with Metal5 the only signal layer over the 37% of the core where macros block Metal1 to Metal4.
+     - Metal5 straps of 2.2 um, one pair every eight rows, centred on rows and joined to TopMetal1, take about 5.2 um of each 30.24 um, which leaves about 83% of Metal5's tracks to signals.
+     - Partition global route without overflow, and sign-off's grid and IR checks, run P14.
+   * - F5
+     - low
+     - The plan's estimates (4,240 x 1,462 um) stand beside the new outline, and the old block, quoted as 4,301.28 um wide, is 4 x 1,050.24 + 120 = 4,320.96 um by the new formula.
+     - The estimates stay, labelled as the plan's. The old block had side margins of 20 um, so 4 W + 100 um, which gives 4,301.28 um once snapped; the text says so.
+     - None needed.
+   * - F6
+     - low
+     - The strip at 85 rows is 51.6%, where 84 rows would give 52.2%, closer to 52%.
+     - The strip is snapped up to whole rows, so utilization never exceeds its target; the floorplan check allows one point either way.
+     - Floorplan check.
+
+Risks of the new outline, kept for the runs: the partition's area is one row from its goal (two more rows give 1,345,396 um2), utilization at sizing excludes the buffers that abc inserts, the partition 2 slice and the timing accumulator share one part of the strip, and every southwest port reaches the strip through the column.
+
 Risks
 -----
 

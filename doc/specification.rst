@@ -166,6 +166,17 @@ Register ring
 
 The ring is a chain of five nodes on ``ring_clk``, one register stage each, between an input and an output register at the southwest corner. Each channel node sits in its slice, and the global node beside the BIST sequencer. Control bits cross to ``clk`` through two-stage synchronizers. GAIN and the BIST start cross as qualified transfers whose enable is synchronized. Status bits come back through two-stage synchronizers.
 
+The ring reset also clears the ``clk`` side's synchronizers of ring bits directly, so that a ring reset holds the channels within 3 ``clk`` cycles, and its release is asynchronous to ``clk``. Each of these synchronizers resets to the value that its source holds in the ring reset, and the source is cleared by the same reset. No source changes before the first ``ring_clk`` edge after the release, 50 ns later, while the release reaches the ``clk`` side within one ``clk`` period (the constraints' bound on every ``ring_clk`` to ``clk`` path). Wherever the release takes effect, each stage therefore has its input equal to its output, and the release can neither make a stage metastable nor change a synchronizer's output. The testbench checks this in every run at each ``clk`` edge in the ring reset and at the first three after its release. In the bench run ``reset_min`` (38 releases) the earliest input change came 6 ``clk`` edges after a release. In ``test_mode`` the ring runs on ``clk`` and both sides take the reset port directly, so the crossing does not arise.
+
+========================= ========================== ======= ==========================================
+``clk`` synchronizer      source on ``ring_clk``     reset   first change of the source after the release
+========================= ========================== ======= ==========================================
+CTRL, per channel         CTRL                       0x0F    the first CTRL write
+GAIN enable, per channel  GAIN stable flag           0       the first ``ring_clk`` edge
+REPORT_COUNT enable       REPORT_COUNT stable flag   0       the first ``ring_clk`` edge
+BIST start request        BIST request               0       a write of 1 to BIST_CTRL bit 0
+========================= ========================== ======= ==========================================
+
 Channel control
 ~~~~~~~~~~~~~~~
 
@@ -190,6 +201,17 @@ shift      40 ns      unused     ``scan_en`` 1, ``test_mode`` 1
 ``clk`` and ``ring_clk`` are asynchronous. Every crossing passes through a synchronizer wrapper or a qualified transfer whose enable is synchronized.
 
 Full scan is inserted by the flow and every chain shifts on ``clk`` at 25 MHz: four chains in each partition, four in the top's ``clk`` domain and one through the ring's registers, which the test clock mux clocks from ``clk`` when ``test_mode`` is 1. No chain crosses a power domain, and none ends on a synchronizer's first stage. In ``test_mode`` isolation is forced off, partition clock gates on and partition resets inactive, and both reset synchronizers pass their reset port straight through. Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their test enable on ``scan_en``: the partition clocks, the lane array, the interpolator, the frame loops, the timing accumulator and the BIST sequencer are gated.
+
+The slew at every pin of a clock tree must stay within 0.3 ns at every corner, and the SDC of every mode sets it as the clock-path maximum transition. The limit is set from the slow Liberty of the kit. Between input slews of 0.1 and 0.3 ns the delay of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` and the clock-to-output delay of ``sg13g2_dfrbpq_1`` and ``sg13g2_sdfrbpq_1`` rise by about 38 ps per 100 ps of input slew, and from 0.3 to 0.5 ns by about 25 ps. The table gives the later of rise and fall. A leaf buffer and its registers at the limit are therefore about 0.15 ns later than with a 0.1 ns clock, which is a fifth of the 0.7 ns skew budget, and at 0.5 ns they would be 0.25 ns later. With the tree's clusters of eight sinks and 100 um between buffers, a buffer drives about 37 fF (eight 2.7 fF clock pins and 100 um of clock wire at 0.145 fF/um), where ``sg13g2_buf_8`` gives an output slew of 52 ps and ``sg13g2_buf_16`` 39 ps. The limit is therefore reached only where a cell drives a long wire or a large load. An ``sg13g2_slgcp_1`` clock gate reaches 0.3 ns at 46 fF, so a gate that drives a partition's clock pin or more than one cluster needs a buffer beside it.
+
+===================================== ======= ======= ======= =======
+slow corner delay (ps) at input slew  0.1 ns  0.2 ns  0.3 ns  0.5 ns
+===================================== ======= ======= ======= =======
+``sg13g2_buf_16``, 20 fF              141     183     216     265
+``sg13g2_buf_8``, 40 fF               158     201     235     285
+``sg13g2_sdfrbpq_1`` CLK to Q, 5 fF   348     389     423     473
+``sg13g2_dfrbpq_1`` CLK to Q, 5 fF    305     347     382     435
+===================================== ======= ======= ======= =======
 
 Power domains
 -------------
@@ -219,7 +241,7 @@ The scan budget is 20% of the shift period. The despread of an interval must end
 Floorplan
 ---------
 
-The block is a rectangle of about 3:1. The four partitions sit in a row along the south edge with channels of 20 um between them, and the top's strip runs along the north edge. Channels and side margins hold power spines and no cells. Utilization is standard cells plus macros over the area where the level's cells can be placed: the partition's core, and for the top the strip alone. Macros have a 10 um halo and the partitions a 10 um keep-out in the top. Macros are placed in R0 or MX only.
+The block is a rectangle of about 3:1. The four partitions sit in a row along the south edge with channels of 20 um between them, and the top's strip runs along the north edge. The channels hold power spines and no cells. The east margin of 20 um holds a spine. The west margin of 40 um holds a spine and, clear of the partition's keep-out, a column of rows 22 um wide that carries the clock trunk's buffers and the repeaters of the southwest corner's ports up to the strip, and no logic. Utilization is standard cells plus macros over the area where the level's cells can be placed: the partition's core, and for the top the strip alone. Macros have a 10 um halo and the partitions a 10 um keep-out in the top. Macros are placed in R0 or MX only.
 
 ================================ =================================================
 item                             value
@@ -233,34 +255,39 @@ block                            about 4,240 x 1,462 um (2.9:1)
 
 These estimates were recomputed from the first synthesis. The outline below is fixed at RTL freeze. Cells and areas are counted at synthesis without the buffers that abc inserts, and each level's core is sized from them at its starting utilization.
 
+The partition's core is as wide as its macro stack (784.48 um) plus a column of 165 um each side, and as tall as 54% needs. The top's block is four partitions, three channels and the two margins wide, and its strip is as tall as 52% of that width needs, in whole rows, above the partitions' keep-out. The width of the partition's columns sets the block's aspect ratio. At a fixed area a wider partition is shorter, and a wider block needs a shorter strip, so the ratio rises quickly with the partition's width W: the block is 4 W + 120 um wide and about 1.34 mm2 / W + 340 um tall. Columns of 125 um (W = 1,050.24 um), enough for the traffic between the frame band and the north, with side margins of 20 um, gave 4,301.28 x 1,640.52 um (2.62:1). Columns of 165 um (W = 1,129.92 um) give 3.05:1, and the block stays within a die area of 7.09 mm2.
+
 ================================ ======================================== ========================================
 item                             partition (``channel``)                  top (``scrubwren``)
 ================================ ======================================== ========================================
 cells at synthesis               18,472                                   25,843
 cell area at synthesis           309,268 um2                              421,117 um2
 macro area                       393,385 um2 (3 macros)                   345,514 um2 (3 macros)
-utilization at sizing            53.9% of the core                        51.4% of the strip
-core                             1,034.88 x 1,258.74 um                   strip 4,285.92 x 347.76 um
-die                              1,050.24 x 1,273.86 um                   4,301.28 x 1,640.52 um (2.6:1)
+core                             1,114.56 x 1,168.02 um                   strip 4,624.32 x 321.30 um
+utilization at sizing            54.0% of the core                        51.6% of the strip
+die                              1,129.92 x 1,183.14 um (1.337 mm2)       4,639.68 x 1,523.34 um (7.068 mm2, 3.05:1)
 ================================ ======================================== ========================================
 
-The block is wider than 2.9:1 would give because both levels came out larger than estimated. The top's strip is snapped up to whole rows, which leaves it at 51.4%.
+The top's strip is snapped up to whole rows, which leaves it at 51.6%. The strip starts 1,194.48 um above the south edge, the first row above the partitions' 10 um keep-out.
 
-In a partition the three macros are stacked along the south edge and centred: frame buffer 1 at the bottom with pins facing north, frame buffer 0 above it with pins facing south across a band of 72 um that holds the frame writer, the drain and the read registers of both, and the chip buffer above them with pins facing north. The broadcast registers and the lane array fill the area above the chip buffer. The sample port, interpolator and output port logic sit at the north-west. All signal pins and the clock pin lie in one group at the west end of the north edge: samples, control, BIST, outputs and scan. The columns of about 125 um each side of the macro stack carry the traffic between the frame band and the north.
+In a partition the three macros are stacked along the south edge and centred: frame buffer 1 at the bottom with pins facing north, frame buffer 0 above it with pins facing south across a band of 72 um that holds the frame writer, the drain and the read registers of both, and the chip buffer above them with pins facing north. The broadcast registers and the lane array fill the area above the chip buffer. The sample port, interpolator and output port logic sit at the north-west. All signal pins and the clock pin lie in one group at the west end of the north edge: samples, control, BIST, outputs and scan. The columns of 165 um each side of the macro stack carry the traffic between the frame band and the north.
 
-The top's strip carries the port registers, the channel slices above each partition's pin group, the timing accumulator and the clock trunk. The top's three macros lie along the north edge of the strip with pins facing south, each above the pin-free east part of a partition: the timing tables above partitions 1 and 2 and the map above partition 3, with the timing accumulator between the tables. The band of about 55 um under each top macro holds its read and write registers.
+The top's strip carries the port registers, the channel slices above each partition's pin group, the timing accumulator and the clock trunk. The top's three macros lie along the north edge of the strip with pins facing south, each above the pin-free east part of a partition: the timing tables above partitions 1 and 2 and the map above partition 3, with the timing accumulator between the tables. The band of about 120 um under each top macro holds its read and write registers.
 
 Clock distribution
 ------------------
 
-``clk`` enters at the southwest corner and runs up the west margin to the strip, unbuffered because the margins hold no cells. Along the strip's bottom row it is buffered to the centre of the four partition clock pins (about 1,675 um from the west edge, not the strip's centre, since each partition's pins sit at its west end), and from there a balanced binary trunk reaches four taps, one at each partition's clock pin. Every tap is eight ``sg13g2_buf_16`` from the port over equal lengths, in steps of at most 550 um. Each partition's clock gate stands beside its pin on its tap.
+``clk`` enters at the southwest corner. A ``sg13g2_buf_16`` beside the port drives the trunk up the column of rows in the west margin, buffered at most every 550 um, to the strip's bottom row. Along that row it is buffered to the centre of the four partition clock pins (about 1,750 um from the west edge, not the strip's centre, since each partition's pins sit at its west end), and from there a balanced binary trunk reaches four taps, one at each partition's clock pin. The trunk's nets carry a non-default rule of double width and spacing on Metal4 and Metal5 and of 3.28 um on TopMetal1. Each partition's clock gate stands beside its pin on its tap and drives only a ``sg13g2_buf_16``, which drives the partition's clock pin, since the gate's single drive strength took 0.83 ns and a 0.9 ns slew into the pin's load.
 
-The top's registers hang on local trees from the tap nearest each of them, one ungated tree and one tree behind each clock gate. Each tree's root is padded with delay cells so that its registers' mean arrival meets the arrival at its partition's clock pin plus the partition's own mean latency from its clock pin to its registers, which the partition's views record for each corner. Every SRAM is clocked from the tree 0.9 ns ahead of the registers that capture its read data. Insertion delay (limit 5.1 ns) and skew across the block (limit 0.7 ns) are measured on the routed levels by the project's flat timing script.
+Inside the partition a ``sg13g2_buf_16`` at the clock pin drives the tree's root and a branch of its own to the band between the frame buffers, buffered every 250 um down the west column. A branch of the tree from the lane array reached the band only across the chip buffer and frame buffer 0, 0.4 ns after the rest. The tree builder balances the clock gates against each other but not the trees below them, which differed by up to 0.7 ns, so every gated tree gets a root buffer of its own, fed from nearer the root where its tree is deep. Every gated tree and the band are then padded with delay cells to the mean arrival of the ungated registers at the slow corner.
 
+The top's registers hang on local trees from the tap nearest each of them, one ungated tree and one tree behind each clock gate. Each tree's root is padded with delay cells so that its registers' mean arrival meets the arrival at its partition's clock pin plus the partition's own mean latency from its clock pin to its registers, which the partition's views record for each corner. The ring's registers lie along the whole strip, so their tree behind the test clock mux is long. The mux therefore takes ``clk`` from the strip's entry, ahead of the taps, and its root is padded like the others, so that in shift the ring's registers are clocked with the rest of the top. Every SRAM is clocked from the tree 0.9 ns ahead of the registers that capture its read data. Insertion delay (limit 5.1 ns) and skew across the block (limit 0.7 ns) are measured on the routed levels by the project's flat timing script.
+
+Hold is repaired at the slow and fast corners on the flow's constraints, which leave ``scan_en`` and ``test_mode`` free, and, at the top, in a further round on the constraints of shift, in which the test clock mux puts the ring's registers on ``clk``.
 
 Power grid
 ----------
 
-Partitions tie their Metal1 rails to vertical TopMetal1 straps, with Metal5 straps across each SRAM's Metal4 supply pins, and supply pins on TopMetal1. The plan's horizontal Metal5 straps over the cell rows were dropped, because the grid generator builds no strap parallel to the Metal1 rails on the next routing layer pair (PDN-0179). The top owns TopMetal2. Over each partition a vertical TopMetal2 ``VDD_CH`` spine runs through the partition's centre with its tap at its middle, and horizontal fingers leave it east and west. A TopMetal1 ``VDD_CH`` bar in the keep-out band above the partitions joins the four spines, so that the rail is one net before the board ties its taps. Vertical ``VSS`` spines run over the partition edges and channels from the south edge to the strip, with ``VSS`` fingers between the ``VDD_CH`` fingers. In the strip TopMetal2 carries ``VDD`` and ``VSS`` straps over the top's own Metal5 and TopMetal1 grid. ``VDD`` enters at six taps on the north edge, ``VDD_CH`` at four (one over each partition) and ``VSS`` at six, three on each long edge.
+Partitions tie their Metal1 rails to vertical TopMetal1 straps (3.28 um at a 30 um pitch), which carry the supply pins. Horizontal Metal5 straps (2.2 um, one pair every eight rows) join the TopMetal1 straps at every crossing. Each Metal5 strap is centred on a row, so that the rails' via stacks to TopMetal1 stand clear of it. Metal5 straps also cross each SRAM's Metal4 supply pins. The top owns TopMetal2. Over each partition a vertical TopMetal2 ``VDD_CH`` spine runs through the partition's centre with its tap at its middle, and horizontal fingers leave it east and west. A TopMetal1 ``VDD_CH`` bar in the keep-out band above the partitions joins the four spines, so that the rail is one net before the board ties its taps. Vertical ``VSS`` spines run over the partition edges and channels from the south edge to the strip, with ``VSS`` fingers between the ``VDD_CH`` fingers. In the strip TopMetal2 carries ``VDD`` and ``VSS`` straps over the top's own Metal1 rails and TopMetal1 straps. The trunk's column has rails and a TopMetal1 pair of its own, which continue the strip's first pair. ``VDD`` enters at six taps on the north edge, ``VDD_CH`` at four (one over each partition) and ``VSS`` at six, three on each long edge.
 
 Static IR drop is limited to 2% at 1.25 times the workload's power, so to 1.6% at the workload's power, shared as 0.8% in the top and 0.8% in the partition.
