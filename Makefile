@@ -178,7 +178,7 @@ endef
 .PHONY: synth-scrubwren floorplan-scrubwren place-scrubwren check-scrubwren eco-scrubwren
 .PHONY: cts-scrubwren grt-scrubwren route-scrubwren detail-route-scrubwren repair-scrubwren final-scrubwren
 .PHONY: stamp-channel stamp-scrubwren
-.PHONY: ci ci-flow ci-function test-lanes20 clean-channel clean-scrubwren
+.PHONY: ci ci-flow ci-function test-lanes20 test-ring-release clean-channel clean-scrubwren
 .PHONY: signoff handoff sources-channel own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna own-four-state own-scan own-power-off own-bist
 
 # channel partition
@@ -305,10 +305,15 @@ ci-function:
 	signoff run signoff/channel.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/channel -j $(NUM_CORES)
 	signoff run signoff/scrubwren.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/scrubwren -j $(NUM_CORES)
 
-ci: ci-function test-lanes20 ci-flow place-scrubwren
+ci: ci-function test-lanes20 test-ring-release ci-flow place-scrubwren
 	$(MAKE) check-scrubwren
 	signoff run signoff/channel.toml --early $(CHANNEL_RESULTS)/3_place.odb --out $(BUILD)/ci/channel.early
 	signoff run signoff/scrubwren.toml --early $(SCRUBWREN_RESULTS)/3_place.odb --out $(BUILD)/ci/scrubwren.early
+
+# the ring reset's release into clk, watched from outside the bench at the synchronizers that it clears,
+# since the sign-off bench may not reach inside the design
+test-ring-release:
+	$(PYTHON) tb/run_bench.py --check tests/rtl/ring_release_check.sv --build $(BUILD)/ring_release
 
 # the workload at the smallest lane count, which the bench cannot set itself
 test-lanes20:
@@ -332,7 +337,7 @@ sources-channel: floorplan-scrubwren
 # the whole sign-off: both levels to GDS, the command at each level, then the project's own checks,
 # every one of which runs even when an earlier one fails
 SIGNOFF_OUT = $(BUILD)/signoff
-OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna own-four-state own-scan own-power-off own-bist
+OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna test-ring-release own-four-state own-scan own-power-off own-bist
 
 signoff:
 	$(MAKE) views-channel

@@ -64,17 +64,18 @@ def cell_models(build, files):
     return models
 
 
-def build_bench(build, lanes, jobs, rtl):
+def build_bench(build, lanes, jobs, rtl, check=None):
     build.mkdir(parents=True, exist_ok=True)
     files = rtl_files(build, lanes, rtl)
     sram = Path(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"))
     srams = [sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"] + [sram / f"{name}.v" for name in MACROS]
     command = [
-        "verilator", "--binary", "--timing", "--top-module", "scrubwren_tb", "-DFUNCTIONAL",
+        "verilator", "--binary", "--timing", "--top-module", Path(check).stem if check else "scrubwren_tb", "-DFUNCTIONAL",
         "--x-initial", "unique", "--x-assign", "unique", "--assert",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
         "--timescale", "1ns/1ps", "--build-jobs", str(jobs), "--Mdir", str(build / "obj"), "-o", "bench",
         str(cell_models(build, files)), *map(str, srams), *map(str, files), str(BENCH),
+        *([str(Path(check).resolve())] if check else []),
     ]
     log = build / "build.log"
     with open(log, "w") as out:
@@ -128,13 +129,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=3, help="compile jobs and runs side by side")
     parser.add_argument("--no-build", action="store_true", help="run the bench built last")
     parser.add_argument("--timeout", type=int, default=600, help="seconds per run")
+    parser.add_argument("--check", help="a module that wraps the bench and watches the design, built as the top")
     args = parser.parse_args()
 
     build = Path(args.build) / (f"lanes{args.lanes}" if args.lanes else "default")
     program = build / "obj" / "bench"
     if not args.no_build:
         start = time.time()
-        program = build_bench(build, args.lanes, args.jobs, Path(args.rtl))
+        program = build_bench(build, args.lanes, args.jobs, Path(args.rtl), args.check)
         print(f"built in {time.time() - start:.0f} s")
     runs = args.runs or RUNS
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -646,75 +646,6 @@ module scrubwren_tb;
     checks_on = 1'b1;
   endtask
 
-  // ring reset release into clk
-  // ring_reset_n clears the clk side's synchronizers of ring bits directly and is released asynchronously to clk,
-  // so each one's input must equal both its stages while the reset is low and for three clk edges after the
-  // release, which cover both stages and a release that reaches them a clk period late
-  localparam int RING_SYNCS = 2 * CHANNELS + 2;
-  localparam int RELEASE_EDGES = 3;
-
-  logic [RING_SYNCS-1:0][4:0] ring_sync_in;
-  logic [RING_SYNCS-1:0][4:0] ring_sync_first;
-  logic [RING_SYNCS-1:0][4:0] ring_sync_out;
-  bit      ring_reset_applied;
-  int      ring_released_edges;
-  bit      ring_release_waiting;
-  int      ring_releases;
-  int      ring_release_earliest;
-
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_ring_sync
-    assign ring_sync_in[c] = dut.g_channel[c].u_chan_ctrl.u_ctrl_sync.async_in;
-    assign ring_sync_first[c] = dut.g_channel[c].u_chan_ctrl.u_ctrl_sync.stage1;
-    assign ring_sync_out[c] = dut.g_channel[c].u_chan_ctrl.u_ctrl_sync.sync_out;
-    assign ring_sync_in[CHANNELS + c] = 5'(dut.g_channel[c].u_chan_ctrl.u_gain_sync.async_in);
-    assign ring_sync_first[CHANNELS + c] = 5'(dut.g_channel[c].u_chan_ctrl.u_gain_sync.stage1);
-    assign ring_sync_out[CHANNELS + c] = 5'(dut.g_channel[c].u_chan_ctrl.u_gain_sync.sync_out);
-  end
-  assign ring_sync_in[2 * CHANNELS] = 5'(dut.u_timing_acc.u_report_count_sync.async_in);
-  assign ring_sync_first[2 * CHANNELS] = 5'(dut.u_timing_acc.u_report_count_sync.stage1);
-  assign ring_sync_out[2 * CHANNELS] = 5'(dut.u_timing_acc.u_report_count_sync.sync_out);
-  assign ring_sync_in[2 * CHANNELS + 1] = 5'(dut.u_bist_sequencer.u_request_sync.async_in);
-  assign ring_sync_first[2 * CHANNELS + 1] = 5'(dut.u_bist_sequencer.u_request_sync.stage1);
-  assign ring_sync_out[2 * CHANNELS + 1] = 5'(dut.u_bist_sequencer.u_request_sync.sync_out);
-
-  function automatic string ring_sync_name(input int index);
-    if (index < CHANNELS)
-      return $sformatf("CTRL of channel %0d", index);
-    if (index < 2 * CHANNELS)
-      return $sformatf("GAIN enable of channel %0d", index - CHANNELS);
-    return index == 2 * CHANNELS ? "REPORT_COUNT enable" : "BIST request";
-  endfunction
-
-  // a ring reset that is low from the start reaches the ring's registers in simulation only at the first
-  // ring_clk edge, since the synchronized reset has no falling edge then; checks in the reset begin there
-  always @(posedge ring_clk or negedge dut.ring_reset_n) begin
-    if (dut.ring_reset_n === 1'b0)
-      ring_reset_applied = 1'b1;
-  end
-
-  always @(posedge clk) begin
-    if (dut.ring_reset_n !== 1'b1) begin
-      ring_released_edges = 0;
-      ring_release_waiting = 1'b1;
-    end else if (ring_released_edges < 1 << 30) begin
-      ring_released_edges++;
-    end
-    if (ring_released_edges == 1)
-      ring_releases++;
-    for (int k = 0; k < RING_SYNCS; k++) begin
-      if (ring_reset_applied && ring_released_edges <= RELEASE_EDGES
-          && (ring_sync_in[k] !== ring_sync_first[k] || ring_sync_first[k] !== ring_sync_out[k]))
-        fail($sformatf("synchronizer of %s has input %b and stages %b %b %s", ring_sync_name(k), ring_sync_in[k],
-                       ring_sync_first[k], ring_sync_out[k], ring_released_edges == 0 ? "in the ring reset"
-                       : $sformatf("at clk edge %0d after the ring reset's release", ring_released_edges)));
-    end
-    if (ring_released_edges > 0 && ring_release_waiting && ring_sync_in !== ring_sync_first) begin
-      ring_release_waiting = 1'b0;
-      if (ring_release_earliest == 0 || ring_released_edges < ring_release_earliest)
-        ring_release_earliest = ring_released_edges;
-    end
-  end
-
   // polls the memory clear flag after rst_n
   task automatic wait_clear();
     longint start;
@@ -2279,11 +2210,6 @@ module scrubwren_tb;
     ring_tail = 0;
     ring_check_from = 1 << 30;
     ring_latency_errors_on = 1'b0;
-    ring_reset_applied = 1'b0;
-    ring_released_edges = 0;
-    ring_release_waiting = 1'b0;
-    ring_releases = 0;
-    ring_release_earliest = 0;
 
     show_entries = $test$plusargs("show_entries");
     if (!$value$plusargs("test=%s", test_name))
@@ -2313,10 +2239,6 @@ module scrubwren_tb;
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
-    if (ring_releases == 0)
-      fail("no release of the ring reset was checked");
-    $display("ring reset releases checked %0d, earliest change at a clk-side synchronizer input %0d clk edges after a release",
-             ring_releases, ring_release_earliest);
     if (error_count == 0)
       $display("BENCH PASS");
     else
