@@ -85,7 +85,21 @@ if {$mode eq ""} {
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -verbose
 }
+# the clock tree stays where it was routed: a trunk net's wide rule broke the router's connectivity
+# check once legalization had moved its buffers beside new hold buffers
+set locked {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # new, resized and moved cells get their nets' wires again
