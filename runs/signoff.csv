@@ -1,18 +1,18 @@
 name,figure,value
 channel,bench_despread_cycles,2198
-channel,cell_area_um2,461052
-channel,core_area_um2,1.30264e+06
-channel,die_area_um2,1.33786e+06
-channel,excepted_endpoints,3078
+channel,cell_area_um2,461055
+channel,core_area_um2,1.30183e+06
+channel,die_area_um2,1.33685e+06
+channel,excepted_endpoints,3064
 channel,exceptions,12
-channel,hold_slack_ns,0.060607
+channel,hold_slack_ns,0.052292
 channel,max_delays_ns,40
 channel,period_ns,8.49
-channel,power_mw,35.0685
-channel,setup_slack_ns,0.674202
+channel,power_mw,35.134
+channel,setup_slack_ns,0.31342
 channel,synth_cells,19255
-channel,timed_endpoints,15188
-channel,wire_length_um,1.29556e+06
+channel,timed_endpoints,15181
+channel,wire_length_um,1.27459e+06
 scrubwren,bench_despread_cycles,2198
 scrubwren,cell_area_um2,578643
 scrubwren,core_area_um2,6.98254e+06
