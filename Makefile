@@ -214,9 +214,10 @@ final-channel: route-channel
 	$(call stage,channel,final,results/6_final.gds,$(channel_final),$(call final_steps,channel))
 
 # placement-stage views, so that the top can start before the partition is routed; views of the routed
-# partition are kept while they are current
+# partition are never replaced by them, even when a later script of the partition has changed, since the
+# top built on them would start again from synthesis: make views-channel renews them
 abstract-channel: place-channel
-	$(if $(call stale,channel,views,views/channel.lef,$(channel_views)),$(call stage,channel,views,views/channel.lef,$(channel_abstract),$(call views_steps,3_place)),@echo "channel: views of the routed partition are current")
+	$(if $(wildcard $(CHANNEL_VIEWS)/channel.gds),@echo "channel: views of the routed partition $(if $(call stale,channel,views,views/channel.lef,$(channel_views)),stand though stale; make views-channel renews them,are current)",$(call stage,channel,views,views/channel.lef,$(channel_abstract),$(call views_steps,3_place)))
 
 views-channel: final-channel
 	$(call stage,channel,views,views/channel.lef,$(channel_views),$(call views_steps,6_final))
