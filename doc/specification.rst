@@ -277,7 +277,7 @@ The top's strip carries the port registers, the channel slices above each partit
 Clock distribution
 ------------------
 
-``clk`` enters at the southwest corner. A ``sg13g2_buf_16`` beside the port drives the trunk up the column of rows in the west margin, buffered at most every 550 um, to the strip's bottom row. Along that row it is buffered to the centre of the four partition clock pins (about 1,750 um from the west edge, not the strip's centre, since each partition's pins sit at its west end), and from there a balanced binary trunk reaches four taps, one at each partition's clock pin. The trunk's nets carry a non-default rule of double width and spacing on Metal4 and Metal5 and of 3.28 um on TopMetal1. Each partition's clock gate stands beside its pin on its tap and drives only a ``sg13g2_buf_16``, which drives the partition's clock pin, since the gate's single drive strength took 0.83 ns and a 0.9 ns slew into the pin's load.
+``clk`` enters at the southwest corner. A ``sg13g2_buf_16`` beside the port drives the trunk up the column of rows in the west margin, buffered at most every 550 um, to the strip's bottom row. Along that row it is buffered to the centre of the four partition clock pins (about 1,750 um from the west edge, not the strip's centre, since each partition's pins sit at its west end), and from there a balanced binary trunk reaches four taps, one at each partition's clock pin. The trunk's nets are routed at the default width: a rule of double width and spacing was tried, but the global router dropped it on seven of the nets to ease congestion, and the detailed router's repair round then broke their connectivity. Each partition's clock gate stands beside its pin on its tap and drives only a ``sg13g2_buf_16``, which drives the partition's clock pin, since the gate's single drive strength took 0.83 ns and a 0.9 ns slew into the pin's load.
 
 Inside the partition a ``sg13g2_buf_16`` at the clock pin drives the tree's root and a branch of its own to the band between the frame buffers, buffered every 250 um down the west column. A branch of the tree from the lane array reached the band only across the chip buffer and frame buffer 0, 0.4 ns after the rest. The tree builder balances the clock gates against each other but not the trees below them, which differed by up to 0.7 ns, so every gated tree gets a root buffer of its own, fed from nearer the root where its tree is deep. Every gated tree and the band are then padded with delay cells to the mean arrival of the ungated registers at the slow corner.
 

@@ -117,13 +117,8 @@ set root [expr {([lindex $taps 0] + [lindex $taps end]) / 2.0}]
 set net [trunk_run $net $column_x $strip_y $root $strip_y root]
 set tap_nets [binary_trunk $net $root $strip_y $taps tap]
 
-# the trunk's long runs on wide wires at double spacing, for less resistance and coupling
-create_ndr -name trunk -width {Metal4 0.4 Metal5 0.4 TopMetal1 3.28} -spacing {Metal4 0.42 Metal5 0.42 TopMetal1 1.64}
-foreach trunk_net [$block getNets] {
-  if {[regexp {^clknet_(trunk|column|root|tap)} [$trunk_net getName]]} {
-    assign_ndr -ndr trunk -net [$trunk_net getName]
-  }
-}
+# the trunk takes no wide rule: the global router dropped the rule on seven of its nets to ease
+# congestion, and the detailed router's repair round then broke their connectivity (DRT-0206)
 
 # each partition's clock gate beside its pin, on its tap; the gate, a weak cell, drives only a buffer,
 # which drives the partition's clock pin and the wire inside the partition to its tree's root
