@@ -153,6 +153,50 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 0
      - 25,843
      - block 4,301.28 x 1,640.52 um, strip 347.76 um, 61.6% of the strip with tree and repair
+   * - P13
+     - channel
+     - c8c38fc
+     - GDS, SIGNOFF PASS (flow of commit c57653c)
+     - +0.313
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 18,472
+     - die 1,129.92 x 1,183.14 um, 65.6% with tree and repair
+   * - P13
+     - scrubwren
+     - c8c38fc
+     - repair; stopped on DRT-0206 in the shift round, fixed by c57653c
+     - -0.09 at global route
+     - -0.31
+     - -
+     - 0 (4 before a layer change)
+     - -
+     - 25,843
+     - block 4,639.68 x 1,523.34 um, strip 321.30 um
+   * - P14
+     - channel
+     - c8c38fc
+     - GDS from a fresh clone by make signoff (flow of commit c57653c), final database equal to P13's
+     - +0.313
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 18,472
+     - die 1,129.92 x 1,183.14 um, 65.6% with tree and repair
+   * - P14
+     - scrubwren
+     - c8c38fc
+     - make signoff resumed at df9ea83 from the tree stage; detailed route when this table was written
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 25,843
+     - block 4,639.68 x 1,523.34 um, strip 321.30 um
 
 Records
 -------
@@ -163,3 +207,4 @@ Records
 - partition_signoff.rst: the partition from the read-register placement to its sign-off pass (P8 to P11)
 - top_signoff.rst: the top's clock trunk, routing, sign-off run and the project's checks across both levels (P12)
 - stage_digest.rst: stages restarted by the content of their inputs, shown on the partition and on copies of P12's build
+- closure.rst: the clock, the 3:1 outline and the partition's grid, from their causes in P12 to the clean run (P13, P14)

@@ -1,0 +1,58 @@
+Closure of the clock, the outline and the grid (P13, P14)
+=========================================================
+
+Run P12 left the top open on hold and port-register skew in shift, the flat timing script over its limits on clock insertion delay (5.154 ns against 5.1) and skew across the block (0.735 ns against 0.7), and the block at 2.62:1. Run P13 built both levels on the changed flow in the working build, stage by stage, to find the faults of the new scripts; run P14 is ``make signoff`` from a fresh clone, with ``build/`` pointing at an empty folder, at eight threads.
+
+Causes in P12
+-------------
+
+A trace of the clock path to ``u_channel0/clk`` on P12's sign-off netlist and parasitics (OpenSTA, slow corner) gave the trunk's share of the insertion delay::
+
+   clk (in)                                        0.468   slew 0.648 at clkbuf_trunk/A
+   clkbuf_trunk/X ... clkbuf_tapaa_1/X              2.254   eight sg13g2_buf_16
+   g_channel[0].u_chan_ctrl/u_clock_gate/GCLK       3.084   sg13g2_slgcp_1, 0.830 ns
+   u_channel0/clk                                   3.095   slew 0.909
+
+The partition's own clock pin loads the gate with 0.135 pF, and the single drive strength of ``sg13g2_slgcp_1`` took 0.83 ns and left a 0.9 ns edge at the pin, which also slowed the partition's first buffer. The estimate at the tree stage, which saw no extracted wire, put the pin at 2.183 ns.
+
+Inside the partition the registers' arrivals (sign-off parasitics, from its clock pin) spread from 1.756 to 2.160 ns. The 184 registers above 1.95 ns were the frame writer's and the drain's, in the band between the frame buffers: their leaf buffers hung from a branch of the lane array's tree 600 um away across the chip buffer and frame buffer 0 (0.479 ns slew at the leaf buffer). The tree builder had also balanced the clock gates against each other but not the trees below them: the gated trees' means at global route ran from 1.50 ns (the data gates, 63 registers each) to 2.25 ns (the result gate, 816 registers).
+
+Changes
+-------
+
+- Partition: columns of 165 um each side of the macro stack (core 1,114.56 x 1,168.02 um), Metal5 straps over the rows, a buffer at the clock pin, the band's own branch down the west column, and every gated tree on a root of its own, fed nearer the tree's root where its tree is deep and padded to the mean arrival of the ungated registers.
+- Top: a west margin of 40 um with a column of rows, a buffer at the clock port and buffers up the column, ``ring_clk`` buffered beside it, the trunk's nets on a rule of double width and spacing, a ``sg13g2_buf_16`` after each partition clock gate, the test clock mux fed from the strip's entry with its root padded to the taps' target, and a repair round on the constraints of shift after the round on the flow's.
+- Both levels: a clock-path transition limit of 0.3 ns in every mode's SDC, measured by ``scripts/clock_slew.py``.
+
+Faults of the new scripts
+-------------------------
+
+Each was found in P13 and fixed before P14.
+
+- The top's grid generator refused the column's TopMetal1 pair (``PDN-0185``: 22.08 um for 18.3 um of straps at an offset of 4.0 um); the strip's and the column's pairs now start 3.5 um in, 6.72 um apart, and ``flow/scrubwren/spines.tcl`` joins them.
+- Global routing of the top overflowed under the first timing table's east end, four cells at 15% adjustment on Metal3 and Metal5, since the strip is 26 um shorter than in P12; 12% and 10% routed with none.
+- The shift round's detailed route stopped with ``DRT-0206`` on seven trunk nets, whose buffers legalization had moved beside new hold buffers. Route repair now holds every clock cell in place while it legalizes.
+- The sign-off bench may not reach inside the design (sign-off's ``design`` check, ``bench/inside``), so the ring reset's release check moved into a module that wraps the bench.
+
+Run P14
+-------
+
+P14 started at commit c57653c from an empty build folder. It was resumed twice by the same command, each time from the stamps of the stages already built, so that only the stages whose inputs had changed ran again:
+
+- The top's tree stage had just written its database when the run was stopped by mistake, together with run P13's top; ``make signoff`` resumed at commit 46a8d06, whose only change to the flow is in the Makefile's placement-stage views, and ran the tree stage again, since its stamp had not been written.
+- The shift repair round stopped on ``DRT-0206`` on seven trunk nets, as in P13, though the clock cells were now held in place. The global router had dropped the trunk's wide rule on those nets to ease congestion (``GRT-0273``). The trunk takes no wide rule from commit df9ea83, and ``make signoff`` resumed there from the top's tree stage.
+
+The partition's final database of P14 equals P13's bit for bit, so P13's sign-off run of the partition, ``SIGNOFF PASS``, is the partition's record in runs/signoff.csv:
+
+================================ ========================= =========================
+figure (partition)               P11                       P13
+================================ ========================= =========================
+die                              1,050.24 x 1,273.86 um    1,129.92 x 1,183.14 um
+setup slack, slow                +0.674 ns                 +0.313 ns
+hold slack, worst corner         +0.061 ns                 +0.052 ns
+static IR drop, workload power   2.07 mV                   1.23 mV
+clock skew inside the partition  0.40 ns                   0.262 ns
+placed cells                     26,286                    26,234
+================================ ========================= =========================
+
+The top's detailed route of P14 was running when this record was written; its sign-off run and the project's own checks on both levels follow in the same command.

@@ -2,53 +2,53 @@
 
 Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel DOCSIS 2.0 headend receiver, on IHP SG13G2 at 117.76 MHz. Four hardened `channel` partitions on the switched `VDD_CH` rail interpolate each channel's samples to chip timing, despread every interval against all 128 codes at three phases, and send symbols with an early-late metric per code. The `scrubwren` top on `VDD` maps minislots to modems, accumulates every modem's timing error in two tables, issues ranging reports, closes a timing loop per channel, and holds the register ring, memory BIST and isolation clamps. It has 15 SRAM macros.
 
-![routed top with the partitions as abstracts](doc/images/scrubwren_routed.png)
+![the routed partition, run P13](doc/images/channel_routed.png)
 
-The block is not signed off. Both levels are routed to GDS. The partition gives SIGNOFF PASS (run P11), and the top passes every check of the command except hold and port-register skew in the shift mode (run P12), which stand in signoff/pending with the flat timing script's two misses: clock insertion delay 5.154 ns against 5.1 ns and skew across the block 0.735 ns against 0.7 ns.
+The block is not signed off. On the 3:1 outline the partition gives SIGNOFF PASS (run P13, whose final database run P14 reproduces bit for bit). The top of the new outline is routed in run P14, the clean `make signoff`, whose sign-off and own checks had not finished when these figures were taken; the top's figures of run P12, on the old outline, no longer describe the block and are kept in runs/top_signoff.rst.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst). Runs P11 and P12 were made from the RTL of commit c8c38fc, the RTL freeze. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
+Each figure names its run (runs/runs.rst). Run P14 is `make signoff` from a fresh clone, resumed at commit df9ea83 (runs/closure.rst), on the RTL of the freeze (commit c8c38fc). Run P13 built the same flow stage by stage in the working build; its partition's final database equals P14's bit for bit, and its sign-off run of the partition is the one recorded in runs/signoff.csv. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup and hold in func and chanoff, slow and fast, 5% OCV | no negative slack | partition setup +0.674 ns, hold +0.061 ns; top and flat: setup +0.112 ns, hold +0.040 ns | P11, P12 | met |
-| setup and hold in shift | no negative slack | setup met; hold -1.139 ns at slow, -0.560 ns at fast, on 100 to 113 paths into the ring's registers | P12 | open, signoff/pending |
+| setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns | P13 | met |
+| setup and hold, top and flat, func, chanoff and shift | no negative slack | not yet measured on the new outline; at the top's global route setup -0.09 ns before the repair rounds | P13 | open |
 | throughput | frame's first entry within 2,944 cycles of its last sample | 2,198 cycles at `LANES` 24, 2,713 at 20 | bench workload | met |
 | frame loop | 12 cycles from the last entry to the phase register | 11 cycles, held by an RTL assertion in every run | bench sweep | met |
-| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 0.92 mV, `VDD_CH` 6.19 mV, `VSS` 9.28 mV | P12, scripts/ir_sum.py | met |
-| clock insertion delay across the block | 5.1 ns | 5.154 ns at slow, 2.296 ns at fast | P12, scripts/flat_timing.py | open, signoff/pending |
-| clock skew across the block | 0.7 ns | 0.735 ns at slow, 0.361 ns at fast | P12, scripts/flat_timing.py | open, signoff/pending |
-| power-off simulation on the final netlists | no top output or table word unknown; channels pass again | pass | P12, scripts/power_off.py | met |
-| memory BIST on the final netlists | 15 macros pass; 3 with `VDD_CH` off and 12 not tested | pass, tested 7fff and 7000 | P12, scripts/bist_netlist.py | met |
-| scan shift and four-state simulations on the final netlists | every chain intact, no control output unknown after reset | 21 chains, 0011 intact; no unknown in 5,293 cycles | P12 | met |
-| utilization at sizing | 54% partition, 52% top strip | 53.9%, 51.4% | P11, P12 | met |
-| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 25,843 top | P11, P12 | over the estimate, see runs/lanes.rst |
-| coverage | 90% of lines and branches | partition 99.6% and 99.6%, top 99.4% and 99.0% (sign-off's coverage check) | P11, P12 | met; CI runs it on every landing |
-| mutants | sign-off's bars | pass at both levels | P11, P12 | met; CI runs it on every landing |
-
-The clock-pin slew measurement that the requirements ask for where an SDC limits clock-path slew does not apply: no SDC of the project sets `set_max_transition -clock_path`. Sign-off's own clock slew check (150 ps at the registers' clock pins, typical corner) passes at both levels.
+| static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV with the Metal5 straps (2.07 mV in P11 without them) | P13 | met |
+| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | not yet measured on the new outline | P14 | open |
+| clock insertion delay across the block | 5.1 ns (aim 4.8 ns) | 3.886 ns at slow on the tree stage's estimate | P13 | open until flat timing on the routed levels |
+| clock skew across the block | 0.7 ns (aim 0.6 ns) | 0.381 ns at slow on the tree stage's estimate; the partition's own spread 0.262 ns at sign-off (0.40 ns in P11) | P13 | open until flat timing on the routed levels |
+| clock-path slew | 0.3 ns at every clock-tree pin | partition: sign-off's electrical check passes with the limit in its SDC | P13 | open until the own measurement on the routed levels |
+| outline | about 3:1, die area within 1,345,000 and 7,090,000 um2 | 4,639.68 x 1,523.34 um, 3.05:1; partition 1,336,854 um2, block 7,067,810 um2 | P13 | met |
+| channels between partitions | 30 um at most | 20 um | P13 | met |
+| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.6% | P13 | met |
+| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 25,843 top | P13 | over the estimate, see runs/lanes.rst |
+| placed cells of the whole block, with tree and repair (estimate) | about 76,500 | 4 x 26,234 partition and about 31,600 top placed before the tree, about 136,500 | P13 | over the estimate |
+| coverage | 90% of lines and branches | partition 99.6% and 99.6% (sign-off's coverage check) | P13 | met; CI runs it on every landing |
+| mutants | sign-off's bars | partition 93.3% and 85.0% of control mutants | P13 | met; CI runs it on every landing |
 
 ## RTL freeze
 
-The RTL is frozen at commit c8c38fc. Later RTL changes need a reason from a report, a review or a failing test. The outline below is fixed with it; the specification's Floorplan section derives it.
+The RTL is frozen at commit c8c38fc. Later RTL changes need a reason from a report, a review or a failing test. The outline below is fixed with it; the specification's Floorplan section derives it, and the locked limits hold each level's die area.
 
 | level | cells | cell area | macro area | core | die |
 |---|---|---|---|---|---|
-| `channel` | 18,472 | 309,268 um2 | 393,385 um2 | 1,034.88 x 1,258.74 um (53.9%) | 1,050.24 x 1,273.86 um |
-| `scrubwren` | 25,843 | 421,117 um2 | 345,514 um2 | strip 4,285.92 x 347.76 um (51.4%) | 4,301.28 x 1,640.52 um |
+| `channel` | 18,472 | 309,268 um2 | 393,385 um2 | 1,114.56 x 1,168.02 um (54.0%) | 1,129.92 x 1,183.14 um (1.337 mm2) |
+| `scrubwren` | 25,843 | 421,117 um2 | 345,514 um2 | strip 4,624.32 x 321.30 um (51.6%) | 4,639.68 x 1,523.34 um (7.068 mm2, 3.05:1) |
 
 ## Open items and known weaknesses
 
-- Hold in shift (signoff/pending): the ring's registers, which the test clock mux clocks from `clk` in shift, get their clock about 1.2 ns after the trunk's registers, and the flow repairs hold only in func, where `ring_clk` is asynchronous. The fix is to feed the mux's `clk` input from an earlier point of the trunk and to repair hold on a shift view, which needs a new clock tree and routing of the top.
-- Insertion delay and skew across the block miss by 0.054 and 0.035 ns at the slow corner, both at the partition's latest register (the partition's own spread is 0.40 ns, its trunk and tap about 2.2 ns). Not yet tried: a shorter trunk into the partitions, or a tighter partition tree.
-- The top synthesizes to 25,843 cells against the plan's estimate of 12,500, just over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar of 1.5 times that, most of it in the four frame loops (about 5,000 cells each with their dividers), and the partition to 18,472 against 16,000.
-- The clock trunk runs up the west margin unbuffered, because the margins hold no cells (0.645 ns slew at the first trunk buffer, inside the kit's 2.5 ns limit).
+- The top of the new outline has not yet been through `signoff run` or the flat timing, IR, clock slew, antenna, UPF and netlist checks; run P14 carries them (runs/closure.rst).
+- The top's clock trunk runs at the default wire width. A rule of double width and spacing was tried: the global router dropped it on seven trunk nets to ease congestion, and the detailed route of the shift repair round then broke their connectivity (DRT-0206).
+- The top synthesizes to 25,843 cells against the plan's estimate of 12,500, just over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar of 1.5 times that, most of it in the four frame loops (about 5,000 cells each with their dividers), and the partition to 18,472 against 16,000. The whole block places about 136,500 cells against the requirements' about 76,500.
 - The code set's polynomial and start state were not checked against the DOCSIS 2.0 text, which was not available here.
-- The UPF files have not been read by any tool. OpenROAD's reader takes only a subset and stops at `upf_version` and `create_power_domain -include_scope`.
-- The partition's grid has no Metal5 straps over its rows, because the grid generator refuses them there (see the specification's Power grid).
-- The platform's density fill step only copies the database, so no metal fill is drawn; sign-off's DRC passes without it.
-- The stricter antenna deck of the kit has not been run on the top's GDS.
+- No installed tool reads the whole UPF. OpenROAD's `read_upf` stops at its first line (`upf_version`) and rejects `create_power_domain -include_scope`, the supply commands and the power state tables; OpenSTA and KLayout read no UPF. `scripts/upf_check.py` (`make own-upf`) checks that every object the UPF names exists in the final netlists of its level.
+- The platform's density fill step only copies the database, so no metal fill is drawn; sign-off's DRC passes without it, and fill is left to the chip.
+- The stricter antenna deck (`make own-antenna`) flagged 19 gate inputs on run P12's GDS at ratios of 200.2 to 210.7, none on a net across the partition edge: inputs of the first timing table, one ring output register's net, and in each partition frame buffer 0's BIST clock and data inputs. The kit's stock deck passed P12. The check fails on any ratio over the layout rules' 200.
+- The ring reset's assertion clears the ring's GAIN and REPORT_COUNT registers together with the `clk` side's load enables, so a `clk` edge within the skew between the two could load a mixed copy, kept until the reload after the release. Zero-delay simulation cannot show it and the skew has not been read from timing. Its release is clean (specification, Register ring).
+- The partition's lane array's result gate has the deepest gated tree, and sets the partition's latency: every other tree is padded to the ungated registers' mean.
 - Mutants that survive change only timing that no port shows, unused reads, power-saving enables or registers that need no reset.
 
 ## Documents
@@ -57,7 +57,8 @@ The RTL is frozen at commit c8c38fc. Later RTL changes need a reason from a repo
 |---|---|
 | doc/specification.rst | the plan and specification: data flow, arithmetic, floorplan, clocking, power grid |
 | doc/interface.rst | ports, register ring, resets, power order and the outcome of every conflict |
-| doc/design_review.rst | faults found in the plan, their fixes and the tests that cover them |
+| doc/design_review.rst | faults found in the plan and in the 3:1 floorplan, their fixes and the tests that cover them |
+| doc/integration.rst | integration notes for the chip team: outline, pins, supply taps, clock entry, budgets, power sequences, scan, BIST, views |
 | runs/runs.rst | every implementation run with its figures, and a record of each run that decided something |
 
 ## Layout of the repository
@@ -69,6 +70,8 @@ The RTL is frozen at commit c8c38fc. Later RTL changes need a reason from a repo
 | model/ | the Python reference model and the generator of the bench's cases |
 | tests/cases/ | generated stimulus and expected data |
 | tests/netlist/ | benches of the netlist checks in scripts/ |
+| tests/rtl/ | a check that wraps the bench and watches the ring reset's synchronizers |
+| tests/own/ | bad inputs that each of the project's own checks was seen to fail on |
 | constraints/ | SDC per level and mode (func, chanoff, shift), and the flow's own SDC |
 | flow/ | the OpenROAD flow: a Tcl library in flow/lib and setup, floorplan, pin, grid, scan, clock and ECO files per level |
 | upf/ | power intent of both levels |
@@ -81,12 +84,13 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 
 ## Commands
 
-The test command is `make ci`. It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the bench's workload at `LANES` = 20, the partition and the top through placement with the floorplan check, and sign-off's early checks on both placed levels.
+The test command is `make ci`. It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the bench's workload at `LANES` = 20, the ring reset's release check, the partition and the top through placement with the floorplan check, and sign-off's early checks on both placed levels.
 
 | command | result |
 |---|---|
 | `make ci` | what CI runs |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (`own-flat-timing`, `own-ir`, `own-utilization`, `own-four-state`, `own-scan`, `own-power-off`, `own-bist`); it takes about three hours on eight threads |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (`own-flat-timing`, `own-clock-slew`, `own-ir`, `own-utilization`, `own-upf`, `own-antenna`, `test-ring-release`, `own-four-state`, `own-scan`, `own-power-off`, `own-bist`); about three hours on eight threads |
+| `make handoff` | hand-off views in build/handoff/{channel,scrubwren,block}: GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF per corner, SDC per mode, UPF; each read back by OpenROAD, OpenSTA or KLayout (needs a sign-off run for the SPEF) |
 | `make views-channel`, `make final-scrubwren` | the partition to GDS with its views per corner, and the top to GDS on them |
 | `make place-channel`, `make place-scrubwren` | a level through placement, every stage saved under build/LEVEL |
 | `make stamp-channel`, `make stamp-scrubwren` | stamps for a build folder made before the stamps existed, which take its databases as built from the present files |
