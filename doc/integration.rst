@@ -79,13 +79,13 @@ Clock entry
 
 Insertion delay is measured from the ``clk`` pin to the block's registers, and skew across all of them. The limits are 5.1 ns and 0.7 ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
-The figures below are the top's tree-stage estimates on placement parasitics (run P13), with the partition's latency from its views; the flat timing script measures the routed levels (the README).
+The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P14); the typical corner was not run.
 
 ========= ===================== ==========
 corner    insertion delay (ns)  skew (ns)
 ========= ===================== ==========
-slow      3.886                 0.381
-fast      1.686                 0.251
+slow      4.481                 0.656
+fast      2.038                 0.347
 ========= ===================== ==========
 
 Port budgets
@@ -170,7 +170,7 @@ chains     scan flops per chain              registers
 20         312                               the ring's registers
 ========== ================================= ==============================================
 
-The lengths are those of run P12. The longest chain loads in 877 cycles, 35.1 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. As of run P12 all 21 chains shifted intact.
+The lengths are those of run P14, equal to run P12's. The longest chain loads in 877 cycles, 35.1 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P14 all 21 chains shifted intact.
 
 Memory BIST
 -----------
@@ -187,7 +187,7 @@ step header       data   result
 5    ``rst_n``    none   clears the map and the timing tables, which the BIST leaves undefined
 ==== ============ ====== ====================================================================================
 
-Macro 3c is the chip buffer of channel c and 3c + 1 and 3c + 2 its frame buffers, 12 is the map and 13 and 14 are the timing tables. ``make own-bist`` (``scripts/bist_netlist.py``) runs this sequence on the final netlists with all channels powered and again with ``VDD_CH`` off. As of run P12 it passed, with the tested flags at 0x7FFF and 0x7000.
+Macro 3c is the chip buffer of channel c and 3c + 1 and 3c + 2 its frame buffers, 12 is the map and 13 and 14 are the timing tables. ``make own-bist`` (``scripts/bist_netlist.py``) runs this sequence on the final netlists with all channels powered and again with ``VDD_CH`` off. In run P14 it passed in both runs.
 
 Views
 -----
@@ -213,7 +213,7 @@ Left to the chip
 ----------------
 
 Metal fill and density
-   No metal fill is drawn in the block, since the platform's density fill step only copies the database. Sign-off's DRC of the block passed without it (run P12). The chip's fill and density checks must cover the block's area on the merged layout.
+   No metal fill is drawn in the block, since the platform's density fill step only copies the database. Sign-off's DRC of the partition passed without it (run P14). The chip's fill and density checks must cover the block's area on the merged layout.
 
 Antennas
    Each level repairs the antennas of its nets with diodes. A net that crosses the block's edge is complete only in the chip, and the abstract carries no antenna areas, so the chip must check those nets on the merged layout.
@@ -224,16 +224,18 @@ IR drop
 Known limits
 ------------
 
-The figures below are from run P13 unless another run is named; the top of this outline had not been through sign-off when they were written (the README, Open items and known weaknesses).
+The figures below are from run P14 (the README, Open items and known weaknesses).
 
 ================================ ==========================================================================================================
 limit                            figure
 ================================ ==========================================================================================================
-sign-off                         the partition gives SIGNOFF PASS (run P13); the top of this outline has not yet been signed off
-cells                            top 25,843 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000; the block places about 136,500 cells against about 76,500
+sign-off                         the partition gives SIGNOFF PASS; the top fails only the electrical check, on one net at 626 fF against 600 fF
+clock-path slew                  3 leaf buffers of one frame-loop tree in the top at 0.318 ns against 0.3 ns at slow
+antenna                          4 gate inputs in the strip over a ratio of 200 in the strict deck, worst 252.9, none across the partition edge
+skew across the block            0.656 ns against 0.7 ns at slow, above the aim of 0.6 ns
+cells                            top 25,843 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000; the block places 137,667 cells against about 76,500
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists
 metal fill                       none drawn
-antenna                          the stricter deck flagged gate inputs at ratios of 200.2 to 210.7 inside the strip and the partitions on run P12, none across the partition edge
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text
 surviving mutants                only timing that no port shows, unused reads, power-saving enables and registers that need no reset
 ================================ ==========================================================================================================

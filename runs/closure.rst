@@ -55,4 +55,20 @@ clock skew inside the partition  0.40 ns                   0.262 ns
 placed cells                     26,286                    26,234
 ================================ ========================= =========================
 
-The top's detailed route of P14 was running when this record was written; its sign-off run and the project's own checks on both levels follow in the same command.
+The top's shift round found 19 endpoints under the hold margin of 0.05 ns, the worst at -0.046 ns, and inserted 19 buffers; the same round tried on P12's routed top, with the ring's tree still late, found 140 and a worst hold of -1.132 ns. Its detailed route ended without violation. While ``make signoff`` signed off the partition, ``signoff run --record`` of the top ran beside it on the same build and renewed the top's rows of runs/signoff.csv, and the project's own scripts ran by hand on the same netlists and sign-off outputs:
+
+=============================== ============================== ==============================
+figure                          P12                            P14
+=============================== ============================== ==============================
+block                           4,301.28 x 1,640.52 um, 2.62:1 4,639.68 x 1,523.34 um, 3.05:1
+hold in shift, slow             -1.139 ns                      +0.162 ns (flat)
+hold, worst corner and mode     -1.139 ns                      +0.022 ns (flat, func, fast)
+setup, func, slow               +0.112 ns                      +0.094 ns (flat)
+insertion delay, slow           5.154 ns                       4.481 ns
+skew across the block, slow     0.735 ns                       0.656 ns
+IR sum VDD, VDD_CH, VSS         0.92, 6.19, 9.28 mV            4.64, 1.54, 1.64 mV
+clock-path slew, worst          1.022 ns (no limit then)       0.318 ns against 0.3 ns
+strict antenna deck, worst      210.7 (19 gate inputs)         252.9 (4 gate inputs)
+=============================== ============================== ==============================
+
+Sign-off of the top failed only its electrical check, on one net (``place13336/X`` at 626 fF against 600 fF, 3.408 ns of slew at ``partition_diode_959/A``); hold and port-register skew in shift passed, so their pending rows were removed. The skew is set by the top's own registers (3.825 to 4.481 ns, the frame loops' divider trees at both ends), while the partitions' registers span 3.832 to 4.147 ns. The four-state, scan shift (21 chains), power-off, BIST, UPF, utilization and floorplan checks passed. Not done in this session: ``make handoff`` on P14, and the release, since the block is not signed off.

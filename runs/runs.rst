@@ -189,14 +189,14 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
    * - P14
      - scrubwren
      - c8c38fc
-     - make signoff resumed at df9ea83 from the tree stage; detailed route when this table was written
-     - -
-     - -
-     - -
+     - GDS by make signoff, resumed at df9ea83 from the tree stage; sign-off open on one net's load and slew
+     - +0.094 (flat)
+     - 0
+     - +0.022 (flat, fast)
      - 0
      - -
      - 25,843
-     - block 4,639.68 x 1,523.34 um, strip 321.30 um
+     - block 4,639.68 x 1,523.34 um, strip 321.30 um, 61.9% of the strip with tree and repair
 
 Records
 -------

@@ -2,32 +2,40 @@
 
 Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel DOCSIS 2.0 headend receiver, on IHP SG13G2 at 117.76 MHz. Four hardened `channel` partitions on the switched `VDD_CH` rail interpolate each channel's samples to chip timing, despread every interval against all 128 codes at three phases, and send symbols with an early-late metric per code. The `scrubwren` top on `VDD` maps minislots to modems, accumulates every modem's timing error in two tables, issues ranging reports, closes a timing loop per channel, and holds the register ring, memory BIST and isolation clamps. It has 15 SRAM macros.
 
-![the routed partition, run P13](doc/images/channel_routed.png)
+![the whole block, routed, with the partitions' layouts in place](doc/images/block.png)
 
-The block is not signed off. On the 3:1 outline the partition gives SIGNOFF PASS (run P13, whose final database run P14 reproduces bit for bit). The top of the new outline is routed in run P14, the clean `make signoff`, whose sign-off and own checks had not finished when these figures were taken; the top's figures of run P12, on the old outline, no longer describe the block and are kept in runs/top_signoff.rst.
+The block is not signed off. On the 3:1 outline the partition gives SIGNOFF PASS in the clean `make signoff` (run P14). At the top, sign-off fails only the electrical check, on one net over its load and slew limits, which stands in signoff/pending; hold and port-register skew in shift, open in run P12, now pass. Among the project's own checks, clock-path slew (3 pins at 0.318 ns against 0.3 ns) and the strict antenna deck (4 gate inputs in the strip, worst ratio 252.9) are open; flat timing meets every mode with 4.481 ns of insertion and 0.656 ns of skew, and the IR, power-off, BIST, scan, four-state and UPF checks pass.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst). Run P14 is `make signoff` from a fresh clone, resumed at commit df9ea83 (runs/closure.rst), on the RTL of the freeze (commit c8c38fc). Run P13 built the same flow stage by stage in the working build; its partition's final database equals P14's bit for bit, and its sign-off run of the partition is the one recorded in runs/signoff.csv. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
+Each figure names its run (runs/runs.rst). Run P14 is `make signoff` from a fresh clone, resumed at commit df9ea83, the figures' commit (runs/closure.rst), on the RTL of the freeze (commit c8c38fc). Run P13 built the same flow stage by stage in the working build; its partition's final database equals P14's bit for bit, and its sign-off run of the partition is the one recorded in runs/signoff.csv. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns | P13 | met |
-| setup and hold, top and flat, func, chanoff and shift | no negative slack | not yet measured on the new outline; at the top's global route setup -0.09 ns before the repair rounds | P13 | open |
+| setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns (sign-off) | P13 = P14 | met |
+| setup and hold, whole block flat, func, chanoff and shift, slow and fast | no negative slack | func setup +0.094 ns, hold +0.022 ns (fast); chanoff +0.094 and +0.050 ns; shift hold +0.043 ns (fast), +0.162 ns (slow) | P14, scripts/flat_timing.py | met |
+| setup and hold in shift at the top (sign-off) | no negative slack | met in every mode and corner; the P12 miss (-1.139 ns) is gone | P14 | met |
+| port-register skew in shift | sign-off's bar | met (1.217 ns against 1.2 ns in P12) | P14 | met |
+| electrical limits at the top | Liberty's slew and load | one net over: `place13336/X` 626 fF against 600 fF, 3.408 ns of slew at `partition_diode_959/A` against 2.507 ns | P14 | open, signoff/pending |
 | throughput | frame's first entry within 2,944 cycles of its last sample | 2,198 cycles at `LANES` 24, 2,713 at 20 | bench workload | met |
 | frame loop | 12 cycles from the last entry to the phase register | 11 cycles, held by an RTL assertion in every run | bench sweep | met |
-| static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV with the Metal5 straps (2.07 mV in P11 without them) | P13 | met |
-| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | not yet measured on the new outline | P14 | open |
-| clock insertion delay across the block | 5.1 ns (aim 4.8 ns) | 3.886 ns at slow on the tree stage's estimate | P13 | open until flat timing on the routed levels |
-| clock skew across the block | 0.7 ns (aim 0.6 ns) | 0.381 ns at slow on the tree stage's estimate; the partition's own spread 0.262 ns at sign-off (0.40 ns in P11) | P13 | open until flat timing on the routed levels |
-| clock-path slew | 0.3 ns at every clock-tree pin | partition: sign-off's electrical check passes with the limit in its SDC | P13 | open until the own measurement on the routed levels |
-| outline | about 3:1, die area within 1,345,000 and 7,090,000 um2 | 4,639.68 x 1,523.34 um, 3.05:1; partition 1,336,854 um2, block 7,067,810 um2 | P13 | met |
-| channels between partitions | 30 um at most | 20 um | P13 | met |
-| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.6% | P13 | met |
-| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 25,843 top | P13 | over the estimate, see runs/lanes.rst |
-| placed cells of the whole block, with tree and repair (estimate) | about 76,500 | 4 x 26,234 partition and about 31,600 top placed before the tree, about 136,500 | P13 | over the estimate |
-| coverage | 90% of lines and branches | partition 99.6% and 99.6% (sign-off's coverage check) | P13 | met; CI runs it on every landing |
-| mutants | sign-off's bars | partition 93.3% and 85.0% of control mutants | P13 | met; CI runs it on every landing |
+| static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV with the Metal5 straps (2.07 mV in P11 without them) | P13 = P14 | met |
+| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 4.64 mV, `VDD_CH` 1.54 mV, `VSS` 1.64 mV | P14, scripts/ir_sum.py | met |
+| clock insertion delay across the block | 5.1 ns (aim 4.8 ns) | 4.481 ns at slow (5.154 ns in P12) | P14, scripts/flat_timing.py | met |
+| clock skew across the block | 0.7 ns (aim 0.6 ns) | 0.656 ns at slow (0.735 ns in P12), set by the top's frame-loop divider trees, 3.825 to 4.481 ns; the partitions' registers span 3.832 to 4.147 ns | P14, scripts/flat_timing.py | met; the aim of 0.6 ns is missed |
+| clock-path slew | 0.3 ns at every clock-tree pin, every mode and corner | partition: every pin within; top: 3 pins over at slow, worst 0.318 ns at leaf buffers of channel 2's frame-loop tree | P14, scripts/clock_slew.py | open, signoff/pending |
+| antennas, strict deck on the whole block's GDS | ratio 200 | 4 gate inputs over: 3 within the second timing table's outline (worst 252.9, then 210.0 and 203.5) and one cell in the band under it (200.1); none on a net across the partition edge | P14, scripts/antenna_strict.py | open, signoff/pending |
+| power-off simulation on the final netlists | no top output or table word unknown; channels pass again | pass | P14, scripts/power_off.py | met |
+| memory BIST on the final netlists | 15 macros pass; 3 with `VDD_CH` off and 12 not tested | pass | P14, scripts/bist_netlist.py | met |
+| scan shift and four-state simulations on the final netlists | every chain intact, no control output unknown after reset | 21 chains, 0011 intact, longest 877 flops; no unknown in 5,293 cycles | P14 | met |
+| UPF objects in the final netlists | every name found | pass (no installed tool reads the whole file) | P14, scripts/upf_check.py | met |
+| outline | about 3:1, die area within 1,345,000 and 7,090,000 um2 | 4,639.68 x 1,523.34 um, 3.05:1; partition 1,336,854 um2, block 7,067,810 um2 | P14 | met |
+| channels between partitions | 30 um at most | 20 um | P14 | met |
+| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.6% (placed with tree and repair: 65.6%, 61.9%) | P14 | met |
+| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 25,843 top | P14 | over the estimate, see runs/lanes.rst |
+| placed cells of the whole block, with tree and repair (estimate) | about 76,500 | 4 x 26,081 partition and 33,343 top, 137,667 (fill, taps and diodes not counted) | P14, scripts/check_floorplan.py | over the estimate |
+| coverage | 90% of lines and branches | partition 99.6% and 99.6% (sign-off's coverage check) | P13 = P14 | met; CI runs it on every landing |
+| mutants | sign-off's bars | pass at both levels | P13, P14 | met; CI runs it on every landing |
 
 ## RTL freeze
 
@@ -40,15 +48,19 @@ The RTL is frozen at commit c8c38fc. Later RTL changes need a reason from a repo
 
 ## Open items and known weaknesses
 
-- The top of the new outline has not yet been through `signoff run` or the flat timing, IR, clock slew, antenna, UPF and netlist checks; run P14 carries them (runs/closure.rst).
+- Electrical at the top (signoff/pending): one net, `place13336/X`, drives 626 fF against 600 fF, and `partition_diode_959/A` sees 3.408 ns of slew. The route repair's strong-driver step runs in its first round only, and the shift hold round that follows does not check slew and load again; that is the assumed cause, not yet confirmed by a trace of the net. The fix to try is the same step in the shift round, or an ECO buffer on the routed database.
+- Clock-path slew at the top (signoff/pending, `clock_slew`): 3 leaf buffers of channel 2's frame-loop tree see 0.304 to 0.318 ns at slow. The tree builder leaves a long wire above them; the fix to try is a post-tree split of the nets whose loads see over 0.25 ns, as the twin split already does for fanout.
+- Strict antenna deck (signoff/pending, `antenna`): 4 gate inputs over the layout rules' 200 in the whole block's GDS, 3 within the second timing table's outline (worst 252.9) and one in the band under it (200.1). None is on a net across the partition edge, where the flow's diodes stand. Not yet repaired; the kit's stock deck passed the same kind of inputs on run P12.
+- Skew across the block is 0.656 ns against the limit of 0.7 ns, above the aim of 0.6 ns: the top's own registers span 3.825 to 4.481 ns, the frame loops' divider trees at both ends, while the partitions' registers span 3.832 to 4.147 ns.
+- `make signoff` of run P14 was resumed twice from its stamps, once after it was stopped by mistake and once after the shift repair round's detailed route stopped on the trunk's wide rule (runs/closure.rst). The top's sign-off and own-check figures above come from a `signoff run --record` and the own scripts run by hand on P14's build while the command went on.
 - The top's clock trunk runs at the default wire width. A rule of double width and spacing was tried: the global router dropped it on seven trunk nets to ease congestion, and the detailed route of the shift repair round then broke their connectivity (DRT-0206).
-- The top synthesizes to 25,843 cells against the plan's estimate of 12,500, just over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar of 1.5 times that, most of it in the four frame loops (about 5,000 cells each with their dividers), and the partition to 18,472 against 16,000. The whole block places about 136,500 cells against the requirements' about 76,500.
+- The top synthesizes to 25,843 cells against the plan's estimate of 12,500, just over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar of 1.5 times that, most of it in the four frame loops (about 5,000 cells each with their dividers), and the partition to 18,472 against 16,000. The whole block places 137,667 cells against the requirements' about 76,500.
 - The code set's polynomial and start state were not checked against the DOCSIS 2.0 text, which was not available here.
 - No installed tool reads the whole UPF. OpenROAD's `read_upf` stops at its first line (`upf_version`) and rejects `create_power_domain -include_scope`, the supply commands and the power state tables; OpenSTA and KLayout read no UPF. `scripts/upf_check.py` (`make own-upf`) checks that every object the UPF names exists in the final netlists of its level.
 - The platform's density fill step only copies the database, so no metal fill is drawn; sign-off's DRC passes without it, and fill is left to the chip.
-- The stricter antenna deck (`make own-antenna`) flagged 19 gate inputs on run P12's GDS at ratios of 200.2 to 210.7, none on a net across the partition edge: inputs of the first timing table, one ring output register's net, and in each partition frame buffer 0's BIST clock and data inputs. The kit's stock deck passed P12. The check fails on any ratio over the layout rules' 200.
+- The hand-off views (`make handoff`) were built and read back on run P12 only, not yet on P14.
+- Release 1.0 is not made: the block is not signed off.
 - The ring reset's assertion clears the ring's GAIN and REPORT_COUNT registers together with the `clk` side's load enables, so a `clk` edge within the skew between the two could load a mixed copy, kept until the reload after the release. Zero-delay simulation cannot show it and the skew has not been read from timing. Its release is clean (specification, Register ring).
-- The partition's lane array's result gate has the deepest gated tree, and sets the partition's latency: every other tree is padded to the ungated registers' mean.
 - Mutants that survive change only timing that no port shows, unused reads, power-saving enables or registers that need no reset.
 
 ## Documents
