@@ -335,8 +335,8 @@ sources-channel: floorplan-scrubwren
 	cmp $(BUILD)/channel.sources.toml $(CHANNEL_SOURCES) || \
 	  { echo "$(CHANNEL_SOURCES) differs from the top's grid: copy $(BUILD)/channel.sources.toml over it"; exit 1; }
 
-# the whole sign-off: both levels to GDS, the command at each level, then the project's own checks,
-# every one of which runs even when an earlier one fails
+# the whole sign-off: both levels to GDS, the command at each level, then the project's own checks; every
+# check runs even when an earlier one fails, and the target fails if any did
 SIGNOFF_OUT = $(BUILD)/signoff
 OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna test-ring-release own-four-state own-scan own-power-off own-bist
 
@@ -344,9 +344,11 @@ signoff:
 	$(MAKE) views-channel
 	$(MAKE) final-scrubwren
 	$(MAKE) sources-channel
-	signoff run signoff/channel.toml --out $(SIGNOFF_OUT)/channel -j $(NUM_CORES)
-	signoff run signoff/scrubwren.toml --out $(SIGNOFF_OUT)/scrubwren -j $(NUM_CORES)
-	$(MAKE) -k $(OWN_CHECKS)
+	status=0; \
+	signoff run signoff/channel.toml --out $(SIGNOFF_OUT)/channel -j $(NUM_CORES) || status=1; \
+	signoff run signoff/scrubwren.toml --out $(SIGNOFF_OUT)/scrubwren -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 own-flat-timing:
 	$(PYTHON) scripts/flat_timing.py --report $(SIGNOFF_OUT)/flat_timing.txt
