@@ -71,4 +71,4 @@ clock-path slew, worst          1.022 ns (no limit then)       0.318 ns against 
 strict antenna deck, worst      210.7 (19 gate inputs)         252.9 (4 gate inputs)
 =============================== ============================== ==============================
 
-Sign-off of the top failed only its electrical check, on one net (``place13336/X`` at 626 fF against 600 fF, 3.408 ns of slew at ``partition_diode_959/A``); hold and port-register skew in shift passed, so their pending rows were removed. The skew is set by the top's own registers (3.825 to 4.481 ns, the frame loops' divider trees at both ends), while the partitions' registers span 3.832 to 4.147 ns. The four-state, scan shift (21 chains), power-off, BIST, UPF, utilization and floorplan checks passed. Not done in this session: ``make handoff`` on P14, and the release, since the block is not signed off.
+The command's own sign-off run of the top ended ``SIGNOFF FAIL scrubwren (not signed off): 28 passed; failed: record; open: electrical``. The record still held P12's figures (``hold_slack_ns: 0.049782, recorded as -1.139``, and the wire length and excepted endpoints of the old outline), since the record run beside it had not finished, and the command then stopped before its own checks. Its electrical check failed on one net (``place13336/X`` at 626 fF against 600 fF, 3.408 ns of slew at ``partition_diode_959/A``); hold and port-register skew in shift passed, so their pending rows were removed. The skew is set by the top's own registers (3.825 to 4.481 ns, the frame loops' divider trees at both ends), while the partitions' registers span 3.832 to 4.147 ns. The four-state, scan shift (21 chains), power-off, BIST, UPF, utilization and floorplan checks passed. Not done in this session: ``make handoff`` on P14, and the release, since the block is not signed off.
