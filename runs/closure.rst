@@ -55,7 +55,7 @@ clock skew inside the partition  0.40 ns                   0.262 ns
 placed cells                     26,286                    26,234
 ================================ ========================= =========================
 
-The top's shift round found 19 endpoints under the hold margin of 0.05 ns, the worst at -0.046 ns, and inserted 19 buffers; the same round tried on P12's routed top, with the ring's tree still late, found 140 and a worst hold of -1.132 ns. Its detailed route ended without violation. While ``make signoff`` signed off the partition, ``signoff run --record`` of the top ran beside it on the same build and renewed the top's rows of runs/signoff.csv, and the project's own scripts ran by hand on the same netlists and sign-off outputs:
+The top's shift round found 19 endpoints under the hold margin of 0.05 ns, the worst at -0.046 ns, and inserted 19 buffers; the same round tried on P12's routed top, with the ring's tree still late, found 140 and a worst hold of -1.132 ns. Its detailed route ended without violation. While ``make signoff`` signed off the partition, ``signoff run --record`` of the top ran beside it on the same build; its DRC run was killed (``klayout exited with -9``) while the command's own DRC ran at the same time, and its LVS errored, so its figures were not committed and the top's record still holds P12's. The project's own scripts ran by hand on the same netlists and sign-off outputs:
 
 =============================== ============================== ==============================
 figure                          P12                            P14
@@ -71,4 +71,4 @@ clock-path slew, worst          1.022 ns (no limit then)       0.318 ns against 
 strict antenna deck, worst      210.7 (19 gate inputs)         252.9 (4 gate inputs)
 =============================== ============================== ==============================
 
-The command's own sign-off run of the top ended ``SIGNOFF FAIL scrubwren (not signed off): 28 passed; failed: record; open: electrical``. The record still held P12's figures (``hold_slack_ns: 0.049782, recorded as -1.139``, and the wire length and excepted endpoints of the old outline), since the record run beside it had not finished, and the command then stopped before its own checks. Its electrical check failed on one net (``place13336/X`` at 626 fF against 600 fF, 3.408 ns of slew at ``partition_diode_959/A``); hold and port-register skew in shift passed, so their pending rows were removed. The skew is set by the top's own registers (3.825 to 4.481 ns, the frame loops' divider trees at both ends), while the partitions' registers span 3.832 to 4.147 ns. The four-state, scan shift (21 chains), power-off, BIST, UPF, utilization and floorplan checks passed. Not done in this session: ``make handoff`` on P14, and the release, since the block is not signed off.
+The command's own sign-off run of the top ended ``SIGNOFF FAIL scrubwren (not signed off): 28 passed; failed: record; open: electrical``. The record holds P12's figures (``hold_slack_ns: 0.049782, recorded as -1.139``, and the wire length and excepted endpoints of the old outline), and the command then stopped before its own checks. Its electrical check failed on one net (``place13336/X`` at 626 fF against 600 fF, 3.408 ns of slew at ``partition_diode_959/A``); hold and port-register skew in shift passed, so their pending rows were removed. The skew is set by the top's own registers (3.825 to 4.481 ns, the frame loops' divider trees at both ends), while the partitions' registers span 3.832 to 4.147 ns. The four-state, scan shift (21 chains), power-off, BIST, UPF, utilization and floorplan checks passed. Not done in this session: ``make handoff`` on P14, and the release, since the block is not signed off.

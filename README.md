@@ -4,7 +4,7 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block, routed, with the partitions' layouts in place](doc/images/block.png)
 
-The block is not signed off. On the 3:1 outline the partition gives SIGNOFF PASS in the clean `make signoff` (run P14). The top's sign-off run there failed only its record check, whose figures were still those of run P12 (hold -1.139 ns recorded, +0.050 ns now), and left its electrical check open, on one net over its load and slew limits, which stands in signoff/pending; DRC, LVS, IR, hold and port-register skew in shift, open in run P12, all pass. Among the project's own checks, clock-path slew (3 pins at 0.318 ns against 0.3 ns) and the strict antenna deck (4 gate inputs in the strip, worst ratio 252.9) are open; flat timing meets every mode with 4.481 ns of insertion and 0.656 ns of skew, and the IR, power-off, BIST, scan, four-state and UPF checks pass.
+The block is not signed off. On the 3:1 outline the partition gives SIGNOFF PASS in the clean `make signoff` (run P14). The top's sign-off run there failed only its record check, whose figures are still those of run P12 (hold -1.139 ns recorded, +0.050 ns now), and left its electrical check open, on one net over its load and slew limits, which stands in signoff/pending; DRC, LVS, IR, hold and port-register skew in shift, open in run P12, all pass. Among the project's own checks, clock-path slew (3 pins at 0.318 ns against 0.3 ns) and the strict antenna deck (4 gate inputs in the strip, worst ratio 252.9) are open; flat timing meets every mode with 4.481 ns of insertion and 0.656 ns of skew, and the IR, power-off, BIST, scan, four-state and UPF checks pass.
 
 ## Targets and results
 
@@ -52,7 +52,7 @@ The RTL is frozen at commit c8c38fc. Later RTL changes need a reason from a repo
 - Clock-path slew at the top (signoff/pending, `clock_slew`): 3 leaf buffers of channel 2's frame-loop tree see 0.304 to 0.318 ns at slow. The tree builder leaves a long wire above them; the fix to try is a post-tree split of the nets whose loads see over 0.25 ns, as the twin split already does for fanout.
 - Strict antenna deck (signoff/pending, `antenna`): 4 gate inputs over the layout rules' 200 in the whole block's GDS, 3 within the second timing table's outline (worst 252.9) and one in the band under it (200.1). None is on a net across the partition edge, where the flow's diodes stand. Not yet repaired; the kit's stock deck passed the same kind of inputs on run P12.
 - Skew across the block is 0.656 ns against the limit of 0.7 ns, above the aim of 0.6 ns: the top's own registers span 3.825 to 4.481 ns, the frame loops' divider trees at both ends, while the partitions' registers span 3.832 to 4.147 ns.
-- `make signoff` of run P14 was resumed twice from its stamps, once after it was stopped by mistake and once after the shift repair round's detailed route stopped on the trunk's wide rule (runs/closure.rst). It stopped after the top's failed sign-off run, before its own checks (the Makefile now runs them regardless); the own-check figures above come from the same scripts run by hand on P14's build and sign-off outputs. The top's record in runs/signoff.csv is renewed by a `signoff run --record` on the same build, beside the command.
+- `make signoff` of run P14 was resumed twice from its stamps, once after it was stopped by mistake and once after the shift repair round's detailed route stopped on the trunk's wide rule (runs/closure.rst). It stopped after the top's failed sign-off run, before its own checks (the Makefile now runs them regardless); the own-check figures above come from the same scripts run by hand on P14's build and sign-off outputs. The top's rows in runs/signoff.csv still hold run P12's figures: a `signoff run --record` on the same build, beside the command, lost its DRC run (KLayout killed with signal 9 while both runs were checking DRC) and its LVS, so its figures were not committed, and the record check fails until they are renewed.
 - The top's clock trunk runs at the default wire width. A rule of double width and spacing was tried: the global router dropped it on seven trunk nets to ease congestion, and the detailed route of the shift repair round then broke their connectivity (DRT-0206).
 - The top synthesizes to 25,843 cells against the plan's estimate of 12,500, just over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar of 1.5 times that, most of it in the four frame loops (about 5,000 cells each with their dividers), and the partition to 18,472 against 16,000. The whole block places 137,667 cells against the requirements' about 76,500.
 - The code set's polynomial and start state were not checked against the DOCSIS 2.0 text, which was not available here.
