@@ -316,7 +316,7 @@ ci: ci-function test-lanes20 test-ring-release ci-flow place-scrubwren
 # the ring reset's release into clk, watched from outside the bench at the synchronizers that it clears,
 # since the sign-off bench may not reach inside the design
 test-ring-release:
-	$(PYTHON) tb/run_bench.py --check tests/rtl/ring_release_check.sv --build $(BUILD)/ring_release
+	$(PYTHON) tb/run_bench.py --check tests/rtl/ring_release_check.sv --rtl $(TOP_RTL) --build $(OWN_WORK)/ring_release
 
 # the workload at the smallest lane count, which the bench cannot set itself
 test-lanes20:
@@ -352,45 +352,55 @@ signoff:
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
+# the top that the own checks and the hand-off take: its build under build/, its sign-off output and
+# its RTL, release 1.0's unless given; another build of the top (an ECO) keeps its reports and work
+# folders in build/signoff/own-NAME, so that release 1.0's stay where its run records name them
+TOP_RUN ?= scrubwren
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/scrubwren
+TOP_RTL ?= rtl
+TOP_RESULTS = $(BUILD)/$(TOP_RUN)/results
+OWN_REPORTS = $(if $(filter scrubwren,$(TOP_RUN)),$(SIGNOFF_OUT),$(SIGNOFF_OUT)/own-$(TOP_RUN))
+OWN_WORK = $(if $(filter scrubwren,$(TOP_RUN)),$(BUILD),$(OWN_REPORTS))
+
 own-flat-timing:
-	$(PYTHON) scripts/flat_timing.py --report $(SIGNOFF_OUT)/flat_timing.txt
+	$(PYTHON) scripts/flat_timing.py --top $(TOP_SIGNOFF) --report $(OWN_REPORTS)/flat_timing.txt
 
 own-clock-slew:
-	$(PYTHON) scripts/clock_slew.py --top $(SIGNOFF_OUT)/scrubwren --partition $(SIGNOFF_OUT)/channel \
-	  --report $(SIGNOFF_OUT)/clock_slew.txt
+	$(PYTHON) scripts/clock_slew.py --top $(TOP_SIGNOFF) --partition $(SIGNOFF_OUT)/channel \
+	  --report $(OWN_REPORTS)/clock_slew.txt
 
 own-ir:
-	$(PYTHON) scripts/ir_sum.py --images $(SIGNOFF_OUT)/ir_maps
+	$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF) --images $(OWN_REPORTS)/ir_maps
 
 own-utilization:
 	$(PYTHON) scripts/check_floorplan.py channel $(BUILD)/channel 6_final.odb
-	$(PYTHON) scripts/check_floorplan.py scrubwren $(BUILD)/scrubwren 6_final.odb
+	$(PYTHON) scripts/check_floorplan.py scrubwren $(BUILD)/$(TOP_RUN) 6_final.odb
 
 own-upf:
-	$(PYTHON) scripts/upf_check.py --work $(SIGNOFF_OUT)/upf_check
+	$(PYTHON) scripts/upf_check.py --scrubwren $(BUILD)/$(TOP_RUN) --work $(OWN_REPORTS)/upf_check
 
 # the kit's antenna deck made stricter at run time, on the whole block's GDS with the partitions' layouts,
 # since the partition's abstract has no antenna values and the router's check passes nets across its edge
 own-antenna:
-	$(PYTHON) scripts/antenna_strict.py $(SCRUBWREN_RESULTS)/6_final.gds --top scrubwren --partition-cell channel \
-	  --work $(BUILD)/antenna --report $(SIGNOFF_OUT)/antenna.txt
+	$(PYTHON) scripts/antenna_strict.py $(TOP_RESULTS)/6_final.gds --top scrubwren --partition-cell channel \
+	  --work $(OWN_WORK)/antenna --report $(OWN_REPORTS)/antenna.txt
 
 # hand-off views of both levels and of the whole block from the final databases and the sign-off
 # parasitics, each read back once by an installed tool
-HANDOFF_OUT = $(BUILD)/handoff
+HANDOFF_OUT = $(OWN_WORK)/handoff
 
 handoff:
-	$(PYTHON) scripts/handoff.py --out $(HANDOFF_OUT)
+	$(PYTHON) scripts/handoff.py --scrubwren $(BUILD)/$(TOP_RUN) --top-signoff $(TOP_SIGNOFF) --out $(HANDOFF_OUT)
 
 own-four-state:
-	$(PYTHON) scripts/four_state.py --netlist --stage final
+	$(PYTHON) scripts/four_state.py --netlist --stage final --top-results $(TOP_RESULTS) --work $(OWN_WORK)/own_checks
 
 own-scan:
-	$(PYTHON) scripts/scan_shift.py --level channel --stage final
-	$(PYTHON) scripts/scan_shift.py --level scrubwren --stage final
+	$(PYTHON) scripts/scan_shift.py --level channel --stage final --work $(OWN_WORK)/own_checks
+	$(PYTHON) scripts/scan_shift.py --level scrubwren --stage final --top-results $(TOP_RESULTS) --work $(OWN_WORK)/own_checks
 
 own-power-off:
-	$(PYTHON) scripts/power_off.py --stage final
+	$(PYTHON) scripts/power_off.py --stage final --top-results $(TOP_RESULTS) --work $(OWN_WORK)/own_checks
 
 own-bist:
-	$(PYTHON) scripts/bist_netlist.py --stage final
+	$(PYTHON) scripts/bist_netlist.py --stage final --top-results $(TOP_RESULTS) --work $(OWN_WORK)/own_checks

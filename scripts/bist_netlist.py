@@ -12,6 +12,7 @@ def check():
     parser.add_argument("--fault-macro", type=int, choices=range(15), metavar="0-14",
                         help="hold read data bit 5 of this macro at 0, which must fail")
     args = parser.parse_args()
+    sim.use_run_options(args)
 
     work, sources = sim.switched_design(args, "bist", "bist_tb")
     sim.compile_bench(work, sources, "bist_tb", include_dirs=[sim.BENCHES, work])

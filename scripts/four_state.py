@@ -15,7 +15,9 @@ def check():
     parser.add_argument("--q-delay", type=float, default=0.1, help="flop output delay in ns for the kit models")
     parser.add_argument("--cycles", type=int, default=6000)
     parser.add_argument("--fault", choices=["ring_reset"], help="leave ring_rst_n out, which must fail")
+    sim.add_run_options(parser)
     args = parser.parse_args()
+    sim.use_run_options(args)
 
     if args.netlist:
         top = sim.netlist("scrubwren", args.stage, args.top_netlist)

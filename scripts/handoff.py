@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hand-off views of scrubwren and its channel partition, each view read back once by an installed tool.
 
-usage: handoff.py [--out DIR] [--channel DIR] [--scrubwren DIR] [--signoff DIR] [--jobs N] ...
+usage: handoff.py [--out DIR] [--channel DIR] [--scrubwren DIR] [--signoff DIR] [--top-signoff DIR] [--jobs N] ...
 """
 import argparse
 import concurrent.futures
@@ -146,6 +146,7 @@ class Handoff:
 
         # inputs
         self.results = {PARTITION: Path(args.channel) / "results", TOP: Path(args.scrubwren) / "results"}
+        signoff = {PARTITION: Path(args.signoff) / PARTITION, TOP: Path(args.top_signoff or Path(args.signoff) / TOP)}
         self.inputs = {}
         for level, folder in self.results.items():
             self.inputs[level] = {
@@ -154,7 +155,7 @@ class Handoff:
                 "v": require(folder / "6_final.v", f"{level} netlist"),
                 "sdc": require(folder / "6_final.sdc", f"{level} flow constraints"),
                 "upf": require(Path(args.upf) / f"{level}.upf", f"{level} power intent"),
-                "spef": {corner: require(Path(args.signoff) / level / "parasitics" / f"{names[0]}.spef",
+                "spef": {corner: require(signoff[level] / "parasitics" / f"{names[0]}.spef",
                                          f"{level} sign-off parasitics")
                          for corner, names in CORNERS.items()},
                 "constraints": {mode: require(Path(args.constraints) / level / f"{mode}.sdc", f"{level} constraints")
@@ -654,6 +655,7 @@ def check():
     parser.add_argument("--channel-views", default=str(build / PARTITION / "views"),
                         help="the partition's views that the top was laid out with")
     parser.add_argument("--signoff", default=str(build / "signoff"), help="sign-off outputs, LEVEL/parasitics/*.spef")
+    parser.add_argument("--top-signoff", help="sign-off output of the top; default: SIGNOFF/scrubwren")
     parser.add_argument("--constraints", default=str(ROOT / "constraints"), help="folder of LEVEL/MODE.sdc")
     parser.add_argument("--upf", default=str(ROOT / "upf"), help="folder of LEVEL.upf")
     parser.add_argument("--platform", help="default: the flow's ihp-sg13g2 platform, which the layout was made with")

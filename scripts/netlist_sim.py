@@ -9,6 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "own_checks"
+RESULTS = {level: ROOT / "build" / level / "results" for level in ("channel", "scrubwren")}
 BENCHES = ROOT / "tests" / "netlist"
 MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"]
 STAGES = {"final": ["6_final.v"], "synth": ["1_synth.v", "1_2_yosys.v"]}
@@ -57,11 +58,23 @@ def kit():
 
 
 def results(level):
-    return ROOT / "build" / level / "results"
+    return RESULTS[level]
 
 
 def reports(level):
-    return ROOT / "build" / level / "reports"
+    return RESULTS[level].parent / "reports"
+
+
+def add_run_options(parser):
+    parser.add_argument("--top-results", default=str(RESULTS["scrubwren"]),
+                        help="the top's flow results, which hold its netlists")
+    parser.add_argument("--work", default=str(BUILD), help="folder of the run folders")
+
+
+def use_run_options(args):
+    global BUILD
+    RESULTS["scrubwren"] = Path(os.path.abspath(args.top_results))
+    BUILD = Path(os.path.abspath(args.work))
 
 
 def netlist(level, stage, given):
@@ -277,6 +290,7 @@ def add_design_options(parser):
     parser.add_argument("--top-netlist", help="netlist of scrubwren, with the partition as an instance")
     parser.add_argument("--channel-netlist", help="netlist of the channel partition")
     parser.add_argument("--q-delay", type=float, default=0.1, help="flop output delay in ns for the kit models")
+    add_run_options(parser)
 
 
 def switched_design(args, check, bench):

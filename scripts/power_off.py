@@ -74,6 +74,7 @@ def check():
     parser.add_argument("--fault", choices=["isolation", "data"],
                         help="power down without isolation, or expect one wrong entry; either must fail")
     args = parser.parse_args()
+    sim.use_run_options(args)
 
     work, sources = sim.switched_design(args, "power_off", "power_off_tb")
     expected_data(work, args.fault)

@@ -196,7 +196,9 @@ def check():
     parser.add_argument("--channel-netlist", help="netlist of the channel partition")
     parser.add_argument("--q-delay", type=float, default=0.1, help="flop output delay in ns for the kit models")
     parser.add_argument("--fault", choices=["cut"], help="tie the scan input of one flop low, which must fail")
+    sim.add_run_options(parser)
     args = parser.parse_args()
+    sim.use_run_options(args)
 
     channel = sim.netlist("channel", args.stage, args.channel_netlist)
     netlists = [channel]

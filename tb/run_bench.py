@@ -40,6 +40,8 @@ CELLS = {
 
 def rtl_files(build, lanes, rtl):
     files = sorted(rtl.glob("*.sv"))
+    if not files:
+        sys.exit(f"no RTL files in {rtl}")
     if lanes is None:
         return files
     source = rtl / "channel.sv"
