@@ -118,6 +118,41 @@ The outline fixed at the first freeze was 2.62:1. The new floorplan (specificati
 
 Risks of the new outline, kept for the runs: the partition's area is one row from its goal (two more rows give 1,345,396 um2), utilization at sizing excludes the buffers that abc inserts, the partition 2 slice and the timing accumulator share one part of the strip, and every southwest port reaches the strip through the column.
 
+Ring reset hold
+---------------
+
+Release 1.0 let a ring reset clear GAIN, REPORT_COUNT and the ``clk`` side's synchronizers of their stable flags, so a ``clk`` edge between the reset's arrivals at the register bits and at the synchronizer loaded a copy that the ring never held (run P20). The first fix stopped the ring reset from clearing the two registers and reloaded their reset values after the release. That fix was read against the requirements, the specification's Register ring section and the interface manual's resets alone, with the same rules. The patch that was built (eco/ring_reset_hold.patch) has the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - H1
+     - medium
+     - The ring reset still cleared the enable synchronizers directly, so the enable fell asynchronously to ``clk`` and reached each copy bit at its own time. At the one ``clk`` edge where a copy takes a new value (after a write, or after the reload), a ring reset arriving then loads a mix: REPORT_COUNT going from 0x2F to 0x10 with the enable seen low by bits 3:0 and high by bits 7:4 gives 0x1F, which the timing accumulator then uses through the whole reset.
+     - The GAIN and REPORT_COUNT enable synchronizers are reset by ``rst_n``, like their copies. The enable then falls only at a ``clk`` edge, two or three cycles after the ring's stable flag and at least 50 ns before the source can change. The ring reset still clears the CTRL and BIST request synchronizers, which the hold within 3 ``clk`` cycles needs.
+     - ``make test-reset-window``, case of a copy taking a new value, with run P20's per-bit arrivals of the enable's drop: release 1.0's RTL fails and the patched RTL passes.
+   * - H2
+     - medium
+     - The interface manual said that every ring register takes its reset value in a ring reset and that the copies take their reset values within 1 ``ring_clk`` and 3 ``clk`` cycles of the release. With the fix both are false, and a bench written from them would check the wrong thing.
+     - Interface manual, Resets, and the specification's Register ring section give the new behaviour: the copies keep their values through the reset and take the reset values within 3 ``ring_clk`` and 3 ``clk`` cycles of the release, and a write in the first ``ring_clk`` cycle after it takes a copy straight to the written value. The synchronizer table lists only CTRL and the BIST request.
+     - The bench passes on the patched RTL (sign-off's bench check on the ECO's configuration) and ``make test-ring-release`` on its patched copy.
+   * - H3
+     - low
+     - An assertion at the edge where a write stores its data can leave GAIN or REPORT_COUNT undefined, since their inputs take the reset while they do not, so "the ring reset leaves the register as it is" is not always true.
+     - The comments and the specification say that a cut write can leave the register undefined until the reload, and that its stable flag is low from the write until after the reload, so no copy loads it.
+     - ``make test-reset-window`` checks every copy at each ``clk`` edge of the reset; the undefined case itself is argued, not simulated.
+   * - H4
+     - low
+     - Two block comments in the ring nodes still described the write of GAIN and REPORT_COUNT above the reset block that no longer writes them.
+     - Each comment moved to the block that writes the register.
+     - None needed.
+
 Risks
 -----
 

@@ -200,16 +200,16 @@ Resets
      - Every ``clk`` register of the top is reset. Every channel is held in reset and isolated, with its clock on. Map and timing tables are cleared after the release.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles, ``ring_clk`` running
-     - Every ring register takes its reset value, so every channel is held and isolated within 3 ``clk`` cycles. The ``clk`` domain of the top is not reset.
+     - Every ring register but GAIN and REPORT_COUNT takes its reset value, so every channel is held and isolated within 3 ``clk`` cycles. GAIN and REPORT_COUNT take theirs at the second ``ring_clk`` edge after the release. The ``clk`` domain of the top is not reset.
    * - channel hold
      - CTRL.hold at 1 for 4 ``clk`` cycles
      - The partition and the channel's registers in the top are reset. Other channels and the top go on.
 
 After ``rst_n`` ends, the top clears both timing tables and the map (every minislot not granted) in 512 cycles. ``mac_map_ready`` is 0 until the clear is done, and no entry is taken from any channel before then. TOP_STATUS bit 0 then reads 1.
 
-After ``rst_n`` alone, each channel leaves reset as its CTRL register says: one whose CTRL has hold and isolate at 0 accepts samples again within 8 cycles of the release, as a new stream. The ``clk`` side's copy of GAIN resets to 0 with ``rst_n`` and reloads from the ring's register within 3 ``ring_clk`` cycles. The map and tables hold undefined values after a BIST, and ``rst_n`` clears them.
+After ``rst_n`` alone, each channel leaves reset as its CTRL register says: one whose CTRL has hold and isolate at 0 accepts samples again within 8 cycles of the release, as a new stream. The ``clk`` side's copies of GAIN and REPORT_COUNT reset to 0 and 0x10 with ``rst_n`` and reload from the ring's registers within 3 ``clk`` cycles of the release. The map and tables hold undefined values after a BIST, and ``rst_n`` clears them.
 
-After ``ring_rst_n`` alone, the channels stay held and isolated until the ring releases them, GAIN is 0, and a packet whose header enters within 2 ``ring_clk`` cycles of the release may be lost whole. Timing tables, the map and ranging reports go on. A BIST already running goes on to its end, and the ring reset never starts one. The release itself changes no control bit on the ``clk`` side, so CTRL acts as 0x0F until the ring writes it. The ``clk`` side's copies of GAIN and REPORT_COUNT take the reset values 0 and 0x10 within 1 ``ring_clk`` and 3 ``clk`` cycles after the release.
+After ``ring_rst_n`` alone, the channels stay held and isolated until the ring releases them, GAIN is 0, and a packet whose header enters within 2 ``ring_clk`` cycles of the release may be lost whole. Timing tables, the map and ranging reports go on. A BIST already running goes on to its end, and the ring reset never starts one. The release itself changes no control bit on the ``clk`` side, so CTRL acts as 0x0F until the ring writes it. Through the ring reset the ``clk`` side's copies of GAIN and REPORT_COUNT keep the values loaded before it, so ranging reports go on with the previous REPORT_COUNT. The copies take the reset values 0 and 0x10 within 3 ``ring_clk`` and 3 ``clk`` cycles after the release, unless a write of the register whose header enters in the first ``ring_clk`` cycle after the release takes the copy straight to the written value.
 
 A channel in reset forgets its samples, marks and frames. The first sample that it accepts after its reset ends starts a new stream: the interpolator's window holds zeros before it, and it belongs to no frame until the next mark.
 

@@ -166,16 +166,16 @@ Register ring
 
 The ring is a chain of five nodes on ``ring_clk``, one register stage each, between an input and an output register at the southwest corner. Each channel node sits in its slice, and the global node beside the BIST sequencer. Control bits cross to ``clk`` through two-stage synchronizers. GAIN and the BIST start cross as qualified transfers whose enable is synchronized. Status bits come back through two-stage synchronizers.
 
-The ring reset also clears the ``clk`` side's synchronizers of ring bits directly, so that a ring reset holds the channels within 3 ``clk`` cycles, and its release is asynchronous to ``clk``. Each of these synchronizers resets to the value that its source holds in the ring reset, and the source is cleared by the same reset. No source changes before the first ``ring_clk`` edge after the release, 50 ns later, while the release reaches the ``clk`` side within one ``clk`` period (the constraints' bound on every ``ring_clk`` to ``clk`` path). Wherever the release takes effect, each stage therefore has its input equal to its output, and the release can neither make a stage metastable nor change a synchronizer's output. A check that wraps the testbench, since the testbench itself stays outside the design, watches these synchronizers in every run of the bench at each ``clk`` edge in the ring reset and at the first three after its release (``make test-ring-release``, part of the test command). In the bench run ``reset_min`` (38 releases) the earliest input change came 6 ``clk`` edges after a release. In ``test_mode`` the ring runs on ``clk`` and both sides take the reset port directly, so the crossing does not arise.
+The ring reset also clears the ``clk`` side's synchronizers of CTRL and the BIST request directly, so that a ring reset holds the channels within 3 ``clk`` cycles, and its release is asynchronous to ``clk``. Each of these synchronizers resets to the value that its source holds in the ring reset, and the source is cleared by the same reset. No source changes before the first ``ring_clk`` edge after the release, 50 ns later, while the release reaches the ``clk`` side within one ``clk`` period (the constraints' bound on every ``ring_clk`` to ``clk`` path). Wherever the release takes effect, each stage therefore has its input equal to its output, and the release can neither make a stage metastable nor change a synchronizer's output. A check that wraps the testbench, since the testbench itself stays outside the design, watches these synchronizers in every run of the bench at each ``clk`` edge in the ring reset and at the first three after its release (``make test-ring-release``, part of the test command). In the bench run ``reset_min`` (38 releases) on release 1.1's RTL the earliest input change came 42 ``clk`` edges after a release (6 on release 1.0's, where the check also watched the GAIN and REPORT_COUNT enables). In ``test_mode`` the ring runs on ``clk`` and both sides take the reset port directly, so the crossing does not arise.
 
 ========================= ========================== ======= ==========================================
 ``clk`` synchronizer      source on ``ring_clk``     reset   first change of the source after the release
 ========================= ========================== ======= ==========================================
 CTRL, per channel         CTRL                       0x0F    the first CTRL write
-GAIN enable, per channel  GAIN stable flag           0       the first ``ring_clk`` edge
-REPORT_COUNT enable       REPORT_COUNT stable flag   0       the first ``ring_clk`` edge
 BIST start request        BIST request               0       a write of 1 to BIST_CTRL bit 0
 ========================= ========================== ======= ==========================================
+
+The ring reset does not clear GAIN or REPORT_COUNT. Its assertion is asynchronous to ``clk`` and reaches each bit of a register at a different time, so a ``clk`` edge between those arrivals would load a copy that the ring never held. The reset clears their stable flags instead, and each register takes its reset value at the second ``ring_clk`` edge after the release, with its stable flag back at 1 at the third. A write cut by the assertion can leave the register undefined until that reload, and no copy loads it in that time. The ``clk`` side's synchronizers of the two stable flags are reset by ``rst_n``, like the copies that they enable, so that each enable falls only at a ``clk`` edge, two or three ``clk`` cycles after its stable flag and at least 50 ns before its source can change. A ring reset that cleared them directly would drop the enable to each bit of a copy at a different time, and in the ``clk`` edge where the copy takes a new value it would load a mix of the old and new values. Release 1.0 cleared both registers and both synchronizers with the ring reset (run P20 gives the windows on its layout), and release 1.1 changes this by an ECO of the top (README, Release 1.1). A test wraps the top with the arrivals that run P20 measured and asserts the ring reset at every offset from a ``clk`` edge, in steady state and as a copy takes a new value (``make test-reset-window``, part of the test command). Release 1.0's RTL fails it and release 1.1's passes.
 
 Channel control
 ~~~~~~~~~~~~~~~
