@@ -227,7 +227,7 @@ def check():
 
     # the flow's own counts, where it wrote them for the netlists under test
     for name, (report, counts) in flow_lengths(args.level).items():
-        if any(path.resolve().parent == sim.results(name) for path in netlists):
+        if any(path.resolve().parent == sim.results(name).resolve() for path in netlists):
             for index, length in enumerate(lengths):
                 if name == "channel" and args.level == "scrubwren":
                     if index >= 16:
