@@ -308,7 +308,7 @@ ci-function:
 	signoff run signoff/channel.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/channel -j $(NUM_CORES)
 	signoff run signoff/scrubwren.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/scrubwren -j $(NUM_CORES)
 
-ci: ci-function test-lanes20 test-ring-release ci-flow place-scrubwren
+ci: ci-function ci-eco1 test-lanes20 test-ring-release test-reset-window ci-flow place-scrubwren
 	$(MAKE) check-scrubwren
 	signoff run signoff/channel.toml --early $(CHANNEL_RESULTS)/3_place.odb --out $(BUILD)/ci/channel.early
 	signoff run signoff/scrubwren.toml --early $(SCRUBWREN_RESULTS)/3_place.odb --out $(BUILD)/ci/scrubwren.early
@@ -316,7 +316,7 @@ ci: ci-function test-lanes20 test-ring-release ci-flow place-scrubwren
 # the ring reset's release into clk, watched from outside the bench at the synchronizers that it clears,
 # since the sign-off bench may not reach inside the design
 test-ring-release:
-	$(PYTHON) tb/run_bench.py --check tests/rtl/ring_release_check.sv --rtl $(TOP_RTL) --build $(OWN_WORK)/ring_release
+	$(PYTHON) tb/run_bench.py --check $(RING_RELEASE_CHECK) --rtl $(TOP_RTL) --build $(OWN_WORK)/ring_release
 
 # the workload at the smallest lane count, which the bench cannot set itself
 test-lanes20:
@@ -337,19 +337,23 @@ sources-channel: floorplan-scrubwren
 	cmp $(BUILD)/channel.sources.toml $(CHANNEL_SOURCES) || \
 	  { echo "$(CHANNEL_SOURCES) differs from the top's grid: copy $(BUILD)/channel.sources.toml over it"; exit 1; }
 
-# the whole sign-off: both levels to GDS, the command at each level, then the project's own checks; every
-# check runs even when an earlier one fails, and the target fails if any did
+# the whole sign-off: the partition, release 1.0's top and its ECO to GDS, the command on the partition
+# and the ECO's top, then the project's own checks on the ECO's layout and RTL; every check runs even
+# when an earlier one fails, and the target fails if any did
 SIGNOFF_OUT = $(BUILD)/signoff
 OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna test-ring-release own-four-state own-scan own-power-off own-bist
+ECO1_CHECKS = TOP_RUN=scrubwren-eco1 TOP_SIGNOFF=$(SIGNOFF_OUT)/scrubwren-eco1 TOP_RTL=$(BUILD)/eco1/rtl \
+	RING_RELEASE_CHECK=$(BUILD)/eco1/tests/rtl/ring_release_check.sv
 
 signoff:
 	$(MAKE) views-channel
 	$(MAKE) final-scrubwren
+	$(MAKE) final-eco1
 	$(MAKE) sources-channel
 	status=0; \
 	signoff run signoff/channel.toml --out $(SIGNOFF_OUT)/channel -j $(NUM_CORES) || status=1; \
-	signoff run signoff/scrubwren.toml --out $(SIGNOFF_OUT)/scrubwren -j $(NUM_CORES) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/scrubwren-eco1.toml --out $(SIGNOFF_OUT)/scrubwren-eco1 -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) test-reset-window $(ECO1_CHECKS) || status=1; \
 	exit $$status
 
 # the top that the own checks and the hand-off take: its build under build/, its sign-off output and
@@ -358,6 +362,7 @@ signoff:
 TOP_RUN ?= scrubwren
 TOP_SIGNOFF ?= $(SIGNOFF_OUT)/scrubwren
 TOP_RTL ?= rtl
+RING_RELEASE_CHECK ?= tests/rtl/ring_release_check.sv
 TOP_RESULTS = $(BUILD)/$(TOP_RUN)/results
 OWN_REPORTS = $(if $(filter scrubwren,$(TOP_RUN)),$(SIGNOFF_OUT),$(SIGNOFF_OUT)/own-$(TOP_RUN))
 OWN_WORK = $(if $(filter scrubwren,$(TOP_RUN)),$(BUILD),$(OWN_REPORTS))
@@ -404,3 +409,4 @@ own-power-off:
 
 own-bist:
 	$(PYTHON) scripts/bist_netlist.py --stage final --top-results $(TOP_RESULTS) --work $(OWN_WORK)/own_checks
+include eco/eco1.mk

@@ -1,0 +1,139 @@
+include = "signoff/scrubwren.limits.toml"
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/scrubwren-eco1/results/1_synth.v"
+odb = "build/scrubwren-eco1/results/6_final.odb"
+gds = "build/scrubwren-eco1/results/6_final.gds"
+
+# release 1.0's routed top, which the ECO edits in place
+[frozen]
+start = "build/scrubwren/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["g_channel[0].u_ring_node._193_", "g_channel[0].u_ring_node._210_", "g_channel[0].u_ring_node._211_", "g_channel[0].u_ring_node._212_", "g_channel[0].u_ring_node._213_", "g_channel[0].u_ring_node._214_", "g_channel[0].u_ring_node._215_", "g_channel[0].u_ring_node._216_", "g_channel[0].u_ring_node._238_", "g_channel[0].u_ring_node.place14064", "g_channel[1].u_ring_node._189_", "g_channel[1].u_ring_node._206_", "g_channel[1].u_ring_node._207_", "g_channel[1].u_ring_node._208_", "g_channel[1].u_ring_node._209_", "g_channel[1].u_ring_node._210_", "g_channel[1].u_ring_node._211_", "g_channel[1].u_ring_node._212_", "g_channel[1].u_ring_node._234_", "g_channel[1].u_ring_node.place13839", "g_channel[2].u_ring_node._187_", "g_channel[2].u_ring_node._204_", "g_channel[2].u_ring_node._205_", "g_channel[2].u_ring_node._206_", "g_channel[2].u_ring_node._207_", "g_channel[2].u_ring_node._208_", "g_channel[2].u_ring_node._209_", "g_channel[2].u_ring_node._210_", "g_channel[2].u_ring_node._232_", "g_channel[2].u_ring_node.place13618", "g_channel[3].u_ring_node._187_", "g_channel[3].u_ring_node._204_", "g_channel[3].u_ring_node._205_", "g_channel[3].u_ring_node._206_", "g_channel[3].u_ring_node._207_", "g_channel[3].u_ring_node._208_", "g_channel[3].u_ring_node._209_", "g_channel[3].u_ring_node._210_", "g_channel[3].u_ring_node._232_", "g_channel[3].u_ring_node.place12224", "g_channel[3].u_ring_node.place13380", "u_ring_global._259_", "u_ring_global._288_", "u_ring_global._289_", "u_ring_global._290_", "u_ring_global._291_", "u_ring_global._292_", "u_ring_global._293_", "u_ring_global._294_", "u_ring_global._295_", "u_ring_global._307_", "u_ring_global.place12619", "u_ring_global.released*", "g_channel[*].u_ring_node.released*", "clkbuf_eco1_*"]
+reason = "the gates of the old cones of GAIN, REPORT_COUNT and their stable flags, which read nothing once the new cones drive the registers, are removed; the reload adds two flops in each of the five ring nodes, and since every leaf of the ring_clk tree already drives eight flops, the fanout limit, each node's pair gets a leaf buffer of its own"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scrubwren/func.sdc"]
+
+[[mode]]
+name = "chanoff"
+sdc = ["constraints/scrubwren/chanoff.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scrubwren/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "channel"
+lef = "build/channel/views/channel.lef"
+gds = "build/channel/results/6_final.gds"
+lib = { slow = "build/channel/views/channel_slow.lib", typical = "build/channel/views/channel_typ.lib", fast = "build/channel/views/channel_fast.lib" }
+
+# clock domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_chan_ctrl.in_reset", "g_channel[*].u_chan_ctrl.isolated", "g_channel[*].u_chan_ctrl.dropped", "g_channel[*].u_frame_loop.status_toggle", "g_channel[*].u_ring_node.ctrl", "g_channel[*].u_ring_node.gain_stable", "u_bist_sequencer.ack", "u_bist_sequencer.done", "u_bist_sequencer.busy_status", "u_map_port.clear_done", "u_ring_global.bist_request", "u_ring_global.report_count_stable"]
+reason = "single-bit control and status registers, each through a two-stage sync_cell in the receiving domain (interface manual, register ring)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "rst_n is asserted asynchronously and released through the clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "ring_rst_n is asserted asynchronously and released through the ring_clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset_sync.stage2"]
+reason = "the ring's reset clears the clk side's synchronizers of CTRL and the BIST request, so that a ring reset holds the channels within three clk cycles; it reaches only those synchronizer chains, and the GAIN and REPORT_COUNT enables are synchronized by chains on rst_n"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_global.report_count"]
+to = ["u_timing_acc.report_count"]
+reason = "the count changes only at a ring_clk edge while its stable flag is low, at a write or at the reload after a ring reset, which does not clear the count itself; the timing accumulator loads it on the flag synchronized by a chain on rst_n, which drops at least 50 ns before the count can change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].u_ring_node.gain"]
+to = ["g_channel[*].u_chan_ctrl.gain"]
+reason = "the gain changes only at a ring_clk edge while its stable flag is low, at a write or at the reload after a ring reset, which does not clear the gain itself; the channel control loads it on the flag synchronized by a chain on rst_n, which drops at least 50 ns before the gain can change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].u_frame_loop.phase", "g_channel[*].u_frame_loop.frames"]
+to = ["g_channel[*].u_ring_node.phase_copy", "g_channel[*].u_ring_node.frames_copy"]
+reason = "the frame loop changes its phase and frame count only as it flips the status toggle, at most once a frame, and the ring node copies them on the synchronized toggle, thousands of cycles before the next change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_sequencer.tested", "g_channel[*].u_bist_collar.fail", "u_bist_macro_collar.fail"]
+to = ["u_ring_global.tested_copy", "u_ring_global.fail_copy", "u_ring_global.pass_copy"]
+reason = "the tested and fail flags settle before done rises and hold until the next start, and the ring copies them on the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+reason = "scan inputs, which move data only in shift, where the shift mode times them on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the last register of the ring's chain, whichever the stitching chose, drives its scan output, which moves data only in shift, where the test clock mux clocks the ring's registers from clk"
+
+[[allow]]
+what = "unread_input"
+names = ["mac_map_data[9]", "mac_map_data[10]", "mac_map_data[11]", "mac_map_data[12]", "mac_map_data[13]", "mac_map_data[14]", "mac_map_data[15]", "mac_map_data[26]", "mac_map_data[27]", "mac_map_data[28]", "mac_map_data[29]", "mac_map_data[30]"]
+reason = "bits 30:26 and 15:9 of the map word are ignored by the interface manual's map word layout"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan chains are stitched by the flow after global placement"
+
+# the ECO's own targets, from the patch and its edit: the cone copy's 175 cells (174 gates and flops and an
+# inverter that keeps report_count[4]'s old net in its old polarity), 28 buffers and tie cells for the fanout
+# limit and 5 leaf buffers of the ring clock; no start cell moved; the 52 gates that read nothing removed; and
+# nets rerouted within four times the 163 whose pins the edit changes, since the detailed router and the
+# antenna rounds also reroute neighbours
+[[goal]]
+figure = "cells_added"
+max = 208
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 52
+
+[[goal]]
+figure = "nets_rerouted"
+max = 652
+
+# every other port, clocks and resets among them
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
