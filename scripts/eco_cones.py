@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist edits of a functional ECO, written as an OpenROAD Tcl script.
-
-The patched RTL's synthesis and the frozen synthesis are compared in the modules that the patch
-touches. Every register or output whose fan-in cone differs gets the new cone, copied from the new
-synthesis into the routed database's netlist: register names match, gate and net names don't.
-"""
+"""Netlist edits of a functional ECO, as an OpenROAD Tcl script for eco/eco1.tcl."""
 import argparse
 import random
 import re
