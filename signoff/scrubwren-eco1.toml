@@ -113,12 +113,12 @@ reason = "the top's scan chains are stitched by the flow after global placement"
 
 # the ECO's own targets, from the patch and its edit: the cone copy's 175 cells (174 gates and flops and an
 # inverter that keeps report_count[4]'s old net in its old polarity), 28 buffers and tie cells for the fanout
-# limit and 5 leaf buffers of the ring clock; no start cell moved; the 52 gates that read nothing removed; and
-# nets rerouted within four times the 163 whose pins the edit changes, since the detailed router and the
-# antenna rounds also reroute neighbours
+# limit, 5 leaf buffers of the ring clock and the hold repair's one buffer; no start cell moved; the 52 gates
+# that read nothing removed; and nets rerouted within four times the 163 whose pins the edit changes, since
+# the detailed router and the antenna rounds also reroute neighbours
 [[goal]]
 figure = "cells_added"
-max = 208
+max = 209
 
 [[goal]]
 figure = "cells_moved"
