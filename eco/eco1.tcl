@@ -482,6 +482,7 @@ foreach net [lsort -unique $nets] {
 }
 utl::info FLW 952 "$rerouted nets rerouted"
 global_route -end_incremental
+source $::env(FLOW_LIB)/fill.tcl
 
 set drc_report $::env(REPORTS_DIR)/eco1_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
@@ -552,7 +553,6 @@ set target [open $chains_report w]
 puts $target [join $lines "\n"]
 close $target
 
-# the antenna rounds put the fill back ahead of their last route
 check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/5_eco1_edit.odb

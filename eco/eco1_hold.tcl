@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 961 "$rerouted nets rerouted after the hold repair"
 global_route -end_incremental
+source $::env(FLOW_LIB)/fill.tcl
 
 set drc_report $::env(REPORTS_DIR)/eco1_hold_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
