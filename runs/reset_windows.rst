@@ -56,9 +56,21 @@ Disposition
 
 REPORT_COUNT and GAIN with ``ring_rst_n`` are the fault that the ECO of release 1.1 removes (specification, Register ring; design review, Ring reset hold): the ring reset no longer clears the two registers, and their enable synchronizers are reset by ``rst_n``. ``make test-reset-window`` applies this run's arrivals to the RTL and fails on release 1.0's. The two cases with ``rst_n`` (PHASE/FRAMES and BIST, an assertion just before a copy edge that is already pending) were found by reading the RTL with these arrivals and are not changed by the ECO. They stay open in the README, each with its window of about three ``ring_clk`` cycles after a frame loop update or the end of a BIST.
 
+The test
+--------
+
+``make test-reset-window`` (tests/rtl/reset_window_check.sv) wraps the top's RTL and applies this run's arrivals per copy bit: the minimum arrival of each source bit's change at its copy, and the maximum arrival of the enable's drop, per bit, where the RTL drops the enable at the assertion. It asserts the ring reset at 425 offsets from a ``clk`` edge across one period, and at 1,005 offsets each around the edge where a copy takes a written value and the reset value after a release, and checks at every ``clk`` edge that each copy holds its source's old value, its written value or its reset value. In the clean-clone test run of commit 6eb2ac3 it gave::
+
+   test=reset_window,corner=slow  3.5 s  FAIL: BENCH FAIL: 329 of 2435 ring reset offsets failed (87 in the clk period, 156 at writes, 86 at releases) at the slow corner
+   test=reset_window,corner=fast  3.6 s  FAIL: BENCH FAIL: 133 of 2435 ring reset offsets failed (34 in the clk period, 64 at writes, 35 at releases) at the fast corner
+
+on release 1.0's RTL, and no failing offset at either corner on the patched RTL. The target passes only when both hold. The test models each arrival as one figure per bit and corner. It does not model a flop's setup and hold window or metastability, so the failing offsets show where a mix is loaded, not how likely it is.
+
+On ECO 1's layout (run P23, with its own sign-off parasitics) the same script finds that ``ring_rst_n`` reaches none of the REPORT_COUNT and GAIN sources and none of their enable synchronizers, at both corners, so these two crossings have no window left.
+
 Failures and limits
 -------------------
 
 The script was seen to fail twice. A missing SPEF given as ``--spef slow=...`` stops it before openroad starts (``RESET_WINDOWS FAIL: slow parasitics ... is missing``, exit 1). A copy of the sign-off settings whose REPORT_COUNT copy was renamed ``u_timing_acc.report_counter`` stops the openroad session with ``no register matches u_timing_acc.report_counter`` (exit 1). The Tcl part also exits with 1 on its own when its SPEF is missing.
 
-The only warning is ORD-2056 for the kit's 256x64 SRAM Liberty, whose macro sits only inside the partition. The typical corner was not run. Setup and hold of the copy registers, and the clk arrival at their clock pins, are not part of the windows. The ECO's database has not been measured yet.
+The only warning is ORD-2056 for the kit's 256x64 SRAM Liberty, whose macro sits only inside the partition. The typical corner was not run. Setup and hold of the copy registers, and the clk arrival at their clock pins, are not part of the windows. The ECO's database was measured in run P23 only, not in the clean run P24, whose edit is the same but whose fill went in before the route.

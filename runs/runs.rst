@@ -263,6 +263,39 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 0
      - 18,472, 25,843
      - as P17; 137,653 cells placed in the whole block
+   * - P20
+     - scrubwren
+     - c8c38fc
+     - the ring reset's and rst_n's assertion timed at every qualified crossing of release 1.0's final top, with its sign-off parasitics, at slow and fast (scripts/reset_windows.py); REPORT_COUNT and GAIN have windows of up to 1,564.5 and 1,322.4 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as P18
+   * - P22
+     - scrubwren-eco1
+     - c8c38fc with eco/ring_reset_hold.patch
+     - first build of ECO 1 on P19's release 1.0 database and its sign-off run, stopped after 32 of 35 checks; slack passed in every mode and corner, and everything passed but the electrical check (20 pins over the fanout limit of 8) and the own floorplan check (10 new flops without scan)
+     - -
+     - 0
+     - +0.049
+     - 0
+     - -
+     - 18,472, 26,025 after the patch
+     - as P18; 175 cells added, 52 removed, none moved
+   * - P23
+     - scrubwren-eco1
+     - c8c38fc with eco/ring_reset_hold.patch
+     - ECO 1 with scan for its new flops, leaf buffers of their own on the ring clock, the fanout rules and a hold round in shift, on P19's database, and its sign-off run: 29 checks passed with every ECO goal met; DRC failed on NWell and pSD notches of a top left without fill
+     - +0.086
+     - 0
+     - +0.026
+     - 0
+     - 3,061
+     - 18,472, 26,025
+     - as P18; 209 cells added, 52 removed, none moved, 616 nets rerouted
 
 Records
 -------
@@ -274,3 +307,5 @@ Records
 - top_signoff.rst: the top's clock trunk, routing, sign-off run and the project's checks across both levels (P12)
 - stage_digest.rst: stages restarted by the content of their inputs, shown on the partition and on copies of P12's build
 - closure.rst: the clock, the 3:1 outline and the partition's grid, from their causes in P12 to the clean runs (P13 to P19), and release 1.0
+- reset_windows.rst: the assertion of both resets at every qualified crossing of release 1.0's top (P20)
+- eco1.rst: ECO 1, the ring reset hold, from its first build to release 1.1 (P22 onward)

@@ -1,0 +1,44 @@
+ECO 1, ring reset hold
+======================
+
+Release 1.0's ring reset cleared GAIN and REPORT_COUNT together with the ``clk`` side's synchronizers of their stable flags, so a ``clk`` edge between the reset's arrivals at the register bits and at the synchronizer loaded a copy that the ring never held (run P20, runs/reset_windows.rst). ECO 1 changes this on release 1.0's routed top, as the requirements lay out for an ECO: release 1.0's RTL and scripts stay as they are, the RTL change is eco/ring_reset_hold.patch, and eco/eco1.mk applies it to a copy in build/eco1 and builds the ECO in build/scrubwren-eco1. The partition keeps release 1.0's database and views.
+
+The stage
+---------
+
+``make final-eco1`` synthesizes the patched RTL with the top's own synthesis settings, then runs scripts/eco_cones.py and eco/eco1.tcl on release 1.0's ``6_final.odb``:
+
+- The patched and frozen syntheses are compared in the modules that the patch touches. A register, output or block input keeps its gates where its cone computes the same function of the same registers and ports (every input pattern up to 16 inputs, else 2^18 random ones), and gets the new cone, copied from the patched synthesis, where it does not. ABC restructures the changed modules throughout, so a structural comparison would have copied 583 cells where the functional one copies 175.
+- New gates and flops go to the middle of the pins that they connect, with every start cell locked through the detailed placement. Clock and reset pins join the nearest branch with room under the fanout limit of 8. Every leaf of the ring clock already drives eight flops, so the two new flops of each ring node get a leaf buffer of the leaves' size on the branch above the nearest leaf. A net that the edit takes over the fanout limit keeps its old loads where it can, and the new loads go behind buffers.
+- The ten new flops are scan flops and join the ring's chain in front of the nearest scan flop of their block. The chain report is traced again from the database.
+- Gates that read nothing once the new cones drive the registers are removed.
+- The changed nets are routed incrementally, the antenna rounds of the flow repair the router's antenna faults, the fill goes back, and the flow's finish streams the GDS.
+
+Runs
+----
+
+Run P22 built the first version of the stage, without scan for the new flops and without the fanout rules, and ran ``signoff run --record`` on it at six threads. Synthesis, equivalence, crossings, the frozen checks, slack in every mode and corner, gate simulation, the RTL check, LVS, IR and routing passed, and the electrical check failed::
+
+   FAIL  electrical   19 of 28 items passed, 136 s
+           fail fanout/func/slow_1p08V_125C: 20 pins over; worst g_channel[0].u_ring_node/gain_pending$_DFF_PN0_/Q 18 (at most 8), ...
+
+The copied cones hang directly on their start registers, which synthesis leaves to the flow's later buffering, and the new flops took a ninth and tenth load on five clock leaves. The project's floorplan check also failed on the ten new flops (``FAIL scan chains: 5 of 5 chains, 3676 scan flops, 0 unstitched, 10 without scan``). Both causes were fixed in the stage, as described above, for run P23.
+
+Run P23 built the stage with those fixes from P19's database and ran ``signoff run --record`` on it at six threads. The edit's own lines::
+
+   [INFO FLW-0950] 175 cells added, 30 pins joined to their nearest branch
+   [INFO FLW-0951] 52 cells removed that read nothing
+   [INFO FLW-0956] clkbuf_eco1_0_ring_clock on clknet_3_6_2_ring_clock clocks 2 new flops of u_ring_global/, 30 um from clkbuf_leaf_6_ring_clock
+   [INFO FLW-0955] 28 buffers and tie cells added for the fanout limit
+   [INFO FLW-0952] 163 nets rerouted
+   [INFO FLW-0954] scan chain 20: 322 flops, 312 in release 1.0
+
+The new leaves load their branches of the ring clock, and in shift, where the ring runs on ``clk``, one path lost its hold margin: ``g_channel[3].u_frame_loop/frames[0]`` to ``g_channel[3].u_ring_node/frames_copy[0]`` at -0.0124 ns on the extracted layout. The hold round of the stage (eco/eco1_hold.tcl) put one buffer on it, to +0.0257 ns, and left every other path as it was. Sign-off then passed 29 of its 30 checks that applied, with every ECO goal met (209 cells added, 52 removed, none moved, 616 nets rerouted), and failed DRC::
+
+   FAIL  drc          3 of 5 items passed, 1088 s
+           fail rule/NW.b: 2941 of '5.1.NW.b : Min. NWell space or notch (same net) ...' at (4052.16, 1256.17) in scrubwren ...
+           fail rule/pSD.b: 120 of 'Min. pSD space or notch ...' at (2994.53, 1268.98) in scrubwren ...
+
+The top had no fill cells at all: each round took the fill out and relied on the antenna rounds to put it back, and after the hold round there was no antenna fault, so no round ran. The flow puts the fill in ahead of the detailed router (flow/lib/fill.tcl), and the stage now does the same before each of its routes.
+
+The ring reset's assertion was timed again on P23's layout with its sign-off parasitics (scripts/reset_windows.py with signoff/scrubwren-eco1.toml): ``ring_rst_n`` reaches none of the REPORT_COUNT and GAIN sources and none of their enable synchronizers at either corner, so no window is left; ``rst_n`` clears the copies and the synchronizers together, as before.
