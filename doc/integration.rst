@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Scrubwren-UTD is delivered as one hard block, ``scrubwren``, on IHP SG13G2. It contains four instances of the hardened partition ``channel`` (``u_channel0`` to ``u_channel3``) on the switched rail ``VDD_CH``, and the top's logic, register ring, clamps and three SRAMs on the always-on rail ``VDD``. ``VSS`` is common to both, and both rails are 1.2 V. What is seen at the ports and in the ring's registers is given in the interface manual, and the floorplan, clocking and grid are derived in the specification. The block is not signed off, and its open items are listed under Known limits.
+Scrubwren-UTD is delivered as one hard block, ``scrubwren``, on IHP SG13G2. It contains four instances of the hardened partition ``channel`` (``u_channel0`` to ``u_channel3``) on the switched rail ``VDD_CH``, and the top's logic, register ring, clamps and three SRAMs on the always-on rail ``VDD``. ``VSS`` is common to both, and both rails are 1.2 V. What is seen at the ports and in the ring's registers is given in the interface manual, and the floorplan, clocking and grid are derived in the specification. This manual describes release 1.1, the top of release 1.0 with ECO 1 (the ring reset no longer clears GAIN or REPORT_COUNT, interface manual, Resets). Both levels are signed off at release 1.1, and what is known and not judged by any check is listed under Known limits.
 
 Outline
 -------
@@ -79,13 +79,13 @@ Clock entry
 
 Insertion delay is measured from the ``clk`` pin to the block's registers, and skew across all of them. The limits are 5.1 ns and 0.7 ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
-The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P18); the typical corner was not run.
+The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P24, release 1.1; release 1.0's were 1 ps lower); the typical corner was not run.
 
 ========= ===================== ==========
 corner    insertion delay (ns)  skew (ns)
 ========= ===================== ==========
-slow      4.481                 0.602
-fast      2.031                 0.314
+slow      4.482                 0.603
+fast      2.032                 0.315
 ========= ===================== ==========
 
 Port budgets
@@ -167,10 +167,10 @@ chains     scan flops per chain              registers
 ========== ================================= ==============================================
 0 to 15    876, 877, 876, 877 (k = 0 to 3)   chain k of partition c is chain 4c + k
 16 to 19   841                               the top's ``clk`` domain
-20         312                               the ring's registers
+20         322                               the ring's registers
 ========== ================================= ==============================================
 
-The lengths are those of run P18, equal to run P12's. The longest chain loads in 877 cycles, 35.1 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P18 all 21 chains shifted intact.
+The lengths are those of run P24. Release 1.0's ring chain had 312 flops, and ECO 1 put its ten new flops on it. The longest chain loads in 877 cycles, 35.1 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P24 all 21 chains shifted intact.
 
 Memory BIST
 -----------
@@ -187,7 +187,7 @@ step header       data   result
 5    ``rst_n``    none   clears the map and the timing tables, which the BIST leaves undefined
 ==== ============ ====== ====================================================================================
 
-Macro 3c is the chip buffer of channel c and 3c + 1 and 3c + 2 its frame buffers, 12 is the map and 13 and 14 are the timing tables. ``make own-bist`` (``scripts/bist_netlist.py``) runs this sequence on the final netlists with all channels powered and again with ``VDD_CH`` off. In run P18 it passed in both runs.
+Macro 3c is the chip buffer of channel c and 3c + 1 and 3c + 2 its frame buffers, 12 is the map and 13 and 14 are the timing tables. ``make own-bist`` (``scripts/bist_netlist.py``) runs this sequence on the final netlists with all channels powered and again with ``VDD_CH`` off. In runs P18 and P24 it passed in both runs.
 
 Views
 -----
@@ -213,27 +213,29 @@ Left to the chip
 ----------------
 
 Metal fill and density
-   No metal fill is drawn in the block, since the platform's density fill step only copies the database. Sign-off's DRC of both levels passed without it (run P18). The chip's fill and density checks must cover the block's area on the merged layout.
+   No metal fill is drawn in the block, since the platform's density fill step only copies the database. Sign-off's DRC of both levels passed without it (runs P18 and P24). The chip's fill and density checks must cover the block's area on the merged layout.
 
 Antennas
-   Each level repairs the antennas of its nets with diodes. A net that crosses the block's edge is complete only in the chip, and the abstract carries no antenna areas, so the chip must check those nets on the merged layout. On the block's own merged layout the kit's antenna deck, made stricter at run time by ``make own-antenna``, reports no item (run P18).
+   Each level repairs the antennas of its nets with diodes. A net that crosses the block's edge is complete only in the chip, and the abstract carries no antenna areas, so the chip must check those nets on the merged layout. On the block's own merged layout the kit's antenna deck, made stricter at run time by ``make own-antenna``, reports no item (runs P18 and P24).
 
 IR drop
-   The block's limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the workload's power, measured from its taps and summed over both levels. At the workload's power that is 1.6%, shared as 0.8% (9.6 mV) in the top and 0.8% in the partition. The drop in the chip's grid up to the taps lies outside this budget and is left to the chip's analysis. At the workload sign-off reports 159.5 mW for the top, with the partitions counted only as far as their Liberty views state it, and 35.13 mW for one partition (run P18). Both are estimates. Summed over both levels at 1.25 times that power, the drop is 4.90 mV on ``VDD``, 4.50 mV on ``VDD_CH`` and 9.12 mV on ``VSS`` (run P18).
+   The block's limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the workload's power, measured from its taps and summed over both levels. At the workload's power that is 1.6%, shared as 0.8% (9.6 mV) in the top and 0.8% in the partition. The drop in the chip's grid up to the taps lies outside this budget and is left to the chip's analysis. At the workload sign-off reports 159.5 mW for the top, with the partitions counted only as far as their Liberty views state it, and 35.13 mW for one partition (run P24, as in P18). Both are estimates. Summed over both levels at 1.25 times that power, the drop is 4.90 mV on ``VDD``, 4.50 mV on ``VDD_CH`` and 9.12 mV on ``VSS`` (run P24, as in P18).
 
 Known limits
 ------------
 
-The figures below are from run P18 (the README, Open items and known weaknesses).
+The figures below are from run P24, release 1.1 (the README, Open items and known weaknesses).
 
 ================================ ==========================================================================================================
 limit                            figure
 ================================ ==========================================================================================================
-sign-off                         both levels give SIGNOFF PASS, and the release bars pass at both
-skew across the block            0.602 ns against 0.7 ns at slow, 2 ps above the aim of 0.6 ns
-cells                            top 25,843 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000; the block places 137,653 cells against about 76,500
+sign-off                         both levels give SIGNOFF PASS at release 1.1, and the release bars pass at both
+skew across the block            0.603 ns against 0.7 ns at slow, 3 ps above the aim of 0.6 ns
+cells                            top 25,843 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000; the block places 137,810 cells against about 76,500 (137,653 in release 1.0)
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists
 metal fill                       none drawn
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text
 surviving mutants                only timing that no port shows, unused reads, power-saving enables and registers that need no reset
+hand-off views of release 1.1    ``make handoff`` fails its read-back on the names of ECO 1's fanout cells and nets
+rst_n and pending copies         an ``rst_n`` assertion within about three ``ring_clk`` cycles of a frame loop update or of a BIST's end can leave a mixed PHASE, FRAMES or BIST result
 ================================ ==========================================================================================================

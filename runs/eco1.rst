@@ -42,3 +42,32 @@ The new leaves load their branches of the ring clock, and in shift, where the ri
 The top had no fill cells at all: each round took the fill out and relied on the antenna rounds to put it back, and after the hold round there was no antenna fault, so no round ran. The flow puts the fill in ahead of the detailed router (flow/lib/fill.tcl), and the stage now does the same before each of its routes.
 
 The ring reset's assertion was timed again on P23's layout with its sign-off parasitics (scripts/reset_windows.py with signoff/scrubwren-eco1.toml): ``ring_rst_n`` reaches none of the REPORT_COUNT and GAIN sources and none of their enable synchronizers at either corner, so no window is left; ``rst_n`` clears the copies and the synchronizers together, as before.
+
+Run P24 is release 1.1's clean run: a fresh clone with an empty build folder, at eight threads. ``make views-channel final-scrubwren`` at commit 6f43bfe built the partition and release 1.0's top, whose final databases equal P19's bit for bit. ``make signoff`` at commit 8a4a569 built the ECO and was stopped in the partition's sign-off once P23 had shown the fault of the fill. ``make signoff`` at commit 6eb2ac3 then found every stage of the partition and of release 1.0's top current by their content stamps, rebuilt the ECO from its edit on, and ran both sign-off runs and every own check. The record of the ECO's top that P23 wrote (commit e8a95a4) was in the clone before the ECO's sign-off run compared with it. The hold round found one path at -0.0077 ns and left it at +0.0306 ns with one buffer::
+
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   SIGNOFF PASS channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS scrubwren-eco1: 31 passed; not applicable: lock, rebuilt, faults
+
+The clone has no copy of the locked limits beside it, so its runs did not compare them. ``signoff run --release`` on P24's build from the project's folder, where the lock is compared, passed on both configurations (runs/signoff_channel.txt, runs/signoff_scrubwren-eco1.txt).
+
+============================================ ======================== ========================
+figure                                       release 1.0 (P18, P19)   release 1.1 (P24)
+============================================ ======================== ========================
+setup at the top, slow                       +0.086 ns                +0.085 ns
+hold at the top, worst (shift, fast)         +0.049 ns                +0.031 ns
+hold at the top, func, fast                  +0.049 ns                +0.038 ns
+flat hold, func, fast                        +0.014 ns                +0.015 ns
+clock insertion delay and skew, slow         4.481 and 0.602 ns       4.482 and 0.603 ns
+clock-path slew at the top, slow             0.255 ns                 0.265 ns
+IR sums, ``VDD``, ``VDD_CH``, ``VSS``        4.90, 4.50, 9.12 mV      4.90, 4.50, 9.12 mV
+power of the top at the workload             159.5 mW                 159.5 mW
+cells placed at the top                      33,329                   33,486
+cell area of the top                         581,764 um2              583,670 um2
+wire length of the top                       2,643,746 um             2,660,400 um
+ring scan chain (chain 20)                   312 flops                322 flops
+REPORT_COUNT and GAIN windows, slow          1,564.5 and 1,322.4 ps   none (P23)
+reset window test                            fails                    passes
+============================================ ======================== ========================
+
+The new leaves of the ring clock cost 18 ps of hold at fast in shift, which the hold round left at 0.031 ns, and 10 ps of clock-path slew. The ECO's goals were set from the patch and its edit before the sign-off run of P23. The bound on rerouted nets, four times the nets whose pins change, was chosen after a frozen check of P22's layout had counted 552 rerouted nets against 153 changed ones. The frozen figures of P24 are 209 cells added, 52 removed, none moved or resized, and 584 nets rerouted against a bound of 652.

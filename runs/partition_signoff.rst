@@ -51,4 +51,4 @@ static IR drop, worst rail (mV)           -        -        2.07     9.6
 DRC and router violations                 0        -        0        0
 ========================================= ======== ======== ======== ========
 
-The IR drop is measured from the 714 points on each rail where the top's fingers cross the partition's straps (``signoff/channel.sources.toml``), at the workload's power. The limit in the table is the partition's share, 0.8% of 1.2 V; the sum over both levels is the project's own check. A dash is a figure that the run did not report or that did not decide anything. ``runs/signoff_channel.txt`` now holds the status lines and main figures of the release run rather than those of P11.
+The IR drop is measured from the 714 points on each rail where the top's fingers cross the partition's straps (``signoff/channel.sources.toml``), at the workload's power. The limit in the table is the partition's share, 0.8% of 1.2 V; the sum over both levels is the project's own check. A dash is a figure that the run did not report or that did not decide anything. ``runs/signoff_channel.txt`` now holds the status lines and main figures of release 1.1's release run rather than those of P11.

@@ -296,6 +296,17 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 3,061
      - 18,472, 26,025
      - as P18; 209 cells added, 52 removed, none moved, 616 nets rerouted
+   * - P24
+     - both, release 1.1
+     - c8c38fc, and the top with eco/ring_reset_hold.patch
+     - make signoff of release 1.1 from a fresh clone with an empty build folder at eight threads (release 1.0's levels at 6f43bfe, then make signoff at 8a4a569, stopped, and at 6eb2ac3); SIGNOFF PASS on the partition and the ECO's top and every own check passed; release 1.0's databases equal P19's bit for bit; signoff run --release passed on both from the project folder
+     - +0.313, +0.085
+     - 0
+     - +0.052, +0.031
+     - 0
+     - 0
+     - 18,472, 26,025
+     - as P18; 137,810 cells placed in the whole block; ECO 209 cells added, 52 removed, none moved, 584 nets rerouted
 
 Records
 -------

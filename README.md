@@ -4,40 +4,41 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block, routed, with the partitions' layouts in place](doc/images/block.png)
 
-The block is signed off. In run P18 both levels give SIGNOFF PASS and every one of the project's own checks passes, and `signoff run --release` passes at both levels (Release 1.0 below). Run P19, `make signoff` of the same commit from a fresh clone with an empty build folder, in one command, gives the same result, with final databases equal to P18's bit for bit.
+The block is signed off at release 1.1, which is release 1.0 with ECO 1 on its top: a ring reset no longer clears GAIN or REPORT_COUNT, so that no reset leaves a `clk` side copy holding a value that the ring never held (Release 1.1 below). In run P24, `make signoff` from a fresh clone with an empty build folder, the partition and the ECO's top give SIGNOFF PASS and every one of the project's own checks passes on the ECO's layout and RTL, and `signoff run --release` passes on both. Release 1.0 (runs P18 and P19) stays buildable from its own commit.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst). Run P17 is `make signoff` of commit 884c992 from a fresh clone with an empty build folder, at eight threads. Run P18 took P17's build into a fresh clone of commit 7761978, where the content stamps reran the partition's repair, finish and views (equal to P17's bit for bit) and the top's repair onward, and then ran `make signoff` again at commit 3e9ac25, the figures' commit, whose changes since 7761978 are the sign-off record and the empty list of open items, neither of them an input of the flow (runs/closure.rst). The RTL is the freeze's (commit c8c38fc). Run P19 reproduced every figure from an empty build folder. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
+Each figure names its run (runs/runs.rst). Figures of the top and of the whole block are release 1.1's, from run P24 (Release 1.1 below); the partition's are unchanged since release 1.0. Run P17 is `make signoff` of commit 884c992 from a fresh clone with an empty build folder, at eight threads. Run P18 took P17's build into a fresh clone of commit 7761978, where the content stamps reran the partition's repair, finish and views (equal to P17's bit for bit) and the top's repair onward, and then ran `make signoff` again at commit 3e9ac25, the figures' commit, whose changes since 7761978 are the sign-off record and the empty list of open items, neither of them an input of the flow (runs/closure.rst). The RTL is the freeze's (commit c8c38fc). Run P19 reproduced every figure from an empty build folder. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns (sign-off) | P18 | met |
-| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup +0.086 ns, hold +0.049 ns | P18 | met |
-| setup and hold, whole block flat, func, chanoff and shift, slow and fast | no negative slack | func setup +0.086 ns, hold +0.014 ns (fast); chanoff +0.086 and +0.049 ns; shift hold +0.049 ns (fast), +0.162 ns (slow) | P18, scripts/flat_timing.py | met |
-| port-register skew in shift | sign-off's bar | met (P12 missed it at 1.217 ns against 1.2 ns) | P18 | met |
-| electrical limits at both levels | Liberty's slew, load and fanout | met; P17 had one memory address pin at 0.669 ns against 0.595 ns, repaired by the top's last repair round | P18 | met |
+| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup +0.085 ns, hold +0.031 ns (+0.086 and +0.049 ns in release 1.0) | P24 | met |
+| setup and hold, whole block flat, func, chanoff and shift, slow and fast | no negative slack | func setup +0.085 ns, hold +0.015 ns (fast); chanoff +0.085 and +0.038 ns; shift hold +0.031 ns (fast), +0.162 ns (slow) | P24, scripts/flat_timing.py | met |
+| port-register skew in shift | sign-off's bar | met (P12 missed it at 1.217 ns against 1.2 ns) | P24 | met |
+| electrical limits at both levels | Liberty's slew, load and fanout | met; P17 had one memory address pin at 0.669 ns against 0.595 ns, repaired by the top's last repair round, and ECO 1's first build (P22) 20 pins over the fanout limit | P24 | met |
 | throughput | frame's first entry within 2,944 cycles of its last sample | 2,198 cycles at `LANES` 24, 2,713 at 20 | bench workload | met |
 | frame loop | 12 cycles from the last entry to the phase register | 11 cycles, held by an RTL assertion in every run | bench sweep | met |
 | static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV with the Metal5 straps (2.07 mV in P11 without them) | P18 | met |
-| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 4.90 mV, `VDD_CH` 4.50 mV, `VSS` 9.12 mV | P18, scripts/ir_sum.py | met |
-| power at the workload (sign-off) | none | top 159.5 mW, partition 35.13 mW | P18 | estimate, see the open items |
-| clock insertion delay across the block | 5.1 ns (aim 4.8 ns) | 4.481 ns at slow, 2.031 ns at fast (5.154 ns in P12) | P18, scripts/flat_timing.py | met |
-| clock skew across the block | 0.7 ns (aim 0.6 ns) | 0.602 ns at slow, 0.314 ns at fast (0.735 ns in P12), set by the top's frame-loop divider registers, 3.879 to 4.481 ns; the partitions' registers span 3.881 to 4.204 ns | P18, scripts/flat_timing.py | met; the aim of 0.6 ns is missed by 2 ps |
-| clock-path slew | 0.3 ns at every clock-tree pin, every mode and corner | worst 0.255 ns at the top and 0.204 ns in the partition, both at slow (0.318 ns at the top in P14) | P18, scripts/clock_slew.py | met |
-| antennas, strict deck on the whole block's GDS | ratio 200 and the deck's other rules | no item over its limit (4 gate inputs, worst 252.9, in P14) | P18, scripts/antenna_strict.py | met |
-| power-off simulation on the final netlists | no top output or table word unknown; channels pass again | pass | P18, scripts/power_off.py | met |
-| memory BIST on the final netlists | 15 macros pass; 3 with `VDD_CH` off and 12 not tested | pass | P18, scripts/bist_netlist.py | met |
-| scan shift and four-state simulations on the final netlists | every chain intact, no control output unknown after reset | 21 chains, 0011 intact, longest 877 flops; no unknown in 5,293 cycles | P18 | met |
-| UPF objects in the final netlists | every name found | pass (no installed tool reads the whole file) | P18, scripts/upf_check.py | met |
-| hand-off views | each read back by an installed tool | `HANDOFF PASS`, every view read back except the UPF, which no installed tool reads | P18, make handoff | met |
-| outline | about 3:1, die area within 1,345,000 and 7,090,000 um2 | 4,639.68 x 1,523.34 um, 3.05:1; partition 1,336,854 um2, block 7,067,810 um2 | P18 | met |
-| channels between partitions | 30 um at most | 20 um | P18, scripts/check_floorplan.py | met |
-| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.6% (placed with tree and repair: 65.6%, 61.9%) | P18 | met |
-| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 25,843 top | P18 | over the estimate, see runs/lanes.rst |
-| placed cells of the whole block, with tree and repair (estimate) | about 76,500 | 4 x 26,081 partition and 33,329 top, 137,653 (fill, taps and diodes not counted) | P18, scripts/check_floorplan.py | over the estimate |
+| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 4.90 mV, `VDD_CH` 4.50 mV, `VSS` 9.12 mV | P24, scripts/ir_sum.py | met |
+| power at the workload (sign-off) | none | top 159.5 mW, partition 35.13 mW | P24 | estimate, see the open items |
+| clock insertion delay across the block | 5.1 ns (aim 4.8 ns) | 4.482 ns at slow, 2.032 ns at fast (5.154 ns in P12) | P24, scripts/flat_timing.py | met |
+| clock skew across the block | 0.7 ns (aim 0.6 ns) | 0.603 ns at slow, 0.315 ns at fast (0.735 ns in P12), set by the top's frame-loop divider registers, 3.879 to 4.482 ns; the partitions' registers span 3.881 to 4.204 ns | P24, scripts/flat_timing.py | met; the aim of 0.6 ns is missed by 3 ps |
+| clock-path slew | 0.3 ns at every clock-tree pin, every mode and corner | worst 0.265 ns at the top, at one of ECO 1's ring clock leaves (0.255 ns in release 1.0), and 0.204 ns in the partition, both at slow | P24, scripts/clock_slew.py | met |
+| antennas, strict deck on the whole block's GDS | ratio 200 and the deck's other rules | no item over its limit (4 gate inputs, worst 252.9, in P14) | P24, scripts/antenna_strict.py | met |
+| power-off simulation on the final netlists | no top output or table word unknown; channels pass again | pass | P24, scripts/power_off.py | met |
+| memory BIST on the final netlists | 15 macros pass; 3 with `VDD_CH` off and 12 not tested | pass | P24, scripts/bist_netlist.py | met |
+| scan shift and four-state simulations on the final netlists | every chain intact, no control output unknown after reset | 21 chains, 0011 intact, longest 877 flops, the ring's 322 with ECO 1's flops; no unknown in 5,293 cycles | P24 | met |
+| ring reset with the layout's skew | no copy of GAIN or REPORT_COUNT takes a value that the ring never held | release 1.1 passes at 2,435 offsets at each corner, where release 1.0's RTL fails at 329 (slow) and 133 (fast) | P24, make test-reset-window | met |
+| UPF objects in the final netlists | every name found | pass (no installed tool reads the whole file) | P24, scripts/upf_check.py | met |
+| hand-off views | each read back by an installed tool | release 1.0: `HANDOFF PASS`, every view read back except the UPF, which no installed tool reads; release 1.1: `HANDOFF FAIL`, see the open items | P18, P24, make handoff | met for release 1.0, open for release 1.1 |
+| outline | about 3:1, die area within 1,345,000 and 7,090,000 um2 | 4,639.68 x 1,523.34 um, 3.05:1; partition 1,336,854 um2, block 7,067,810 um2 | P24 | met |
+| channels between partitions | 30 um at most | 20 um | P24, scripts/check_floorplan.py | met |
+| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.6% (placed with tree and repair: 65.6%, 62.0%) | P24 | met |
+| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 25,843 top (26,025 for release 1.1's patched RTL, whose synthesis only gives ECO 1 its cones) | P18, P24 | over the estimate, see runs/lanes.rst |
+| placed cells of the whole block, with tree and repair (estimate) | about 76,500 | 4 x 26,081 partition and 33,486 top, 137,810 (fill, taps and diodes not counted; 33,329 at the top in release 1.0) | P24, scripts/check_floorplan.py | over the estimate |
 | coverage | 90% of lines and branches | partition 99.6% and 99.6% (sign-off's coverage check) | P18 | met; CI runs it on every landing |
-| mutants | sign-off's bars | pass at both levels | P18 | met; CI runs it on every landing |
+| mutants | sign-off's bars | pass at both levels, and on release 1.1's RTL | P18, P24 | met; CI runs it on every landing for release 1.0's RTL |
 
 ## RTL freeze
 
@@ -50,7 +51,7 @@ The RTL is frozen at commit c8c38fc. Later RTL changes need a reason from a repo
 
 ## Open items and known weaknesses
 
-signoff/pending is empty: nothing that sign-off or the project's own checks judge is open. What follows is known and not judged by any check.
+signoff/pending is empty: nothing that sign-off or the own checks of `make signoff` judge is open. What follows is known, and apart from the hand-off's read-back it is judged by no check.
 
 - Skew across the block is 0.602 ns against the limit of 0.7 ns, 2 ps above the aim of 0.6 ns. The top's own registers span 3.879 to 4.481 ns, with the frame loops' divider registers at both ends, while the partitions' registers span 3.881 to 4.204 ns.
 - The top's clock trunk runs at the default wire width. A rule of double width and spacing was tried: the global router dropped it on seven trunk nets to ease congestion, and the detailed route of the shift repair round then broke their connectivity (DRT-0206).
@@ -61,13 +62,37 @@ signoff/pending is empty: nothing that sign-off or the project's own checks judg
 - Power and IR drop are estimates. At the top, sign-off counts the partitions' power only as far as their Liberty views state it (its note on the power check), and the summed IR script adds the partition's drop from the partition's own run. The activity comes from a simulation without cell delays, so glitch power is left out.
 - The summed IR drop of run P14 (4.64, 1.54 and 1.64 mV) was lower than P18's (4.90, 4.50 and 9.12 mV). P14's sums came from the script run by hand after that run, and its outputs were lost with its machine, so the difference was not traced. P18's sums come from `make signoff`.
 - The strict antenna deck reports only items over a limit, so the worst ratio under the limit is not known; in P14, before the diodes beside gates within 30% of a limit, the worst was 252.9.
-- The ring reset's assertion clears the ring's GAIN and REPORT_COUNT registers together with the `clk` side's load enables, so a `clk` edge within the skew between the two could load a mixed copy, kept until the reload after the release. Zero-delay simulation cannot show it and the skew has not been read from timing. Its release is clean (specification, Register ring).
-- Mutants that survive change only timing that no port shows, unused reads, power-saving enables or registers that need no reset.
+- An `rst_n` assertion just before a ring node copies PHASE and FRAMES, or before the ring copies the BIST results, changes their sources while the copy is already under way: the copy is taken at the third `ring_clk` edge after a frame loop update or after `done` rises, so the window is about three `ring_clk` cycles after those events, and within it the copy can take a mix of old and reset bits (run P20, read from the RTL with its arrivals, not simulated). A mixed PHASE or FRAMES lasts until the next update, and mixed BIST results until the next BIST or ring reset. ECO 1 does not change these crossings.
+- ECO 1's ten new flops sit on five new leaf buffers of the ring clock, because every leaf already drove eight flops, the fanout limit. The new leaves load their branches, so in run P24 the shift hold of one path fell to -0.0077 ns on the extracted layout and was repaired with one buffer. The worst hold at the top, at fast, is now 0.031 ns in shift and 0.038 ns in func, against 0.049 ns in release 1.0.
+- `make handoff` with release 1.1's top (run P24) gives `HANDOFF FAIL`: OpenROAD reading the hand-off SPEF back with the database finds no net or cell for 40 nets and 22 cells of those that ECO 1's fanout step named, and stops the timing models and every read-back after them. The step made their names from the parent net's name with its escaped brackets replaced, so a name such as `g_channel_3_.u_ring_node/gain_pending_eco1_fanout2` starts with a path that is no instance, and the reader takes the part before the slash as one. Sign-off, which extracts its own parasitics, and every own check passed on the same layout. The fix is to keep the parent's escaped name, as the other new cells and nets of the ECO do; it changes the ECO's database and needs another run, so release 1.1's hand-off views are not delivered yet.
+- Mutants that survive change only timing that no port shows, unused reads, power-saving enables or registers that need no reset. The six survivors of release 1.0 survive on release 1.1's RTL too; none of them is in the lines that ECO 1 changed.
 - The message numbers FLW-0943 and FLW-0944 are used by both levels' clock scripts for different steps, so a log line must be read with its level.
 
 ## Release 1.0
 
 Release 1.0 is made at commit 20be604, whose flow inputs are those of run P18. `signoff run --release` passed at both levels on P18's build: the partition at commit 3e9ac25 and the top at 20be604, which differ only in documents and run records (runs/closure.rst). Both levels are signed off, and every own check passes. Left to the chip are metal fill, the antenna and IR analysis of the merged chip, and the items above.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1 on its top, made at commit 6eb2ac3, whose flow inputs are those of run P24. Its release runs ran at commit e8a95a4, which adds only the ECO's sign-off record and run records. In release 1.0 a ring reset cleared GAIN and REPORT_COUNT together with the `clk` side's synchronizers of their stable flags, and a `clk` edge between the reset's arrivals at the two could load a copy that the ring never held: run P20 timed windows of up to 1,564.5 ps for REPORT_COUNT and 1,322.4 ps for GAIN at slow on release 1.0's layout (runs/reset_windows.rst). In release 1.1 the ring reset leaves both registers as they are and reloads their reset values after its release, and their enable synchronizers are reset by `rst_n` (specification, Register ring; design review, Ring reset hold). `make test-reset-window` applies P20's arrivals to the RTL and fails on release 1.0's at 329 of 2,435 offsets at slow and 133 at fast, and passes on release 1.1's.
+
+The change is an ECO on release 1.0's routed top (runs/eco1.rst). Release 1.0's RTL and scripts are unchanged, and `make signoff` at commit 20be604 still builds release 1.0. The partition keeps release 1.0's database and views. The ECO adds 209 cells (175 copied from the patched synthesis, 28 fanout buffers and tie cells, 5 clock leaf buffers and 1 hold buffer), removes 52, moves none and reroutes 584 nets, and every figure that `[frozen]` keeps (ports, pins, pin order, outline, clock tree, placement) is unchanged but the listed exceptions.
+
+Run P24 is `make signoff` of release 1.1 from a fresh clone with an empty build folder at eight threads, in three commands: `make views-channel final-scrubwren` at commit 6f43bfe, whose flow inputs are release 1.0's, then `make signoff` at 8a4a569, stopped once a fault of the ECO's fill was found, then `make signoff` at 6eb2ac3, which rebuilt the ECO from its content stamps and ran every check (runs/eco1.rst). Its release 1.0 databases equal P19's bit for bit. Both levels give SIGNOFF PASS, and every own check passes on the ECO's layout and RTL. `signoff run --release` then passed on both configurations on P24's build from the project folder, with the lock compared (runs/signoff_channel.txt, runs/signoff_scrubwren-eco1.txt).
+
+| figure | release 1.0 (P18, P19) | release 1.1 (P24) |
+|---|---|---|
+| top setup, slow (sign-off) | +0.086 ns | +0.085 ns |
+| top hold, worst mode at fast (sign-off) | +0.049 ns | +0.031 ns (shift) |
+| flat hold, func, fast | +0.014 ns | +0.015 ns |
+| clock insertion delay and skew, slow | 4.481 and 0.602 ns | 4.482 and 0.603 ns |
+| clock-path slew at the top, slow | 0.255 ns | 0.265 ns |
+| IR sums, `VDD`, `VDD_CH`, `VSS` | 4.90, 4.50, 9.12 mV | 4.90, 4.50, 9.12 mV |
+| power of the top at the workload | 159.5 mW | 159.5 mW |
+| cells placed at the top | 33,329 | 33,486 |
+| ring scan chain | 312 flops | 322 flops |
+| REPORT_COUNT and GAIN windows at slow | 1,564.5 and 1,322.4 ps (P20) | none (P23) |
+| reset window test | fails | passes |
 
 ## Documents
 
@@ -78,6 +103,7 @@ Release 1.0 is made at commit 20be604, whose flow inputs are those of run P18. `
 | doc/design_review.rst | faults found in the plan and in the 3:1 floorplan, their fixes and the tests that cover them |
 | doc/integration.rst | integration notes for the chip team: outline, pins, supply taps, clock entry, budgets, power sequences, scan, BIST, views |
 | runs/runs.rst | every implementation run with its figures, and a record of each run that decided something |
+| runs/eco1.rst, runs/reset_windows.rst | ECO 1 from its first build to release 1.1, and the reset windows of release 1.0 that it removes |
 
 ## Layout of the repository
 
@@ -88,11 +114,12 @@ Release 1.0 is made at commit 20be604, whose flow inputs are those of run P18. `
 | model/ | the Python reference model and the generator of the bench's cases |
 | tests/cases/ | generated stimulus and expected data |
 | tests/netlist/ | benches of the netlist checks in scripts/ |
-| tests/rtl/ | a check that wraps the bench and watches the ring reset's synchronizers |
+| tests/rtl/ | a check that wraps the bench and watches the ring reset's synchronizers, and a test that asserts the ring reset with the layout's skew |
 | tests/own/ | bad inputs that each of the project's own checks was seen to fail on |
 | constraints/ | SDC per level and mode (func, chanoff, shift), and the flow's own SDC |
 | flow/ | the OpenROAD flow: a Tcl library in flow/lib and setup, floorplan, pin, grid, scan, clock and ECO files per level |
 | upf/ | power intent of both levels |
+| eco/ | ECO 1: the RTL and test patches, the stage's scripts and make rules, and the design file of the patched RTL |
 | signoff/ | sign-off configurations, locked limits and open items |
 | scripts/ | the project's own checks |
 
@@ -102,18 +129,21 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 
 ## Commands
 
-The test command is `make ci`. It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the bench's workload at `LANES` = 20, the ring reset's release check, the partition and the top through placement with the floorplan check, and sign-off's early checks on both placed levels.
+The test command is `make ci`. It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, those of the ECO's configuration on the patched RTL (lock, design, bench, coverage; its mutants run in `make signoff`), the bench's workload at `LANES` = 20, the ring reset's release check, the reset window test, the partition and the top through placement with the floorplan check, and sign-off's early checks on both placed levels.
 
 | command | result |
 |---|---|
 | `make ci` | what CI runs |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (`own-flat-timing`, `own-clock-slew`, `own-ir`, `own-utilization`, `own-upf`, `own-antenna`, `test-ring-release`, `own-four-state`, `own-scan`, `own-power-off`, `own-bist`); about three hours on eight threads |
+| `make signoff` | the partition, release 1.0's top and ECO 1 from a clean checkout to GDS, `signoff run` on the partition and on the ECO's top (`signoff/scrubwren-eco1.toml`), then the project's own checks on the ECO's layout and RTL (`own-flat-timing`, `own-clock-slew`, `own-ir`, `own-utilization`, `own-upf`, `own-antenna`, `test-ring-release`, `own-four-state`, `own-scan`, `own-power-off`, `own-bist`, `test-reset-window`); about four hours on eight threads |
+| `make final-eco1` | ECO 1 on release 1.0's routed top, in build/scrubwren-eco1 (the patched RTL in build/eco1) |
+| `make test-reset-window` | the ring reset asserted with run P20's skew at every offset from a `clk` edge: the patched RTL must pass and release 1.0's must fail |
 | `make handoff` | hand-off views in build/handoff/{channel,scrubwren,block}: GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF per corner, SDC per mode, UPF; each read back by OpenROAD, OpenSTA or KLayout (needs a sign-off run for the SPEF) |
 | `make views-channel`, `make final-scrubwren` | the partition to GDS with its views per corner, and the top to GDS on them |
 | `make place-channel`, `make place-scrubwren` | a level through placement, every stage saved under build/LEVEL |
 | `make stamp-channel`, `make stamp-scrubwren` | stamps for a build folder made before the stamps existed, which take its databases as built from the present files |
 | `make check-channel`, `make check-scrubwren` | floorplan and scan check of a placed level, and unconstrained paths in every mode |
-| `signoff run signoff/channel.toml --release`, then `signoff/scrubwren.toml` | the release bars of each level on the built design, after `make signoff` |
+| `signoff run signoff/channel.toml --release`, then `signoff/scrubwren-eco1.toml` | the release bars of each level on the built design, after `make signoff` |
+| `make handoff TOP_RUN=scrubwren-eco1 TOP_SIGNOFF=build/signoff/scrubwren-eco1` | the hand-off views with the ECO's top, which fail their read-back on release 1.1 (open items); the own checks take the same variables |
 | `python3 tb/run_bench.py` | every bench run, quickly, with `--lanes N` for another lane count |
 | `python3 scripts/four_state.py` | four-state reset simulation, on RTL or with `--netlist` |
 | `python3 scripts/power_off.py`, `scripts/bist_netlist.py`, `scripts/scan_shift.py` | power-off, BIST and scan shift simulations on netlists |
