@@ -153,6 +153,50 @@ Release 1.0 let a ring reset clear GAIN, REPORT_COUNT and the ``clk`` side's syn
      - Each comment moved to the block that writes the register.
      - None needed.
 
+The same reading was then made of a second patch for the two ``rst_n`` cases of run P20, where the reset changes a source while the ring's copy of it is pending: PHASE and FRAMES, and the BIST results. It loaded status copies of PHASE and FRAMES in the frame loop, kept without reset and spaced 24 ``clk`` cycles apart, and it took the BIST tested and fail flags off ``rst_n``. The reading was given the requirements, the specification's Register ring, Frame loop and Memory BIST sections, the interface manual's Register ring and Resets sections, and the patch with the modules that it touches. Its findings are below. The PHASE and FRAMES part was withdrawn after N1, and only the BIST part went into the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - N1
+     - high
+     - The status copies of PHASE and FRAMES had no reset, but ``phase``, ``frames`` and the load's own control registers did. An ``rst_n`` assertion reaching ``phase[9]`` 0.5 ns before a load edge and the other bits 0.5 ns after it loads 0xFF, which ``phase[9:2]`` never held, and the reset's drop of the status toggle then lets the ring copy it. A reset reaching the load's counter and its pending flag at different times makes a load of its own in mid-frame with the same result.
+     - Not fixed: the PHASE and FRAMES part was withdrawn from the ECO. A fix needs every input of the copy to change only at ``clk`` edges, that is the frame loop's phase, frame count and status control on a reset whose assertion is also synchronized, and the channel's clear through a synchronizer, since the ring reset clears the CTRL synchronizer directly. This case stays open (README, Open items).
+     - ``make test-status-window-phase`` (tests/rtl/status_window_check.sv with ``+words=phase``) fails on release 1.0's RTL and on release 1.1's at both corners. It is listed as a failing test and is not part of the test command.
+   * - N2
+     - medium
+     - A BIST start written to the ring during a run starts the next run one ``clk`` cycle after ``done`` rises. ``done`` is then high for 8.49 ns, so the ring either misses it and loses the first run's results, or copies the second run's cleared flags and reports a pass. The case is release 1.0's and not changed by the ECO.
+     - Not fixed in this ECO: hold ``done`` and a queued start for at least 32 ``clk`` cycles, longer than the ring's copy, and state in the interface manual that a start written during a run begins after the run's results have crossed. Listed in the README.
+     - None yet.
+   * - N3
+     - medium
+     - The PHASE and FRAMES copies' counter ran on the gated frame-loop clock, so a load after an idle spell waited 25 edges, and the copies kept their old values through ``rst_n``. Both broke sentences of the interface manual.
+     - Withdrawn with the PHASE and FRAMES part.
+     - None needed.
+   * - N4
+     - low
+     - The ring reset clears the BIST request's synchronizer directly, so the sequencer's start can fall at any point of a ``clk`` cycle. A ring reset at a start edge can start the run in the sequencer while a collar about 2 mm away misses its clear of the fail flags, and since the flags no longer clear with ``rst_n``, a fail flag of an earlier run is then reported by this one.
+     - Not fixed in this ECO: build the start from a copy of the synchronized request on ``rst_n``, so that it changes only at ``clk`` edges. Listed in the README.
+     - None yet.
+   * - N5
+     - low
+     - Power-up with the ring running before ``rst_n`` is first asserted could copy the random contents of the PHASE and FRAMES status copies.
+     - Withdrawn with the PHASE and FRAMES part.
+     - None needed.
+   * - N6
+     - note
+     - The interface manual said that a GAIN write whose header enters in the first ``ring_clk`` cycle after a ring reset takes the ``clk`` side's copy straight to the written value. The stable flag is already back at the third edge, while the write reaches node 1 at the fourth, so the copy takes 0 first for one to four ``ring_clk`` cycles. REPORT_COUNT does go straight to the written value.
+     - Interface manual, Resets, corrected.
+     - None needed; every value that the copy takes was held by the ring's register.
+
+The BIST part was found sound under ``rst_n``: the reset drops ``done``, so no copy starts, and a copy already pending reads flags that the reset no longer reaches and that change only at a run's start, which cannot come within 512 ``clk`` cycles of the release. ``make test-reset-window`` runs the check's BIST half (``+words=bist``): release 1.0's RTL fails and release 1.1's passes.
+
 Risks
 -----
 

@@ -197,7 +197,7 @@ Resets
      - effect
    * - ``rst_n``
      - 8 ``clk`` cycles, ``clk`` running
-     - Every ``clk`` register of the top is reset. Every channel is held in reset and isolated, with its clock on. Map and timing tables are cleared after the release.
+     - Every ``clk`` register of the top is reset but the BIST results, which keep their values until the next start. Every channel is held in reset and isolated, with its clock on. Map and timing tables are cleared after the release.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles, ``ring_clk`` running
      - Every ring register but GAIN and REPORT_COUNT takes its reset value, so every channel is held and isolated within 3 ``clk`` cycles. GAIN and REPORT_COUNT take theirs at the second ``ring_clk`` edge after the release. The ``clk`` domain of the top is not reset.
@@ -209,7 +209,7 @@ After ``rst_n`` ends, the top clears both timing tables and the map (every minis
 
 After ``rst_n`` alone, each channel leaves reset as its CTRL register says: one whose CTRL has hold and isolate at 0 accepts samples again within 8 cycles of the release, as a new stream. The ``clk`` side's copies of GAIN and REPORT_COUNT reset to 0 and 0x10 with ``rst_n`` and reload from the ring's registers within 3 ``clk`` cycles of the release. The map and tables hold undefined values after a BIST, and ``rst_n`` clears them.
 
-After ``ring_rst_n`` alone, the channels stay held and isolated until the ring releases them, GAIN is 0, and a packet whose header enters within 2 ``ring_clk`` cycles of the release may be lost whole. Timing tables, the map and ranging reports go on. A BIST already running goes on to its end, and the ring reset never starts one. The release itself changes no control bit on the ``clk`` side, so CTRL acts as 0x0F until the ring writes it. Through the ring reset the ``clk`` side's copies of GAIN and REPORT_COUNT keep the values loaded before it, so ranging reports go on with the previous REPORT_COUNT. The copies take the reset values 0 and 0x10 within 3 ``ring_clk`` and 3 ``clk`` cycles after the release, unless a write of the register whose header enters in the first ``ring_clk`` cycle after the release takes the copy straight to the written value.
+After ``ring_rst_n`` alone, the channels stay held and isolated until the ring releases them, GAIN is 0, and a packet whose header enters within 2 ``ring_clk`` cycles of the release may be lost whole. Timing tables, the map and ranging reports go on. A BIST already running goes on to its end, and the ring reset never starts one. The release itself changes no control bit on the ``clk`` side, so CTRL acts as 0x0F until the ring writes it. Through the ring reset the ``clk`` side's copies of GAIN and REPORT_COUNT keep the values loaded before it, so ranging reports go on with the previous REPORT_COUNT. The copies take the reset values 0 and 0x10 within 3 ``ring_clk`` and 3 ``clk`` cycles after the release. A write of REPORT_COUNT whose header enters in the first ``ring_clk`` cycle after the release takes its copy straight to the written value. A GAIN write in that cycle reaches its node only after the stable flag is back, so the GAIN copy takes 0 for one to four ``ring_clk`` cycles before the written value.
 
 A channel in reset forgets its samples, marks and frames. The first sample that it accepts after its reset ends starts a new stream: the interpolator's window holds zeros before it, and it belongs to no frame until the next mark.
 
@@ -255,7 +255,7 @@ sample
 BIST
 ----
 
-A write of 1 to BIST_CTRL bit 0 runs a March C- test of every macro. A channel whose CTRL.powered is 1 is tested with its clock on, isolation off and its functional logic held in reset. A channel with CTRL.powered at 0 is skipped, and its macros read as not tested. The top's macros are always tested. The run takes about 16,000 ``clk`` cycles, after which BIST_STATUS reads done and the fail and tested flags are valid until the next start. Before a start they read 0.
+A write of 1 to BIST_CTRL bit 0 runs a March C- test of every macro. A channel whose CTRL.powered is 1 is tested with its clock on, isolation off and its functional logic held in reset. A channel with CTRL.powered at 0 is skipped, and its macros read as not tested. The top's macros are always tested. The run takes about 16,000 ``clk`` cycles, after which BIST_STATUS reads done and the fail and tested flags are valid until the next start. Before a start they read 0. ``rst_n`` does not clear them, so the results of a run that ended just before an ``rst_n`` are read whole. A start written while a run is busy begins the next run one ``clk`` cycle after the first one ends, and the first run's results may then be lost.
 
 Partition ports (``channel``)
 -----------------------------

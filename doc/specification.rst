@@ -187,6 +187,8 @@ Memory BIST
 
 A central March C- sequencer drives five collars: one above each partition for its three macros, and one for the top's three. A collar expands the data background to 64 bits, drives the macros' BIST ports and compares the read data. The sequencer tests macro slot 0 (chip buffers and map), then slot 1 (frame buffers 0 and table 0), then slot 2 (frame buffers 1 and table 1), each over 512 addresses. A chip buffer takes no access at addresses of 256 and above. The march is up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with all-zero and all-one words. A channel marked powered is held in reset with its clock on and isolation off for the run, and the partition's BIST path registers are not on that reset. A channel marked unpowered is skipped and reported as not tested.
 
+The ring copies the results at the third ``ring_clk`` edge after ``done`` rises. ``rst_n`` does not reset the sequencer's tested flags, its channel enables or the collars' fail flags, which a run's start loads and clears. An ``rst_n`` assertion just before that edge drops ``done`` while the copy is pending, and its arrival at each flag would otherwise differ by up to 4 ns (run P20), so that the copy could take tested and fail flags that were never held together. The channel enables act only while the sequencer is busy. Release 1.0 reset all three, and release 1.1 changes this by its ECO. ``make test-reset-window`` asserts ``rst_n`` at offsets after ``done`` rises and across the copy edge with run P20's arrivals (tests/rtl/status_window_check.sv, BIST half): release 1.0's RTL fails and release 1.1's passes. The same test's PHASE and FRAMES half fails on both releases, since the frame loop's phase and frame count are still reset asynchronously while the ring may be copying them (README, Open items).
+
 Clocks and modes
 ----------------
 

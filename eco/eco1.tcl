@@ -19,13 +19,23 @@ namespace eval eco {
   variable touched {}
   variable deferred {}
   variable candidates [dict create]
+  variable dropped {}
 }
 
-proc eco::net {name} {
+# the tree builder's net names hold escaped slashes, which the written netlist drops
+proc eco::find_net {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
+    set net [$block findNet [string map {/ \\/} $name]]
+  }
+  return $net
+}
+
+proc eco::net {name} {
+  set net [eco::find_net $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
   }
   return $net
 }
@@ -52,7 +62,7 @@ proc eco::attach {inst pin name} {
 proc eco::candidates {id names} {
   set nets {}
   foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
+    set net [eco::find_net $name]
     if {$net eq "NULL"} {
       error "candidate net $name is not in the database"
     }
@@ -86,6 +96,55 @@ proc eco::connect {name pin net} {
     error "no instance $name"
   }
   eco::attach $inst $pin $net
+}
+
+# a register that keeps its place under the name that the patch's synthesis gives it
+proc eco::rename {name new} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![$inst rename $new]} {
+    error "could not rename $name to $new"
+  }
+}
+
+# a gate whose output net takes a new driver
+proc eco::detach {name pin} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  set iterm [$inst findITerm $pin]
+  lappend ::eco::touched [$iterm getNet]
+  $iterm disconnect
+}
+
+# a register that the patch's synthesis removes leaves its scan chain, whose next flop takes the removed
+# flop's scan input instead; its clock net stays as it is, since the tree's buffers are frozen
+proc eco::drop {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  set output [[$inst findITerm Q] getNet]
+  set scan_input [$inst findITerm SCD]
+  if {$output ne "NULL" && $scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+        $iterm connect [$scan_input getNet]
+      }
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        lappend ::eco::touched [$iterm getNet]
+      }
+      $iterm disconnect
+    }
+  }
+  lappend ::eco::dropped $name
+  odb::dbInst_destroy $inst
 }
 
 # a register that now stores the other polarity: its old net keeps the old polarity through an inverter,
@@ -126,7 +185,7 @@ proc eco::readers {net} {
   return $count
 }
 
-set removed {}
+set removed $::eco::dropped
 set destroyed [dict create]
 set queue [lsort -unique $::eco::touched]
 while {[llength $queue]} {
@@ -266,61 +325,73 @@ foreach item $::eco::deferred {
   lappend ::eco::touched [lindex $best 1]
 }
 
-# the leaves of the ring clock hold eight flops each, the fanout limit, so the new flops of each block
-# get a leaf buffer of their own, of the leaves' size, on the branch above the nearest leaf whose branch
-# has room; the new leaf then sits at the same depth of the tree as the others
+# the clock leaves already hold eight flops each, the fanout limit, so the new flops of each block get
+# leaf buffers of their own, eight flops at most, of the leaves' size, on the branch above the nearest
+# leaf whose branch has room; a new leaf then sits at the same depth of the tree as the others
 set leaf_count 0
-dict for {key pins} $clock_pins {
+dict for {key all_pins} $clock_pins {
   lassign $key clock prefix
-  set xs 0
-  set ys 0
-  foreach item $pins {
-    lassign [[lindex $item 0] getLocation] x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
+  set sorted {}
+  foreach item $all_pins {
+    lappend sorted [list [lindex [[lindex $item 0] getLocation] 0] $item]
   }
-  set x [expr {round($xs / [llength $pins])}]
-  set y [expr {round($ys / [llength $pins])}]
-  set best ""
-  foreach net [$block getNets] {
-    if {![string match "clknet_leaf_*_$clock" [$net getName]]} {
-      continue
+  set sorted [lsort -integer -index 0 $sorted]
+  for {set first 0} {$first < [llength $sorted]} {incr first $fanout_limit} {
+    set pins {}
+    foreach entry [lrange $sorted $first [expr {$first + $fanout_limit - 1}]] {
+      lappend pins [lindex $entry 1]
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
+    set xs 0
+    set ys 0
+    foreach item $pins {
+      lassign [[lindex $item 0] getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set x [expr {round($xs / [llength $pins])}]
+    set y [expr {round($ys / [llength $pins])}]
+    set best ""
+    foreach net [$block getNets] {
+      if {![regexp {^clknet_leaf_\d+_(\S+)$} [$net getName] -> name] || $name ne $clock} {
         continue
       }
-      set leaf [$iterm getInst]
-      set branch [[$leaf findITerm A] getNet]
-      if {[llength [eco::loads $branch]] >= $fanout_limit} {
-        continue
-      }
-      lassign [$leaf getLocation] lx ly
-      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $leaf $branch]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set leaf [$iterm getInst]
+        set branch [[$leaf findITerm A] getNet]
+        if {[llength [eco::loads $branch]] >= $fanout_limit} {
+          continue
+        }
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $leaf $branch]
+        }
       }
     }
+    if {$best eq ""} {
+      error "no branch of $clock with room for a leaf"
+    }
+    lassign $best distance leaf branch
+    set suffix [string map {/ _ \\ {} [ _ ] _} $clock]
+    set inst [odb::dbInst_create $block [$leaf getMaster] "clkbuf_eco1_${leaf_count}_$suffix"]
+    set output [odb::dbNet_create $block "clknet_eco1_${leaf_count}_$suffix"]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $branch
+    [$inst findITerm X] connect $output
+    foreach item $pins {
+      lassign $item flop pin
+      [$flop findITerm $pin] connect $output
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::eco::new_insts $inst
+    lappend ::eco::touched $branch $output
+    utl::info FLW 956 "[$inst getName] on [$branch getName] clocks [llength $pins] new flops of $prefix, [format %.0f [expr {$distance / 1000.0}]] um from [$leaf getName]"
+    incr leaf_count
   }
-  if {$best eq ""} {
-    error "no branch of $clock with room for a leaf"
-  }
-  lassign $best distance leaf branch
-  set inst [odb::dbInst_create $block [$leaf getMaster] "clkbuf_eco1_${leaf_count}_$clock"]
-  set output [odb::dbNet_create $block "clknet_eco1_${leaf_count}_$clock"]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $branch
-  [$inst findITerm X] connect $output
-  foreach item $pins {
-    lassign $item flop pin
-    [$flop findITerm $pin] connect $output
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend ::eco::new_insts $inst
-  lappend ::eco::touched $branch $output
-  utl::info FLW 956 "[$inst getName] on [$branch getName] clocks [llength $pins] new flops of $prefix, [format %.0f [expr {$distance / 1000.0}]] um from [$leaf getName]"
-  incr leaf_count
 }
 
 # a new flop joins the scan chain in front of the nearest scan flop of its own block, on that flop's
@@ -410,7 +481,7 @@ foreach net [lsort -unique $::eco::touched] {
   }
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $moved [expr {$group * $fanout_limit}] [expr {($group + 1) * $fanout_limit - 1}]]
-    set name "[string map {[ _ ] _ \\ {}} [$net getName]]_eco1_fanout$group"
+    set name "[$net getName]_eco1_fanout$group"
     set output [odb::dbNet_create $block $name]
     if {$tie} {
       set inst [odb::dbInst_create $block [$driver getMaster] "${name}_tie"]
@@ -542,8 +613,8 @@ while {[gets $source line] >= 0} {
     set tail $inst
     set inst [eco::next_scan $inst]
   }
-  if {$flops < $count} {
-    error "chain $index has $flops flops from $first, $count in release 1.0"
+  if {$flops + [llength $::eco::dropped] < $count} {
+    error "chain $index has $flops flops from $first, $count in release 1.0 and [llength $::eco::dropped] removed"
   }
   utl::info FLW 954 "scan chain $index: $flops flops, $count in release 1.0"
   lappend lines "chain $index clock $clock flops $flops first $first last [$tail getName]"

@@ -250,10 +250,15 @@ class View:
 class Cone:
     """Evaluates cones bit-parallel, with Python integers as vectors of input patterns."""
 
-    def __init__(self, view, functions, flipped=()):
+    def __init__(self, view, functions, flipped=(), renamed=None):
         self.view = view
         self.functions = functions
         self.flipped = flipped
+        self.renamed = renamed or {}
+
+    def register(self, cell):
+        name = register_name(cell)
+        return self.renamed.get(name, name)
 
     def support(self, bit, found=None, seen=None):
         found = set() if found is None else found
@@ -262,7 +267,7 @@ class Cone:
         if source[0] == "cell":
             cell_type, pins = self.view.module.cells[source[1]]
             if SEQUENTIAL.match(cell_type):
-                found.add(f"reg:{register_name(source[1])}.{source[2]}")
+                found.add(f"reg:{self.register(source[1])}.{source[2]}")
             elif source[1] not in seen:
                 seen.add(source[1])
                 for pin, bits in pins.items():
@@ -282,8 +287,8 @@ class Cone:
             return inputs[":".join(source[:1] + (".".join(source[1:]),))]
         cell_type, pins = self.view.module.cells[source[1]]
         if SEQUENTIAL.match(cell_type):
-            value = inputs[f"reg:{register_name(source[1])}.{source[2]}"]
-            return value ^ mask if register_name(source[1]) in self.flipped else value
+            value = inputs[f"reg:{self.register(source[1])}.{source[2]}"]
+            return value ^ mask if self.register(source[1]) in self.flipped else value
         key = (source[1], source[2])
         if key not in memo:
             if cell_type not in self.functions or source[2] not in self.functions[cell_type]:
@@ -414,6 +419,10 @@ def main():
         old_view = View(frozen, module_name)
         new_view = View(new, module_name)
         new_module = new[module_name]
+        ties = {}
+
+        def at(name, path=path):
+            return f"{path}/{name}" if path else name
 
         # endpoints: register inputs and the module's outputs
         def endpoints(view):
@@ -437,9 +446,60 @@ def main():
             return found
 
         old_ends = endpoints(old_view)
-        new_ends = endpoints(new_view)
         old_types = {register_name(c): (t, c) for c, (t, p) in old_view.module.cells.items() if SEQUENTIAL.match(t)}
         new_types = {register_name(c): (t, c) for c, (t, p) in new_view.module.cells.items() if SEQUENTIAL.match(t)}
+        added = sorted(set(new_types) - set(old_types))
+        removed = sorted(set(old_types) - set(new_types))
+
+        def origin(view, bit):
+            source = view.source(bit)
+            while source[0] == "cell" and BUFFER.match(view.module.cells[source[1]][0]):
+                source = view.source(view.module.cells[source[1]][1]["A"][0])
+            return source
+
+        def register_behind(view, bit):
+            source = origin(view, bit)
+            if source[0] == "cell" and SEQUENTIAL.match(view.module.cells[source[1]][0]):
+                return register_name(source[1]), source[2]
+            return None
+
+        # outputs of the block that a removed register drove
+        removed_outputs = {}
+        for port, direction in old_view.module.direction.items():
+            if direction != "output":
+                continue
+            for bit in port_bits(old_view.module, port):
+                found = register_behind(old_view, bit)
+                if found and found[0] in removed:
+                    removed_outputs.setdefault(found, []).append(bit)
+
+        # synthesis of the patch can name a merged register after another of its copies: a removed register
+        # whose outputs all come from one new register is that register, and keeps its place and clock
+        renamed = {}
+        renames = []
+        for (register, pin), bits in sorted(removed_outputs.items()):
+            found = {register_behind(new_view, bit) for bit in bits}
+            if pin == "Q" and len(found) == 1 and None not in found:
+                new_name, new_pin = found.pop()
+                if new_name in added and new_pin == "Q" and new_name not in renamed:
+                    renamed[new_name] = register
+        for new_name, register in renamed.items():
+            new_cell = new_types[new_name][1]
+            new_types[register] = new_types.pop(new_name)
+            cell = database.registers.get(at(register))
+            if not cell:
+                sys.exit(f"register {at(register)} is not in the database")
+            renames.append(f"eco::rename {tcl_name(cell)} {tcl_name(at(new_cell))}")
+            report.append(f"register {at(register)} takes its name in the patch's synthesis, {at(new_name)}")
+        added = [register for register in added if register not in renamed]
+        removed = [register for register in removed if register not in renamed.values()]
+        removed_outputs = {key: bits for key, bits in removed_outputs.items() if key[0] in removed}
+        new_ends = {}
+        for key, bit in endpoints(new_view).items():
+            if key[0] not in ("port", "sub"):
+                key = (renamed.get(key[0], key[0]), key[1])
+            new_ends[key] = bit
+
         flipped = set()
         for register, (cell_type, cell) in new_types.items():
             if register in old_types:
@@ -449,16 +509,12 @@ def main():
 
         # a cone that computes the same function from the same registers and ports keeps its gates
         old_cone = Cone(old_view, functions, flipped)
-        new_cone = Cone(new_view, functions)
+        new_cone = Cone(new_view, functions, renamed=renamed)
         changed = []
         for key, bit in sorted(new_ends.items()):
             old_bit = old_ends.get(key)
             if old_bit is None or not same_function(old_cone, old_bit, new_cone, bit):
                 changed.append((key, bit))
-        added = sorted(set(new_types) - set(old_types))
-        removed = sorted(set(old_types) - set(new_types))
-        if removed:
-            sys.exit(f"{path}: registers removed by the patch are not handled: {removed}")
 
         # the net at a pin of the frozen netlist that reads a bit, so that clocks and resets join
         # their buffered branch
@@ -467,7 +523,7 @@ def main():
             for cell, pin in old_view.readers.get(bit, []):
                 if old_view.module.cells[cell][0] in frozen:
                     continue
-                name = f"{path}/{cell}"
+                name = at(cell)
                 net = database.cells.get(name, (None, {}))[1].get(pin)
                 if net and net not in nets:
                     nets.append(net)
@@ -486,11 +542,12 @@ def main():
             kind = source[0]
             if kind == "cell":
                 register = register_name(source[1])
+                register = renamed.get(register, register)
                 if register in added or register in flipped:
-                    return f"{path}/{args.prefix}{register}.{source[2]}"
-                cell = database.registers.get(f"{path}/{register}")
+                    return at(f"{args.prefix}{register}.{source[2]}")
+                cell = database.registers.get(at(register))
                 if not cell:
-                    sys.exit(f"register {path}/{register} is not in the database")
+                    sys.exit(f"register {at(register)} is not in the database")
                 return database.cells[cell][1][source[2]]
             if kind == "sub":
                 # the net that a cell of the frozen netlist reads from the same block output
@@ -506,10 +563,11 @@ def main():
                 sub_view = View(new, sub_type)
                 inner = sub_view.source(source[2])
                 if inner[0] != "cell":
-                    sys.exit(f"{path}/{source[1]}.{source[2]} is not driven by a register")
-                cell = database.registers.get(f"{path}/{source[1]}/{register_name(inner[1])}")
+                    sys.exit(f"{at(source[1])}.{source[2]} is not driven by a register")
+                register = register_name(inner[1])
+                cell = database.registers.get(f"{at(source[1])}/{register}")
                 if not cell:
-                    sys.exit(f"register {path}/{source[1]}/{register_name(inner[1])} is not in the database")
+                    sys.exit(f"register {at(source[1])}/{register} is not in the database")
                 return database.cells[cell][1][inner[2]]
             if kind == "port":
                 net = reader_net(source[1])
@@ -526,11 +584,12 @@ def main():
             if source[0] == "const":
                 if source[1] not in TIE:
                     sys.exit(f"{path}: undriven bit {bit} in a changed cone")
-                master, pin = TIE[source[1]]
-                tie = f"{path}/{fresh('tie')}"
-                net = f"{tie}_net"
-                lines.append(f"eco::cell {tcl_name(tie)} {master} {{{pin} {tcl_name(net)}}}")
-                return net
+                if source[1] not in ties:
+                    master, pin = TIE[source[1]]
+                    tie = at(fresh('tie'))
+                    ties[source[1]] = f"{tie}_net"
+                    lines.append(f"eco::cell {tcl_name(tie)} {master} {{{pin} {tcl_name(ties[source[1]])}}}")
+                return ties[source[1]]
             if source[0] == "cell":
                 cell_type, pins = new_module.cells[source[1]]
                 if not SEQUENTIAL.match(cell_type):
@@ -538,7 +597,7 @@ def main():
                         return copy(pins["A"][0])
                     if source[1] in copied:
                         return copied[source[1]]
-                    name = f"{path}/{args.prefix}{source[1].strip('_')}"
+                    name = at(f"{args.prefix}{source[1].strip('_')}")
                     net = f"{name}_{source[2]}"
                     copied[source[1]] = net
                     connections = [f"{source[2]} {tcl_name(net)}"]
@@ -549,12 +608,43 @@ def main():
                     return net
             return database_net(source)
 
+        for register in removed:
+            cell = database.registers.get(at(register))
+            if not cell:
+                sys.exit(f"register {at(register)} is not in the database")
+            lines.append(f"eco::drop {tcl_name(cell)}")
+            report.append(f"removed register {at(register)}: {cell}")
+            for (owner, pin), bits in removed_outputs.items():
+                if owner != register:
+                    continue
+                old_net = database.cells[cell][1].get(pin)
+                if not old_net:
+                    sys.exit(f"{cell} has no net on {pin}")
+                sources = {str(register_behind(new_view, bit) or origin(new_view, bit)) for bit in bits}
+                if len(sources) != 1:
+                    sys.exit(f"{at(register)}.{pin} drove outputs {bits} that now differ")
+                source = origin(new_view, bits[0])
+                tie = source[0] == "cell" and new_view.module.cells[source[1]][0].startswith("sg13g2_tie")
+                if tie:
+                    master = new_view.module.cells[source[1]][0]
+                    lines.append(f"eco::cell {tcl_name(at(fresh('tie')))} {master} {{{source[2]} {tcl_name(old_net)}}}")
+                elif source[0] == "const":
+                    if source[1] not in TIE:
+                        sys.exit(f"{path}: output {bits[0]} is undriven")
+                    master, tie_pin = TIE[source[1]]
+                    lines.append(f"eco::cell {tcl_name(at(fresh('tie')))} {master} {{{tie_pin} {tcl_name(old_net)}}}")
+                else:
+                    net = copy(bits[0])
+                    lines.append(f"eco::cell {tcl_name(at(fresh('buf')))} sg13g2_buf_1 "
+                                 f"{{A {tcl_name(net)} X {tcl_name(old_net)}}}")
+                report.append(f"{at(register)}.{pin}: outputs {bits} keep their net, now driven by their new cone")
+
         # new registers first, so that cones can read them
         for register in added:
             cell_type, cell = new_types[register]
-            name = f"{path}/{cell}"
+            name = at(cell)
             outputs = [pin for pin in new_module.cells[cell][1] if pin in OUTPUT_PINS]
-            connections = [f"{pin} {tcl_name(f'{path}/{args.prefix}{register}.{pin}')}" for pin in outputs]
+            connections = [f"{pin} {tcl_name(at(f'{args.prefix}{register}.{pin}'))}" for pin in outputs]
             if cell_type not in SCAN:
                 sys.exit(f"no scan flop for {cell_type} of {path}/{register}")
             lines.append(f"eco::cell {tcl_name(name)} {SCAN[cell_type]} {{{' '.join(connections)}}}")
@@ -565,44 +655,68 @@ def main():
         # old net the old polarity; scan inputs on the old net move to the new one, so that the chain
         # shifts without an inversion
         for register in sorted(flipped):
-            cell = database.registers.get(f"{path}/{register}")
+            cell = database.registers.get(at(register))
             if not cell:
-                sys.exit(f"register {path}/{register} is not in the database")
-            net = f"{path}/{args.prefix}{register}.Q"
-            inverter = f"{path}/{fresh('inv')}"
+                sys.exit(f"register {at(register)} is not in the database")
+            net = at(f"{args.prefix}{register}.Q")
+            inverter = at(fresh('inv'))
             lines.append(f"eco::flip {tcl_name(cell)} {tcl_name(net)} {tcl_name(inverter)}")
             report.append(f"register {path}/{register} stores the other polarity: {cell}")
 
         for (owner, pin), bit in changed:
             if owner == "port":
-                sys.exit(f"{path}: the cone of output {pin} changed, which is not handled")
+                if any(pin in bits for bits in removed_outputs.values()):
+                    continue
+                # an output whose gate only the block's parent reads: the gate leaves the net, and the new
+                # cone drives it through a buffer
+                source = origin(old_view, pin)
+                if source[0] != "cell" or SEQUENTIAL.match(old_view.module.cells[source[1]][0]):
+                    sys.exit(f"{path}: the cone of output {pin} changed, which is not handled")
+                driver = at(source[1])
+                if driver not in database.cells:
+                    sys.exit(f"{driver} is not in the database")
+                old_net = database.cells[driver][1].get(source[2])
+                inside = [(c, p) for c, p in database.net_pins.get(old_net, [])
+                          if c.startswith(at("")) and c != driver and p not in OUTPUT_PINS]
+                if inside:
+                    sys.exit(f"{path}: output {pin} changed, and its net {old_net} is also read inside the block")
+                net = copy(bit)
+                lines.append(f"eco::detach {tcl_name(driver)} {source[2]}")
+                lines.append(f"eco::cell {tcl_name(at(fresh('buf')))} sg13g2_buf_1 "
+                             f"{{A {tcl_name(net)} X {tcl_name(old_net)}}}")
+                report.append(f"{at(pin)}: output keeps its net {old_net}, now driven by its new cone")
+                continue
             if owner == "sub":
                 # a block input that now carries another signal: every pin inside the block that reads it
                 # moves to the new net
                 cell, port = pin.split(":")
-                sub_type = frozen[old_view.module.cells[cell][0]]
+                if cell not in old_view.module.cells:
+                    sys.exit(f"{at(cell)} is not in the frozen synthesis")
                 sub_view = View(frozen, old_view.module.cells[cell][0])
                 readers = [(c, p) for c, p in sub_view.readers.get(port, [])
                            if sub_view.module.cells[c][0] not in frozen]
-                if not readers or cell not in old_view.module.cells:
-                    sys.exit(f"{path}/{cell}: no reader of {port} inside the block")
+                if not readers:
+                    sys.exit(f"{at(cell)}: no reader of {port} inside the block")
                 net = copy(bit)
                 for inner, inner_pin in readers:
-                    name = f"{path}/{cell}/{inner}"
+                    name = f"{at(cell)}/{inner}"
                     if name not in database.cells:
                         sys.exit(f"{name} is not in the database")
                     lines.append(f"eco::connect {tcl_name(name)} {inner_pin} {tcl_name(net)}")
-                report.append(f"{path}/{cell}.{port}: new source, {len(readers)} pins moved")
+                report.append(f"{at(cell)}.{port}: new source, {len(readers)} pins moved")
                 continue
             net = copy(bit)
             if owner in added:
-                cell = f"{path}/{new_types[owner][1]}"
+                cell = at(new_types[owner][1])
             else:
-                cell = database.registers.get(f"{path}/{owner}")
+                cell = database.registers.get(at(owner))
                 if not cell:
-                    sys.exit(f"register {path}/{owner} is not in the database")
+                    sys.exit(f"register {at(owner)} is not in the database")
             lines.append(f"eco::connect {tcl_name(cell)} {pin} {tcl_name(net)}")
-            report.append(f"{path}/{owner}.{pin}: new cone")
+            report.append(f"{at(owner)}.{pin}: new cone")
+
+        # renamed last, since the edits above find the registers by their old names
+        lines.extend(renames)
 
     counts = {"cells": sum(line.startswith("eco::cell") for line in lines),
               "connections": sum(line.startswith("eco::connect") for line in lines)}

@@ -86,7 +86,7 @@ reason = "the frame loop changes its phase and frame count only as it flips the 
 scheme = "qualified"
 from = ["u_bist_sequencer.tested", "g_channel[*].u_bist_collar.fail", "u_bist_macro_collar.fail"]
 to = ["u_ring_global.tested_copy", "u_ring_global.fail_copy", "u_ring_global.pass_copy"]
-reason = "the tested and fail flags settle before done rises and hold until the next start, and the ring copies them on the synchronized done"
+reason = "the tested and fail flags change only at a run's start and during the run, settle before done rises and hold until the next start; rst_n, which drops done, does not reach them, and the ring copies them on the synchronized rise of done"
 
 [[crossing]]
 scheme = "other"
