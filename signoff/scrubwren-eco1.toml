@@ -11,8 +11,8 @@ gds = "build/scrubwren-eco1/results/6_final.gds"
 [frozen]
 start = "build/scrubwren/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["g_channel[0].u_ring_node._193_", "g_channel[0].u_ring_node._210_", "g_channel[0].u_ring_node._211_", "g_channel[0].u_ring_node._212_", "g_channel[0].u_ring_node._213_", "g_channel[0].u_ring_node._214_", "g_channel[0].u_ring_node._215_", "g_channel[0].u_ring_node._216_", "g_channel[0].u_ring_node._238_", "g_channel[0].u_ring_node.place14064", "g_channel[1].u_ring_node._189_", "g_channel[1].u_ring_node._206_", "g_channel[1].u_ring_node._207_", "g_channel[1].u_ring_node._208_", "g_channel[1].u_ring_node._209_", "g_channel[1].u_ring_node._210_", "g_channel[1].u_ring_node._211_", "g_channel[1].u_ring_node._212_", "g_channel[1].u_ring_node._234_", "g_channel[1].u_ring_node.place13839", "g_channel[2].u_ring_node._187_", "g_channel[2].u_ring_node._204_", "g_channel[2].u_ring_node._205_", "g_channel[2].u_ring_node._206_", "g_channel[2].u_ring_node._207_", "g_channel[2].u_ring_node._208_", "g_channel[2].u_ring_node._209_", "g_channel[2].u_ring_node._210_", "g_channel[2].u_ring_node._232_", "g_channel[2].u_ring_node.place13618", "g_channel[3].u_ring_node._187_", "g_channel[3].u_ring_node._204_", "g_channel[3].u_ring_node._205_", "g_channel[3].u_ring_node._206_", "g_channel[3].u_ring_node._207_", "g_channel[3].u_ring_node._208_", "g_channel[3].u_ring_node._209_", "g_channel[3].u_ring_node._210_", "g_channel[3].u_ring_node._232_", "g_channel[3].u_ring_node.place12224", "g_channel[3].u_ring_node.place13380", "u_ring_global._259_", "u_ring_global._288_", "u_ring_global._289_", "u_ring_global._290_", "u_ring_global._291_", "u_ring_global._292_", "u_ring_global._293_", "u_ring_global._294_", "u_ring_global._295_", "u_ring_global._307_", "u_ring_global.place12619", "u_ring_global.released*", "g_channel[*].u_ring_node.released*", "clkbuf_eco1_*"]
-reason = "the gates of the old cones of GAIN, REPORT_COUNT and their stable flags, which read nothing once the new cones drive the registers, are removed; the reload adds two flops in each of the five ring nodes, and since every leaf of the ring_clk tree already drives eight flops, the fanout limit, each node's pair gets a leaf buffer of its own"
+except = ["g_channel[0].u_ring_node._193_", "g_channel[0].u_ring_node._210_", "g_channel[0].u_ring_node._211_", "g_channel[0].u_ring_node._212_", "g_channel[0].u_ring_node._213_", "g_channel[0].u_ring_node._214_", "g_channel[0].u_ring_node._215_", "g_channel[0].u_ring_node._216_", "g_channel[0].u_ring_node._238_", "g_channel[0].u_ring_node.place14064", "g_channel[1].u_ring_node._189_", "g_channel[1].u_ring_node._206_", "g_channel[1].u_ring_node._207_", "g_channel[1].u_ring_node._208_", "g_channel[1].u_ring_node._209_", "g_channel[1].u_ring_node._210_", "g_channel[1].u_ring_node._211_", "g_channel[1].u_ring_node._212_", "g_channel[1].u_ring_node._234_", "g_channel[1].u_ring_node.place13839", "g_channel[2].u_ring_node._187_", "g_channel[2].u_ring_node._204_", "g_channel[2].u_ring_node._205_", "g_channel[2].u_ring_node._206_", "g_channel[2].u_ring_node._207_", "g_channel[2].u_ring_node._208_", "g_channel[2].u_ring_node._209_", "g_channel[2].u_ring_node._210_", "g_channel[2].u_ring_node._232_", "g_channel[2].u_ring_node.place13618", "g_channel[3].u_ring_node._187_", "g_channel[3].u_ring_node._204_", "g_channel[3].u_ring_node._205_", "g_channel[3].u_ring_node._206_", "g_channel[3].u_ring_node._207_", "g_channel[3].u_ring_node._208_", "g_channel[3].u_ring_node._209_", "g_channel[3].u_ring_node._210_", "g_channel[3].u_ring_node._232_", "g_channel[3].u_ring_node.place12224", "g_channel[3].u_ring_node.place13380", "u_ring_global._259_", "u_ring_global._288_", "u_ring_global._289_", "u_ring_global._290_", "u_ring_global._291_", "u_ring_global._292_", "u_ring_global._293_", "u_ring_global._294_", "u_ring_global._295_", "u_ring_global._307_", "u_ring_global.place12619", "u_ring_global.released*", "g_channel[*].u_ring_node.released*", "clkbuf_eco1_*", "u_bist_sequencer._265_", "u_bist_sequencer.tested[*]*", "u_bist_sequencer.channel_enable[*]*"]
+reason = "the gates of the old cones of GAIN, REPORT_COUNT and their stable flags, which read nothing once the new cones drive the registers, are removed; the reload adds two flops in each of the five ring nodes, and since every leaf of the ring_clk tree already drives eight flops, the fanout limit, each node's pair gets a leaf buffer of its own; in the BIST sequencer the synthesis of the patch names the four merged tested and channel enable flops after the channel enables, so the four flops keep their places and clocks under those names, and tested[12], now a constant, is removed with the gate that read its old value"
 
 [[mode]]
 name = "func"
@@ -111,14 +111,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chains are stitched by the flow after global placement"
 
-# the ECO's own targets, from the patch and its edit: the cone copy's 175 cells (174 gates and flops and an
+# the ECO's own targets, from the patch and its edit: the cone copy's 182 cells (gates, flops, tie cells and an
 # inverter that keeps report_count[4]'s old net in its old polarity), 28 buffers and tie cells for the fanout
-# limit, 5 leaf buffers of the ring clock and the hold repair's one buffer; no start cell moved; the 52 gates
-# that read nothing removed; and nets rerouted within four times the 163 whose pins the edit changes, since
-# the detailed router and the antenna rounds also reroute neighbours
+# limit, 5 leaf buffers of the ring clock, the hold repair's one buffer and the four renamed BIST flops, which
+# the frozen check counts as added and removed; no start cell moved; the 53 gates and one flop that read
+# nothing removed, and the four renamed flops; and nets rerouted within four times the 193 whose pins the
+# edit changes, since the detailed router and the antenna rounds also reroute neighbours
 [[goal]]
 figure = "cells_added"
-max = 209
+max = 220
 
 [[goal]]
 figure = "cells_moved"
@@ -126,11 +127,11 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 52
+max = 58
 
 [[goal]]
 figure = "nets_rerouted"
-max = 652
+max = 772
 
 # every other port, clocks and resets among them
 [[timing.port]]
