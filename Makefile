@@ -349,6 +349,7 @@ signoff:
 	$(MAKE) views-channel
 	$(MAKE) final-scrubwren
 	$(MAKE) final-eco1
+	$(MAKE) eco1-rtl
 	$(MAKE) sources-channel
 	status=0; \
 	signoff run signoff/channel.toml --out $(SIGNOFF_OUT)/channel -j $(NUM_CORES) || status=1; \

@@ -220,7 +220,7 @@ CTRL.clock_on acts only while the channel is held: a running channel's clock sta
 
 The channel control enforces the order whatever the writes. A channel leaves reset only one cycle after its isolation has been removed, and isolation changes only while the channel is in reset. A write that clears hold and isolate at once releases isolation first and reset one cycle later. A write that sets isolate with hold at 0 puts the channel into reset first and isolates it one cycle later.
 
-While a channel is isolated, every output of its partition is forced to 0 at the top: its ``smp_ready``, its entries and its BIST read data. All four ``VDD_CH`` partitions share one supply, so CTRL.powered must be cleared for all four before the supply is removed.
+While a channel is isolated, every output of its partition is forced to 0 at the top: its ``smp_ready``, its entries and its BIST read data. All four ``VDD_CH`` partitions share one supply, so CTRL.powered must be cleared for all four before the supply is removed. A BIST that is running keeps testing the channels that were powered at its start, so the supply must also wait until BIST_STATUS reads done.
 
 Conflicts
 ---------
@@ -255,7 +255,7 @@ sample
 BIST
 ----
 
-A write of 1 to BIST_CTRL bit 0 runs a March C- test of every macro. A channel whose CTRL.powered is 1 is tested with its clock on, isolation off and its functional logic held in reset. A channel with CTRL.powered at 0 is skipped, and its macros read as not tested. The top's macros are always tested. The run takes about 16,000 ``clk`` cycles, after which BIST_STATUS reads done and the fail and tested flags are valid until the next start. Before a start they read 0. ``rst_n`` does not clear them, so the results of a run that ended just before an ``rst_n`` are read whole. A start written while a run is busy begins the next run one ``clk`` cycle after the first one ends, and the first run's results may then be lost.
+A write of 1 to BIST_CTRL bit 0 runs a March C- test of every macro. A channel whose CTRL.powered is 1 at the start is tested with its clock on, isolation off and its functional logic held in reset. A channel with CTRL.powered at 0 at the start is skipped, and its macros read as not tested. A write of CTRL.powered while the run is busy takes effect at the next run. The top's macros are always tested. The run takes about 16,000 ``clk`` cycles, after which BIST_STATUS reads done and the fail and tested flags are valid until the next start. Before a start they read 0. ``rst_n`` does not clear them, so the results of a run that ended just before an ``rst_n`` are read whole. A start written while a run is busy begins the next run one ``clk`` cycle after the first one ends, and the first run's results may then be lost.
 
 Partition ports (``channel``)
 -----------------------------

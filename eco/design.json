@@ -65,7 +65,7 @@
   "bench": {
     "top": "scrubwren_tb",
     "files": [
-      "tb/scrubwren_tb.sv"
+      "build/eco1/tb/scrubwren_tb.sv"
     ],
     "inc": [],
     "data": [

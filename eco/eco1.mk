@@ -30,19 +30,22 @@ endef
 eco1_stage = $(if $(call eco1_stale,$(1),$(2),$(3)),$(call eco1_rerun,$(1),$(2),$(3),$(4),$(5)),@echo "$(ECO1): $(1) is current")
 
 ECO1_TEST_PATCH = eco/ring_release_check.patch
+ECO1_BENCH_PATCH = eco/bist_powered_check.patch
 ECO1_RING_CHECK = $(BUILD)/eco1/tests/rtl/ring_release_check.sv
 
 # the ring release check watches only the synchronizers that the ring reset still clears, so it is
-# patched with the RTL
+# patched with the RTL; the bench gains a BIST case that a mutant of the ECO's sequencer survived without
 # the copy is patched beside the one in use and only files that differ replace it, so that a run
 # reading the copy never finds a file missing
 define eco1_rtl_steps
 	rm -rf $(BUILD)/eco1.next
 	mkdir -p $(BUILD)/eco1.next/tests $(BUILD)/eco1
 	cp -r rtl $(BUILD)/eco1.next/rtl
+	cp -r tb $(BUILD)/eco1.next/tb
 	cp -r tests/rtl $(BUILD)/eco1.next/tests/rtl
 	cd $(BUILD)/eco1.next && patch -p1 --no-backup-if-mismatch < $(PROJECT_ROOT)/$(ECO1_PATCH)
 	cd $(BUILD)/eco1.next && patch -p1 --no-backup-if-mismatch < $(PROJECT_ROOT)/$(ECO1_TEST_PATCH)
+	cd $(BUILD)/eco1.next && patch -p1 --no-backup-if-mismatch < $(PROJECT_ROOT)/$(ECO1_BENCH_PATCH)
 	rsync -r --checksum --delete $(BUILD)/eco1.next/ $(BUILD)/eco1/
 	rm -rf $(BUILD)/eco1.next
 endef

@@ -11,6 +11,7 @@ The stage
 - The patched and frozen syntheses are compared in the modules that the patch touches. A register, output or block input keeps its gates where its cone computes the same function of the same registers and ports (every input pattern up to 16 inputs, else 2^18 random ones), and gets the new cone, copied from the patched synthesis, where it does not. ABC restructures the changed modules throughout, so a structural comparison would have copied 583 cells where the functional one copies 175.
 - New gates and flops go to the middle of the pins that they connect, with every start cell locked through the detailed placement. Clock and reset pins join the nearest branch with room under the fanout limit of 8. Every leaf of the ring clock already drives eight flops, so the two new flops of each ring node get a leaf buffer of the leaves' size on the branch above the nearest leaf. A net that the edit takes over the fanout limit keeps its old loads where it can, and the new loads go behind buffers.
 - The ten new flops are scan flops and join the ring's chain in front of the nearest scan flop of their block. The chain report is traced again from the database.
+- Synthesis of the patch may merge registers differently. A frozen register whose block outputs all come from one new register becomes that register in place, under its new name, with its clock and its place kept. A frozen register that is gone (now a constant) leaves its scan chain and its output net takes the new driver. A block output whose gate changes keeps its net, which the new cone drives through a buffer.
 - Gates that read nothing once the new cones drive the registers are removed.
 - The changed nets are routed incrementally, the antenna rounds of the flow repair the router's antenna faults, the fill goes back, and the flow's finish streams the GDS.
 

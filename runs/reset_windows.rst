@@ -54,7 +54,9 @@ Where a reset cannot change a source while its qualifier is high:
 Disposition
 -----------
 
-REPORT_COUNT and GAIN with ``ring_rst_n`` are the fault that the ECO of release 1.1 removes (specification, Register ring; design review, Ring reset hold): the ring reset no longer clears the two registers, and their enable synchronizers are reset by ``rst_n``. ``make test-reset-window`` applies this run's arrivals to the RTL and fails on release 1.0's. The two cases with ``rst_n`` (PHASE/FRAMES and BIST, an assertion just before a copy edge that is already pending) were found by reading the RTL with these arrivals and are not changed by the ECO. They stay open in the README, each with its window of about three ``ring_clk`` cycles after a frame loop update or the end of a BIST.
+REPORT_COUNT and GAIN with ``ring_rst_n`` are the fault that the ECO of release 1.1 removes (specification, Register ring; design review, Ring reset hold): the ring reset no longer clears the two registers, and their enable synchronizers are reset by ``rst_n``. ``make test-reset-window`` applies this run's arrivals to the RTL and fails on release 1.0's.
+
+The two cases with ``rst_n``, an assertion just before a copy edge that is already pending, were first found by reading the RTL with these arrivals. tests/rtl/status_window_check.sv then simulated them: it asserts ``rst_n`` at offsets after a frame loop update or the rise of ``done`` and across the copy edge, and holds each ring input bit at its old value until this run's earliest arrival of its change. Release 1.0's RTL fails at 80 of 1,697 PHASE/FRAMES offsets and 28 of 127 BIST offsets at slow, and at 36 of 1,636 and 13 of 96 at fast. The ECO takes the BIST tested and fail flags off ``rst_n``, and its RTL passes the BIST half at both corners (``make test-reset-window``). PHASE and FRAMES stay open (README, Open items): the ECO's RTL fails the PHASE/FRAMES half as release 1.0's does, and ``make test-status-window-phase`` keeps that half as a listed failing test outside the test command. The design review's N1 gives the reason that a copy without reset in the frame loop was not enough.
 
 The test
 --------

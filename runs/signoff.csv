@@ -31,12 +31,12 @@ scrubwren-eco1,bench_despread_cycles,2198
 scrubwren-eco1,cell_area_um2,583807
 scrubwren-eco1,core_area_um2,6.99197e+06
 scrubwren-eco1,die_area_um2,7.06781e+06
-scrubwren-eco1,excepted_endpoints,9914
+scrubwren-eco1,excepted_endpoints,9862
 scrubwren-eco1,exceptions,39
 scrubwren-eco1,hold_slack_ns,0.025737
 scrubwren-eco1,max_delays_ns,48.49
 scrubwren-eco1,period_ns,8.49
-scrubwren-eco1,power_mw,159.534
+scrubwren-eco1,power_mw,159.537
 scrubwren-eco1,setup_slack_ns,0.08565
 scrubwren-eco1,synth_cells,29332
 scrubwren-eco1,timed_endpoints,35540

@@ -84,9 +84,9 @@ reason = "the frame loop changes its phase and frame count only as it flips the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_sequencer.tested", "g_channel[*].u_bist_collar.fail", "u_bist_macro_collar.fail"]
+from = ["u_bist_sequencer.channel_enable", "g_channel[*].u_bist_collar.fail", "u_bist_macro_collar.fail"]
 to = ["u_ring_global.tested_copy", "u_ring_global.fail_copy", "u_ring_global.pass_copy"]
-reason = "the tested and fail flags change only at a run's start and during the run, settle before done rises and hold until the next start; rst_n, which drops done, does not reach them, and the ring copies them on the synchronized rise of done"
+reason = "the tested flags, which synthesis merges with the channel enables (three a channel, and the top's three constant), and the fail flags change only at a run's start and during the run, settle before done rises and hold until the next start; rst_n, which drops done, does not reach them, and the ring copies them on the synchronized rise of done"
 
 [[crossing]]
 scheme = "other"

@@ -62,7 +62,9 @@ signoff/pending is empty: nothing that sign-off or the own checks of `make signo
 - Power and IR drop are estimates. At the top, sign-off counts the partitions' power only as far as their Liberty views state it (its note on the power check), and the summed IR script adds the partition's drop from the partition's own run. The activity comes from a simulation without cell delays, so glitch power is left out.
 - The summed IR drop of run P14 (4.64, 1.54 and 1.64 mV) was lower than P18's (4.90, 4.50 and 9.12 mV). P14's sums came from the script run by hand after that run, and its outputs were lost with its machine, so the difference was not traced. P18's sums come from `make signoff`.
 - The strict antenna deck reports only items over a limit, so the worst ratio under the limit is not known; in P14, before the diodes beside gates within 30% of a limit, the worst was 252.9.
-- An `rst_n` assertion just before a ring node copies PHASE and FRAMES, or before the ring copies the BIST results, changes their sources while the copy is already under way: the copy is taken at the third `ring_clk` edge after a frame loop update or after `done` rises, so the window is about three `ring_clk` cycles after those events, and within it the copy can take a mix of old and reset bits (run P20, read from the RTL with its arrivals, not simulated). A mixed PHASE or FRAMES lasts until the next update, and mixed BIST results until the next BIST or ring reset. ECO 1 does not change these crossings.
+- An `rst_n` assertion just before a ring node copies PHASE and FRAMES changes the frame loop's phase and frame count while the copy is already under way. The copy is taken at the third `ring_clk` edge after a frame loop update, so within about three `ring_clk` cycles of an update the ring can take a mix of old and reset bits, which it keeps until the channel's clear after the release loads the reset values. `make test-status-window-phase` (tests/rtl/status_window_check.sv, PHASE and FRAMES half) shows it with run P20's arrivals and fails at 80 of 1,697 offsets at slow and 36 of 1,636 at fast, on release 1.0's RTL and on release 1.1's alike. It is a listed failing test and is kept out of the test command. A status copy without reset in the frame loop was tried and withdrawn, because the reset's assertion can still load a mix into it at a `clk` edge (design review, N1). The fix needs the frame loop's phase, frame count and status control on a reset whose assertion is also synchronized, and the channel's clear through a synchronizer.
+- A BIST start written to the ring while a run is busy starts the next run one `clk` cycle after `done` rises, so the ring may miss the first run's results or copy the second run's cleared flags as a pass (design review, N2; release 1.0's too). The interface manual says so. The fix, not made, holds `done` and a queued start for 32 `clk` cycles.
+- A ring reset at the `clk` edge where a BIST starts can start the run in the sequencer while a collar misses the clear of its fail flags, and since `rst_n` no longer clears those flags, a fail flag from an earlier run would then be reported (design review, N4). The fix, not made, builds the start from a copy of the synchronized request on `rst_n`.
 - ECO 1's ten new flops sit on five new leaf buffers of the ring clock, because every leaf already drove eight flops, the fanout limit. The new leaves load their branches, so in run P24 the shift hold of one path fell to -0.0077 ns on the extracted layout and was repaired with one buffer. The worst hold at the top, at fast, is now 0.031 ns in shift and 0.038 ns in func, against 0.049 ns in release 1.0.
 - `make handoff` with release 1.1's top (run P24) gives `HANDOFF FAIL`: OpenROAD reading the hand-off SPEF back with the database finds no net or cell for 40 nets and 22 cells of those that ECO 1's fanout step named, and stops the timing models and every read-back after them. The step made their names from the parent net's name with its escaped brackets replaced, so a name such as `g_channel_3_.u_ring_node/gain_pending_eco1_fanout2` starts with a path that is no instance, and the reader takes the part before the slash as one. Sign-off, which extracts its own parasitics, and every own check passed on the same layout. The fix is to keep the parent's escaped name, as the other new cells and nets of the ECO do; it changes the ECO's database and needs another run, so release 1.1's hand-off views are not delivered yet.
 - Mutants that survive change only timing that no port shows, unused reads, power-saving enables or registers that need no reset. The six survivors of release 1.0 survive on release 1.1's RTL too; none of them is in the lines that ECO 1 changed.
