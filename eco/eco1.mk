@@ -89,8 +89,8 @@ test-reset-window: eco1-rtl
 	  "+test=status_window +corner=fast +words=bist" > $(RESET_WINDOW)/status_release.log; \
 	  status=$$?; cat $(RESET_WINDOW)/status_release.log; \
 	  test $$status -ne 0 \
-	  && grep -q "corner=slow .*FAIL: BENCH FAIL: .* rst_n offsets failed (PHASE/FRAMES 0 of 0, BIST [1-9]" $(RESET_WINDOW)/status_release.log \
-	  && grep -q "corner=fast .*FAIL: BENCH FAIL: .* rst_n offsets failed (PHASE/FRAMES 0 of 0, BIST [1-9]" $(RESET_WINDOW)/status_release.log \
+	  && grep -q "corner=slow,words=bist .*FAIL: BENCH FAIL: .* rst_n offsets failed (PHASE/FRAMES 0 of 0, BIST [1-9]" $(RESET_WINDOW)/status_release.log \
+	  && grep -q "corner=fast,words=bist .*FAIL: BENCH FAIL: .* rst_n offsets failed (PHASE/FRAMES 0 of 0, BIST [1-9]" $(RESET_WINDOW)/status_release.log \
 	  || { echo "release 1.0's RTL must fail the BIST half of the rst_n check at both corners"; exit 1; }
 
 # rst_n at the ring's pending copy of PHASE and FRAMES, which release 1.1 leaves open: this test fails on
