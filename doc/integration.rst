@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Scrubwren-UTD is delivered as one hard block, ``scrubwren``, on IHP SG13G2. It contains four instances of the hardened partition ``channel`` (``u_channel0`` to ``u_channel3``) on the switched rail ``VDD_CH``, and the top's logic, register ring, clamps and three SRAMs on the always-on rail ``VDD``. ``VSS`` is common to both, and both rails are 1.2 V. What is seen at the ports and in the ring's registers is given in the interface manual, and the floorplan, clocking and grid are derived in the specification. This manual describes release 1.1, the top of release 1.0 with ECO 1 (the ring reset no longer clears GAIN or REPORT_COUNT, interface manual, Resets). Both levels are signed off at release 1.1, and what is known and not judged by any check is listed under Known limits.
+Scrubwren-UTD is delivered as one hard block, ``scrubwren``, on IHP SG13G2. It contains four instances of the hardened partition ``channel`` (``u_channel0`` to ``u_channel3``) on the switched rail ``VDD_CH``, and the top's logic, register ring, clamps and three SRAMs on the always-on rail ``VDD``. ``VSS`` is common to both, and both rails are 1.2 V. What is seen at the ports and in the ring's registers is given in the interface manual, and the floorplan, clocking and grid are derived in the specification. This manual describes release 1.1, the top of release 1.0 with ECO 1 (the ring reset no longer clears GAIN or REPORT_COUNT, and ``rst_n`` no longer clears the BIST results, interface manual, Resets). Both levels are signed off at release 1.1, and what is known and not judged by any check is listed under Known limits.
 
 Outline
 -------
@@ -236,6 +236,7 @@ power intent                     no installed tool reads the whole UPF; its name
 metal fill                       none drawn
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text
 surviving mutants                only timing that no port shows, unused reads, power-saving enables and registers that need no reset
-hand-off views of release 1.1    ``make handoff`` fails its read-back on the names of ECO 1's fanout cells and nets
-rst_n and pending copies         an ``rst_n`` assertion within about three ``ring_clk`` cycles of a frame loop update or of a BIST's end can leave a mixed PHASE, FRAMES or BIST result
+rst_n and PHASE, FRAMES         an ``rst_n`` assertion within about three ``ring_clk`` cycles of a frame loop update can leave a mixed PHASE or FRAMES until the channel's clear after the release
+BIST start during a run          a start written while a run is busy begins one cycle after the run ends, and the first run's results may be lost
+ring reset at a BIST start       can start the run without clearing one collar's fail flags, which then report an earlier run's failure
 ================================ ==========================================================================================================

@@ -72,3 +72,22 @@ reset window test                            fails                    passes
 ============================================ ======================== ========================
 
 The new leaves of the ring clock cost 18 ps of hold at fast in shift, which the hold round left at 0.031 ns, and 10 ps of clock-path slew. The ECO's goals were set from the patch and its edit before the sign-off run of P23. The bound on rerouted nets, four times the nets whose pins change, was chosen after a frozen check of P22's layout had counted 552 rerouted nets against 153 changed ones. The frozen figures of P24 are 209 cells added, 52 removed, none moved or resized, and 584 nets rerouted against a bound of 652.
+
+BIST results, hand-off names and release 1.1 again (P25, P26)
+-------------------------------------------------------------
+
+P24's ECO left open the two ``rst_n`` cases of run P20 and could not be read back as hand-off views, because the fanout step had named its buffers and nets from the parent net with the escaped brackets replaced, so that a name such as ``g_channel_3_.u_ring_node/gain_pending_eco1_fanout2`` began with a path that is no instance. The patch was extended and the stage mended:
+
+- The BIST sequencer's tested flags and channel enables and the collars' fail flags lost their ``rst_n`` reset (specification, Memory BIST). A status copy of PHASE and FRAMES in the frame loop was tried as well and withdrawn after the design review's N1 (doc/design_review.rst), so that case stays open.
+- The fanout step keeps the parent's escaped name, and the new clock leaves are named without the tree's slashes.
+- The cone copy gained what the BIST change needed. Synthesis of the patch merges each channel's three tested flags with its channel enable under the name ``channel_enable``, where release 1.0's synthesis had kept ``tested``. The four flops are renamed in place, so that their clock and place stay, and the constant ``tested[12]`` is removed with its scan link bypassed. A first version dropped the four flops and placed new ones, which left the tree's ``clkbuf_far_1`` with no load; the frozen check found it removed. Four block outputs whose gate changed (``bist_hold``) keep their nets behind a buffer.
+
+Run P25 built the stage on a copy of P24's build (release 1.0's databases equal P19's) at eight threads, and ran ``signoff run`` on it at six threads with the partition's sign-off outputs absent. The edit's own lines::
+
+   [INFO FLW-0950] 182 cells added, 30 pins joined to their nearest branch
+   [INFO FLW-0951] 54 cells removed that read nothing
+   [INFO FLW-0955] 28 buffers and tie cells added for the fanout limit
+   [INFO FLW-0952] 193 nets rerouted
+   [INFO FLW-0954] scan chain 18: 840 flops, 841 in release 1.0
+
+The hold round found one path at -0.0075 ns in shift and left the worst at +0.0344 ns with one buffer. Sign-off passed 26 checks, among them frozen (after its exceptions were set from this run), equivalence, slack, gate simulation, routing and mutants, and failed five. LVS and levels failed because the copy held no sign-off run of the partition, and DRC because klayout was killed for memory (exit -9) while the clean run also ran. Two failures were the configuration's: the crossings check found ``u_bist_sequencer.channel_enable`` to ``u_ring_global.tested_copy`` unlisted, since the qualified entry still named ``tested``, and the record check found 9,862 excepted endpoints against the 9,914 that P23 had recorded. The entry was corrected, and a run of crossings, exceptions and power with the partition's outputs in place passed and renewed the record (runs/signoff.csv). ``make handoff`` on P25's layout gave ``HANDOFF PASS``. The mutants check passed with one new survivor, the sequencer's ``start`` inverted as the condition that loads the tested flags, which the bench could not see while CTRL.powered stayed still through a run. A bench patch for the ECO (eco/bist_powered_check.patch) adds two BIST runs with CTRL.powered written while busy. The bench fails on that mutant and passes on both releases' RTL.

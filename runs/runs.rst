@@ -307,6 +307,28 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 0
      - 18,472, 26,025
      - as P18; 137,810 cells placed in the whole block; ECO 209 cells added, 52 removed, none moved, 584 nets rerouted
+   * - P25
+     - scrubwren-eco1
+     - c8c38fc with eco/ring_reset_hold.patch (BIST results off rst_n)
+     - trial of ECO 1 with the BIST change, the renamed registers and the hand-off names, on a copy of P24's build, and its sign-off run at six threads beside P26: 26 checks passed; crossings (an entry that named the old register) and record failed, DRC was killed for memory, and LVS and levels lacked the partition's own run; make handoff gave HANDOFF PASS
+     - +0.084
+     - 0
+     - +0.034
+     - 0
+     - -
+     - 18,472, 25,940 after the patch
+     - as P18; 220 cells added, 58 removed, none moved, 641 nets rerouted
+   * - P26
+     - both, release 1.1
+     - c8c38fc, and the top with eco/ring_reset_hold.patch
+     - make signoff from a fresh clone with an empty build folder at eight threads, at dba5816 (stopped after the ECO's build, once P25 had shown the crossing entry's fault) and again at cef54ec, which found every stage current; SIGNOFF PASS on the partition and the ECO's top; release 1.0's databases equal P19's bit for bit
+     - +0.313, +0.084
+     - 0
+     - +0.052, +0.030
+     - 0
+     - 0
+     - 18,472, 25,940 after the patch
+     - as P18; ECO 220 cells added, 58 removed, none moved, 634 nets rerouted
 
 Records
 -------
