@@ -79,13 +79,13 @@ Clock entry
 
 Insertion delay is measured from the ``clk`` pin to the block's registers, and skew across all of them. The limits are 5.1 ns and 0.7 ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
-The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P24, release 1.1; release 1.0's were 1 ps lower); the typical corner was not run.
+The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P26, release 1.1; release 1.0's were within 1 ps of them); the typical corner was not run.
 
 ========= ===================== ==========
 corner    insertion delay (ns)  skew (ns)
 ========= ===================== ==========
-slow      4.482                 0.603
-fast      2.032                 0.315
+slow      4.480                 0.601
+fast      2.031                 0.314
 ========= ===================== ==========
 
 Port budgets
@@ -166,11 +166,11 @@ Scan is full and shifts on ``clk`` at 25 MHz (40 ns) with ``test_mode`` and ``sc
 chains     scan flops per chain              registers
 ========== ================================= ==============================================
 0 to 15    876, 877, 876, 877 (k = 0 to 3)   chain k of partition c is chain 4c + k
-16 to 19   841                               the top's ``clk`` domain
+16 to 19   841, 841, 840, 841                the top's ``clk`` domain
 20         322                               the ring's registers
 ========== ================================= ==============================================
 
-The lengths are those of run P24. Release 1.0's ring chain had 312 flops, and ECO 1 put its ten new flops on it. The longest chain loads in 877 cycles, 35.1 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P24 all 21 chains shifted intact.
+The lengths are those of run P26. Release 1.0's ring chain had 312 flops, and ECO 1 put its ten new flops on it. ECO 1 also took one flop off chain 18, where the BIST sequencer's constant tested flag was, so that chain has 840. The longest chain loads in 877 cycles, 35.1 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P24 all 21 chains shifted intact.
 
 Memory BIST
 -----------
@@ -213,10 +213,10 @@ Left to the chip
 ----------------
 
 Metal fill and density
-   No metal fill is drawn in the block, since the platform's density fill step only copies the database. Sign-off's DRC of both levels passed without it (runs P18 and P24). The chip's fill and density checks must cover the block's area on the merged layout.
+   No metal fill is drawn in the block, since the platform's density fill step only copies the database. Sign-off's DRC of both levels passed without it (runs P18 and P26). The chip's fill and density checks must cover the block's area on the merged layout.
 
 Antennas
-   Each level repairs the antennas of its nets with diodes. A net that crosses the block's edge is complete only in the chip, and the abstract carries no antenna areas, so the chip must check those nets on the merged layout. On the block's own merged layout the kit's antenna deck, made stricter at run time by ``make own-antenna``, reports no item (runs P18 and P24).
+   Each level repairs the antennas of its nets with diodes. A net that crosses the block's edge is complete only in the chip, and the abstract carries no antenna areas, so the chip must check those nets on the merged layout. On the block's own merged layout the kit's antenna deck, made stricter at run time by ``make own-antenna``, reports no item (runs P18 and P26).
 
 IR drop
    The block's limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the workload's power, measured from its taps and summed over both levels. At the workload's power that is 1.6%, shared as 0.8% (9.6 mV) in the top and 0.8% in the partition. The drop in the chip's grid up to the taps lies outside this budget and is left to the chip's analysis. At the workload sign-off reports 159.5 mW for the top, with the partitions counted only as far as their Liberty views state it, and 35.13 mW for one partition (run P24, as in P18). Both are estimates. Summed over both levels at 1.25 times that power, the drop is 4.90 mV on ``VDD``, 4.50 mV on ``VDD_CH`` and 9.12 mV on ``VSS`` (run P24, as in P18).
@@ -224,14 +224,14 @@ IR drop
 Known limits
 ------------
 
-The figures below are from run P24, release 1.1 (the README, Open items and known weaknesses).
+The figures below are from run P26, release 1.1 (the README, Open items and known weaknesses).
 
 ================================ ==========================================================================================================
 limit                            figure
 ================================ ==========================================================================================================
 sign-off                         both levels give SIGNOFF PASS at release 1.1, and the release bars pass at both
-skew across the block            0.603 ns against 0.7 ns at slow, 3 ps above the aim of 0.6 ns
-cells                            top 25,843 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000; the block places 137,810 cells against about 76,500 (137,653 in release 1.0)
+skew across the block            0.601 ns against 0.7 ns at slow, 1 ps above the aim of 0.6 ns
+cells                            top 25,843 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000; the block places 137,815 cells against about 76,500 (137,653 in release 1.0)
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists
 metal fill                       none drawn
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text

@@ -91,3 +91,34 @@ Run P25 built the stage on a copy of P24's build (release 1.0's databases equal 
    [INFO FLW-0954] scan chain 18: 840 flops, 841 in release 1.0
 
 The hold round found one path at -0.0075 ns in shift and left the worst at +0.0344 ns with one buffer. Sign-off passed 26 checks, among them frozen (after its exceptions were set from this run), equivalence, slack, gate simulation, routing and mutants, and failed five. LVS and levels failed because the copy held no sign-off run of the partition, and DRC because klayout was killed for memory (exit -9) while the clean run also ran. Two failures were the configuration's: the crossings check found ``u_bist_sequencer.channel_enable`` to ``u_ring_global.tested_copy`` unlisted, since the qualified entry still named ``tested``, and the record check found 9,862 excepted endpoints against the 9,914 that P23 had recorded. The entry was corrected, and a run of crossings, exceptions and power with the partition's outputs in place passed and renewed the record (runs/signoff.csv). ``make handoff`` on P25's layout gave ``HANDOFF PASS``. The mutants check passed with one new survivor, the sequencer's ``start`` inverted as the condition that loads the tested flags, which the bench could not see while CTRL.powered stayed still through a run. A bench patch for the ECO (eco/bist_powered_check.patch) adds two BIST runs with CTRL.powered written while busy. The bench fails on that mutant and passes on both releases' RTL.
+
+Run P26 is release 1.1's clean run: a fresh clone with an empty build folder, at eight threads. ``make signoff`` at commit dba5816 built the partition and release 1.0's top, whose final databases equal P19's bit for bit, and the ECO. It was stopped once the ECO was built, because P25 had shown the crossing entry's fault by then. ``make signoff`` at commit cef54ec, with the entry corrected, the record renewed and the bench patch, found every stage current by its content stamps and ran both sign-off runs and every own check. The edit's lines equal P25's, but the database does not: the hold round found one path at -0.0084 ns and left +0.0301 ns with one buffer, against -0.0075 and +0.0344 ns in P25. The cause was not traced::
+
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   SIGNOFF PASS channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS scrubwren-eco1: 31 passed; not applicable: lock, rebuilt, faults
+
+The mutant of the sequencer's start that survived in P25 is killed, and the six survivors of release 1.0 remain. The clone has no copy of the locked limits beside it, so its runs did not compare them. ``signoff run --release`` on P26's build from the project's folder, where the lock is compared, passed on both configurations (runs/signoff_channel.txt, runs/signoff_scrubwren-eco1.txt).
+
+============================================ ======================== ========================
+figure                                       release 1.0 (P18, P19)   release 1.1 (P26)
+============================================ ======================== ========================
+setup at the top, slow                       +0.086 ns                +0.084 ns
+hold at the top, worst (shift, fast)         +0.049 ns                +0.030 ns
+hold at the top, func, fast                  +0.049 ns                +0.035 ns
+flat hold, func, fast                        +0.014 ns                +0.014 ns
+clock insertion delay and skew, slow         4.481 and 0.602 ns       4.480 and 0.601 ns
+clock-path slew at the top, slow             0.255 ns                 0.264 ns
+IR sums, ``VDD``, ``VDD_CH``, ``VSS``        4.90, 4.50, 9.12 mV      4.90, 4.50, 9.12 mV
+power of the top at the workload             159.5 mW                 159.5 mW
+cells placed at the top                      33,329                   33,491
+cell area of the top                         581,764 um2              583,736 um2
+wire length of the top                       2,643,746 um             2,661,647 um
+ring scan chain (chain 20)                   312 flops                322 flops
+reset window test (ring reset)               fails                    passes
+``rst_n`` test, BIST half                    fails (28 and 13)        passes
+``rst_n`` test, PHASE and FRAMES half        fails (80 and 36)        fails (80 and 36)
+``make handoff``                             HANDOFF PASS (P18)       HANDOFF PASS
+============================================ ======================== ========================
+
+The frozen figures of P26 are 220 cells added, 58 removed, none moved or resized, and 634 nets rerouted against a bound of 772.

@@ -4,41 +4,43 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block, routed, with the partitions' layouts in place](doc/images/block.png)
 
-The block is signed off at release 1.1, which is release 1.0 with ECO 1 on its top: a ring reset no longer clears GAIN or REPORT_COUNT, so that no reset leaves a `clk` side copy holding a value that the ring never held (Release 1.1 below). In run P24, `make signoff` from a fresh clone with an empty build folder, the partition and the ECO's top give SIGNOFF PASS and every one of the project's own checks passes on the ECO's layout and RTL, and `signoff run --release` passes on both. Release 1.0 (runs P18 and P19) stays buildable from its own commit.
+The block is signed off at release 1.1, which is release 1.0 with ECO 1 on its top: a ring reset no longer clears GAIN or REPORT_COUNT, and `rst_n` no longer clears the BIST results, so that neither reset leaves those copies holding a value that their source never held (Release 1.1 below). The same case for PHASE and FRAMES under `rst_n` is open (Open items). In run P26, `make signoff` from a fresh clone with an empty build folder, the partition and the ECO's top give SIGNOFF PASS and every one of the project's own checks passes on the ECO's layout and RTL, and `signoff run --release` passes on both. Release 1.0 (runs P18 and P19) stays buildable from its own commit.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst). Figures of the top and of the whole block are release 1.1's, from run P24 (Release 1.1 below); the partition's are unchanged since release 1.0. Run P17 is `make signoff` of commit 884c992 from a fresh clone with an empty build folder, at eight threads. Run P18 took P17's build into a fresh clone of commit 7761978, where the content stamps reran the partition's repair, finish and views (equal to P17's bit for bit) and the top's repair onward, and then ran `make signoff` again at commit 3e9ac25, the figures' commit, whose changes since 7761978 are the sign-off record and the empty list of open items, neither of them an input of the flow (runs/closure.rst). The RTL is the freeze's (commit c8c38fc). Run P19 reproduced every figure from an empty build folder. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
+Each figure names its run (runs/runs.rst). Figures of the top and of the whole block are release 1.1's, from run P26 (Release 1.1 below); the partition's are unchanged since release 1.0. Run P17 is `make signoff` of commit 884c992 from a fresh clone with an empty build folder, at eight threads. Run P18 took P17's build into a fresh clone of commit 7761978, where the content stamps reran the partition's repair, finish and views (equal to P17's bit for bit) and the top's repair onward, and then ran `make signoff` again at commit 3e9ac25, the figures' commit, whose changes since 7761978 are the sign-off record and the empty list of open items, neither of them an input of the flow (runs/closure.rst). The RTL is the freeze's (commit c8c38fc). Run P19 reproduced every figure from an empty build folder. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns (sign-off) | P18 | met |
-| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup +0.085 ns, hold +0.031 ns (+0.086 and +0.049 ns in release 1.0) | P24 | met |
-| setup and hold, whole block flat, func, chanoff and shift, slow and fast | no negative slack | func setup +0.085 ns, hold +0.015 ns (fast); chanoff +0.085 and +0.038 ns; shift hold +0.031 ns (fast), +0.162 ns (slow) | P24, scripts/flat_timing.py | met |
-| port-register skew in shift | sign-off's bar | met (P12 missed it at 1.217 ns against 1.2 ns) | P24 | met |
-| electrical limits at both levels | Liberty's slew, load and fanout | met; P17 had one memory address pin at 0.669 ns against 0.595 ns, repaired by the top's last repair round, and ECO 1's first build (P22) 20 pins over the fanout limit | P24 | met |
+| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup +0.084 ns, hold +0.030 ns (+0.086 and +0.049 ns in release 1.0) | P26 | met |
+| setup and hold, whole block flat, func, chanoff and shift, slow and fast | no negative slack | func setup +0.084 ns, hold +0.014 ns (fast); chanoff +0.084 and +0.035 ns; shift hold +0.030 ns (fast), +0.162 ns (slow) | P26, scripts/flat_timing.py | met |
+| port-register skew in shift | sign-off's bar | met (P12 missed it at 1.217 ns against 1.2 ns) | P26 | met |
+| electrical limits at both levels | Liberty's slew, load and fanout | met; P17 had one memory address pin at 0.669 ns against 0.595 ns, repaired by the top's last repair round, and ECO 1's first build (P22) 20 pins over the fanout limit | P26 | met |
 | throughput | frame's first entry within 2,944 cycles of its last sample | 2,198 cycles at `LANES` 24, 2,713 at 20 | bench workload | met |
 | frame loop | 12 cycles from the last entry to the phase register | 11 cycles, held by an RTL assertion in every run | bench sweep | met |
 | static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV with the Metal5 straps (2.07 mV in P11 without them) | P18 | met |
-| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 4.90 mV, `VDD_CH` 4.50 mV, `VSS` 9.12 mV | P24, scripts/ir_sum.py | met |
-| power at the workload (sign-off) | none | top 159.5 mW, partition 35.13 mW | P24 | estimate, see the open items |
-| clock insertion delay across the block | 5.1 ns (aim 4.8 ns) | 4.482 ns at slow, 2.032 ns at fast (5.154 ns in P12) | P24, scripts/flat_timing.py | met |
-| clock skew across the block | 0.7 ns (aim 0.6 ns) | 0.603 ns at slow, 0.315 ns at fast (0.735 ns in P12), set by the top's frame-loop divider registers, 3.879 to 4.482 ns; the partitions' registers span 3.881 to 4.204 ns | P24, scripts/flat_timing.py | met; the aim of 0.6 ns is missed by 3 ps |
-| clock-path slew | 0.3 ns at every clock-tree pin, every mode and corner | worst 0.265 ns at the top, at one of ECO 1's ring clock leaves (0.255 ns in release 1.0), and 0.204 ns in the partition, both at slow | P24, scripts/clock_slew.py | met |
-| antennas, strict deck on the whole block's GDS | ratio 200 and the deck's other rules | no item over its limit (4 gate inputs, worst 252.9, in P14) | P24, scripts/antenna_strict.py | met |
-| power-off simulation on the final netlists | no top output or table word unknown; channels pass again | pass | P24, scripts/power_off.py | met |
-| memory BIST on the final netlists | 15 macros pass; 3 with `VDD_CH` off and 12 not tested | pass | P24, scripts/bist_netlist.py | met |
-| scan shift and four-state simulations on the final netlists | every chain intact, no control output unknown after reset | 21 chains, 0011 intact, longest 877 flops, the ring's 322 with ECO 1's flops; no unknown in 5,293 cycles | P24 | met |
-| ring reset with the layout's skew | no copy of GAIN or REPORT_COUNT takes a value that the ring never held | release 1.1 passes at 2,435 offsets at each corner, where release 1.0's RTL fails at 329 (slow) and 133 (fast) | P24, make test-reset-window | met |
-| UPF objects in the final netlists | every name found | pass (no installed tool reads the whole file) | P24, scripts/upf_check.py | met |
-| hand-off views | each read back by an installed tool | release 1.0: `HANDOFF PASS`, every view read back except the UPF, which no installed tool reads; release 1.1: `HANDOFF FAIL`, see the open items | P18, P24, make handoff | met for release 1.0, open for release 1.1 |
-| outline | about 3:1, die area within 1,345,000 and 7,090,000 um2 | 4,639.68 x 1,523.34 um, 3.05:1; partition 1,336,854 um2, block 7,067,810 um2 | P24 | met |
-| channels between partitions | 30 um at most | 20 um | P24, scripts/check_floorplan.py | met |
-| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.6% (placed with tree and repair: 65.6%, 62.0%) | P24 | met |
-| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 25,843 top (26,025 for release 1.1's patched RTL, whose synthesis only gives ECO 1 its cones) | P18, P24 | over the estimate, see runs/lanes.rst |
-| placed cells of the whole block, with tree and repair (estimate) | about 76,500 | 4 x 26,081 partition and 33,486 top, 137,810 (fill, taps and diodes not counted; 33,329 at the top in release 1.0) | P24, scripts/check_floorplan.py | over the estimate |
+| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 4.90 mV, `VDD_CH` 4.50 mV, `VSS` 9.12 mV | P26, scripts/ir_sum.py | met |
+| power at the workload (sign-off) | none | top 159.5 mW, partition 35.13 mW | P26 | estimate, see the open items |
+| clock insertion delay across the block | 5.1 ns (aim 4.8 ns) | 4.480 ns at slow, 2.031 ns at fast (5.154 ns in P12) | P26, scripts/flat_timing.py | met |
+| clock skew across the block | 0.7 ns (aim 0.6 ns) | 0.601 ns at slow, 0.314 ns at fast (0.735 ns in P12), set by the top's frame-loop divider registers, 3.879 to 4.480 ns; the partitions' registers span 3.881 to 4.204 ns | P26, scripts/flat_timing.py | met; the aim of 0.6 ns is missed by 1 ps |
+| clock-path slew | 0.3 ns at every clock-tree pin, every mode and corner | worst 0.264 ns at the top, at one of ECO 1's ring clock leaves (0.255 ns in release 1.0), and 0.204 ns in the partition, both at slow | P26, scripts/clock_slew.py | met |
+| antennas, strict deck on the whole block's GDS | ratio 200 and the deck's other rules | no item over its limit (4 gate inputs, worst 252.9, in P14) | P26, scripts/antenna_strict.py | met |
+| power-off simulation on the final netlists | no top output or table word unknown; channels pass again | pass | P26, scripts/power_off.py | met |
+| memory BIST on the final netlists | 15 macros pass; 3 with `VDD_CH` off and 12 not tested | pass | P26, scripts/bist_netlist.py | met |
+| scan shift and four-state simulations on the final netlists | every chain intact, no control output unknown after reset | 21 chains, 0011 intact, longest 877 flops, the ring's 322 with ECO 1's flops; no unknown in 5,293 cycles | P26 | met |
+| ring reset with the layout's skew | no copy of GAIN or REPORT_COUNT takes a value that the ring never held | release 1.1 passes at 2,435 offsets at each corner, where release 1.0's RTL fails at 329 (slow) and 133 (fast) | P26, make test-reset-window | met |
+| `rst_n` with the layout's skew, BIST results | no copy of the BIST results takes flags that were never held together | release 1.1 passes at 127 offsets at slow and 96 at fast, where release 1.0's RTL fails at 28 and 13 | P26, make test-reset-window | met |
+| `rst_n` with the layout's skew, PHASE and FRAMES | no copy takes a value that the frame loop never held | fails at 80 of 1,697 offsets at slow and 36 of 1,636 at fast, on both releases | make test-status-window-phase | open, see the open items |
+| UPF objects in the final netlists | every name found | pass (no installed tool reads the whole file) | P26, scripts/upf_check.py | met |
+| hand-off views | each read back by an installed tool | `HANDOFF PASS`, every view read back except the UPF, which no installed tool reads (release 1.1's first make, P24, failed on the names of the ECO's fanout buffers) | P18, P26, make handoff | met |
+| outline | about 3:1, die area within 1,345,000 and 7,090,000 um2 | 4,639.68 x 1,523.34 um, 3.05:1; partition 1,336,854 um2, block 7,067,810 um2 | P26 | met |
+| channels between partitions | 30 um at most | 20 um | P26, scripts/check_floorplan.py | met |
+| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.6% (placed with tree and repair: 65.6%, 62.0%) | P26 | met |
+| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 25,843 top (25,940 for release 1.1's patched RTL, whose synthesis only gives ECO 1 its cones) | P18, P26 | over the estimate, see runs/lanes.rst |
+| placed cells of the whole block, with tree and repair (estimate) | about 76,500 | 4 x 26,081 partition and 33,491 top, 137,815 (fill, taps and diodes not counted; 33,329 at the top in release 1.0) | P26, scripts/check_floorplan.py | over the estimate |
 | coverage | 90% of lines and branches | partition 99.6% and 99.6% (sign-off's coverage check) | P18 | met; CI runs it on every landing |
-| mutants | sign-off's bars | pass at both levels, and on release 1.1's RTL | P18, P24 | met; CI runs it on every landing for release 1.0's RTL |
+| mutants | sign-off's bars | pass at both levels, and on release 1.1's RTL | P18, P26 | met; CI runs it on every landing for release 1.0's RTL |
 
 ## RTL freeze
 
@@ -51,7 +53,7 @@ The RTL is frozen at commit c8c38fc. Later RTL changes need a reason from a repo
 
 ## Open items and known weaknesses
 
-signoff/pending is empty: nothing that sign-off or the own checks of `make signoff` judge is open. What follows is known, and apart from the hand-off's read-back it is judged by no check.
+signoff/pending is empty: nothing that sign-off or the own checks of `make signoff` judge is open. What follows is known. Apart from `make test-status-window-phase`, a listed failing test that is kept out of `make signoff` and the test command, it is judged by no check.
 
 - Skew across the block is 0.602 ns against the limit of 0.7 ns, 2 ps above the aim of 0.6 ns. The top's own registers span 3.879 to 4.481 ns, with the frame loops' divider registers at both ends, while the partitions' registers span 3.881 to 4.204 ns.
 - The top's clock trunk runs at the default wire width. A rule of double width and spacing was tried: the global router dropped it on seven trunk nets to ease congestion, and the detailed route of the shift repair round then broke their connectivity (DRT-0206).
@@ -65,9 +67,9 @@ signoff/pending is empty: nothing that sign-off or the own checks of `make signo
 - An `rst_n` assertion just before a ring node copies PHASE and FRAMES changes the frame loop's phase and frame count while the copy is already under way. The copy is taken at the third `ring_clk` edge after a frame loop update, so within about three `ring_clk` cycles of an update the ring can take a mix of old and reset bits, which it keeps until the channel's clear after the release loads the reset values. `make test-status-window-phase` (tests/rtl/status_window_check.sv, PHASE and FRAMES half) shows it with run P20's arrivals and fails at 80 of 1,697 offsets at slow and 36 of 1,636 at fast, on release 1.0's RTL and on release 1.1's alike. It is a listed failing test and is kept out of the test command. A status copy without reset in the frame loop was tried and withdrawn, because the reset's assertion can still load a mix into it at a `clk` edge (design review, N1). The fix needs the frame loop's phase, frame count and status control on a reset whose assertion is also synchronized, and the channel's clear through a synchronizer.
 - A BIST start written to the ring while a run is busy starts the next run one `clk` cycle after `done` rises, so the ring may miss the first run's results or copy the second run's cleared flags as a pass (design review, N2; release 1.0's too). The interface manual says so. The fix, not made, holds `done` and a queued start for 32 `clk` cycles.
 - A ring reset at the `clk` edge where a BIST starts can start the run in the sequencer while a collar misses the clear of its fail flags, and since `rst_n` no longer clears those flags, a fail flag from an earlier run would then be reported (design review, N4). The fix, not made, builds the start from a copy of the synchronized request on `rst_n`.
-- ECO 1's ten new flops sit on five new leaf buffers of the ring clock, because every leaf already drove eight flops, the fanout limit. The new leaves load their branches, so in run P24 the shift hold of one path fell to -0.0077 ns on the extracted layout and was repaired with one buffer. The worst hold at the top, at fast, is now 0.031 ns in shift and 0.038 ns in func, against 0.049 ns in release 1.0.
-- `make handoff` with release 1.1's top (run P24) gives `HANDOFF FAIL`: OpenROAD reading the hand-off SPEF back with the database finds no net or cell for 40 nets and 22 cells of those that ECO 1's fanout step named, and stops the timing models and every read-back after them. The step made their names from the parent net's name with its escaped brackets replaced, so a name such as `g_channel_3_.u_ring_node/gain_pending_eco1_fanout2` starts with a path that is no instance, and the reader takes the part before the slash as one. Sign-off, which extracts its own parasitics, and every own check passed on the same layout. The fix is to keep the parent's escaped name, as the other new cells and nets of the ECO do; it changes the ECO's database and needs another run, so release 1.1's hand-off views are not delivered yet.
-- Mutants that survive change only timing that no port shows, unused reads, power-saving enables or registers that need no reset. The six survivors of release 1.0 survive on release 1.1's RTL too; none of them is in the lines that ECO 1 changed.
+- ECO 1's ten new flops sit on five new leaf buffers of the ring clock, because every leaf already drove eight flops, the fanout limit. The new leaves load their branches, so in run P26 the shift hold of one path fell to -0.0084 ns on the extracted layout and was repaired with one buffer. The worst hold at the top, at fast, is now 0.030 ns in shift and 0.035 ns in func, against 0.049 ns in release 1.0.
+- Mutants that survive change only timing that no port shows, unused reads, power-saving enables or registers that need no reset. The six survivors of release 1.0 survive on release 1.1's RTL too; none of them is in the lines that ECO 1 changed. A seventh, the BIST sequencer's start inverted where it loads the tested flags, survived the ECO's RTL in run P25 and is killed in P26 by the bench patch of the ECO (eco/bist_powered_check.patch), which writes CTRL.powered while a run is busy.
+- Run P26 was made in two `make signoff` commands, not one: the first was stopped after the ECO's build, when the trial P25 had shown a fault of the ECO's sign-off configuration, and the second found every stage current and ran every check. P26's ECO database is not bit-equal to P25's, although the edit's own lines agree (the hold round left +0.0301 ns against +0.0344 ns); the cause was not traced.
 - The message numbers FLW-0943 and FLW-0944 are used by both levels' clock scripts for different steps, so a log line must be read with its level.
 
 ## Release 1.0
@@ -76,25 +78,27 @@ Release 1.0 is made at commit 20be604, whose flow inputs are those of run P18. `
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with ECO 1 on its top, made at commit 6eb2ac3, whose flow inputs are those of run P24. Its release runs ran at commit e8a95a4, which adds only the ECO's sign-off record and run records. In release 1.0 a ring reset cleared GAIN and REPORT_COUNT together with the `clk` side's synchronizers of their stable flags, and a `clk` edge between the reset's arrivals at the two could load a copy that the ring never held: run P20 timed windows of up to 1,564.5 ps for REPORT_COUNT and 1,322.4 ps for GAIN at slow on release 1.0's layout (runs/reset_windows.rst). In release 1.1 the ring reset leaves both registers as they are and reloads their reset values after its release, and their enable synchronizers are reset by `rst_n` (specification, Register ring; design review, Ring reset hold). `make test-reset-window` applies P20's arrivals to the RTL and fails on release 1.0's at 329 of 2,435 offsets at slow and 133 at fast, and passes on release 1.1's.
+Release 1.1 is release 1.0 with ECO 1 on its top, made at commit cef54ec, whose flow inputs are those of run P26. In release 1.0 a ring reset cleared GAIN and REPORT_COUNT together with the `clk` side's synchronizers of their stable flags, and a `clk` edge between the reset's arrivals at the two could load a copy that the ring never held: run P20 timed windows of up to 1,564.5 ps for REPORT_COUNT and 1,322.4 ps for GAIN at slow on release 1.0's layout (runs/reset_windows.rst). In release 1.1 the ring reset leaves both registers as they are and reloads their reset values after its release, and their enable synchronizers are reset by `rst_n` (specification, Register ring; design review, Ring reset hold). `rst_n` no longer clears the BIST sequencer's tested flags and channel enables or the collars' fail flags, so an `rst_n` just before the ring copies the results no longer gives it flags that were never held together (specification, Memory BIST). `make test-reset-window` applies P20's arrivals to the RTL: its ring reset test fails on release 1.0's RTL at 329 of 2,435 offsets at slow and 133 at fast, its `rst_n` test's BIST half at 28 of 127 and 13 of 96, and both pass on release 1.1's. The same `rst_n` case for PHASE and FRAMES stays open (Open items).
 
-The change is an ECO on release 1.0's routed top (runs/eco1.rst). Release 1.0's RTL and scripts are unchanged, and `make signoff` at commit 20be604 still builds release 1.0. The partition keeps release 1.0's database and views. The ECO adds 209 cells (175 copied from the patched synthesis, 28 fanout buffers and tie cells, 5 clock leaf buffers and 1 hold buffer), removes 52, moves none and reroutes 584 nets, and every figure that `[frozen]` keeps (ports, pins, pin order, outline, clock tree, placement) is unchanged but the listed exceptions.
+The change is an ECO on release 1.0's routed top (runs/eco1.rst). Release 1.0's RTL and scripts are unchanged, and `make signoff` at commit 20be604 still builds release 1.0. The partition keeps release 1.0's database and views. The ECO adds 220 cells (182 copied from the patched synthesis, 28 fanout buffers and tie cells, 5 clock leaf buffers, 1 hold buffer, and 4 BIST flops that keep their places under their new names), removes 58 (53 gates and a flop that read nothing, and the 4 renamed flops), moves none and reroutes 634 nets, and every figure that `[frozen]` keeps (ports, pins, pin order, outline, clock tree, placement) is unchanged but the listed exceptions.
 
-Run P24 is `make signoff` of release 1.1 from a fresh clone with an empty build folder at eight threads, in three commands: `make views-channel final-scrubwren` at commit 6f43bfe, whose flow inputs are release 1.0's, then `make signoff` at 8a4a569, stopped once a fault of the ECO's fill was found, then `make signoff` at 6eb2ac3, which rebuilt the ECO from its content stamps and ran every check (runs/eco1.rst). Its release 1.0 databases equal P19's bit for bit. Both levels give SIGNOFF PASS, and every own check passes on the ECO's layout and RTL. `signoff run --release` then passed on both configurations on P24's build from the project folder, with the lock compared (runs/signoff_channel.txt, runs/signoff_scrubwren-eco1.txt).
+Run P26 is `make signoff` of release 1.1 from a fresh clone with an empty build folder at eight threads, in two commands. At commit dba5816 it built the partition, release 1.0's top and the ECO, and was stopped there, once the trial P25 had shown that the ECO's crossing entry for the BIST results still named a register that synthesis of the patch no longer has. At commit cef54ec, which corrects the entry, renews the ECO's sign-off record and adds a bench patch, `make signoff` found every stage current by its content stamps and ran both sign-off runs and every own check. Its release 1.0 databases equal P19's bit for bit. Both levels give SIGNOFF PASS, and every own check passes on the ECO's layout and RTL. `signoff run --release` then passed on both configurations on P26's build from the project folder, with the lock compared (runs/signoff_channel.txt, runs/signoff_scrubwren-eco1.txt). Run P24, the first make of release 1.1 at commit 6eb2ac3, is superseded: it had no BIST change, and its hand-off views failed their read-back on the names of the ECO's fanout buffers, which P25 and P26 name from their parent nets as they are.
 
-| figure | release 1.0 (P18, P19) | release 1.1 (P24) |
+| figure | release 1.0 (P18, P19) | release 1.1 (P26) |
 |---|---|---|
-| top setup, slow (sign-off) | +0.086 ns | +0.085 ns |
-| top hold, worst mode at fast (sign-off) | +0.049 ns | +0.031 ns (shift) |
-| flat hold, func, fast | +0.014 ns | +0.015 ns |
-| clock insertion delay and skew, slow | 4.481 and 0.602 ns | 4.482 and 0.603 ns |
-| clock-path slew at the top, slow | 0.255 ns | 0.265 ns |
+| top setup, slow (sign-off) | +0.086 ns | +0.084 ns |
+| top hold, worst mode at fast (sign-off) | +0.049 ns | +0.030 ns (shift) |
+| flat hold, func, fast | +0.014 ns | +0.014 ns |
+| clock insertion delay and skew, slow | 4.481 and 0.602 ns | 4.480 and 0.601 ns |
+| clock-path slew at the top, slow | 0.255 ns | 0.264 ns |
 | IR sums, `VDD`, `VDD_CH`, `VSS` | 4.90, 4.50, 9.12 mV | 4.90, 4.50, 9.12 mV |
 | power of the top at the workload | 159.5 mW | 159.5 mW |
-| cells placed at the top | 33,329 | 33,486 |
+| cells placed at the top | 33,329 | 33,491 |
 | ring scan chain | 312 flops | 322 flops |
 | REPORT_COUNT and GAIN windows at slow | 1,564.5 and 1,322.4 ps (P20) | none (P23) |
-| reset window test | fails | passes |
+| ring reset window test, `rst_n` test's BIST half | fail | pass |
+| `rst_n` test's PHASE and FRAMES half | fails | fails (open) |
+| `make handoff` | HANDOFF PASS (P18) | HANDOFF PASS |
 
 ## Documents
 
@@ -116,12 +120,12 @@ Run P24 is `make signoff` of release 1.1 from a fresh clone with an empty build 
 | model/ | the Python reference model and the generator of the bench's cases |
 | tests/cases/ | generated stimulus and expected data |
 | tests/netlist/ | benches of the netlist checks in scripts/ |
-| tests/rtl/ | a check that wraps the bench and watches the ring reset's synchronizers, and a test that asserts the ring reset with the layout's skew |
+| tests/rtl/ | a check that wraps the bench and watches the ring reset's synchronizers, and tests that assert the ring reset and `rst_n` with the layout's skew |
 | tests/own/ | bad inputs that each of the project's own checks was seen to fail on |
 | constraints/ | SDC per level and mode (func, chanoff, shift), and the flow's own SDC |
 | flow/ | the OpenROAD flow: a Tcl library in flow/lib and setup, floorplan, pin, grid, scan, clock and ECO files per level |
 | upf/ | power intent of both levels |
-| eco/ | ECO 1: the RTL and test patches, the stage's scripts and make rules, and the design file of the patched RTL |
+| eco/ | ECO 1: the RTL, test and bench patches, the stage's scripts and make rules, and the design file of the patched RTL |
 | signoff/ | sign-off configurations, locked limits and open items |
 | scripts/ | the project's own checks |
 
@@ -138,14 +142,15 @@ The test command is `make ci`. It runs sign-off's function checks (lock, design,
 | `make ci` | what CI runs |
 | `make signoff` | the partition, release 1.0's top and ECO 1 from a clean checkout to GDS, `signoff run` on the partition and on the ECO's top (`signoff/scrubwren-eco1.toml`), then the project's own checks on the ECO's layout and RTL (`own-flat-timing`, `own-clock-slew`, `own-ir`, `own-utilization`, `own-upf`, `own-antenna`, `test-ring-release`, `own-four-state`, `own-scan`, `own-power-off`, `own-bist`, `test-reset-window`); about four hours on eight threads |
 | `make final-eco1` | ECO 1 on release 1.0's routed top, in build/scrubwren-eco1 (the patched RTL in build/eco1) |
-| `make test-reset-window` | the ring reset asserted with run P20's skew at every offset from a `clk` edge: the patched RTL must pass and release 1.0's must fail |
+| `make test-reset-window` | the ring reset asserted with run P20's skew at every offset from a `clk` edge, and `rst_n` at the ring's pending copy of the BIST results: the patched RTL must pass and release 1.0's must fail |
+| `make test-status-window-phase` | `rst_n` at the ring's pending copy of PHASE and FRAMES with run P20's skew; a listed failing test, outside the test command (open items) |
 | `make handoff` | hand-off views in build/handoff/{channel,scrubwren,block}: GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF per corner, SDC per mode, UPF; each read back by OpenROAD, OpenSTA or KLayout (needs a sign-off run for the SPEF) |
 | `make views-channel`, `make final-scrubwren` | the partition to GDS with its views per corner, and the top to GDS on them |
 | `make place-channel`, `make place-scrubwren` | a level through placement, every stage saved under build/LEVEL |
 | `make stamp-channel`, `make stamp-scrubwren` | stamps for a build folder made before the stamps existed, which take its databases as built from the present files |
 | `make check-channel`, `make check-scrubwren` | floorplan and scan check of a placed level, and unconstrained paths in every mode |
 | `signoff run signoff/channel.toml --release`, then `signoff/scrubwren-eco1.toml` | the release bars of each level on the built design, after `make signoff` |
-| `make handoff TOP_RUN=scrubwren-eco1 TOP_SIGNOFF=build/signoff/scrubwren-eco1` | the hand-off views with the ECO's top, which fail their read-back on release 1.1 (open items); the own checks take the same variables |
+| `make handoff TOP_RUN=scrubwren-eco1 TOP_SIGNOFF=build/signoff/scrubwren-eco1` | the hand-off views with the ECO's top, release 1.1's; the own checks take the same variables |
 | `python3 tb/run_bench.py` | every bench run, quickly, with `--lanes N` for another lane count |
 | `python3 scripts/four_state.py` | four-state reset simulation, on RTL or with `--netlist` |
 | `python3 scripts/power_off.py`, `scripts/bist_netlist.py`, `scripts/scan_shift.py` | power-off, BIST and scan shift simulations on netlists |
