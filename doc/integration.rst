@@ -170,7 +170,7 @@ chains     scan flops per chain              registers
 20         322                               the ring's registers
 ========== ================================= ==============================================
 
-The lengths are those of run P26. Release 1.0's ring chain had 312 flops, and ECO 1 put its ten new flops on it. ECO 1 also took one flop off chain 18, where the BIST sequencer's constant tested flag was, so that chain has 840. The longest chain loads in 877 cycles, 35.1 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P24 all 21 chains shifted intact.
+The lengths are those of run P26. Release 1.0's ring chain had 312 flops, and ECO 1 put its ten new flops on it. ECO 1 also took one flop off chain 18, where the BIST sequencer's constant tested flag was, so that chain has 840. The longest chain loads in 877 cycles, 35.1 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P26 all 21 chains shifted intact.
 
 Memory BIST
 -----------
@@ -219,7 +219,7 @@ Antennas
    Each level repairs the antennas of its nets with diodes. A net that crosses the block's edge is complete only in the chip, and the abstract carries no antenna areas, so the chip must check those nets on the merged layout. On the block's own merged layout the kit's antenna deck, made stricter at run time by ``make own-antenna``, reports no item (runs P18 and P26).
 
 IR drop
-   The block's limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the workload's power, measured from its taps and summed over both levels. At the workload's power that is 1.6%, shared as 0.8% (9.6 mV) in the top and 0.8% in the partition. The drop in the chip's grid up to the taps lies outside this budget and is left to the chip's analysis. At the workload sign-off reports 159.5 mW for the top, with the partitions counted only as far as their Liberty views state it, and 35.13 mW for one partition (run P24, as in P18). Both are estimates. Summed over both levels at 1.25 times that power, the drop is 4.90 mV on ``VDD``, 4.50 mV on ``VDD_CH`` and 9.12 mV on ``VSS`` (run P24, as in P18).
+   The block's limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the workload's power, measured from its taps and summed over both levels. At the workload's power that is 1.6%, shared as 0.8% (9.6 mV) in the top and 0.8% in the partition. The drop in the chip's grid up to the taps lies outside this budget and is left to the chip's analysis. At the workload sign-off reports 159.5 mW for the top, with the partitions counted only as far as their Liberty views state it, and 35.13 mW for one partition (run P26, as in P18). Both are estimates. Summed over both levels at 1.25 times that power, the drop is 4.90 mV on ``VDD``, 4.50 mV on ``VDD_CH`` and 9.12 mV on ``VSS`` (run P26, as in P18).
 
 Known limits
 ------------

@@ -166,7 +166,7 @@ Register ring
 
 The ring is a chain of five nodes on ``ring_clk``, one register stage each, between an input and an output register at the southwest corner. Each channel node sits in its slice, and the global node beside the BIST sequencer. Control bits cross to ``clk`` through two-stage synchronizers. GAIN and the BIST start cross as qualified transfers whose enable is synchronized. Status bits come back through two-stage synchronizers.
 
-The ring reset also clears the ``clk`` side's synchronizers of CTRL and the BIST request directly, so that a ring reset holds the channels within 3 ``clk`` cycles, and its release is asynchronous to ``clk``. Each of these synchronizers resets to the value that its source holds in the ring reset, and the source is cleared by the same reset. No source changes before the first ``ring_clk`` edge after the release, 50 ns later, while the release reaches the ``clk`` side within one ``clk`` period (the constraints' bound on every ``ring_clk`` to ``clk`` path). Wherever the release takes effect, each stage therefore has its input equal to its output, and the release can neither make a stage metastable nor change a synchronizer's output. A check that wraps the testbench, since the testbench itself stays outside the design, watches these synchronizers in every run of the bench at each ``clk`` edge in the ring reset and at the first three after its release (``make test-ring-release``, part of the test command). In the bench run ``reset_min`` (38 releases) on release 1.1's RTL the earliest input change came 42 ``clk`` edges after a release (run P24; 6 on release 1.0's, where the check also watched the GAIN and REPORT_COUNT enables). In ``test_mode`` the ring runs on ``clk`` and both sides take the reset port directly, so the crossing does not arise.
+The ring reset also clears the ``clk`` side's synchronizers of CTRL and the BIST request directly, so that a ring reset holds the channels within 3 ``clk`` cycles, and its release is asynchronous to ``clk``. Each of these synchronizers resets to the value that its source holds in the ring reset, and the source is cleared by the same reset. No source changes before the first ``ring_clk`` edge after the release, 50 ns later, while the release reaches the ``clk`` side within one ``clk`` period (the constraints' bound on every ``ring_clk`` to ``clk`` path). Wherever the release takes effect, each stage therefore has its input equal to its output, and the release can neither make a stage metastable nor change a synchronizer's output. A check that wraps the testbench, since the testbench itself stays outside the design, watches these synchronizers in every run of the bench at each ``clk`` edge in the ring reset and at the first three after its release (``make test-ring-release``, part of the test command). In the bench run ``reset_min`` (38 releases) on release 1.1's RTL the earliest input change came 42 ``clk`` edges after a release (run P26, as in P24; 6 on release 1.0's, where the check also watched the GAIN and REPORT_COUNT enables). In ``test_mode`` the ring runs on ``clk`` and both sides take the reset port directly, so the crossing does not arise.
 
 ========================= ========================== ======= ==========================================
 ``clk`` synchronizer      source on ``ring_clk``     reset   first change of the source after the release
