@@ -153,7 +153,7 @@ Release 1.0 let a ring reset clear GAIN, REPORT_COUNT and the ``clk`` side's syn
      - Each comment moved to the block that writes the register.
      - None needed.
 
-The same reading was then made of a second patch for the two ``rst_n`` cases of run P20, where the reset changes a source while the ring's copy of it is pending: PHASE and FRAMES, and the BIST results. It loaded status copies of PHASE and FRAMES in the frame loop, kept without reset and spaced 24 ``clk`` cycles apart, and it took the BIST tested and fail flags off ``rst_n``. The reading was given the requirements, the specification's Register ring, Frame loop and Memory BIST sections, the interface manual's Register ring and Resets sections, and the patch with the modules that it touches. Its findings are below. The PHASE and FRAMES part was withdrawn after N1, and only the BIST part went into the ECO.
+The same reading was then made of a second patch for the two ``rst_n`` cases of run P20, where the reset changes a source while the ring's copy of it is pending: PHASE and FRAMES, and the BIST results. It loaded status copies of PHASE and FRAMES in the frame loop, kept without reset and spaced 24 ``clk`` cycles apart, and it took the BIST tested and fail flags off ``rst_n``. The reading was given the requirements, the specification's Register ring, Frame loop and Memory BIST sections, the interface manual's Register ring and Resets sections, and the patch with the modules that it touches. Its findings are below. The PHASE and FRAMES part was withdrawn after N1, and only the BIST part went into the ECO's first build (run P26). The fixes in the last two columns of N1, N2 and N4 are those of the third patch, below.
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +167,13 @@ The same reading was then made of a second patch for the two ``rst_n`` cases of 
    * - N1
      - high
      - The status copies of PHASE and FRAMES had no reset, but ``phase``, ``frames`` and the load's own control registers did. An ``rst_n`` assertion reaching ``phase[9]`` 0.5 ns before a load edge and the other bits 0.5 ns after it loads 0xFF, which ``phase[9:2]`` never held, and the reset's drop of the status toggle then lets the ring copy it. A reset reaching the load's counter and its pending flag at different times makes a load of its own in mid-frame with the same result.
-     - Not fixed: the PHASE and FRAMES part was withdrawn from the ECO. A fix needs every input of the copy to change only at ``clk`` edges, that is the frame loop's phase, frame count and status control on a reset whose assertion is also synchronized, and the channel's clear through a synchronizer, since the ring reset clears the CTRL synchronizer directly. This case stays open (README, Open items).
-     - ``make test-status-window-phase`` (tests/rtl/status_window_check.sv with ``+words=phase``) fails on release 1.0's RTL and on release 1.1's at both corners. It is listed as a failing test and is not part of the test command.
+     - The third patch loads the ring's status from a sample of the phase and frame count only when two successive ``clk`` edges sampled the same value, and only once the ring has acknowledged its last copy (specification, Register ring).
+     - ``make test-reset-window``, PHASE and FRAMES half of tests/rtl/status_window_check.sv: release 1.0's RTL and run P26's fail at both corners, the third patch passes.
    * - N2
      - medium
      - A BIST start written to the ring during a run starts the next run one ``clk`` cycle after ``done`` rises. ``done`` is then high for 8.49 ns, so the ring either misses it and loses the first run's results, or copies the second run's cleared flags and reports a pass. The case is release 1.0's and not changed by the ECO.
-     - Not fixed in this ECO: hold ``done`` and a queued start for at least 32 ``clk`` cycles, longer than the ring's copy, and state in the interface manual that a start written during a run begins after the run's results have crossed. Listed in the README.
-     - None yet.
+     - The third patch holds a queued start until ``done`` has been high for 32 ``clk`` cycles, longer than the ring's copy, with ``done`` and its age count on the free clock; the interface manual says that such a start begins after the results have crossed.
+     - The last case of tests/rtl/status_window_check.sv, in ``make test-reset-window``: run P26's RTL fails, the third patch passes.
    * - N3
      - medium
      - The PHASE and FRAMES copies' counter ran on the gated frame-loop clock, so a load after an idle spell waited 25 edges, and the copies kept their old values through ``rst_n``. Both broke sentences of the interface manual.
@@ -182,8 +182,8 @@ The same reading was then made of a second patch for the two ``rst_n`` cases of 
    * - N4
      - low
      - The ring reset clears the BIST request's synchronizer directly, so the sequencer's start can fall at any point of a ``clk`` cycle. A ring reset at a start edge can start the run in the sequencer while a collar about 2 mm away misses its clear of the fail flags, and since the flags no longer clear with ``rst_n``, a fail flag of an earlier run is then reported by this one.
-     - Not fixed in this ECO: build the start from a copy of the synchronized request on ``rst_n``, so that it changes only at ``clk`` edges. Listed in the README.
-     - None yet.
+     - The third patch takes the start from two registers on ``rst_n`` behind the request's synchronizer, so that it changes only at ``clk`` edges.
+     - Argued, not simulated: no test places a ring reset at a start edge with the collars' clock skew.
    * - N5
      - low
      - Power-up with the ring running before ``rst_n`` is first asserted could copy the random contents of the PHASE and FRAMES status copies.
@@ -195,7 +195,79 @@ The same reading was then made of a second patch for the two ``rst_n`` cases of 
      - Interface manual, Resets, corrected.
      - None needed; every value that the copy takes was held by the ring's register.
 
-The BIST part was found sound under ``rst_n``: the reset drops ``done``, so no copy starts, and a copy already pending reads flags that the reset no longer reaches and that change only at a run's start, which cannot come within 512 ``clk`` cycles of the release. ``make test-reset-window`` runs the check's BIST half (``+words=bist``): release 1.0's RTL fails and release 1.1's passes.
+The BIST part was found sound under ``rst_n``: the reset drops ``done``, so no copy starts, and a copy already pending reads flags that the reset no longer reaches and that change only at a run's start, which cannot come within 512 ``clk`` cycles of the release. ``make test-reset-window`` runs the check's BIST half: release 1.0's RTL fails and release 1.1's passes.
+
+A third patch then took up N1, N2 and N4. It was read twice under the same rules, with the interface manual's Channel power, Conflicts and BIST sections added: first as drafted (P1 to P7), then as revised after that reading (Q1 to Q5). The draft put the frame loop's phase and frame count on a reset and clear whose assertion was synchronized, and loaded a status for the ring behind an acknowledge. The revision keeps release 1.0's resets of the phase and frame count and loads the status only from a value sampled at two successive ``clk`` edges. The patch that was built has the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - P1
+     - high
+     - In the draft the rest of the loop kept its asynchronous reset. An ``rst_n`` reaching the filter's registers just before a send edge, and the send's own register just after it, gave the phase a value that the filter never formed (0 for 478), and the status loaded it one cycle later, before the synchronized reset reached the phase.
+     - The revision loads the status only from a value sampled at two successive edges. The phase keeps its asynchronous reset, which reaches it within a few ns of the upstream registers, so such a value is never sampled at all, and a mix left by a clear that arrives between edges is sampled once.
+     - The PHASE and FRAMES half of ``make test-reset-window`` applies run P20's arrivals to the ring's inputs only; the skew inside the loop is argued, not simulated.
+   * - P2
+     - high
+     - With the request taken through one register, a ring reset in the cycle before a start edge reset CTRL's synchronizer to 0x0F while the registered request still started the run, so unpowered channels were enabled and had their isolation removed for the run.
+     - CTRL.powered is taken through three registers on ``rst_n`` and the request through two, so a run that starts as a ring reset arrives sees CTRL.powered from before it.
+     - Argued, not simulated: the case needs the reset to reach CTRL's synchronizer more than one ``clk`` period before the request's, against a skew of a few ns.
+   * - P3
+     - medium
+     - A change that meets a copy in progress waits for that copy's acknowledge, so PHASE and FRAMES can be older than the 4 ``ring_clk`` cycles that the interface manual gave.
+     - Interface manual, Register ring: at most 10 ``ring_clk`` cycles for PHASE and FRAMES; the specification derives the figure.
+     - None; the second reading measured 5.8 ``ring_clk`` cycles in a simulation without cell delays.
+   * - P4
+     - low
+     - In the draft, a hold arriving in the cycle of a send let FRAMES count an update that the partition never took.
+     - The revision's clear reaches the frame count at the next loop edge, so that count is sampled only once and never loaded.
+     - None.
+   * - P5
+     - low
+     - The request was taken through one register behind a synchronizer that the ring reset clears directly, so that register could go metastable at a start edge.
+     - Two registers, as in P2.
+     - None.
+   * - P6
+     - note
+     - Sentences of the specification and the interface manual that the patch made false.
+     - Rewritten in both.
+     - None needed.
+   * - P7
+     - note
+     - In the draft a held channel reloaded its status after every acknowledge.
+     - The revision loads only a changed value, or after a ring reset.
+     - None.
+   * - Q1
+     - high
+     - Under a ring reset the channel clear rises between ``clk`` edges. When it reaches only some bits of the phase or frame count at the loop's next edge and the loop is otherwise idle, the gated loop clock stops after that edge and the mix stays, so it is sampled twice and loaded (0x88 and 0x08 read after the release in the reading's simulation with the mix injected).
+     - The loop's clock runs for a second edge after every change of the clear, so the mix lasts one cycle.
+     - Argued, not simulated with the clear's skew.
+   * - Q2
+     - medium
+     - As P3, with 6.5 ``ring_clk`` cycles worked by hand.
+     - As P3.
+     - None.
+   * - Q3
+     - low
+     - A ring reset with ``clk`` stopped never tells the frame loop, so PHASE and FRAMES keep the ring's reset values until the next change of the phase.
+     - Interface manual, Resets: the ring reset needs ``clk`` running for at least 3 cycles.
+     - None.
+   * - Q4
+     - low
+     - CTRL.powered is sampled one ``clk`` cycle before the request, so a CTRL write and a BIST_CTRL write stored in the same ``ring_clk`` cycle start the run with the earlier CTRL.powered.
+     - Interface manual, BIST: CTRL.powered counts when stored at least one ``ring_clk`` cycle before the start.
+     - None.
+   * - Q5
+     - note
+     - The two sample registers of each frame loop (32 flops) run on the free clock, and the first of them samples bits that a reset changes asynchronously.
+     - Kept: they must see a change that the reset makes while the loop's clock is off. A sample taken during the change may be metastable and resolves within the cycle before it is compared.
+     - Sign-off's crossings check on the ECO's configuration.
 
 Risks
 -----

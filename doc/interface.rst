@@ -181,7 +181,7 @@ reg  name          access reset   fields
 4    FRAMES        r      0x00    frames whose phase update was sent, modulo 256
 ==== ============= ====== ======= ==============================================================
 
-Values read from the ``clk`` domain (PHASE, STATUS bits 1 and 2, FRAMES, BIST results) are at most 4 ``ring_clk`` cycles old. A write to CTRL or GAIN reaches the ``clk`` domain within 3 ``ring_clk`` and 3 ``clk`` cycles of the ``ring_clk`` edge that stores it.
+STATUS bits 1 and 2 and the BIST results, read from the ``clk`` domain, are at most 4 ``ring_clk`` cycles old, and PHASE and FRAMES at most 10, since a change of either waits for the ring's copy of the one before. A write to CTRL or GAIN reaches the ``clk`` domain within 3 ``ring_clk`` and 3 ``clk`` cycles of the ``ring_clk`` edge that stores it.
 
 Resets
 ------
@@ -197,10 +197,10 @@ Resets
      - effect
    * - ``rst_n``
      - 8 ``clk`` cycles, ``clk`` running
-     - Every ``clk`` register of the top is reset but the BIST results, which keep their values until the next start. Every channel is held in reset and isolated, with its clock on. Map and timing tables are cleared after the release.
+     - Every ``clk`` register of the top is reset but the BIST results, which keep their values until the next start, and the frame loops' status for the ring, which takes the reset phase and frame count and sends them to PHASE and FRAMES within 10 ``ring_clk`` cycles. Every channel is held in reset and isolated, with its clock on. Map and timing tables are cleared after the release.
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles, ``ring_clk`` running
-     - Every ring register but GAIN and REPORT_COUNT takes its reset value, so every channel is held and isolated within 3 ``clk`` cycles. GAIN and REPORT_COUNT take theirs at the second ``ring_clk`` edge after the release. The ``clk`` domain of the top is not reset.
+     - 4 ``ring_clk`` cycles, ``ring_clk`` running, and ``clk`` running for at least 3 of its cycles within them
+     - Every ring register but GAIN and REPORT_COUNT takes its reset value, so every channel is held and isolated within 3 ``clk`` cycles. GAIN and REPORT_COUNT take theirs at the second ``ring_clk`` edge after the release. The ``clk`` domain of the top is not reset, but the frame loops hold their status toggles at 0 and send PHASE and FRAMES again after the release.
    * - channel hold
      - CTRL.hold at 1 for 4 ``clk`` cycles
      - The partition and the channel's registers in the top are reset. Other channels and the top go on.
@@ -209,7 +209,7 @@ After ``rst_n`` ends, the top clears both timing tables and the map (every minis
 
 After ``rst_n`` alone, each channel leaves reset as its CTRL register says: one whose CTRL has hold and isolate at 0 accepts samples again within 8 cycles of the release, as a new stream. The ``clk`` side's copies of GAIN and REPORT_COUNT reset to 0 and 0x10 with ``rst_n`` and reload from the ring's registers within 3 ``clk`` cycles of the release. The map and tables hold undefined values after a BIST, and ``rst_n`` clears them.
 
-After ``ring_rst_n`` alone, the channels stay held and isolated until the ring releases them, GAIN is 0, and a packet whose header enters within 2 ``ring_clk`` cycles of the release may be lost whole. Timing tables, the map and ranging reports go on. A BIST already running goes on to its end, and the ring reset never starts one. The release itself changes no control bit on the ``clk`` side, so CTRL acts as 0x0F until the ring writes it. Through the ring reset the ``clk`` side's copies of GAIN and REPORT_COUNT keep the values loaded before it, so ranging reports go on with the previous REPORT_COUNT. The copies take the reset values 0 and 0x10 within 3 ``ring_clk`` and 3 ``clk`` cycles after the release. A write of REPORT_COUNT whose header enters in the first ``ring_clk`` cycle after the release takes its copy straight to the written value. A GAIN write in that cycle reaches its node only after the stable flag is back, so the GAIN copy takes 0 for one to four ``ring_clk`` cycles before the written value.
+After ``ring_rst_n`` alone, the channels stay held and isolated until the ring releases them, GAIN is 0, and a packet whose header enters within 2 ``ring_clk`` cycles of the release may be lost whole. Timing tables, the map and ranging reports go on. A BIST already running goes on to its end, and the ring reset never starts one by itself (BIST below). The release itself changes no control bit on the ``clk`` side, so CTRL acts as 0x0F until the ring writes it. Through the ring reset the ``clk`` side's copies of GAIN and REPORT_COUNT keep the values loaded before it, so ranging reports go on with the previous REPORT_COUNT. The copies take the reset values 0 and 0x10 within 3 ``ring_clk`` and 3 ``clk`` cycles after the release. PHASE and FRAMES read 0x80 and 0x00, the held channel's values, from the assertion on. A write of REPORT_COUNT whose header enters in the first ``ring_clk`` cycle after the release takes its copy straight to the written value. A GAIN write in that cycle reaches its node only after the stable flag is back, so the GAIN copy takes 0 for one to four ``ring_clk`` cycles before the written value.
 
 A channel in reset forgets its samples, marks and frames. The first sample that it accepts after its reset ends starts a new stream: the interpolator's window holds zeros before it, and it belongs to no frame until the next mark.
 
@@ -255,7 +255,7 @@ sample
 BIST
 ----
 
-A write of 1 to BIST_CTRL bit 0 runs a March C- test of every macro. A channel whose CTRL.powered is 1 at the start is tested with its clock on, isolation off and its functional logic held in reset. A channel with CTRL.powered at 0 at the start is skipped, and its macros read as not tested. A write of CTRL.powered while the run is busy takes effect at the next run. The top's macros are always tested. The run takes about 16,000 ``clk`` cycles, after which BIST_STATUS reads done and the fail and tested flags are valid until the next start. Before a start they read 0. ``rst_n`` does not clear them, so the results of a run that ended just before an ``rst_n`` are read whole. A start written while a run is busy begins the next run one ``clk`` cycle after the first one ends, and the first run's results may then be lost.
+A write of 1 to BIST_CTRL bit 0 runs a March C- test of every macro. A channel whose CTRL.powered is 1 at the start is tested with its clock on, isolation off and its functional logic held in reset. A channel with CTRL.powered at 0 at the start is skipped, and its macros read as not tested. A write of CTRL.powered while the run is busy takes effect at the next run. The top's macros are always tested. The run takes about 16,000 ``clk`` cycles, after which BIST_STATUS reads done and the fail and tested flags are valid until the next start. Before a start they read 0. ``rst_n`` does not clear them, so the results of a run that ended just before an ``rst_n`` are read whole. A start written while a run is busy begins the next run 32 ``clk`` cycles after the first one ends, once the ring has copied the first run's results. BIST_FAIL and BIST_TESTED then hold those results until the second run ends, while BIST_STATUS reads done for only about those 32 cycles. CTRL.powered counts if it was stored at least one ``ring_clk`` cycle before the start, so a CTRL write and a BIST_CTRL write that reach their nodes in the same ``ring_clk`` cycle start the run with the channel's earlier CTRL.powered. A start whose request reaches the ``clk`` side as a ring reset arrives may still begin, with CTRL.powered from before the reset; the ring reset never starts one by itself.
 
 Partition ports (``channel``)
 -----------------------------

@@ -59,7 +59,7 @@ define eco1_synth_steps
 	cp -p $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_synth.v
 endef
 
-.PHONY: eco1-rtl synth-eco1 test-reset-window test-status-window-phase ci-eco1
+.PHONY: eco1-rtl synth-eco1 test-reset-window ci-eco1
 
 # the patched RTL alone, for the benches
 eco1-rtl:
@@ -82,24 +82,15 @@ test-reset-window: eco1-rtl
 	  && grep -q "corner=fast .*FAIL: BENCH FAIL: .* ring reset offsets failed" $(RESET_WINDOW)/release.log \
 	  || { echo "release 1.0's RTL must fail the reset window check inside the window at both corners"; exit 1; }
 	$(PYTHON) tb/run_bench.py --check tests/rtl/status_window_check.sv --rtl $(ECO1_RTL) \
-	  --build $(RESET_WINDOW)/status_eco1 --jobs 2 "+test=status_window +corner=slow +words=bist" \
-	  "+test=status_window +corner=fast +words=bist"
+	  --build $(RESET_WINDOW)/status_eco1 --jobs 2 "+test=status_window +corner=slow" "+test=status_window +corner=fast"
 	$(PYTHON) tb/run_bench.py --check tests/rtl/status_window_check.sv --rtl rtl \
-	  --build $(RESET_WINDOW)/status_release --jobs 2 "+test=status_window +corner=slow +words=bist" \
-	  "+test=status_window +corner=fast +words=bist" > $(RESET_WINDOW)/status_release.log; \
+	  --build $(RESET_WINDOW)/status_release --jobs 2 "+test=status_window +corner=slow" "+test=status_window +corner=fast" \
+	  > $(RESET_WINDOW)/status_release.log; \
 	  status=$$?; cat $(RESET_WINDOW)/status_release.log; \
 	  test $$status -ne 0 \
-	  && grep -q "corner=slow,words=bist .*FAIL: BENCH FAIL: .* rst_n offsets failed (PHASE/FRAMES 0 of 0, BIST [1-9]" $(RESET_WINDOW)/status_release.log \
-	  && grep -q "corner=fast,words=bist .*FAIL: BENCH FAIL: .* rst_n offsets failed (PHASE/FRAMES 0 of 0, BIST [1-9]" $(RESET_WINDOW)/status_release.log \
-	  || { echo "release 1.0's RTL must fail the BIST half of the rst_n check at both corners"; exit 1; }
-
-# rst_n at the ring's pending copy of PHASE and FRAMES, which release 1.1 leaves open: this test fails on
-# release 1.0's RTL and on release 1.1's, and is kept out of the test command as a listed miss
-test-status-window-phase: eco1-rtl
-	mkdir -p $(RESET_WINDOW)
-	$(PYTHON) tb/run_bench.py --check tests/rtl/status_window_check.sv --rtl $(ECO1_RTL) \
-	  --build $(RESET_WINDOW)/status_phase --jobs 2 "+test=status_window +corner=slow +words=phase" \
-	  "+test=status_window +corner=fast +words=phase"
+	  && grep -q "corner=slow .*FAIL: BENCH FAIL: .* rst_n offsets failed (PHASE/FRAMES [1-9][0-9]* of [0-9]*, BIST [1-9]" $(RESET_WINDOW)/status_release.log \
+	  && grep -q "corner=fast .*FAIL: BENCH FAIL: .* rst_n offsets failed (PHASE/FRAMES [1-9][0-9]* of [0-9]*, BIST [1-9]" $(RESET_WINDOW)/status_release.log \
+	  || { echo "release 1.0's RTL must fail both halves of the rst_n check at both corners"; exit 1; }
 
 # sign-off's function checks on the patched RTL; its mutants, which take seven minutes, run in make signoff
 ci-eco1: eco1-rtl

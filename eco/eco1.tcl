@@ -296,30 +296,56 @@ set clock_pins [dict create]
 foreach item $::eco::deferred {
   lassign $item inst pin id
   set nets [dict get $::eco::candidates $id]
-  if {[regexp {^clknet_leaf_\d+_(\S+)$} [[lindex $nets 0] getName] -> clock]} {
+  # a clock pin, among whose candidates are leaves of the tree: the nearest leaf names the tree
+  lassign [$inst getLocation] x y
+  set clock ""
+  set nearest ""
+  foreach net $nets {
+    if {![regexp {^clknet_leaf_\d+_(\S+)$} [$net getName] -> name]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set clock $name
+        }
+      }
+    }
+  }
+  if {$clock ne ""} {
     set name [$inst getName]
     dict lappend clock_pins [list $clock [string range $name 0 [string last / $name]]] [list $inst $pin]
     continue
   }
   lassign [$inst getLocation] x y
   set best ""
-  foreach net $nets {
-    if {[llength [eco::loads $net]] >= $fanout_limit} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] eq $inst} {
+  # with every branch full, the nearest one takes the pin, and the fanout step below puts the new
+  # loads behind a buffer
+  foreach room {1 0} {
+    foreach net $nets {
+      if {$room && [llength [eco::loads $net]] >= $fanout_limit} {
         continue
       }
-      lassign [$iterm getAvgXY] found px py
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $net]
+        }
       }
+    }
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
-    error "no branch with room for [$inst getName] $pin"
+    error "no branch for [$inst getName] $pin"
   }
   [$inst findITerm $pin] connect [lindex $best 1]
   lappend ::eco::touched [lindex $best 1]
@@ -351,6 +377,7 @@ dict for {key all_pins} $clock_pins {
     set x [expr {round($xs / [llength $pins])}]
     set y [expr {round($ys / [llength $pins])}]
     set best ""
+    set master ""
     foreach net [$block getNets] {
       if {![regexp {^clknet_leaf_\d+_(\S+)$} [$net getName] -> name] || $name ne $clock} {
         continue
@@ -360,6 +387,7 @@ dict for {key all_pins} $clock_pins {
           continue
         }
         set leaf [$iterm getInst]
+        set master [$leaf getMaster]
         set branch [[$leaf findITerm A] getNet]
         if {[llength [eco::loads $branch]] >= $fanout_limit} {
           continue
@@ -371,12 +399,28 @@ dict for {key all_pins} $clock_pins {
         }
       }
     }
+    # the input of a clock gate of the block is a branch at the leaves' depth; where the tree's own
+    # branches near the block are full, a new leaf hangs there instead of far away
+    foreach gate [$block getInsts] {
+      if {![string match sg13g2_slgcp* [[$gate getMaster] getName]] || [string first $prefix [$gate getName]] != 0} {
+        continue
+      }
+      set branch [[$gate findITerm CLK] getNet]
+      if {$branch eq "NULL" || [llength [eco::loads $branch]] >= $fanout_limit} {
+        continue
+      }
+      lassign [$gate getLocation] gx gy
+      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $gate $branch]
+      }
+    }
     if {$best eq ""} {
       error "no branch of $clock with room for a leaf"
     }
     lassign $best distance leaf branch
     set suffix [string map {/ _ \\ {} [ _ ] _} $clock]
-    set inst [odb::dbInst_create $block [$leaf getMaster] "clkbuf_eco1_${leaf_count}_$suffix"]
+    set inst [odb::dbInst_create $block $master "clkbuf_eco1_${leaf_count}_$suffix"]
     set output [odb::dbNet_create $block "clknet_eco1_${leaf_count}_$suffix"]
     $output setSigType CLOCK
     [$inst findITerm A] connect $branch

@@ -12,6 +12,8 @@ The stage
 - New gates and flops go to the middle of the pins that they connect, with every start cell locked through the detailed placement. Clock and reset pins join the nearest branch with room under the fanout limit of 8. Every leaf of the ring clock already drives eight flops, so the two new flops of each ring node get a leaf buffer of the leaves' size on the branch above the nearest leaf. A net that the edit takes over the fanout limit keeps its old loads where it can, and the new loads go behind buffers.
 - The ten new flops are scan flops and join the ring's chain in front of the nearest scan flop of their block. The chain report is traced again from the database.
 - Synthesis of the patch may merge registers differently. A frozen register whose block outputs all come from one new register becomes that register in place, under its new name, with its clock and its place kept. A frozen register that is gone (now a constant) leaves its scan chain and its output net takes the new driver. A block output whose gate changes keeps its net, which the new cone drives through a buffer.
+- A block that the patch adds inside a changed module (the frame loop's synchronizer) has its cells taken into that module, named ``INSTANCE.CELL``, since the database has no module of the new block. A port that the patch adds to a block is driven or read through its parent, which the patch also changes: the top itself is compared when the patch touches it. A new input is found from the readers of its net in the parent, or from the register that drives it there or in a sibling block, and a clock that only a clock gate reads inside a block is found from the parent's leaves. Inputs are traced through the synthesis buffers, which the flow removes. A tie cell drives at most eight pins.
+- Clock pins join a leaf buffer of their own on the tree whose leaf lies nearest, eight flops at most. Reset pins join the nearest branch with room, or else the nearest branch, and the fanout step then puts them behind a buffer.
 - Gates that read nothing once the new cones drive the registers are removed.
 - The changed nets are routed incrementally, the antenna rounds of the flow repair the router's antenna faults, the fill goes back, and the flow's finish streams the GDS.
 

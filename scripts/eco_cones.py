@@ -10,8 +10,10 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_
 OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "L_HI", "L_LO", "GCLK", "COUT", "SUM"}
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
 SEQUENTIAL = re.compile(r"sg13g2_s?df|sg13g2_dl")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp")
 DRIVE = re.compile(r"_\d+$")
 TIE = {"1": ("sg13g2_tiehi", "L_HI"), "0": ("sg13g2_tielo", "L_LO")}
+TIE_FANOUT = 8
 SCAN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
         "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2"}
 
@@ -275,13 +277,16 @@ class Cone:
                         self.support(bits[0], found, seen)
         elif source[0] in ("port", "sub"):
             found.add(":".join(source[:1] + (".".join(source[1:]),)))
+        elif source == ("const", "x"):
+            # a net that a macro drives, whose pins the netlist does not describe
+            found.add(f"net:{self.view.resolve(bit)}")
         return found
 
     def value(self, bit, inputs, mask, memo):
         source = self.view.source(bit)
         if source[0] == "const":
             if source[1] == "x":
-                raise KeyError(f"undriven bit {bit}")
+                return inputs[f"net:{self.view.resolve(bit)}"]
             return mask if source[1] == "1" else 0
         if source[0] in ("port", "sub"):
             return inputs[":".join(source[:1] + (".".join(source[1:]),))]
@@ -364,6 +369,37 @@ class Database:
                 self.registers[register_name(name)] = name
 
 
+def inline_new_blocks(new, frozen, module_name):
+    """Cells of a block that the patch adds inside a changed module, as cells of that module named
+    INSTANCE.CELL. The database has no module of the new block, and a name of two hierarchy levels
+    under a module that it lacks is not found from a parasitics file."""
+    module = new[module_name]
+    old_cells = frozen[module_name].cells
+    for instance, (block_type, pins) in list(module.cells.items()):
+        if block_type not in new or instance in old_cells:
+            continue
+        block = new[block_type]
+        if any(cell_type in new for cell_type, _ in block.cells.values()):
+            sys.exit(f"{module_name}: new block {instance} holds blocks of its own, which is not handled")
+        outer = {}
+        for pin, bits in pins.items():
+            outer.update(zip(port_bits(block, pin), bits))
+
+        def rename(bit, instance=instance, block=block, outer=outer):
+            if bit.startswith("1'b"):
+                return bit
+            if block.direction.get(bit.split("[")[0]):
+                return outer.get(bit, "1'bx")
+            return f"{instance}.{bit}"
+
+        del module.cells[instance]
+        for cell, (cell_type, cell_pins) in block.cells.items():
+            module.cells[f"{instance}.{cell}"] = (cell_type, {pin: [rename(bit) for bit in bits]
+                                                              for pin, bits in cell_pins.items()})
+        for left, right in block.assigns:
+            module.assigns.append(([rename(bit) for bit in left], [rename(bit) for bit in right]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="netlist edits of a functional ECO")
     parser.add_argument("--patch", required=True, help="the RTL patch; its files name the modules that change")
@@ -388,19 +424,24 @@ def main():
         sys.exit(f"expected one top module in {args.synth}, found {top}")
 
     # instance paths of the changed modules, as the database names them
-    paths = {}
+    paths = {top[0]: ""}
+    parents = {}
     pending = [(top[0], "")]
     while pending:
         module_name, path = pending.pop()
         for cell, (cell_type, pins) in new[module_name].cells.items():
             if cell_type in new:
                 paths[cell_type] = f"{path}/{cell}" if path else cell
+                parents[cell_type] = (module_name, cell)
                 pending.append((cell_type, paths[cell_type]))
     instances = {}
     for name, path in paths.items():
         match = re.fullmatch(r"(\w+)\$.+", name)
         if match and match.group(1) in changed_files:
             instances[name] = path
+    # the top itself, whose changes are the connections between its blocks
+    if top[0] in changed_files:
+        instances[top[0]] = ""
     if not instances:
         sys.exit(f"no instance of {changed_files} in {args.synth}")
 
@@ -416,6 +457,7 @@ def main():
     for module_name, path in sorted(instances.items()):
         if module_name not in frozen:
             sys.exit(f"{module_name} is not in the frozen synthesis")
+        inline_new_blocks(new, frozen, module_name)
         old_view = View(frozen, module_name)
         new_view = View(new, module_name)
         new_module = new[module_name]
@@ -518,12 +560,31 @@ def main():
 
         # the net at a pin of the frozen netlist that reads a bit, so that clocks and resets join
         # their buffered branch
-        def reader_net(bit):
+        def reader_net(bit, view=old_view, base=path):
             nets = []
-            for cell, pin in old_view.readers.get(bit, []):
-                if old_view.module.cells[cell][0] in frozen:
+            readers = []
+            pending = list(view.readers.get(view.resolve(bit), []))
+            while pending:
+                cell, pin = pending.pop()
+                block_type, block_pins = view.module.cells[cell]
+                # synthesis buffers, which the flow removes
+                if BUFFER.match(block_type):
+                    pending.extend(view.readers.get(view.resolve(block_pins["X"][0]), []))
                     continue
-                name = at(cell)
+                if CLOCK_GATE.match(block_type):
+                    continue
+                if block_type not in frozen:
+                    readers.append((cell, pin))
+                    continue
+                # inside a block; a clock gate's input is a branch of the tree, not a leaf, so a
+                # clock that only a gate reads is found from the parent's leaves instead
+                block_view = View(frozen, block_type)
+                for inner, inner_pin in block_view.readers.get(pin, []):
+                    inner_type = block_view.module.cells[inner][0]
+                    if inner_type not in frozen and not CLOCK_GATE.match(inner_type):
+                        readers.append((f"{cell}/{inner}", inner_pin))
+            for cell, pin in readers:
+                name = f"{base}/{cell}" if base else cell
                 net = database.cells.get(name, (None, {}))[1].get(pin)
                 if net and net not in nets:
                     nets.append(net)
@@ -536,6 +597,43 @@ def main():
                 candidates[key] = f"@{len(candidates) + 1}"
                 lines.append(f"eco::candidates {candidates[key]} {{{' '.join(tcl_name(n) for n in key)}}}")
             return candidates[key]
+
+        # an input that the patch adds: the register in the parent or in a sibling block that drives it
+        def outer_net(bit):
+            if module_name not in parents:
+                return None
+            parent, instance = parents[module_name]
+            port = bit.split("[")[0]
+            outer_bits = new[parent].cells[instance][1].get(port)
+            if not outer_bits:
+                return None
+            outer_bit = outer_bits[port_bits(new_module, port).index(bit)]
+            if parent in frozen:
+                net = reader_net(outer_bit, View(frozen, parent), paths[parent])
+                if net:
+                    return net
+            parent_view = View(new, parent)
+            found = parent_view.source(outer_bit)
+            parent_path = paths[parent]
+            block_type = parent
+            if found[0] == "sub":
+                block_type = new[parent].cells[found[1]][0]
+                parent_path = f"{parent_path}/{found[1]}" if parent_path else found[1]
+                found = View(new, block_type).source(found[2])
+            if found[0] != "cell" or not SEQUENTIAL.match(new[block_type].cells[found[1]][0]):
+                return None
+            register = register_name(found[1])
+            name = f"{parent_path}/{register}" if parent_path else register
+            cell = database.registers.get(name)
+            if cell:
+                return database.cells[cell][1].get(found[2])
+            # a register that the patch adds there, named as that block's edits name it
+            old_block = frozen.get(block_type)
+            if old_block and register not in {register_name(c) for c, (t, p) in old_block.cells.items()
+                                              if SEQUENTIAL.match(t)}:
+                prefixed = f"{args.prefix}{register}.{found[2]}"
+                return f"{parent_path}/{prefixed}" if parent_path else prefixed
+            return None
 
         # a bit at the edge of a cone, as a net of the database
         def database_net(source):
@@ -552,7 +650,7 @@ def main():
             if kind == "sub":
                 # the net that a cell of the frozen netlist reads from the same block output
                 old_cell = old_view.module.cells.get(source[1])
-                if old_cell:
+                if old_cell and frozen[old_cell[0]].direction.get(source[2].split("[")[0]):
                     sub = frozen[old_cell[0]]
                     port = source[2].split("[")[0]
                     index = port_bits(sub, port).index(source[2])
@@ -566,11 +664,19 @@ def main():
                     sys.exit(f"{at(source[1])}.{source[2]} is not driven by a register")
                 register = register_name(inner[1])
                 cell = database.registers.get(f"{at(source[1])}/{register}")
-                if not cell:
-                    sys.exit(f"register {at(source[1])}/{register} is not in the database")
-                return database.cells[cell][1][inner[2]]
+                if cell:
+                    return database.cells[cell][1][inner[2]]
+                # a register that the patch adds in that block drives a net named as the block's edits name it
+                old_sub = frozen.get(sub_type)
+                if old_sub and register not in {register_name(c) for c, (t, p) in old_sub.cells.items()
+                                                if SEQUENTIAL.match(t)}:
+                    return f"{at(source[1])}/{args.prefix}{register}.{inner[2]}"
+                sys.exit(f"register {at(source[1])}/{register} is not in the database")
             if kind == "port":
                 net = reader_net(source[1])
+                if net:
+                    return net
+                net = outer_net(source[1])
                 if net:
                     return net
                 sys.exit(f"{path}: no cell of the database reads port bit {source[1]}")
@@ -581,15 +687,21 @@ def main():
         def copy(bit):
             """The database net that carries a bit of the new module, copying gates as needed."""
             source = new_view.source(bit)
+            if source[0] == "cell" and new_module.cells[source[1]][0] in ("sg13g2_tiehi", "sg13g2_tielo"):
+                source = ("const", "1" if source[2] == "L_HI" else "0")
             if source[0] == "const":
                 if source[1] not in TIE:
                     sys.exit(f"{path}: undriven bit {bit} in a changed cone")
-                if source[1] not in ties:
+                # a tie cell drives at most eight pins, Liberty's fanout limit, so that each one is
+                # placed beside its loads
+                net, uses = ties.get(source[1], (None, TIE_FANOUT))
+                if uses >= TIE_FANOUT:
                     master, pin = TIE[source[1]]
                     tie = at(fresh('tie'))
-                    ties[source[1]] = f"{tie}_net"
-                    lines.append(f"eco::cell {tcl_name(tie)} {master} {{{pin} {tcl_name(ties[source[1]])}}}")
-                return ties[source[1]]
+                    net, uses = f"{tie}_net", 0
+                    lines.append(f"eco::cell {tcl_name(tie)} {master} {{{pin} {tcl_name(net)}}}")
+                ties[source[1]] = (net, uses + 1)
+                return net
             if source[0] == "cell":
                 cell_type, pins = new_module.cells[source[1]]
                 if not SEQUENTIAL.match(cell_type):
@@ -667,6 +779,10 @@ def main():
             if owner == "port":
                 if any(pin in bits for bits in removed_outputs.values()):
                     continue
+                # an output that the patch adds: its parent, which the patch also changes, reads it
+                if not old_view.module.direction.get(pin.split("[")[0]):
+                    report.append(f"{at(pin)}: new output, read by the block's parent")
+                    continue
                 # an output whose gate only the block's parent reads: the gate leaves the net, and the new
                 # cone drives it through a buffer
                 source = origin(old_view, pin)
@@ -693,6 +809,10 @@ def main():
                 if cell not in old_view.module.cells:
                     sys.exit(f"{at(cell)} is not in the frozen synthesis")
                 sub_view = View(frozen, old_view.module.cells[cell][0])
+                if not sub_view.module.direction.get(port.split("[")[0]):
+                    # an input that the patch adds to the block: the block's own edits read it
+                    report.append(f"{at(cell)}.{port}: new input, read by the block's edits")
+                    continue
                 readers = [(c, p) for c, p in sub_view.readers.get(port, [])
                            if sub_view.module.cells[c][0] not in frozen]
                 if not readers:

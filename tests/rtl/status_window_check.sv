@@ -623,6 +623,40 @@ module status_window_check;
     reset_end();
   endtask
 
+  // a start written to the ring during a run: the next run must wait until the ring has copied the
+  // first run's results, so the copy is cleared first by a ring reset and checked as the second run starts
+  int queued_errors;
+  int queued_done_cycles;
+
+  task automatic queued_start_case();
+    realtime done_time;
+    ring_reset_clean();
+    bist_start();
+    for (int k = 0; k < 2000 && dut.u_bist_sequencer.busy !== 1'b1; k++)
+      @(posedge clk);
+    if (dut.u_bist_sequencer.busy !== 1'b1)
+      setup_error("the first BIST run of the queued start case did not begin");
+    bist_start();
+    bist_wait_done(done_time);
+    queued_done_cycles = 0;
+    while (dut.u_bist_sequencer.done === 1'b1 && queued_done_cycles < 2000) begin
+      @(posedge clk);
+      queued_done_cycles++;
+    end
+    if (dut.u_bist_sequencer.done === 1'b1) begin
+      setup_error("the queued BIST start did not begin a second run");
+    end else if (dut.u_ring_global.done_seen !== 1'b1 || copy[BIST_WORD] !== {1'b0, 15'h7FFF, 15'h7FFF}) begin
+      queued_errors++;
+      $display("queued start: the second run began %0d clk cycles after done rose, with the ring's copy at 0x%h and its done %b, expected 0x%h and 1",
+               queued_done_cycles, copy[BIST_WORD], dut.u_ring_global.done_seen, {1'b0, 15'h7FFF, 15'h7FFF});
+    end else begin
+      $display("queued start: the second run began %0d clk cycles after done rose, once the ring had copied the first",
+               queued_done_cycles);
+    end
+    bist_wait_done(done_time);
+    wait_quiet();
+  endtask
+
   // the ring inputs that rst_n reaches, from one rst_n without skew while every input holds a value
   // other than its reset value; the copy edges are also checked against the prediction
   task automatic find_reset_reach();
@@ -733,7 +767,7 @@ module status_window_check;
   initial begin
     @(sweeps_sized);
     #(500000.0 + toggle_offsets * 4000.0 + phase_edge_offsets * (FILL_UPDATES + 2) * 400.0
-      + (done_offsets + bist_edge_offsets + 1) * 180000.0);
+      + (done_offsets + bist_edge_offsets + 3) * 180000.0);
     $display("BENCH FAIL: watchdog expired at %s", offset_name());
     $finish;
   end
@@ -832,6 +866,8 @@ module status_window_check;
       done_case(step);
     for (int step = 0; step < bist_edge_offsets && setup_errors == 0; step++)
       bist_edge_case(step);
+    if (words != "phase" && setup_errors == 0)
+      queued_start_case();
 
     report_sweep(TOGGLE_SWEEP, "toggle: offset from the toggle change to the fall of rst_n", 1'b0, 0,
                  TOGGLE_STEP_PS);
@@ -860,6 +896,7 @@ module status_window_check;
     $display("FIGURE status_window_offsets_failed %0d", total_failed);
     $display("FIGURE status_window_phase_frames_failed %0d", failed[TOGGLE_SWEEP] + failed[PHASE_EDGE_SWEEP]);
     $display("FIGURE status_window_bist_failed %0d", failed[DONE_SWEEP] + failed[BIST_EDGE_SWEEP]);
+    $display("FIGURE status_window_queued_start_failed %0d", queued_errors);
     if (setup_errors)
       $display("BENCH FAIL: %0d errors in setting up the rst_n cases", setup_errors);
     else if (checked[TOGGLE_SWEEP] != toggle_offsets || checked[PHASE_EDGE_SWEEP] != phase_edge_offsets
@@ -871,6 +908,8 @@ module status_window_check;
                total_failed, total_checked, failed[TOGGLE_SWEEP] + failed[PHASE_EDGE_SWEEP],
                checked[TOGGLE_SWEEP] + checked[PHASE_EDGE_SWEEP], failed[DONE_SWEEP] + failed[BIST_EDGE_SWEEP],
                checked[DONE_SWEEP] + checked[BIST_EDGE_SWEEP], corner_name, failing_words);
+    else if (queued_errors)
+      $display("BENCH FAIL: a BIST start queued during a run began before the ring copied the run's results");
     else
       $display("BENCH PASS");
     $finish;

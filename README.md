@@ -4,7 +4,7 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block, routed, with the partitions' layouts in place](doc/images/block.png)
 
-The block is signed off at release 1.1, which is release 1.0 with ECO 1 on its top: a ring reset no longer clears GAIN or REPORT_COUNT, and `rst_n` no longer clears the BIST results, so that neither reset leaves those copies holding a value that their source never held (Release 1.1 below). The same case for PHASE and FRAMES under `rst_n` is open (Open items). In run P26, `make signoff` from a fresh clone with an empty build folder, the partition and the ECO's top give SIGNOFF PASS and every one of the project's own checks passes on the ECO's layout and RTL, and `signoff run --release` passes on both. Release 1.0 (runs P18 and P19) stays buildable from its own commit.
+The block is signed off at release 1.1, which is release 1.0 with ECO 1 on its top: a ring reset no longer clears GAIN or REPORT_COUNT, and `rst_n` no longer clears the BIST results, so that neither reset leaves those copies holding a value that their source never held (Release 1.1 below). In run P26, `make signoff` from a fresh clone with an empty build folder, the partition and the ECO's top give SIGNOFF PASS and every one of the project's own checks passes on the ECO's layout and RTL, and `signoff run --release` passes on both. The ECO's patch now also covers PHASE and FRAMES under `rst_n`, a BIST start queued during a run and a ring reset at a BIST start (design review, third patch). That patch is not yet signed off: P26's figures below are those of the patch before it. Release 1.0 (runs P18 and P19) stays buildable from its own commit.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ The RTL is frozen at commit c8c38fc. Later RTL changes need a reason from a repo
 
 ## Open items and known weaknesses
 
-signoff/pending is empty: nothing that sign-off or the own checks of `make signoff` judge is open. What follows is known. Apart from `make test-status-window-phase`, a listed failing test that is kept out of `make signoff` and the test command, it is judged by no check.
+signoff/pending is empty: nothing that sign-off or the own checks of `make signoff` judge is open. What follows is known, and no check judges it.
 
 - Skew across the block is 0.602 ns against the limit of 0.7 ns, 2 ps above the aim of 0.6 ns. The top's own registers span 3.879 to 4.481 ns, with the frame loops' divider registers at both ends, while the partitions' registers span 3.881 to 4.204 ns.
 - The top's clock trunk runs at the default wire width. A rule of double width and spacing was tried: the global router dropped it on seven trunk nets to ease congestion, and the detailed route of the shift repair round then broke their connectivity (DRT-0206).
@@ -64,9 +64,6 @@ signoff/pending is empty: nothing that sign-off or the own checks of `make signo
 - Power and IR drop are estimates. At the top, sign-off counts the partitions' power only as far as their Liberty views state it (its note on the power check), and the summed IR script adds the partition's drop from the partition's own run. The activity comes from a simulation without cell delays, so glitch power is left out.
 - The summed IR drop of run P14 (4.64, 1.54 and 1.64 mV) was lower than P18's (4.90, 4.50 and 9.12 mV). P14's sums came from the script run by hand after that run, and its outputs were lost with its machine, so the difference was not traced. P18's sums come from `make signoff`.
 - The strict antenna deck reports only items over a limit, so the worst ratio under the limit is not known; in P14, before the diodes beside gates within 30% of a limit, the worst was 252.9.
-- An `rst_n` assertion just before a ring node copies PHASE and FRAMES changes the frame loop's phase and frame count while the copy is already under way. The copy is taken at the third `ring_clk` edge after a frame loop update, so within about three `ring_clk` cycles of an update the ring can take a mix of old and reset bits, which it keeps until the channel's clear after the release loads the reset values. `make test-status-window-phase` (tests/rtl/status_window_check.sv, PHASE and FRAMES half) shows it with run P20's arrivals and fails at 80 of 1,697 offsets at slow and 36 of 1,636 at fast, on release 1.0's RTL and on release 1.1's alike. It is a listed failing test and is kept out of the test command. A status copy without reset in the frame loop was tried and withdrawn, because the reset's assertion can still load a mix into it at a `clk` edge (design review, N1). The fix needs the frame loop's phase, frame count and status control on a reset whose assertion is also synchronized, and the channel's clear through a synchronizer.
-- A BIST start written to the ring while a run is busy starts the next run one `clk` cycle after `done` rises, so the ring may miss the first run's results or copy the second run's cleared flags as a pass (design review, N2; release 1.0's too). The interface manual says so. The fix, not made, holds `done` and a queued start for 32 `clk` cycles.
-- A ring reset at the `clk` edge where a BIST starts can start the run in the sequencer while a collar misses the clear of its fail flags, and since `rst_n` no longer clears those flags, a fail flag from an earlier run would then be reported (design review, N4). The fix, not made, builds the start from a copy of the synchronized request on `rst_n`.
 - ECO 1's ten new flops sit on five new leaf buffers of the ring clock, because every leaf already drove eight flops, the fanout limit. The new leaves load their branches, so in run P26 the shift hold of one path fell to -0.0084 ns on the extracted layout and was repaired with one buffer. The worst hold at the top, at fast, is now 0.030 ns in shift and 0.035 ns in func, against 0.049 ns in release 1.0.
 - Mutants that survive change only timing that no port shows, unused reads, power-saving enables or registers that need no reset. The six survivors of release 1.0 survive on release 1.1's RTL too; none of them is in the lines that ECO 1 changed. A seventh, the BIST sequencer's start inverted where it loads the tested flags, survived the ECO's RTL in run P25 and is killed in P26 by the bench patch of the ECO (eco/bist_powered_check.patch), which writes CTRL.powered while a run is busy.
 - Run P26 was made in two `make signoff` commands, not one: the first was stopped after the ECO's build, when the trial P25 had shown a fault of the ECO's sign-off configuration, and the second found every stage current and ran every check. P26's ECO database is not bit-equal to P25's, although the edit's own lines agree (the hold round left +0.0301 ns against +0.0344 ns); the cause was not traced.
@@ -142,8 +139,7 @@ The test command is `make ci`. It runs sign-off's function checks (lock, design,
 | `make ci` | what CI runs |
 | `make signoff` | the partition, release 1.0's top and ECO 1 from a clean checkout to GDS, `signoff run` on the partition and on the ECO's top (`signoff/scrubwren-eco1.toml`), then the project's own checks on the ECO's layout and RTL (`own-flat-timing`, `own-clock-slew`, `own-ir`, `own-utilization`, `own-upf`, `own-antenna`, `test-ring-release`, `own-four-state`, `own-scan`, `own-power-off`, `own-bist`, `test-reset-window`); about four hours on eight threads |
 | `make final-eco1` | ECO 1 on release 1.0's routed top, in build/scrubwren-eco1 (the patched RTL in build/eco1) |
-| `make test-reset-window` | the ring reset asserted with run P20's skew at every offset from a `clk` edge, and `rst_n` at the ring's pending copy of the BIST results: the patched RTL must pass and release 1.0's must fail |
-| `make test-status-window-phase` | `rst_n` at the ring's pending copy of PHASE and FRAMES with run P20's skew; a listed failing test, outside the test command (open items) |
+| `make test-reset-window` | the ring reset asserted with run P20's skew at every offset from a `clk` edge, `rst_n` at the ring's pending copies of PHASE, FRAMES and the BIST results, and a BIST start queued during a run: the patched RTL must pass and release 1.0's must fail |
 | `make handoff` | hand-off views in build/handoff/{channel,scrubwren,block}: GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF per corner, SDC per mode, UPF; each read back by OpenROAD, OpenSTA or KLayout (needs a sign-off run for the SPEF) |
 | `make views-channel`, `make final-scrubwren` | the partition to GDS with its views per corner, and the top to GDS on them |
 | `make place-channel`, `make place-scrubwren` | a level through placement, every stage saved under build/LEVEL |
