@@ -265,8 +265,8 @@ A third patch then took up N1, N2 and N4. It was read twice under the same rules
      - None.
    * - Q5
      - note
-     - The two sample registers of each frame loop (32 flops) run on the free clock, and the first of them samples bits that a reset changes asynchronously.
-     - Kept: they must see a change that the reset makes while the loop's clock is off. A sample taken during the change may be metastable and resolves within the cycle before it is compared.
+     - The two sample registers of each frame loop (32 flops) ran on the free clock, and the first of them samples bits that a reset changes asynchronously.
+     - The samples, the status and its synchronizer run on the loop's gated clock, as the reading proposed. The gate is open while the samples differ, while the status differs from them or is to be sent again, while a load waits for its acknowledge and while the ring is in reset; ``rst_n`` holds the clear's edge register at 0 with the clear at 1, so the clock runs through it. A sample taken during a reset's change may be metastable and resolves within the cycle before it is compared. The clock tree of the free clock had no room for about 50 new flops a channel near the frame loops, which the gated clock's tree had. The comparisons that hold the gate open are registered, since the first build of this version missed setup at the gate by 3 ns.
      - Sign-off's crossings check on the ECO's configuration.
 
 Risks

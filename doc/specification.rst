@@ -177,7 +177,7 @@ BIST start request        BIST request               0       a write of 1 to BIS
 
 The ring reset does not clear GAIN or REPORT_COUNT. Its assertion is asynchronous to ``clk`` and reaches each bit of a register at a different time, so a ``clk`` edge between those arrivals would load a copy that the ring never held. The reset clears their stable flags instead, and each register takes its reset value at the second ``ring_clk`` edge after the release, with its stable flag back at 1 at the third. A write cut by the assertion can leave the register undefined until that reload, and no copy loads it in that time. The ``clk`` side's synchronizers of the two stable flags are reset by ``rst_n``, like the copies that they enable, so that each enable falls only at a ``clk`` edge, two or three ``clk`` cycles after its stable flag and at least 50 ns before its source can change. A ring reset that cleared them directly would drop the enable to each bit of a copy at a different time, and in the ``clk`` edge where the copy takes a new value it would load a mix of the old and new values. Release 1.0 cleared both registers and both synchronizers with the ring reset (run P20 gives the windows on its layout), and release 1.1 changes this by an ECO of the top (README, Release 1.1). A test wraps the top with the arrivals that run P20 measured and asserts the ring reset at every offset from a ``clk`` edge, in steady state and as a copy takes a new value (``make test-reset-window``, part of the test command). Release 1.0's RTL fails it and release 1.1's passes.
 
-PHASE and FRAMES come back as a qualified transfer with an acknowledge. The frame loop samples bits 9:2 of its phase and its frame count into a register every ``clk`` cycle, and a second register holds the sample before. A status register without reset takes the sample when the two agree, when it differs from the status or a ring reset has ended since the last load, and when the ring node has acknowledged the last load. The load flips the status toggle, the ring node copies the status at the second or third ``ring_clk`` edge after it, and its ``toggle_seen`` register, which records the copy, returns to ``clk`` through a synchronizer in the frame loop. The status therefore never changes while a copy is pending. The phase and frame count keep release 1.0's resets: ``rst_n`` clears them asynchronously, and the channel clear, which either reset can change between ``clk`` edges, clears them synchronously. Either can leave a mix of old and new bits in them, for the few ns in which the assertion reaches the bits (up to 1.5 ns between the bits of one word at the slow corner in run P20) or for the one cycle after a clear that arrived between edges, and in release 1.0 the ring could copy such a mix. A mix is never sampled at two successive ``clk`` edges, so it never reaches the status. While the ring reset, seen through the same synchronizer, is asserted, the ring node's copy registers are held in reset, so the toggle is held at 0 and the status is sent again after the release. A change reaches the ring's copy within 10 ``ring_clk`` cycles: up to 4 for a copy already pending, 3 ``clk`` cycles for its acknowledge and the double sample, and 4 for its own copy. ``make test-reset-window`` asserts ``rst_n`` at offsets after a frame loop update and across the copy edge with run P20's arrivals (tests/rtl/status_window_check.sv, PHASE and FRAMES half): release 1.0's RTL fails and release 1.1's passes.
+PHASE and FRAMES come back as a qualified transfer with an acknowledge. The frame loop samples bits 9:2 of its phase and its frame count into a register every ``clk`` cycle, and a second register holds the sample before. A status register without reset takes the sample when the two agree, when it differs from the status or a ring reset has ended since the last load, and when the ring node has acknowledged the last load. The load flips the status toggle, the ring node copies the status at the second or third ``ring_clk`` edge after it, and its ``toggle_seen`` register, which records the copy, returns to ``clk`` through a synchronizer in the frame loop. The status therefore never changes while a copy is pending. The phase and frame count keep release 1.0's resets: ``rst_n`` clears them asynchronously, and the channel clear, which either reset can change between ``clk`` edges, clears them synchronously. Either can leave a mix of old and new bits in them, for the few ns in which the assertion reaches the bits (up to 1.5 ns between the bits of one word at the slow corner in run P20) or for the one cycle after a clear that arrived between edges, and in release 1.0 the ring could copy such a mix. A mix is never sampled at two successive ``clk`` edges, so it never reaches the status. The samples, the status and the synchronizer run on the frame loop's gated clock, which stays on while the samples differ, while the status differs from them or is to be sent again, while a load waits for its acknowledge and while the ring is in reset. ``rst_n`` holds the clear's edge register at 0 while the clear is 1, so the clock runs through that reset too. The comparisons that keep the clock on are registered at each edge for the samples and the status as they will be after it, so that the clock gate's enable stays as short as release 1.0's. While the ring reset, seen through the same synchronizer, is asserted, the ring node's copy registers are held in reset, so the toggle is held at 0 and the status is sent again after the release. A change reaches the ring's copy within 10 ``ring_clk`` cycles: up to 4 for a copy already pending, 3 ``clk`` cycles for its acknowledge and the double sample, and 4 for its own copy. ``make test-reset-window`` asserts ``rst_n`` at offsets after a frame loop update and across the copy edge with run P20's arrivals (tests/rtl/status_window_check.sv, PHASE and FRAMES half): release 1.0's RTL fails and release 1.1's passes.
 
 Channel control
 ~~~~~~~~~~~~~~~

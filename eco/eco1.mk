@@ -1,5 +1,6 @@
-# ECO 1 on release 1.0's top: the ring reset leaves REPORT_COUNT and GAIN as they are, and rst_n leaves the
-# BIST results as they are. Release 1.0's RTL
+# ECO 1 on release 1.0's top: the ring reset leaves REPORT_COUNT and GAIN as they are, rst_n leaves the BIST
+# results as they are, and the ring takes PHASE and FRAMES from a status that the frame loops load behind a
+# handshake. Release 1.0's RTL
 # and scripts stay as they were, so that the stages above rebuild its database; the patch applies to a
 # copy of the RTL, whose synthesis gives the cones that the ECO copies into the routed database.
 ECO1 = scrubwren-eco1
@@ -7,7 +8,7 @@ ECO1_PATCH = eco/ring_reset_hold.patch
 ECO1_RTL = $(BUILD)/eco1/rtl
 ECO1_DIR = $(BUILD)/$(ECO1)
 ECO1_RESULTS = $(ECO1_DIR)/results
-ECO1_SCRIPTS = eco/eco1.tcl eco/eco1_hold.tcl scripts/eco_cones.py
+ECO1_SCRIPTS = eco/eco1.tcl eco/eco1_setup.tcl eco/eco1_hold.tcl scripts/eco_cones.py
 
 ECO1_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/scrubwren/config.mk WORK_HOME=$(ECO1_DIR) \
 	RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_DIR)/reports LOG_DIR=$(ECO1_DIR)/logs \
@@ -100,14 +101,15 @@ synth-eco1: abstract-channel
 	$(call eco1_stage,synth,results/1_synth.odb,$(eco1_synth),$(eco1_synth_steps),edit final)
 
 # the edits of release 1.0's routed top, placed beside their loads with every other cell locked, routed
-# incrementally, antennas mended and filled, then extracted and repaired for hold in shift; the floorplan
+# incrementally, antennas mended and filled, then extracted and repaired for slew, load and setup in func
+# and for hold in shift; the floorplan
 # and the scan chains stay release 1.0's, so its reports of them stand for the ECO until the edit traces
 # the chains again
 ECO1_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 define eco1_edit_steps
 	mkdir -p $(ECO1_RESULTS) $(ECO1_DIR)/objects $(ECO1_DIR)/reports $(ECO1_DIR)/logs
-	rm -f $(ECO1_RESULTS)/5_eco1_edit.odb $(ECO1_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route.sdc
+	rm -f $(ECO1_RESULTS)/5_eco1_edit.odb $(ECO1_RESULTS)/5_eco1_setup.odb $(ECO1_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route.sdc
 	cp $(SCRUBWREN_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_start.odb
 	cp $(SCRUBWREN_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_start.sdc
 	cp $(SCRUBWREN_RESULTS)/5_1_grt.sdc $(ECO1_RESULTS)/5_1_grt.sdc
@@ -118,6 +120,9 @@ define eco1_edit_steps
 	$(ECO1_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_eco1
 	$(ECO1_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_eco1_extract \
 	  REPAIR_SOURCE=5_eco1_edit
+	$(ECO1_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1_setup.tcl RUN_LOG_NAME_STEM=5_eco1_setup
+	$(ECO1_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_eco1_setup_extract \
+	  REPAIR_SOURCE=5_eco1_setup
 	$(ECO1_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1_hold.tcl RUN_LOG_NAME_STEM=5_eco1_hold
 	test -f $(ECO1_RESULTS)/5_route.odb
 endef

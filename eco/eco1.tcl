@@ -50,6 +50,12 @@ proc eco::attach {inst pin name} {
     lappend ::eco::touched $old
     $iterm disconnect
   }
+  # a clock pin on a leaf of the tree gets a leaf of its own below, like one with candidates
+  if {$pin eq "CLK" && [string match clknet_leaf_* $name]} {
+    set id "@leaf_$name"
+    dict set ::eco::candidates $id [list [eco::find_net $name]]
+    set name $id
+  }
   if {[string index $name 0] eq "@"} {
     lappend ::eco::deferred [list $inst $pin $name]
     return

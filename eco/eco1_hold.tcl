@@ -3,12 +3,12 @@
 # of ps, and release 1.0 left some shift paths within 0.05 ns
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_eco1_edit.odb
+read_db $::env(RESULTS_DIR)/5_eco1_setup.odb
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/scrubwren/shift.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_eco1_edit_$corner.spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_eco1_setup_$corner.spef
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

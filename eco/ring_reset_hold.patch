@@ -189,7 +189,7 @@ index af3ad2d..4f47ccd 100644
      .sync_out (gain_stable)
    );
 diff --git a/rtl/frame_loop.sv b/rtl/frame_loop.sv
-index c0ab1da..2423ce7 100644
+index c0ab1da..aff53ae 100644
 --- a/rtl/frame_loop.sv
 +++ b/rtl/frame_loop.sv
 @@ -1,6 +1,7 @@
@@ -219,7 +219,7 @@ index c0ab1da..2423ce7 100644
  
    logic [11:0] ones_i;
    logic [11:0] ones_q;
-@@ -69,8 +73,17 @@ module frame_loop (
+@@ -69,8 +73,22 @@ module frame_loop (
    logic        latency_pending;
    logic [3:0]  latency_count;
  
@@ -231,15 +231,20 @@ index c0ab1da..2423ce7 100644
 +  logic [15:0] status_before;
 +  logic        status_dirty;
 +  logic        status_load;
++  logic        status_busy;
++  logic        status_differs;
 +
 +  // a clear that arrives between clk edges, as a reset can make it, may reach only some bits at its
-+  // first edge, so the clock runs for a second edge after every change of the clear
++  // first edge, so the clock runs for a second edge after every change of the clear. The status for
++  // the ring runs on this clock too: while its samples differ, while it differs from them, while its
++  // last load is not acknowledged and while the ring is in reset. rst_n holds clear_seen at 0 with
++  // the clear at 1, so the clock runs through it.
 +  assign loop_enable = entry_valid | term_valid | divider_busy | group_valid | phase_valid | (clear ^ clear_seen)
-+                       | (clear_seen ^ clear_last);
++                       | (clear_seen ^ clear_last) | status_busy;
  
    clock_gate u_clock_gate (
      .clk         (clk),
-@@ -250,17 +263,62 @@ module frame_loop (
+@@ -250,17 +268,70 @@ module frame_loop (
      end
    end
  
@@ -266,7 +271,7 @@ index c0ab1da..2423ce7 100644
 +    .WIDTH       (2),
 +    .RESET_VALUE (2'b00)
 +  ) u_status_sync (
-+    .clk      (clk),
++    .clk      (loop_clk),
 +    .rst_n    (1'b1),
 +    .async_in ({ring_rst_n, status_seen}),
 +    .sync_out ({ring_running, seen_sync})
@@ -279,14 +284,22 @@ index c0ab1da..2423ce7 100644
 +  // a copy in progress.
 +  assign status_load = ring_running & (status_toggle == seen_sync) & (status_last == status_before)
 +                       & (status_dirty | (status_last != {status_phase, status_frames}));
++  assign status_busy = ~ring_running | (status_toggle != seen_sync) | status_dirty | status_differs;
 +
-+  always_ff @(posedge clk) begin
++  // the comparisons that keep the clock on are registered, so that the clock gate's enable stays short;
++  // each covers the samples and the status as they will be after this edge
++  always_ff @(posedge loop_clk) begin
++    status_differs <= ({phase[9:2], frames} != status_last) | (status_last != status_before)
++                      | (status_last != {status_phase, status_frames});
++  end
++
++  always_ff @(posedge loop_clk) begin
 +    status_last   <= {phase[9:2], frames};
 +    status_before <= status_last;
 +  end
 +
 +  // a ring reset clears the ring's copies, so the status is sent again after it
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge loop_clk) begin
 +    if (!ring_running) begin
 +      status_dirty <= 1'b1;
 +    end else if (status_load) begin
@@ -295,7 +308,7 @@ index c0ab1da..2423ce7 100644
 +  end
 +
 +  // the toggle restarts only while the ring is in reset and cannot copy
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge loop_clk) begin
 +    if (!ring_running) begin
 +      status_toggle <= 1'b0;
 +    end else if (status_load) begin
@@ -303,7 +316,7 @@ index c0ab1da..2423ce7 100644
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge loop_clk) begin
 +    if (status_load) begin
 +      {status_phase, status_frames} <= status_last;
      end

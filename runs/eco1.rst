@@ -10,11 +10,12 @@ The stage
 
 - The patched and frozen syntheses are compared in the modules that the patch touches. A register, output or block input keeps its gates where its cone computes the same function of the same registers and ports (every input pattern up to 16 inputs, else 2^18 random ones), and gets the new cone, copied from the patched synthesis, where it does not. ABC restructures the changed modules throughout, so a structural comparison would have copied 583 cells where the functional one copies 175.
 - New gates and flops go to the middle of the pins that they connect, with every start cell locked through the detailed placement. Clock and reset pins join the nearest branch with room under the fanout limit of 8. Every leaf of the ring clock already drives eight flops, so the two new flops of each ring node get a leaf buffer of the leaves' size on the branch above the nearest leaf. A net that the edit takes over the fanout limit keeps its old loads where it can, and the new loads go behind buffers.
-- The ten new flops are scan flops and join the ring's chain in front of the nearest scan flop of their block. The chain report is traced again from the database.
+- New flops are scan flops and join their block's chain in front of the nearest scan flop of that block. The chain report is traced again from the database.
 - Synthesis of the patch may merge registers differently. A frozen register whose block outputs all come from one new register becomes that register in place, under its new name, with its clock and its place kept. A frozen register that is gone (now a constant) leaves its scan chain and its output net takes the new driver. A block output whose gate changes keeps its net, which the new cone drives through a buffer.
 - A block that the patch adds inside a changed module (the frame loop's synchronizer) has its cells taken into that module, named ``INSTANCE.CELL``, since the database has no module of the new block. A port that the patch adds to a block is driven or read through its parent, which the patch also changes: the top itself is compared when the patch touches it. A new input is found from the readers of its net in the parent, or from the register that drives it there or in a sibling block, and a clock that only a clock gate reads inside a block is found from the parent's leaves. Inputs are traced through the synthesis buffers, which the flow removes. A tie cell drives at most eight pins.
 - Clock pins join a leaf buffer of their own on the tree whose leaf lies nearest, eight flops at most. Reset pins join the nearest branch with room, or else the nearest branch, and the fanout step then puts them behind a buffer.
 - Gates that read nothing once the new cones drive the registers are removed.
+- After the first route and extraction, a round on the functional constraints (eco/eco1_setup.tcl) repairs slew, load and setup: it buffers the edit's long nets and sizes the cells on the failing paths, which may be release 1.0's, and reports each cell of the edited database that it changed. The hold round on the shift constraints follows it.
 - The changed nets are routed incrementally, the antenna rounds of the flow repair the router's antenna faults, the fill goes back, and the flow's finish streams the GDS.
 
 Runs
@@ -124,3 +125,32 @@ reset window test (ring reset)               fails                    passes
 ============================================ ======================== ========================
 
 The frozen figures of P26 are 220 cells added, 58 removed, none moved or resized, and 634 nets rerouted against a bound of 772.
+
+PHASE, FRAMES and the BIST start (P27)
+--------------------------------------
+
+The third patch (design review, third patch) adds a status register pair for the ring in each frame loop with two sample registers, a handshake with the ring node, a synchronizer and a clear edge register, and in the BIST sequencer the copies of the request and of CTRL.powered, and ``done`` with its age count. Run P27 built it on copies of P26's build at eight threads, several times, each build showing the next fault of the stage or of the patch:
+
+- The cone copy met a block added inside a changed module (the frame loop's synchronizer), ports added to blocks, a clock that only a clock gate reads inside a block, synthesis buffers that the flow had removed, and the top itself, whose connections between the frame loop and the ring node the patch changes. A build that left the top out gave equivalence 64 registers whose next states differ (``g_channel[0].u_ring_node.frames_copy[0]`` and on) and crossings 64 unlisted, since the ring nodes still read the old phase and frame count. Each case is handled in scripts/eco_cones.py, as above.
+- A tie cell that drove every new flop of a frame loop had no position (``no position for g_channel\[0\].u_frame_loop/eco1_4532``); a tie cell now drives eight pins at most. Clock pins whose candidates held a net of the gate tree besides a leaf, reset pins whose branches were all full, and flops of the new block in the scan chain stopped the stage in turn.
+- The new flops of the new block, named with two hierarchy levels under a module that the database lacks, were not found from the parasitics files (``STA-1648 ... u_status_sync/sync_out\[1\]$_DFF_PN0_:RESET_B not found``, 192 pins); they are named ``u_status_sync.stage1`` and so on.
+- With the status on the free clock, about 50 new flops a frame loop found no branch of the free clock's tree with room nearby: hung on the clock gate's input they gave a clock slew of 672.74 ps (``fail slew/func/typ_1p20V_25C``), and on new leaves the nearest branches with room lay 600 to 1,340 um away, until none was left (``no branch of clknet_local_1 with room for a leaf``). The status moved to the frame loop's gated clock, whose tree had room within 16 to 226 um, as the second reading had proposed (Q5).
+- That build missed setup by 3.05 ns at the clock gate of frame loop 2 (``u_bist_sequencer/channel_enable[2]$_DFFE_PP_/Q to g_channel[2].u_frame_loop/u_clock_gate/u_cell/GATE``), where a copied ``nand4_1`` drove 188 fF at 3.42 ns of slew, and by 1.67 ns from ``u_map_port/clear_done`` to a BIST collar. The comparisons in the gate's enable were registered (RTL), and the stage gained the setup and slew round. The BIST sequencer's twenty new flops had joined one leaf (fanout 28); a clock pin on a single leaf now gets a leaf buffer too.
+
+The last build of P27 took the status to the gated clock with its comparisons registered, ran the new setup and slew round and the hold round, and ran ``signoff run`` at eight threads on everything but mutants and DRC. The edit's own lines::
+
+   [INFO FLW-0950] 968 cells added, 314 pins joined to their nearest branch
+   [INFO FLW-0951] 143 cells removed that read nothing
+   [INFO FLW-0955] 53 buffers and tie cells added for the fanout limit
+   [INFO FLW-0962] 13 cells of the edited database resized or moved
+   worst slack min 0.0116
+
+Sign-off passed 21 checks, among them crossings (the new handshake and synchronizer entries), gate simulation, LVS, routing, IR, parasitics and placement, and the frozen check with its exceptions set from this build (1,133 cells added, 147 removed, 9 of release 1.0's cells resized, 3 of them moved by legalization, 2,511 nets rerouted). It failed seven, which stand in signoff/pending::
+
+   fail setup/func/slow_1p08V_125C: -2.4446 ns (at least 0), u_map_port/clear_done$_DFF_PN0_/Q to g_channel[2].u_bist_collar/fail[0]$_DFFE_PN0P_/D; 102 of 8686 endpoints miss
+   fail slew/func/slow_1p08V_125C: 51 pins over; worst g_channel[3].u_frame_loop/status_before[15]$_DFF_P_/SCE 2.606 ns (at most 2.507)
+   fail slew/func/typ_1p20V_25C: 202.6 ps (at most 150), g_channel[3].u_frame_loop/status_toggle$_DFFE_PN0P_/CLK
+   fail registers: 14 of 3928 registers' next states differ from the synthesised netlist: g_channel[3].u_frame_loop.status_before[10], ...
+   fail outputs: 3 of 223 outputs differ from the RTL: rng_data[18], rng_data[19], rng_data[20]
+
+The setup miss is the BIST start's copied cone, which drives the collars' clear across the strip: the setup round met it at +0.009 ns with estimated wires on the nets it had changed, and the route after it lost 2.4 ns. The slew misses come from new flops on one scan enable branch and from a new leaf of frame loop 3's clock whose flops lie up to 226 um from the branch. The equivalence and RTL misses were not traced; the RTL check's outputs and macro inputs are outside the lines that the patch changes. Goals and record still hold P26's figures. Mutants passed on the patch's RTL with one new survivor (README, Open items), and the bench, coverage and the reset window tests pass. The mend of these misses and the clean run from a fresh clone are the next work.

@@ -329,6 +329,17 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 0
      - 18,472, 25,940 after the patch
      - as P18; ECO 220 cells added, 58 removed, none moved, 634 nets rerouted
+   * - P27
+     - scrubwren
+     - c8c38fc, and the top with ECO 1's third patch
+     - ECO 1's third patch on copies of P26's build at eight threads, several builds, the last routed and signed off but for mutants and DRC: 21 checks pass, seven fail (signoff/pending)
+     - -2.445
+     - -68.69
+     - +0.012
+     - 0
+     - not run
+     - 18,472, 26,775 after the patch (30,202 with synthesis buffers)
+     - ECO 1,133 cells added, 147 removed, 9 resized, 3 moved, 2,511 nets rerouted
 
 Records
 -------

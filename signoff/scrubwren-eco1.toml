@@ -11,8 +11,8 @@ gds = "build/scrubwren-eco1/results/6_final.gds"
 [frozen]
 start = "build/scrubwren/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["g_channel[0].u_ring_node._193_", "g_channel[0].u_ring_node._210_", "g_channel[0].u_ring_node._211_", "g_channel[0].u_ring_node._212_", "g_channel[0].u_ring_node._213_", "g_channel[0].u_ring_node._214_", "g_channel[0].u_ring_node._215_", "g_channel[0].u_ring_node._216_", "g_channel[0].u_ring_node._238_", "g_channel[0].u_ring_node.place14064", "g_channel[1].u_ring_node._189_", "g_channel[1].u_ring_node._206_", "g_channel[1].u_ring_node._207_", "g_channel[1].u_ring_node._208_", "g_channel[1].u_ring_node._209_", "g_channel[1].u_ring_node._210_", "g_channel[1].u_ring_node._211_", "g_channel[1].u_ring_node._212_", "g_channel[1].u_ring_node._234_", "g_channel[1].u_ring_node.place13839", "g_channel[2].u_ring_node._187_", "g_channel[2].u_ring_node._204_", "g_channel[2].u_ring_node._205_", "g_channel[2].u_ring_node._206_", "g_channel[2].u_ring_node._207_", "g_channel[2].u_ring_node._208_", "g_channel[2].u_ring_node._209_", "g_channel[2].u_ring_node._210_", "g_channel[2].u_ring_node._232_", "g_channel[2].u_ring_node.place13618", "g_channel[3].u_ring_node._187_", "g_channel[3].u_ring_node._204_", "g_channel[3].u_ring_node._205_", "g_channel[3].u_ring_node._206_", "g_channel[3].u_ring_node._207_", "g_channel[3].u_ring_node._208_", "g_channel[3].u_ring_node._209_", "g_channel[3].u_ring_node._210_", "g_channel[3].u_ring_node._232_", "g_channel[3].u_ring_node.place12224", "g_channel[3].u_ring_node.place13380", "u_ring_global._259_", "u_ring_global._288_", "u_ring_global._289_", "u_ring_global._290_", "u_ring_global._291_", "u_ring_global._292_", "u_ring_global._293_", "u_ring_global._294_", "u_ring_global._295_", "u_ring_global._307_", "u_ring_global.place12619", "u_ring_global.released*", "g_channel[*].u_ring_node.released*", "clkbuf_eco1_*", "u_bist_sequencer._265_", "u_bist_sequencer.tested[*]*", "u_bist_sequencer.channel_enable[*]*"]
-reason = "the gates of the old cones of GAIN, REPORT_COUNT and their stable flags, which read nothing once the new cones drive the registers, are removed; the reload adds two flops in each of the five ring nodes, and since every leaf of the ring_clk tree already drives eight flops, the fanout limit, each node's pair gets a leaf buffer of its own; in the BIST sequencer the synthesis of the patch names the four merged tested and channel enable flops after the channel enables, so the four flops keep their places and clocks under those names, and tested[12], now a constant, is removed with the gate that read its old value"
+except = ["g_channel[0].u_frame_loop._2886_", "g_channel[0].u_frame_loop._2889_", "g_channel[0].u_frame_loop._2890_", "g_channel[0].u_frame_loop._4172_", "g_channel[0].u_frame_loop._4173_", "g_channel[0].u_ring_node._193_", "g_channel[0].u_ring_node._210_", "g_channel[0].u_ring_node._211_", "g_channel[0].u_ring_node._212_", "g_channel[0].u_ring_node._213_", "g_channel[0].u_ring_node._214_", "g_channel[0].u_ring_node._215_", "g_channel[0].u_ring_node._216_", "g_channel[0].u_ring_node._238_", "g_channel[0].u_ring_node.place14064", "g_channel[1].u_frame_loop._2844_", "g_channel[1].u_frame_loop._2846_", "g_channel[1].u_frame_loop._2847_", "g_channel[1].u_frame_loop._4080_", "g_channel[1].u_frame_loop._4081_", "g_channel[1].u_ring_node._189_", "g_channel[1].u_ring_node._206_", "g_channel[1].u_ring_node._207_", "g_channel[1].u_ring_node._208_", "g_channel[1].u_ring_node._209_", "g_channel[1].u_ring_node._210_", "g_channel[1].u_ring_node._211_", "g_channel[1].u_ring_node._212_", "g_channel[1].u_ring_node._234_", "g_channel[1].u_ring_node.place13839", "g_channel[2].u_frame_loop._2844_", "g_channel[2].u_frame_loop._2846_", "g_channel[2].u_frame_loop._2847_", "g_channel[2].u_frame_loop._4080_", "g_channel[2].u_frame_loop._4081_", "g_channel[2].u_ring_node._187_", "g_channel[2].u_ring_node._204_", "g_channel[2].u_ring_node._205_", "g_channel[2].u_ring_node._206_", "g_channel[2].u_ring_node._207_", "g_channel[2].u_ring_node._208_", "g_channel[2].u_ring_node._209_", "g_channel[2].u_ring_node._210_", "g_channel[2].u_ring_node._232_", "g_channel[2].u_ring_node.place13618", "g_channel[3].u_frame_loop._2844_", "g_channel[3].u_frame_loop._2846_", "g_channel[3].u_frame_loop._2847_", "g_channel[3].u_frame_loop._4080_", "g_channel[3].u_frame_loop._4081_", "g_channel[3].u_frame_loop.place11798", "g_channel[3].u_ring_node._187_", "g_channel[3].u_ring_node._204_", "g_channel[3].u_ring_node._205_", "g_channel[3].u_ring_node._206_", "g_channel[3].u_ring_node._207_", "g_channel[3].u_ring_node._208_", "g_channel[3].u_ring_node._209_", "g_channel[3].u_ring_node._210_", "g_channel[3].u_ring_node._232_", "g_channel[3].u_ring_node.place12224", "g_channel[3].u_ring_node.place12344", "g_channel[3].u_ring_node.place13380", "u_bist_sequencer._213_", "u_bist_sequencer._214_", "u_bist_sequencer._253_", "u_bist_sequencer._254_", "u_bist_sequencer._260_", "u_bist_sequencer._261_", "u_bist_sequencer._262_", "u_bist_sequencer._263_", "u_bist_sequencer._264_", "u_bist_sequencer._265_", "u_bist_sequencer._277_", "u_bist_sequencer._278_", "u_bist_sequencer._279_", "u_bist_sequencer._281_", "u_bist_sequencer._282_", "u_bist_sequencer._283_", "u_bist_sequencer._284_", "u_bist_sequencer._285_", "u_bist_sequencer._304_", "u_bist_sequencer._305_", "u_bist_sequencer._306_", "u_bist_sequencer._307_", "u_bist_sequencer._308_", "u_bist_sequencer._309_", "u_bist_sequencer._310_", "u_bist_sequencer._311_", "u_bist_sequencer._312_", "u_bist_sequencer._313_", "u_bist_sequencer._314_", "u_bist_sequencer._315_", "u_bist_sequencer._316_", "u_bist_sequencer._317_", "u_bist_sequencer._318_", "u_bist_sequencer._319_", "u_bist_sequencer._320_", "u_bist_sequencer._321_", "u_bist_sequencer._322_", "u_bist_sequencer._323_", "u_bist_sequencer._324_", "u_bist_sequencer._325_", "u_bist_sequencer._326_", "u_bist_sequencer._327_", "u_bist_sequencer._328_", "u_bist_sequencer._329_", "u_bist_sequencer._330_", "u_bist_sequencer._331_", "u_bist_sequencer._332_", "u_bist_sequencer._333_", "u_bist_sequencer._334_", "u_bist_sequencer._335_", "u_bist_sequencer._336_", "u_bist_sequencer._337_", "u_bist_sequencer._338_", "u_bist_sequencer._339_", "u_bist_sequencer._340_", "u_bist_sequencer._341_", "u_bist_sequencer._342_", "u_bist_sequencer._343_", "u_bist_sequencer._344_", "u_bist_sequencer._345_", "u_bist_sequencer._346_", "u_bist_sequencer._347_", "u_bist_sequencer._350_", "u_bist_sequencer._351_", "u_bist_sequencer._352_", "u_bist_sequencer._353_", "u_bist_sequencer.place11998", "u_bist_sequencer.place12035", "u_bist_sequencer.tested[12]$_DFFE_PN0P_", "u_ring_global._259_", "u_ring_global._288_", "u_ring_global._289_", "u_ring_global._290_", "u_ring_global._291_", "u_ring_global._292_", "u_ring_global._293_", "u_ring_global._294_", "u_ring_global._295_", "u_ring_global._307_", "u_ring_global.place12619", "g_channel[2].u_frame_loop.phase[4]$_DFFE_PN0P_", "place11937", "place11936", "clkbuf_eco1_*", "u_ring_global.released*", "g_channel[*].u_ring_node.released*", "g_channel[*].u_frame_loop.status_*", "g_channel[*].u_frame_loop.clear_last*", "g_channel[*].u_frame_loop.u_status_sync.*", "u_bist_sequencer.request_held*", "u_bist_sequencer.powered_held*", "u_bist_sequencer.done*", "u_bist_sequencer.tested[*]*", "u_bist_sequencer.channel_enable[*]*"]
+reason = "the gates of the old cones that read nothing once the new cones drive the registers are removed (143, listed by the edit in its report eco1_removed.txt); the new flops of the frame loops (samples, status, handshake, synchronizer and the clear edge register), of the BIST sequencer (copies of the request and of CTRL.powered, and done with its age, now on the free clock) and of the ring nodes (the reloads) join the clock trees on leaf buffers of their own, since every leaf already drives eight flops, the fanout limit; the setup and slew round sizes nine of release 1.0's cells on the paths that the copied cones lengthen, which keeps them in place but for three that legalization moves (a phase register of frame loop 2 and two buffers of the flow); in the BIST sequencer the synthesis of the patch names the four merged tested and channel enable flops after the channel enables, so the four flops keep their places and clocks under those names, and tested[12], now a constant, is removed"
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block, routed, with the partitions' layouts in place](doc/images/block.png)
 
-The block is signed off at release 1.1, which is release 1.0 with ECO 1 on its top: a ring reset no longer clears GAIN or REPORT_COUNT, and `rst_n` no longer clears the BIST results, so that neither reset leaves those copies holding a value that their source never held (Release 1.1 below). In run P26, `make signoff` from a fresh clone with an empty build folder, the partition and the ECO's top give SIGNOFF PASS and every one of the project's own checks passes on the ECO's layout and RTL, and `signoff run --release` passes on both. The ECO's patch now also covers PHASE and FRAMES under `rst_n`, a BIST start queued during a run and a ring reset at a BIST start (design review, third patch). That patch is not yet signed off: P26's figures below are those of the patch before it. Release 1.0 (runs P18 and P19) stays buildable from its own commit.
+The block is signed off at release 1.1, which is release 1.0 with ECO 1 on its top: a ring reset no longer clears GAIN or REPORT_COUNT, and `rst_n` no longer clears the BIST results, so that neither reset leaves those copies holding a value that their source never held (Release 1.1 below). In run P26, `make signoff` from a fresh clone with an empty build folder, the partition and the ECO's top give SIGNOFF PASS and every one of the project's own checks passes on the ECO's layout and RTL, and `signoff run --release` passes on both. Release 1.1 is made at commit cef54ec, and `make signoff` there rebuilds it. The ECO's patch at this commit is a third one, which also covers PHASE and FRAMES under `rst_n`, a BIST start queued during a run and a ring reset at a BIST start (design review, third patch). Its RTL passes the bench, coverage, mutants and the reset window tests, but its layout is not signed off: run P27, a trial on copies of P26's build, leaves seven checks of the ECO's configuration failing, each listed in signoff/pending with its figure (Open items). `make signoff` at this commit builds that layout. The figures below are P26's, for the patch before it. Release 1.0 (runs P18 and P19) stays buildable from its own commit.
 
 ## Targets and results
 
@@ -31,7 +31,8 @@ Each figure names its run (runs/runs.rst). Figures of the top and of the whole b
 | scan shift and four-state simulations on the final netlists | every chain intact, no control output unknown after reset | 21 chains, 0011 intact, longest 877 flops, the ring's 322 with ECO 1's flops; no unknown in 5,293 cycles | P26 | met |
 | ring reset with the layout's skew | no copy of GAIN or REPORT_COUNT takes a value that the ring never held | release 1.1 passes at 2,435 offsets at each corner, where release 1.0's RTL fails at 329 (slow) and 133 (fast) | P26, make test-reset-window | met |
 | `rst_n` with the layout's skew, BIST results | no copy of the BIST results takes flags that were never held together | release 1.1 passes at 127 offsets at slow and 96 at fast, where release 1.0's RTL fails at 28 and 13 | P26, make test-reset-window | met |
-| `rst_n` with the layout's skew, PHASE and FRAMES | no copy takes a value that the frame loop never held | fails at 80 of 1,697 offsets at slow and 36 of 1,636 at fast, on both releases | make test-status-window-phase | open, see the open items |
+| `rst_n` with the layout's skew, PHASE and FRAMES | no copy takes a value that the frame loop never held | the third patch's RTL passes at 1,697 offsets at slow and 1,636 at fast, where release 1.0's and release 1.1's fail at 80 and 36 | make test-reset-window | met on the RTL; its layout is not signed off (open items) |
+| BIST start written during a run | the ring holds the first run's results when the second starts | the third patch's RTL passes; release 1.0's and release 1.1's fail | make test-reset-window | met on the RTL; its layout is not signed off (open items) |
 | UPF objects in the final netlists | every name found | pass (no installed tool reads the whole file) | P26, scripts/upf_check.py | met |
 | hand-off views | each read back by an installed tool | `HANDOFF PASS`, every view read back except the UPF, which no installed tool reads (release 1.1's first make, P24, failed on the names of the ECO's fanout buffers) | P18, P26, make handoff | met |
 | outline | about 3:1, die area within 1,345,000 and 7,090,000 um2 | 4,639.68 x 1,523.34 um, 3.05:1; partition 1,336,854 um2, block 7,067,810 um2 | P26 | met |
@@ -40,7 +41,7 @@ Each figure names its run (runs/runs.rst). Figures of the top and of the whole b
 | cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 25,843 top (25,940 for release 1.1's patched RTL, whose synthesis only gives ECO 1 its cones) | P18, P26 | over the estimate, see runs/lanes.rst |
 | placed cells of the whole block, with tree and repair (estimate) | about 76,500 | 4 x 26,081 partition and 33,491 top, 137,815 (fill, taps and diodes not counted; 33,329 at the top in release 1.0) | P26, scripts/check_floorplan.py | over the estimate |
 | coverage | 90% of lines and branches | partition 99.6% and 99.6% (sign-off's coverage check) | P18 | met; CI runs it on every landing |
-| mutants | sign-off's bars | pass at both levels, and on release 1.1's RTL | P18, P26 | met; CI runs it on every landing for release 1.0's RTL |
+| mutants | sign-off's bars | pass at both levels, and on release 1.1's RTL and the third patch's (P27, one new survivor, open items) | P18, P26, P27 | met; CI runs it on every landing for release 1.0's RTL |
 
 ## RTL freeze
 
@@ -64,6 +65,9 @@ signoff/pending is empty: nothing that sign-off or the own checks of `make signo
 - Power and IR drop are estimates. At the top, sign-off counts the partitions' power only as far as their Liberty views state it (its note on the power check), and the summed IR script adds the partition's drop from the partition's own run. The activity comes from a simulation without cell delays, so glitch power is left out.
 - The summed IR drop of run P14 (4.64, 1.54 and 1.64 mV) was lower than P18's (4.90, 4.50 and 9.12 mV). P14's sums came from the script run by hand after that run, and its outputs were lost with its machine, so the difference was not traced. P18's sums come from `make signoff`.
 - The strict antenna deck reports only items over a limit, so the worst ratio under the limit is not known; in P14, before the diodes beside gates within 30% of a limit, the worst was 252.9.
+- The third patch's layout (run P27) misses sign-off in seven checks, listed with their figures in signoff/pending: setup by 2.445 ns from `u_map_port/clear_done` to the BIST collars through the start's copied cone, the slew of one scan enable branch that took frame loop 3's new flops (2.606 ns against 2.507) and one load (308.1 fF against 300), one clock slew at typical (202.6 ps against 150), equivalence of 14 status sample registers of frame loop 3, the RTL check (rng_data[18:20], 23 registers and 415 BIST data inputs of the macros over random cycles), and the goals and record, which are P26's. The causes of the equivalence and RTL misses are not traced. DRC and the project's own checks were not run on P27. The stage reached this layout only after the changes listed in runs/eco1.rst (P27), and the next run is `make signoff` from a fresh clone once these misses are mended.
+- The reset window tests apply run P20's arrivals to the ring's inputs. On the third patch's RTL those inputs are the status registers, which no reset reaches, so the test shows the fault on release 1.0 and its absence on the patch; the cases inside the frame loop that the design review's readings found (P1, Q1, P2) are argued and not simulated with a skew.
+- A mutant of the third patch survives: the frame loop's flag that sends the status again after a ring reset, stuck at 0. A ring reset always holds the channel, whose cleared phase and frame count then equal the ring's reset values, so no two-state simulation can tell the flag's effect; it settles the status from unknown values in four-state simulation of the netlists.
 - ECO 1's ten new flops sit on five new leaf buffers of the ring clock, because every leaf already drove eight flops, the fanout limit. The new leaves load their branches, so in run P26 the shift hold of one path fell to -0.0084 ns on the extracted layout and was repaired with one buffer. The worst hold at the top, at fast, is now 0.030 ns in shift and 0.035 ns in func, against 0.049 ns in release 1.0.
 - Mutants that survive change only timing that no port shows, unused reads, power-saving enables or registers that need no reset. The six survivors of release 1.0 survive on release 1.1's RTL too; none of them is in the lines that ECO 1 changed. A seventh, the BIST sequencer's start inverted where it loads the tested flags, survived the ECO's RTL in run P25 and is killed in P26 by the bench patch of the ECO (eco/bist_powered_check.patch), which writes CTRL.powered while a run is busy.
 - Run P26 was made in two `make signoff` commands, not one: the first was stopped after the ECO's build, when the trial P25 had shown a fault of the ECO's sign-off configuration, and the second found every stage current and ran every check. P26's ECO database is not bit-equal to P25's, although the edit's own lines agree (the hold round left +0.0301 ns against +0.0344 ns); the cause was not traced.
@@ -96,6 +100,8 @@ Run P26 is `make signoff` of release 1.1 from a fresh clone with an empty build 
 | ring reset window test, `rst_n` test's BIST half | fail | pass |
 | `rst_n` test's PHASE and FRAMES half | fails | fails (open) |
 | `make handoff` | HANDOFF PASS (P18) | HANDOFF PASS |
+
+The ECO's third patch, on later commits, is not part of release 1.1. It gives the ring PHASE and FRAMES from a status that each frame loop loads from a value sampled at two successive edges and only once the ring has acknowledged its last copy, holds a BIST start queued during a run until the ring has copied the run's results, and takes the start from copies of the request and of CTRL.powered that change only at `clk` edges (specification, Register ring and Memory BIST; design review, third patch). Run P27 built it on copies of P26's build, and its misses are listed above.
 
 ## Documents
 
