@@ -236,6 +236,9 @@ power intent                     no installed tool reads the whole UPF; its name
 metal fill                       none drawn
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text
 surviving mutants                only timing that no port shows, unused reads, power-saving enables and registers that need no reset
-PHASE and FRAMES age             up to 10 ``ring_clk`` cycles old when read, since a change waits for the ring's copy of the one before
-BIST start during a run          a start written while a run is busy begins 32 ``clk`` cycles after the run ends, once the ring holds its results
+rst_n and PHASE, FRAMES         an ``rst_n`` assertion within about three ``ring_clk`` cycles of a frame loop update can leave a mixed PHASE or FRAMES until the channel's clear after the release
+BIST start during a run          a start written while a run is busy begins one cycle after the run ends, and the first run's results may be lost
+ring reset at a BIST start       can start the run without clearing one collar's fail flags, which then report an earlier run's failure
 ================================ ==========================================================================================================
+
+ECO 1's third patch, which is not part of release 1.1 and whose layout is not yet signed off, removes the last three limits above (README, Open items). With it, PHASE and FRAMES can be up to 10 ``ring_clk`` cycles old when read, and a start written during a run begins 32 ``clk`` cycles after the run ends (interface manual).

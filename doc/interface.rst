@@ -181,7 +181,9 @@ reg  name          access reset   fields
 4    FRAMES        r      0x00    frames whose phase update was sent, modulo 256
 ==== ============= ====== ======= ==============================================================
 
-STATUS bits 1 and 2 and the BIST results, read from the ``clk`` domain, are at most 4 ``ring_clk`` cycles old, and PHASE and FRAMES at most 10, since a change of either waits for the ring's copy of the one before. A write to CTRL or GAIN reaches the ``clk`` domain within 3 ``ring_clk`` and 3 ``clk`` cycles of the ``ring_clk`` edge that stores it.
+STATUS bits 1 and 2 and the BIST results, read from the ``clk`` domain, are at most 4 ``ring_clk`` cycles old, and PHASE and FRAMES at most 10, since a change of either waits for the ring's copy of the one before.
+
+This manual describes the design with ECO 1's third patch, whose layout is not yet signed off (README). Release 1.1 differs in three points. PHASE and FRAMES are at most 4 ``ring_clk`` cycles old, but an ``rst_n`` within about three ``ring_clk`` cycles of a frame loop update can leave a mix of old and reset bits in them. A BIST start written while a run is busy begins one ``clk`` cycle after the run ends, and the first run's results may be lost. A ring reset at the ``clk`` edge where a BIST starts can leave one collar's fail flags uncleared. A write to CTRL or GAIN reaches the ``clk`` domain within 3 ``ring_clk`` and 3 ``clk`` cycles of the ``ring_clk`` edge that stores it.
 
 Resets
 ------
