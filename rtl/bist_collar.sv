@@ -84,10 +84,10 @@ module bist_collar (
 
   assign mismatch = check_expect[LATENCY] ? ~&read_register : |read_register;
 
-  always_ff @(posedge collar_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail <= '0;
-    end else if (clear_fails) begin
+  // the fail flags keep their value through rst_n, since the ring may be copying them as the reset
+  // arrives; a run's start clears them
+  always_ff @(posedge collar_clk) begin
+    if (clear_fails) begin
       fail <= '0;
     end else if (check_valid[LATENCY] && mismatch) begin
       fail[check_slot[LATENCY]] <= 1'b1;

@@ -72,10 +72,10 @@ module bist_macro_collar (
   assign mismatch[1] = check_expect[LATENCY] ? ~&table0_read_data : |table0_read_data;
   assign mismatch[2] = check_expect[LATENCY] ? ~&table1_read_data : |table1_read_data;
 
-  always_ff @(posedge collar_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail <= '0;
-    end else if (clear_fails) begin
+  // the fail flags keep their value through rst_n, since the ring may be copying them as the reset
+  // arrives; a run's start clears them
+  always_ff @(posedge collar_clk) begin
+    if (clear_fails) begin
       fail <= '0;
     end else if (check_valid[LATENCY] && mismatch[check_slot[LATENCY]]) begin
       fail[check_slot[LATENCY]] <= 1'b1;

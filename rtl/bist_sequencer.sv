@@ -36,6 +36,9 @@ module bist_sequencer (
   state_t     state;
   logic       bist_clk;
   logic       request_sync;
+  logic [1:0] request_held;
+  logic [2:0][3:0] powered_held;
+  logic [4:0] done_age;
   logic       start;
   logic [8:0] counter;
   logic [2:0] element;
@@ -56,7 +59,34 @@ module bist_sequencer (
     .sync_out (request_sync)
   );
 
-  assign start = (state == IDLE) & request_sync & ~ack & clear_done;
+  // the ring reset clears the request's and CTRL's synchronizers directly, so the start is taken from
+  // copies on rst_n that change only at clk edges. The powered flags take one stage more than the
+  // request, so that a run that the request starts as the ring reset arrives sees CTRL.powered from
+  // before it. A start queued during a run waits until done has been high for 32 cycles, long enough
+  // for the ring to copy the results, so done and its age are on the free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_held <= '0;
+      powered_held <= '0;
+      done         <= 1'b0;
+      done_age     <= '0;
+    end else begin
+      request_held <= {request_held[0], request_sync};
+      powered_held <= {powered_held[1:0], powered};
+      if (start) begin
+        done <= 1'b0;
+      end else if (state == DRAIN && counter == 9'd15) begin
+        done <= 1'b1;
+      end
+      if (!done) begin
+        done_age <= '0;
+      end else if (done_age != 5'd31) begin
+        done_age <= done_age + 5'd1;
+      end
+    end
+  end
+
+  assign start = (state == IDLE) & request_held[1] & ~ack & clear_done & (~done | (done_age == 5'd31));
   assign busy = state != IDLE;
   assign collar_clock_enable = busy | start;
   assign clear_fails = start;
@@ -75,7 +105,7 @@ module bist_sequencer (
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (busy | start | (ack & ~request_sync)),
+    .enable      (busy | start | (ack & ~request_held[1])),
     .test_enable (scan_en),
     .gated_clk   (bist_clk)
   );
@@ -90,9 +120,6 @@ module bist_sequencer (
     if (!rst_n) begin
       state          <= IDLE;
       ack            <= 1'b0;
-      done           <= 1'b0;
-      tested         <= '0;
-      channel_enable <= '0;
       counter        <= '0;
       element        <= '0;
       second         <= 1'b0;
@@ -100,16 +127,13 @@ module bist_sequencer (
     end else begin
       if (start) begin
         ack <= 1'b1;
-      end else if (!request_sync) begin
+      end else if (!request_held[1]) begin
         ack <= 1'b0;
       end
       case (state)
         IDLE: begin
           if (start) begin
             state          <= SETTLE;
-            done           <= 1'b0;
-            channel_enable <= powered;
-            tested         <= {3'b111, {3{powered[3]}}, {3{powered[2]}}, {3{powered[1]}}, {3{powered[0]}}};
             counter        <= '0;
           end
         end
@@ -150,19 +174,28 @@ module bist_sequencer (
             end
           end
         end
-        // done rises well after the last fail flag settles, so the ring copies a
+        // the last fail flags settle here before done rises, so the ring copies a
         // consistent set when it sees done
         DRAIN: begin
           counter <= counter + 9'd1;
           if (counter == 9'd15) begin
             state <= IDLE;
-            done  <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // the tested flags keep their value through rst_n, like the collars' fail flags; the channel enables
+  // equal them and act only while busy
+  always_ff @(posedge bist_clk) begin
+    if (start) begin
+      channel_enable <= powered_held[2];
+      tested         <= {3'b111, {3{powered_held[2][3]}}, {3{powered_held[2][2]}}, {3{powered_held[2][1]}},
+                         {3{powered_held[2][0]}}};
     end
   end
 

@@ -32,9 +32,9 @@ module chan_ctrl (
   logic       clock_on;
   logic [3:0] dropped_count;
 
-  // the ring reset clears these synchronizers directly, so a ring reset holds the
+  // the ring reset clears this synchronizer directly, so a ring reset holds the
   // channel without waiting for the ring's values to cross; at its release the
-  // ring registers still hold the same reset values
+  // ring register still holds the same reset value
   sync_cell #(
     .WIDTH       (5),
     .RESET_VALUE (5'b01111)
@@ -45,12 +45,15 @@ module chan_ctrl (
     .sync_out (ctrl)
   );
 
+  // the gain enable's synchronizer is on rst_n like the copy, since a ring reset that cleared it
+  // directly would drop the enable to each bit at a different time, and in the clk edge where the
+  // copy takes a new gain that loads a mix
   sync_cell #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_gain_sync (
     .clk      (clk),
-    .rst_n    (ring_rst_n),
+    .rst_n    (rst_n),
     .async_in (ring_gain_stable),
     .sync_out (gain_stable)
   );

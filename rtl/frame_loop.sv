@@ -1,6 +1,7 @@
 module frame_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ring_rst_n,
   input  logic        scan_en,
   input  logic        clear,
   input  logic        loop_on,
@@ -13,13 +14,16 @@ module frame_loop (
   output logic        phase_valid,
   output logic [9:0]  phase,
   output logic [7:0]  frames,
-  output logic        status_toggle
+  output logic [7:0]  status_phase,
+  output logic [7:0]  status_frames,
+  output logic        status_toggle,
+  input  logic        status_seen
 );
 
   logic        loop_clk;
   logic        loop_enable;
   logic        clear_seen;
-  logic        clear_start;
+  logic        clear_last;
 
   logic [11:0] ones_i;
   logic [11:0] ones_q;
@@ -69,8 +73,22 @@ module frame_loop (
   logic        latency_pending;
   logic [3:0]  latency_count;
 
-  assign clear_start = clear & ~clear_seen;
-  assign loop_enable = entry_valid | term_valid | divider_busy | group_valid | phase_valid | (clear ^ clear_seen);
+  logic        ring_running;
+  logic        seen_sync;
+  logic [15:0] status_last;
+  logic [15:0] status_before;
+  logic        status_dirty;
+  logic        status_load;
+  logic        status_busy;
+  logic        status_differs;
+
+  // a clear that arrives between clk edges, as a reset can make it, may reach only some bits at its
+  // first edge, so the clock runs for a second edge after every change of the clear. The status for
+  // the ring runs on this clock too: while its samples differ, while it differs from them, while its
+  // last load is not acknowledged and while the ring is in reset. rst_n holds clear_seen at 0 with
+  // the clear at 1, so the clock runs through it.
+  assign loop_enable = entry_valid | term_valid | divider_busy | group_valid | phase_valid | (clear ^ clear_seen)
+                       | (clear_seen ^ clear_last) | status_busy;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -250,17 +268,70 @@ module frame_loop (
     end
   end
 
-  // the ring copies PHASE and FRAMES whenever this toggles; a channel reset
-  // changes them too, so its first cycle toggles as well
+  // clear edges
   always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_seen    <= 1'b0;
-      status_toggle <= 1'b0;
+      clear_seen <= 1'b0;
+      clear_last <= 1'b0;
     end else begin
       clear_seen <= clear;
-      if (send || clear_start) begin
-        status_toggle <= ~status_toggle;
-      end
+      clear_last <= clear_seen;
+    end
+  end
+
+  // status for the ring
+  sync_cell #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b00)
+  ) u_status_sync (
+    .clk      (loop_clk),
+    .rst_n    (1'b1),
+    .async_in ({ring_rst_n, status_seen}),
+    .sync_out ({ring_running, seen_sync})
+  );
+
+  // The phase and frame count are sampled every cycle, and the ring's status takes a sample only when
+  // the one before it was the same. A reset or clear that reaches the loop between clk edges leaves a
+  // mix of old and new bits in them for a few ns, or for one cycle, so a mix is never sampled twice.
+  // The status changes only once the ring has acknowledged the last load, so that a load never meets
+  // a copy in progress.
+  assign status_load = ring_running & (status_toggle == seen_sync) & (status_last == status_before)
+                       & (status_dirty | (status_last != {status_phase, status_frames}));
+  assign status_busy = ~ring_running | (status_toggle != seen_sync) | status_dirty | status_differs;
+
+  // the comparisons that keep the clock on are registered, so that the clock gate's enable stays short;
+  // each covers the samples and the status as they will be after this edge
+  always_ff @(posedge loop_clk) begin
+    status_differs <= ({phase[9:2], frames} != status_last) | (status_last != status_before)
+                      | (status_last != {status_phase, status_frames});
+  end
+
+  always_ff @(posedge loop_clk) begin
+    status_last   <= {phase[9:2], frames};
+    status_before <= status_last;
+  end
+
+  // a ring reset clears the ring's copies, so the status is sent again after it
+  always_ff @(posedge loop_clk) begin
+    if (!ring_running) begin
+      status_dirty <= 1'b1;
+    end else if (status_load) begin
+      status_dirty <= 1'b0;
+    end
+  end
+
+  // the toggle restarts only while the ring is in reset and cannot copy
+  always_ff @(posedge loop_clk) begin
+    if (!ring_running) begin
+      status_toggle <= 1'b0;
+    end else if (status_load) begin
+      status_toggle <= ~status_toggle;
+    end
+  end
+
+  always_ff @(posedge loop_clk) begin
+    if (status_load) begin
+      {status_phase, status_frames} <= status_last;
     end
   end
 

@@ -31,6 +31,9 @@ module ring_global (
   logic        done_seen;
   logic        start;
   logic        report_count_pending;
+  logic        released;
+  logic        released_last;
+  logic        reload;
   logic        pass_copy;
   logic [14:0] fail_copy;
   logic [14:0] tested_copy;
@@ -99,18 +102,32 @@ module ring_global (
     end
   end
 
-  // REPORT_COUNT, written like GAIN one cycle after its data byte
+  // REPORT_COUNT control
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      report_count         <= 8'h10;
       report_count_pending <= 1'b0;
       report_count_stable  <= 1'b0;
+      released             <= 1'b0;
+      released_last        <= 1'b1;
     end else begin
       report_count_pending <= write_strobe && index == 4'd7;
-      if (report_count_pending) begin
-        report_count <= out_data;
-      end
-      report_count_stable <= ~(write_strobe && index == 4'd7) & ~report_count_pending;
+      report_count_stable <= ~(write_strobe && index == 4'd7) & ~report_count_pending & released & ~reload;
+      released <= 1'b1;
+      released_last <= released;
+    end
+  end
+
+  // REPORT_COUNT is written like GAIN one cycle after its data byte. The ring reset does not clear
+  // it, since its assertion is asynchronous to clk and the clk side may be loading the count as it
+  // arrives. A write cut by the reset can leave it undefined, and the reload at the second ring_clk
+  // edge after the release restores the reset value before the stable flag rises at the third.
+  assign reload = released & ~released_last;
+
+  always_ff @(posedge ring_clk) begin
+    if (reload) begin
+      report_count <= 8'h10;
+    end else if (report_count_pending) begin
+      report_count <= out_data;
     end
   end
 

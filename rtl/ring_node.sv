@@ -10,6 +10,7 @@ module ring_node #(
   input  logic [7:0] phase,
   input  logic [7:0] frames,
   input  logic       status_toggle,
+  output logic       toggle_seen,
   input  logic       in_reset,
   input  logic       isolated,
   input  logic       dropped,
@@ -25,11 +26,13 @@ module ring_node #(
   logic       read_strobe;
   logic [7:0] read_value;
   logic       gain_pending;
+  logic       released;
+  logic       released_last;
+  logic       reload;
   logic       toggle_sync;
   logic       dropped_sync;
   logic       isolated_sync;
   logic       in_reset_sync;
-  logic       toggle_seen;
   logic       dropped_sticky;
   logic [7:0] phase_copy;
   logic [7:0] frames_copy;
@@ -77,24 +80,23 @@ module ring_node #(
     end
   end
 
-  // GAIN is written one cycle after its data byte, from the stage register, so
-  // that the clk side has stopped loading it before it changes
+  // CTRL, GAIN control and the drop flag
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ctrl           <= 5'h0f;
-      gain           <= '0;
       gain_pending   <= 1'b0;
       gain_stable    <= 1'b0;
+      released       <= 1'b0;
+      released_last  <= 1'b1;
       dropped_sticky <= 1'b0;
     end else begin
       if (write_strobe && index == 4'd0) begin
         ctrl <= in_data[4:0];
       end
       gain_pending <= write_strobe && index == 4'd1;
-      if (gain_pending) begin
-        gain <= out_data;
-      end
-      gain_stable <= ~(write_strobe && index == 4'd1) & ~gain_pending;
+      gain_stable <= ~(write_strobe && index == 4'd1) & ~gain_pending & released & ~reload;
+      released <= 1'b1;
+      released_last <= released;
       if (dropped_sync) begin
         dropped_sticky <= 1'b1;
       end else if (write_strobe && index == 4'd3 && in_data[0]) begin
@@ -103,7 +105,22 @@ module ring_node #(
     end
   end
 
-  // PHASE and FRAMES are stable in the clk domain around every toggle
+  // GAIN is written one cycle after its data byte, from the stage register, so that the clk side
+  // has stopped loading it before it changes. The ring reset does not clear it, since the clk side
+  // may be loading it as the reset arrives. A write cut by the reset can leave it undefined, and the
+  // reload at the second ring_clk edge after the release restores the reset value before the stable
+  // flag rises at the third.
+  assign reload = released & ~released_last;
+
+  always_ff @(posedge ring_clk) begin
+    if (reload) begin
+      gain <= '0;
+    end else if (gain_pending) begin
+      gain <= out_data;
+    end
+  end
+
+  // the clk side holds PHASE and FRAMES still from a toggle until toggle_seen has returned it
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       toggle_seen <= 1'b0;

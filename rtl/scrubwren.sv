@@ -99,6 +99,9 @@ module scrubwren (
   logic [3:0][7:0]   entry_metric;
   logic [3:0][7:0]   frames;
   logic [3:0]        status_toggle;
+  logic [3:0]        status_seen;
+  logic [3:0][7:0]   status_phase;
+  logic [3:0][7:0]   status_frames;
   logic [3:0]        head_valid;
   logic [3:0][7:0]   head_metric;
   logic [3:0][5:0]   head_minislot;
@@ -455,6 +458,7 @@ module scrubwren (
     frame_loop u_frame_loop (
       .clk           (clk),
       .rst_n         (reset_n),
+      .ring_rst_n    (ring_reset_n),
       .scan_en       (scan_en),
       .clear         (channel_clear[c]),
       .loop_on       (loop_on[c]),
@@ -467,7 +471,10 @@ module scrubwren (
       .phase_valid   (phase_valid[c]),
       .phase         (phase[c]),
       .frames        (frames[c]),
-      .status_toggle (status_toggle[c])
+      .status_phase  (status_phase[c]),
+      .status_frames (status_frames[c]),
+      .status_toggle (status_toggle[c]),
+      .status_seen   (status_seen[c])
     );
 
     ring_node #(
@@ -479,9 +486,10 @@ module scrubwren (
       .in_frame      (ring_frame[c]),
       .out_data      (ring_data[c+1]),
       .out_frame     (ring_frame[c+1]),
-      .phase         (phase[c][9:2]),
-      .frames        (frames[c]),
+      .phase         (status_phase[c]),
+      .frames        (status_frames[c]),
       .status_toggle (status_toggle[c]),
+      .toggle_seen   (status_seen[c]),
       .in_reset      (in_reset[c]),
       .isolated      (isolated[c]),
       .dropped       (dropped[c]),
@@ -551,7 +559,6 @@ module scrubwren (
   timing_acc u_timing_acc (
     .clk                      (clk),
     .rst_n                    (reset_n),
-    .ring_rst_n               (ring_reset_n),
     .scan_en                  (scan_en),
     .clear_done               (clear_done),
     .clearing                 (clearing),

@@ -1,7 +1,6 @@
 module timing_acc (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             ring_rst_n,
   input  logic             scan_en,
   input  logic             clear_done,
   input  logic             clearing,
@@ -129,13 +128,15 @@ module timing_acc (
     .gated_clk   (acc_clk)
   );
 
-  // REPORT_COUNT, loaded while the ring side holds it stable
+  // REPORT_COUNT, loaded while the ring side holds it stable; the enable's synchronizer is on rst_n
+  // like the copy, since a ring reset that cleared it directly would drop the enable to each bit at
+  // a different time, and in the clk edge where the copy takes a new count that loads a mix
   sync_cell #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_report_count_sync (
     .clk      (clk),
-    .rst_n    (ring_rst_n),
+    .rst_n    (rst_n),
     .async_in (ring_report_count_stable),
     .sync_out (report_count_stable)
   );
