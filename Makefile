@@ -180,7 +180,7 @@ endef
 .PHONY: synth-scrubwren floorplan-scrubwren place-scrubwren check-scrubwren eco-scrubwren
 .PHONY: cts-scrubwren grt-scrubwren route-scrubwren detail-route-scrubwren repair-scrubwren final-scrubwren
 .PHONY: stamp-channel stamp-scrubwren
-.PHONY: ci ci-flow ci-function test-lanes20 test-ring-release clean-channel clean-scrubwren
+.PHONY: ci ci-flow ci-function test-lanes20 test-ring-release test-reset-window clean-channel clean-scrubwren
 .PHONY: signoff handoff sources-channel own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna own-four-state own-scan own-power-off own-bist
 
 # channel partition
@@ -308,7 +308,7 @@ ci-function:
 	signoff run signoff/channel.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/channel -j $(NUM_CORES)
 	signoff run signoff/scrubwren.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/scrubwren -j $(NUM_CORES)
 
-ci: ci-function ci-eco1 test-lanes20 test-ring-release test-reset-window ci-flow place-scrubwren
+ci: ci-function test-lanes20 test-ring-release test-reset-window ci-flow place-scrubwren
 	$(MAKE) check-scrubwren
 	signoff run signoff/channel.toml --early $(CHANNEL_RESULTS)/3_place.odb --out $(BUILD)/ci/channel.early
 	signoff run signoff/scrubwren.toml --early $(SCRUBWREN_RESULTS)/3_place.odb --out $(BUILD)/ci/scrubwren.early
@@ -337,29 +337,34 @@ sources-channel: floorplan-scrubwren
 	cmp $(BUILD)/channel.sources.toml $(CHANNEL_SOURCES) || \
 	  { echo "$(CHANNEL_SOURCES) differs from the top's grid: copy $(BUILD)/channel.sources.toml over it"; exit 1; }
 
-# the whole sign-off: the partition, release 1.0's top and its ECO to GDS, the command on the partition
-# and the ECO's top, then the project's own checks on the ECO's layout and RTL; every check runs even
-# when an earlier one fails, and the target fails if any did
+# the whole sign-off: both levels to GDS, the command on each, then the project's own checks on the
+# final layout and RTL; every check runs even when an earlier one fails, and the target fails if any did
 SIGNOFF_OUT = $(BUILD)/signoff
-OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna test-ring-release own-four-state own-scan own-power-off own-bist
-ECO1_CHECKS = TOP_RUN=scrubwren-eco1 TOP_SIGNOFF=$(SIGNOFF_OUT)/scrubwren-eco1 TOP_RTL=$(BUILD)/eco1/rtl \
-	RING_RELEASE_CHECK=$(BUILD)/eco1/tests/rtl/ring_release_check.sv
+OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna test-ring-release own-four-state own-scan own-power-off own-bist test-reset-window
 
 signoff:
 	$(MAKE) views-channel
 	$(MAKE) final-scrubwren
-	$(MAKE) final-eco1
-	$(MAKE) eco1-rtl
 	$(MAKE) sources-channel
 	status=0; \
 	signoff run signoff/channel.toml --out $(SIGNOFF_OUT)/channel -j $(NUM_CORES) || status=1; \
-	signoff run signoff/scrubwren-eco1.toml --out $(SIGNOFF_OUT)/scrubwren-eco1 -j $(NUM_CORES) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) test-reset-window $(ECO1_CHECKS) || status=1; \
+	signoff run signoff/scrubwren.toml --out $(SIGNOFF_OUT)/scrubwren -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
+# the ring reset and rst_n asserted with the skew of release 1.0's layout (runs/reset_windows.rst) at
+# every offset from a clk edge, watched at the ring's copies of REPORT_COUNT, GAIN, PHASE, FRAMES and
+# the BIST results, and a BIST start queued during a run
+RESET_WINDOW = $(BUILD)/reset_window
+
+test-reset-window:
+	$(PYTHON) tb/run_bench.py --check tests/rtl/reset_window_check.sv --rtl rtl \
+	  --build $(RESET_WINDOW)/ring --jobs 2 "+test=reset_window +corner=slow" "+test=reset_window +corner=fast"
+	$(PYTHON) tb/run_bench.py --check tests/rtl/status_window_check.sv --rtl rtl \
+	  --build $(RESET_WINDOW)/status --jobs 2 "+test=status_window +corner=slow" "+test=status_window +corner=fast"
+
 # the top that the own checks and the hand-off take: its build under build/, its sign-off output and
-# its RTL, release 1.0's unless given; another build of the top (an ECO) keeps its reports and work
-# folders in build/signoff/own-NAME, so that release 1.0's stay where its run records name them
+# its RTL
 TOP_RUN ?= scrubwren
 TOP_SIGNOFF ?= $(SIGNOFF_OUT)/scrubwren
 TOP_RTL ?= rtl
@@ -410,4 +415,3 @@ own-power-off:
 
 own-bist:
 	$(PYTHON) scripts/bist_netlist.py --stage final --top-results $(TOP_RESULTS) --work $(OWN_WORK)/own_checks
-include eco/eco1.mk

@@ -13,7 +13,6 @@ module bist_sequencer (
   output logic        done,
   output logic        pass,
   output logic [14:0] tested,
-  output logic [3:0]  channel_enable,
   output logic [3:0]  hold,
   output logic        collar_clock_enable,
   output logic        clear_fails,
@@ -34,6 +33,7 @@ module bist_sequencer (
   } state_t;
 
   state_t     state;
+  logic [3:0] channel_enable;
   logic       bist_clk;
   logic       request_sync;
   logic [1:0] request_held;

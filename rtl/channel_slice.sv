@@ -159,8 +159,7 @@ module channel_slice #(
     end
   end
 
-  // map banks in use, from a frame's first sample until its last entry leaves the
-  // timing accumulator
+  // map banks in use, from a frame's first sample until the timing accumulator takes its last entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_count0 <= '0;
@@ -189,16 +188,23 @@ module channel_slice #(
       out_ready      <= 1'b0;
       entry_valid    <= 1'b0;
       symbol_pending <= 1'b0;
-      timing_pending <= 1'b0;
     end else if (clear) begin
       out_ready      <= 1'b0;
       entry_valid    <= 1'b0;
       symbol_pending <= 1'b0;
-      timing_pending <= 1'b0;
     end else begin
       out_ready      <= clear_done & ~entry_full_next;
       entry_valid    <= entry_load;
       symbol_pending <= entry_load | (symbol_pending & ~symbol_take);
+    end
+  end
+
+  // an entry taken from the partition still goes to the timing accumulator after a clear, since it
+  // may end the run before it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_pending <= 1'b0;
+    end else begin
       timing_pending <= entry_load | (timing_pending & ~timing_pop);
     end
   end

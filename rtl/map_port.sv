@@ -24,43 +24,62 @@ module map_port (
   output logic [15:0] map_write_data
 );
 
-  logic       write_valid;
-  logic       write_taken;
-  logic       write_granted;
-  logic [9:0] write_modem;
-  logic [8:0] write_address;
-  logic       map_write;
+  logic        port_accept;
+  logic [19:0] offered;
+  logic        word_valid;
+  logic [19:0] word;
+  logic        spare_valid;
+  logic [19:0] spare;
+  logic        spare_valid_next;
+  logic        word_granted;
+  logic [9:0]  word_modem;
+  logic [8:0]  word_address;
+  logic        map_write;
 
-  // port registers; ready rises only once the offered word has been registered
-  // and its bank is free, so a transfer lands one cycle before its write
+  // two-word buffer behind a registered ready, so words stream at one a cycle. Ready follows the bank
+  // of the word offered in the cycle before, which is the word still offered unless it was just
+  // taken, so only a word whose bank differs from the one just taken can be taken into a bank in
+  // use; it then waits in the buffer until the bank is free
+  assign port_accept = mac_map_valid & mac_map_ready;
+  assign offered = {mac_map_data[31], mac_map_data[25:16], mac_map_data[8:0]};
+  assign {word_granted, word_modem, word_address} = word;
+  assign map_write = word_valid & clear_done & ~pause & ~bank_busy[word_address[8]];
+  assign spare_valid_next = word_valid & ~map_write & (spare_valid | port_accept)
+                          | spare_valid & map_write & port_accept;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid   <= 1'b0;
-      write_taken   <= 1'b0;
-      write_granted <= 1'b0;
-      write_modem   <= '0;
-      write_address <= '0;
+      word_valid    <= 1'b0;
+      word          <= '0;
+      spare_valid   <= 1'b0;
+      spare         <= '0;
       mac_map_ready <= 1'b0;
-      frame_strobe  <= 1'b0;
-      frame_len     <= '0;
-      frame_bank    <= 1'b0;
     end else begin
-      write_valid   <= mac_map_valid;
-      write_taken   <= mac_map_ready;
-      write_granted <= mac_map_data[31];
-      write_modem   <= mac_map_data[25:16];
-      write_address <= mac_map_data[8:0];
-      mac_map_ready <= clear_done & ~pause & write_valid & ~write_taken & ~mac_map_ready
-                     & ~bank_busy[write_address[8]];
-      frame_strobe  <= mac_frame;
-      frame_len     <= mac_frame_len;
+      if (map_write || !word_valid) begin
+        word_valid <= spare_valid | port_accept;
+        word       <= spare_valid ? spare : offered;
+      end
+      if (port_accept && spare_valid_next) begin
+        spare <= offered;
+      end
+      spare_valid   <= spare_valid_next;
+      mac_map_ready <= clear_done & ~pause & ~spare_valid_next & mac_map_valid & ~bank_busy[mac_map_data[8]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_strobe <= 1'b0;
+      frame_len    <= '0;
+      frame_bank   <= 1'b0;
+    end else begin
+      frame_strobe <= mac_frame;
+      frame_len    <= mac_frame_len;
       if (frame_strobe) begin
         frame_bank <= ~frame_bank;
       end
     end
   end
-
-  assign map_write = write_valid & write_taken;
 
   // clear of the map and both timing tables after reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -82,7 +101,7 @@ module map_port (
   assign map_write_en = clearing | map_write;
   assign map_read_en = lookup_valid;
   assign map_mem_en = map_write_en | map_read_en;
-  assign map_addr = clearing ? clear_address : (map_write ? write_address : lookup_address);
-  assign map_write_data = clearing ? 16'h0000 : {write_granted, 5'b00000, write_modem};
+  assign map_addr = clearing ? clear_address : (map_write ? word_address : lookup_address);
+  assign map_write_data = clearing ? 16'h0000 : {word_granted, 5'b00000, word_modem};
 
 endmodule

@@ -109,7 +109,8 @@ module scrubwren (
   logic [3:0]        head_bank;
   logic [3:0]        head_pop;
   logic [3:0]        frame_done;
-  logic              frame_done_bank;
+  logic [3:0]        frame_done_bank;
+  logic [1:0]        lookup_bank_busy;
   logic [3:0][1:0]   channel_bank_busy;
   logic [1:0]        bank_busy;
 
@@ -160,7 +161,6 @@ module scrubwren (
   logic              bist_pass;
   logic [14:0]       bist_tested;
   logic [14:0]       bist_fail;
-  logic [3:0]        bist_channel_enable;
   logic [3:0]        bist_hold;
   logic              collar_clock_enable;
   logic              clear_fails;
@@ -443,7 +443,7 @@ module scrubwren (
       .timing_bank     (head_bank[c]),
       .timing_pop      (head_pop[c]),
       .frame_done      (frame_done[c]),
-      .frame_done_bank (frame_done_bank),
+      .frame_done_bank (frame_done_bank[c]),
       .bank_busy       (channel_bank_busy[c]),
       .sym_valid       (sym_valid[c]),
       .sym_ready       (sym_ready[c]),
@@ -503,7 +503,8 @@ module scrubwren (
       .rst_n            (reset_n),
       .scan_en          (scan_en),
       .clock_enable     (collar_clock_enable),
-      .enable           (bist_channel_enable[c]),
+      // the channels that a run holds, not its enables, which the start edge itself loads
+      .enable           (bist_hold[c]),
       .clear_fails      (clear_fails),
       .op_valid         (op_valid),
       .op_write         (op_write),
@@ -523,7 +524,8 @@ module scrubwren (
     );
   end
 
-  assign bank_busy = channel_bank_busy[0] | channel_bank_busy[1] | channel_bank_busy[2] | channel_bank_busy[3];
+  assign bank_busy = channel_bank_busy[0] | channel_bank_busy[1] | channel_bank_busy[2] | channel_bank_busy[3]
+                   | lookup_bank_busy;
 
   // scan: partition chains through the clamps; the flow stitches chains 16 to 20
   assign scan_out[15:0] = scan_out_clamped;
@@ -573,6 +575,7 @@ module scrubwren (
     .head_pop                 (head_pop),
     .frame_done               (frame_done),
     .frame_done_bank          (frame_done_bank),
+    .lookup_bank_busy         (lookup_bank_busy),
     .map_busy                 (map_busy),
     .lookup_valid             (lookup_valid),
     .lookup_address           (lookup_address),
@@ -672,7 +675,6 @@ module scrubwren (
     .done                (bist_done),
     .pass                (bist_pass),
     .tested              (bist_tested),
-    .channel_enable      (bist_channel_enable),
     .hold                (bist_hold),
     .collar_clock_enable (collar_clock_enable),
     .clear_fails         (clear_fails),

@@ -14,7 +14,8 @@ module timing_acc (
   input  logic [3:0]       head_bank,
   output logic [3:0]       head_pop,
   output logic [3:0]       frame_done,
-  output logic             frame_done_bank,
+  output logic [3:0]       frame_done_bank,
+  output logic [1:0]       lookup_bank_busy,
   input  logic             map_busy,
   output logic             lookup_valid,
   output logic [8:0]       lookup_address,
@@ -38,47 +39,48 @@ module timing_acc (
   logic             acc_enable;
   logic             report_count_stable;
   logic [7:0]       report_count;
+  logic [3:0]       clear_seen;
+  logic [3:0]       flushing;
+  logic [3:0]       channel_busy;
 
-  logic [3:0]       eligible;
-  logic [3:0]       round_mask;
-  logic [3:0]       round_pending;
-  logic [3:0]       candidates;
-  logic [3:0]       grant;
-  logic [1:0]       grant_index;
-  logic             issue;
+  logic [3:0]       lookup_busy;
+  logic [3:0]       need_lookup;
+  logic [1:0]       lookup_pointer;
+  logic [3:0]       lookup_grant;
+  logic [1:0]       lookup_channel;
+  logic             lookup_issue;
+  logic             look1_valid;
+  logic [1:0]       look1_channel;
+  logic             look2_valid;
+  logic [1:0]       look2_channel;
 
-  logic             s1_valid;
-  logic [1:0]       s1_channel;
-  logic [7:0]       s1_metric;
-  logic             s1_last;
-  logic             s1_bank;
-  logic             s2_valid;
-  logic [1:0]       s2_channel;
-  logic [7:0]       s2_metric;
-  logic             s2_last;
-  logic             s2_bank;
+  logic [3:0]       cached_valid;
+  logic [3:0][5:0]  cached_minislot;
+  logic [3:0]       cached_granted;
+  logic [3:0][9:0]  cached_modem;
 
   logic [3:0]       run_open;
   logic [3:0][9:0]  run_modem;
   logic [3:0][17:0] run_sum;
   logic [3:0][10:0] run_count;
-  logic             run_valid;
-  logic             current_open;
-  logic [9:0]       current_modem;
-  logic [17:0]      current_sum;
-  logic [10:0]      current_count;
-  logic             extend;
-  logic             close_previous;
-  logic             close_current;
-  logic [17:0]      extended_sum;
-  logic [10:0]      extended_count;
+  logic [3:0]       extend;
+  logic [3:0]       close_previous;
+  logic [3:0]       close_current;
+  logic [3:0][17:0] extended_sum;
+  logic [3:0][10:0] extended_count;
+  logic [3:0]       take;
+
+  logic [3:0]       closed_valid;
+  logic [3:0][38:0] closed_update;
+  logic [1:0]       push_pointer;
+  logic [3:0]       push_grant;
+  logic [1:0]       push_channel;
 
   logic [3:0][38:0] update;
   logic [1:0]       update_write_index;
   logic [1:0]       update_read_index;
   logic [2:0]       update_count;
   logic             update_push;
-  logic [38:0]      update_push_data;
   logic [38:0]      update_head;
   logic             update_table;
   logic             table_issue;
@@ -117,15 +119,48 @@ module timing_acc (
   logic             spare_valid;
   logic [31:0]      spare_data;
 
-  assign acc_enable = (|head_valid) | s1_valid | s2_valid | (update_count != 3'd0)
-                    | a_valid | b_valid | (|write_pending) | rng_valid | spare_valid
-                    | (|(channel_clear & run_open)) | (pause & (|word_valid));
+  // lowest requester at or after the pointer
+  function automatic logic [3:0] rotate_grant(input logic [3:0] request, input logic [1:0] pointer);
+    logic [7:0] doubled;
+    logic [3:0] rotated;
+    logic [3:0] first;
+    logic [7:0] placed;
+    doubled = {request, request} >> pointer;
+    rotated = doubled[3:0];
+    first = rotated & (~rotated + 4'd1);
+    placed = {first, first} << pointer;
+    return placed[7:4];
+  endfunction
+
+  function automatic logic [1:0] grant_index(input logic [3:0] grant);
+    return {grant[3] | grant[2], grant[3] | grant[1]};
+  endfunction
+
+  assign channel_busy = head_valid | lookup_busy;
+
+  assign acc_enable = (|head_valid) | (|lookup_busy) | look1_valid | look2_valid | (|closed_valid)
+                    | (update_count != 3'd0) | a_valid | b_valid | (|write_pending) | rng_valid | spare_valid
+                    | (|(flushing ^ clear_seen)) | (|((clear_seen | flushing) & (run_open | cached_valid)))
+                    | (pause & (|word_valid));
 
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (acc_enable),
     .test_enable (scan_en),
     .gated_clk   (acc_clk)
+  );
+
+  // the channel clear comes from ring bits whose synchronizer the ring reset clears between clk
+  // edges, so it passes two registers before any register here reads it; a clear that reached the
+  // update queue directly could count a push that its index and slot miss
+  sync_cell #(
+    .WIDTH       (4),
+    .RESET_VALUE (4'b1111)
+  ) u_clear_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (channel_clear),
+    .sync_out (clear_seen)
   );
 
   // REPORT_COUNT, loaded while the ring side holds it stable; the enable's synchronizer is on rst_n
@@ -149,95 +184,134 @@ module timing_acc (
     end
   end
 
-  // round-robin in rounds: the channels waiting when a round opens are taken in
-  // channel order, so entries that arrive together go lowest channel first
-  assign eligible = head_valid & ~channel_clear;
-  assign round_pending = round_mask & eligible;
-  assign candidates = (round_pending != 4'd0) ? round_pending : eligible;
-  assign grant = candidates & (~candidates + 4'd1);
-  assign grant_index = {grant[3] | grant[2], grant[3] | grant[1]};
+  // map lookups, one per minislot of each channel's entries, the channels in turn
+  for (genvar channel = 0; channel < 4; channel++) begin : g_need
+    assign need_lookup[channel] = head_valid[channel] & ~lookup_busy[channel]
+                                & ~(cached_valid[channel] & (cached_minislot[channel] == head_minislot[channel]));
+  end
 
-  // the update queue must hold what the two entries in flight and this one may add
-  assign issue = clear_done & ~pause & ~map_busy & (update_count < 3'd2) & (eligible != 4'd0);
-  assign head_pop = issue ? grant : 4'd0;
-  assign lookup_valid = issue;
-  assign lookup_address = {head_bank[grant_index], grant_index, head_minislot[grant_index]};
+  assign lookup_grant = rotate_grant(need_lookup, lookup_pointer);
+  assign lookup_channel = grant_index(lookup_grant);
+  assign lookup_issue = clear_done & ~pause & ~map_busy & (need_lookup != 4'd0);
+  assign lookup_valid = lookup_issue;
+  assign lookup_address = {head_bank[lookup_channel], lookup_channel, head_minislot[lookup_channel]};
 
-  always_ff @(posedge acc_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      round_mask <= '0;
-      s1_valid   <= 1'b0;
-      s1_channel <= '0;
-      s1_metric  <= '0;
-      s1_last    <= 1'b0;
-      s1_bank    <= 1'b0;
-      s2_valid   <= 1'b0;
-      s2_channel <= '0;
-      s2_metric  <= '0;
-      s2_last    <= 1'b0;
-      s2_bank    <= 1'b0;
-    end else begin
-      if (issue) begin
-        round_mask <= candidates & ~grant;
+  // a frame's bank stays in use while an entry of it waits here, also after a clear
+  always_comb begin
+    lookup_bank_busy = 2'b00;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (channel_busy[channel]) begin
+        lookup_bank_busy[head_bank[channel]] = 1'b1;
       end
-      s1_valid   <= issue;
-      s1_channel <= grant_index;
-      s1_metric  <= head_metric[grant_index];
-      s1_last    <= head_last[grant_index];
-      s1_bank    <= head_bank[grant_index];
-      s2_valid   <= s1_valid & ~channel_clear[s1_channel];
-      s2_channel <= s1_channel;
-      s2_metric  <= s1_metric;
-      s2_last    <= s1_last;
-      s2_bank    <= s1_bank;
     end
   end
 
-  // runs: one open run per channel, closed by another modem, an ungranted
-  // minislot or the frame's last entry; the last entry is the second of
-  // minislot 63 and so always extends a run or follows an ungranted entry
-  assign run_valid = s2_valid & ~channel_clear[s2_channel];
-  assign current_open = run_open[s2_channel];
-  assign current_modem = run_modem[s2_channel];
-  assign current_sum = run_sum[s2_channel];
-  assign current_count = run_count[s2_channel];
-  assign extend = current_open & map_granted & (current_modem == map_modem);
-  assign close_previous = run_valid & current_open & ~extend;
-  assign close_current = run_valid & map_granted & s2_last;
-  assign extended_sum = extend ? current_sum + {{10{s2_metric[7]}}, s2_metric} : {{10{s2_metric[7]}}, s2_metric};
-  assign extended_count = extend ? current_count + 11'd1 : 11'd1;
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_pointer <= '0;
+      lookup_busy    <= '0;
+      look1_valid    <= 1'b0;
+      look1_channel  <= '0;
+      look2_valid    <= 1'b0;
+      look2_channel  <= '0;
+    end else begin
+      if (lookup_issue) begin
+        lookup_pointer              <= lookup_channel + 2'd1;
+        lookup_busy[lookup_channel] <= 1'b1;
+      end
+      look1_valid   <= lookup_issue;
+      look1_channel <= lookup_channel;
+      look2_valid   <= look1_valid;
+      look2_channel <= look1_channel;
+      if (look2_valid) begin
+        lookup_busy[look2_channel] <= 1'b0;
+      end
+    end
+  end
 
-  assign frame_done = run_valid & s2_last ? 4'b0001 << s2_channel : 4'd0;
-  assign frame_done_bank = s2_bank;
+  // runs: one open run per channel, closed by another modem, an ungranted minislot or the frame's
+  // last entry; the last entry is the second of minislot 63 and so always extends a run or follows
+  // an ungranted entry
+  for (genvar channel = 0; channel < 4; channel++) begin : g_run
+    assign extend[channel] = run_open[channel] & cached_granted[channel]
+                           & (run_modem[channel] == cached_modem[channel]);
+    assign close_previous[channel] = run_open[channel] & ~extend[channel];
+    assign close_current[channel] = cached_granted[channel] & head_last[channel];
+    assign extended_sum[channel] = (extend[channel] ? run_sum[channel] : 18'd0)
+                                 + {{10{head_metric[channel][7]}}, head_metric[channel]};
+    assign extended_count[channel] = (extend[channel] ? run_count[channel] : 11'd0) + 11'd1;
+    assign take[channel] = head_valid[channel] & cached_valid[channel]
+                         & (cached_minislot[channel] == head_minislot[channel])
+                         & (~(close_previous[channel] | close_current[channel])
+                            | ~closed_valid[channel] | push_grant[channel]);
+  end
+
+  assign head_pop = take;
+
+  // entries taken from the partition before a clear are still applied, so a run that they end is
+  // not lost; the run left open once they are done is dropped, and their frame frees no bank
+  assign frame_done = take & head_last & ~clear_seen & ~flushing;
+  assign frame_done_bank = head_bank;
 
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_open  <= '0;
-      run_modem <= '0;
-      run_sum   <= '0;
-      run_count <= '0;
+      flushing        <= '0;
+      cached_valid    <= '0;
+      cached_minislot <= '0;
+      cached_granted  <= '0;
+      cached_modem    <= '0;
+      run_open        <= '0;
+      run_modem       <= '0;
+      run_sum         <= '0;
+      run_count       <= '0;
+      closed_valid    <= '0;
+      closed_update   <= '0;
     end else begin
-      assert (!(close_previous && close_current));
-      if (run_valid) begin
-        run_open[s2_channel] <= map_granted & ~s2_last;
-        if (map_granted) begin
-          run_modem[s2_channel] <= map_modem;
-          run_sum[s2_channel]   <= extended_sum;
-          run_count[s2_channel] <= extended_count;
-        end
-      end
+      flushing <= clear_seen | (flushing & channel_busy);
       for (int channel = 0; channel < 4; channel++) begin
-        if (channel_clear[channel]) begin
-          run_open[channel] <= 1'b0;
+        assert (!(take[channel] && close_previous[channel] && close_current[channel]));
+        if (lookup_issue && lookup_channel == channel) begin
+          cached_valid[channel]    <= 1'b0;
+          cached_minislot[channel] <= head_minislot[channel];
+        end
+        if (look2_valid && look2_channel == channel) begin
+          cached_valid[channel]   <= 1'b1;
+          cached_granted[channel] <= map_granted;
+          cached_modem[channel]   <= map_modem;
+        end
+        if (push_grant[channel]) begin
+          closed_valid[channel] <= 1'b0;
+        end
+        if (take[channel]) begin
+          if (close_previous[channel]) begin
+            closed_valid[channel]  <= 1'b1;
+            closed_update[channel] <= {run_modem[channel], run_sum[channel], run_count[channel]};
+          end else if (close_current[channel]) begin
+            closed_valid[channel]  <= 1'b1;
+            closed_update[channel] <= {cached_modem[channel], extended_sum[channel], extended_count[channel]};
+          end
+          run_open[channel] <= cached_granted[channel] & ~head_last[channel];
+          if (cached_granted[channel]) begin
+            run_modem[channel] <= cached_modem[channel];
+            run_sum[channel]   <= extended_sum[channel];
+            run_count[channel] <= extended_count[channel];
+          end
+          if (head_last[channel]) begin
+            cached_valid[channel] <= 1'b0;
+          end
+        end
+        if ((clear_seen[channel] || flushing[channel]) && !channel_busy[channel]) begin
+          run_open[channel]     <= 1'b0;
+          cached_valid[channel] <= 1'b0;
         end
       end
     end
   end
 
-  // update queue
-  assign update_push = close_previous | close_current;
-  assign update_push_data = close_previous ? {current_modem, current_sum, current_count}
-                                           : {map_modem, extended_sum, extended_count};
+  // update queue, fed by the channels' closed runs in turn
+  assign push_grant = (update_count < 3'd4) ? rotate_grant(closed_valid, push_pointer) : 4'd0;
+  assign push_channel = grant_index(push_grant);
+  assign update_push = push_grant != 4'd0;
 
   assign update_head = update[update_read_index];
   assign update_table = update_head[29];
@@ -255,10 +329,12 @@ module timing_acc (
       update_write_index <= '0;
       update_read_index  <= '0;
       update_count       <= '0;
+      push_pointer       <= '0;
     end else begin
       if (update_push) begin
-        update[update_write_index] <= update_push_data;
+        update[update_write_index] <= closed_update[push_channel];
         update_write_index         <= update_write_index + 2'd1;
+        push_pointer               <= push_channel + 2'd1;
       end
       if (table_issue) begin
         update_read_index <= update_read_index + 2'd1;

@@ -1232,6 +1232,7 @@ module scrubwren_tb;
       begin
         for (int c = 0; c < CHANNELS; c++)
           fall_armed[c] = 1'b1;
+        wait (!ring_rst_n);
         repeat (4) @(posedge clk);
         for (int c = 0; c < CHANNELS; c++)
           expect_held[c] = 1'b1;
@@ -1561,6 +1562,7 @@ module scrubwren_tb;
       sym_ready_mode[c] = READY_SPARSE;
     map_send(2 * BANK_WORDS, 3 * BANK_WORDS);
     map_wait(3000);
+    repeat (2) @(posedge clk);
     map_send(3 * BANK_WORDS, 3 * BANK_WORDS + 1);
     wait_entry_count(4'b1111, 10 * ENTRIES_PER_INTERVAL, 20000);
     sym_ready_mode[0] = READY_HIGH;
@@ -2140,7 +2142,8 @@ module scrubwren_tb;
     wait_entries(4'b1111, 12000);
     wait_reports(report_stop, 3000);
 
-    // channel 3 held while the stalled accumulator holds its entries, in the middle of one modem's run
+    // channel 3 held while its symbol port is stalled in the middle of one modem's run, which the
+    // accumulator goes on extending without a stall of its own
     report_stop = mark(reports++);
     for (int c = 0; c < CHANNELS; c++) begin
       array_stop[c] += PRE_SAMPLES;
@@ -2151,12 +2154,17 @@ module scrubwren_tb;
     while (entry_next[CUT_CHANNEL] < base[CUT_CHANNEL] + 2 * CUT_FROM + 8)
       @(posedge clk);
     rng_ready_mode = READY_LOW;
+    sym_ready_mode[CUT_CHANNEL] = READY_LOW;
     wait_stall("before the hold");
     if (entry_next[CUT_CHANNEL] > base[CUT_CHANNEL] + ENTRIES_PER_INTERVAL - 8)
-      fail("channel 3 sent its frame before the accumulator stalled");
+      fail("channel 3 sent its frame before its stall");
+
+    // the hold withdraws the entry on offer at the stalled port
+    steady_checks_on = 1'b0;
     ring_write(node_of(CUT_CHANNEL), REG_CTRL, CTRL_RUN_LOOP | CTRL_HOLD);
     ring_settle();
     expect_held[CUT_CHANNEL] = 1'b1;
+    steady_checks_on = 1'b1;
     entry_stop[CUT_CHANNEL] = entry_next[CUT_CHANNEL];
     $display("channel 3 held after %0d entries of its frame", entry_next[CUT_CHANNEL] - base[CUT_CHANNEL]);
     rng_ready_mode = READY_HIGH;
@@ -2170,6 +2178,7 @@ module scrubwren_tb;
     entry_next[CUT_CHANNEL] = base[CUT_CHANNEL] + ENTRIES_PER_INTERVAL;
     entry_stop[CUT_CHANNEL] = entry_next[CUT_CHANNEL];
     expect_held[CUT_CHANNEL] = 1'b0;
+    sym_ready_mode[CUT_CHANNEL] = READY_HIGH;
     ring_write(node_of(CUT_CHANNEL), REG_CTRL, CTRL_RUN_LOOP);
     ring_settle();
     checked_frame(mark(reports++), PRE_SAMPLES);
