@@ -72,7 +72,7 @@ bits      field    meaning
 5:0       minislot minislot 0 to 63
 ========= ======== ====================================================
 
-The frame strobe starts a frame on every channel. Frames are numbered from 0 after ``rst_n``, and frame n uses map bank n mod 2. Every strobe outside ``rst_n`` counts as a frame, whether or not a channel drops its mark, and a strobe in the first cycle after ``rst_n`` ends has no effect. At the strobe each channel that is not in reset records a mark with the frame's bank and length, and the first sample that the channel accepts in a later cycle is sample 0 of that frame. A frame has ``mac_frame_len`` + 1 intervals of 128 chips, so 256 samples per interval.
+The frame strobe starts a frame on every channel. Frames are numbered from 0 after ``rst_n``, and frame n uses map bank n mod 2. Every strobe outside ``rst_n`` counts as a frame, whether or not a channel drops its mark, and a strobe at either of the first two ``clk`` edges after ``rst_n`` is released has no effect. At the strobe each channel that is not in reset records a mark with the frame's bank and length, and the first sample that the channel accepts in a later cycle is sample 0 of that frame. A frame has ``mac_frame_len`` + 1 intervals of 128 chips, so 256 samples per interval.
 
 Ranging reports (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,7 +129,7 @@ A channel's chip buffer holds two intervals, and its two frame buffers hold one 
 
 An entry leaves a partition only when both the symbol port path and the timing accumulator can take it, so ``sym_ready`` at 0 stops that channel's metrics too, and a stalled timing accumulator stops the channel's symbols. The frame loop takes every entry without a wait.
 
-Throughput: with ``sym_ready`` at 1 and ``rng_ready`` at 1, a channel sustains samples at one per 11.5 cycles indefinitely, and the first entry of a frame leaves at most 2,944 cycles after the frame's last sample was accepted.
+Throughput: with ``sym_ready`` at 1 and ``rng_ready`` at 1, a channel sustains samples at one per 11.5 cycles indefinitely. While samples arrive at no more than one per 11.5 cycles, the first entry of a frame leaves at most 2,944 cycles after the frame's last sample was accepted.
 
 Register ring
 -------------
@@ -147,7 +147,7 @@ bits      field    meaning
 3:0       register register within the node
 ========= ======== ======================================================
 
-The ring passes every byte through five nodes in order (global, channel 0 to channel 3) and leaves ``ring_out_`` exactly 7 ``ring_clk`` cycles after it entered. A write stores the data byte in the addressed register and the packet leaves unchanged. A read leaves with the data byte replaced by the register's value. A header followed by another header is dropped with no effect. Packets may follow each other with no gap. A write to a read-only or missing register has no effect, and a read of a missing register returns 0.
+The ring passes every byte through five nodes in order (global, channel 0 to channel 3) and leaves ``ring_out_`` exactly 7 ``ring_clk`` cycles after it entered. A write stores the data byte in the addressed register and the packet leaves unchanged. A read leaves with the data byte replaced by the register's value. A packet addressed to nodes 5 to 7 leaves unchanged. A header followed by another header is dropped with no effect. Packets may follow each other with no gap. A write to a read-only or missing register has no effect, and a read of a missing register returns 0. Bits that no field names read as 0, and writes to them have no effect.
 
 Global node (node 0)
 ~~~~~~~~~~~~~~~~~~~~
@@ -181,7 +181,7 @@ reg  name          access reset   fields
 4    FRAMES        r      0x00    frames whose phase update was sent, modulo 256
 ==== ============= ====== ======= ==============================================================
 
-STATUS bits 1 and 2 and the BIST results, read from the ``clk`` domain, are at most 4 ``ring_clk`` cycles old, and PHASE and FRAMES at most 10, since a change of either waits for the ring's copy of the one before.
+STATUS bit 0 is set at most 4 ``ring_clk`` cycles after the sample that carries the dropped mark enters the interpolator. STATUS bits 1 and 2 and the BIST results, read from the ``clk`` domain, are at most 4 ``ring_clk`` cycles old, and PHASE and FRAMES at most 10, since a change of either waits for the ring's copy of the one before.
 
 This manual describes the design with ECO 1's third patch, whose layout is not yet signed off (README). Release 1.1 differs in three points. PHASE and FRAMES are at most 4 ``ring_clk`` cycles old, but an ``rst_n`` within about three ``ring_clk`` cycles of a frame loop update can leave a mix of old and reset bits in them. A BIST start written while a run is busy begins one ``clk`` cycle after the run ends, and the first run's results may be lost. A ring reset at the ``clk`` edge where a BIST starts can leave one collar's fail flags uncleared. A write to CTRL or GAIN reaches the ``clk`` domain within 3 ``ring_clk`` and 3 ``clk`` cycles of the ``ring_clk`` edge that stores it.
 
@@ -207,7 +207,7 @@ Resets
      - CTRL.hold at 1 for 4 ``clk`` cycles
      - The partition and the channel's registers in the top are reset. Other channels and the top go on.
 
-After ``rst_n`` ends, the top clears both timing tables and the map (every minislot not granted) in 512 cycles. ``mac_map_ready`` is 0 until the clear is done, and no entry is taken from any channel before then. TOP_STATUS bit 0 then reads 1.
+After ``rst_n`` ends, the top clears both timing tables and the map (every minislot not granted) in 512 cycles. ``mac_map_ready`` is 0 until the clear is done, and no entry is taken from any channel before then. TOP_STATUS bit 0 then reads 1. It falls only with ``rst_n`` or ``ring_rst_n``, and a BIST leaves it at 1.
 
 After ``rst_n`` alone, each channel leaves reset as its CTRL register says: one whose CTRL has hold and isolate at 0 accepts samples again within 8 cycles of the release, as a new stream. The ``clk`` side's copies of GAIN and REPORT_COUNT reset to 0 and 0x10 with ``rst_n`` and reload from the ring's registers within 3 ``clk`` cycles of the release. The map and tables hold undefined values after a BIST, and ``rst_n`` clears them.
 
@@ -257,7 +257,11 @@ sample
 BIST
 ----
 
-A write of 1 to BIST_CTRL bit 0 runs a March C- test of every macro. A channel whose CTRL.powered is 1 at the start is tested with its clock on, isolation off and its functional logic held in reset. A channel with CTRL.powered at 0 at the start is skipped, and its macros read as not tested. A write of CTRL.powered while the run is busy takes effect at the next run. The top's macros are always tested. The run takes about 16,000 ``clk`` cycles, after which BIST_STATUS reads done and the fail and tested flags are valid until the next start. Before a start they read 0. ``rst_n`` does not clear them, so the results of a run that ended just before an ``rst_n`` are read whole. A start written while a run is busy begins the next run 32 ``clk`` cycles after the first one ends, once the ring has copied the first run's results. BIST_FAIL and BIST_TESTED then hold those results until the second run ends, while BIST_STATUS reads done for only about those 32 cycles. CTRL.powered counts if it was stored at least one ``ring_clk`` cycle before the start, so a CTRL write and a BIST_CTRL write that reach their nodes in the same ``ring_clk`` cycle start the run with the channel's earlier CTRL.powered. A start whose request reaches the ``clk`` side as a ring reset arrives may still begin, with CTRL.powered from before the reset; the ring reset never starts one by itself.
+A write of 1 to BIST_CTRL bit 0 runs a March C- test of every macro. A channel whose CTRL.powered is 1 at the start is tested with its clock on, isolation off and its functional logic held in reset. A channel with CTRL.powered at 0 at the start is skipped, and its macros read as not tested. A write of CTRL.powered while the run is busy takes effect at the next run. The top's macros are always tested. The run ends 15,416 ``clk`` cycles after it begins (16 settling cycles, three slots of 5,120 March cycles and 8 gap cycles, 16 drain cycles), and BIST_STATUS bit 0 (done) then reads 1. Bit 1 (busy) can read 0 for one ``ring_clk`` cycle before done reads 1, so the results are valid once done reads 1. BIST_STATUS bit 2, BIST_FAIL and BIST_TESTED hold the results of the last run that ended until the next run ends.
+
+A CTRL write counts at a start if its data byte reaches its node no later than the BIST_CTRL write's data byte reaches the global node. One a ``ring_clk`` cycle later may count or not, and a later one counts at the next run. A start waits until the clear after ``rst_n`` is done, and a start written during ``rst_n`` begins then. A start written while a run is busy begins the next run 32 ``clk`` cycles after the first one ends, once the ring has copied the first run's results, and BIST_STATUS then reads done for only about those 32 cycles. A start that waits takes CTRL.powered as it stands about 5 ``clk`` cycles before the run begins.
+
+``rst_n`` clears done and busy and ends a running BIST, whose results are lost, and those of a run that ended less than 4 ``ring_clk`` cycles before it may be lost too. Results that done already shows are kept, so BIST_STATUS reads 0x04 after ``rst_n`` if the last run passed. A ring reset clears the ring's copies, which are taken again after it while done is 1. A start whose request reaches the ``clk`` side as a ring reset arrives may still begin, with CTRL.powered from before the reset; the ring reset never starts one by itself.
 
 Partition ports (``channel``)
 -----------------------------

@@ -132,7 +132,7 @@ The frame loop of a channel accumulates over every entry of a frame the weight w
    delta = (q * GAIN) >>> 12
    phase = clamp(phase - delta, 0, 1023)
 
-On the frame's last entry, with CTRL.loop_on at 1, the loop sends the new phase to the partition. Its own copy of the phase resets to 512 with the channel.
+On the frame's last entry, with CTRL.loop_on at 1, the loop sends the new phase to the partition. With CTRL.loop_on at 0 the loop keeps its phase, and FRAMES does not count. Its own copy of the phase resets to 512 with the channel.
 
 The loop's latency is held to 12 cycles from the partition's output register holding the frame's last entry to the interpolator's phase register holding the new phase. It takes 11:
 
