@@ -180,7 +180,7 @@ endef
 .PHONY: synth-scrubwren floorplan-scrubwren place-scrubwren check-scrubwren eco-scrubwren
 .PHONY: cts-scrubwren grt-scrubwren route-scrubwren detail-route-scrubwren repair-scrubwren final-scrubwren
 .PHONY: stamp-channel stamp-scrubwren
-.PHONY: ci ci-flow ci-function test-lanes20 test-ring-release clean-channel clean-scrubwren
+.PHONY: ci ci-flow ci-function test-lanes20 test-ring-release test-clear-window clean-channel clean-scrubwren
 .PHONY: signoff handoff sources-channel own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna own-four-state own-scan own-power-off own-bist
 
 # channel partition
@@ -317,6 +317,14 @@ ci: ci-function ci-eco1 test-lanes20 test-ring-release test-reset-window ci-flow
 # since the sign-off bench may not reach inside the design
 test-ring-release:
 	$(PYTHON) tb/run_bench.py --check $(RING_RELEASE_CHECK) --rtl $(TOP_RTL) --build $(OWN_WORK)/ring_release
+
+# the ring reset with the layout's skew at the channel clear's loads in the timing accumulator and the map
+# macro; it stays out of ci while the accumulator takes the clear straight from hold_next, which fails it
+CLEAR_WINDOW = $(BUILD)/clear_window
+
+test-clear-window:
+	$(PYTHON) tb/run_bench.py --check tests/rtl/clear_window_check.sv --rtl rtl --build $(CLEAR_WINDOW) --jobs 2 \
+	  "+test=clear_window +corner=slow" "+test=clear_window +corner=fast"
 
 # the workload at the smallest lane count, which the bench cannot set itself
 test-lanes20:
