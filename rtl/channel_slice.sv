@@ -39,6 +39,8 @@ module channel_slice #(
   output logic [5:0]  timing_minislot,
   output logic        timing_last,
   output logic        timing_bank,
+  output logic        timing_drop,
+  output logic        timing_cleared,
   input  logic        timing_pop,
   input  logic        frame_done,
   input  logic        frame_done_bank,
@@ -75,6 +77,8 @@ module channel_slice #(
   logic        entry_full_next;
   logic        symbol_pending;
   logic        timing_pending;
+  logic        drop_pending;
+  logic        drop_done;
   logic        symbol_take;
   logic [43:0] entry_data;
   logic        symbol_port_valid;
@@ -193,19 +197,24 @@ module channel_slice #(
       entry_valid    <= 1'b0;
       symbol_pending <= 1'b0;
     end else begin
-      out_ready      <= clear_done & ~entry_full_next;
+      out_ready      <= clear_done & ~entry_full_next & ~drop_pending;
       entry_valid    <= entry_load;
       symbol_pending <= entry_load | (symbol_pending & ~symbol_take);
     end
   end
 
   // an entry taken from the partition still goes to the timing accumulator after a clear, since it
-  // may end the run before it
+  // may end the run before it; a drop mark follows it once in each clear, and no entry is taken until
+  // the mark has gone
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timing_pending <= 1'b0;
+      drop_pending   <= 1'b0;
+      drop_done      <= 1'b0;
     end else begin
       timing_pending <= entry_load | (timing_pending & ~timing_pop);
+      drop_pending   <= (clear & ~drop_done) | (drop_pending & ~(timing_drop & timing_pop));
+      drop_done      <= clear & (drop_done | (timing_drop & timing_pop));
     end
   end
 
@@ -223,7 +232,9 @@ module channel_slice #(
   assign entry_metric = entry_data[15:8];
   assign entry_last = entry_data[1];
 
-  assign timing_valid = timing_pending;
+  assign timing_valid = timing_pending | drop_pending;
+  assign timing_drop = drop_pending & ~timing_pending;
+  assign timing_cleared = drop_pending;
   assign {timing_metric, timing_minislot, timing_last, timing_bank} = entry_data[15:0];
 
   // symbol path to the east edge

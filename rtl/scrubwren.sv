@@ -107,6 +107,8 @@ module scrubwren (
   logic [3:0][5:0]   head_minislot;
   logic [3:0]        head_last;
   logic [3:0]        head_bank;
+  logic [3:0]        head_drop;
+  logic [3:0]        head_cleared;
   logic [3:0]        head_pop;
   logic [3:0]        frame_done;
   logic [3:0]        frame_done_bank;
@@ -441,6 +443,8 @@ module scrubwren (
       .timing_minislot (head_minislot[c]),
       .timing_last     (head_last[c]),
       .timing_bank     (head_bank[c]),
+      .timing_drop     (head_drop[c]),
+      .timing_cleared  (head_cleared[c]),
       .timing_pop      (head_pop[c]),
       .frame_done      (frame_done[c]),
       .frame_done_bank (frame_done_bank[c]),
@@ -566,12 +570,13 @@ module scrubwren (
     .clearing                 (clearing),
     .clear_address            (clear_address),
     .pause                    (bist_busy),
-    .channel_clear            (channel_clear),
     .head_valid               (head_valid),
     .head_metric              (head_metric),
     .head_minislot            (head_minislot),
     .head_last                (head_last),
     .head_bank                (head_bank),
+    .head_drop                (head_drop),
+    .head_cleared             (head_cleared),
     .head_pop                 (head_pop),
     .frame_done               (frame_done),
     .frame_done_bank          (frame_done_bank),

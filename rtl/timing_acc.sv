@@ -6,12 +6,13 @@ module timing_acc (
   input  logic             clearing,
   input  logic [8:0]       clear_address,
   input  logic             pause,
-  input  logic [3:0]       channel_clear,
   input  logic [3:0]       head_valid,
   input  logic [3:0][7:0]  head_metric,
   input  logic [3:0][5:0]  head_minislot,
   input  logic [3:0]       head_last,
   input  logic [3:0]       head_bank,
+  input  logic [3:0]       head_drop,
+  input  logic [3:0]       head_cleared,
   output logic [3:0]       head_pop,
   output logic [3:0]       frame_done,
   output logic [3:0]       frame_done_bank,
@@ -39,9 +40,8 @@ module timing_acc (
   logic             acc_enable;
   logic             report_count_stable;
   logic [7:0]       report_count;
-  logic [3:0]       clear_seen;
-  logic [3:0]       flushing;
   logic [3:0]       channel_busy;
+  logic [3:0]       drop;
 
   logic [3:0]       lookup_busy;
   logic [3:0]       need_lookup;
@@ -136,11 +136,10 @@ module timing_acc (
     return {grant[3] | grant[2], grant[3] | grant[1]};
   endfunction
 
-  assign channel_busy = head_valid | lookup_busy;
+  assign channel_busy = (head_valid & ~head_drop) | lookup_busy;
 
   assign acc_enable = (|head_valid) | (|lookup_busy) | look1_valid | look2_valid | (|closed_valid)
                     | (update_count != 3'd0) | a_valid | b_valid | (|write_pending) | rng_valid | spare_valid
-                    | (|(flushing ^ clear_seen)) | (|((clear_seen | flushing) & (run_open | cached_valid)))
                     | (pause & (|word_valid));
 
   clock_gate u_clock_gate (
@@ -148,19 +147,6 @@ module timing_acc (
     .enable      (acc_enable),
     .test_enable (scan_en),
     .gated_clk   (acc_clk)
-  );
-
-  // the channel clear comes from ring bits whose synchronizer the ring reset clears between clk
-  // edges, so it passes two registers before any register here reads it; a clear that reached the
-  // update queue directly could count a push that its index and slot miss
-  sync_cell #(
-    .WIDTH       (4),
-    .RESET_VALUE (4'b1111)
-  ) u_clear_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .async_in (channel_clear),
-    .sync_out (clear_seen)
   );
 
   // REPORT_COUNT, loaded while the ring side holds it stable; the enable's synchronizer is on rst_n
@@ -186,7 +172,7 @@ module timing_acc (
 
   // map lookups, one per minislot of each channel's entries, the channels in turn
   for (genvar channel = 0; channel < 4; channel++) begin : g_need
-    assign need_lookup[channel] = head_valid[channel] & ~lookup_busy[channel]
+    assign need_lookup[channel] = head_valid[channel] & ~head_drop[channel] & ~lookup_busy[channel]
                                 & ~(cached_valid[channel] & (cached_minislot[channel] == head_minislot[channel]));
   end
 
@@ -240,22 +226,22 @@ module timing_acc (
     assign extended_sum[channel] = (extend[channel] ? run_sum[channel] : 18'd0)
                                  + {{10{head_metric[channel][7]}}, head_metric[channel]};
     assign extended_count[channel] = (extend[channel] ? run_count[channel] : 11'd0) + 11'd1;
-    assign take[channel] = head_valid[channel] & cached_valid[channel]
+    assign take[channel] = head_valid[channel] & ~head_drop[channel] & cached_valid[channel]
                          & (cached_minislot[channel] == head_minislot[channel])
                          & (~(close_previous[channel] | close_current[channel])
                             | ~closed_valid[channel] | push_grant[channel]);
   end
 
-  assign head_pop = take;
-
-  // entries taken from the partition before a clear are still applied, so a run that they end is
-  // not lost; the run left open once they are done is dropped, and their frame frees no bank
-  assign frame_done = take & head_last & ~clear_seen & ~flushing;
+  // a channel clear reaches this unit only through its slice, as a mark behind the entries that the
+  // slice had taken: those are still applied, so a run that they end is not lost, and the mark drops
+  // the run left open; their frame frees no bank, since the clear has freed it
+  assign drop = head_valid & head_drop;
+  assign head_pop = take | drop;
+  assign frame_done = take & head_last & ~head_cleared;
   assign frame_done_bank = head_bank;
 
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
-      flushing        <= '0;
       cached_valid    <= '0;
       cached_minislot <= '0;
       cached_granted  <= '0;
@@ -267,7 +253,6 @@ module timing_acc (
       closed_valid    <= '0;
       closed_update   <= '0;
     end else begin
-      flushing <= clear_seen | (flushing & channel_busy);
       for (int channel = 0; channel < 4; channel++) begin
         assert (!(take[channel] && close_previous[channel] && close_current[channel]));
         if (lookup_issue && lookup_channel == channel) begin
@@ -300,7 +285,7 @@ module timing_acc (
             cached_valid[channel] <= 1'b0;
           end
         end
-        if ((clear_seen[channel] || flushing[channel]) && !channel_busy[channel]) begin
+        if (drop[channel]) begin
           run_open[channel]     <= 1'b0;
           cached_valid[channel] <= 1'b0;
         end
