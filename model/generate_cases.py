@@ -6,6 +6,8 @@ for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(variable, "1")
 from pathlib import Path
 
+import numpy as np
+
 from scenario import CHANNELS, PRE_SAMPLES, SAMPLES_PER_INTERVAL, Run
 from top import MINISLOTS, map_word
 
@@ -480,6 +482,75 @@ def settings():
     return run
 
 
+MIXED_LENGTHS = [8, 1, 1, 1, 1, 8, 8, 1, 1, 1]
+
+
+def mixed():
+    run = Run("mixed", 12)
+    run.reset_both()
+    run.set_report_count(32)
+    first = grouped_grants(run.rng, ALL, exclusive_pool(30), granted=0.9)
+    second = grouped_grants(run.rng, ALL, exclusive_pool(30), granted=0.9)
+    run.apply_map(run.map_block(first, 0) + run.map_block(second, 1))
+
+    # frames follow each other with no gap in one stream per channel
+    total = sum(MIXED_LENGTHS) * SAMPLES_PER_INTERVAL
+    signals = {c: run.signal(PRE_SAMPLES + total, PRE_SAMPLES, 0.1 + 0.1 * c) for c in ALL}
+    for c in ALL:
+        run.feed(c, signals[c][:PRE_SAMPLES])
+    start = PRE_SAMPLES
+    for intervals in MIXED_LENGTHS:
+        count = intervals * SAMPLES_PER_INTERVAL
+        run.frame(ALL, intervals, {c: signals[c][start:start + count] for c in ALL})
+        run.close_epoch()
+        start += count
+    return run
+
+
+MAPLOAD_FRAMES = 12
+MAPLOAD_REPORT_COUNTS = [2, 1, 4, 3, 1, 3, 2, 4, 1, 4, 2, 3]
+MAPLOAD_POOL = 80
+
+
+def full_grants(rng, earlier):
+    """Every minislot granted, a different modem in each, and none with a modem it had in the earlier maps."""
+    grants = {}
+    for c in ALL:
+        pool = np.arange(200 * c + 1, 200 * c + 1 + MAPLOAD_POOL)
+        while True:
+            chosen = rng.permutation(pool)[:MINISLOTS]
+            if all(int(chosen[m]) != before.get((c, m)) for before in earlier for m in range(MINISLOTS)):
+                break
+        for m in range(MINISLOTS):
+            grants[(c, m)] = int(chosen[m])
+    return grants
+
+
+def mapload():
+    run = Run("mapload", 13)
+    run.reset_both()
+    for value in MAPLOAD_REPORT_COUNTS:
+        run.mark(value)
+    grants = []
+    for _ in range(MAPLOAD_FRAMES):
+        grants.append(full_grants(run.rng, grants[-2:]))
+    run.apply_map(run.map_block(grants[0], 0) + run.map_block(grants[1], 1))
+
+    # frame n + 2's grants go to bank n mod 2 while frame n + 1 runs and frame n drains
+    count = SAMPLES_PER_INTERVAL
+    signals = {c: run.signal(PRE_SAMPLES + MAPLOAD_FRAMES * count, PRE_SAMPLES, 0.15 + 0.1 * c) for c in ALL}
+    for c in ALL:
+        run.feed(c, signals[c][:PRE_SAMPLES])
+    for frame in range(MAPLOAD_FRAMES):
+        if frame >= 2:
+            run.apply_map(run.map_block(grants[frame], frame % 2))
+        run.set_report_count(MAPLOAD_REPORT_COUNTS[frame])
+        start = PRE_SAMPLES + frame * count
+        run.frame(ALL, 1, {c: signals[c][start:start + count] for c in ALL})
+        run.mark(run.reports_so_far())
+    return run
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "frames": frames,
@@ -492,6 +563,8 @@ CASE_BUILDERS = {
     "bist": bist,
     "map": map_banks,
     "settings": settings,
+    "mixed": mixed,
+    "mapload": mapload,
 }
 
 

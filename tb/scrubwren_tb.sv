@@ -141,6 +141,7 @@ module scrubwren_tb;
 
   // errors and watchdog
   int error_count;
+  int error_limit;
   longint watchdog_limit;
   string test_name;
   bit checks_on;
@@ -151,7 +152,7 @@ module scrubwren_tb;
     error_count++;
     if (error_count <= 25)
       $display("ERROR at cycle %0d: %s", cycle, message);
-    if (error_count >= 50 && !show_entries) begin
+    if (error_count >= error_limit && !show_entries) begin
       $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
       $finish;
     end
@@ -241,6 +242,10 @@ module scrubwren_tb;
   longint  fall_last_transfer [CHANNELS];
   bit      rise_armed [CHANNELS];
   longint  rise_cycle [CHANNELS];
+  bit      paced [CHANNELS];
+  longint  pace_origin [CHANNELS];
+  int      pace_base [CHANNELS];
+  int      most_waiting [CHANNELS];
 
   function automatic logic [19:0] filler_word(input int c);
     case (c)
@@ -286,12 +291,24 @@ module scrubwren_tb;
           array_next[c]++;
         end
         last_transfer[c] = cycle + 1;
-        if (period[c] == 0) begin
+        if (paced[c]) begin
+          earliest[c] = pace_origin[c] + longint'(array_next[c] - pace_base[c]) * 23 / 2;
+        end else if (period[c] == 0) begin
           earliest[c] = cycle + 1 + (long_gap[c] ? 12 : 11);
           long_gap[c] = !long_gap[c];
         end else begin
           earliest[c] = cycle + 1 + period[c];
         end
+      end
+
+      // samples due by this edge and not taken at it
+      if (paced[c] && cycle + 1 >= pace_origin[c]) begin
+        longint due;
+        due = (2 * (cycle + 1 - pace_origin[c]) + 1) / 23 + 1;
+        if (due > counts[COUNT_SAMPLES + c] - pace_base[c])
+          due = counts[COUNT_SAMPLES + c] - pace_base[c];
+        if (due - (array_next[c] - pace_base[c]) > most_waiting[c])
+          most_waiting[c] = int'(due - (array_next[c] - pace_base[c]));
       end
     end
   end
@@ -2177,6 +2194,189 @@ module scrubwren_tb;
     finish_traffic(3000);
   endtask
 
+  // every source offers its samples at one per 11.5 cycles from the next cycle on, lead samples first
+  task automatic pace_sources(input int lead);
+    @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++) begin
+      paced[c] = 1'b1;
+      pace_origin[c] = cycle + 2;
+      pace_base[c] = array_next[c];
+      earliest[c] = cycle + 2;
+      array_stop[c] = array_next[c] + lead;
+    end
+  endtask
+
+  // strobes a frame once every channel has taken the last sample of the one before; a source offers the
+  // new frame's first sample only after the strobe, so that no sample falls between the two frames
+  task automatic next_frame(input int intervals, input int timeout);
+    wait_stopped(4'b1111, timeout);
+    strobe(intervals);
+    for (int c = 0; c < CHANNELS; c++)
+      array_stop[c] += intervals * SAMPLES_PER_INTERVAL;
+  endtask
+
+  // throughput with frames of 8 and 1 intervals back to back at the nominal sample rate
+  localparam int MIXED_FRAMES = 10;
+  localparam int LONG_FRAME = 0;
+  localparam int SHORT_FRAME = 1;
+  localparam int AFTER_LONG_FRAME = 2;
+
+  task automatic test_mixed();
+    int length [MIXED_FRAMES];
+    int last_sample [MIXED_FRAMES];
+    int first_entry [MIXED_FRAMES];
+    longint latency;
+    longint most [3];
+    longint worst;
+    int kind;
+    int over;
+    int worst_frame;
+    int worst_channel;
+    int waiting;
+    length = '{8, 1, 1, 1, 1, 8, 8, 1, 1, 1};
+    last_sample[0] = PRE_SAMPLES + length[0] * SAMPLES_PER_INTERVAL - 1;
+    first_entry[0] = 0;
+    for (int frame = 1; frame < MIXED_FRAMES; frame++) begin
+      last_sample[frame] = last_sample[frame - 1] + length[frame] * SAMPLES_PER_INTERVAL;
+      first_entry[frame] = first_entry[frame - 1] + length[frame - 1] * ENTRIES_PER_INTERVAL;
+    end
+    watchdog_limit = 150000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd32);
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+    release_channels(4'b1111, 8'h00);
+
+    report_stop = counts[COUNT_REPORTS];
+    for (int c = 0; c < CHANNELS; c++)
+      expect_entries(c, counts[COUNT_ENTRIES + c]);
+    pace_sources(PRE_SAMPLES);
+    for (int frame = 0; frame < MIXED_FRAMES; frame++)
+      next_frame(length[frame], 40000);
+    finish_traffic(40000);
+
+    // first entry after the last sample, by frame length and for a short frame after a long one
+    most = '{0, 0, 0};
+    over = 0;
+    worst = 0;
+    worst_frame = 0;
+    worst_channel = 0;
+    for (int frame = 0; frame < MIXED_FRAMES; frame++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        latency = entry_cycle[c * ENTRY_DEPTH + first_entry[frame]] - sample_cycle[c * SAMPLE_DEPTH + last_sample[frame]];
+        kind = length[frame] == 8 ? LONG_FRAME : frame > 0 && length[frame - 1] == 8 ? AFTER_LONG_FRAME : SHORT_FRAME;
+        if (latency > 2944)
+          over++;
+        if (latency > most[kind])
+          most[kind] = latency;
+        if (latency > worst) begin
+          worst = latency;
+          worst_frame = frame;
+          worst_channel = c;
+        end
+      end
+    waiting = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (most_waiting[c] > waiting)
+        waiting = most_waiting[c];
+    $display("FIGURE mixed_long_frame_cycles %0d", most[LONG_FRAME]);
+    $display("FIGURE mixed_short_frame_cycles %0d", most[SHORT_FRAME]);
+    $display("FIGURE mixed_after_long_frame_cycles %0d", most[AFTER_LONG_FRAME]);
+    $display("FIGURE mixed_samples_waiting %0d", waiting);
+    if (over > 0)
+      fail($sformatf("%0d of %0d frames sent their first entry more than 2944 cycles after their last sample, the latest %0d cycles in frame %0d of channel %0d",
+                     over, MIXED_FRAMES * CHANNELS, worst, worst_frame, worst_channel));
+
+    // a sample still waits when the next one is due, so the source falls behind its rate
+    if (waiting > 1)
+      fail($sformatf("up to %0d samples waited for smp_ready at one sample per 11.5 cycles (per channel %0d, %0d, %0d, %0d)",
+                     waiting, most_waiting[0], most_waiting[1], most_waiting[2], most_waiting[3]));
+  endtask
+
+  // one-interval frames back to back with every minislot granted: frame n + 2's grants go to bank n mod 2
+  // from the cycle after frame n + 1's strobe, and must all be in before frame n + 2 starts
+  localparam int MAPLOAD_FRAMES = 12;
+  localparam int MARK_MAPLOAD_REPORTS = MAPLOAD_FRAMES;
+
+  bit report_counts_done;
+
+  // REPORT_COUNT of each frame, written once the frame before has left and given its reports
+  task automatic report_counts_between_frames();
+    for (int frame = 1; frame < MAPLOAD_FRAMES; frame++) begin
+      wait_entry_count(4'b1111, frame * ENTRIES_PER_INTERVAL, 20000);
+      wait_reports(mark(MARK_MAPLOAD_REPORTS + frame - 1), 3000);
+      repeat (100) @(posedge clk);
+      ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'(mark(frame)));
+      ring_settle();
+      for (int c = 0; c < CHANNELS; c++)
+        if (entry_next[c] > frame * ENTRIES_PER_INTERVAL)
+          fail($sformatf("REPORT_COUNT of frame %0d reached the clk domain after channel %0d began to send the frame",
+                         frame, c));
+    end
+    report_counts_done = 1'b1;
+  endtask
+
+  task automatic test_mapload();
+    int marked;
+    longint start;
+    int words_in;
+    int least;
+    watchdog_limit = 100000;
+
+    // a late map gives every later report to the wrong modem; the run goes on so that each frame's count is shown
+    error_limit = 2000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'(mark(0)));
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+    release_channels(4'b1111, 8'h00);
+
+    report_stop = counts[COUNT_REPORTS];
+    for (int c = 0; c < CHANNELS; c++)
+      expect_entries(c, counts[COUNT_ENTRIES + c]);
+    report_counts_done = 1'b0;
+    fork
+      report_counts_between_frames();
+    join_none
+    pace_sources(PRE_SAMPLES);
+    least = BANK_WORDS;
+    for (int frame = 0; frame < MAPLOAD_FRAMES; frame++) begin
+      next_frame(1, 20000);
+
+      // the MAC offers the next frame's words behind any that still wait
+      if (frame >= 1 && frame + 1 < MAPLOAD_FRAMES)
+        map_stop = (frame + 2) * BANK_WORDS;
+
+      if (frame >= 2) begin
+        marked = PRE_SAMPLES + frame * SAMPLES_PER_INTERVAL;
+        for (int c = 0; c < CHANNELS; c++)
+          while (array_next[c] <= marked)
+            @(posedge clk);
+        start = sample_cycle[marked];
+        for (int c = 1; c < CHANNELS; c++)
+          if (sample_cycle[c * SAMPLE_DEPTH + marked] < start)
+            start = sample_cycle[c * SAMPLE_DEPTH + marked];
+        words_in = 0;
+        for (int word = frame * BANK_WORDS; word < (frame + 1) * BANK_WORDS; word++)
+          if (word < map_next && map_cycle[word] < start)
+            words_in++;
+        $display("frame %0d: %0d of %0d map words in at its marked sample", frame, words_in, BANK_WORDS);
+        if (words_in < BANK_WORDS)
+          fail($sformatf("frame %0d started with %0d of its %0d map words in", frame, words_in, BANK_WORDS));
+        if (words_in < least)
+          least = words_in;
+      end
+    end
+    map_wait(8000);
+    finish_traffic(10000);
+    wait (report_counts_done);
+    $display("FIGURE mapload_words_in_least %0d", least);
+  endtask
+
   // test selection
 
   initial begin
@@ -2184,6 +2384,7 @@ module scrubwren_tb;
     ring_cycle = 0;
     clk_rise_time = 0.0;
     error_count = 0;
+    error_limit = 50;
     watchdog_limit = 1000;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -2237,6 +2438,10 @@ module scrubwren_tb;
       fall_last_transfer[c] = 0;
       rise_armed[c] = 1'b0;
       rise_cycle[c] = 0;
+      paced[c] = 1'b0;
+      pace_origin[c] = 0;
+      pace_base[c] = 0;
+      most_waiting[c] = 0;
     end
     for (int index = 0; index < REPORT_DEPTH; index++)
       report_matched[index] = 1'b0;
@@ -2279,6 +2484,8 @@ module scrubwren_tb;
       "bist": test_bist();
       "map": test_map();
       "settings": test_settings();
+      "mixed": test_mixed();
+      "mapload": test_mapload();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
