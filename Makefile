@@ -308,7 +308,7 @@ ci-function:
 	signoff run signoff/channel.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/channel -j $(NUM_CORES)
 	signoff run signoff/scrubwren.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/scrubwren -j $(NUM_CORES)
 
-ci: ci-function test-lanes20 test-ring-release test-reset-window ci-flow place-scrubwren
+ci: ci-function test-lanes20 test-ring-release test-reset-window test-clear-window ci-flow place-scrubwren
 	$(MAKE) check-scrubwren
 	signoff run signoff/channel.toml --early $(CHANNEL_RESULTS)/3_place.odb --out $(BUILD)/ci/channel.early
 	signoff run signoff/scrubwren.toml --early $(SCRUBWREN_RESULTS)/3_place.odb --out $(BUILD)/ci/scrubwren.early
@@ -318,8 +318,8 @@ ci: ci-function test-lanes20 test-ring-release test-reset-window ci-flow place-s
 test-ring-release:
 	$(PYTHON) tb/run_bench.py --check $(RING_RELEASE_CHECK) --rtl $(TOP_RTL) --build $(OWN_WORK)/ring_release
 
-# the ring reset with the layout's skew at the channel clear's loads in the timing accumulator and the map
-# macro; it stays out of ci while the accumulator takes the clear straight from hold_next, which fails it
+# the ring reset with a skew taken from release 1.0's layout at the channel clear's loads in the timing
+# accumulator, the map port and the map macro's pins
 CLEAR_WINDOW = $(BUILD)/clear_window
 
 test-clear-window:
@@ -348,7 +348,7 @@ sources-channel: floorplan-scrubwren
 # the whole sign-off: both levels to GDS, the command on each, then the project's own checks on the
 # final layout and RTL; every check runs even when an earlier one fails, and the target fails if any did
 SIGNOFF_OUT = $(BUILD)/signoff
-OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna test-ring-release own-four-state own-scan own-power-off own-bist test-reset-window
+OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna test-ring-release own-four-state own-scan own-power-off own-bist test-reset-window test-clear-window
 
 signoff:
 	$(MAKE) views-channel

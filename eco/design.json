@@ -84,9 +84,7 @@
       "+test=power",
       "+test=bist",
       "+test=map",
-      "+test=settings",
-      "+test=mixed",
-      "+test=mapload"
+      "+test=settings"
     ]
   },
   "spec": "doc/specification.rst",

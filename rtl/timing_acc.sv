@@ -40,7 +40,6 @@ module timing_acc (
   logic             acc_enable;
   logic             report_count_stable;
   logic [7:0]       report_count;
-  logic [3:0]       channel_busy;
   logic [3:0]       drop;
 
   logic [3:0]       lookup_busy;
@@ -58,6 +57,20 @@ module timing_acc (
   logic [3:0][5:0]  cached_minislot;
   logic [3:0]       cached_granted;
   logic [3:0][9:0]  cached_modem;
+  logic [3:0]       cached_bank;
+  logic [3:0]       ahead_valid;
+  logic [3:0][5:0]  ahead_minislot;
+  logic [3:0]       ahead_granted;
+  logic [3:0][9:0]  ahead_modem;
+  logic [3:0]       hit_current;
+  logic [3:0]       hit_ahead;
+  logic [3:0]       demand;
+  logic [3:0]       prefetch;
+  logic [3:0]       lookup_ahead;
+  logic [3:0][5:0]  lookup_minislot;
+  logic [3:0]       lookup_bank;
+  logic [3:0]       entry_granted;
+  logic [3:0][9:0]  entry_modem;
 
   logic [3:0]       run_open;
   logic [3:0][9:0]  run_modem;
@@ -116,8 +129,8 @@ module timing_acc (
   logic [1:0][18:0] word_sum;
   logic [1:0][10:0] word_count;
 
-  logic             spare_valid;
-  logic [31:0]      spare_data;
+  logic [1:0]       spare_count;
+  logic [2:0][31:0] spare_data;
 
   // lowest requester at or after the pointer
   function automatic logic [3:0] rotate_grant(input logic [3:0] request, input logic [1:0] pointer);
@@ -136,10 +149,9 @@ module timing_acc (
     return {grant[3] | grant[2], grant[3] | grant[1]};
   endfunction
 
-  assign channel_busy = (head_valid & ~head_drop) | lookup_busy;
 
-  assign acc_enable = (|head_valid) | (|lookup_busy) | look1_valid | look2_valid | (|closed_valid)
-                    | (update_count != 3'd0) | a_valid | b_valid | (|write_pending) | rng_valid | spare_valid
+  assign acc_enable = (|head_valid) | (|need_lookup) | (|lookup_busy) | look1_valid | look2_valid | (|closed_valid)
+                    | (update_count != 3'd0) | a_valid | b_valid | (|write_pending) | rng_valid | (spare_count != 2'd0)
                     | (pause & (|word_valid));
 
   clock_gate u_clock_gate (
@@ -170,24 +182,35 @@ module timing_acc (
     end
   end
 
-  // map lookups, one per minislot of each channel's entries, the channels in turn
-  for (genvar channel = 0; channel < 4; channel++) begin : g_need
-    assign need_lookup[channel] = head_valid[channel] & ~head_drop[channel] & ~lookup_busy[channel]
-                                & ~(cached_valid[channel] & (cached_minislot[channel] == head_minislot[channel]));
+  // map lookups, one per minislot of each channel's entries, the channels in turn; while a channel
+  // works through a minislot the next one is looked up ahead, so its entries need not wait for the map
+  for (genvar channel = 0; channel < 4; channel++) begin : g_lookup
+    assign hit_current[channel] = cached_valid[channel] & (cached_minislot[channel] == head_minislot[channel]);
+    assign hit_ahead[channel] = ahead_valid[channel] & (ahead_minislot[channel] == head_minislot[channel]);
+    assign demand[channel] = head_valid[channel] & ~head_drop[channel] & ~lookup_busy[channel]
+                           & ~hit_current[channel] & ~hit_ahead[channel];
+    assign prefetch[channel] = cached_valid[channel] & ~ahead_valid[channel] & ~lookup_busy[channel]
+                             & (cached_minislot[channel] != 6'd63);
+    assign lookup_minislot[channel] = demand[channel] ? head_minislot[channel] : cached_minislot[channel] + 6'd1;
+    assign lookup_bank[channel] = demand[channel] ? head_bank[channel] : cached_bank[channel];
   end
 
+  assign need_lookup = demand | prefetch;
   assign lookup_grant = rotate_grant(need_lookup, lookup_pointer);
   assign lookup_channel = grant_index(lookup_grant);
   assign lookup_issue = clear_done & ~pause & ~map_busy & (need_lookup != 4'd0);
   assign lookup_valid = lookup_issue;
-  assign lookup_address = {head_bank[lookup_channel], lookup_channel, head_minislot[lookup_channel]};
+  assign lookup_address = {lookup_bank[lookup_channel], lookup_channel, lookup_minislot[lookup_channel]};
 
   // a frame's bank stays in use while an entry of it waits here, also after a clear
   always_comb begin
     lookup_bank_busy = 2'b00;
     for (int channel = 0; channel < 4; channel++) begin
-      if (channel_busy[channel]) begin
+      if (head_valid[channel] && !head_drop[channel]) begin
         lookup_bank_busy[head_bank[channel]] = 1'b1;
+      end
+      if (lookup_busy[channel]) begin
+        lookup_bank_busy[cached_bank[channel]] = 1'b1;
       end
     end
   end
@@ -196,14 +219,16 @@ module timing_acc (
     if (!rst_n) begin
       lookup_pointer <= '0;
       lookup_busy    <= '0;
+      lookup_ahead   <= '0;
       look1_valid    <= 1'b0;
       look1_channel  <= '0;
       look2_valid    <= 1'b0;
       look2_channel  <= '0;
     end else begin
       if (lookup_issue) begin
-        lookup_pointer              <= lookup_channel + 2'd1;
-        lookup_busy[lookup_channel] <= 1'b1;
+        lookup_pointer               <= lookup_channel + 2'd1;
+        lookup_busy[lookup_channel]  <= 1'b1;
+        lookup_ahead[lookup_channel] <= ~demand[lookup_channel];
       end
       look1_valid   <= lookup_issue;
       look1_channel <= lookup_channel;
@@ -219,15 +244,16 @@ module timing_acc (
   // last entry; the last entry is the second of minislot 63 and so always extends a run or follows
   // an ungranted entry
   for (genvar channel = 0; channel < 4; channel++) begin : g_run
-    assign extend[channel] = run_open[channel] & cached_granted[channel]
-                           & (run_modem[channel] == cached_modem[channel]);
+    assign entry_granted[channel] = hit_current[channel] ? cached_granted[channel] : ahead_granted[channel];
+    assign entry_modem[channel] = hit_current[channel] ? cached_modem[channel] : ahead_modem[channel];
+    assign extend[channel] = run_open[channel] & entry_granted[channel]
+                           & (run_modem[channel] == entry_modem[channel]);
     assign close_previous[channel] = run_open[channel] & ~extend[channel];
-    assign close_current[channel] = cached_granted[channel] & head_last[channel];
+    assign close_current[channel] = entry_granted[channel] & head_last[channel];
     assign extended_sum[channel] = (extend[channel] ? run_sum[channel] : 18'd0)
                                  + {{10{head_metric[channel][7]}}, head_metric[channel]};
     assign extended_count[channel] = (extend[channel] ? run_count[channel] : 11'd0) + 11'd1;
-    assign take[channel] = head_valid[channel] & ~head_drop[channel] & cached_valid[channel]
-                         & (cached_minislot[channel] == head_minislot[channel])
+    assign take[channel] = head_valid[channel] & ~head_drop[channel] & (hit_current[channel] | hit_ahead[channel])
                          & (~(close_previous[channel] | close_current[channel])
                             | ~closed_valid[channel] | push_grant[channel]);
   end
@@ -235,7 +261,7 @@ module timing_acc (
   // a channel clear reaches this unit only through its slice, as a mark behind the entries that the
   // slice had taken: those are still applied, so a run that they end is not lost, and the mark drops
   // the run left open; their frame frees no bank, since the clear has freed it
-  assign drop = head_valid & head_drop;
+  assign drop = head_valid & head_drop & ~lookup_busy;
   assign head_pop = take | drop;
   assign frame_done = take & head_last & ~head_cleared;
   assign frame_done_bank = head_bank;
@@ -244,8 +270,13 @@ module timing_acc (
     if (!rst_n) begin
       cached_valid    <= '0;
       cached_minislot <= '0;
+      cached_bank     <= '0;
       cached_granted  <= '0;
       cached_modem    <= '0;
+      ahead_valid     <= '0;
+      ahead_minislot  <= '0;
+      ahead_granted   <= '0;
+      ahead_modem     <= '0;
       run_open        <= '0;
       run_modem       <= '0;
       run_sum         <= '0;
@@ -255,15 +286,31 @@ module timing_acc (
     end else begin
       for (int channel = 0; channel < 4; channel++) begin
         assert (!(take[channel] && close_previous[channel] && close_current[channel]));
+
+        // lookups
         if (lookup_issue && lookup_channel == channel) begin
-          cached_valid[channel]    <= 1'b0;
-          cached_minislot[channel] <= head_minislot[channel];
+          ahead_valid[channel] <= 1'b0;
+          if (demand[channel]) begin
+            cached_valid[channel]    <= 1'b0;
+            cached_minislot[channel] <= head_minislot[channel];
+            cached_bank[channel]     <= head_bank[channel];
+          end else begin
+            ahead_minislot[channel] <= cached_minislot[channel] + 6'd1;
+          end
         end
         if (look2_valid && look2_channel == channel) begin
-          cached_valid[channel]   <= 1'b1;
-          cached_granted[channel] <= map_granted;
-          cached_modem[channel]   <= map_modem;
+          if (lookup_ahead[channel]) begin
+            ahead_valid[channel]   <= 1'b1;
+            ahead_granted[channel] <= map_granted;
+            ahead_modem[channel]   <= map_modem;
+          end else begin
+            cached_valid[channel]   <= 1'b1;
+            cached_granted[channel] <= map_granted;
+            cached_modem[channel]   <= map_modem;
+          end
         end
+
+        // closed runs
         if (push_grant[channel]) begin
           closed_valid[channel] <= 1'b0;
         end
@@ -273,21 +320,33 @@ module timing_acc (
             closed_update[channel] <= {run_modem[channel], run_sum[channel], run_count[channel]};
           end else if (close_current[channel]) begin
             closed_valid[channel]  <= 1'b1;
-            closed_update[channel] <= {cached_modem[channel], extended_sum[channel], extended_count[channel]};
+            closed_update[channel] <= {entry_modem[channel], extended_sum[channel], extended_count[channel]};
           end
-          run_open[channel] <= cached_granted[channel] & ~head_last[channel];
-          if (cached_granted[channel]) begin
-            run_modem[channel] <= cached_modem[channel];
+        end
+
+        // open run and the looked-up minislots it moves through
+        if (take[channel]) begin
+          run_open[channel] <= entry_granted[channel] & ~head_last[channel];
+          if (entry_granted[channel]) begin
+            run_modem[channel] <= entry_modem[channel];
             run_sum[channel]   <= extended_sum[channel];
             run_count[channel] <= extended_count[channel];
           end
+          if (!hit_current[channel]) begin
+            cached_minislot[channel] <= ahead_minislot[channel];
+            cached_granted[channel]  <= ahead_granted[channel];
+            cached_modem[channel]    <= ahead_modem[channel];
+            ahead_valid[channel]     <= 1'b0;
+          end
           if (head_last[channel]) begin
             cached_valid[channel] <= 1'b0;
+            ahead_valid[channel]  <= 1'b0;
           end
         end
         if (drop[channel]) begin
           run_open[channel]     <= 1'b0;
           cached_valid[channel] <= 1'b0;
+          ahead_valid[channel]  <= 1'b0;
         end
       end
     end
@@ -300,13 +359,13 @@ module timing_acc (
 
   assign update_head = update[update_read_index];
   assign update_table = update_head[29];
-  assign held_reports = {2'b00, rng_valid} + {2'b00, spare_valid};
+  assign held_reports = {2'b00, rng_valid} + {1'b0, spare_count};
   assign in_flight = {2'b00, a_valid} + {2'b00, b_valid};
 
   // an update reads only when every report it and the two before it may raise
   // has a register to go to
   assign table_issue = (update_count != 3'd0) & ~pause & ~clearing & ~write_pending[update_table]
-                     & (held_reports + in_flight <= 3'd1);
+                     & (held_reports + in_flight <= 3'd3);
 
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -392,26 +451,32 @@ module timing_acc (
     end
   end
 
-  // reports: the port register and one spare
+  // reports: the port register and three spares, so that the tables need not wait for a report to leave
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       rng_valid   <= 1'b0;
       rng_data    <= '0;
-      spare_valid <= 1'b0;
+      spare_count <= '0;
       spare_data  <= '0;
     end else if (!rng_valid || rng_ready) begin
-      if (spare_valid) begin
-        rng_valid   <= 1'b1;
-        rng_data    <= spare_data;
-        spare_valid <= b_valid & report;
-        spare_data  <= report_word;
+      if (spare_count != 2'd0) begin
+        rng_valid     <= 1'b1;
+        rng_data      <= spare_data[0];
+        spare_data[0] <= spare_data[1];
+        spare_data[1] <= spare_data[2];
+        if (b_valid && report) begin
+          spare_data[spare_count - 2'd1] <= report_word;
+        end else begin
+          spare_count <= spare_count - 2'd1;
+        end
       end else begin
         rng_valid <= b_valid & report;
         rng_data  <= report_word;
       end
     end else if (b_valid && report) begin
-      spare_valid <= 1'b1;
-      spare_data  <= report_word;
+      spare_data[spare_count] <= report_word;
+      spare_count             <= spare_count + 2'd1;
+      assert (spare_count != 2'd3);
     end
   end
 

@@ -238,6 +238,7 @@ module clear_window_check;
                && dut.u_timing_acc.push_pointer === u_late_acc.push_pointer;
       ISSUE_GROUP:
         return dut.u_timing_acc.lookup_pointer === u_late_acc.lookup_pointer
+               && dut.u_timing_acc.lookup_ahead === u_late_acc.lookup_ahead
                && dut.u_timing_acc.lookup_busy === u_late_acc.lookup_busy
                && dut.u_timing_acc.look1_valid === u_late_acc.look1_valid
                && dut.u_timing_acc.look1_channel === u_late_acc.look1_channel
@@ -247,7 +248,12 @@ module clear_window_check;
         return dut.u_timing_acc.cached_valid === u_late_acc.cached_valid
                && dut.u_timing_acc.cached_minislot === u_late_acc.cached_minislot
                && dut.u_timing_acc.cached_granted === u_late_acc.cached_granted
-               && dut.u_timing_acc.cached_modem === u_late_acc.cached_modem;
+               && dut.u_timing_acc.cached_modem === u_late_acc.cached_modem
+               && dut.u_timing_acc.cached_bank === u_late_acc.cached_bank
+               && dut.u_timing_acc.ahead_valid === u_late_acc.ahead_valid
+               && dut.u_timing_acc.ahead_minislot === u_late_acc.ahead_minislot
+               && dut.u_timing_acc.ahead_granted === u_late_acc.ahead_granted
+               && dut.u_timing_acc.ahead_modem === u_late_acc.ahead_modem;
       RUN_GROUP:
         return dut.u_timing_acc.run_open === u_late_acc.run_open
                && dut.u_timing_acc.run_modem === u_late_acc.run_modem
@@ -274,7 +280,7 @@ module clear_window_check;
                && dut.u_timing_acc.word_count === u_late_acc.word_count
                && dut.u_timing_acc.rng_valid === u_late_acc.rng_valid
                && dut.u_timing_acc.rng_data === u_late_acc.rng_data
-               && dut.u_timing_acc.spare_valid === u_late_acc.spare_valid
+               && dut.u_timing_acc.spare_count === u_late_acc.spare_count
                && dut.u_timing_acc.spare_data === u_late_acc.spare_data
                && dut.u_timing_acc.report_count === u_late_acc.report_count
                && dut.u_timing_acc.u_report_count_sync.stage1 === u_late_acc.u_report_count_sync.stage1
@@ -299,6 +305,7 @@ module clear_window_check;
       end
       ISSUE_GROUP: begin
         dut.u_timing_acc.lookup_pointer = u_late_acc.lookup_pointer;
+        dut.u_timing_acc.lookup_ahead = u_late_acc.lookup_ahead;
         dut.u_timing_acc.lookup_busy = u_late_acc.lookup_busy;
         dut.u_timing_acc.look1_valid = u_late_acc.look1_valid;
         dut.u_timing_acc.look1_channel = u_late_acc.look1_channel;
@@ -310,6 +317,11 @@ module clear_window_check;
         dut.u_timing_acc.cached_minislot = u_late_acc.cached_minislot;
         dut.u_timing_acc.cached_granted = u_late_acc.cached_granted;
         dut.u_timing_acc.cached_modem = u_late_acc.cached_modem;
+        dut.u_timing_acc.cached_bank = u_late_acc.cached_bank;
+        dut.u_timing_acc.ahead_valid = u_late_acc.ahead_valid;
+        dut.u_timing_acc.ahead_minislot = u_late_acc.ahead_minislot;
+        dut.u_timing_acc.ahead_granted = u_late_acc.ahead_granted;
+        dut.u_timing_acc.ahead_modem = u_late_acc.ahead_modem;
       end
       RUN_GROUP: begin
         dut.u_timing_acc.run_open = u_late_acc.run_open;
@@ -344,7 +356,7 @@ module clear_window_check;
         dut.u_timing_acc.word_count = u_late_acc.word_count;
         dut.u_timing_acc.rng_valid = u_late_acc.rng_valid;
         dut.u_timing_acc.rng_data = u_late_acc.rng_data;
-        dut.u_timing_acc.spare_valid = u_late_acc.spare_valid;
+        dut.u_timing_acc.spare_count = u_late_acc.spare_count;
         dut.u_timing_acc.spare_data = u_late_acc.spare_data;
         dut.u_timing_acc.report_count = u_late_acc.report_count;
         dut.u_timing_acc.u_report_count_sync.stage1 = u_late_acc.u_report_count_sync.stage1;
