@@ -8,15 +8,18 @@ NUM_CORES ?= 8
 
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
+# the partition reads only its own files, so that a change to the top's RTL leaves it current
+CHANNEL_RTL_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/channel.json'))['files']))"))
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	PROJECT_ROOT=$(PROJECT_ROOT) \
-	NUM_CORES=$(NUM_CORES) \
-	RTL_FILES="$(RTL_FILES)"
+	NUM_CORES=$(NUM_CORES)
 
 # each level's results, reports, logs and objects lie in build/LEVEL, and the top reads the partition's
 # views from the same folder
 level = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	RTL_FILES="$(if $(filter channel,$(1)),$(CHANNEL_RTL_FILES),$(RTL_FILES))" \
 	RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports \
 	LOG_DIR=$(BUILD)/$(1)/logs OBJECTS_DIR=$(BUILD)/$(1)/objects CHANNEL_VIEWS=$(CHANNEL_VIEWS)
 CHANNEL = $(call level,channel)
@@ -45,7 +48,7 @@ RESULT_SETTINGS = --text=FLOW_HOME=$(FLOW_HOME) --text=PDK_ROOT=$(PDK_ROOT) --te
 	$(foreach name,$(sort $(filter-out BUILD PYTHON FLOW_HOME NUM_CORES,$(COMMAND_VARIABLES))),'--text=$(name)=$($(name))')
 digest = $(or $($(1).sha256),$(eval $(1).sha256 := $(or $(shell $(DIGEST) $(2)),$(error no digest for $(1))))$($(1).sha256))
 
-channel_synth = $(call digest,channel_synth,$(RESULT_SETTINGS) $(RTL_FILES) flow/channel/config.mk flow/lib/settings.mk \
+channel_synth = $(call digest,channel_synth,$(RESULT_SETTINGS) $(CHANNEL_RTL_FILES) flow/channel/config.mk flow/lib/settings.mk \
 	constraints/channel/flow.sdc constraints/channel/func.sdc)
 channel_floorplan = $(call digest,channel_floorplan,--text=$(channel_synth) $(call up_to_place,$(CHANNEL_SCRIPTS)))
 channel_place = $(call digest,channel_place,--text=$(channel_floorplan) --text=place)
