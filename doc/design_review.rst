@@ -269,6 +269,73 @@ A third patch then took up N1, N2 and N4. It was read twice under the same rules
      - The samples, the status and its synchronizer run on the loop's gated clock, as the reading proposed. The gate is open while the samples differ, while the status differs from them or is to be sent again, while a load waits for its acknowledge and while the ring is in reset; ``rst_n`` holds the clear's edge register at 0 with the clear at 1, so the clock runs through it. A sample taken during a reset's change may be metastable and resolves within the cycle before it is compared. The clock tree of the free clock had no room for about 50 new flops a channel near the frame loops, which the gated clock's tree had. The comparisons that hold the gate open are registered, since the first build of this version missed setup at the gate by 3 ns.
      - Sign-off's crossings check on the ECO's configuration.
 
+Timing accumulator and map port
+-------------------------------
+
+Five faults were seen at the ports of the RTL with the third patch, at ``LANES`` 24 and 20 (D1 to D5, D4 from the RTL alone). The timing accumulator, the map port, the channel slices and the BIST collars were changed, and the change was then read against the requirements and the specification's Channel slices, Channel control, Map and timing tables and Register ring sections and the interface manual's map port, Flow control, Resets and Conflicts sections alone, with the same rules (R1 to R5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - D1
+     - high
+     - At full load a one-interval frame after an eight-interval frame sent its first entry 3,608 cycles after its last sample at ``LANES`` 24 and 4,123 at 20, where up to 65 samples waited, because the accumulator took one entry a cycle from the four channels together and looked each entry up.
+     - The accumulator takes an entry from every channel in each cycle, looks each minislot up once and the next one ahead, and queues the closed runs' updates.
+     - Bench run ``mixed`` at ``LANES`` 24 and 20 (make ci).
+   * - D2
+     - high
+     - With one-interval frames, every minislot granted and frame n + 2's words offered from frame n + 1's strobe, 54 of 256 words were in when frame 2 started at ``LANES`` 24 and 4 at 20, and later frames used stale grants.
+     - D1's drain, a bank freed once the accumulator has taken the frame's last entry, and a map port that takes a word a cycle through a two-word buffer. Not possible at ``LANES`` 23 or fewer on the map's one port (R1).
+     - Bench run ``mapload``: passes at ``LANES`` 24; fails at 20 to 23, listed as a miss.
+   * - D3
+     - medium
+     - A hold or ring reset during a drain lost, in about a third of trials, the run that the channel's last entry out of ``sym_*`` had ended.
+     - Entries that the slice has taken from the partition are still applied, and a drop mark behind them drops the run left open.
+     - Bench run ``drainhold``.
+   * - D4
+     - high
+     - The channel clear, which a ring reset changes between ``clk`` edges, reached the update queue's count, index and slots through different logic, so one edge could count a push that the index missed, for every modem until ``rst_n``.
+     - No register of the accumulator or the map port reads the clear: it arrives as the slice's drop mark.
+     - ``make test-clear-window``: fails on the previous RTL (46 of 424 offsets at slow, 20 of 424 at fast), passes now.
+   * - D5
+     - medium
+     - A BIST start raised a skipped channel's collar enable for one cycle from the enable that the start edge itself loads, so the partition's macros took one BIST access in mid-traffic and the frame came out wrong.
+     - The collar follows the channels that the run holds, which is 0 until the run has loaded them.
+     - Bench run ``bistskip``.
+   * - R1
+     - high
+     - At ``LANES`` 20 with back-to-back one-interval frames, a frame's 256 lookups end after frame n + 2 has taken the same bank, so no bank is ever free and the grants cannot be reloaded while the traffic runs.
+     - None in this design: a hold from the first lookup instead would let frame n + 2's words land before frame n is looked up. The limit is stated in the specification (Map and timing tables).
+     - ``mapload`` at ``LANES`` 20, a listed miss.
+   * - R2
+     - medium
+     - A frame of two or more intervals followed by a one-interval frame drains too long for frame n + 2's words to go in before it starts, at any lane count.
+     - None; stated in the specification.
+     - None.
+   * - R3
+     - medium
+     - When every run of a one-interval frame ends on a modem of one table, that table takes 512 cycles, and the bank frees about 20 cycles too late at ``LANES`` 24 (estimate).
+     - None; stated in the specification.
+     - Not simulated.
+   * - R4
+     - none
+     - A lookahead past a frame's last minislot would read the next frame's bank before its words are in.
+     - The lookahead stops at minislot 63 and uses the entry's own bank; the specification says so.
+     - Bench runs ``mapload`` and ``map``.
+   * - R5
+     - medium
+     - The Channel control section said that the channel reset clears the slices and the bank counts, which would lose the entries and the drop mark that the Map and timing tables section keeps.
+     - The section lists what the channel reset clears, and names ``rst_n`` as the only reset of the entry register, the pending entry and the drop mark.
+     - Bench runs ``drainhold`` and ``settings``.
+
+The reading also asked which strobes count after ``rst_n``, whether the drop mark drops a minislot looked up ahead, how closed runs enter the queue, how many marks a hold released and asserted again gives, and whether a BIST run makes a mark. The interface manual and the specification now answer each.
+
 Risks
 -----
 

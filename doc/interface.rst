@@ -72,7 +72,7 @@ bits      field    meaning
 5:0       minislot minislot 0 to 63
 ========= ======== ====================================================
 
-The frame strobe starts a frame on every channel. Frames are numbered from 0 after ``rst_n``, and frame n uses map bank n mod 2. Every strobe outside ``rst_n`` counts as a frame, whether or not a channel drops its mark, and a strobe at either of the first two ``clk`` edges after ``rst_n`` is released has no effect. At the strobe each channel that is not in reset records a mark with the frame's bank and length, and the first sample that the channel accepts in a later cycle is sample 0 of that frame. A frame has ``mac_frame_len`` + 1 intervals of 128 chips, so 256 samples per interval.
+The frame strobe starts a frame on every channel. Frames are numbered from 0 after ``rst_n``, and frame n uses map bank n mod 2. A strobe at either of the first two ``clk`` edges after ``rst_n`` is released has no effect, and every later strobe counts as a frame, whether or not a channel drops its mark. At the strobe each channel that is not in reset records a mark with the frame's bank and length, and the first sample that the channel accepts in a later cycle is sample 0 of that frame. A frame has ``mac_frame_len`` + 1 intervals of 128 chips, so 256 samples per interval.
 
 Ranging reports (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,7 +127,7 @@ Flow control
 
 A channel's chip buffer holds two intervals, and its two frame buffers hold one frame each. Every half and every frame buffer is either free or full. The chip writer waits for a free half before it writes the first chip of an interval, and the despreader frees a half when its last pass has read it. The frame writer waits for a free frame buffer before it writes the first entry of a frame, and the drain frees it when the frame's last entry has left. A wait stops the interpolator and then the sample port, so ``smp_ready`` falls and no sample is lost or overwritten.
 
-An entry leaves a partition only when both the symbol port path and the timing accumulator can take it, so ``sym_ready`` at 0 stops that channel's metrics too, and a stalled timing accumulator stops the channel's symbols. The frame loop takes every entry without a wait.
+An entry leaves a partition only when both the symbol port path and the timing accumulator can take it, so ``sym_ready`` at 0 stops that channel's metrics too, after the timing accumulator has taken up to three entries beyond the last one transferred at ``sym_*`` (two on channel 3). The timing accumulator stops a channel only at the end of one of its runs while its update queue is full, and that stops the channel's symbols. The frame loop takes every entry without a wait.
 
 Throughput: with ``sym_ready`` at 1 and ``rng_ready`` at 1, a channel sustains samples at one per 11.5 cycles indefinitely. While samples arrive at no more than one per 11.5 cycles, the first entry of a frame leaves at most 2,944 cycles after the frame's last sample was accepted.
 
@@ -230,24 +230,32 @@ Conflicts
 ============================================== ==================================================================
 case                                           outcome
 ============================================== ==================================================================
-map write and a lookup of the same entry       the lookup reads the old value; a write to a bank in use waits
-in one cycle                                   anyway (below), so this happens only on a bank with no frame
-map write to a bank in use                     ``mac_map_ready`` stays 0 until every channel's frame of that bank
-                                               has left the timing accumulator; writes to the other bank proceed
-two channels' metrics for one modem in one     both are added; the lower channel's update is applied first
-cycle
+map write and a lookup of the same entry       the write goes first and the lookup reads the new value a cycle
+in one cycle                                   later; a write to a bank in use waits anyway (below), so this
+                                               happens only on a bank with no frame
+map write to a bank in use                     a word is taken only once its bank is free, so ``mac_map_ready``
+                                               stays 0 until the timing accumulator has taken every channel's
+                                               last entry of that bank's frame, and the port takes nothing else
+                                               while the word waits; a word for the other bank is taken when it
+                                               is offered, one a cycle. A word offered in the cycle after a
+                                               transfer is taken before its bank is known; if its bank is in use
+                                               it waits inside the port, which takes one more word at most
+two channels' runs of one modem ending in one  both are added; the updates join the queue in turn, from the
+cycle                                          channel after the last one served
 one modem's runs back to back                  both updates are applied in order, none is lost
 ranging report stalled by ``rng_ready``        the report keeps the value it was issued with; the modem's word was
-while its modem is updated again               cleared at issue and collects the new metrics; when a second report
-                                               is due while the first waits, metric updates stop until
-                                               ``rng_ready`` takes the first
+while its modem is updated again               cleared at issue and collects the new metrics; three more reports
+                                               can wait, and then table updates stop until ``rng_ready`` takes
+                                               one, and each channel stops at the next end of a run
 ring write to a running channel's GAIN         the frame loop uses the value it holds at its filter step; a frame
                                                never mixes two gains
-ring write of CTRL.hold to a running channel   the channel is reset in mid-traffic; its unfinished frame and any
-                                               open run are lost, and its map bank is released
+ring write of CTRL.hold to a running channel,  the channel is reset in mid-traffic; the entries already taken
+or ``ring_rst_n``                              from the partition are applied, so a run that they end is applied
+                                               and reported; the run still open and the unfinished frame are
+                                               lost, and its map bank is released
 BIST start during traffic                      every channel marked powered is held in reset for the BIST and
                                                then returns to its CTRL state; the map port and the timing
-                                               accumulator pause; memory contents are lost
+                                               accumulator pause; the tested macros' contents are lost
 frame strobe before a channel has taken the    the mark is dropped at that channel, the frame in progress goes on,
 last sample of its frame                       and STATUS bit 0 is set
 second strobe before the channel accepted a    the newer mark replaces the older one
@@ -257,7 +265,7 @@ sample
 BIST
 ----
 
-A write of 1 to BIST_CTRL bit 0 runs a March C- test of every macro. A channel whose CTRL.powered is 1 at the start is tested with its clock on, isolation off and its functional logic held in reset. A channel with CTRL.powered at 0 at the start is skipped, and its macros read as not tested. A write of CTRL.powered while the run is busy takes effect at the next run. The top's macros are always tested. The run ends 15,416 ``clk`` cycles after it begins (16 settling cycles, three slots of 5,120 March cycles and 8 gap cycles, 16 drain cycles), and BIST_STATUS bit 0 (done) then reads 1. Bit 1 (busy) can read 0 for one ``ring_clk`` cycle before done reads 1, so the results are valid once done reads 1. BIST_STATUS bit 2, BIST_FAIL and BIST_TESTED hold the results of the last run that ended until the next run ends.
+A write of 1 to BIST_CTRL bit 0 runs a March C- test of every macro. A channel whose CTRL.powered is 1 at the start is tested with its clock on, isolation off and its functional logic held in reset. A channel with CTRL.powered at 0 at the start is skipped, and its macros read as not tested. A channel that is not tested is left alone and may carry traffic through the run. A write of CTRL.powered while the run is busy takes effect at the next run. The top's macros are always tested. The run ends 15,416 ``clk`` cycles after it begins (16 settling cycles, three slots of 5,120 March cycles and 8 gap cycles, 16 drain cycles), and BIST_STATUS bit 0 (done) then reads 1. Bit 1 (busy) can read 0 for one ``ring_clk`` cycle before done reads 1, so the results are valid once done reads 1. BIST_STATUS bit 2, BIST_FAIL and BIST_TESTED hold the results of the last run that ended until the next run ends.
 
 A CTRL write counts at a start if its data byte reaches its node no later than the BIST_CTRL write's data byte reaches the global node. One a ``ring_clk`` cycle later may count or not, and a later one counts at the next run. A start waits until the clear after ``rst_n`` is done, and a start written during ``rst_n`` begins then. A start written while a run is busy begins the next run 32 ``clk`` cycles after the first one ends, once the ring has copied the first run's results, and BIST_STATUS then reads done for only about those 32 cycles. A start that waits takes CTRL.powered as it stands about 5 ``clk`` cycles before the run begins.
 

@@ -155,11 +155,13 @@ The divider loads E div 128 as a signed remainder, so its digits give floor(256 
 Map and timing tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-The map (``RM_IHPSG13_1P_512x16_c2_bm_bist``) holds one 16-bit entry per bank, channel and minislot at address {bank, channel, minislot}: bit 15 granted and bits 9:0 the modem. Frame n is looked up in bank n mod 2. A write to a bank waits while any channel has a frame of that bank that has not yet left the timing accumulator, counted from the partition's acceptance of the frame's marked sample; so the MAC loads frame n + 2's grants while frame n + 1 runs and frame n drains.
+The map (``RM_IHPSG13_1P_512x16_c2_bm_bist``) holds one 16-bit entry per bank, channel and minislot at address {bank, channel, minislot}: bit 15 granted and bits 9:0 the modem. Frame n is looked up in bank n mod 2. A bank is in use from the partition's acceptance of a frame's marked sample until the timing accumulator has taken the frame's last entry on every channel, and a map write to a bank in use waits. No time-out frees a bank: a channel whose samples stop within a frame keeps that frame's bank until it is held (CTRL.hold), and map writes to that bank wait until then. The MAC loads frame n + 2's grants while frame n + 1 runs and frame n drains. With one-interval frames at full load every lookup of frame n and every write of frame n + 2 share the map's one port within frame n + 1, after frame n's despread: 256 lookups and 256 writes fit at LANES 24, where the mapload run finds all 256 words in before frame n + 2 starts, but not at LANES 23 or fewer, where the mapload run finds at most 245 (LANES 23) and at LANES 20 the despread alone takes 2,688 of the interval's 2,944 cycles. With back-to-back one-interval frames at those lane counts a bank is never free while the traffic runs, so the grants cannot be reloaded. A frame of K intervals drains its 128K entries per channel at one entry every two cycles, so a frame of two or more intervals followed by a one-interval frame also holds its bank past frame n + 2's start at any lane count, and when every run of a one-interval frame ends on a modem of one table, that table's 512 cycles of reads and writes hold the bank about 20 cycles too long at LANES 24 (estimated, not simulated). Frame n + 2 is then looked up in the grants that its late words have not yet replaced (README, open items).
 
 Two timing tables (``RM_IHPSG13_1P_512x64_c2_bm_bist``) hold one 64-bit word per modem, table (modem mod 2) at address modem div 2: bits 31:0 the error sum in two's complement, and bits 47:32 the count of entries. A word is cleared when its count reaches REPORT_COUNT, at most 256, so neither field can overflow, and the report's 22-bit sum never saturates.
 
-The timing accumulator takes the four entry streams in turn. For each entry it looks up the minislot (code div 2) in the frame's bank. Entries of granted minislots with the same modem that follow each other in one channel's stream form a run, ended by an entry of another modem or not granted, or by the frame's last entry. At the end of a run the modem's word gets the run's metric sum and entry count added. When the new count reaches or passes REPORT_COUNT, the accumulator issues a report with the sum saturated to 22 bits and clears the word. Each table takes one update every two cycles: a read, then the write.
+The timing accumulator can take an entry from every channel in each cycle. It looks up each minislot (code div 2) of a channel's stream once, in the bank that travels with the entry, and looks up the next minislot while the channel's entries of the current one come in, up to minislot 63. The channels take the map's port in turn, after the MAC's writes. Entries of granted minislots with the same modem that follow each other in one channel's stream form a run, ended by an entry of another modem or not granted, or by the frame's last entry. At the end of a run its update, the run's metric sum and entry count for the modem, joins a queue of four, which takes one update a cycle from the channels in turn, starting after the channel served last. A channel stops taking entries only when a run of its own ends while its last update still waits for the queue. Each table takes one update every two cycles: a read, then the write, which adds the update to the modem's word. When the new count reaches or passes REPORT_COUNT, the accumulator issues a report with the sum saturated to 22 bits and clears the word. Three reports can wait behind the port register, and a table read waits until every report that it and the updates in flight may raise has a register.
+
+A channel's clear (``rst_n`` aside, its hold or a ring reset) reaches the accumulator only through the channel's slice, as a drop mark behind the entries that the slice had already taken from the partition. Those entries are applied as usual, so a run that one of them ends is applied, and the mark then drops the run left open and any minislot looked up ahead. One mark follows each clear, and the slice takes no entry from the partition until it has gone. The cut frame frees its bank with the clear, and its entries taken after that still hold the bank until the accumulator has taken them. No register of the accumulator, the map port or the map macro's inputs reads the clear, so a ring reset asserted between ``clk`` edges cannot leave the update queue's count, index and slots disagreeing. ``make test-clear-window`` asserts the ring reset at every 20 ps offset across a ``clk`` edge with a skew taken from run P20 and mixes, at the edge inside the window, the next states that each register group of the accumulator and the map port takes with and without the clear (tests/rtl/clear_window_check.sv).
 
 Register ring
 ~~~~~~~~~~~~~
@@ -182,7 +184,7 @@ PHASE and FRAMES come back as a qualified transfer with an acknowledge. The fram
 Channel control
 ~~~~~~~~~~~~~~~
 
-The channel control of each channel drives the partition's clock gate, its synchronous reset and its clamp enable from the ring's CTRL bits. The channel reset is ``rst_n`` or CTRL.hold, and it resets the partition and the channel's registers in the top: port registers, slices, frame loop and its map bank counts. It also forces the channel's ``smp_ready`` port register to 0 directly. During either reset a channel is isolated, held and clocked. The order rules of the interface manual (Channel power) are kept by two registers: the effective hold follows hold or isolate or the effective isolate, and the effective isolate may change only while the effective hold is 1.
+The channel control of each channel drives the partition's clock gate, its synchronous reset and its clamp enable from the ring's CTRL bits. The channel reset is ``rst_n``, CTRL.hold, a ring reset or a BIST run that tests the channel, and it resets the partition and the channel's registers in the top: the sample path, the symbol path, the frame loop and the slice's map bank counts. The slice's entry register, its pending entry for the timing accumulator and the drop mark are on ``rst_n`` alone, so that the entries already taken are still applied (Map and timing tables). It also forces the channel's ``smp_ready`` port register to 0 directly. During either reset a channel is isolated, held and clocked. The order rules of the interface manual (Channel power) are kept by two registers: the effective hold follows hold or isolate or the effective isolate, and the effective isolate may change only while the effective hold is 1.
 
 Memory BIST
 ~~~~~~~~~~~
