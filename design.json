@@ -84,7 +84,9 @@
       "+test=power",
       "+test=bist",
       "+test=map",
-      "+test=settings"
+      "+test=settings",
+      "+test=drainhold",
+      "+test=bistskip"
     ]
   },
   "spec": "doc/specification.rst",

@@ -480,6 +480,74 @@ def settings():
     return run
 
 
+DRAIN_CHANNELS = [0, 3]
+DRAIN_TRIALS = 48
+DRAIN_HOLD = 0
+DRAIN_RING_RESET = 1
+
+
+def drainhold():
+    run = Run("drainhold", 12)
+    run.reset_both()
+    run.set_report_count(1)
+
+    # every minislot a modem of its own, so each run is the two entries of one minislot
+    grants = {(c, m): 100 * c + 1 + m for c in DRAIN_CHANNELS for m in range(MINISLOTS)}
+    run.apply_map(run.map_block(grants, 0) + run.map_block(grants, 1))
+    run.mark(DRAIN_TRIALS)
+    for trial in range(DRAIN_TRIALS):
+        c = DRAIN_CHANNELS[trial % 2]
+        kind = DRAIN_RING_RESET if trial % 4 >= 2 else DRAIN_HOLD
+        entry = int(run.rng.integers(0, 128 if kind == DRAIN_RING_RESET else 100))
+        delay = int(run.rng.integers(0, 12))
+        run.mark((kind << 24) | (c << 16) | (delay << 8) | entry)
+
+        # a hold or ring reset lands at a moment of the drain that only the bench sees
+        run.reset_channel(c)
+        run.frame([c], 1, pre=PRE_SAMPLES, cut=True, offset=float(run.rng.uniform(0.0, 0.5)))
+        if kind == DRAIN_RING_RESET:
+            run.reset_ring()
+            run.set_report_count(1)
+    return run
+
+
+BISTSKIP_CHANNELS = [0, 2]
+BISTSKIP_TIMED = 2
+BISTSKIP_SECTIONS = [
+    ([1, 2, 1], PRE_SAMPLES + 3 * SAMPLES_PER_INTERVAL, 200),
+    ([2, 1, 2], PRE_SAMPLES + SAMPLES_PER_INTERVAL + 64, 0),
+]
+
+
+def bistskip():
+    run = Run("bistskip", 13)
+    run.reset_both()
+    for number, (lengths, start_sample, delay) in enumerate(BISTSKIP_SECTIONS):
+        if number:
+            # a BIST with every channel powered, then rst_n to clear the memories
+            run.memories_lost()
+            run.reset_clk()
+        run.mark(len(lengths))
+        for intervals in lengths:
+            run.mark(intervals)
+        run.mark(len(run.samples[BISTSKIP_TIMED]) + start_sample)
+        run.mark(delay)
+
+        # the map is empty, so no run and no report, and the BIST in the middle changes only the tables
+        samples = PRE_SAMPLES + sum(lengths) * SAMPLES_PER_INTERVAL
+        signals = {c: run.signal(samples, PRE_SAMPLES, 0.1 + 0.15 * c) for c in BISTSKIP_CHANNELS}
+        for c in BISTSKIP_CHANNELS:
+            run.feed(c, signals[c][:PRE_SAMPLES])
+        start = PRE_SAMPLES
+        for intervals in lengths:
+            count = intervals * SAMPLES_PER_INTERVAL
+            run.frame(BISTSKIP_CHANNELS, intervals, {c: signals[c][start:start + count] for c in BISTSKIP_CHANNELS})
+            start += count
+        run.close_epoch()
+        run.memories_lost()
+    return run
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "frames": frames,
@@ -492,6 +560,8 @@ CASE_BUILDERS = {
     "bist": bist,
     "map": map_banks,
     "settings": settings,
+    "drainhold": drainhold,
+    "bistskip": bistskip,
 }
 
 

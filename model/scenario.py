@@ -122,12 +122,15 @@ class Run:
     def strobe(self):
         self.frame_number += 1
 
-    def frame(self, channels, intervals, samples=None, checked=True, offset=0.25, codes=None, pre=0, lost=None):
+    def frame(self, channels, intervals, samples=None, checked=True, offset=0.25, codes=None, pre=0, lost=None,
+              cut=False):
         """A frame on the given channels from their next samples; returns the first expected index per channel.
 
         samples gives each channel's frame samples; otherwise pre samples and the frame are made here. lost maps
         a channel that a hold cuts during its drain to the minislots whose entries the cut discards; that
-        channel's frame loop gives no update.
+        channel's frame loop gives no update. cut is for a frame whose drain a hold cuts at a point that only
+        the bench knows: every run's report is listed in the order the runs end, each as the only update of
+        its modem, and the bench expects those of the runs that the entries it saw have ended.
         """
         lost = lost or {}
         bank = self.frame_number % 2
@@ -150,10 +153,24 @@ class Run:
                 for minislot in lost.get(c, ()):
                     grants[(c, minislot)] = None
                 self.entries[c] += [entry.word() for entry in entries]
-                self.epoch_frames.append((c, entries, grants))
+                if cut:
+                    self.run_reports(c, entries, grants)
+                else:
+                    self.epoch_frames.append((c, entries, grants))
             if self.loop_on[c] and c not in lost:
                 self.phase[c] = channel.loop_update(entries, self.phase[c], self.gain[c])
         return first
+
+    def run_reports(self, c, entries, grants):
+        self.close_epoch()
+        for _, modem, total, count in top.frame_updates(entries, grants, c):
+            tables = top.Tables()
+            tables.report_count = self.accumulator.tables.report_count
+            reports = []
+            tables.update(modem, total, count, reports)
+            assert reports, "a run of a cut frame must report on its own"
+            assert self.accumulator.tables.words.get(modem, (0, 0)) == (0, 0), "a cut frame's modem must start empty"
+            self.accumulator.reports += reports
 
     def reports_so_far(self):
         self.close_epoch()

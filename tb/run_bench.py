@@ -22,6 +22,8 @@ RUNS = [
     "+test=bist",
     "+test=map",
     "+test=settings",
+    "+test=drainhold",
+    "+test=bistskip",
 ]
 MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"]
 

@@ -376,16 +376,21 @@ module scrubwren_tb;
 
   // ranging reports
   bit      report_matched [REPORT_DEPTH];
+  int      report_first;
   int      report_stop;
   int      reports_received;
   int      rng_ready_mode;
+  bit      reports_unchecked;
 
   task automatic take_report(input logic [31:0] word);
     int first_same;
     int match;
     first_same = -1;
     match = -1;
-    for (int index = 0; index < report_stop; index++) begin
+    reports_received++;
+    if (reports_unchecked)
+      return;
+    for (int index = report_first; index < report_stop; index++) begin
       if (!report_matched[index] && report_memory[index][31:22] == word[31:22]) begin
         if (first_same < 0)
           first_same = index;
@@ -393,7 +398,6 @@ module scrubwren_tb;
           match = index;
       end
     end
-    reports_received++;
     if (match < 0)
       fail($sformatf("unexpected report: modem %0d sum %0d", word[31:22], $signed(word[21:0])));
     else if (report_memory[first_same][32] && match != first_same)
@@ -2177,6 +2181,184 @@ module scrubwren_tb;
     finish_traffic(3000);
   endtask
 
+  // a hold or ring reset at a random moment of a channel's drain, with a report for every run of two entries:
+  // every run that an entry seen at sym_ had ended is reported, and no run is reported that had not ended
+  localparam int DRAIN_HOLD = 0;
+  localparam int DRAIN_RUNS = ENTRIES_PER_INTERVAL / 2;
+  // entries still in the top's symbol path when the hold lands may already have ended their runs in the
+  // timing accumulator, so a run that one of the next four entries ends may be reported or not
+  localparam int DRAIN_SLACK = 4;
+
+  task automatic test_drainhold();
+    int setting;
+    int c;
+    int kind;
+    int delay;
+    int target;
+    int base;
+    int sent;
+    int ending;
+    int index;
+    int cuts;
+    int fewest;
+    int most;
+    longint start;
+    string what;
+    watchdog_limit = 400000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      expect_held[channel] = 1'b1;
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd1);
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+    ring_settle();
+    cuts = 0;
+    fewest = ENTRIES_PER_INTERVAL;
+    most = 0;
+
+    for (int trial = 0; trial < mark(0); trial++) begin
+      setting = mark(1 + trial);
+      kind = setting >> 24;
+      c = (setting >> 16) & 3;
+      delay = (setting >> 8) & 8'hFF;
+      target = setting & 8'hFF;
+
+      // a one-interval frame on channel c alone
+      expect_held[c] = 1'b0;
+      release_channels(4'(1 << c), CTRL_RUN);
+      period[c] = 1;
+      base = entry_stop[c];
+      report_first = trial * DRAIN_RUNS;
+      report_stop = report_first + DRAIN_RUNS;
+      array_stop[c] += PRE_SAMPLES;
+      expect_entries(c, ENTRIES_PER_INTERVAL);
+      start_frame(4'(1 << c), 1);
+
+      // the hold or ring reset during the drain
+      start = cycle;
+      while (entry_next[c] < base + target && cycle - start < 8000)
+        @(posedge clk);
+      if (entry_next[c] < base + target)
+        fail($sformatf("channel %0d sent %0d of its frame's entries within 8000 cycles", c, entry_next[c] - base));
+      repeat (delay) @(posedge clk);
+      if (kind == DRAIN_HOLD) begin
+        ring_write(node_of(c), REG_CTRL, CTRL_RUN | CTRL_HOLD);
+        ring_settle();
+      end else begin
+        #(0.4 + 0.6 * delay);
+        ring_rst_n = 1'b0;
+        ring_rst_cycle = cycle;
+        ring_latency_errors_on = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        release_ring_rst();
+        repeat (4) @(negedge ring_clk);
+        ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd1);
+        ring_settle();
+      end
+      expect_held[c] = 1'b1;
+      what = kind == DRAIN_HOLD ? "held" : "in ring reset";
+      sent = entry_next[c] - base;
+      $display("trial %0d channel %0d %s after %0d entries", trial, c, what, sent);
+      entry_stop[c] = entry_next[c];
+      if (sent > 0 && sent < ENTRIES_PER_INTERVAL) begin
+        cuts++;
+        fewest = sent < fewest ? sent : fewest;
+        most = sent > most ? sent : most;
+      end
+
+      // a run ends with the first entry of the next minislot, and the last run with the frame's last entry
+      repeat (300) @(posedge clk);
+      for (int run = 0; run < DRAIN_RUNS; run++) begin
+        ending = run == DRAIN_RUNS - 1 ? ENTRIES_PER_INTERVAL - 1 : 2 * run + 2;
+        index = report_first + run;
+        if (ending < sent && !report_matched[index])
+          fail($sformatf("channel %0d %s after %0d entries: no report for modem %0d, whose run entry %0d ended",
+                         c, what, sent, report_memory[index][31:22], ending));
+        else if (ending >= sent + DRAIN_SLACK && report_matched[index])
+          fail($sformatf("channel %0d %s after %0d entries: modem %0d reported, whose run entry %0d would end",
+                         c, what, sent, report_memory[index][31:22], ending));
+      end
+      entry_next[c] = base + ENTRIES_PER_INTERVAL;
+      entry_stop[c] = entry_next[c];
+    end
+    $display("drain cuts: %0d of %0d trials inside the drain, after %0d to %0d entries", cuts, mark(0), fewest, most);
+    if (cuts < mark(0) / 2)
+      fail($sformatf("only %0d of %0d holds and ring resets landed inside the drain", cuts, mark(0)));
+  endtask
+
+  // skipped channels despread frames while a BIST starts and runs, once from power-up and once after a
+  // BIST that tested them; their entries must be exact
+  localparam logic [3:0] SKIPPED = 4'b0101;
+  localparam int TIMED_CHANNEL = 2;
+
+  task automatic test_bistskip();
+    int marker;
+    int frames;
+    int lengths [8];
+    int total;
+    int start_sample;
+    int delay;
+    watchdog_limit = 200000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    for (int c = 0; c < CHANNELS; c++)
+      expect_held[c] = 1'b1;
+    wait_clear();
+    marker = 0;
+    for (int section = 0; section < 2; section++) begin
+      if (section > 0) begin
+        release_channels(SKIPPED, CTRL_RESET);
+        for (int c = 0; c < CHANNELS; c++)
+          expect_held[c] = 1'b1;
+        bist_run(8'hFF, 8'h7F);
+        assert_rst(2.1);
+        repeat (16) @(posedge clk);
+        release_rst();
+        wait_clear();
+        reports_unchecked = 1'b0;
+      end
+      frames = mark(marker++);
+      total = 0;
+      for (int frame = 0; frame < frames; frame++) begin
+        lengths[frame] = mark(marker++);
+        total += lengths[frame];
+      end
+      start_sample = mark(marker++);
+      delay = mark(marker++);
+
+      // CTRL 0x00: running with CTRL.powered at 0, samples offered in every cycle
+      for (int c = 0; c < CHANNELS; c++)
+        if (SKIPPED[c]) begin
+          expect_held[c] = 1'b0;
+          period[c] = 1;
+          array_stop[c] += PRE_SAMPLES;
+          expect_entries(c, total * ENTRIES_PER_INTERVAL);
+        end
+      release_channels(SKIPPED, 8'h00);
+      fork
+        for (int frame = 0; frame < frames; frame++)
+          start_frame(SKIPPED, lengths[frame]);
+        begin
+          // the BIST leaves the tables undefined, so reports are not checked until rst_n
+          while (array_next[TIMED_CHANNEL] < start_sample)
+            @(posedge clk);
+          repeat (delay) @(posedge clk);
+          $display("BIST written with channel %0d at sample %0d and entry %0d of %0d", TIMED_CHANNEL,
+                   array_next[TIMED_CHANNEL], entry_next[TIMED_CHANNEL],
+                   entry_stop[TIMED_CHANNEL]);
+          if (entry_stop[TIMED_CHANNEL] - entry_next[TIMED_CHANNEL] < 2 * ENTRIES_PER_INTERVAL)
+            fail("the BIST was written after the skipped channel had sent most of its frames");
+          reports_unchecked = 1'b1;
+          bist_run(8'h38, 8'h7E);
+        end
+      join
+      wait_entries(SKIPPED, 20000);
+    end
+    repeat (300) @(posedge clk);
+  endtask
+
   // test selection
 
   initial begin
@@ -2240,8 +2422,10 @@ module scrubwren_tb;
     end
     for (int index = 0; index < REPORT_DEPTH; index++)
       report_matched[index] = 1'b0;
+    report_first = 0;
     report_stop = 0;
     reports_received = 0;
+    reports_unchecked = 1'b0;
     rng_ready_mode = READY_HIGH;
     map_next = 0;
     map_stop = 0;
@@ -2279,6 +2463,8 @@ module scrubwren_tb;
       "bist": test_bist();
       "map": test_map();
       "settings": test_settings();
+      "drainhold": test_drainhold();
+      "bistskip": test_bistskip();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
