@@ -86,7 +86,9 @@
       "+test=map",
       "+test=settings",
       "+test=mixed",
-      "+test=mapload"
+      "+test=mapload",
+      "+test=drainhold",
+      "+test=bistskip"
     ]
   },
   "spec": "doc/specification.rst",
