@@ -548,6 +548,9 @@ def mapload():
         start = PRE_SAMPLES + frame * count
         run.frame(ALL, 1, {c: signals[c][start:start + count] for c in ALL})
         run.mark(run.reports_so_far())
+    return run
+
+
 DRAIN_CHANNELS = [0, 3]
 DRAIN_TRIALS = 48
 DRAIN_HOLD = 0

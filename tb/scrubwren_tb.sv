@@ -2388,6 +2388,8 @@ module scrubwren_tb;
     finish_traffic(10000);
     wait (report_counts_done);
     $display("FIGURE mapload_words_in_least %0d", least);
+  endtask
+
   // a hold or ring reset at a random moment of a channel's drain, with a report for every run of two entries:
   // every run that an entry seen at sym_ had ended is reported, and no run is reported that had not ended
   localparam int DRAIN_HOLD = 0;
