@@ -85,10 +85,7 @@
       "+test=bist",
       "+test=map",
       "+test=settings",
-      "+test=mixed",
-      "+test=mapload",
-      "+test=drainhold",
-      "+test=bistskip"
+      "+test=mixed,mapload,drainhold,bistskip"
     ]
   },
   "spec": "doc/specification.rst",

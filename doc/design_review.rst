@@ -287,17 +287,17 @@ Five faults were seen at the ports of the RTL with the third patch, at ``LANES``
      - high
      - At full load a one-interval frame after an eight-interval frame sent its first entry 3,608 cycles after its last sample at ``LANES`` 24 and 4,123 at 20, where up to 65 samples waited, because the accumulator took one entry a cycle from the four channels together and looked each entry up.
      - The accumulator takes an entry from every channel in each cycle, looks each minislot up once and the next one ahead, and queues the closed runs' updates.
-     - Bench run ``mixed`` at ``LANES`` 24 and 20 (make ci).
+     - Bench test ``mixed`` at ``LANES`` 24 and 20 (make ci).
    * - D2
      - high
      - With one-interval frames, every minislot granted and frame n + 2's words offered from frame n + 1's strobe, 54 of 256 words were in when frame 2 started at ``LANES`` 24 and 4 at 20, and later frames used stale grants.
      - D1's drain, a bank freed once the accumulator has taken the frame's last entry, and a map port that takes a word a cycle through a two-word buffer. Not possible at ``LANES`` 23 or fewer on the map's one port (R1).
-     - Bench run ``mapload``: passes at ``LANES`` 24; fails at 20 to 23, listed as a miss.
+     - Bench test ``mapload``: passes at ``LANES`` 24; fails at 20 to 23, listed as a miss.
    * - D3
      - medium
      - A hold or ring reset during a drain lost, in about a third of trials, the run that the channel's last entry out of ``sym_*`` had ended.
      - Entries that the slice has taken from the partition are still applied, and a drop mark behind them drops the run left open.
-     - Bench run ``drainhold``.
+     - Bench test ``drainhold``.
    * - D4
      - high
      - The channel clear, which a ring reset changes between ``clk`` edges, reached the update queue's count, index and slots through different logic, so one edge could count a push that the index missed, for every modem until ``rst_n``.
@@ -307,7 +307,7 @@ Five faults were seen at the ports of the RTL with the third patch, at ``LANES``
      - medium
      - A BIST start raised a skipped channel's collar enable for one cycle from the enable that the start edge itself loads, so the partition's macros took one BIST access in mid-traffic and the frame came out wrong.
      - The collar follows the channels that the run holds, which is 0 until the run has loaded them.
-     - Bench run ``bistskip``.
+     - Bench test ``bistskip``.
    * - R1
      - high
      - At ``LANES`` 20 with back-to-back one-interval frames, a frame's 256 lookups end after frame n + 2 has taken the same bank, so no bank is ever free and the grants cannot be reloaded while the traffic runs.
@@ -327,12 +327,12 @@ Five faults were seen at the ports of the RTL with the third patch, at ``LANES``
      - none
      - A lookahead past a frame's last minislot would read the next frame's bank before its words are in.
      - The lookahead stops at minislot 63 and uses the entry's own bank; the specification says so.
-     - Bench runs ``mapload`` and ``map``.
+     - Bench tests ``mapload`` and ``map``.
    * - R5
      - medium
      - The Channel control section said that the channel reset clears the slices and the bank counts, which would lose the entries and the drop mark that the Map and timing tables section keeps.
      - The section lists what the channel reset clears, and names ``rst_n`` as the only reset of the entry register, the pending entry and the drop mark.
-     - Bench runs ``drainhold`` and ``settings``.
+     - Bench tests ``drainhold`` and ``settings``.
 
 The reading also asked which strobes count after ``rst_n``, whether the drop mark drops a minislot looked up ahead, how closed runs enter the queue, how many marks a hold released and asserted again gives, and whether a BIST run makes a mark. The interface manual and the specification now answer each.
 

@@ -22,10 +22,7 @@ RUNS = [
     "+test=bist",
     "+test=map",
     "+test=settings",
-    "+test=mixed",
-    "+test=mapload",
-    "+test=drainhold",
-    "+test=bistskip",
+    "+test=mixed,mapload,drainhold,bistskip",
 ]
 MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"]
 

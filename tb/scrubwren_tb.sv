@@ -143,6 +143,9 @@ module scrubwren_tb;
   int error_count;
   int error_limit;
   longint watchdog_limit;
+  longint test_start;
+  bit test_running;
+  bit test_stopped;
   string test_name;
   bit checks_on;
   bit steady_checks_on;
@@ -152,21 +155,20 @@ module scrubwren_tb;
     error_count++;
     if (error_count <= 25)
       $display("ERROR at cycle %0d: %s", cycle, message);
-    if (error_count >= error_limit && !show_entries) begin
-      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
-      $finish;
-    end
+    if (error_count >= error_limit && !show_entries)
+      test_stopped = 1'b1;
   endtask
 
   realtime clk_rise_time;
+  realtime ring_rise_time;
 
   always @(posedge clk) begin
     clk_rise_time = $realtime;
     cycle <= cycle + 1;
-    if (cycle > watchdog_limit) begin
+    if (test_running && !test_stopped && cycle - test_start > watchdog_limit) begin
       $display("ERROR at cycle %0d: watchdog expired in %s", cycle, test_name);
-      $display("BENCH FAIL: watchdog");
-      $finish;
+      error_count++;
+      test_stopped = 1'b1;
     end
   end
 
@@ -520,6 +522,7 @@ module scrubwren_tb;
     logic [8:0] sent;
     logic [8:0] header;
     ring_cycle = ring_cycle + 1;
+    ring_rise_time = $realtime;
     ring_edge_clk[ring_cycle % 64] = cycle;
     ring_edge_phase[ring_cycle % 64] = $realtime - clk_rise_time;
     ring_in_history[ring_cycle % 64] = {ring_in_frame, ring_in_data};
@@ -2570,13 +2573,13 @@ module scrubwren_tb;
 
   // test selection
 
-  initial begin
-    cycle = 0;
-    ring_cycle = 0;
-    clk_rise_time = 0.0;
+  // the bench's state at time 0, which every test of a run starts from
+  task automatic clear_state();
     error_count = 0;
     error_limit = 50;
     watchdog_limit = 1000;
+    test_start = cycle;
+    test_stopped = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -2634,6 +2637,12 @@ module scrubwren_tb;
       pace_base[c] = 0;
       most_waiting[c] = 0;
     end
+    for (int index = 0; index < CHANNELS * SAMPLE_DEPTH; index++)
+      sample_cycle[index] = 0;
+    for (int index = 0; index < CHANNELS * ENTRY_DEPTH; index++)
+      entry_cycle[index] = 0;
+    for (int index = 0; index < MAP_DEPTH; index++)
+      map_cycle[index] = 0;
     for (int index = 0; index < REPORT_DEPTH; index++)
       report_matched[index] = 1'b0;
     report_first = 0;
@@ -2651,21 +2660,42 @@ module scrubwren_tb;
     ring_tail = 0;
     ring_check_from = 1 << 30;
     ring_latency_errors_on = 1'b0;
+  endtask
 
-    show_entries = $test$plusargs("show_entries");
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    // both resets fall just after time 0, since a reset that is low from time 0 gives the simulator no
-    // falling edge, and registers of a random start state would run unreset until the first clock edge;
-    // reset_min holds them for its minimum length, the other tests assert them again
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    #0.5;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    load_case(test_name);
-    $display("test %s", test_name);
-    case (test_name)
+  function automatic longint common_divisor(input longint a, input longint b);
+    while (b != 0) begin
+      longint rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  function automatic bit within_ps(input real time_ns, input real expected_ns);
+    return time_ns - expected_ns < 0.001 && expected_ns - time_ns < 0.001;
+  endfunction
+
+  // a later test of a run starts where clk and ring_clk stand as they did at time 0, so that its ring
+  // packets, resets and holds meet the clocks exactly as in a run of that test alone; ring_clk rises at
+  // 38.7 ns and every 50 ns after
+  task automatic wait_start_phase(output bit aligned);
+    longint clk_ps;
+    longint cycles;
+    realtime now;
+    clk_ps = 2 * longint'($rtoi(clk_period * 500.0 + 0.5));
+    cycles = 50000 / common_divisor(clk_ps, 50000);
+    do
+      @(negedge clk);
+    while (cycle % cycles != 0);
+
+    // $realtime is read into a variable first, as Verilator takes it as whole ns inside an expression
+    now = $realtime;
+    aligned = within_ps(now - clk_rise_time, clk_ps / 2000.0) && within_ps(now - ring_rise_time, 50.0 - 38.7);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "frames": test_frames();
       "sweep": test_sweep();
@@ -2681,13 +2711,88 @@ module scrubwren_tb;
       "mapload": test_mapload();
       "drainhold": test_drainhold();
       "bistskip": test_bistskip();
-      default: fail($sformatf("no test named %s", test_name));
+      default: fail($sformatf("no test named %s", name));
     endcase
+  endtask
 
-    if (error_count == 0)
+  // a test ends at its last step, or at its error limit or watchdog, which also end every process it forked
+  task automatic run_until_stopped(input string name);
+    fork
+      begin
+        fork
+          run_test(name);
+          wait (test_stopped);
+        join_any
+        disable fork;
+      end
+    join
+    test_running = 1'b0;
+    checks_on = 1'b0;
+    steady_checks_on = 1'b0;
+  endtask
+
+  string run_name;
+  string tests [$];
+  string failed;
+  int failed_errors;
+
+  initial begin
+    int first;
+    bit aligned;
+    cycle = 0;
+    ring_cycle = 0;
+    clk_rise_time = 0.0;
+    ring_rise_time = 0.0;
+    test_running = 1'b0;
+    show_entries = $test$plusargs("show_entries");
+
+    // +test= names one test, or several separated by commas that run in turn in this simulation
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "workload";
+    first = 0;
+    for (int index = 0; index <= run_name.len(); index++)
+      if (index == run_name.len() || run_name[index] == ",") begin
+        tests.push_back(run_name.substr(first, index - 1));
+        first = index + 1;
+      end
+
+    failed = "";
+    failed_errors = 0;
+    foreach (tests[number]) begin
+      aligned = 1'b1;
+      if (number > 0)
+        wait_start_phase(aligned);
+      clear_state();
+      test_name = tests[number];
+      test_running = 1'b1;
+
+      // both resets fall just after the start, since a reset that is low from time 0 gives the simulator no
+      // falling edge, and registers of a random start state would run unreset until the first clock edge;
+      // reset_min holds them for its minimum length, the other tests assert them again
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      #0.5;
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      if (!aligned)
+        fail("clk and ring_clk do not stand as at time 0 when the test starts");
+      load_case(test_name);
+      $display("test %s", test_name);
+      run_until_stopped(test_name);
+
+      if (error_count == 0) begin
+        $display("test %s passed", test_name);
+      end else begin
+        $display("test %s failed with %0d errors", test_name, error_count);
+        failed = failed == "" ? test_name : {failed, ", ", test_name};
+        failed_errors += error_count;
+      end
+    end
+
+    if (failed == "")
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+      $display("BENCH FAIL: %0d errors in %s", failed_errors, failed);
     $finish;
   end
 
