@@ -1,0 +1,53 @@
+Release 2.0, the port faults and a new layout
+=============================================
+
+Five faults were seen at the block's ports on release 1.0's RTL with ECO 1's third patch, at ``LANES`` 24 and 20. Four are in the timing accumulator and the map port, where the changes were too large for an ECO on the routed top, so the third patch went into the RTL and both levels were laid out again from it (run P28). ECO 1's patches and stage stay in eco/ and run at commit 5aa4458.
+
+The faults and their tests
+--------------------------
+
+Each fault has a bench test written from the documents, which failed on the RTL before the change (the third patch's, commit 7389cdc) and passes on the new RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - test
+     - RTL with the third patch
+     - release 2.0's RTL
+   * - a one-interval frame after an eight-interval frame leaves late
+     - bench test ``mixed``
+     - 3,610 cycles at ``LANES`` 24; 4,125 at 20, with 66 samples waiting
+     - 2,198 at 24, 2,713 at 20, no sample waiting
+   * - frame n + 2's grants miss its start
+     - bench test ``mapload``
+     - 49 of 256 words in at frame 2, none at frames 3 to 11 (``LANES`` 24); none at 20
+     - all 256 at every frame (``LANES`` 24); none at 20 to 23, a listed miss
+   * - a hold or ring reset in a drain loses the run that the last entry sent had ended
+     - bench test ``drainhold``
+     - 19 of 47 trials fail (``LANES`` 24)
+     - pass
+   * - the ring reset reaches the update queue between ``clk`` edges
+     - ``make test-clear-window``
+     - 46 of 424 offsets fail at slow, 20 of 424 at fast
+     - pass at both corners, and no register group of the accumulator or the map port reads the clear
+   * - a BIST start puts a skipped channel's macros on their BIST ports for a cycle
+     - bench test ``bistskip``
+     - 16 entries wrong
+     - pass
+
+The clear window test first ran on the third patch's RTL with the accumulator's register groups of that RTL. The check names the registers it mixes, so its groups follow the new RTL's registers.
+
+The changes
+-----------
+
+The accumulator took one entry a cycle from the four channels together and looked every entry up in the map, so an eight-interval frame of 4,096 entries drained in about 4,100 cycles, and a one-interval frame's 512 entries, all looked up on the map's one port, held the bank until about 150 cycles before frame n + 2's start at ``LANES`` 24. The accumulator now takes an entry from every channel in each cycle, looks each minislot up once and the next one ahead, and queues the closed runs' updates from the channels in turn. The first version without the lookahead took about 560 cycles to drain a one-interval frame, since each minislot waited three cycles for its lookup, and 185 of frame 2's words were in at its start; with the lookahead and three spare report registers, which let the tables take an update in more cycles, all 256 are. The map port took a word every third cycle; a two-word buffer behind a registered ready takes one a cycle.
+
+A channel clear reached the accumulator's eligibility, grant, run stages and update push as a combinational signal from the ring bits' synchronizer, which a ring reset clears between ``clk`` edges. A first fix put the clear through two registers in the accumulator, which the clear window test passed, but the lag let the first entries after a short hold be taken as entries from before it (the test's first run lost the run of its first entry at every offset). The clear now reaches the accumulator only as a drop mark in the slice, behind the entry that the slice had taken, so the order of entries and clear is kept and no register of the accumulator reads the clear.
+
+Sign-off's design check allows twelve bench runs, so the four new tests share one run, ``+test=mixed,mapload,drainhold,bistskip``, which restarts the bench's bookkeeping between them.
+
+Review
+------
+
+The change was read against the requirements and the changed sections of the specification and the interface manual alone (design review, Timing accumulator and map port). The reading found three limits of the design (R1 to R3), which the specification now states, a contradiction in the Channel control section (R5), and questions that the documents now answer.
