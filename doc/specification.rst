@@ -168,7 +168,7 @@ Register ring
 
 The ring is a chain of five nodes on ``ring_clk``, one register stage each, between an input and an output register at the southwest corner. Each channel node sits in its slice, and the global node beside the BIST sequencer. Control bits cross to ``clk`` through two-stage synchronizers. GAIN and the BIST start cross as qualified transfers whose enable is synchronized. Status bits come back through two-stage synchronizers, and PHASE and FRAMES as a qualified transfer with an acknowledge (below).
 
-The ring reset also clears the ``clk`` side's synchronizers of CTRL and the BIST request directly, so that a ring reset holds the channels within 3 ``clk`` cycles, and its release is asynchronous to ``clk``. Each of these synchronizers resets to the value that its source holds in the ring reset, and the source is cleared by the same reset. No source changes before the first ``ring_clk`` edge after the release, 50 ns later, while the release reaches the ``clk`` side within one ``clk`` period (the constraints' bound on every ``ring_clk`` to ``clk`` path). Wherever the release takes effect, each stage therefore has its input equal to its output, and the release can neither make a stage metastable nor change a synchronizer's output. A check that wraps the testbench, since the testbench itself stays outside the design, watches these synchronizers in every run of the bench at each ``clk`` edge in the ring reset and at the first three after its release (``make test-ring-release``, part of the test command). In the bench run ``reset_min`` (38 releases) on release 1.1's RTL the earliest input change came 42 ``clk`` edges after a release (run P26, as in P24; 6 on release 1.0's, where the check also watched the GAIN and REPORT_COUNT enables). In ``test_mode`` the ring runs on ``clk`` and both sides take the reset port directly, so the crossing does not arise.
+The ring reset also clears the ``clk`` side's synchronizers of CTRL and the BIST request directly, so that a ring reset holds the channels within 3 ``clk`` cycles, and its release is asynchronous to ``clk``. Each of these synchronizers resets to the value that its source holds in the ring reset, and the source is cleared by the same reset. No source changes before the first ``ring_clk`` edge after the release, 50 ns later, while the release reaches the ``clk`` side within one ``clk`` period (the constraints' bound on every ``ring_clk`` to ``clk`` path). Wherever the release takes effect, each stage therefore has its input equal to its output, and the release can neither make a stage metastable nor change a synchronizer's output. A check that wraps the testbench, since the testbench itself stays outside the design, watches these synchronizers in every run of the bench at each ``clk`` edge in the ring reset and at the first three after its release (``make test-ring-release``, part of the test command). In the bench run ``reset_min`` (38 releases) the earliest input change comes 42 ``clk`` edges after a release, and in the bench run ``bist`` 36. In ``test_mode`` the ring runs on ``clk`` and both sides take the reset port directly, so the crossing does not arise.
 
 ========================= ========================== ======= ==========================================
 ``clk`` synchronizer      source on ``ring_clk``     reset   first change of the source after the release
@@ -177,9 +177,9 @@ CTRL, per channel         CTRL                       0x0F    the first CTRL writ
 BIST start request        BIST request               0       a write of 1 to BIST_CTRL bit 0
 ========================= ========================== ======= ==========================================
 
-The ring reset does not clear GAIN or REPORT_COUNT. Its assertion is asynchronous to ``clk`` and reaches each bit of a register at a different time, so a ``clk`` edge between those arrivals would load a copy that the ring never held. The reset clears their stable flags instead, and each register takes its reset value at the second ``ring_clk`` edge after the release, with its stable flag back at 1 at the third. A write cut by the assertion can leave the register undefined until that reload, and no copy loads it in that time. The ``clk`` side's synchronizers of the two stable flags are reset by ``rst_n``, like the copies that they enable, so that each enable falls only at a ``clk`` edge, two or three ``clk`` cycles after its stable flag and at least 50 ns before its source can change. A ring reset that cleared them directly would drop the enable to each bit of a copy at a different time, and in the ``clk`` edge where the copy takes a new value it would load a mix of the old and new values. Release 1.0 cleared both registers and both synchronizers with the ring reset (run P20 gives the windows on its layout), and release 1.1 changes this by an ECO of the top (README, Release 1.1). A test wraps the top with the arrivals that run P20 measured and asserts the ring reset at every offset from a ``clk`` edge, in steady state and as a copy takes a new value (``make test-reset-window``, part of the test command). Release 1.0's RTL fails it and release 1.1's passes.
+The ring reset does not clear GAIN or REPORT_COUNT. Its assertion is asynchronous to ``clk`` and reaches each bit of a register at a different time, so a ``clk`` edge between those arrivals would load a copy that the ring never held. The reset clears their stable flags instead, and each register takes its reset value at the second ``ring_clk`` edge after the release, with its stable flag back at 1 at the third. A write cut by the assertion can leave the register undefined until that reload, and no copy loads it in that time. The ``clk`` side's synchronizers of the two stable flags are reset by ``rst_n``, like the copies that they enable, so that each enable falls only at a ``clk`` edge, two or three ``clk`` cycles after its stable flag and at least 50 ns before its source can change. A ring reset that cleared them directly would drop the enable to each bit of a copy at a different time, and in the ``clk`` edge where the copy takes a new value it would load a mix of the old and new values. A test wraps the top with the arrivals that run P20 measured and asserts the ring reset at every offset from a ``clk`` edge, in steady state and as a copy takes a new value (``make test-reset-window``, part of the test command). An RTL whose ring reset clears the registers and their synchronizers fails it (runs/reset_windows.rst).
 
-PHASE and FRAMES come back as a qualified transfer with an acknowledge. The frame loop samples bits 9:2 of its phase and its frame count into a register every ``clk`` cycle, and a second register holds the sample before. A status register without reset takes the sample when the two agree, when it differs from the status or a ring reset has ended since the last load, and when the ring node has acknowledged the last load. The load flips the status toggle, the ring node copies the status at the second or third ``ring_clk`` edge after it, and its ``toggle_seen`` register, which records the copy, returns to ``clk`` through a synchronizer in the frame loop. The status therefore never changes while a copy is pending. The phase and frame count keep release 1.0's resets: ``rst_n`` clears them asynchronously, and the channel clear, which either reset can change between ``clk`` edges, clears them synchronously. Either can leave a mix of old and new bits in them, for the few ns in which the assertion reaches the bits (up to 1.5 ns between the bits of one word at the slow corner in run P20) or for the one cycle after a clear that arrived between edges, and in release 1.0 the ring could copy such a mix. A mix is never sampled at two successive ``clk`` edges, so it never reaches the status. The samples, the status and the synchronizer run on the frame loop's gated clock, which stays on while the samples differ, while the status differs from them or is to be sent again, while a load waits for its acknowledge and while the ring is in reset. ``rst_n`` holds the clear's edge register at 0 while the clear is 1, so the clock runs through that reset too. The comparisons that keep the clock on are registered at each edge for the samples and the status as they will be after it, so that the clock gate's enable stays as short as release 1.0's. While the ring reset, seen through the same synchronizer, is asserted, the ring node's copy registers are held in reset, so the toggle is held at 0 and the status is sent again after the release. A change reaches the ring's copy within 10 ``ring_clk`` cycles: up to 4 for a copy already pending, 3 ``clk`` cycles for its acknowledge and the double sample, and 4 for its own copy. ``make test-reset-window`` asserts ``rst_n`` at offsets after a frame loop update and across the copy edge with run P20's arrivals (tests/rtl/status_window_check.sv, PHASE and FRAMES half): release 1.0's RTL fails and release 1.1's passes.
+PHASE and FRAMES come back as a qualified transfer with an acknowledge. The frame loop samples bits 9:2 of its phase and its frame count into a register every ``clk`` cycle, and a second register holds the sample before. A status register without reset takes the sample when the two agree, when it differs from the status or a ring reset has ended since the last load, and when the ring node has acknowledged the last load. The load flips the status toggle, the ring node copies the status at the second or third ``ring_clk`` edge after it, and its ``toggle_seen`` register, which records the copy, returns to ``clk`` through a synchronizer in the frame loop. The status therefore never changes while a copy is pending. ``rst_n`` clears the phase and frame count asynchronously, and the channel clear, which either reset can change between ``clk`` edges, clears them synchronously. Either can leave a mix of old and new bits in them, for the few ns in which the assertion reaches the bits (up to 1.5 ns between the bits of one word at the slow corner in run P20) or for the one cycle after a clear that arrived between edges. A mix is never sampled at two successive ``clk`` edges, so it never reaches the status. The samples, the status and the synchronizer run on the frame loop's gated clock, which stays on while the samples differ, while the status differs from them or is to be sent again, while a load waits for its acknowledge and while the ring is in reset. ``rst_n`` holds the clear's edge register at 0 while the clear is 1, so the clock runs through that reset too. The comparisons that keep the clock on are registered at each edge for the samples and the status as they will be after it, so that the clock gate's enable stays short. While the ring reset, seen through the same synchronizer, is asserted, the ring node's copy registers are held in reset, so the toggle is held at 0 and the status is sent again after the release. A change reaches the ring's copy within 10 ``ring_clk`` cycles: up to 4 for a copy already pending, 3 ``clk`` cycles for its acknowledge and the double sample, and 4 for its own copy. ``make test-reset-window`` asserts ``rst_n`` at offsets after a frame loop update and across the copy edge with run P20's arrivals (tests/rtl/status_window_check.sv, PHASE and FRAMES half), which fails when the ring copies the phase and frame count directly.
 
 Channel control
 ~~~~~~~~~~~~~~~
@@ -191,7 +191,7 @@ Memory BIST
 
 A central March C- sequencer drives five collars: one above each partition for its three macros, and one for the top's three. A collar expands the data background to 64 bits, drives the macros' BIST ports and compares the read data. The sequencer tests macro slot 0 (chip buffers and map), then slot 1 (frame buffers 0 and table 0), then slot 2 (frame buffers 1 and table 1), each over 512 addresses. A chip buffer takes no access at addresses of 256 and above. The march is up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with all-zero and all-one words. A channel marked powered is held in reset with its clock on and isolation off for the run, and the partition's BIST path registers are not on that reset. A channel marked unpowered is skipped and reported as not tested.
 
-The ring copies the results at the third ``ring_clk`` edge after ``done`` rises. ``rst_n`` does not reset the sequencer's tested flags, its channel enables or the collars' fail flags, which a run's start loads and clears. An ``rst_n`` assertion just before that edge drops ``done`` while the copy is pending, and its arrival at each flag would otherwise differ by up to 4 ns (run P20), so that the copy could take tested and fail flags that were never held together. The channel enables act only while the sequencer is busy. Release 1.0 reset all three, and release 1.1 changes this by its ECO. ``make test-reset-window`` asserts ``rst_n`` at offsets after ``done`` rises and across the copy edge with run P20's arrivals (tests/rtl/status_window_check.sv, BIST half): release 1.0's RTL fails and release 1.1's passes. A start written while a run is busy waits until ``done`` has been high for 32 ``clk`` cycles (272 ns), longer than the ring takes to copy the results (at most 4 ``ring_clk`` cycles, 200 ns), so the next start, which clears the fail flags and loads the tested flags, never meets that copy. ``done`` and its age count are therefore on the free clock. The sequencer takes the synchronized request through two more registers and CTRL.powered through three, all on ``rst_n``. The start then changes only at ``clk`` edges although the ring reset clears both synchronizers directly, and a run that starts as a ring reset arrives takes CTRL.powered from before the reset, since the powered flags trail the request by one cycle. The same test's last case writes a start while a run is busy and checks that the ring holds the first run's results when the second starts: release 1.0's and run P26's RTL fail it.
+The ring copies the results at the third ``ring_clk`` edge after ``done`` rises. ``rst_n`` does not reset the sequencer's tested flags, its channel enables or the collars' fail flags, which a run's start loads and clears. An ``rst_n`` assertion just before that edge drops ``done`` while the copy is pending, and its arrival at each flag would otherwise differ by up to 4 ns (run P20), so that the copy could take tested and fail flags that were never held together. The channel enables act only while the sequencer is busy. ``make test-reset-window`` asserts ``rst_n`` at offsets after ``done`` rises and across the copy edge with run P20's arrivals (tests/rtl/status_window_check.sv, BIST half), which fails when ``rst_n`` resets those flags. A start written while a run is busy waits until ``done`` has been high for 32 ``clk`` cycles (272 ns), longer than the ring takes to copy the results (at most 4 ``ring_clk`` cycles, 200 ns), so the next start, which clears the fail flags and loads the tested flags, never meets that copy. ``done`` and its age count are therefore on the free clock. The sequencer takes the synchronized request through two more registers and CTRL.powered through three, all on ``rst_n``. The start then changes only at ``clk`` edges although the ring reset clears both synchronizers directly, and a run that starts as a ring reset arrives takes CTRL.powered from before the reset, since the powered flags trail the request by one cycle. The same test's last case writes a start while a run is busy and checks that the ring holds the first run's results when the second starts, which fails when a queued start does not wait.
 
 Clocks and modes
 ----------------

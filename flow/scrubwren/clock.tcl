@@ -203,6 +203,9 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the test clock mux drives the ring's tree root and stays one cell: a load split by this repair once
+# copied it and left 65 of the ring's flops on the unbuffered copy, over the slew and fanout limits
+set_dont_touch [get_cells u_ring_clock_mux/u_cell]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
