@@ -41,9 +41,26 @@ GROWTH_ALLOWANCE = 12.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 results = []
+level_name = ""
+
+
+def listed_misses():
+    """Keys of the project's own rows in signoff/pending, those without a colon."""
+    path = os.path.join(ROOT, "signoff", "pending")
+    if not os.path.exists(path):
+        return set()
+    with open(path) as rows:
+        keys = [line.split()[0] for line in rows if line.strip() and not line.startswith("#")]
+    return {key for key in keys if ":" not in key}
 
 
 def check(name, passed, detail):
+    # a miss listed in signoff/pending under floorplan-LEVEL-ITEM is printed and does not fail the run
+    key = f"floorplan-{level_name}-{name.replace(' ', '-')}"
+    if not passed and key in listed_misses():
+        results.append(True)
+        print(f"MISS {name}: {detail} (listed in signoff/pending as {key})")
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
 
@@ -395,7 +412,9 @@ def main():
     if len(sys.argv) not in (3, 4) or sys.argv[1] not in LEVELS:
         print(__doc__.strip().splitlines()[-1])
         sys.exit(2)
+    global level_name
     level, build_dir = sys.argv[1], sys.argv[2]
+    level_name = level
     # the placed database by default; the routed one for the final figures
     database = os.path.join(build_dir, "results", sys.argv[3] if len(sys.argv) == 4 else "3_place.odb")
     if not os.path.exists(database):

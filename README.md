@@ -4,104 +4,91 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block, routed, with the partitions' layouts in place](doc/images/block.png)
 
-The block is signed off at release 1.1, which is release 1.0 with ECO 1 on its top: a ring reset no longer clears GAIN or REPORT_COUNT, and `rst_n` no longer clears the BIST results, so that neither reset leaves those copies holding a value that their source never held (Release 1.1 below). In run P26, `make signoff` from a fresh clone with an empty build folder, the partition and the ECO's top give SIGNOFF PASS and every one of the project's own checks passes on the ECO's layout and RTL, and `signoff run --release` passes on both. Release 1.1 is made at commit cef54ec, and `make signoff` there rebuilds it. The ECO's patch at this commit is a third one, which also covers PHASE and FRAMES under `rst_n`, a BIST start queued during a run and a ring reset at a BIST start (design review, third patch). Its RTL passes the bench, coverage, mutants and the reset window tests, but its layout is not signed off: run P27, a trial on copies of P26's build, leaves seven checks of the ECO's configuration failing, each listed in signoff/pending with its figure (Open items). `make signoff` at this commit builds that layout. The figures below are P26's, for the patch before it. Release 1.0 (runs P18 and P19) stays buildable from its own commit.
+Release 2.0 is the present RTL: release 1.0's with the third patch of ECO 1 taken into it and five faults seen at the ports repaired (Release 2.0 below). Its layout is a new run of both levels, and it is not signed off yet. Run P28, the first layout of this RTL, gives SIGNOFF PASS on the partition, and on the top passes 24 checks, among them crossings with the ring reset's entry narrowed to the chains it reaches, DRC, LVS, gate simulation, equivalence and the RTL check, and fails six, each listed in signoff/pending with its figure (Open items). The flow was changed after P28 for two of those causes, and `make signoff` at this commit builds that next layout. Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst). Figures of the top and of the whole block are release 1.1's, from run P26 (Release 1.1 below); the partition's are unchanged since release 1.0. Run P17 is `make signoff` of commit 884c992 from a fresh clone with an empty build folder, at eight threads. Run P18 took P17's build into a fresh clone of commit 7761978, where the content stamps reran the partition's repair, finish and views (equal to P17's bit for bit) and the top's repair onward, and then ran `make signoff` again at commit 3e9ac25, the figures' commit, whose changes since 7761978 are the sign-off record and the empty list of open items, neither of them an input of the flow (runs/closure.rst). The RTL is the freeze's (commit c8c38fc). Run P19 reproduced every figure from an empty build folder. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
+Each figure names its run (runs/runs.rst). Run P28 is the first layout of release 2.0's RTL at eight threads: the partition, whose RTL is release 1.0's, and the top on its views, routed and signed off with the project's configurations (runs/release2.rst). Figures marked P26 are release 1.1's, which P28 has not yet replaced because its top is not signed off. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns (sign-off) | P18 | met |
-| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup +0.084 ns, hold +0.030 ns (+0.086 and +0.049 ns in release 1.0) | P26 | met |
-| setup and hold, whole block flat, func, chanoff and shift, slow and fast | no negative slack | func setup +0.084 ns, hold +0.014 ns (fast); chanoff +0.084 and +0.035 ns; shift hold +0.030 ns (fast), +0.162 ns (slow) | P26, scripts/flat_timing.py | met |
-| port-register skew in shift | sign-off's bar | met (P12 missed it at 1.217 ns against 1.2 ns) | P26 | met |
-| electrical limits at both levels | Liberty's slew, load and fanout | met; P17 had one memory address pin at 0.669 ns against 0.595 ns, repaired by the top's last repair round, and ECO 1's first build (P22) 20 pins over the fanout limit | P26 | met |
-| throughput | frame's first entry within 2,944 cycles of its last sample | 2,198 cycles at `LANES` 24, 2,713 at 20 | bench workload | met |
+| setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns (sign-off) | P28 | met |
+| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup -0.694 ns in func and chanoff at slow, 10 endpoints in frame loop 2's divider; hold +0.049 ns (fast) | P28 | missed, open items |
+| electrical limits at both levels | Liberty's slew, load and fanout | partition met; top: one copy of the test clock mux drives 65 loads, 313.8 fF | P28 | missed, open items |
+| clock-path slew (sign-off, typical) | 150 ps | 1,252 ps at the 65 ring flops on the mux copy | P28 | missed, open items |
+| throughput | frame's first entry within 2,944 cycles of its last sample, also a one-interval frame after an eight-interval one | 2,198 cycles at `LANES` 24, 2,713 at 20, with no sample waiting at one per 11.5 cycles (bench tests `workload` and `mixed`) | P28 (bench) | met |
+| map loading | frame n + 2's 256 grants in before it starts, one-interval frames at full load | all 256 at `LANES` 24; none at 20, at most 245 at 23 (bench test `mapload`) | P28 (bench) | met at 24, missed at 20 to 23 (open items) |
 | frame loop | 12 cycles from the last entry to the phase register | 11 cycles, held by an RTL assertion in every run | bench sweep | met |
-| static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV with the Metal5 straps (2.07 mV in P11 without them) | P18 | met |
-| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 4.90 mV, `VDD_CH` 4.50 mV, `VSS` 9.12 mV | P26, scripts/ir_sum.py | met |
-| power at the workload (sign-off) | none | top 159.5 mW, partition 35.13 mW | P26 | estimate, see the open items |
-| clock insertion delay across the block | 5.1 ns (aim 4.8 ns) | 4.480 ns at slow, 2.031 ns at fast (5.154 ns in P12) | P26, scripts/flat_timing.py | met |
-| clock skew across the block | 0.7 ns (aim 0.6 ns) | 0.601 ns at slow, 0.314 ns at fast (0.735 ns in P12), set by the top's frame-loop divider registers, 3.879 to 4.480 ns; the partitions' registers span 3.881 to 4.204 ns | P26, scripts/flat_timing.py | met; the aim of 0.6 ns is missed by 1 ps |
-| clock-path slew | 0.3 ns at every clock-tree pin, every mode and corner | worst 0.264 ns at the top, at one of ECO 1's ring clock leaves (0.255 ns in release 1.0), and 0.204 ns in the partition, both at slow | P26, scripts/clock_slew.py | met |
-| antennas, strict deck on the whole block's GDS | ratio 200 and the deck's other rules | no item over its limit (4 gate inputs, worst 252.9, in P14) | P26, scripts/antenna_strict.py | met |
-| power-off simulation on the final netlists | no top output or table word unknown; channels pass again | pass | P26, scripts/power_off.py | met |
-| memory BIST on the final netlists | 15 macros pass; 3 with `VDD_CH` off and 12 not tested | pass | P26, scripts/bist_netlist.py | met |
-| scan shift and four-state simulations on the final netlists | every chain intact, no control output unknown after reset | 21 chains, 0011 intact, longest 877 flops, the ring's 322 with ECO 1's flops; no unknown in 5,293 cycles | P26 | met |
-| ring reset with the layout's skew | no copy of GAIN or REPORT_COUNT takes a value that the ring never held | release 1.1 passes at 2,435 offsets at each corner, where release 1.0's RTL fails at 329 (slow) and 133 (fast) | P26, make test-reset-window | met |
-| `rst_n` with the layout's skew, BIST results | no copy of the BIST results takes flags that were never held together | release 1.1 passes at 127 offsets at slow and 96 at fast, where release 1.0's RTL fails at 28 and 13 | P26, make test-reset-window | met |
-| `rst_n` with the layout's skew, PHASE and FRAMES | no copy takes a value that the frame loop never held | the third patch's RTL passes at 1,697 offsets at slow and 1,636 at fast, where release 1.0's and release 1.1's fail at 80 and 36 | make test-reset-window | met on the RTL; its layout is not signed off (open items) |
-| BIST start written during a run | the ring holds the first run's results when the second starts | the third patch's RTL passes; release 1.0's and release 1.1's fail | make test-reset-window | met on the RTL; its layout is not signed off (open items) |
-| UPF objects in the final netlists | every name found | pass (no installed tool reads the whole file) | P26, scripts/upf_check.py | met |
-| hand-off views | each read back by an installed tool | `HANDOFF PASS`, every view read back except the UPF, which no installed tool reads (release 1.1's first make, P24, failed on the names of the ECO's fanout buffers) | P18, P26, make handoff | met |
-| outline | about 3:1, die area within 1,345,000 and 7,090,000 um2 | 4,639.68 x 1,523.34 um, 3.05:1; partition 1,336,854 um2, block 7,067,810 um2 | P26 | met |
-| channels between partitions | 30 um at most | 20 um | P26, scripts/check_floorplan.py | met |
-| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.6% (placed with tree and repair: 65.6%, 62.0%) | P26 | met |
-| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 25,843 top (25,940 for release 1.1's patched RTL, whose synthesis only gives ECO 1 its cones) | P18, P26 | over the estimate, see runs/lanes.rst |
-| placed cells of the whole block, with tree and repair (estimate) | about 76,500 | 4 x 26,081 partition and 33,491 top, 137,815 (fill, taps and diodes not counted; 33,329 at the top in release 1.0) | P26, scripts/check_floorplan.py | over the estimate |
-| coverage | 90% of lines and branches | partition 99.6% and 99.6% (sign-off's coverage check) | P18 | met; CI runs it on every landing |
-| mutants | sign-off's bars | pass at both levels, and on release 1.1's RTL and the third patch's (P27, one new survivor, open items) | P18, P26, P27 | met; CI runs it on every landing for release 1.0's RTL |
+| static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV | P18 | met |
+| static IR drop at the top (sign-off) | 0.8% | 0.59% (7.11 mV) | P28 | met |
+| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 4.90 mV, `VDD_CH` 4.50 mV, `VSS` 9.12 mV | P26, scripts/ir_sum.py | met at P26; not run on P28 |
+| power at the workload (sign-off) | none | top 163.8 mW, partition 36.09 mW | P28 | estimate, see the open items |
+| clock insertion delay and skew across the block | 5.1 ns and 0.7 ns | 4.480 and 0.601 ns at slow | P26, scripts/flat_timing.py | met at P26; not run on P28 |
+| antennas, strict deck on the whole block's GDS | ratio 200 and the deck's other rules | no item over its limit | P26, scripts/antenna_strict.py | met at P26; not run on P28 (sign-off's antenna check passes on P28) |
+| power-off, BIST, scan shift and four-state simulations on the final netlists | as in the requirements | pass | P26 | met at P26; not run on P28 |
+| ring reset and `rst_n` with the layout's skew (REPORT_COUNT, GAIN, PHASE, FRAMES, BIST results, a queued BIST start) | no copy takes a value that its source never held | pass at 2,435 offsets at each corner for the ring reset, and 1,824 (slow) and 1,732 (fast) for `rst_n` | make test-reset-window, run P20's arrivals | met on the RTL |
+| ring reset with a skew at the timing accumulator's clear | no register of the accumulator or the map port takes a value from a partly arrived clear | pass at 424 offsets at each corner; no register group reads the clear | make test-clear-window | met on the RTL |
+| clock-domain crossings (sign-off) | every crossing has its scheme; the ring reset reaches only the synchronizers that its entry names | pass, 263 crossings | P28 | met |
+| outline | about 3:1, die area at most 7,090,000 um2 | P28's strip grew with the synthesis to 4,639.68 x 1,549.80 um, 7,190,576 um2; the strip is now held at its RTL-freeze height, 4,639.68 x 1,523.34 um, 7,067,810 um2 | P28 | missed in P28, open items |
+| utilization at sizing | 54% partition, 52% top strip, fixed at RTL freeze | 54.0%; the top's strip at its frozen height is at 55.8% | P28 (partition), floorplan of the next run | top over, open items |
+| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 29,722 top (25,843 at RTL freeze) | P28 | over the estimate |
+| coverage | 90% of lines and branches | top 99.1% and 98.4% | P28 | met; CI runs it on every landing |
+| mutants | sign-off's bars | top 86.7% and 85.0% caught | P28 | met; CI runs it on every landing |
 
-## RTL freeze
+## RTL freeze and later changes
 
-The RTL is frozen at commit c8c38fc. Later RTL changes need a reason from a report, a review or a failing test. The outline below is fixed with it; the specification's Floorplan section derives it, and the locked limits hold each level's die area.
+The RTL was frozen at commit c8c38fc, with the outline below. Later RTL changes have a reason from a report, a review or a failing test: ECO 1's third patch (design review, Ring reset hold and third patch) and the repairs of release 2.0 (design review, Timing accumulator and map port). The partition's RTL is unchanged since the freeze.
 
 | level | cells | cell area | macro area | core | die |
 |---|---|---|---|---|---|
 | `channel` | 18,472 | 309,268 um2 | 393,385 um2 | 1,114.56 x 1,168.02 um (54.0%) | 1,129.92 x 1,183.14 um (1.337 mm2) |
-| `scrubwren` | 25,843 | 421,117 um2 | 345,514 um2 | strip 4,624.32 x 321.30 um (51.6%) | 4,639.68 x 1,523.34 um (7.068 mm2, 3.05:1) |
+| `scrubwren` | 25,843 at freeze, 29,722 now | 421,117 um2 at freeze | 345,514 um2 | strip 4,624.32 x 321.30 um (51.6% at freeze, 55.8% now) | 4,639.68 x 1,523.34 um (7.068 mm2, 3.05:1) |
 
 ## Open items and known weaknesses
 
-signoff/pending is empty: nothing that sign-off or the own checks of `make signoff` judge is open. What follows is known, and no check judges it.
+signoff/pending lists what sign-off or the own checks of `make signoff` judge and what is open:
 
-- Skew across the block is 0.602 ns against the limit of 0.7 ns, 2 ps above the aim of 0.6 ns. The top's own registers span 3.879 to 4.481 ns, with the frame loops' divider registers at both ends, while the partitions' registers span 3.881 to 4.204 ns.
-- The top's clock trunk runs at the default wire width. A rule of double width and spacing was tried: the global router dropped it on seven trunk nets to ease congestion, and the detailed route of the shift repair round then broke their connectivity (DRT-0206).
-- The top synthesizes to 25,843 cells against the plan's estimate of 12,500, just over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar of 1.5 times that, most of it in the four frame loops (about 5,000 cells each with their dividers), and the partition to 18,472 against 16,000. The whole block places 137,653 cells against the requirements' about 76,500.
+- Setup at the top misses by 0.694 ns in run P28 (func and chanoff, slow, 10 endpoints) on frame loop 2's divider, from `u_multiple_three/negative` to `u_multiple_one/negative`, through a chain of repair buffers. Frame loop 2 shares the column between the timing tables with the timing accumulator, which grew with release 2.0. Not yet repaired.
+- In P28 the flow's setup repair after the tree build copied the test clock mux and left 65 of the ring's flops on the unbuffered copy: 313.8 fF and 65 loads on its output (electrical) and 1,252 ps of clock slew at typical (clocks). The clock script now keeps the mux out of that repair; no layout with the change is signed off yet.
+- The top's strip was sized from the synthesis at 52% in every run, so P28's grew to 7,190,576 um2 against the locked 7,090,000 (goals). The strip is now held at its RTL-freeze height, so the block keeps its frozen outline, and the strip is at 55.8% at sizing against the 52% of the freeze (the floorplan check lists this as a miss).
+- P28's sign-off record still holds release 1.1's figures of the top (record), and the top's `levels` check read a partition run whose record had not yet been renewed. The partition's record is renewed.
+- mapload at `LANES` 20 to 23: frame n's lookups and frame n + 2's 256 writes do not fit in one interval on the map's one port, so at those lane counts with back-to-back one-interval frames at full load the grants cannot be reloaded (specification, Map and timing tables; `make test-lanes20` runs it as a listed miss). Two more limits of the bank rule have no test: a frame of two or more intervals followed by a one-interval frame keeps its bank past frame n + 2's start at any lane count, and one-interval frames whose runs all end on modems of one table free the bank about 20 cycles late at `LANES` 24 (estimate).
+- The project's own checks (flat timing, clock-path slew, summed IR, strict antennas, UPF, four-state, scan shift, power-off, BIST) were not run on P28; their last figures are P26's, on release 1.1.
+- The reset window tests apply run P20's arrivals, measured on release 1.0's layout, and the clear window test a spread modelled from them, not the arrivals of release 2.0's layout.
+- Mutants that survive on release 2.0's RTL (sign-off's draw): the frame loop's flag that sends the status again after a ring reset, stuck at 0 (a ring reset always holds the channel, whose cleared values then equal the ring's reset values); the partition's frame read enable with the drain buffer term stuck; a BIST collar's enable without reset (the gated clock loads 0 before any access); the macro collar's map read enable stuck at 1 while idle; the despreader's result valid stuck at 1 in the frame writer; the ring node's frame output without reset; and a channel control's test mode inverted at its clock gate. None changes a port in two-state simulation.
+- The top synthesizes to 29,722 cells against the plan's estimate of 12,500, over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar, and the partition to 18,472 against 16,000.
 - The code set's polynomial and start state were not checked against the DOCSIS 2.0 text, which was not available here.
-- No installed tool reads the whole UPF. OpenROAD's `read_upf` stops at its first line (`upf_version`) and rejects `create_power_domain -include_scope`, the supply commands and the power state tables; OpenSTA and KLayout read no UPF. `scripts/upf_check.py` (`make own-upf`) checks that every object the UPF names exists in the final netlists of its level.
+- No installed tool reads the whole UPF. OpenROAD's `read_upf` stops at its first line, and OpenSTA and KLayout read no UPF. `scripts/upf_check.py` (`make own-upf`) checks that every object the UPF names exists in the final netlists of its level.
 - The platform's density fill step only copies the database, so no metal fill is drawn; sign-off's DRC passes without it, and fill is left to the chip.
-- Power and IR drop are estimates. At the top, sign-off counts the partitions' power only as far as their Liberty views state it (its note on the power check), and the summed IR script adds the partition's drop from the partition's own run. The activity comes from a simulation without cell delays, so glitch power is left out.
-- The summed IR drop of run P14 (4.64, 1.54 and 1.64 mV) was lower than P18's (4.90, 4.50 and 9.12 mV). P14's sums came from the script run by hand after that run, and its outputs were lost with its machine, so the difference was not traced. P18's sums come from `make signoff`.
-- The strict antenna deck reports only items over a limit, so the worst ratio under the limit is not known; in P14, before the diodes beside gates within 30% of a limit, the worst was 252.9.
-- The third patch's layout (run P27) misses sign-off in seven checks, listed with their figures in signoff/pending: setup by 2.445 ns from `u_map_port/clear_done` to the BIST collars through the start's copied cone, the slew of one scan enable branch that took frame loop 3's new flops (2.606 ns against 2.507) and one load (308.1 fF against 300), one clock slew at typical (202.6 ps against 150), equivalence of 14 status sample registers of frame loop 3, the RTL check (rng_data[18:20], 23 registers and 415 BIST data inputs of the macros over random cycles), and the goals and record, which are P26's. The causes of the equivalence and RTL misses are not traced. DRC and the project's own checks were not run on P27. The stage reached this layout only after the changes listed in runs/eco1.rst (P27), and the next run is `make signoff` from a fresh clone once these misses are mended.
-- The reset window tests apply run P20's arrivals to the ring's inputs. On the third patch's RTL those inputs are the status registers, which no reset reaches, so the test shows the fault on release 1.0 and its absence on the patch; the cases inside the frame loop that the design review's readings found (P1, Q1, P2) are argued and not simulated with a skew.
-- A mutant of the third patch survives: the frame loop's flag that sends the status again after a ring reset, stuck at 0. A ring reset always holds the channel, whose cleared phase and frame count then equal the ring's reset values, so no two-state simulation can tell the flag's effect; it settles the status from unknown values in four-state simulation of the netlists.
-- ECO 1's ten new flops sit on five new leaf buffers of the ring clock, because every leaf already drove eight flops, the fanout limit. The new leaves load their branches, so in run P26 the shift hold of one path fell to -0.0084 ns on the extracted layout and was repaired with one buffer. The worst hold at the top, at fast, is now 0.030 ns in shift and 0.035 ns in func, against 0.049 ns in release 1.0.
-- Mutants that survive change only timing that no port shows, unused reads, power-saving enables or registers that need no reset. The six survivors of release 1.0 survive on release 1.1's RTL too; none of them is in the lines that ECO 1 changed. A seventh, the BIST sequencer's start inverted where it loads the tested flags, survived the ECO's RTL in run P25 and is killed in P26 by the bench patch of the ECO (eco/bist_powered_check.patch), which writes CTRL.powered while a run is busy.
-- Run P26 was made in two `make signoff` commands, not one: the first was stopped after the ECO's build, when the trial P25 had shown a fault of the ECO's sign-off configuration, and the second found every stage current and ran every check. P26's ECO database is not bit-equal to P25's, although the edit's own lines agree (the hold round left +0.0301 ns against +0.0344 ns); the cause was not traced.
+- Power and IR drop are estimates. At the top, sign-off counts the partitions' power only as far as their Liberty views state it, and the activity comes from a simulation without cell delays, so glitch power is left out.
+- The strict antenna deck reports only items over a limit, so the worst ratio under the limit is not known.
+- The top's clock trunk runs at the default wire width: a rule of double width and spacing broke the router's connectivity in the shift repair round (DRT-0206).
+- The flow's constraints leave `scan_en` and `test_mode` free, so its repairs see the ring's registers on `clk` against the ring ports' 20 ns budgets and report about -14 ns at `ring_out_data`, which they cannot repair and which the mode constraints of sign-off do not have.
 - The message numbers FLW-0943 and FLW-0944 are used by both levels' clock scripts for different steps, so a log line must be read with its level.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is made at commit 20be604, whose flow inputs are those of run P18. `signoff run --release` passed at both levels on P18's build: the partition at commit 3e9ac25 and the top at 20be604, which differ only in documents and run records (runs/closure.rst). Both levels are signed off, and every own check passes. Left to the chip are metal fill, the antenna and IR analysis of the merged chip, and the items above.
+Five faults were seen at the ports of release 1.0's RTL with the third patch (design review, Timing accumulator and map port; runs/release2.rst):
+
+| fault | repair | test, before and after |
+|---|---|---|
+| a one-interval frame after an eight-interval frame left 3,610 cycles after its last sample at `LANES` 24, and at 20 up to 66 samples waited | the timing accumulator takes an entry from every channel in each cycle, looks each minislot up once and the next one ahead, and queues the closed runs | bench test `mixed`: fails, then 2,198 at 24 and 2,713 at 20 with no sample waiting |
+| frame n + 2's grants missed its start (49 of 256 words at frame 2, none later) | a bank is freed once the accumulator has taken the frame's last entry, and the map port takes a word a cycle | bench test `mapload`: fails, then all 256 at `LANES` 24; at 20 not possible (open items) |
+| a hold or ring reset during a drain lost the run that the last entry sent had ended | entries already taken from the partition are still applied, and a drop mark behind them drops the open run | bench test `drainhold`: 19 of 47 trials fail, then pass |
+| the ring reset's assertion reached the shared update queue between `clk` edges | no register of the accumulator or the map port reads the clear | `make test-clear-window`: 46 and 20 of 424 offsets fail, then pass |
+| a BIST start put a skipped channel's macros on their BIST ports for a cycle | the collars follow the channels that the run holds | bench test `bistskip`: 16 entries wrong, then pass |
+
+Release 2.0 also contains ECO 1's third patch, which gives the ring PHASE and FRAMES from a status that each frame loop loads from a value sampled at two successive edges and only once the ring has acknowledged its last copy, holds a BIST start queued during a run until the ring has copied the run's results, and takes the start from copies of the request and of CTRL.powered that change only at `clk` edges (specification, Register ring and Memory BIST). The interface manual and the specification were corrected where they were false or silent (the first strobes after `rst_n`, the CTRL.powered rule at a BIST start, the BIST's length and results, packets to missing nodes, unnamed bits, STATUS bit 0's delay, the throughput condition, TOP_STATUS, CTRL.loop_on at 0, the metrics beyond a stalled symbol port, map writes that wait, and a bank without a time-out).
+
+The changes reach the top only, but they were too large for an ECO on release 1.1's routed top, so both levels were laid out again from the RTL (run P28, runs/release2.rst). The partition's timing figures equal release 1.0's.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with ECO 1 on its top, made at commit cef54ec, whose flow inputs are those of run P26. In release 1.0 a ring reset cleared GAIN and REPORT_COUNT together with the `clk` side's synchronizers of their stable flags, and a `clk` edge between the reset's arrivals at the two could load a copy that the ring never held: run P20 timed windows of up to 1,564.5 ps for REPORT_COUNT and 1,322.4 ps for GAIN at slow on release 1.0's layout (runs/reset_windows.rst). In release 1.1 the ring reset leaves both registers as they are and reloads their reset values after its release, and their enable synchronizers are reset by `rst_n` (specification, Register ring; design review, Ring reset hold). `rst_n` no longer clears the BIST sequencer's tested flags and channel enables or the collars' fail flags, so an `rst_n` just before the ring copies the results no longer gives it flags that were never held together (specification, Memory BIST). `make test-reset-window` applies P20's arrivals to the RTL: its ring reset test fails on release 1.0's RTL at 329 of 2,435 offsets at slow and 133 at fast, its `rst_n` test's BIST half at 28 of 127 and 13 of 96, and both pass on release 1.1's. The same `rst_n` case for PHASE and FRAMES stays open (Open items).
+Release 1.1 is release 1.0 with ECO 1 on its top, made at commit cef54ec (run P26): a ring reset no longer clears GAIN or REPORT_COUNT, and `rst_n` no longer clears the BIST results (runs/eco1.rst). `make signoff` at that commit builds it, with ECO 1's stage (eco/eco1.mk, eco/eco1*.tcl, scripts/eco_cones.py and the patches in eco/), and `signoff run --release` passed on both levels.
 
-The change is an ECO on release 1.0's routed top (runs/eco1.rst). Release 1.0's RTL and scripts are unchanged, and `make signoff` at commit 20be604 still builds release 1.0. The partition keeps release 1.0's database and views. The ECO adds 220 cells (182 copied from the patched synthesis, 28 fanout buffers and tie cells, 5 clock leaf buffers, 1 hold buffer, and 4 BIST flops that keep their places under their new names), removes 58 (53 gates and a flop that read nothing, and the 4 renamed flops), moves none and reroutes 634 nets, and every figure that `[frozen]` keeps (ports, pins, pin order, outline, clock tree, placement) is unchanged but the listed exceptions.
+## Release 1.0
 
-Run P26 is `make signoff` of release 1.1 from a fresh clone with an empty build folder at eight threads, in two commands. At commit dba5816 it built the partition, release 1.0's top and the ECO, and was stopped there, once the trial P25 had shown that the ECO's crossing entry for the BIST results still named a register that synthesis of the patch no longer has. At commit cef54ec, which corrects the entry, renews the ECO's sign-off record and adds a bench patch, `make signoff` found every stage current by its content stamps and ran both sign-off runs and every own check. Its release 1.0 databases equal P19's bit for bit. Both levels give SIGNOFF PASS, and every own check passes on the ECO's layout and RTL. `signoff run --release` then passed on both configurations on P26's build from the project folder, with the lock compared (runs/signoff_channel.txt, runs/signoff_scrubwren-eco1.txt). Run P24, the first make of release 1.1 at commit 6eb2ac3, is superseded: it had no BIST change, and its hand-off views failed their read-back on the names of the ECO's fanout buffers, which P25 and P26 name from their parent nets as they are.
-
-| figure | release 1.0 (P18, P19) | release 1.1 (P26) |
-|---|---|---|
-| top setup, slow (sign-off) | +0.086 ns | +0.084 ns |
-| top hold, worst mode at fast (sign-off) | +0.049 ns | +0.030 ns (shift) |
-| flat hold, func, fast | +0.014 ns | +0.014 ns |
-| clock insertion delay and skew, slow | 4.481 and 0.602 ns | 4.480 and 0.601 ns |
-| clock-path slew at the top, slow | 0.255 ns | 0.264 ns |
-| IR sums, `VDD`, `VDD_CH`, `VSS` | 4.90, 4.50, 9.12 mV | 4.90, 4.50, 9.12 mV |
-| power of the top at the workload | 159.5 mW | 159.5 mW |
-| cells placed at the top | 33,329 | 33,491 |
-| ring scan chain | 312 flops | 322 flops |
-| REPORT_COUNT and GAIN windows at slow | 1,564.5 and 1,322.4 ps (P20) | none (P23) |
-| ring reset window test, `rst_n` test's BIST half | fail | pass |
-| `rst_n` test's PHASE and FRAMES half | fails | fails (open) |
-| `make handoff` | HANDOFF PASS (P18) | HANDOFF PASS |
-
-The ECO's third patch, on later commits, is not part of release 1.1. It gives the ring PHASE and FRAMES from a status that each frame loop loads from a value sampled at two successive edges and only once the ring has acknowledged its last copy, holds a BIST start queued during a run until the ring has copied the run's results, and takes the start from copies of the request and of CTRL.powered that change only at `clk` edges (specification, Register ring and Memory BIST; design review, third patch). Run P27 built it on copies of P26's build, and its misses are listed above.
+Release 1.0 is made at commit 20be604, whose flow inputs are those of run P18. `signoff run --release` passed at both levels on P18's build (runs/closure.rst).
 
 ## Documents
 
@@ -112,6 +99,7 @@ The ECO's third patch, on later commits, is not part of release 1.1. It gives th
 | doc/design_review.rst | faults found in the plan and in the 3:1 floorplan, their fixes and the tests that cover them |
 | doc/integration.rst | integration notes for the chip team: outline, pins, supply taps, clock entry, budgets, power sequences, scan, BIST, views |
 | runs/runs.rst | every implementation run with its figures, and a record of each run that decided something |
+| runs/release2.rst | release 2.0's faults, their tests and repairs, and its first layout (P28) |
 | runs/eco1.rst, runs/reset_windows.rst | ECO 1 from its first build to release 1.1, and the reset windows of release 1.0 that it removes |
 
 ## Layout of the repository
@@ -123,12 +111,12 @@ The ECO's third patch, on later commits, is not part of release 1.1. It gives th
 | model/ | the Python reference model and the generator of the bench's cases |
 | tests/cases/ | generated stimulus and expected data |
 | tests/netlist/ | benches of the netlist checks in scripts/ |
-| tests/rtl/ | a check that wraps the bench and watches the ring reset's synchronizers, and tests that assert the ring reset and `rst_n` with the layout's skew |
+| tests/rtl/ | a check that wraps the bench and watches the ring reset's synchronizers, and tests that assert the ring reset and `rst_n` with a layout's skew at the ring's copies and at the timing accumulator |
 | tests/own/ | bad inputs that each of the project's own checks was seen to fail on |
 | constraints/ | SDC per level and mode (func, chanoff, shift), and the flow's own SDC |
 | flow/ | the OpenROAD flow: a Tcl library in flow/lib and setup, floorplan, pin, grid, scan, clock and ECO files per level |
 | upf/ | power intent of both levels |
-| eco/ | ECO 1: the RTL, test and bench patches, the stage's scripts and make rules, and the design file of the patched RTL |
+| eco/ | ECO 1 of release 1.0's top, kept outside the build and CI: its patches, stage scripts (with scripts/eco_cones.py), make rules and design file, which run at commit 5aa4458 (the third patch) and cef54ec (release 1.1) |
 | signoff/ | sign-off configurations, locked limits and open items |
 | scripts/ | the project's own checks |
 
@@ -138,22 +126,23 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 
 ## Commands
 
-The test command is `make ci`. It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, those of the ECO's configuration on the patched RTL (lock, design, bench, coverage; its mutants run in `make signoff`), the bench's workload at `LANES` = 20, the ring reset's release check, the reset window test, the partition and the top through placement with the floorplan check, and sign-off's early checks on both placed levels.
+The test command is `make ci`. It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the bench's workload and full-load tests at `LANES` = 20 (with mapload as a listed miss), the ring reset's release check, the reset and clear window tests, the partition and the top through placement with the floorplan check, and sign-off's early checks on both placed levels.
 
 | command | result |
 |---|---|
 | `make ci` | what CI runs |
-| `make signoff` | the partition, release 1.0's top and ECO 1 from a clean checkout to GDS, `signoff run` on the partition and on the ECO's top (`signoff/scrubwren-eco1.toml`), then the project's own checks on the ECO's layout and RTL (`own-flat-timing`, `own-clock-slew`, `own-ir`, `own-utilization`, `own-upf`, `own-antenna`, `test-ring-release`, `own-four-state`, `own-scan`, `own-power-off`, `own-bist`, `test-reset-window`); about four hours on eight threads |
-| `make final-eco1` | ECO 1 on release 1.0's routed top, in build/scrubwren-eco1 (the patched RTL in build/eco1) |
-| `make test-reset-window` | the ring reset asserted with run P20's skew at every offset from a `clk` edge, `rst_n` at the ring's pending copies of PHASE, FRAMES and the BIST results, and a BIST start queued during a run: the patched RTL must pass and release 1.0's must fail |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the partition and the top, then the project's own checks on the final layout and RTL (`own-flat-timing`, `own-clock-slew`, `own-ir`, `own-utilization`, `own-upf`, `own-antenna`, `test-ring-release`, `own-four-state`, `own-scan`, `own-power-off`, `own-bist`, `test-reset-window`, `test-clear-window`); about four hours on eight threads |
+| `make test-reset-window` | the ring reset and `rst_n` asserted with run P20's skew at every offset from a `clk` edge, watched at the ring's copies of REPORT_COUNT, GAIN, PHASE, FRAMES and the BIST results, and a BIST start queued during a run |
+| `make test-clear-window` | the ring reset asserted at every 20 ps offset with a skew at the channel clear's loads in the timing accumulator and the map port, each register group taking its next state with or without the clear at the edge inside the window |
+| `make test-lanes20` | the workload and the full-load tests at `LANES` 20 |
 | `make handoff` | hand-off views in build/handoff/{channel,scrubwren,block}: GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF per corner, SDC per mode, UPF; each read back by OpenROAD, OpenSTA or KLayout (needs a sign-off run for the SPEF) |
 | `make views-channel`, `make final-scrubwren` | the partition to GDS with its views per corner, and the top to GDS on them |
 | `make place-channel`, `make place-scrubwren` | a level through placement, every stage saved under build/LEVEL |
 | `make stamp-channel`, `make stamp-scrubwren` | stamps for a build folder made before the stamps existed, which take its databases as built from the present files |
 | `make check-channel`, `make check-scrubwren` | floorplan and scan check of a placed level, and unconstrained paths in every mode |
-| `signoff run signoff/channel.toml --release`, then `signoff/scrubwren-eco1.toml` | the release bars of each level on the built design, after `make signoff` |
-| `make handoff TOP_RUN=scrubwren-eco1 TOP_SIGNOFF=build/signoff/scrubwren-eco1` | the hand-off views with the ECO's top, release 1.1's; the own checks take the same variables |
-| `python3 tb/run_bench.py` | every bench run, quickly, with `--lanes N` for another lane count |
+| `make eco-scrubwren` | an ECO round on the top's routed database with sign-off's parasitics (flow/scrubwren/eco.tcl) |
+| `signoff run signoff/channel.toml --release`, then `signoff/scrubwren.toml` | the release bars of each level on the built design, after `make signoff` |
+| `python3 tb/run_bench.py` | every bench run, quickly, with `--lanes N` for another lane count; `+test=A,B` runs several tests in one simulation |
 | `python3 scripts/four_state.py` | four-state reset simulation, on RTL or with `--netlist` |
 | `python3 scripts/power_off.py`, `scripts/bist_netlist.py`, `scripts/scan_shift.py` | power-off, BIST and scan shift simulations on netlists |
 
