@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Scrubwren-UTD is delivered as one hard block, ``scrubwren``, on IHP SG13G2. It contains four instances of the hardened partition ``channel`` (``u_channel0`` to ``u_channel3``) on the switched rail ``VDD_CH``, and the top's logic, register ring, clamps and three SRAMs on the always-on rail ``VDD``. ``VSS`` is common to both, and both rails are 1.2 V. What is seen at the ports and in the ring's registers is given in the interface manual, and the floorplan, clocking and grid are derived in the specification. This manual describes release 1.1, the top of release 1.0 with ECO 1 (the ring reset no longer clears GAIN or REPORT_COUNT, and ``rst_n`` no longer clears the BIST results, interface manual, Resets). Both levels are signed off at release 1.1, and what is known and not judged by any check is listed under Known limits.
+Scrubwren-UTD is delivered as one hard block, ``scrubwren``, on IHP SG13G2. It contains four instances of the hardened partition ``channel`` (``u_channel0`` to ``u_channel3``) on the switched rail ``VDD_CH``, and the top's logic, register ring, clamps and three SRAMs on the always-on rail ``VDD``. ``VSS`` is common to both, and both rails are 1.2 V. What is seen at the ports and in the ring's registers is given in the interface manual, and the floorplan, clocking and grid are derived in the specification. This manual describes release 2.0, whose top is not yet signed off (Known limits). Figures marked P26 are release 1.1's, the last signed-off release, which release 2.0's layout has not yet replaced.
 
 Outline
 -------
@@ -181,7 +181,7 @@ The BIST runs March C- on all 15 macros through the ring, with ``clk`` running. 
 step header       data   result
 ==== ============ ====== ====================================================================================
 1    0x01         0x01   BIST_CTRL: start; a channel marked powered is held in reset with its clock on
-2    0x82         any    BIST_STATUS, read until bit 0 (done) is 1, after about 16,000 ``clk`` cycles; 0x05 is done and pass
+2    0x82         any    BIST_STATUS, read until bit 0 (done) is 1, 15,416 ``clk`` cycles after the run begins; 0x05 is done and pass
 3    0x83, 0x84   any    BIST_FAIL0 and BIST_FAIL1, fail flags of macros 0 to 7 and 8 to 14
 4    0x85, 0x86   any    BIST_TESTED0 and BIST_TESTED1, 0xFF and 0x7F with all channels powered
 5    ``rst_n``    none   clears the map and the timing tables, which the BIST leaves undefined
@@ -224,21 +224,19 @@ IR drop
 Known limits
 ------------
 
-The figures below are from run P26, release 1.1 (the README, Open items and known weaknesses).
+The figures below are from run P28, the first layout of release 2.0 (the README, Open items and known weaknesses).
 
 ================================ ==========================================================================================================
 limit                            figure
 ================================ ==========================================================================================================
-sign-off                         both levels give SIGNOFF PASS at release 1.1, and the release bars pass at both
-skew across the block            0.601 ns against 0.7 ns at slow, 1 ps above the aim of 0.6 ns
-cells                            top 25,843 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000; the block places 137,815 cells against about 76,500 (137,653 in release 1.0)
+sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (setup -0.694 ns in a frame loop's divider, a copied test clock mux, and a die area that the next layout restores to the frozen outline); release 1.1 (run P26) is the last signed-off release
+map loading                      at ``LANES`` 24 frame n + 2's grants go in before it starts with one-interval frames at full load; not at 23 or fewer, and not after a frame of two or more intervals (specification, Map and timing tables)
+cells                            top 29,722 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000
+utilization                      the top's strip keeps its RTL-freeze outline and is at 55.8% at sizing
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists
 metal fill                       none drawn
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text
 surviving mutants                only timing that no port shows, unused reads, power-saving enables and registers that need no reset
-rst_n and PHASE, FRAMES         an ``rst_n`` assertion within about three ``ring_clk`` cycles of a frame loop update can leave a mixed PHASE or FRAMES until the channel's clear after the release
-BIST start during a run          a start written while a run is busy begins one cycle after the run ends, and the first run's results may be lost
-ring reset at a BIST start       can start the run without clearing one collar's fail flags, which then report an earlier run's failure
 ================================ ==========================================================================================================
 
-ECO 1's third patch, which is not part of release 1.1 and whose layout is not yet signed off, removes the last three limits above (README, Open items). With it, PHASE and FRAMES can be up to 10 ``ring_clk`` cycles old when read, and a start written during a run begins 32 ``clk`` cycles after the run ends (interface manual).
+PHASE and FRAMES can be up to 10 ``ring_clk`` cycles old when read, and a BIST start written during a run begins 32 ``clk`` cycles after the run ends (interface manual).
