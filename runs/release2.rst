@@ -51,3 +51,26 @@ Review
 ------
 
 The change was read against the requirements and the changed sections of the specification and the interface manual alone (design review, Timing accumulator and map port). The reading found three limits of the design (R1 to R3), which the specification now states, a contradiction in the Channel control section (R5), and questions that the documents now answer.
+
+Run P28
+-------
+
+The partition was built again from its own RTL files, which the Makefile now gives it alone, so that a change to the top's RTL leaves it current; its sign-off figures equal release 1.0's (setup +0.313 ns, hold +0.052 ns) but for its power at the workload, 36.09 mW against 35.13, since the top's faster drain changes the partition's activity. Its sign-off passes with the record renewed.
+
+The top synthesized to 29,722 cells (25,843 at RTL freeze, 26,775 with the third patch). The floorplan sized the strip at 52% of that, 347.76 um tall against the freeze's 321.30, and sign-off of the routed top passed 24 checks, among them crossings with the ring reset's entry narrowed to the chains it reaches (263 crossings), DRC, LVS, gate simulation, equivalence, the RTL check, IR (0.59%), antennas and mutants, and failed six::
+
+   FAIL  slack        58 of 60 items passed
+           fail setup/func/slow_1p08V_125C: -0.6941 ns (at least 0), g_channel[2].u_frame_loop/u_divider/u_multiple_three/negative$_DFF_PN0_/Q to g_channel[2].u_frame_loop/u_divider/u_multiple_one/negative$_DFF_PN0_/D; 10 of 9453 endpoints miss, by 5.956 ns in all
+   FAIL  electrical   10 of 28 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst clone_1_u_ring_clock_mux/u_cell/X 313.8 fF (at most 300)
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clone_1_u_ring_clock_mux/u_cell/X 65 (at most 8)
+   FAIL  clocks       18 of 21 items passed
+           fail slew/func/typ_1p20V_25C: 1252.3 ps (at most 150), g_channel[3].u_ring_node/read$_DFFE_PN0P_/CLK; 65 of 4308 pins over
+   FAIL  goals        1 of 2 items passed
+           fail die_area_um2: 7.1906e+06 (at most 7.09e+06)
+
+The record still held release 1.1's figures, and the levels check read the partition's first run, which failed its record on the power figure.
+
+The copy of the test clock mux comes from the setup repair that the top's clock script runs after the tree build (it is in the stage's first database, 4_1_cts.odb, and not in the placed one): the repair split the loads of the ring's tree root, and 65 of the ring's flops were left on a copy of the mux with no buffer. The script now marks the mux as not to be touched before that repair. The die area came from the floorplan script, which sized the strip from the present synthesis at every run; the strip now keeps the 85 rows fixed at RTL freeze, which restores the frozen outline (4,639.68 x 1,523.34 um) and leaves the strip at 55.8% at sizing and 64.1% placed. At that density the legalizer put the test clock mux into the trunk's column below the strip, which the floorplan check reports. The setup miss on frame loop 2's divider is not yet traced; the divider's path runs through a chain of eleven repair buffers in the column between the timing tables, which the larger timing accumulator shares.
+
+The project's own checks were not run on P28.

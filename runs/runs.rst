@@ -340,6 +340,17 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - not run
      - 18,472, 26,775 after the patch (30,202 with synthesis buffers)
      - ECO 1,133 cells added, 147 removed, 9 resized, 3 moved, 2,511 nets rerouted
+   * - P28
+     - both, release 2.0
+     - 2e56975's RTL (release 1.0's with the third patch and the five repairs)
+     - the partition again from its own RTL files (views equal in timing to release 1.0's) and the top from synthesis at eight threads in the project folder; signed off with the project's configurations on a copy of the build: the partition passes, the top passes 24 checks and fails six (signoff/pending)
+     - +0.313, -0.694
+     - 0, -5.956
+     - +0.052, +0.049
+     - 0
+     - 0
+     - 18,472, 29,722
+     - top die 4,639.68 x 1,549.80 um (strip sized at 52% of the grown synthesis), 39,906 cells placed
 
 Records
 -------
@@ -353,3 +364,4 @@ Records
 - closure.rst: the clock, the 3:1 outline and the partition's grid, from their causes in P12 to the clean runs (P13 to P19), and release 1.0
 - reset_windows.rst: the assertion of both resets at every qualified crossing of release 1.0's top (P20)
 - eco1.rst: ECO 1, the ring reset hold, from its first build to release 1.1 (P22 onward)
+- release2.rst: release 2.0's port faults, their tests and repairs, and its first layout (P28)
