@@ -1,3 +1,58 @@
+# the tree build copies the test clock mux and leaves part of the ring's flops on the copy with no buffer
+# between (65 once, over the slew and fanout limits): they get leaf buffers of their own, eight flops to
+# a leaf in the order of their places, and the copy drives one buffer for every eight leaves
+proc centre {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+set copies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clone_*u_ring_clock_mux* [$inst getName]]} {
+    continue
+  }
+  set copy_net [[$inst findITerm X] getNet]
+  set sinks {}
+  foreach iterm [$copy_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list [flow::microns $x] [flow::microns $y] $iterm]
+    }
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set groups {}
+  for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+    lappend groups [lrange $sinks $first [expr {$first + 7}]]
+  }
+  set leaves 0
+  for {set first 0} {$first < [llength $groups]} {incr first 8} {
+    set branch [lrange $groups $first [expr {$first + 7}]]
+    set centres {}
+    foreach group $branch {
+      lappend centres [centre $group]
+    }
+    lassign [centre $centres] x y
+    set branch_net [flow::clock_buffer $copy_net sg13g2_buf_16 $x $y copy_${copies}_[expr {$first / 8}]]
+    foreach group $branch {
+      lassign [centre $group] x y
+      set leaf_net [flow::clock_buffer $branch_net sg13g2_buf_16 $x $y copy_${copies}_leaf_$leaves]
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      incr leaves
+    }
+  }
+  utl::info FLW 945 "[$inst getName] drove [llength $sinks] flops, now behind $leaves leaf buffers"
+  incr copies
+}
+
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -203,9 +258,6 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the test clock mux drives the ring's tree root and stays one cell: a load split by this repair once
-# copied it and left 65 of the ring's flops on the unbuffered copy, over the slew and fanout limits
-set_dont_touch [get_cells u_ring_clock_mux/u_cell]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
