@@ -71,6 +71,6 @@ The top synthesized to 29,722 cells (25,843 at RTL freeze, 26,775 with the third
 
 The record still held release 1.1's figures, and the levels check read the partition's first run, which failed its record on the power figure.
 
-The copy of the test clock mux comes from the setup repair that the top's clock script runs after the tree build (it is in the stage's first database, 4_1_cts.odb, and not in the placed one): the repair split the loads of the ring's tree root, and 65 of the ring's flops were left on a copy of the mux with no buffer. The script now marks the mux as not to be touched before that repair. The die area came from the floorplan script, which sized the strip from the present synthesis at every run; the strip now keeps the 85 rows fixed at RTL freeze, which restores the frozen outline (4,639.68 x 1,523.34 um) and leaves the strip at 55.8% at sizing and 64.1% placed. At that density the legalizer put the test clock mux into the trunk's column below the strip, which the floorplan check reports. The setup miss on frame loop 2's divider is not yet traced; the divider's path runs through a chain of eleven repair buffers in the column between the timing tables, which the larger timing accumulator shares.
+The copy of the test clock mux is made in the tree build: it is in the stage's database, 4_1_cts.odb, and not in the placed one, and the setup repair's own count shows no copy. Marking the mux not to be touched after the tree build left the copy in place, marking it before stopped the tree build where it rewires the mux's inputs, and dropping the tree builder's net repair did not prevent the copy. The clock script now gives the copy's 65 flops nine leaf buffers behind two buffers of the copy, which took the tree's skew across the block at slow from 1.017 to 0.393 ns in the stage's own estimate. The die area came from the floorplan script, which sized the strip from the present synthesis at every run; the strip now keeps the 85 rows fixed at RTL freeze, which restores the frozen outline (4,639.68 x 1,523.34 um) and leaves the strip at 55.8% at sizing and 64.1% placed. At that density the legalizer put the test clock mux into the trunk's column below the strip, which the floorplan check reports. The setup miss on frame loop 2's divider is not yet traced; the divider's path runs through a chain of eleven repair buffers in the column between the timing tables, which the larger timing accumulator shares.
 
 The project's own checks were not run on P28.

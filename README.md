@@ -49,7 +49,7 @@ The RTL was frozen at commit c8c38fc, with the outline below. Later RTL changes 
 signoff/pending lists what sign-off or the own checks of `make signoff` judge and what is open:
 
 - Setup at the top misses by 0.694 ns in run P28 (func and chanoff, slow, 10 endpoints) on frame loop 2's divider, from `u_multiple_three/negative` to `u_multiple_one/negative`, through a chain of repair buffers. Frame loop 2 shares the column between the timing tables with the timing accumulator, which grew with release 2.0. Not yet repaired.
-- In P28 the flow's setup repair after the tree build copied the test clock mux and left 65 of the ring's flops on the unbuffered copy: 313.8 fF and 65 loads on its output (electrical) and 1,252 ps of clock slew at typical (clocks). The clock script now keeps the mux out of that repair; no layout with the change is signed off yet.
+- In P28 the tree build copied the test clock mux and left 65 of the ring's flops on the copy with no buffer between: 313.8 fF and 65 loads on its output (electrical) and 1,252 ps of clock slew at typical (clocks). The step that makes the copy was not found; the clock script now gives the copy's flops leaf buffers of their own, and no layout with the change is signed off yet.
 - The top's strip was sized from the synthesis at 52% in every run, so P28's grew to 7,190,576 um2 against the locked 7,090,000 (goals). The strip is now held at its RTL-freeze height, so the block keeps its frozen outline, and the strip is at 55.8% at sizing against the 52% of the freeze (the floorplan check lists this as a miss).
 - P28's sign-off record still holds release 1.1's figures of the top (record), and the top's `levels` check read a partition run whose record had not yet been renewed. The partition's record is renewed.
 - mapload at `LANES` 20 to 23: frame n's lookups and frame n + 2's 256 writes do not fit in one interval on the map's one port, so at those lane counts with back-to-back one-interval frames at full load the grants cannot be reloaded (specification, Map and timing tables; `make test-lanes20` runs it as a listed miss). Two more limits of the bank rule have no test: a frame of two or more intervals followed by a one-interval frame keeps its bank past frame n + 2's start at any lane count, and one-interval frames whose runs all end on modems of one table free the bank about 20 cycles late at `LANES` 24 (estimate).
