@@ -185,8 +185,10 @@ module timing_acc (
   // map lookups, one per minislot of each channel's entries, the channels in turn; while a channel
   // works through a minislot the next one is looked up ahead, so its entries need not wait for the map
   for (genvar channel = 0; channel < 4; channel++) begin : g_lookup
-    assign hit_current[channel] = cached_valid[channel] & (cached_minislot[channel] == head_minislot[channel]);
-    assign hit_ahead[channel] = ahead_valid[channel] & (ahead_minislot[channel] == head_minislot[channel]);
+    assign hit_current[channel] = cached_valid[channel] & (cached_bank[channel] == head_bank[channel])
+                                & (cached_minislot[channel] == head_minislot[channel]);
+    assign hit_ahead[channel] = ahead_valid[channel] & (cached_bank[channel] == head_bank[channel])
+                              & (ahead_minislot[channel] == head_minislot[channel]);
     assign demand[channel] = head_valid[channel] & ~head_drop[channel] & ~lookup_busy[channel]
                            & ~hit_current[channel] & ~hit_ahead[channel];
     assign prefetch[channel] = cached_valid[channel] & ~ahead_valid[channel] & ~lookup_busy[channel]
