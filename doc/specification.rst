@@ -159,7 +159,7 @@ The map (``RM_IHPSG13_1P_512x16_c2_bm_bist``) holds one 16-bit entry per bank, c
 
 Two timing tables (``RM_IHPSG13_1P_512x64_c2_bm_bist``) hold one 64-bit word per modem, table (modem mod 2) at address modem div 2: bits 31:0 the error sum in two's complement, and bits 47:32 the count of entries. A word is cleared when its count reaches REPORT_COUNT, at most 256, so neither field can overflow, and the report's 22-bit sum never saturates.
 
-The timing accumulator can take an entry from every channel in each cycle. It looks up each minislot (code div 2) of a channel's stream once, in the bank that travels with the entry, and looks up the next minislot while the channel's entries of the current one come in, up to minislot 63. The channels take the map's port in turn, after the MAC's writes. Entries of granted minislots with the same modem that follow each other in one channel's stream form a run, ended by an entry of another modem or not granted, or by the frame's last entry. At the end of a run its update, the run's metric sum and entry count for the modem, joins a queue of four, which takes one update a cycle from the channels in turn, starting after the channel served last. A channel stops taking entries only when a run of its own ends while its last update still waits for the queue. Each table takes one update every two cycles: a read, then the write, which adds the update to the modem's word. When the new count reaches or passes REPORT_COUNT, the accumulator issues a report with the sum saturated to 22 bits and clears the word. Three reports can wait behind the port register, and a table read waits until every report that it and the updates in flight may raise has a register.
+The timing accumulator can take an entry from every channel in each cycle. It looks up each minislot (code div 2) of a channel's stream once, in the bank that travels with the entry, and looks up the next minislot while the channel's entries of the current one come in, up to minislot 63. A looked-up minislot serves only entries of its own bank and minislot. The channels take the map's port in turn, after the MAC's writes. Entries of granted minislots with the same modem that follow each other in one channel's stream form a run, ended by an entry of another modem or not granted, or by the frame's last entry. At the end of a run its update, the run's metric sum and entry count for the modem, joins a queue of four, which takes one update a cycle from the channels in turn, starting after the channel served last. A channel stops taking entries only when a run of its own ends while its last update still waits for the queue. Each table takes one update every two cycles: a read, then the write, which adds the update to the modem's word. When the new count reaches or passes REPORT_COUNT, the accumulator issues a report with the sum saturated to 22 bits and clears the word. Three reports can wait behind the port register, and a table read waits until every report that it and the updates in flight may raise has a register.
 
 A channel's clear (``rst_n`` aside, its hold or a ring reset) reaches the accumulator only through the channel's slice, as a drop mark behind the entries that the slice had already taken from the partition. Those entries are applied as usual, so a run that one of them ends is applied, and the mark then drops the run left open and any minislot looked up ahead. One mark follows each clear, and the slice takes no entry from the partition until it has gone. The cut frame frees its bank with the clear, and its entries taken after that still hold the bank until the accumulator has taken them. No register of the accumulator, the map port or the map macro's inputs reads the clear, so a ring reset asserted between ``clk`` edges cannot leave the update queue's count, index and slots disagreeing. ``make test-clear-window`` asserts the ring reset at every 20 ps offset across a ``clk`` edge with a skew taken from run P20 and mixes, at the edge inside the window, the next states that each register group of the accumulator and the map port takes with and without the clear (tests/rtl/clear_window_check.sv).
 

@@ -45,6 +45,8 @@ The accumulator took one entry a cycle from the four channels together and looke
 
 A channel clear reached the accumulator's eligibility, grant, run stages and update push as a combinational signal from the ring bits' synchronizer, which a ring reset clears between ``clk`` edges. A first fix put the clear through two registers in the accumulator, which the clear window test passed, but the lag let the first entries after a short hold be taken as entries from before it (the test's first run lost the run of its first entry at every offset). The clear now reaches the accumulator only as a drop mark in the slice, behind the entry that the slice had taken, so the order of entries and clear is kept and no register of the accumulator reads the clear.
 
+The clear window test's traffic changes bank without a frame's last entry between, which a partition's drain never does. On the RTL with the lookahead it failed at 141 of 424 offsets at each corner: a flush entry of bank 1 was taken as granted by the minislot looked up ahead in bank 0. A looked-up minislot now matches an entry of the same bank only, and the test passes; the bench's runs, whose banks change only at frame ends, did not show it. Run P28's RTL is the one before this change.
+
 Sign-off's design check allows twelve bench runs, so the four new tests share one run, ``+test=mixed,mapload,drainhold,bistskip``, which restarts the bench's bookkeeping between them.
 
 Review
