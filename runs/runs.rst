@@ -342,7 +342,7 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - ECO 1,133 cells added, 147 removed, 9 resized, 3 moved, 2,511 nets rerouted
    * - P28
      - both, release 2.0
-     - cd48ff8 (release 1.0's with the third patch and the five repairs, before the bank match of the lookahead)
+     - a81c03c (release 1.0's with the third patch and the five repairs, before the bank match of the lookahead)
      - the partition again from its own RTL files (views equal in timing to release 1.0's) and the top from synthesis at eight threads in the project folder; signed off with the project's configurations on a copy of the build: the partition passes, the top passes 24 checks and fails six (signoff/pending)
      - +0.313, -0.694
      - 0, -5.956
