@@ -229,10 +229,10 @@ The figures below are from run P28, the first layout of release 2.0 (the README,
 ================================ ==========================================================================================================
 limit                            figure
 ================================ ==========================================================================================================
-sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (setup -0.694 ns in a frame loop's divider, a copied test clock mux, and a die area that the next layout restores to the frozen outline); release 1.1 (run P26) is the last signed-off release
+sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (setup -0.694 ns in a frame loop's divider, a copied test clock mux, and a die area over its limit); release 1.1 (run P26) is the last signed-off release
 map loading                      at ``LANES`` 24 frame n + 2's grants go in before it starts with one-interval frames at full load; not at 23 or fewer, and not after a frame of two or more intervals (specification, Map and timing tables)
 cells                            top 29,722 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000
-utilization                      the top's strip keeps its RTL-freeze outline and is at 55.8% at sizing
+outline                          the top's strip is sized at 52% of the grown synthesis, so the block is 4,639.68 x 1,549.80 um, over the die area of 7.09 mm2
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists
 metal fill                       none drawn
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text

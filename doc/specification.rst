@@ -274,7 +274,7 @@ utilization at sizing            54.0% of the core                        51.6% 
 die                              1,129.92 x 1,183.14 um (1.337 mm2)       4,639.68 x 1,523.34 um (7.068 mm2, 3.05:1)
 ================================ ======================================== ========================================
 
-The top's strip was snapped up to whole rows at RTL freeze, which left it at 51.6%, and it keeps that height of 85 rows. The top's RTL has grown since, and the strip is at 55.8% at sizing. The strip starts 1,194.48 um above the south edge, the first row above the partitions' 10 um keep-out.
+The top's strip is snapped up to whole rows, which left it at 51.6% at RTL freeze. The top's RTL has grown since, so the strip, sized at 52% of the present synthesis, is 92 rows tall and the block 4,639.68 x 1,549.80 um, over the die area of 7.09 mm2 (README, open items). The strip starts 1,194.48 um above the south edge, the first row above the partitions' 10 um keep-out.
 
 In a partition the three macros are stacked along the south edge and centred: frame buffer 1 at the bottom with pins facing north, frame buffer 0 above it with pins facing south across a band of 72 um that holds the frame writer, the drain and the read registers of both, and the chip buffer above them with pins facing north. The broadcast registers and the lane array fill the area above the chip buffer. The sample port, interpolator and output port logic sit at the north-west. All signal pins and the clock pin lie in one group at the west end of the north edge: samples, control, BIST, outputs and scan. The columns of 165 um each side of the macro stack carry the traffic between the frame band and the north.
 

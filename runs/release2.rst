@@ -73,6 +73,15 @@ The top synthesized to 29,722 cells (25,843 at RTL freeze, 26,775 with the third
 
 The record still held release 1.1's figures, and the levels check read the partition's first run, which failed its record on the power figure.
 
-The copy of the test clock mux is made in the tree build: it is in the stage's database, 4_1_cts.odb, and not in the placed one, and the setup repair's own count shows no copy. Marking the mux not to be touched after the tree build left the copy in place, marking it before stopped the tree build where it rewires the mux's inputs, and dropping the tree builder's net repair did not prevent the copy. The clock script now gives the copy's 65 flops nine leaf buffers behind two buffers of the copy, which took the tree's skew across the block at slow from 1.017 to 0.393 ns in the stage's own estimate. The die area came from the floorplan script, which sized the strip from the present synthesis at every run; the strip now keeps the 85 rows fixed at RTL freeze, which restores the frozen outline (4,639.68 x 1,523.34 um) and leaves the strip at 55.8% at sizing and 64.1% placed. At that density the legalizer put the test clock mux into the trunk's column below the strip, which the floorplan check reports. The setup miss on frame loop 2's divider is not yet traced; the divider's path runs through a chain of eleven repair buffers in the column between the timing tables, which the larger timing accumulator shares.
+The copy of the test clock mux is made in the tree build: it is in the stage's database, 4_1_cts.odb, and not in the placed one, and the setup repair's own count shows no copy. Marking the mux not to be touched after the tree build left the copy in place, marking it before stopped the tree build where it rewires the mux's inputs, and dropping the tree builder's net repair did not prevent the copy. The clock script now gives the copy's 65 flops nine leaf buffers behind two buffers of the copy, which took the tree's skew across the block at slow from 1.017 to 0.393 ns in the stage's own estimate. The die area comes from the floorplan script, which sizes the strip at 52% of the present synthesis. The legalizer also put the test clock mux into the trunk's column below the strip, which the floorplan check reports. The setup miss on frame loop 2's divider is not yet traced; the divider's path runs through a chain of eleven repair buffers in the column between the timing tables, which the larger timing accumulator shares.
 
 The project's own checks were not run on P28.
+
+Run P29
+-------
+
+P29 held the strip at the 85 rows fixed at RTL freeze, which restores the frozen outline (4,639.68 x 1,523.34 um, 7,067,810 um2) and puts the strip at 55.8% at sizing and 64.1% placed, with the clock script's leaf buffers for the mux's copy and the bank match of the lookahead. Placement estimated -0.28 ns of TNS (P28: -1.53 ns), and the tree stage estimated 0.383 ns of skew across the block at slow. The global route ended in congestion::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The flow keeps the strip sized at 52% of the synthesis, and the die-area goal stays missed (signoff/pending). P29 was run on a copy of P28's build in another checkout, with the partition's stages stamped from their databases.

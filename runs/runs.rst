@@ -351,6 +351,17 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 0
      - 18,472, 29,722
      - top die 4,639.68 x 1,549.80 um (strip sized at 52% of the grown synthesis), 39,906 cells placed
+   * - P29
+     - scrubwren
+     - c349a1c
+     - global route (GRT-0116, congestion), with the strip held at its RTL-freeze height at 55.8%; on a copy of P28's build
+     - -
+     - -0.28 (placement)
+     - -
+     - congestion
+     - -
+     - 18,472, 29,722
+     - die 4,639.68 x 1,523.34 um, 64.1% placed
 
 Records
 -------

@@ -23,15 +23,12 @@ close $report
 set block_width [flow::snap [expr {4 * $partition_width + 3 * $::flow::channel_gap + $::flow::west_margin \
   + $::flow::east_margin}] 0.48]
 
-# the strip: full width above the partitions' keep-out, 85 rows tall. The height was fixed at RTL freeze
-# (commit c8c38fc), where 52% of the synthesis needed it, and the changes since then fill the same strip,
-# which keeps the block within its die area (specification, Floorplan)
+# the strip: full width above the partitions' keep-out, as tall as 52% needs
 set row_height 3.78
 set strip_left [expr {16 * 0.48}]
 set strip_width [expr {$block_width - 2 * $strip_left}]
 set strip_bottom [flow::strip_bottom]
-set strip_height [expr {85 * $row_height}]
-utl::info FLW 915 [format "scrubwren strip at %.1f%% at sizing" [expr {100.0 * ($cell_area + $macro_area) / ($strip_width * $strip_height)}]]
+set strip_height [flow::snap [expr {($cell_area + $macro_area) / 0.52 / $strip_width}] $row_height]
 set block_height [expr {$strip_bottom + $strip_height + 2 * $row_height}]
 utl::info FLW 911 [format "scrubwren block %.2f x %.2f um (%.2f:1), strip %.2f um tall" $block_width $block_height \
   [expr {$block_width / $block_height}] $strip_height]

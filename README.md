@@ -4,7 +4,7 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block, routed, with the partitions' layouts in place](doc/images/block.png)
 
-Release 2.0 is the present RTL: release 1.0's with the third patch of ECO 1 taken into it and five faults seen at the ports repaired (Release 2.0 below). Its layout is a new run of both levels, and it is not signed off yet. Run P28, the first layout of this RTL, gives SIGNOFF PASS on the partition, and on the top passes 24 checks, among them crossings with the ring reset's entry narrowed to the chains it reaches, DRC, LVS, gate simulation, equivalence and the RTL check, and fails six, each listed in signoff/pending with its figure (Open items). The flow was changed after P28 for two of those causes, and `make signoff` at this commit builds that next layout. Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
+Release 2.0 is the present RTL: release 1.0's with the third patch of ECO 1 taken into it and five faults seen at the ports repaired (Release 2.0 below). Its layout is a new run of both levels, and it is not signed off yet. Run P28, the first layout of this RTL, gives SIGNOFF PASS on the partition, and on the top passes 24 checks, among them crossings with the ring reset's entry narrowed to the chains it reaches, DRC, LVS, gate simulation, equivalence and the RTL check, and fails six, each listed in signoff/pending with its figure (Open items). The flow was changed after P28 for the copied clock mux, and `make signoff` at this commit builds that next layout; the die-area miss remains, since the strip held at its frozen height did not route (run P29). Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
 
 ## Targets and results
 
@@ -29,8 +29,8 @@ Each figure names its run (runs/runs.rst). Run P28 is the first layout of releas
 | ring reset and `rst_n` with the layout's skew (REPORT_COUNT, GAIN, PHASE, FRAMES, BIST results, a queued BIST start) | no copy takes a value that its source never held | pass at 2,435 offsets at each corner for the ring reset, and 1,824 (slow) and 1,732 (fast) for `rst_n` | make test-reset-window, run P20's arrivals | met on the RTL |
 | ring reset with a skew at the timing accumulator's clear | no register of the accumulator or the map port takes a value from a partly arrived clear | pass at 424 offsets at each corner; no register group reads the clear | make test-clear-window | met on the RTL |
 | clock-domain crossings (sign-off) | every crossing has its scheme; the ring reset reaches only the synchronizers that its entry names | pass, 263 crossings | P28 | met |
-| outline | about 3:1, die area at most 7,090,000 um2 | P28's strip grew with the synthesis to 4,639.68 x 1,549.80 um, 7,190,576 um2; the strip is now held at its RTL-freeze height, 4,639.68 x 1,523.34 um, 7,067,810 um2 | P28 | missed in P28, open items |
-| utilization at sizing | 54% partition, 52% top strip, fixed at RTL freeze | 54.0%; the top's strip at its frozen height is at 55.8% | P28 (partition), floorplan of the next run | top over, open items |
+| outline | about 3:1, die area at most 7,090,000 um2 | 4,639.68 x 1,549.80 um (2.99:1), 7,190,576 um2, with the strip sized at 52% of the grown synthesis; held at its RTL-freeze height (7,067,810 um2) the strip did not route (P29) | P28, P29 | area missed, open items |
+| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.5% | P28 | met |
 | cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 29,722 top (25,843 at RTL freeze) | P28 | over the estimate |
 | coverage | 90% of lines and branches | top 99.1% and 98.4% | P28 | met; CI runs it on every landing |
 | mutants | sign-off's bars | top 86.7% and 85.0% caught | P28 | met; CI runs it on every landing |
@@ -42,7 +42,7 @@ The RTL was frozen at commit c8c38fc, with the outline below. Later RTL changes 
 | level | cells | cell area | macro area | core | die |
 |---|---|---|---|---|---|
 | `channel` | 18,472 | 309,268 um2 | 393,385 um2 | 1,114.56 x 1,168.02 um (54.0%) | 1,129.92 x 1,183.14 um (1.337 mm2) |
-| `scrubwren` | 25,843 at freeze, 29,722 now | 421,117 um2 at freeze | 345,514 um2 | strip 4,624.32 x 321.30 um (51.6% at freeze, 55.8% now) | 4,639.68 x 1,523.34 um (7.068 mm2, 3.05:1) |
+| `scrubwren` | 25,843 at freeze, 29,722 now | 421,117 um2 at freeze | 345,514 um2 | strip 4,624.32 x 321.30 um at freeze (51.6%), 347.76 um now | 4,639.68 x 1,523.34 um at freeze (7.068 mm2, 3.05:1), 4,639.68 x 1,549.80 um now (7.191 mm2) |
 
 ## Open items and known weaknesses
 
@@ -50,7 +50,8 @@ signoff/pending lists what sign-off or the own checks of `make signoff` judge an
 
 - Setup at the top misses by 0.694 ns in run P28 (func and chanoff, slow, 10 endpoints) on frame loop 2's divider, from `u_multiple_three/negative` to `u_multiple_one/negative`, through a chain of repair buffers. Frame loop 2 shares the column between the timing tables with the timing accumulator, which grew with release 2.0. Not yet repaired.
 - In P28 the tree build copied the test clock mux and left 65 of the ring's flops on the copy with no buffer between: 313.8 fF and 65 loads on its output (electrical) and 1,252 ps of clock slew at typical (clocks). The step that makes the copy was not found; the clock script now gives the copy's flops leaf buffers of their own, and no layout with the change is signed off yet.
-- The top's strip was sized from the synthesis at 52% in every run, so P28's grew to 7,190,576 um2 against the locked 7,090,000 (goals). The strip is now held at its RTL-freeze height, so the block keeps its frozen outline, and the strip is at 55.8% at sizing against the 52% of the freeze (the floorplan check lists this as a miss).
+- The top's strip is sized from the synthesis at 52%, so with the top's growth since RTL freeze (25,843 to 29,722 cells) the block is 7,190,576 um2 against the locked 7,090,000 (goals). Run P29 held the strip at its frozen height of 85 rows, at 55.8% at sizing, and its global route ended in congestion (GRT-0116), so the flow keeps the 52% sizing.
+- The legalizer puts the ring's test clock mux into the trunk's column below the strip, which the column keeps for buffers and repeaters (floorplan check, listed).
 - P28's sign-off record still holds release 1.1's figures of the top (record), and the top's `levels` check read a partition run whose record had not yet been renewed. The partition's record is renewed.
 - mapload at `LANES` 20 to 23: frame n's lookups and frame n + 2's 256 writes do not fit in one interval on the map's one port, so at those lane counts with back-to-back one-interval frames at full load the grants cannot be reloaded (specification, Map and timing tables; `make test-lanes20` runs it as a listed miss). Two more limits of the bank rule have no test: a frame of two or more intervals followed by a one-interval frame keeps its bank past frame n + 2's start at any lane count, and one-interval frames whose runs all end on modems of one table free the bank about 20 cycles late at `LANES` 24 (estimate).
 - The project's own checks (flat timing, clock-path slew, summed IR, strict antennas, UPF, four-state, scan shift, power-off, BIST) were not run on P28; their last figures are P26's, on release 1.1.
