@@ -2,7 +2,7 @@
 
 Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel DOCSIS 2.0 headend receiver, on IHP SG13G2 at 117.76 MHz. Four hardened `channel` partitions on the switched `VDD_CH` rail interpolate each channel's samples to chip timing, despread every interval against all 128 codes at three phases, and send symbols with an early-late metric per code. The `scrubwren` top on `VDD` maps minislots to modems, accumulates every modem's timing error in two tables, issues ranging reports, closes a timing loop per channel, and holds the register ring, memory BIST and isolation clamps. It has 15 SRAM macros.
 
-![the whole block, routed, with the partitions' layouts in place](doc/images/block.png)
+![the whole block of run P28, routed, with the partitions' layouts in place](doc/images/block.png)
 
 Release 2.0 is the present RTL: release 1.0's with the third patch of ECO 1 taken into it and five faults seen at the ports repaired (Release 2.0 below). Its layout is a new run of both levels, and it is not signed off yet. Run P28, the first layout of this RTL, gives SIGNOFF PASS on the partition, and on the top passes 24 checks, among them crossings with the ring reset's entry narrowed to the chains it reaches, DRC, LVS, gate simulation, equivalence and the RTL check, and fails six, each listed in signoff/pending with its figure (Open items). The flow was changed after P28 for the copied clock mux, and `make signoff` at this commit builds that next layout; the die-area miss remains, since the strip held at its frozen height did not route (run P29). Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
 
