@@ -4,7 +4,7 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block of run P28, routed, with the partitions' layouts in place](doc/images/block.png)
 
-Release 2.0 is the present RTL: release 1.0's with the third patch of ECO 1 taken into it and five faults seen at the ports repaired (Release 2.0 below). Its layout is a new run of both levels, and it is not signed off yet. Run P28, the first layout of this RTL, gives SIGNOFF PASS on the partition (with the lock compared only in CI, since the run was made in a copy of the checkout), and on the top passes 24 checks, among them crossings with the ring reset's entry narrowed to the chains it reaches, DRC, LVS, gate simulation, equivalence and the RTL check, and fails six, each listed in signoff/pending with its figure (Open items). The flow was changed after P28 for the copied clock mux, and `make signoff` at this commit builds that next layout; the die-area miss remains, since the strip held at its frozen height did not route (run P29). Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
+Release 2.0 is the present RTL: release 1.0's with the third patch of ECO 1 taken into it and five faults seen at the ports repaired (Release 2.0 below). Its layout is a new run of both levels, and it is not signed off yet. Run P28, the first layout of this RTL, gives SIGNOFF PASS on the partition (in a copy of the checkout, where the lock check had no folder to compare), and on the top passes 24 checks, among them crossings with the ring reset's entry narrowed to the chains it reaches, DRC, LVS, gate simulation, equivalence and the RTL check, and fails six, each listed in signoff/pending with its figure (Open items). The flow was changed after P28 for the copied clock mux, and `make signoff` at this commit builds that next layout; the die-area miss remains, since the strip held at its frozen height did not route (run P29). Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
 
 ## Targets and results
 
