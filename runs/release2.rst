@@ -92,3 +92,13 @@ P29 held the strip at the 85 rows fixed at RTL freeze, which restores the frozen
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 The flow keeps the strip sized at 52% of the synthesis, and the die-area goal stays missed (signoff/pending). P29 was run on a copy of P28's build in another checkout, with the partition's stages stamped from their databases.
+
+Run P30
+-------
+
+P30 is the top at release 2.0's present RTL (the bank match of the lookahead included) with the strip sized at 52% again and the clock script's leaf buffers for the mux's copy, on the same copy of the build. The tree stage gave the copy's flops their buffers and estimated the clock across the block as before P28's fault::
+
+   [INFO FLW-0945] clone_1_u_ring_clock_mux/u_cell drove 65 flops, now behind 9 leaf buffers
+   [INFO FLW-0941] slow corner: insertion 3.913 ns, skew 0.378 ns across the block
+
+The global route had no overflow (30.5% of the resources used) and the detailed route finished; the repair rounds, the finish and sign-off had not run when this record was written.

@@ -362,6 +362,17 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - -
      - 18,472, 29,722
      - die 4,639.68 x 1,523.34 um, 64.1% placed
+   * - P30
+     - scrubwren
+     - c349a1c
+     - detailed route, with the strip at 52% and the clock script's leaf buffers for the mux's copy; on a copy of P28's build; repair, finish and sign-off not yet run
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 18,472, 29,722
+     - die 4,639.68 x 1,549.80 um
 
 Records
 -------
