@@ -101,4 +101,13 @@ P30 is the top at release 2.0's present RTL (the bank match of the lookahead inc
    [INFO FLW-0945] clone_1_u_ring_clock_mux/u_cell drove 65 flops, now behind 9 leaf buffers
    [INFO FLW-0941] slow corner: insertion 3.913 ns, skew 0.378 ns across the block
 
-The global route had no overflow (30.5% of the resources used) and the detailed route finished; the repair rounds, the finish and sign-off had not run when this record was written.
+The global route had no overflow (30.5% of the resources used), and the routes of all three repair rounds ended without violations. Sign-off's parasitics, slack, clocks, electrical and goals checks were run on the final database, and the others were not::
+
+   FAIL  electrical   28 of 29 items passed
+           fail pending/*: nothing fails under the pending row scrubwren:electrical: remove the row
+   FAIL  clocks       21 of 22 items passed
+           fail pending/*: nothing fails under the pending row scrubwren:clocks: remove the row
+           fail setup/func/slow_1p08V_125C: -1.0337 ns (at least 0), g_channel[2].u_frame_loop/u_divider/u_multiple_three/negative$_DFF_PN0_/Q to g_channel[2].u_frame_loop/u_divider/u_multiple_two/positive$_DFF_PN1_/D; 15 of 9457 endpoints miss, by 9.321 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.11775 ns (at least 0), g_channel[3].u_frame_loop/status_phase[7]$_DFFE_PP_/Q to g_channel[3].u_ring_node/phase_copy[7]$_DFFE_PN1P_/D; 17 of 9408 endpoints miss, by 1.227 ns in all
+
+The copy's leaf buffers close the electrical and clock-slew misses of P28. The copy's flops now clock earlier than the rest of the ring's tree, and the shift hold paths from the frame loops' status registers into the ring nodes' copies miss, which the flow's shift hold round did not repair. The divider's setup miss grew to -1.034 ns. The die-area goal stays missed.

@@ -365,12 +365,12 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
    * - P30
      - scrubwren
      - c349a1c
-     - detailed route, with the strip at 52% and the clock script's leaf buffers for the mux's copy; on a copy of P28's build; repair, finish and sign-off not yet run
-     - -
-     - -
-     - -
+     - final, with the strip at 52% and the clock script's leaf buffers for the mux's copy, on a copy of P28's build; sign-off's parasitics, slack, clocks, electrical and goals checks only: electrical and clocks pass, slack and goals miss
+     - -1.034
+     - -9.321
+     - -0.118 (shift, fast)
      - 0
-     - -
+     - 0 (router)
      - 18,472, 29,722
      - die 4,639.68 x 1,549.80 um
 

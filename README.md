@@ -4,7 +4,7 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block of run P28, routed, with the partitions' layouts in place](doc/images/block.png)
 
-Release 2.0 is the present RTL: release 1.0's with the third patch of ECO 1 taken into it and five faults seen at the ports repaired (Release 2.0 below). Its layout is a new run of both levels, and it is not signed off yet. Run P28, the first layout of this RTL, gives SIGNOFF PASS on the partition (in a copy of the checkout, where the lock check had no folder to compare), and on the top passes 24 checks, among them crossings with the ring reset's entry narrowed to the chains it reaches, DRC, LVS, gate simulation, equivalence and the RTL check, and fails six, each listed in signoff/pending with its figure (Open items). The flow was changed after P28 for the copied clock mux, and `make signoff` at this commit builds that next layout; the die-area miss remains, since the strip held at its frozen height did not route (run P29). Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
+Release 2.0 is the present RTL: release 1.0's with the third patch of ECO 1 taken into it and five faults seen at the ports repaired (Release 2.0 below). Its layout is a new run of both levels, and it is not signed off yet. Run P28, the first layout of this RTL, gives SIGNOFF PASS on the partition (in a copy of the checkout, where the lock check had no folder to compare), and on the top passes 24 checks, among them crossings with the ring reset's entry narrowed to the chains it reaches, DRC, LVS, gate simulation, equivalence and the RTL check, and fails six, each listed in signoff/pending with its figure (Open items). The flow was changed after P28 for the copied clock mux, and `make signoff` at this commit builds run P30's layout, whose electrical and clock checks pass and whose setup and shift hold miss; the die-area miss remains, since the strip held at its frozen height did not route (run P29). Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
 
 ## Targets and results
 
@@ -13,9 +13,9 @@ Each figure names its run (runs/runs.rst). Run P28 is the first layout of releas
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns (sign-off) | P28 | met |
-| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup -0.694 ns in func and chanoff at slow, 10 endpoints in frame loop 2's divider; hold +0.049 ns (fast) | P28 | missed, open items |
-| electrical limits at both levels | Liberty's slew, load and fanout | partition met; top: one copy of the test clock mux drives 65 loads, 313.8 fF | P28 | missed, open items |
-| clock-path slew (sign-off, typical) | 150 ps | 1,252 ps at the 65 ring flops on the mux copy | P28 | missed, open items |
+| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup -1.034 ns in func and chanoff at slow, 15 endpoints in frame loop 2's divider (-0.694 ns in P28); hold -0.118 ns in shift at fast on the ring's copy of PHASE (+0.049 ns in P28) | P30 | missed, open items |
+| electrical limits at both levels | Liberty's slew, load and fanout | met at both levels (P28's top had one copy of the test clock mux driving 65 loads, 313.8 fF) | P28, P30 | met |
+| clock-path slew (sign-off, typical) | 150 ps | met at the top (1,252 ps in P28 at the 65 ring flops on the mux copy) | P30 | met |
 | throughput | frame's first entry within 2,944 cycles of its last sample, also a one-interval frame after an eight-interval one | 2,198 cycles at `LANES` 24, 2,713 at 20, with no sample waiting at one per 11.5 cycles (bench tests `workload` and `mixed`) | P28 (bench) | met |
 | map loading | frame n + 2's 256 grants in before it starts, one-interval frames at full load | all 256 at `LANES` 24; none at 20, at most 245 at 23 (bench test `mapload`) | P28 (bench) | met at 24, missed at 20 to 23 (open items) |
 | frame loop | 12 cycles from the last entry to the phase register | 11 cycles, held by an RTL assertion in every run | bench sweep | met |
@@ -48,11 +48,11 @@ The RTL was frozen at commit c8c38fc, with the outline below. Later RTL changes 
 
 signoff/pending lists what sign-off or the own checks of `make signoff` judge and what is open:
 
-- Setup at the top misses by 0.694 ns in run P28 (func and chanoff, slow, 10 endpoints) on frame loop 2's divider, from `u_multiple_three/negative` to `u_multiple_one/negative`, through a chain of repair buffers. Frame loop 2 shares the column between the timing tables with the timing accumulator, which grew with release 2.0. Not yet repaired.
-- In P28 the tree build copied the test clock mux and left 65 of the ring's flops on the copy with no buffer between: 313.8 fF and 65 loads on its output (electrical) and 1,252 ps of clock slew at typical (clocks). The step that makes the copy was not found; the clock script now gives the copy's flops leaf buffers of their own, and no layout with the change is signed off yet.
+- Setup at the top misses by 1.034 ns in run P30 (0.694 ns in P28; func and chanoff, slow, 15 endpoints) on frame loop 2's divider, from `u_multiple_three/negative`, through a chain of repair buffers. Frame loop 2 shares the column between the timing tables with the timing accumulator, which grew with release 2.0. Not yet repaired.
+- The tree build copies the test clock mux and left 65 of the ring's flops on the copy with no buffer between in P28 (313.8 fF, 65 loads, 1,252 ps of clock slew). The step that makes the copy was not found; the clock script now gives the copy's flops leaf buffers of their own, and in run P30 sign-off's electrical and clock checks pass. The copy's flops now clock earlier than the rest of the ring's, and 17 hold paths in shift into the ring's copies miss by up to 0.118 ns at fast (slack, listed).
 - The top's strip is sized from the synthesis at 52%, so with the top's growth since RTL freeze (25,843 to 29,722 cells) the block is 7,190,576 um2 against the locked 7,090,000 (goals). Run P29 held the strip at its frozen height of 85 rows, at 55.8% at sizing, and its global route ended in congestion (GRT-0116), so the flow keeps the 52% sizing.
 - The legalizer puts the ring's test clock mux into the trunk's column below the strip, which the column keeps for buffers and repeaters (floorplan check, listed).
-- P28's sign-off record still holds release 1.1's figures of the top (record), and the top's `levels` check read a partition run whose record had not yet been renewed. The partition's record is renewed.
+- The sign-off record still holds release 1.1's figures of the top (record); the partition's record is renewed.
 - mapload at `LANES` 20 to 23: frame n's lookups and frame n + 2's 256 writes do not fit in one interval on the map's one port, so at those lane counts with back-to-back one-interval frames at full load the grants cannot be reloaded (specification, Map and timing tables; `make test-lanes20` runs it as a listed miss). Two more limits of the bank rule have no test: a frame of two or more intervals followed by a one-interval frame keeps its bank past frame n + 2's start at any lane count, and one-interval frames whose runs all end on modems of one table free the bank about 20 cycles late at `LANES` 24 (estimate).
 - The project's own checks (flat timing, clock-path slew, summed IR, strict antennas, UPF, four-state, scan shift, power-off, BIST) were not run on P28; their last figures are P26's, on release 1.1.
 - The reset window tests apply run P20's arrivals, measured on release 1.0's layout, and the clear window test a spread modelled from them, not the arrivals of release 2.0's layout.
