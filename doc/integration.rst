@@ -224,12 +224,12 @@ IR drop
 Known limits
 ------------
 
-The figures below are from run P28, the first layout of release 2.0 (the README, Open items and known weaknesses).
+The figures below are from runs P28 and P30, the first layouts of release 2.0 (the README, Open items and known weaknesses).
 
 ================================ ==========================================================================================================
 limit                            figure
 ================================ ==========================================================================================================
-sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (setup -0.694 ns in a frame loop's divider, a copied test clock mux, and a die area over its limit); release 1.1 (run P26) is the last signed-off release
+sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (run P30: setup -1.034 ns in a frame loop's divider, shift hold -0.118 ns into the ring's copies, and a die area over its limit); release 1.1 (run P26) is the last signed-off release
 map loading                      at ``LANES`` 24 frame n + 2's grants go in before it starts with one-interval frames at full load; not at 23 or fewer, and not after a frame of two or more intervals (specification, Map and timing tables)
 cells                            top 29,722 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000
 outline                          the top's strip is sized at 52% of the grown synthesis, so the block is 4,639.68 x 1,549.80 um, over the die area of 7.09 mm2
