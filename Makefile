@@ -72,7 +72,7 @@ scrubwren_place = $(call digest,scrubwren_place,--text=$(scrubwren_floorplan) --
 scrubwren_cts = $(call digest,scrubwren_cts,--text=$(scrubwren_place) $(filter $(CTS_SCRIPTS),$(SCRUBWREN_SCRIPTS)) $(CHANNEL_LATENCY))
 scrubwren_grt = $(call digest,scrubwren_grt,--text=$(scrubwren_cts) $(filter $(GRT_SCRIPTS),$(SCRUBWREN_SCRIPTS)))
 scrubwren_route = $(call digest,scrubwren_route,--text=$(scrubwren_grt) $(ROUTE_SCRIPTS))
-scrubwren_repair = $(call digest,scrubwren_repair,--text=$(scrubwren_route) $(REPAIR_SCRIPTS))
+scrubwren_repair = $(call digest,scrubwren_repair,--text=$(scrubwren_route) --text=rounds=func,func,shift,electrical $(REPAIR_SCRIPTS))
 scrubwren_final = $(call digest,scrubwren_final,--text=$(scrubwren_repair) --text=final --optional=$(CHANNEL_VIEWS)/channel.gds)
 
 # a stage runs when its database or stamp is missing or the stamp differs from its digest; it clears
@@ -129,10 +129,10 @@ define route_steps
 	$(call level,$(1)) do-5_3_fillcell
 endef
 
-# the routed level repaired on its extracted parasitics, in place of the stock 5_route; the partition
-# takes a second round, which sees the first round's new nets extracted, and the top a second round that
-# repairs hold on the constraints of shift, where the test clock mux puts the ring's registers on clk,
-# and a third that checks slew and load on the nets that the second round's reroute lengthened
+# the routed level repaired on its extracted parasitics, in place of the stock 5_route; both levels take
+# a second round, which sees the first round's new nets extracted, and the top then a round that repairs
+# hold on the constraints of shift, where the test clock mux puts the ring's registers on clk, and one
+# that checks slew and load on the nets that the shift round's reroute lengthened
 define repair_round
 	$(call level,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=$(3)_extract REPAIR_SOURCE=$(2)
 	$(call level,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=$(3) \
@@ -141,10 +141,11 @@ define repair_round
 endef
 
 define repair_steps
-	rm -f $(foreach stem,5_4_repair 5_5_repair 5_6_repair 5_route,$(BUILD)/$(1)/results/$(stem).odb) $(BUILD)/$(1)/results/5_route.sdc
+	rm -f $(foreach stem,5_4_repair 5_5_repair 5_6_repair 5_7_repair 5_route,$(BUILD)/$(1)/results/$(stem).odb) $(BUILD)/$(1)/results/5_route.sdc
 	$(call repair_round,$(1),5_3_fillcell,5_4_repair)
-	$(call repair_round,$(1),5_4_repair,5_5_repair,$(3))
-	$(if $(filter 5_6_repair,$(2)),$(call repair_round,$(1),5_5_repair,5_6_repair,electrical))
+	$(call repair_round,$(1),5_4_repair,5_5_repair)
+	$(if $(3),$(call repair_round,$(1),5_5_repair,5_6_repair,$(3)))
+	$(if $(3),$(call repair_round,$(1),5_6_repair,5_7_repair,electrical))
 	cp $(BUILD)/$(1)/results/$(2).odb $(BUILD)/$(1)/results/5_route.odb
 	cp $(BUILD)/$(1)/results/$(2).sdc $(BUILD)/$(1)/results/5_route.sdc
 endef
@@ -273,7 +274,7 @@ detail-route-scrubwren: grt-scrubwren
 	$(call stage,scrubwren,route,results/5_3_fillcell.odb,$(scrubwren_route),$(call route_steps,scrubwren))
 
 repair-scrubwren: detail-route-scrubwren
-	$(call stage,scrubwren,repair,results/5_route.odb,$(scrubwren_repair),$(call repair_steps,scrubwren,5_6_repair,shift))
+	$(call stage,scrubwren,repair,results/5_route.odb,$(scrubwren_repair),$(call repair_steps,scrubwren,5_7_repair,shift))
 
 final-scrubwren: route-scrubwren
 	$(call stage,scrubwren,final,results/6_final.gds,$(scrubwren_final),$(call final_steps,scrubwren))

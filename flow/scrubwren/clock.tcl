@@ -12,6 +12,7 @@ proc centre {points} {
 }
 
 set copies 0
+set ::ring_mux_copies {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match clone_*u_ring_clock_mux* [$inst getName]]} {
     continue
@@ -50,6 +51,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
   utl::info FLW 945 "[$inst getName] drove [llength $sinks] flops, now behind $leaves leaf buffers"
+
+  # the copy's name holds the hierarchy divider of the flow's own parasitics, which then never reach
+  # its pins: its net timed as a bare load, 0.24 ns faster at the fast corner than sign-off read it,
+  # and the shift round left 17 hold misses into the ring's copies (run P30)
+  $inst rename [string map {/ _} [$inst getName]]
+  lappend ::ring_mux_copies [$inst getName]
   incr copies
 }
 
@@ -255,6 +262,13 @@ global_connect
 # with the tree built the port budgets count from the mean arrival at the registers, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+
+# the copies of the test clock mux take the functional constraint of the mux itself; with their clk
+# arc free, repair met clk-launched paths to ring_out_* at -14.5 ns from here on and spent its
+# passes on them (run P30)
+foreach copy $::ring_mux_copies {
+  set_disable_timing -from A1 -to X [get_cells $copy]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
