@@ -45,7 +45,7 @@ up_to_place = $(filter-out $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS) $(REPA
 DIGEST = $(PYTHON) scripts/stage_digest.py
 COMMAND_VARIABLES = $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
 RESULT_SETTINGS = --text=FLOW_HOME=$(FLOW_HOME) --text=PDK_ROOT=$(PDK_ROOT) --text=NUM_CORES=$(NUM_CORES) \
-	$(foreach name,$(sort $(filter-out BUILD PYTHON FLOW_HOME NUM_CORES,$(COMMAND_VARIABLES))),'--text=$(name)=$($(name))')
+	$(foreach name,$(sort $(filter-out BUILD PYTHON FLOW_HOME NUM_CORES SIGNOFF_FLAGS,$(COMMAND_VARIABLES))),'--text=$(name)=$($(name))')
 digest = $(or $($(1).sha256),$(eval $(1).sha256 := $(or $(shell $(DIGEST) $(2)),$(error no digest for $(1))))$($(1).sha256))
 
 channel_synth = $(call digest,channel_synth,$(RESULT_SETTINGS) $(CHANNEL_RTL_FILES) flow/channel/config.mk flow/lib/settings.mk \
@@ -359,6 +359,8 @@ sources-channel: floorplan-scrubwren
 # the whole sign-off: both levels to GDS, the command on each, then the project's own checks on the
 # final layout and RTL; every check runs even when an earlier one fails, and the target fails if any did
 SIGNOFF_OUT = $(BUILD)/signoff
+# --record renews runs/signoff.csv from the run, --release applies the release bars
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna test-ring-release own-four-state own-scan own-power-off own-bist test-reset-window test-clear-window
 
 signoff:
@@ -366,8 +368,8 @@ signoff:
 	$(MAKE) final-scrubwren
 	$(MAKE) sources-channel
 	status=0; \
-	signoff run signoff/channel.toml --out $(SIGNOFF_OUT)/channel -j $(NUM_CORES) || status=1; \
-	signoff run signoff/scrubwren.toml --out $(SIGNOFF_OUT)/scrubwren -j $(NUM_CORES) || status=1; \
+	signoff run signoff/channel.toml --out $(SIGNOFF_OUT)/channel -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/scrubwren.toml --out $(SIGNOFF_OUT)/scrubwren -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
