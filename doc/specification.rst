@@ -278,7 +278,7 @@ The top's strip is snapped up to whole rows, which left it at 51.6% at RTL freez
 
 In a partition the three macros are stacked along the south edge and centred: frame buffer 1 at the bottom with pins facing north, frame buffer 0 above it with pins facing south across a band of 72 um that holds the frame writer, the drain and the read registers of both, and the chip buffer above them with pins facing north. The broadcast registers and the lane array fill the area above the chip buffer. The sample port, interpolator and output port logic sit at the north-west. All signal pins and the clock pin lie in one group at the west end of the north edge: samples, control, BIST, outputs and scan. The columns of 165 um each side of the macro stack carry the traffic between the frame band and the north.
 
-The top's strip carries the port registers, the channel slices above each partition's pin group, the timing accumulator and the clock trunk. The top's three macros lie along the north edge of the strip with pins facing south, each above the pin-free east part of a partition: the timing tables above partitions 1 and 2 and the map above partition 3, with the timing accumulator between the tables. The band of about 120 um under each top macro holds its read and write registers. The column between the tables also holds channel 2's slice, so its frame loop is placed in the band under the tables, and the placer spread that loop's divider along the band. After global placement a divider wider than 400 um is therefore drawn in to that width about its median, and detailed placement makes room around it. The test clock mux, which the placer pulls toward the ``ring_clk`` port, is fixed on the strip's bottom row, since the column in the west margin is kept for buffers and repeaters.
+The top's strip carries the port registers, the channel slices above each partition's pin group, the timing accumulator and the clock trunk. The top's three macros lie along the north edge of the strip with pins facing south, each above the pin-free east part of a partition: the timing tables above partitions 1 and 2 and the map above partition 3, with the timing accumulator between the tables. The band of about 120 um under each top macro holds its read and write registers. The test clock mux, which the placer pulls toward the ``ring_clk`` port, is fixed on the strip's bottom row, since the column in the west margin is kept for buffers and repeaters.
 
 Clock distribution
 ------------------
