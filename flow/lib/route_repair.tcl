@@ -179,6 +179,7 @@ if {[info exists ::env(ANTENNA_RATIO_MARGIN)] && $mode eq ""} {
   close $source
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes 0
+  set earlier [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] margin_diode_*]]
   dict for {key share} $worst {
     lassign $key net_name pin_name
     set net [$block findNet $net_name]
@@ -187,7 +188,8 @@ if {[info exists ::env(ANTENNA_RATIO_MARGIN)] && $mode eq ""} {
       error "antenna report names $net_name $pin_name, which the design lacks"
     }
     lassign [$iterm getAvgXY] found x y
-    set inst [odb::dbInst_create $block $diode "margin_diode_$diodes"]
+    # numbered on from an earlier round's diodes, since a name in use gives no instance
+    set inst [odb::dbInst_create $block $diode "margin_diode_[expr {$earlier + $diodes}]"]
     [$inst findITerm A] connect $net
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
