@@ -111,3 +111,71 @@ The global route had no overflow (30.5% of the resources used), and the routes o
            fail hold/shift/fast_1p32V_m40C: -0.11775 ns (at least 0), g_channel[3].u_frame_loop/status_phase[7]$_DFFE_PP_/Q to g_channel[3].u_ring_node/phase_copy[7]$_DFFE_PN1P_/D; 17 of 9408 endpoints miss, by 1.227 ns in all
 
 The copy's leaf buffers close the electrical and clock-slew misses of P28. The copy's flops now clock earlier than the rest of the ring's tree, and the shift hold paths from the frame loops' status registers into the ring nodes' copies miss, which the flow's shift hold round did not repair. The divider's setup miss grew to -1.034 ns. The die-area goal stays missed.
+
+Runs P31 and P32, the divider and the mux's copy
+------------------------------------------------
+
+P30's two misses were traced on its own databases. The flow's extraction after detailed routing, before the first repair round, already read -0.92 ns on frame loop 2's divider, and after the round -1.03 ns, so the round judged its new buffers without their wires and the loss came from where the divider lay. After global placement frame loop 2's divider spread over 872 um of the band under the timing tables (x = 1,931 to 2,801 um, 5% to 95% of its cells, in a band 90 um tall), where the other three dividers spread over 290 to 380 um. The timing accumulator holds the column between the tables above partition 2's pins, and channel 2's slice and frame loop take the band below it.
+
+The shift hold miss was a naming fault. The tree build names its copy of the test clock mux ``clone_1_u_ring_clock_mux/u_cell``, and the flow writes its own parasitics with ``/`` as the hierarchy divider, so reading them back dropped the copy's pins (STA-1648 and STA-1650 on that name alone) and the copy's net was timed as a bare load. In P30's shift repair round the copy took 0.14 ns at fast, where sign-off, whose extraction uses ``|``, read 0.38 ns, and the round saw the phase copies at +0.07 ns, above its margin, where sign-off read -0.118 ns. P30's record took the cause to be the copy's new leaves. The copy's clk arc was also free in the flow's constraints, which disable it only on the mux itself, so from the tree stage on every repair met clk-launched paths to ``ring_out_*`` at -14.5 ns against the ring ports' 20 ns budget.
+
+P31 tried the divider at placement on P30's synthesis and floorplan, at two and three threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement of P30's top
+     - frame loop 2's divider, 5% to 95% of its cells
+     - its worst setup, placement estimate
+     - worst setup of the other dividers
+   * - as in P30 (density 0.60)
+     - 1,931 to 2,801 um
+     - -0.16 ns
+     - -0.19 to -0.02 ns
+   * - density 0.70
+     - 2,003 to 2,762 um
+     - -0.24 ns
+     - -0.27 to +0.01 ns
+   * - a placement region for the divider, in the column between the tables or under the second table
+     - the placer stopped (GPL-0304) after it counted the four partitions as fixed cells of a 67,518 um2 region (utilization -0.6%)
+     - -
+     - -
+   * - the divider drawn in to 400 um about its median after global placement
+     - 2,154 to 2,566 um
+     - -0.02 ns
+     - -0.16 to -0.02 ns
+
+The last became a step of the top's placement script, for P32 and P33 only (below). P32 then took the top at the commit with the three flow changes (the divider drawn in, the copy renamed without the divider and given the mux's functional constraint, and a second repair round on the functional constraints) through global routing at six threads, on the build of P28's partition, and was stopped there once the release run had started. Its tree stage ended setup repair at -0.040 ns on a symbol port register, where P30's ended at -14.521 ns on ``ring_out_data[1]``, and the global route's repair ended at -0.149 ns on frame loop 2's divider.
+
+Run P33
+-------
+
+P33 is ``make signoff`` at eight threads in a fresh clone at commit 5441c4b, with the three flow changes and the test clock mux fixed on the strip. The partition's stages ran again from its RTL, and its final database and views came out byte for byte as P28's. The top's placement drew frame loop 2's divider in from 872 to 400 um about x = 2,351 um and fixed the mux, two of channel 0's sample skid registers and the five tie cells of the scan outputs, which the chains' stitch then removes, on the strip's bottom row. The global route's repair ended at -0.455 ns on the divider. After detailed routing the flow's extraction read -1.51 ns on it, where P30's spread divider had read -0.92 ns, on a path of small cells (``sg13g2_buf_1`` and ``sg13g2_xnor2_1`` with slews up to 0.59 ns). The first repair round resized 197 cells and inserted 95 hold buffers, and then its incremental global route stopped::
+
+   [INFO FLW-0930] 2290 nets rerouted after repair
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The divider had been drawn into the band under the first timing table's east end, where the strip's horizontal traffic between its halves passes (runs P34 to P36 below), so the step came out of the placement script again, and the top was run once more without it (P37).
+
+Runs P34 to P36, the strip within the die area
+----------------------------------------------
+
+The die-area goal allows a strip of 86 rows at most (4,639.68 x 1,527.12 um, 7,085,384 um2), one row more than at RTL freeze and 55.1% at sizing. P34 to P36 took the top with the three flow changes and such a strip through global routing at six threads, on the build of P28's partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - global route
+   * - P34
+     - strip of 86 rows
+     - GRT-0116, overflow 136 (Metal5 95, Metal3 35, Metal4 6), in the band under the first timing table's east end and the column between the tables; the tree stage's repair ended at -0.408 ns with 806 endpoints missing, most of them in the timing accumulator
+   * - P35
+     - as P34, with Metal3 and Metal5 at an adjustment of 0.05 in place of 0.12 and 0.10
+     - GRT-0116, overflow 10, one in each of six routing cells at x = 2,290 to 2,304 um, beside the first table's east edge
+   * - P36
+     - as P35, with no adjustment on Metal3 and Metal5 in the band from 40 um inside the first table's east edge to 10 um beyond it
+     - GRT-0116, overflow 1,188, spread over partitions 1 and 2
+
+With P29 (85 rows), that is three different attempts at a strip within the die area, and each ended its global route in congestion. P34 to P36 overflowed at the band under the first table's east end, through which the strip's horizontal traffic between its west and east halves passes beside the column that the timing accumulator, channel 2's slice and frame loop 2 share, and P29's overflow spilled from the strip over partitions 1 and 2 below that band (x = 1,200 to 2,400 um). The flow keeps the strip at 52% of the synthesis, and the goal stays missed with its figure (signoff/pending).

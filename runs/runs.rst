@@ -373,6 +373,72 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 0 (router)
      - 18,472, 29,722
      - die 4,639.68 x 1,549.80 um
+   * - P31
+     - scrubwren
+     - c349a1c
+     - placement probes on P30's synthesis and floorplan at two and three threads: density 0.70, a placement region for frame loop 2's divider (the placer stopped, GPL-0304), and the divider drawn in to 400 um after global placement
+     - -0.16 (placement, drawn in)
+     - -1.94 (placement, drawn in)
+     - -
+     - -
+     - -
+     - 18,472, 29,722
+     - die 4,639.68 x 1,549.80 um
+   * - P32
+     - scrubwren
+     - c349a1c
+     - global route at six threads with the divider drawn in, the mux's copy renamed and constrained, on the build of P28's partition; stopped once the release run had started
+     - -0.149 (global route)
+     - -
+     - -
+     - 0
+     - -
+     - 18,472, 29,722
+     - die 4,639.68 x 1,549.80 um
+   * - P33
+     - both
+     - c349a1c
+     - ``make signoff`` at eight threads in a fresh clone at commit 5441c4b: the partition again (final database and views equal to P28's, SIGNOFF PASS) and the top with frame loop 2's divider drawn in, stopped in the first repair round (GRT-0232)
+     - +0.313, -1.51 (top, the flow's extraction after detailed routing)
+     - -
+     - +0.052, -
+     - 0
+     - 0 (router)
+     - 18,472, 29,722
+     - top die 4,639.68 x 1,549.80 um
+   * - P34
+     - scrubwren
+     - c349a1c
+     - global route at six threads with a strip of 86 rows, the most within the die-area goal, and the flow of P33 (GRT-0116); on the build of P28's partition
+     - -0.408 (tree stage)
+     - -
+     - -
+     - 136
+     - -
+     - 18,472, 29,722
+     - die 4,639.68 x 1,527.12 um, 55.1% at sizing, 63.2% placed
+   * - P35
+     - scrubwren
+     - c349a1c
+     - as P34, with Metal3 and Metal5 at a global-route adjustment of 0.05 (GRT-0116)
+     - -
+     - -
+     - -
+     - 10
+     - -
+     - 18,472, 29,722
+     - as P34
+   * - P36
+     - scrubwren
+     - c349a1c
+     - as P35, with no adjustment on Metal3 and Metal5 beside the first timing table's east end (GRT-0116)
+     - -
+     - -
+     - -
+     - 1,188
+     - -
+     - 18,472, 29,722
+     - as P34
 
 Records
 -------
@@ -386,4 +452,4 @@ Records
 - closure.rst: the clock, the 3:1 outline and the partition's grid, from their causes in P12 to the clean runs (P13 to P19), and release 1.0
 - reset_windows.rst: the assertion of both resets at every qualified crossing of release 1.0's top (P20)
 - eco1.rst: ECO 1, the ring reset hold, from its first build to release 1.1 (P22 onward)
-- release2.rst: release 2.0's port faults, their tests and repairs, and its first layout (P28)
+- release2.rst: release 2.0's port faults, their tests and repairs, and its layouts (P28 to P37)

@@ -51,7 +51,6 @@ signoff/pending lists what sign-off or the own checks of `make signoff` judge an
 - Setup at the top misses by 1.034 ns in run P30 (0.694 ns in P28; func and chanoff, slow, 15 endpoints) on frame loop 2's divider, from `u_multiple_three/negative`, through a chain of repair buffers. Frame loop 2 shares the column between the timing tables with the timing accumulator, which grew with release 2.0. Not yet repaired.
 - The tree build copies the test clock mux and left 65 of the ring's flops on the copy with no buffer between in P28 (313.8 fF, 65 loads, 1,252 ps of clock slew). The step that makes the copy was not found; the clock script now gives the copy's flops leaf buffers of their own, and in run P30 sign-off's electrical and clock checks pass. The copy's flops now clock earlier than the rest of the ring's, and 17 hold paths in shift into the ring's copies miss by up to 0.118 ns at fast (slack, listed).
 - The top's strip is sized from the synthesis at 52%, so with the top's growth since RTL freeze (25,843 to 29,722 cells) the block is 7,190,576 um2 against the locked 7,090,000 (goals). Run P29 held the strip at its frozen height of 85 rows, at 55.8% at sizing, and its global route ended in congestion (GRT-0116), so the flow keeps the 52% sizing.
-- The legalizer puts the ring's test clock mux into the trunk's column below the strip, which the column keeps for buffers and repeaters (floorplan check, listed).
 - The sign-off record still holds release 1.1's figures of the top (record); the partition's record is renewed.
 - mapload at `LANES` 20 to 23: frame n's lookups and frame n + 2's 256 writes do not fit in one interval on the map's one port, so at those lane counts with back-to-back one-interval frames at full load the grants cannot be reloaded (specification, Map and timing tables; `make test-lanes20` runs it as a listed miss). Two more limits of the bank rule have no test: a frame of two or more intervals followed by a one-interval frame keeps its bank past frame n + 2's start at any lane count, and one-interval frames whose runs all end on modems of one table free the bank about 20 cycles late at `LANES` 24 (estimate).
 - The project's own checks (flat timing, clock-path slew, summed IR, strict antennas, UPF, four-state, scan shift, power-off, BIST) were not run on P28; their last figures are P26's, on release 1.1.
@@ -64,7 +63,6 @@ signoff/pending lists what sign-off or the own checks of `make signoff` judge an
 - Power and IR drop are estimates. At the top, sign-off counts the partitions' power only as far as their Liberty views state it, and the activity comes from a simulation without cell delays, so glitch power is left out.
 - The strict antenna deck reports only items over a limit, so the worst ratio under the limit is not known.
 - The top's clock trunk runs at the default wire width: a rule of double width and spacing broke the router's connectivity in the shift repair round (DRT-0206).
-- The flow's constraints leave `scan_en` and `test_mode` free, so its repairs see the ring's registers on `clk` against the ring ports' 20 ns budgets and report about -14 ns at `ring_out_data`, which they cannot repair and which the mode constraints of sign-off do not have.
 - The message numbers FLW-0943 and FLW-0944 are used by both levels' clock scripts for different steps, so a log line must be read with its level.
 
 ## Release 2.0
@@ -100,7 +98,7 @@ Release 1.0 is made at commit 20be604, whose flow inputs are those of run P18. `
 | doc/design_review.rst | faults found in the plan and in the 3:1 floorplan, their fixes and the tests that cover them |
 | doc/integration.rst | integration notes for the chip team: outline, pins, supply taps, clock entry, budgets, power sequences, scan, BIST, views |
 | runs/runs.rst | every implementation run with its figures, and a record of each run that decided something |
-| runs/release2.rst | release 2.0's faults, their tests and repairs, and its first layout (P28) |
+| runs/release2.rst | release 2.0's faults, their tests and repairs, and its layouts (P28 to P37) |
 | runs/eco1.rst, runs/reset_windows.rst | ECO 1 from its first build to release 1.1, and the reset windows of release 1.0 that it removes |
 
 ## Layout of the repository
