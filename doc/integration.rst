@@ -11,18 +11,18 @@ The block is a rectangle with its origin at the southwest corner. The four parti
 ============================ ======================================================================
 item                         value
 ============================ ======================================================================
-die                          4,639.68 x 1,523.34 um (7.068 mm2), aspect ratio 3.05:1
+die                          4,639.68 x 1,549.80 um (7.191 mm2), aspect ratio 2.99:1
 partition ``u_channel``\ i   1,129.92 x 1,183.14 um at x = 40 + i x 1,149.92 um, y = 0, orientation R0
 channels and margins         20 um between partitions, 40 um on the west, 20 um on the east
-top's strip                  rows from y = 1,194.48 um to 1,515.78 um
-top's SRAMs                  timing tables at x = 1,525.44 and 2,675.52 um, map at x = 4,373.28 um, each from y = 1,324.44 um to the strip's top row
+top's strip                  rows from y = 1,194.48 um to 1,542.24 um
+top's SRAMs                  timing tables at x = 1,525.44 and 2,675.52 um, map at x = 4,373.28 um, each from y = 1,350.90 um to the strip's top row
 routing layers               Metal1 to TopMetal1 for signals, TopMetal2 for power only
 ============================ ======================================================================
 
 .. code-block:: text
 
                                                  mac_ rng_
-      1,523.34  +--------------------------------||------------------------------+
+      1,549.80  +--------------------------------||------------------------------+
                 | strip (VDD)      [ table 0 ]       [ table 1 ]       [ map ]   |
           smp_ =|                                                                |= sym_
       1,194.48  |................................................................|
@@ -79,13 +79,13 @@ Clock entry
 
 Insertion delay is measured from the ``clk`` pin to the block's registers, and skew across all of them. The limits are 5.1 ns and 0.7 ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
-The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P26, release 1.1; release 1.0's were within 1 ps of them); the typical corner was not run.
+The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P37, release 2.0); the typical corner was not run. The skew at slow is over its limit (the README, Open items and known weaknesses).
 
 ========= ===================== ==========
 corner    insertion delay (ns)  skew (ns)
 ========= ===================== ==========
-slow      4.480                 0.601
-fast      2.031                 0.314
+slow      4.645                 0.758
+fast      2.109                 0.373
 ========= ===================== ==========
 
 Port budgets
@@ -166,11 +166,11 @@ Scan is full and shifts on ``clk`` at 25 MHz (40 ns) with ``test_mode`` and ``sc
 chains     scan flops per chain              registers
 ========== ================================= ==============================================
 0 to 15    876, 877, 876, 877 (k = 0 to 3)   chain k of partition c is chain 4c + k
-16 to 19   841, 841, 840, 841                the top's ``clk`` domain
+16 to 19   996, 997, 996, 997                the top's ``clk`` domain
 20         322                               the ring's registers
 ========== ================================= ==============================================
 
-The lengths are those of run P26. Release 1.0's ring chain had 312 flops, and ECO 1 put its ten new flops on it. ECO 1 also took one flop off chain 18, where the BIST sequencer's constant tested flag was, so that chain has 840. The longest chain loads in 877 cycles, 35.1 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P26 all 21 chains shifted intact.
+The lengths are those of run P37. The longest chain loads in 997 cycles, 39.9 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P37 all 21 chains shifted intact.
 
 Memory BIST
 -----------
@@ -219,20 +219,21 @@ Antennas
    Each level repairs the antennas of its nets with diodes. A net that crosses the block's edge is complete only in the chip, and the abstract carries no antenna areas, so the chip must check those nets on the merged layout. On the block's own merged layout the kit's antenna deck, made stricter at run time by ``make own-antenna``, reports no item (runs P18 and P26).
 
 IR drop
-   The block's limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the workload's power, measured from its taps and summed over both levels. At the workload's power that is 1.6%, shared as 0.8% (9.6 mV) in the top and 0.8% in the partition. The drop in the chip's grid up to the taps lies outside this budget and is left to the chip's analysis. At the workload sign-off reports 159.5 mW for the top, with the partitions counted only as far as their Liberty views state it, and 35.13 mW for one partition (run P26, as in P18). Both are estimates. Summed over both levels at 1.25 times that power, the drop is 4.90 mV on ``VDD``, 4.50 mV on ``VDD_CH`` and 9.12 mV on ``VSS`` (run P26, as in P18).
+   The block's limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the workload's power, measured from its taps and summed over both levels. At the workload's power that is 1.6%, shared as 0.8% (9.6 mV) in the top and 0.8% in the partition. The drop in the chip's grid up to the taps lies outside this budget and is left to the chip's analysis. At the workload sign-off reports 164.3 mW for the top, with the partitions counted only as far as their Liberty views state it, and 36.09 mW for one partition (run P37). Both are estimates. Summed over both levels at 1.25 times that power, the drop is 3.86 mV on ``VDD``, 4.59 mV on ``VDD_CH`` and 9.41 mV on ``VSS`` (run P37).
 
 Known limits
 ------------
 
-The figures below are from runs P28 and P30, the first layouts of release 2.0 (the README, Open items and known weaknesses).
+The figures below are from run P37, release 2.0's layout (the README, Open items and known weaknesses).
 
 ================================ ==========================================================================================================
 limit                            figure
 ================================ ==========================================================================================================
-sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (run P30: setup -1.034 ns in a frame loop's divider, shift hold -0.118 ns into the ring's copies, and a die area over its limit); release 1.1 (run P26) is the last signed-off release
+sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (run P37: setup -0.915 ns in frame loop 2's divider, a die area over its limit, and five delay cells ahead of isolation clamps); release 1.1 (run P26) is the last signed-off release
 map loading                      at ``LANES`` 24 frame n + 2's grants go in before it starts with one-interval frames at full load; not at 23 or fewer, and not after a frame of two or more intervals (specification, Map and timing tables)
 cells                            top 29,722 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000
 outline                          the top's strip is sized at 52% of the grown synthesis, so the block is 4,639.68 x 1,549.80 um, over the die area of 7.09 mm2
+isolation                        five of u_channel2's ``bist_read_data`` outputs pass a delay cell on ``VDD`` before their clamps
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists
 metal fill                       none drawn
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text

@@ -439,6 +439,17 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - -
      - 18,472, 29,722
      - as P34
+   * - P37
+     - both
+     - c349a1c
+     - the rest of ``make signoff`` in P33's clone at commit 544588e, without the divider drawn in; the partition current, the top from placement, its second repair round run again by hand from the first round's database after the diode naming fix (commit 4391974), and both levels signed off with the project's configurations: the partition passes, also with the release bars; the top passes 28 checks and is open on slack and goals, with the record renewed
+     - +0.313, -0.915
+     - 0, -7.216
+     - +0.052, +0.046
+     - 0
+     - 0
+     - 18,472, 29,722
+     - top die 4,639.68 x 1,549.80 um
 
 Records
 -------

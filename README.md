@@ -4,36 +4,38 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block of run P28, routed, with the partitions' layouts in place](doc/images/block.png)
 
-Release 2.0 is the present RTL: release 1.0's with the third patch of ECO 1 taken into it and five faults seen at the ports repaired (Release 2.0 below). Its layout is a new run of both levels, and it is not signed off yet. Run P28, the first layout of this RTL, gives SIGNOFF PASS on the partition (in a copy of the checkout, where the lock check had no folder to compare), and on the top passes 24 checks, among them crossings with the ring reset's entry narrowed to the chains it reaches, DRC, LVS, gate simulation, equivalence and the RTL check, and fails six, each listed in signoff/pending with its figure (Open items). The flow was changed after P28 for the copied clock mux, and `make signoff` at this commit builds run P30's layout, whose electrical and clock checks pass and whose setup and shift hold miss; the die-area miss remains, since the strip held at its frozen height did not route (run P29). Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
+Release 2.0 is the present RTL: release 1.0's with the third patch of ECO 1 taken into it and five faults seen at the ports repaired (Release 2.0 below). Its layout is run P37, the steps of `make signoff` at this commit's flow, at eight threads in a fresh clone (runs/release2.rst). The partition, whose final database and views are byte for byte those of run P28, gives SIGNOFF PASS and passes the release bars. The top is not signed off: sign-off's slack check misses setup by 0.915 ns on frame loop 2's divider, its goals check misses the die area, and four of the project's own checks fail: UPF, flat timing's skew, clock-path slew and the strict antenna deck (Open items). Sign-off of the top passes 28 checks, among them hold in every mode and corner, electrical, clocks, crossings, DRC, LVS, IR, gate simulation, equivalence and mutants. Its record check failed only on the pending row of the old record, which is gone now that the run has renewed runs/signoff.csv. The top's repair stage stopped once on a diode naming fault, and its later rounds were run by hand with the stage's commands after the fix; sign-off and the own checks were run as `make signoff` runs them, in two parallel streams (runs/release2.rst, Run P37). Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst). Run P28 is the first layout of release 2.0's RTL at eight threads: the partition, whose RTL is release 1.0's, and the top on its views, routed and signed off with the project's configurations (runs/release2.rst). Figures marked P26 are release 1.1's, which P28 has not yet replaced because its top is not signed off. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
+Each figure names its run (runs/runs.rst). Run P37 is release 2.0's layout: the partition, whose RTL is release 1.0's, and the top on its views, routed and signed off with the project's configurations at eight threads. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns (sign-off) | P28 | met |
-| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup -1.034 ns in func and chanoff at slow, 15 endpoints in frame loop 2's divider (-0.694 ns in P28); hold -0.118 ns in shift at fast on the ring's copy of PHASE (+0.049 ns in P28) | P30 | missed, open items |
-| electrical limits at both levels | Liberty's slew, load and fanout | met at both levels (P28's top had one copy of the test clock mux driving 65 loads, 313.8 fF) | P28, P30 | met |
-| clock-path slew (sign-off, typical) | 150 ps | met at the top (1,252 ps in P28 at the 65 ring flops on the mux copy) | P30 | met |
-| throughput | frame's first entry within 2,944 cycles of its last sample, also a one-interval frame after an eight-interval one | 2,198 cycles at `LANES` 24, 2,713 at 20, with no sample waiting at one per 11.5 cycles (bench tests `workload` and `mixed`) | P28 (bench) | met |
-| map loading | frame n + 2's 256 grants in before it starts, one-interval frames at full load | all 256 at `LANES` 24; none at 20, at most 245 at 23 (bench test `mapload`) | P28 (bench) | met at 24, missed at 20 to 23 (open items) |
+| setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns (sign-off) | P37 | met |
+| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup -0.915 ns in func and chanoff at slow, 11 endpoints in frame loop 2's divider (-1.034 ns in P30); hold +0.046 ns at fast in shift, the ring's phase copies included (-0.118 ns in P30) | P37 | setup missed, open items; hold met |
+| electrical limits at both levels | Liberty's slew, load and fanout | met at both levels | P37 | met |
+| clock-path slew (sign-off, typical) | 150 ps | 129.2 ps, at a ring node's register | P37 | met |
+| clock-path slew at every tree pin (make own-clock-slew) | 0.3 ns at every corner | 1.183 ns at slow at one buffer's input on the `clk` branch to the test clock mux's copy, three pins over | P37 | missed, open items |
+| throughput | frame's first entry within 2,944 cycles of its last sample, also a one-interval frame after an eight-interval one | 2,198 cycles at `LANES` 24, 2,713 at 20, with no sample waiting at one per 11.5 cycles (bench tests `workload` and `mixed`) | P37 (bench) | met |
+| map loading | frame n + 2's 256 grants in before it starts, one-interval frames at full load | all 256 at `LANES` 24; none at 20, at most 245 at 23 (bench test `mapload`) | P37 (bench) | met at 24, missed at 20 to 23 (open items) |
 | frame loop | 12 cycles from the last entry to the phase register | 11 cycles, held by an RTL assertion in every run | bench sweep | met |
-| static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV | P18 | met |
-| static IR drop at the top (sign-off) | 0.8% | 0.59% (7.11 mV) | P28 | met |
-| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 4.90 mV, `VDD_CH` 4.50 mV, `VSS` 9.12 mV | P26, scripts/ir_sum.py | met at P26; not run on P28 |
-| power at the workload (sign-off) | none | top 163.8 mW, partition 36.09 mW | P28 | estimate, see the open items |
-| clock insertion delay and skew across the block | 5.1 ns and 0.7 ns | 4.480 and 0.601 ns at slow | P26, scripts/flat_timing.py | met at P26; not run on P28 |
-| antennas, strict deck on the whole block's GDS | ratio 200 and the deck's other rules | no item over its limit | P26, scripts/antenna_strict.py | met at P26; not run on P28 (sign-off's antenna check passes on P28) |
-| power-off, BIST, scan shift and four-state simulations on the final netlists | as in the requirements | pass | P26 | met at P26; not run on P28 |
+| static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV | P37 | met |
+| static IR drop at the top (sign-off) | 0.8% | 0.59% (7.12 mV on `VSS`) | P37 | met |
+| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 3.86 mV, `VDD_CH` 4.59 mV, `VSS` 9.41 mV | P37, scripts/ir_sum.py | met |
+| power at the workload (sign-off) | none | top 164.3 mW, partition 36.09 mW | P37 | estimate, see the open items |
+| clock insertion delay and skew across the block | 5.1 ns and 0.7 ns | insertion 4.645 ns and skew 0.758 ns at slow, 2.109 and 0.373 ns at fast | P37, scripts/flat_timing.py | skew missed at slow, open items |
+| antennas, strict deck on the whole block's GDS | ratio 200 and the deck's other rules | two gate shapes in the top above partition 3's pins at a ratio of 206.5 | P37, scripts/antenna_strict.py | missed, open items |
+| power-off, BIST, scan shift and four-state simulations on the final netlists | as in the requirements | four-state, scan shift (21 chains, the longest 997 flops), power-off and BIST (all 15 macros with every channel powered, the 3 top macros alone with `VDD_CH` off) pass | P37 | met |
 | ring reset and `rst_n` with the layout's skew (REPORT_COUNT, GAIN, PHASE, FRAMES, BIST results, a queued BIST start) | no copy takes a value that its source never held | pass at 2,435 offsets at each corner for the ring reset, and 1,824 (slow) and 1,732 (fast) for `rst_n` | make test-reset-window, run P20's arrivals | met on the RTL |
 | ring reset with a skew at the timing accumulator's clear | no register of the accumulator or the map port takes a value from a partly arrived clear | pass at 424 offsets at each corner; no register group reads the clear | make test-clear-window | met on the RTL |
-| clock-domain crossings (sign-off) | every crossing has its scheme; the ring reset reaches only the synchronizers that its entry names | pass, 263 crossings | P28 | met |
-| outline | about 3:1, die area at most 7,090,000 um2 | 4,639.68 x 1,549.80 um (2.99:1), 7,190,576 um2, with the strip sized at 52% of the grown synthesis; held at its RTL-freeze height (7,067,810 um2) the strip did not route (P29) | P28, P29 | area missed, open items |
-| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.5% | P28 | met |
-| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 29,722 top (25,843 at RTL freeze) | P28 | over the estimate |
-| coverage | 90% of lines and branches | top 99.1% and 98.4% | P28 | met; CI runs it on every landing |
-| mutants | sign-off's bars | top 86.7% and 85.0% caught | P28 | met; CI runs it on every landing |
+| clock-domain crossings (sign-off) | every crossing has its scheme; the ring reset reaches only the synchronizers that its entry names | pass, 14 of 14 items | P37 | met |
+| isolation of the partitions' outputs (make own-upf) | every output reaches its clamp with no other cell between | five of u_channel2's `bist_read_data` outputs pass a delay cell that hold repair put ahead of the clamp | P37 | missed, open items |
+| outline | about 3:1, die area at most 7,090,000 um2 | 4,639.68 x 1,549.80 um (2.99:1), 7,190,576 um2, with the strip sized at 52% of the grown synthesis; strips within the area did not route (P29, P34, P35) | P37 | area missed, open items |
+| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.5% | P37 | met |
+| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 29,722 top (25,843 at RTL freeze) | P37 | over the estimate |
+| coverage | 90% of lines and branches | top 99.1% of lines and 98.4% of branches | P37 | met; CI runs it on every landing |
+| mutants | sign-off's bars | top 86.7% of all mutants and 90.0% of control mutants caught | P37 | met; CI runs it on every landing |
 
 ## RTL freeze and later changes
 
@@ -48,12 +50,12 @@ The RTL was frozen at commit c8c38fc, with the outline below. Later RTL changes 
 
 signoff/pending lists what sign-off or the own checks of `make signoff` judge and what is open:
 
-- Setup at the top misses by 1.034 ns in run P30 (0.694 ns in P28; func and chanoff, slow, 15 endpoints) on frame loop 2's divider, from `u_multiple_three/negative`, through a chain of repair buffers. Frame loop 2 shares the column between the timing tables with the timing accumulator, which grew with release 2.0. Not yet repaired.
-- The tree build copies the test clock mux and left 65 of the ring's flops on the copy with no buffer between in P28 (313.8 fF, 65 loads, 1,252 ps of clock slew). The step that makes the copy was not found; the clock script now gives the copy's flops leaf buffers of their own, and in run P30 sign-off's electrical and clock checks pass. The copy's flops now clock earlier than the rest of the ring's, and 17 hold paths in shift into the ring's copies miss by up to 0.118 ns at fast (slack, listed).
-- The top's strip is sized from the synthesis at 52%, so with the top's growth since RTL freeze (25,843 to 29,722 cells) the block is 7,190,576 um2 against the locked 7,090,000 (goals). Run P29 held the strip at its frozen height of 85 rows, at 55.8% at sizing, and its global route ended in congestion (GRT-0116), so the flow keeps the 52% sizing.
-- The sign-off record still holds release 1.1's figures of the top (record); the partition's record is renewed.
+- Setup at the top misses by 0.915 ns in run P37 (1.034 ns in P30, 0.694 ns in P28; func and chanoff, slow, 11 endpoints) on frame loop 2's divider, from `u_multiple_three/negative` to `u_multiple_two/positive`. Channel 2's slice sits under the column between the timing tables, which the timing accumulator holds, so the placer spreads frame loop 2's divider along the band under the tables (872 um, against 290 to 380 um for the other three, whose dividers pass by +0.1 to +0.4 ns). Drawn in to 400 um after placement (run P33) it lay in the band under the first table's east end, through which the strip's horizontal traffic passes, read -1.51 ns after detailed routing, and its repair stopped on congestion. The frame loop takes 11 of its 12 cycles, and no change to the divider's RTL was made.
+- The tree build copies the test clock mux, and the step that makes the copy was not found. The clock script gives the copy's flops leaf buffers of their own, names it without the hierarchy divider, whose use left its pins out of the flow's own parasitics (17 shift hold misses in run P30), and gives it the mux's functional constraint.
+- The top's hold repair put five delay cells between u_channel2's `bist_read_data` outputs and their isolation clamps (run P37, `make own-upf`), so with `VDD_CH` off those cells' inputs float on `VDD`. The clamps still force the collar's inputs low. The nets from the partitions' outputs to the clamps are not yet kept from repair.
+- The top's strip is sized from the synthesis at 52%, so with the top's growth since RTL freeze (25,843 to 29,722 cells) the block is 7,190,576 um2 against the locked 7,090,000 (goals). Three strips within that area ended their global route in congestion (GRT-0116): the frozen 85 rows at 55.8% at sizing (run P29), and 86 rows, the most that the area allows, with an overflow of 136 (P34) and, with Metal3 and Metal5 at a global-route adjustment of 0.05, of 10 (P35), at the band under the first timing table's east end. The flow keeps the 52% sizing.
 - mapload at `LANES` 20 to 23: frame n's lookups and frame n + 2's 256 writes do not fit in one interval on the map's one port, so at those lane counts with back-to-back one-interval frames at full load the grants cannot be reloaded (specification, Map and timing tables; `make test-lanes20` runs it as a listed miss). Two more limits of the bank rule have no test: a frame of two or more intervals followed by a one-interval frame keeps its bank past frame n + 2's start at any lane count, and one-interval frames whose runs all end on modems of one table free the bank about 20 cycles late at `LANES` 24 (estimate).
-- The project's own checks (flat timing, clock-path slew, summed IR, strict antennas, UPF, four-state, scan shift, power-off, BIST) were not run on P28; their last figures are P26's, on release 1.1.
+- The project's own checks were run on run P37. The floorplan check, the four-state, scan shift, power-off and BIST simulations, the ring release test and the reset and clear window tests pass. Four fail, each listed in signoff/pending: the UPF check (above), flat timing (the setup miss above, and a clock skew across the block of 0.758 ns at slow against 0.7, from channel 2's BIST port registers to the macro collar's, whose insertion is 4.645 ns), the strict antenna deck (two gate shapes in the top above partition 3's pins at a ratio of 206.5 against 200), and the clock-path slew check (three tree pins over 0.3 ns at slow, the worst 1.183 ns at the input of the buffer that repair put on the `clk` branch to the test clock mux's copy).
 - The reset window tests apply run P20's arrivals, measured on release 1.0's layout, and the clear window test a spread modelled from them, not the arrivals of release 2.0's layout.
 - Mutants that survive on release 2.0's RTL (sign-off's draw): the frame loop's flag that sends the status again after a ring reset, stuck at 0 (a ring reset always holds the channel, whose cleared values then equal the ring's reset values); the partition's frame read enable with the drain buffer term stuck; a BIST collar's enable without reset (the gated clock loads 0 before any access); the macro collar's map read enable stuck at 1 while idle; the despreader's result valid stuck at 1 in the frame writer; the ring node's frame output without reset; and a channel control's test mode inverted at its clock gate. None changes a port in two-state simulation.
 - The top synthesizes to 29,722 cells against the plan's estimate of 12,500, over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar, and the partition to 18,472 against 16,000.
@@ -131,6 +133,7 @@ The test command is `make ci`. It runs sign-off's function checks (lock, design,
 |---|---|
 | `make ci` | what CI runs |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the partition and the top, then the project's own checks on the final layout and RTL (`own-flat-timing`, `own-clock-slew`, `own-ir`, `own-utilization`, `own-upf`, `own-antenna`, `test-ring-release`, `own-four-state`, `own-scan`, `own-power-off`, `own-bist`, `test-reset-window`, `test-clear-window`); about four hours on eight threads |
+| `make signoff SIGNOFF_FLAGS=--record` | the same, with runs/signoff.csv renewed from the run's figures (`--release` applies the release bars instead) |
 | `make test-reset-window` | the ring reset and `rst_n` asserted with run P20's skew at every offset from a `clk` edge, watched at the ring's copies of REPORT_COUNT, GAIN, PHASE, FRAMES and the BIST results, and a BIST start queued during a run |
 | `make test-clear-window` | the ring reset asserted at every 20 ps offset with a skew at the channel clear's loads in the timing accumulator and the map port, each register group taking its next state with or without the clear at the edge inside the window |
 | `make test-lanes20` | the workload and the full-load tests at `LANES` 20 |
