@@ -67,11 +67,15 @@ module channel_slice #(
   logic [24:0] port_sample_data;
   logic [24:0] partition_sample_data;
 
-  logic        partition_accept;
   logic        frame_start;
+  logic        frame_start_bank;
   logic [10:0] frame_left;
-  logic [2:0]  bank_count0;
-  logic [2:0]  bank_count1;
+  logic        open_valid;
+  logic        open_bank;
+  logic        open_done;
+  logic        seal;
+  logic [2:0]  sealed_count0;
+  logic [2:0]  sealed_count1;
 
   logic        entry_load;
   logic        entry_full_next;
@@ -146,10 +150,10 @@ module channel_slice #(
 
   assign {in_mark, in_bank, in_len, in_i, in_q} = partition_sample_data;
 
-  // frames as the partition sees them: a marked sample starts a frame unless the
-  // running frame still takes samples, and then the partition drops the mark
-  assign partition_accept = in_valid & in_ready;
-  assign frame_start = partition_accept & in_mark & (frame_left == 11'd0);
+  // frames as the partition will see them, followed at the port: a marked sample starts a frame
+  // unless the running frame still takes samples, and then the partition drops the mark
+  assign frame_start = sample_accept & mark_now & (frame_left == 11'd0);
+  assign frame_start_bank = mark_bank_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,29 +161,43 @@ module channel_slice #(
     end else if (clear) begin
       frame_left <= '0;
     end else if (frame_start) begin
-      frame_left <= {in_len, 8'hff};
-    end else if (partition_accept && frame_left != 11'd0) begin
+      frame_left <= {mark_len_now, 8'hff};
+    end else if (sample_accept && frame_left != 11'd0) begin
       frame_left <= frame_left - 11'd1;
     end
   end
 
-  // map banks in use, from a frame's first sample until the timing accumulator takes its last entry
+  // map banks in use: a frame's grants are kept from the next frame strobe, from which the MAC may
+  // write its bank again, until the timing accumulator takes the frame's last entry. The frame
+  // started last is open until a strobe seals it; frames of one channel finish in order, so a
+  // finished frame is the oldest one of its bank
+  assign open_done = frame_done & open_valid & (open_bank == frame_done_bank)
+                   & (frame_done_bank ? sealed_count1 == 3'd0 : sealed_count0 == 3'd0);
+  assign seal = frame_strobe & open_valid & ~open_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_count0 <= '0;
-      bank_count1 <= '0;
+      open_valid    <= 1'b0;
+      open_bank     <= 1'b0;
+      sealed_count0 <= '0;
+      sealed_count1 <= '0;
     end else if (clear) begin
-      bank_count0 <= '0;
-      bank_count1 <= '0;
+      open_valid    <= 1'b0;
+      sealed_count0 <= '0;
+      sealed_count1 <= '0;
     end else begin
-      bank_count0 <= bank_count0 + {2'b00, frame_start & ~in_bank} - {2'b00, frame_done & ~frame_done_bank};
-      bank_count1 <= bank_count1 + {2'b00, frame_start & in_bank} - {2'b00, frame_done & frame_done_bank};
-      assert (!(frame_done && !frame_done_bank && bank_count0 == 3'd0));
-      assert (!(frame_done && frame_done_bank && bank_count1 == 3'd0));
+      open_valid    <= frame_start | (open_valid & ~frame_strobe & ~open_done);
+      if (frame_start) begin
+        open_bank <= frame_start_bank;
+      end
+      sealed_count0 <= sealed_count0 + {2'b00, seal & ~open_bank} - {2'b00, frame_done & ~frame_done_bank & ~open_done};
+      sealed_count1 <= sealed_count1 + {2'b00, seal & open_bank} - {2'b00, frame_done & frame_done_bank & ~open_done};
+      assert (!(frame_done && !open_done && !frame_done_bank && sealed_count0 == 3'd0));
+      assert (!(frame_done && !open_done && frame_done_bank && sealed_count1 == 3'd0));
     end
   end
 
-  assign bank_busy = {bank_count1 != 3'd0, bank_count0 != 3'd0};
+  assign bank_busy = {sealed_count1 != 3'd0, sealed_count0 != 3'd0};
 
   // entry register after the clamp, held until the symbol path and the timing
   // accumulator have both taken it; out_ready is a register that rises only

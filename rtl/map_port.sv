@@ -35,17 +35,26 @@ module map_port (
   logic [9:0]  word_modem;
   logic [8:0]  word_address;
   logic        map_write;
+  logic        word_load;
+  logic        held_valid;
+  logic        held_bank;
 
   // two-word buffer behind a registered ready, so words stream at one a cycle. Ready follows the bank
   // of the word offered in the cycle before, which is the word still offered unless it was just
   // taken, so only a word whose bank differs from the one just taken can be taken into a bank in
-  // use; it then waits in the buffer until the bank is free
+  // use; it then waits in the buffer until the bank is free, and ready stays 0 meanwhile, so that
+  // no word for the other bank is taken behind it
   assign port_accept = mac_map_valid & mac_map_ready;
   assign offered = {mac_map_data[31], mac_map_data[25:16], mac_map_data[8:0]};
   assign {word_granted, word_modem, word_address} = word;
   assign map_write = word_valid & clear_done & ~pause & ~bank_busy[word_address[8]];
   assign spare_valid_next = word_valid & ~map_write & (spare_valid | port_accept)
                           | spare_valid & map_write & port_accept;
+
+  // the word held in the next cycle
+  assign word_load = map_write | ~word_valid;
+  assign held_valid = word_load ? (spare_valid | port_accept) : word_valid;
+  assign held_bank = word_load ? (spare_valid ? spare[8] : offered[8]) : word_address[8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,15 +64,16 @@ module map_port (
       spare         <= '0;
       mac_map_ready <= 1'b0;
     end else begin
-      if (map_write || !word_valid) begin
-        word_valid <= spare_valid | port_accept;
+      if (word_load) begin
+        word_valid <= held_valid;
         word       <= spare_valid ? spare : offered;
       end
       if (port_accept && spare_valid_next) begin
         spare <= offered;
       end
       spare_valid   <= spare_valid_next;
-      mac_map_ready <= clear_done & ~pause & ~spare_valid_next & mac_map_valid & ~bank_busy[mac_map_data[8]];
+      mac_map_ready <= clear_done & ~pause & ~spare_valid_next & mac_map_valid & ~bank_busy[mac_map_data[8]]
+                     & ~(held_valid & bank_busy[held_bank]);
     end
   end
 

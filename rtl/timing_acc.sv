@@ -364,10 +364,10 @@ module timing_acc (
   assign held_reports = {2'b00, rng_valid} + {1'b0, spare_count};
   assign in_flight = {2'b00, a_valid} + {2'b00, b_valid};
 
-  // an update reads only when every report it and the two before it may raise
-  // has a register to go to
+  // a table takes one read every two cycles, so that a read comes after the write of the update two
+  // before it; an update reads only when every report it and the two before it may raise has a register
   assign table_issue = (update_count != 3'd0) & ~pause & ~clearing & ~write_pending[update_table]
-                     & (held_reports + in_flight <= 3'd3);
+                     & ~(a_valid & (a_table == update_table)) & (held_reports + in_flight <= 3'd3);
 
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -397,8 +397,7 @@ module timing_acc (
   assign a_table = a_modem[0];
   assign threshold = {report_count == 8'd0, report_count};
   assign a_limit = {3'b000, threshold} - {1'b0, a_count};
-  assign a_forward = (b_valid & (b_modem == a_modem))
-                   | (~(b_valid & (b_table == a_table)) & word_valid[a_table] & (word_address[a_table] == a_modem[9:1]));
+  assign a_forward = word_valid[a_table] & (word_address[a_table] == a_modem[9:1]);
 
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -421,8 +420,8 @@ module timing_acc (
   assign {b_modem, b_sum, b_count} = b_update;
   assign b_table = b_modem[0];
 
-  // a read issued before the previous write of its table is forwarded from the
-  // write register; table sums stay within 19 bits and counts within 11 because
+  // a read issued in the cycle before the previous write of its table is forwarded
+  // from the write register; table sums stay within 19 bits and counts within 11 because
   // every word is cleared once its count reaches REPORT_COUNT, at most 256
   assign old_sum = b_forward ? word_sum[b_table] : table_read_sum[b_table];
   assign old_count = b_forward ? word_count[b_table] : table_read_count[b_table];
