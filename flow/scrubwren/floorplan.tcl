@@ -8,6 +8,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend partitions $inst
   }
 }
+
+# each partition output meets its clamp first, so its net takes no repair buffer; hold is repaired
+# behind the clamps
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getIoType] eq "OUTPUT"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 lassign [flow::instance_area] cells cell_area block_area
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [flow::microns [$partition_master getWidth]]

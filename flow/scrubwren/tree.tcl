@@ -199,7 +199,25 @@ foreach load $ring_loads {
   $load connect $ring_net
 }
 lappend ::clock_groups [list [nearest_tap $ring_mux $taps $strip_y] clkbuf_$name]
-lappend tree_nets ring_clock
+
+# the mux, a weak cell, drives only a buffer beside it, and a buffered run takes the ring's clock
+# along the strip's bottom row to the middle of the ring's registers, where the tree has its root
+set ring_clock_net [[[$ring_mux getInst] findITerm X] getNet]
+set ring_sinks [flow::loads $ring_clock_net]
+set sink_x 0.0
+foreach sink $ring_sinks {
+  lassign [$sink getAvgXY] found x y
+  set sink_x [expr {$sink_x + $x}]
+}
+set ring_root_x [flow::microns [expr {$sink_x / [llength $ring_sinks]}]]
+set mux_x [flow::microns [lindex [[$ring_mux getInst] getLocation] 0]]
+set net [clock_buffer $ring_clock_net $::trunk_cell $mux_x $strip_y ring_drive]
+set net [trunk_run $net $mux_x $strip_y $ring_root_x $strip_y ring_run]
+foreach sink $ring_sinks {
+  $sink disconnect
+  $sink connect $net
+}
+lappend tree_nets [$net getName]
 
 # the stage reads the tree builder's arguments after this script; IHP's fanout limit of 8
 # binds the tree too, so the flags that CTS_ARGS would otherwise replace are repeated. The tree
