@@ -74,6 +74,8 @@ bits      field    meaning
 
 The frame strobe starts a frame on every channel. Frames are numbered from 0 after ``rst_n``, and frame n uses map bank n mod 2. A strobe at either of the first two ``clk`` edges after ``rst_n`` is released has no effect, and every later strobe counts as a frame, whether or not a channel drops its mark. At the strobe each channel that is not in reset records a mark with the frame's bank and length, and the first sample that the channel accepts in a later cycle is sample 0 of that frame. A frame has ``mac_frame_len`` + 1 intervals of 128 chips, so 256 samples per interval.
 
+The MAC loads frame n + 2's grants into bank n mod 2 from the cycle after frame n + 1's strobe. A bank is in use from a strobe until the timing accumulator has taken the last entry, on every channel, of each frame of that bank whose marked sample was accepted in or before the strobe's cycle. A word taken while its bank is free is written in the next cycle, and a word taken in or before a strobe's cycle is written for the frames before that strobe. A frame is looked up in its bank as it drains, so frame n + 2 is looked up in the words written for it once frame n has drained.
+
 Ranging reports (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -181,9 +183,7 @@ reg  name          access reset   fields
 4    FRAMES        r      0x00    frames whose phase update was sent, modulo 256
 ==== ============= ====== ======= ==============================================================
 
-STATUS bit 0 is set at most 4 ``ring_clk`` cycles after the sample that carries the dropped mark enters the interpolator. STATUS bits 1 and 2 and the BIST results, read from the ``clk`` domain, are at most 4 ``ring_clk`` cycles old, and PHASE and FRAMES at most 10, since a change of either waits for the ring's copy of the one before.
-
-This manual describes the design with ECO 1's third patch, whose layout is not yet signed off (README). Release 1.1 differs in three points. PHASE and FRAMES are at most 4 ``ring_clk`` cycles old, but an ``rst_n`` within about three ``ring_clk`` cycles of a frame loop update can leave a mix of old and reset bits in them. A BIST start written while a run is busy begins one ``clk`` cycle after the run ends, and the first run's results may be lost. A ring reset at the ``clk`` edge where a BIST starts can leave one collar's fail flags uncleared. A write to CTRL or GAIN reaches the ``clk`` domain within 3 ``ring_clk`` and 3 ``clk`` cycles of the ``ring_clk`` edge that stores it.
+A write to CTRL or GAIN reaches the ``clk`` domain within 3 ``ring_clk`` and 3 ``clk`` cycles of the ``ring_clk`` edge that stores it. STATUS bit 0 is set at most 4 ``ring_clk`` cycles after the sample that carries the dropped mark enters the interpolator. STATUS bits 1 and 2 and the BIST results, read from the ``clk`` domain, are at most 4 ``ring_clk`` cycles old, and PHASE and FRAMES at most 10, since a change of either waits for the ring's copy of the one before.
 
 Resets
 ------
@@ -232,14 +232,13 @@ case                                           outcome
 ============================================== ==================================================================
 map write and a lookup of the same entry       the write goes first and the lookup reads the new value a cycle
 in one cycle                                   later; a write to a bank in use waits anyway (below), so this
-                                               happens only on a bank with no frame
+                                               happens only on a bank whose frame has no later strobe yet
 map write to a bank in use                     a word is taken only once its bank is free, so ``mac_map_ready``
-                                               stays 0 until the timing accumulator has taken every channel's
-                                               last entry of that bank's frame, and the port takes nothing else
-                                               while the word waits; a word for the other bank is taken when it
-                                               is offered, one a cycle. A word offered in the cycle after a
-                                               transfer is taken before its bank is known; if its bank is in use
-                                               it waits inside the port, which takes one more word at most
+                                               stays 0 until the bank is free; a word for the other bank is taken
+                                               when it is offered, one a cycle. A word offered in the cycle after
+                                               a transfer is taken before its bank is known; if its bank is in
+                                               use it waits inside the port, and ``mac_map_ready`` stays 0 until
+                                               it has been written, so no word is taken behind it
 two channels' runs of one modem ending in one  both are added; the updates join the queue in turn, from the
 cycle                                          channel after the last one served
 one modem's runs back to back                  both updates are applied in order, none is lost

@@ -155,7 +155,7 @@ The divider loads E div 128 as a signed remainder, so its digits give floor(256 
 Map and timing tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-The map (``RM_IHPSG13_1P_512x16_c2_bm_bist``) holds one 16-bit entry per bank, channel and minislot at address {bank, channel, minislot}: bit 15 granted and bits 9:0 the modem. Frame n is looked up in bank n mod 2. A bank is in use from the partition's acceptance of a frame's marked sample until the timing accumulator has taken the frame's last entry on every channel, and a map write to a bank in use waits. No time-out frees a bank: a channel whose samples stop within a frame keeps that frame's bank until it is held (CTRL.hold), and map writes to that bank wait until then. The MAC loads frame n + 2's grants while frame n + 1 runs and frame n drains. With one-interval frames at full load every lookup of frame n and every write of frame n + 2 share the map's one port within frame n + 1, after frame n's despread: 256 lookups and 256 writes fit at LANES 24, where the bench's mapload test finds all 256 words in before frame n + 2 starts, but not at LANES 23 or fewer, where it finds at most 245 (LANES 23) and at LANES 20 the despread alone takes 2,688 of the interval's 2,944 cycles. With back-to-back one-interval frames at those lane counts a bank is never free while the traffic runs, so the grants cannot be reloaded. A frame of K intervals drains its 128K entries per channel at one entry every two cycles, so a frame of two or more intervals followed by a one-interval frame also holds its bank past frame n + 2's start at any lane count, and when every run of a one-interval frame ends on a modem of one table, that table's 512 cycles of reads and writes hold the bank about 20 cycles too long at LANES 24 (estimated, not simulated). Frame n + 2 is then looked up in the grants that its late words have not yet replaced (README, open items).
+The map (``RM_IHPSG13_1P_512x16_c2_bm_bist``) holds one 16-bit entry per bank, channel and minislot at address {bank, channel, minislot}: bit 15 granted and bits 9:0 the modem. Frame n is looked up in bank n mod 2, and the MAC loads frame n + 2's grants while frame n + 1 runs and frame n drains. A frame's grants are therefore kept from the MAC only from the next frame strobe, from which the MAC may write that bank again, until the timing accumulator has taken the frame's last entry on every channel. Each channel's slice follows its frames at the sample port: a frame whose marked sample the port accepted in or before the cycle of a later strobe (``mac_frame`` at 1) is sealed by that strobe, and a bank is in use while any channel has a sealed frame of it that the accumulator has not finished. A map write to a bank in use waits. A word that the port took in or before a strobe's cycle is written for the frames before that strobe. Frame n drains while frame n + 1 runs or soon after, so the MAC's words for frame n + 2 go in before frame n + 2 is looked up, at every lane count and whatever the lengths of frames n and n + 1. No time-out frees a bank: a channel whose samples stop within a frame keeps that frame's bank, once sealed, until it is held (CTRL.hold).
 
 Two timing tables (``RM_IHPSG13_1P_512x64_c2_bm_bist``) hold one 64-bit word per modem, table (modem mod 2) at address modem div 2: bits 31:0 the error sum in two's complement, and bits 47:32 the count of entries. A word is cleared when its count reaches REPORT_COUNT, at most 256, so neither field can overflow, and the report's 22-bit sum never saturates.
 
