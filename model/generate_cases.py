@@ -168,13 +168,14 @@ def resets():
     for c in ALL:
         run.set_loop(c, True, 0)
 
-    # phase A: a frame, then a frame of filler cut by rst_n
+    # phase A: a frame, then a frame of filler sealed by a dropped strobe and cut by rst_n
     first = grouped_grants(run.rng, ALL, exclusive_pool(10), granted=0.8)
     second = grouped_grants(run.rng, ALL, exclusive_pool(10), granted=0.8)
     run.apply_map(run.map_block(first, 0))
     run.apply_map(run.map_block(second, 1))
     run.frame(ALL, 2, pre=PRE_SAMPLES)
     run.mark(run.reports_so_far())
+    run.strobe()
     run.strobe()
     both = grouped_grants(run.rng, ALL, exclusive_pool(10), granted=0.8)
     held = top_word(1, 0, 5, both)

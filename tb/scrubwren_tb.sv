@@ -1154,6 +1154,7 @@ module scrubwren_tb;
   // rst_n alone and ring_rst_n alone in mid-traffic, with accesses in the first cycle after each
   task automatic test_resets();
     longint release_cycle;
+    longint filler_start;
     longint took;
     int index;
     int taken;
@@ -1179,12 +1180,25 @@ module scrubwren_tb;
     for (int c = 0; c < CHANNELS; c++)
       filler_on[c] = 1'b1;
     strobe(8);
-    repeat (40) @(posedge clk);
+    filler_start = cycle;
+
+    // a strobe dropped by every channel seals the filler frame, whose bank then takes no write
+    for (int c = 0; c < CHANNELS; c++)
+      while (last_transfer[c] <= filler_start)
+        @(posedge clk);
+    repeat (4) @(posedge clk);
+    strobe(1);
+    repeat (4) @(posedge clk);
     map_send(2 * BANK_WORDS, 2 * BANK_WORDS + 1);
     wait_entries(4'b1111, 12000);
     wait_reports(report_stop, 3000);
     if (map_next != 2 * BANK_WORDS)
-      fail("a map write to the bank of a running frame was taken");
+      fail("a map write to the bank of a sealed running frame was taken");
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_expect(node_of(c), REG_STATUS, 8'h01, "mark dropped in the filler frame");
+      ring_write(node_of(c), REG_STATUS, 8'h01);
+    end
+    ring_settle();
 
     // rst_n alone; a strobe, a sample on every channel and a map write in the first cycle after it
     assert_rst(3.1);
