@@ -285,6 +285,8 @@ def backpressure():
         run.feed(c, signals[c][:PRE_SAMPLES])
     for frame in range(frames_total):
         if frame == BACKPRESSURE_FRAMES:
+            # the bench strobes frame 10 before these writes, so frame 9 is sealed and the word for bank 1
+            # waits for it and first reaches frame 11
             run.apply_map(run.map_block(third, 0))
             changed = dict(second)
             changed[(3, 63)] = 399

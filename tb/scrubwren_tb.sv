@@ -1592,8 +1592,11 @@ module scrubwren_tb;
       start_frame(4'b1111, 1);
     wait (stalls_done);
 
-    // frame 10's grants go to bank 0 while frame 9 is looked up in bank 1; a write to bank 1 waits
+    // frame 10's strobe seals frame 9, and its samples wait for the map; frame 10's grants go to bank 0
+    // while frame 9 is looked up in bank 1, and a write to bank 1 waits for frame 9
     wait_stopped(4'b1111, 40000);
+    repeat (4) @(posedge clk);
+    strobe(1);
     while (entry_next[0] <= 9 * ENTRIES_PER_INTERVAL)
       @(posedge clk);
     for (int c = 0; c < CHANNELS; c++)
@@ -1618,7 +1621,8 @@ module scrubwren_tb;
     if (map_cycle[2 * BANK_WORDS] > last_entry)
       fail("no write to the free bank was taken while frame 9 was being looked up");
 
-    start_frame(4'b1111, 1);
+    for (int c = 0; c < CHANNELS; c++)
+      array_stop[c] += SAMPLES_PER_INTERVAL;
     start_frame(4'b1111, 1);
     finish_traffic(20000);
   endtask
