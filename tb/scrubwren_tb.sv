@@ -881,7 +881,7 @@ module scrubwren_tb;
     start_frame(4'b1111, 8);
     start_frame(4'b1111, 8);
 
-    // frame 2's grants go to bank 0 while frame 0 still drains; they must wait for it
+    // frame 1's strobe has sealed frame 0, so frame 2's grants for bank 0 wait for frame 0's last entry
     wait (entry_next[0] > 0 || entry_next[1] > 0 || entry_next[2] > 0 || entry_next[3] > 0);
     map_send(2 * BANK_WORDS, 3 * BANK_WORDS);
     map_wait(12000);
@@ -1140,7 +1140,7 @@ module scrubwren_tb;
       ring_write(node_of(0), REG_CTRL, CTRL_RUN_LOOP);
       ring_settle();
 
-      // the filler frame's bank was released by the holds
+      // the cut filler frame had no later strobe, so its bank takes the write at once
       map_send(BANK_WORDS, BANK_WORDS + 1);
       map_wait(300);
     end
@@ -2214,7 +2214,7 @@ module scrubwren_tb;
     wait_reports(report_stop, 3000);
     ring_expect(node_of(CUT_CHANNEL), REG_PHASE, 8'h80, "phase of the channel held in its drain");
 
-    // the hold released the cut frame's bank
+    // the cut frame had no later strobe, so its bank takes the write at once
     map_more(1);
     map_wait(300);
     entry_next[CUT_CHANNEL] = base[CUT_CHANNEL] + ENTRIES_PER_INTERVAL;
