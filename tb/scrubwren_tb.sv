@@ -881,7 +881,7 @@ module scrubwren_tb;
     start_frame(4'b1111, 8);
     start_frame(4'b1111, 8);
 
-    // frame 2's grants go to bank 0 while frame 0 still drains; they must wait for it
+    // frame 1's strobe has sealed frame 0, so frame 2's grants for bank 0 wait for frame 0's last entry
     wait (entry_next[0] > 0 || entry_next[1] > 0 || entry_next[2] > 0 || entry_next[3] > 0);
     map_send(2 * BANK_WORDS, 3 * BANK_WORDS);
     map_wait(12000);
@@ -1140,7 +1140,7 @@ module scrubwren_tb;
       ring_write(node_of(0), REG_CTRL, CTRL_RUN_LOOP);
       ring_settle();
 
-      // the filler frame's bank was released by the holds
+      // the cut filler frame had no later strobe, so its bank takes the write at once
       map_send(BANK_WORDS, BANK_WORDS + 1);
       map_wait(300);
     end
@@ -1154,6 +1154,7 @@ module scrubwren_tb;
   // rst_n alone and ring_rst_n alone in mid-traffic, with accesses in the first cycle after each
   task automatic test_resets();
     longint release_cycle;
+    longint filler_start;
     longint took;
     int index;
     int taken;
@@ -1179,12 +1180,25 @@ module scrubwren_tb;
     for (int c = 0; c < CHANNELS; c++)
       filler_on[c] = 1'b1;
     strobe(8);
-    repeat (40) @(posedge clk);
+    filler_start = cycle;
+
+    // a strobe dropped by every channel seals the filler frame, whose bank then takes no write
+    for (int c = 0; c < CHANNELS; c++)
+      while (last_transfer[c] <= filler_start)
+        @(posedge clk);
+    repeat (4) @(posedge clk);
+    strobe(1);
+    repeat (4) @(posedge clk);
     map_send(2 * BANK_WORDS, 2 * BANK_WORDS + 1);
     wait_entries(4'b1111, 12000);
     wait_reports(report_stop, 3000);
     if (map_next != 2 * BANK_WORDS)
-      fail("a map write to the bank of a running frame was taken");
+      fail("a map write to the bank of a sealed running frame was taken");
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_expect(node_of(c), REG_STATUS, 8'h01, "mark dropped in the filler frame");
+      ring_write(node_of(c), REG_STATUS, 8'h01);
+    end
+    ring_settle();
 
     // rst_n alone; a strobe, a sample on every channel and a map write in the first cycle after it
     assert_rst(3.1);
@@ -1578,8 +1592,11 @@ module scrubwren_tb;
       start_frame(4'b1111, 1);
     wait (stalls_done);
 
-    // frame 10's grants go to bank 0 while frame 9 is looked up in bank 1; a write to bank 1 waits
+    // frame 10's strobe seals frame 9, and its samples wait for the map; frame 10's grants go to bank 0
+    // while frame 9 is looked up in bank 1, and a write to bank 1 waits for frame 9
     wait_stopped(4'b1111, 40000);
+    repeat (4) @(posedge clk);
+    strobe(1);
     while (entry_next[0] <= 9 * ENTRIES_PER_INTERVAL)
       @(posedge clk);
     for (int c = 0; c < CHANNELS; c++)
@@ -1604,7 +1621,8 @@ module scrubwren_tb;
     if (map_cycle[2 * BANK_WORDS] > last_entry)
       fail("no write to the free bank was taken while frame 9 was being looked up");
 
-    start_frame(4'b1111, 1);
+    for (int c = 0; c < CHANNELS; c++)
+      array_stop[c] += SAMPLES_PER_INTERVAL;
     start_frame(4'b1111, 1);
     finish_traffic(20000);
   endtask
@@ -2196,7 +2214,7 @@ module scrubwren_tb;
     wait_reports(report_stop, 3000);
     ring_expect(node_of(CUT_CHANNEL), REG_PHASE, 8'h80, "phase of the channel held in its drain");
 
-    // the hold released the cut frame's bank
+    // the cut frame had no later strobe, so its bank takes the write at once
     map_more(1);
     map_wait(300);
     entry_next[CUT_CHANNEL] = base[CUT_CHANNEL] + ENTRIES_PER_INTERVAL;
