@@ -74,7 +74,7 @@ bits      field    meaning
 
 The frame strobe starts a frame on every channel. Frames are numbered from 0 after ``rst_n``, and frame n uses map bank n mod 2. A strobe at either of the first two ``clk`` edges after ``rst_n`` is released has no effect, and every later strobe counts as a frame, whether or not a channel drops its mark. At the strobe each channel that is not in reset records a mark with the frame's bank and length, and the first sample that the channel accepts in a later cycle is sample 0 of that frame. A frame has ``mac_frame_len`` + 1 intervals of 128 chips, so 256 samples per interval.
 
-The MAC loads frame n + 2's grants into bank n mod 2 from the cycle after frame n + 1's strobe. A bank is in use from a strobe until the timing accumulator has taken the last entry, on every channel, of each frame of that bank whose marked sample was accepted in or before the strobe's cycle. A word taken while its bank is free is written in the next cycle, and a word taken in or before a strobe's cycle is written for the frames before that strobe. A frame is looked up in its bank as it drains, so frame n + 2 is looked up in the words written for it once frame n has drained.
+The MAC loads frame n + 2's grants into bank n mod 2 from the cycle after frame n + 1's strobe. A bank is in use from a strobe until the timing accumulator has taken the last entry, on every channel, of each frame of that bank whose marked sample was accepted in or before the strobe's cycle. ``mac_map_ready`` is 0 in the cycle after a strobe. A word taken while its bank is free is written in the next cycle, and a word taken in or before a strobe's cycle is written for the frames before that strobe. A frame is looked up in its bank as it drains, so frame n + 2 is looked up in the words written for it once frame n has drained. That needs every channel to take samples at the sample rate with ``sym_ready`` at 1: a channel whose samples stop within a frame, or whose symbols are held back, keeps its bank until it drains or is held, and the other channels' frames of that bank that are looked up meanwhile read the grants that the bank held.
 
 Ranging reports (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,7 +238,9 @@ map write to a bank in use                     a word is taken only once its ban
                                                when it is offered, one a cycle. A word offered in the cycle after
                                                a transfer is taken before its bank is known; if its bank is in
                                                use it waits inside the port, and ``mac_map_ready`` stays 0 until
-                                               it has been written, so no word is taken behind it
+                                               it has been written, so no word is taken behind it; only a
+                                               channel clear, which can put a bank in use one cycle after the
+                                               port judged it free, lets one more word in behind it
 two channels' runs of one modem ending in one  both are added; the updates join the queue in turn, from the
 cycle                                          channel after the last one served
 one modem's runs back to back                  both updates are applied in order, none is lost

@@ -43,7 +43,8 @@ module map_port (
   // of the word offered in the cycle before, which is the word still offered unless it was just
   // taken, so only a word whose bank differs from the one just taken can be taken into a bank in
   // use; it then waits in the buffer until the bank is free, and ready stays 0 meanwhile, so that
-  // no word for the other bank is taken behind it
+  // no word for the other bank is taken behind it. A strobe can seal a bank in the cycle after it, so
+  // ready is 0 in the cycle after a strobe too
   assign port_accept = mac_map_valid & mac_map_ready;
   assign offered = {mac_map_data[31], mac_map_data[25:16], mac_map_data[8:0]};
   assign {word_granted, word_modem, word_address} = word;
@@ -72,8 +73,8 @@ module map_port (
         spare <= offered;
       end
       spare_valid   <= spare_valid_next;
-      mac_map_ready <= clear_done & ~pause & ~spare_valid_next & mac_map_valid & ~bank_busy[mac_map_data[8]]
-                     & ~(held_valid & bank_busy[held_bank]);
+      mac_map_ready <= clear_done & ~pause & ~frame_strobe & ~spare_valid_next & mac_map_valid
+                     & ~bank_busy[mac_map_data[8]] & ~(held_valid & bank_busy[held_bank]);
     end
   end
 

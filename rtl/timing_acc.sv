@@ -204,14 +204,15 @@ module timing_acc (
   assign lookup_valid = lookup_issue;
   assign lookup_address = {lookup_bank[lookup_channel], lookup_channel, lookup_minislot[lookup_channel]};
 
-  // a frame's bank stays in use while an entry of it waits here, also after a clear
+  // a clear frees its frame's bank in the slice, so the entries that the slice took before it keep
+  // the bank in use here until they have been looked up
   always_comb begin
     lookup_bank_busy = 2'b00;
     for (int channel = 0; channel < 4; channel++) begin
-      if (head_valid[channel] && !head_drop[channel]) begin
+      if (head_cleared[channel] && head_valid[channel] && !head_drop[channel]) begin
         lookup_bank_busy[head_bank[channel]] = 1'b1;
       end
-      if (lookup_busy[channel]) begin
+      if (head_cleared[channel] && lookup_busy[channel]) begin
         lookup_bank_busy[cached_bank[channel]] = 1'b1;
       end
     end
@@ -413,7 +414,7 @@ module timing_acc (
       b_valid   <= a_valid;
       b_update  <= a_update;
       b_limit   <= a_limit;
-      b_forward <= a_forward & ~pause;
+      b_forward <= a_forward;
     end
   end
 
