@@ -85,7 +85,7 @@
       "+test=bist",
       "+test=map",
       "+test=settings",
-      "+test=mixed,mapload,drainhold,bistskip"
+      "+test=mixed,mapload,mapload_long,mapload_onetable,drainhold,bistskip"
     ]
   },
   "spec": "doc/specification.rst",

@@ -509,14 +509,18 @@ def mixed():
 
 MAPLOAD_FRAMES = 12
 MAPLOAD_REPORT_COUNTS = [2, 1, 4, 3, 1, 3, 2, 4, 1, 4, 2, 3]
+MAPLOAD_LONG_LENGTHS = [2, 1, 1, 3, 1, 1, 5, 1, 1, 8, 1, 1]
 MAPLOAD_POOL = 80
 
 
-def full_grants(rng, earlier):
-    """Every minislot granted, a different modem in each, and none with a modem it had in the earlier maps."""
+def full_grants(rng, earlier, step=1):
+    """Every minislot granted, a different modem in each, and none with a modem it had in the earlier maps.
+
+    A step of 2 takes even modems only, so every run ends on timing table 0.
+    """
     grants = {}
     for c in ALL:
-        pool = np.arange(200 * c + 1, 200 * c + 1 + MAPLOAD_POOL)
+        pool = 200 * c + step * np.arange(1, MAPLOAD_POOL + 1)
         while True:
             chosen = rng.permutation(pool)[:MINISLOTS]
             if all(int(chosen[m]) != before.get((c, m)) for before in earlier for m in range(MINISLOTS)):
@@ -526,29 +530,46 @@ def full_grants(rng, earlier):
     return grants
 
 
-def mapload():
-    run = Run("mapload", 13)
+def reloaded_frames(name, seed, lengths, step=1):
+    run = Run(name, seed)
     run.reset_both()
+    run.mark(len(lengths))
+    for intervals in lengths:
+        run.mark(intervals)
     for value in MAPLOAD_REPORT_COUNTS:
         run.mark(value)
     grants = []
-    for _ in range(MAPLOAD_FRAMES):
-        grants.append(full_grants(run.rng, grants[-2:]))
+    for _ in lengths:
+        grants.append(full_grants(run.rng, grants[-2:], step))
     run.apply_map(run.map_block(grants[0], 0) + run.map_block(grants[1], 1))
 
     # frame n + 2's grants go to bank n mod 2 while frame n + 1 runs and frame n drains
-    count = SAMPLES_PER_INTERVAL
-    signals = {c: run.signal(PRE_SAMPLES + MAPLOAD_FRAMES * count, PRE_SAMPLES, 0.15 + 0.1 * c) for c in ALL}
+    total = sum(lengths) * SAMPLES_PER_INTERVAL
+    signals = {c: run.signal(PRE_SAMPLES + total, PRE_SAMPLES, 0.15 + 0.1 * c) for c in ALL}
     for c in ALL:
         run.feed(c, signals[c][:PRE_SAMPLES])
-    for frame in range(MAPLOAD_FRAMES):
+    start = PRE_SAMPLES
+    for frame, intervals in enumerate(lengths):
         if frame >= 2:
             run.apply_map(run.map_block(grants[frame], frame % 2))
         run.set_report_count(MAPLOAD_REPORT_COUNTS[frame])
-        start = PRE_SAMPLES + frame * count
-        run.frame(ALL, 1, {c: signals[c][start:start + count] for c in ALL})
+        count = intervals * SAMPLES_PER_INTERVAL
+        run.frame(ALL, intervals, {c: signals[c][start:start + count] for c in ALL})
         run.mark(run.reports_so_far())
+        start += count
     return run
+
+
+def mapload():
+    return reloaded_frames("mapload", 13, [1] * MAPLOAD_FRAMES)
+
+
+def mapload_long():
+    return reloaded_frames("mapload_long", 14, MAPLOAD_LONG_LENGTHS)
+
+
+def mapload_onetable():
+    return reloaded_frames("mapload_onetable", 15, [1] * MAPLOAD_FRAMES, step=2)
 
 
 DRAIN_CHANNELS = [0, 3]
@@ -633,6 +654,8 @@ CASE_BUILDERS = {
     "settings": settings,
     "mixed": mixed,
     "mapload": mapload,
+    "mapload_long": mapload_long,
+    "mapload_onetable": mapload_onetable,
     "drainhold": drainhold,
     "bistskip": bistskip,
 }

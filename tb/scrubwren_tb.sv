@@ -2311,23 +2311,38 @@ module scrubwren_tb;
                      waiting, most_waiting[0], most_waiting[1], most_waiting[2], most_waiting[3]));
   endtask
 
-  // one-interval frames back to back with every minislot granted: frame n + 2's grants go to bank n mod 2
-  // from the cycle after frame n + 1's strobe, and must all be in before frame n + 2 starts
-  localparam int MAPLOAD_FRAMES = 12;
-  localparam int MARK_MAPLOAD_REPORTS = MAPLOAD_FRAMES;
+  // frames back to back with every minislot granted: frame n + 2's grants go to bank n mod 2 from the cycle
+  // after frame n + 1's strobe, and must all be in before frame n + 2's first entry leaves at sym_
+  localparam int MAPLOAD_MOST_FRAMES = 32;
+
+  // marks: the frame count, each frame's length, its REPORT_COUNT and the reports expected by its end
+  int mapload_frames;
+  int mapload_first_entry [MAPLOAD_MOST_FRAMES + 1];
+
+  function automatic int mapload_length(input int frame);
+    return mark(1 + frame);
+  endfunction
+
+  function automatic int mapload_report_count(input int frame);
+    return mark(1 + mapload_frames + frame);
+  endfunction
+
+  function automatic int mapload_reports(input int frame);
+    return mark(1 + 2 * mapload_frames + frame);
+  endfunction
 
   bit report_counts_done;
 
   // REPORT_COUNT of each frame, written once the frame before has left and given its reports
   task automatic report_counts_between_frames();
-    for (int frame = 1; frame < MAPLOAD_FRAMES; frame++) begin
-      wait_entry_count(4'b1111, frame * ENTRIES_PER_INTERVAL, 20000);
-      wait_reports(mark(MARK_MAPLOAD_REPORTS + frame - 1), 3000);
+    for (int frame = 1; frame < mapload_frames; frame++) begin
+      wait_entry_count(4'b1111, mapload_first_entry[frame], 40000);
+      wait_reports(mapload_reports(frame - 1), 3000);
       repeat (100) @(posedge clk);
-      ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'(mark(frame)));
+      ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'(mapload_report_count(frame)));
       ring_settle();
       for (int c = 0; c < CHANNELS; c++)
-        if (entry_next[c] > frame * ENTRIES_PER_INTERVAL)
+        if (entry_next[c] > mapload_first_entry[frame])
           fail($sformatf("REPORT_COUNT of frame %0d reached the clk domain after channel %0d began to send the frame",
                          frame, c));
     end
@@ -2335,18 +2350,30 @@ module scrubwren_tb;
   endtask
 
   task automatic test_mapload();
-    int marked;
     longint start;
+    int intervals;
     int words_in;
     int least;
-    watchdog_limit = 100000;
+    mapload_frames = mark(0);
+    if (mapload_frames < 3 || mapload_frames > MAPLOAD_MOST_FRAMES) begin
+      fail($sformatf("case %s has %0d frames, the test takes 3 to %0d", test_name, mapload_frames,
+                     MAPLOAD_MOST_FRAMES));
+      return;
+    end
+    intervals = 0;
+    mapload_first_entry[0] = 0;
+    for (int frame = 0; frame < mapload_frames; frame++) begin
+      intervals += mapload_length(frame);
+      mapload_first_entry[frame + 1] = intervals * ENTRIES_PER_INTERVAL;
+    end
+    watchdog_limit = 100000 + intervals * 2944;
 
     // a late map gives every later report to the wrong modem; the run goes on so that each frame's count is shown
     error_limit = 2000;
     reset_both();
     steady_checks_on = 1'b1;
     wait_clear();
-    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'(mark(0)));
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'(mapload_report_count(0)));
     map_send(0, 2 * BANK_WORDS);
     map_wait(2000);
     release_channels(4'b1111, 8'h00);
@@ -2359,38 +2386,36 @@ module scrubwren_tb;
       report_counts_between_frames();
     join_none
     pace_sources(PRE_SAMPLES);
-    least = BANK_WORDS;
-    for (int frame = 0; frame < MAPLOAD_FRAMES; frame++) begin
-      next_frame(1, 20000);
+    for (int frame = 0; frame < mapload_frames; frame++) begin
+      next_frame(mapload_length(frame), 40000);
 
       // the MAC offers the next frame's words behind any that still wait
-      if (frame >= 1 && frame + 1 < MAPLOAD_FRAMES)
+      if (frame >= 1 && frame + 1 < mapload_frames)
         map_stop = (frame + 2) * BANK_WORDS;
-
-      if (frame >= 2) begin
-        marked = PRE_SAMPLES + frame * SAMPLES_PER_INTERVAL;
-        for (int c = 0; c < CHANNELS; c++)
-          while (array_next[c] <= marked)
-            @(posedge clk);
-        start = sample_cycle[marked];
-        for (int c = 1; c < CHANNELS; c++)
-          if (sample_cycle[c * SAMPLE_DEPTH + marked] < start)
-            start = sample_cycle[c * SAMPLE_DEPTH + marked];
-        words_in = 0;
-        for (int word = frame * BANK_WORDS; word < (frame + 1) * BANK_WORDS; word++)
-          if (word < map_next && map_cycle[word] < start)
-            words_in++;
-        $display("frame %0d: %0d of %0d map words in at its marked sample", frame, words_in, BANK_WORDS);
-        if (words_in < BANK_WORDS)
-          fail($sformatf("frame %0d started with %0d of its %0d map words in", frame, words_in, BANK_WORDS));
-        if (words_in < least)
-          least = words_in;
-      end
     end
     map_wait(8000);
     finish_traffic(10000);
     wait (report_counts_done);
-    $display("FIGURE mapload_words_in_least %0d", least);
+
+    // words taken before the frame's first entry leaves on any channel
+    least = BANK_WORDS;
+    for (int frame = 2; frame < mapload_frames; frame++) begin
+      start = entry_cycle[mapload_first_entry[frame]];
+      for (int c = 1; c < CHANNELS; c++)
+        if (entry_cycle[c * ENTRY_DEPTH + mapload_first_entry[frame]] < start)
+          start = entry_cycle[c * ENTRY_DEPTH + mapload_first_entry[frame]];
+      words_in = 0;
+      for (int word = frame * BANK_WORDS; word < (frame + 1) * BANK_WORDS; word++)
+        if (word < map_next && map_cycle[word] < start)
+          words_in++;
+      $display("frame %0d of %0d intervals: %0d of %0d map words in before its first entry", frame,
+               mapload_length(frame), words_in, BANK_WORDS);
+      if (words_in < BANK_WORDS)
+        fail($sformatf("frame %0d sent its first entry with %0d of its %0d map words in", frame, words_in, BANK_WORDS));
+      if (words_in < least)
+        least = words_in;
+    end
+    $display("FIGURE %s_words_in_least %0d", test_name, least);
   endtask
 
   // a hold or ring reset at a random moment of a channel's drain, with a report for every run of two entries:
@@ -2709,6 +2734,8 @@ module scrubwren_tb;
       "settings": test_settings();
       "mixed": test_mixed();
       "mapload": test_mapload();
+      "mapload_long": test_mapload();
+      "mapload_onetable": test_mapload();
       "drainhold": test_drainhold();
       "bistskip": test_bistskip();
       default: fail($sformatf("no test named %s", name));
