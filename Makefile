@@ -330,16 +330,10 @@ test-clear-window:
 	$(PYTHON) tb/run_bench.py --check tests/rtl/clear_window_check.sv --rtl rtl --build $(CLEAR_WINDOW) --jobs 2 \
 	  "+test=clear_window +corner=slow" "+test=clear_window +corner=fast"
 
-# the workload and the full-load tests at the smallest lane count, which the bench cannot set itself;
-# mapload cannot pass there, since frame n's lookups and frame n + 2's words do not fit in one interval
-# on the map's one port (specification, map and timing tables), so it runs as a listed miss
-# (signoff/pending, lanes20-mapload) and its failure is printed without failing the target
+# the workload and the full-load tests at the smallest lane count, which the bench cannot set itself
 test-lanes20:
-	$(PYTHON) tb/run_bench.py --lanes 20 --build $(BUILD)/lanes20 +test=workload +test=mixed,drainhold,bistskip
-	$(PYTHON) tb/run_bench.py --lanes 20 --build $(BUILD)/lanes20 --no-build +test=mapload > $(BUILD)/lanes20/mapload.log; \
-	  status=$$?; cat $(BUILD)/lanes20/mapload.log; \
-	  if [ $$status -eq 0 ]; then echo "mapload passes at LANES 20: remove lanes20-mapload from signoff/pending"; \
-	  else echo "MISS mapload at LANES 20, listed in signoff/pending as lanes20-mapload"; fi
+	$(PYTHON) tb/run_bench.py --lanes 20 --build $(BUILD)/lanes20 \
+	  +test=workload +test=mixed,mapload,mapload_long,mapload_onetable,drainhold,bistskip
 
 clean-channel:
 	rm -rf $(BUILD)/channel
