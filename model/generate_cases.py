@@ -619,6 +619,58 @@ def bistskip():
     return run
 
 
+TABLEORDER_REPORT_COUNT = 3
+TABLEORDER_LENGTHS = [1, 1, 2, 1, 2, 2, 1, 1, 2, 1]
+TABLEORDER_STALLED = [0, 0, 0, 0, 0, 0, 0, 1, 1, 1]
+TABLEORDER_MODEMS = (14, 16)
+
+
+def tableorder():
+    run = Run("tableorder", 14)
+    run.reset_both()
+    run.set_report_count(TABLEORDER_REPORT_COUNT)
+    run.mark(TABLEORDER_REPORT_COUNT)
+    run.mark(len(TABLEORDER_LENGTHS))
+
+    # both modems in table 0, each minislot one run, and channel 1 the other way round
+    grants = {(c, m): 16 if (m % 2 == 0) == (c != 1) else 14 for c in ALL for m in range(MINISLOTS)}
+    run.apply_map(run.map_block(grants, 0) + run.map_block(grants, 1))
+
+    # a report pairs two runs of a one-interval frame in the accumulator's channel order, so only each
+    # modem's report count and total are known; a run of a two-interval frame reports alone
+    total = sum(TABLEORDER_LENGTHS) * SAMPLES_PER_INTERVAL
+    signals = {c: run.signal(PRE_SAMPLES + total, PRE_SAMPLES, 0.1 + 0.1 * c) for c in ALL}
+    for c in ALL:
+        run.feed(c, signals[c][:PRE_SAMPLES])
+    start = PRE_SAMPLES
+    for intervals, stalled in zip(TABLEORDER_LENGTHS, TABLEORDER_STALLED):
+        count = intervals * SAMPLES_PER_INTERVAL
+        before = len(run.accumulator.reports)
+        run.frame(ALL, intervals, {c: signals[c][start:start + count] for c in ALL})
+        start += count
+        if intervals == 1:
+            epoch = {}
+            for c, entries, frame_grants in run.epoch_frames:
+                epoch.setdefault(c, []).append((entries, frame_grants))
+            run.epoch_frames = []
+            summary = run.accumulator.totals(epoch)
+        else:
+            run.close_epoch()
+            summary = {}
+            for modem, value in run.accumulator.reports[before:]:
+                number, whole = summary.get(modem, (0, 0))
+                summary[modem] = (number + 1, whole + value)
+        assert set(summary) <= set(TABLEORDER_MODEMS)
+        assert all(word == (0, 0) for word in run.accumulator.tables.words.values()), "a word left uncleared"
+        run.mark(intervals)
+        run.mark(stalled)
+        for modem in TABLEORDER_MODEMS:
+            number, whole = summary.get(modem, (0, 0))
+            run.mark(number)
+            run.mark(whole & 0xFFFFFFFF)
+    return run
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "frames": frames,
@@ -635,6 +687,7 @@ CASE_BUILDERS = {
     "mapload": mapload,
     "drainhold": drainhold,
     "bistskip": bistskip,
+    "tableorder": tableorder,
 }
 
 

@@ -136,3 +136,31 @@ class Accumulator:
         """Expected report words for the bench: bit 32 set where the modem's reports keep their order."""
         return [((0 if modem in self.unordered else 1) << 32) | report_word(modem, total)
                 for modem, total in self.reports]
+
+    def totals(self, frames):
+        """Reports and their total per modem of one epoch, which must not depend on the channel order."""
+        updates = []
+        for channel, sequence in frames.items():
+            position = 0
+            for entries, grants in sequence:
+                for offset, modem, total, count in frame_updates(entries, grants, channel):
+                    updates.append((position + offset, channel, modem, total, count))
+                position += len(entries)
+        outcomes = []
+        for key in (lambda u: (u[1], u[0]), lambda u: (-u[1], u[0]), lambda u: (u[0], u[1]), lambda u: (u[0], -u[1])):
+            tables = Tables()
+            tables.words = dict(self.tables.words)
+            tables.report_count = self.tables.report_count
+            reports = []
+            for _, _, modem, total, count in sorted(updates, key=key):
+                tables.update(modem, total, count, reports)
+            summary = {}
+            for modem, total in reports:
+                number, whole = summary.get(modem, (0, 0))
+                summary[modem] = (number + 1, whole + total)
+            outcomes.append((tables.words, summary))
+        for words, summary in outcomes[1:]:
+            assert words == outcomes[0][0], "table contents depend on the channel order"
+            assert summary == outcomes[0][1], "report counts or totals depend on the channel order"
+        self.tables.words = outcomes[0][0]
+        return outcomes[0][1]

@@ -2571,6 +2571,124 @@ module scrubwren_tb;
     repeat (300) @(posedge clk);
   endtask
 
+  // reports per modem as they pass rng_, counted at the transfer edge
+  bit      tally_on;
+  int      tally_reports [1024];
+  longint  tally_sums [1024];
+
+  always @(posedge clk) begin
+    if (tally_on && rng_valid === 1'b1 && rng_ready) begin
+      tally_reports[rng_data[31:22]]++;
+      tally_sums[rng_data[31:22]] += longint'($signed(rng_data[21:0]));
+    end
+  end
+
+  // two modems of timing table 0 in alternate minislots on all four channels, channel 1 the other way round,
+  // so that updates of one modem two cycles apart have one of the other between them; frames of one and two
+  // intervals back to back at the nominal sample rate
+  localparam int MARK_TABLEORDER_FRAMES = 1;
+  localparam int MARKS_PER_TABLEORDER_FRAME = 6;
+  localparam int TABLEORDER_MODEMS [2] = '{14, 16};
+
+  bit tableorder_done;
+
+  // which run of a one-interval frame a report pairs with depends on the accumulator's channel order, so each
+  // frame is checked once it has left by each modem's report count and reported total; a run of a
+  // two-interval frame reports alone, so those reports are also matched word by word
+  task automatic tableorder_checks();
+    int frames;
+    int setting;
+    int length;
+    int first;
+    int report_index;
+    int expected_count;
+    longint expected_sum;
+    int seen_reports [1024];
+    longint seen_sums [1024];
+    int others;
+    frames = mark(MARK_TABLEORDER_FRAMES);
+    first = 0;
+    report_index = 0;
+    for (int modem = 0; modem < 1024; modem++) begin
+      seen_reports[modem] = 0;
+      seen_sums[modem] = 0;
+    end
+    for (int frame = 0; frame < frames; frame++) begin
+      setting = MARK_TABLEORDER_FRAMES + 1 + frame * MARKS_PER_TABLEORDER_FRAME;
+      length = mark(setting);
+      rng_ready_mode = mark(setting + 1) != 0 ? READY_RANDOM : READY_HIGH;
+      reports_unchecked = length != 2;
+      rng_offered_unready = 1'b0;
+      if (length == 2) begin
+        report_first = report_index;
+        report_stop = report_index + mark(setting + 2) + mark(setting + 4);
+        report_index = report_stop;
+      end
+
+      first += length * ENTRIES_PER_INTERVAL;
+      wait_entry_count(4'b1111, first, 20000);
+      repeat (300) @(posedge clk);
+      for (int index = 0; index < 2; index++) begin
+        int modem;
+        modem = TABLEORDER_MODEMS[index];
+        expected_count = mark(setting + 2 + 2 * index);
+        expected_sum = longint'($signed(counts[COUNT_MARKS + setting + 3 + 2 * index]));
+        if (tally_reports[modem] - seen_reports[modem] != expected_count
+            || tally_sums[modem] - seen_sums[modem] != expected_sum)
+          fail($sformatf("frame %0d (%0d intervals): modem %0d gave %0d reports with a total of %0d, expected %0d with %0d",
+                         frame, length, modem, tally_reports[modem] - seen_reports[modem],
+                         tally_sums[modem] - seen_sums[modem], expected_count, expected_sum));
+      end
+      others = 0;
+      for (int modem = 0; modem < 1024; modem++) begin
+        if (modem != TABLEORDER_MODEMS[0] && modem != TABLEORDER_MODEMS[1])
+          others += tally_reports[modem] - seen_reports[modem];
+        seen_reports[modem] = tally_reports[modem];
+        seen_sums[modem] = tally_sums[modem];
+      end
+      if (others > 0)
+        fail($sformatf("frame %0d: %0d reports of modems without a grant", frame, others));
+      if (mark(setting + 1) != 0 && !rng_offered_unready)
+        fail($sformatf("frame %0d: no report waited for rng_ready", frame));
+      if (length == 2)
+        for (int index = report_first; index < report_stop; index++)
+          if (!report_matched[index]) begin
+            fail($sformatf("frame %0d: report %0d (modem %0d sum %0d) never arrived", frame, index,
+                           report_memory[index][31:22], $signed(report_memory[index][21:0])));
+            break;
+          end
+    end
+    tableorder_done = 1'b1;
+  endtask
+
+  task automatic test_tableorder();
+    watchdog_limit = 60000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'(mark(0)));
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+    release_channels(4'b1111, 8'h00);
+
+    for (int c = 0; c < CHANNELS; c++)
+      expect_entries(c, counts[COUNT_ENTRIES + c]);
+    for (int modem = 0; modem < 1024; modem++) begin
+      tally_reports[modem] = 0;
+      tally_sums[modem] = 0;
+    end
+    tally_on = 1'b1;
+    tableorder_done = 1'b0;
+    fork
+      tableorder_checks();
+    join_none
+    pace_sources(PRE_SAMPLES);
+    for (int frame = 0; frame < mark(MARK_TABLEORDER_FRAMES); frame++)
+      next_frame(mark(MARK_TABLEORDER_FRAMES + 1 + frame * MARKS_PER_TABLEORDER_FRAME), 20000);
+    wait (tableorder_done);
+    tally_on = 1'b0;
+  endtask
+
   // test selection
 
   // the bench's state at time 0, which every test of a run starts from
@@ -2660,6 +2778,7 @@ module scrubwren_tb;
     ring_tail = 0;
     ring_check_from = 1 << 30;
     ring_latency_errors_on = 1'b0;
+    tally_on = 1'b0;
   endtask
 
   function automatic longint common_divisor(input longint a, input longint b);
@@ -2711,6 +2830,7 @@ module scrubwren_tb;
       "mapload": test_mapload();
       "drainhold": test_drainhold();
       "bistskip": test_bistskip();
+      "tableorder": test_tableorder();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
