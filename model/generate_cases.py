@@ -671,6 +671,45 @@ def tableorder():
     return run
 
 
+MAPWAIT_EARLY = [(1, 0, 12, 903), (0, 1, 40, 901), (1, 2, 29, 902)]
+MAPWAIT_LATE = [(0, 3, 50, 904), (1, 0, 45, 905)]
+MAPWAIT_INSIDE = [(0, 1, 20, 906), (1, 3, 33, 907), (0, 2, 55, 908)]
+# a changed minislot's grant before its word, a modem of its own
+MAPWAIT_OLD = 240
+
+
+def mapwait():
+    run = Run("mapwait", 15)
+    run.reset_both()
+    run.set_report_count(1)
+    grants = [grouped_grants(run.rng, ALL, exclusive_pool(12), granted=0.85) for _ in range(2)]
+    for bank, c, m, modem in MAPWAIT_EARLY + MAPWAIT_LATE + MAPWAIT_INSIDE:
+        grants[bank][(c, m)] = modem - MAPWAIT_OLD
+    run.apply_map(run.map_block(grants[0], 0) + run.map_block(grants[1], 1))
+
+    # offered during frame 0, before any later strobe, so both banks are free and every word is written
+    # at once: frame 0 still uses its late grant in bank 0
+    early = [top_word(bank, c, m, {(c, m): modem}) for bank, c, m, modem in MAPWAIT_EARLY]
+    run.apply_map([run.map_single(word) for word in early])
+    run.frame(ALL, 8, pre=PRE_SAMPLES)
+
+    # offered after frame 1's strobe: bank 0's word waits for frame 0 to drain and goes to frame 2, and
+    # bank 1's word, taken behind it, goes to frame 1
+    late = [run.map_single(top_word(bank, c, m, {(c, m): modem})) for bank, c, m, modem in MAPWAIT_LATE]
+    run.apply_map(late[1:])
+    run.frame(ALL, 1)
+    run.apply_map(late[:1])
+
+    # offered after frame 2's strobe: bank 0's words go to frame 2, and bank 1's word, which waits for
+    # frame 1 to drain, to frame 3
+    inside = [run.map_single(top_word(bank, c, m, {(c, m): modem})) for bank, c, m, modem in MAPWAIT_INSIDE]
+    run.apply_map(inside[0::2])
+    run.frame(ALL, 1)
+    run.apply_map(inside[1:2])
+    run.frame(ALL, 1)
+    return run
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "frames": frames,
@@ -688,6 +727,7 @@ CASE_BUILDERS = {
     "drainhold": drainhold,
     "bistskip": bistskip,
     "tableorder": tableorder,
+    "mapwait": mapwait,
 }
 
 

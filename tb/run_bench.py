@@ -22,7 +22,7 @@ RUNS = [
     "+test=bist",
     "+test=map",
     "+test=settings",
-    "+test=mixed,mapload,drainhold,bistskip,tableorder",
+    "+test=mixed,mapload,drainhold,bistskip,tableorder,mapwait",
 ]
 MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"]
 

@@ -2689,6 +2689,127 @@ module scrubwren_tb;
     tally_on = 1'b0;
   endtask
 
+  // map words offered while no later strobe has sealed a bank are written at once, and a word that waits for
+  // a sealed bank holds back the word behind it; the words' grants show in the reports of the frames that use
+  // them, each run reporting alone
+  localparam int MAPWAIT_EARLY = 2 * BANK_WORDS;
+  localparam int MAPWAIT_LATE = MAPWAIT_EARLY + 3;
+  localparam int MAPWAIT_INSIDE = MAPWAIT_LATE + 2;
+
+  bit      ready_watch_on;
+  longint  ready_cycles [$];
+
+  always @(posedge clk)
+    if (ready_watch_on && mac_map_ready === 1'b1)
+      ready_cycles.push_back(cycle + 1);
+
+  // one of words first to behind - 1 waits for the sealed frame whose last entry is entry last, and
+  // mac_map_ready stays 0 until that frame has left; word behind is taken then
+  task automatic check_wait_behind(input int first, input int behind, input int last, input longint offered,
+                                   input string what);
+    longint cutoff;
+    longint latest;
+    bit taken;
+    map_wait(10000);
+    ready_watch_on = 1'b0;
+    if (map_next <= behind) begin
+      fail($sformatf("%s: the word behind the waiting one was not taken", what));
+      return;
+    end
+    wait_entry_count(4'b1111, last + 1, 10000);
+
+    // the accumulator may take up to three entries ahead of sym_, so the cutoff is eight entries early
+    cutoff = entry_cycle[last - 8];
+    latest = entry_cycle[last];
+    for (int c = 1; c < CHANNELS; c++) begin
+      if (entry_cycle[c * ENTRY_DEPTH + last - 8] < cutoff)
+        cutoff = entry_cycle[c * ENTRY_DEPTH + last - 8];
+      if (entry_cycle[c * ENTRY_DEPTH + last] > latest)
+        latest = entry_cycle[c * ENTRY_DEPTH + last];
+    end
+    $display("%s: waiting word taken %0d cycles after the strobe, the word behind it %0d cycles after it and %0d after the sealed frame's last entry",
+             what, map_cycle[behind - 1] - offered, map_cycle[behind] - offered, map_cycle[behind] - latest);
+    for (int c = 0; c < CHANNELS; c++)
+      if (map_cycle[behind] < entry_cycle[c * ENTRY_DEPTH + last - 8])
+        fail($sformatf("%s: the word behind the waiting one was taken while channel %0d still sent the sealed frame",
+                       what, c));
+    foreach (ready_cycles[index]) begin
+      taken = 1'b0;
+      for (int word = first; word < behind; word++)
+        if (ready_cycles[index] == map_cycle[word])
+          taken = 1'b1;
+      if (ready_cycles[index] > offered && ready_cycles[index] < cutoff && !taken) begin
+        fail($sformatf("%s: mac_map_ready was 1 at cycle %0d while a word waited for the frame that left from cycle %0d",
+                       what, ready_cycles[index], cutoff));
+        break;
+      end
+    end
+    if (map_cycle[behind] > latest + 100)
+      fail($sformatf("%s: the word behind the waiting one was taken %0d cycles after the sealed frame had left",
+                     what, map_cycle[behind] - latest));
+  endtask
+
+  task automatic test_mapwait();
+    longint offered;
+    watchdog_limit = 70000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd1);
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+    release_channels(4'b1111, CTRL_RUN);
+
+    report_stop = counts[COUNT_REPORTS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      period[c] = 0;
+      array_stop[c] = PRE_SAMPLES;
+      expect_entries(c, counts[COUNT_ENTRIES + c]);
+    end
+
+    // bank 1, bank 0 and bank 1 again, back to back about 200 cycles into frame 0
+    start_frame(4'b1111, 8);
+    repeat (195) @(posedge clk);
+    offered = cycle;
+    map_send(MAPWAIT_EARLY, MAPWAIT_LATE);
+    map_wait(100);
+    for (int word = MAPWAIT_EARLY; word < MAPWAIT_LATE; word++)
+      if (word >= map_next || map_cycle[word] > offered + 10)
+        fail($sformatf("map word %0d for bank %0d was taken %0d cycles after it was offered, with no bank sealed",
+                       word - MAPWAIT_EARLY, map_memory[word][8], (word < map_next ? map_cycle[word] : cycle) - offered));
+
+    // after frame 1's strobe a word for sealed bank 0, then one for bank 1, which has no later strobe
+    if (map_next < map_stop)
+      map_wait(40000);
+    start_frame(4'b1111, 1);
+    ready_cycles.delete();
+    ready_watch_on = 1'b1;
+    offered = cycle;
+    map_send(MAPWAIT_LATE, MAPWAIT_INSIDE);
+    check_wait_behind(MAPWAIT_LATE, MAPWAIT_LATE + 1, 8 * ENTRIES_PER_INTERVAL - 1, offered, "after frame 1's strobe");
+
+    // frame 2's strobe seals frame 1: a word for bank 0 is written at once, the word for bank 1 in the cycle
+    // after it is taken before its bank is known and waits inside the port, and the word for bank 0 behind it
+    // must wait too
+    start_frame(4'b1111, 1);
+    ready_cycles.delete();
+    ready_watch_on = 1'b1;
+    offered = cycle;
+    map_send(MAPWAIT_INSIDE, MAPWAIT_INSIDE + 3);
+    check_wait_behind(MAPWAIT_INSIDE, MAPWAIT_INSIDE + 2, 9 * ENTRIES_PER_INTERVAL - 1, offered,
+                      "after frame 2's strobe");
+    if (map_cycle[MAPWAIT_INSIDE] > offered + 10)
+      fail($sformatf("a word for bank 0, free since frame 2 has no later strobe, was taken %0d cycles after it was offered",
+                     map_cycle[MAPWAIT_INSIDE] - offered));
+    if (map_cycle[MAPWAIT_INSIDE + 1] != map_cycle[MAPWAIT_INSIDE] + 1)
+      fail($sformatf("the word offered in the cycle after a transfer was taken %0d cycles after it, not at once",
+                     map_cycle[MAPWAIT_INSIDE + 1] - map_cycle[MAPWAIT_INSIDE]));
+
+    // frame 3's strobe comes after every word is in
+    start_frame(4'b1111, 1);
+    finish_traffic(20000);
+  endtask
+
   // test selection
 
   // the bench's state at time 0, which every test of a run starts from
@@ -2779,6 +2900,7 @@ module scrubwren_tb;
     ring_check_from = 1 << 30;
     ring_latency_errors_on = 1'b0;
     tally_on = 1'b0;
+    ready_watch_on = 1'b0;
   endtask
 
   function automatic longint common_divisor(input longint a, input longint b);
@@ -2831,6 +2953,7 @@ module scrubwren_tb;
       "drainhold": test_drainhold();
       "bistskip": test_bistskip();
       "tableorder": test_tableorder();
+      "mapwait": test_mapwait();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
