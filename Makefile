@@ -333,7 +333,7 @@ test-clear-window:
 # the workload and the full-load tests at the smallest lane count, which the bench cannot set itself
 test-lanes20:
 	$(PYTHON) tb/run_bench.py --lanes 20 --build $(BUILD)/lanes20 \
-	  +test=workload +test=mixed,mapload,mapload_long,mapload_onetable,drainhold,bistskip
+	  +test=workload +test=mixed,mapload,mapload_long,mapload_onetable,drainhold,bistskip,tableorder,mapwait
 
 clean-channel:
 	rm -rf $(BUILD)/channel

@@ -643,6 +643,97 @@ def bistskip():
     return run
 
 
+TABLEORDER_REPORT_COUNT = 3
+TABLEORDER_LENGTHS = [1, 1, 2, 1, 2, 2, 1, 1, 2, 1]
+TABLEORDER_STALLED = [0, 0, 0, 0, 0, 0, 0, 1, 1, 1]
+TABLEORDER_MODEMS = (14, 16)
+
+
+def tableorder():
+    run = Run("tableorder", 14)
+    run.reset_both()
+    run.set_report_count(TABLEORDER_REPORT_COUNT)
+    run.mark(TABLEORDER_REPORT_COUNT)
+    run.mark(len(TABLEORDER_LENGTHS))
+
+    # both modems in table 0, each minislot one run, and channel 1 the other way round
+    grants = {(c, m): 16 if (m % 2 == 0) == (c != 1) else 14 for c in ALL for m in range(MINISLOTS)}
+    run.apply_map(run.map_block(grants, 0) + run.map_block(grants, 1))
+
+    # a report pairs two runs of a one-interval frame in the accumulator's channel order, so only each
+    # modem's report count and total are known; a run of a two-interval frame reports alone
+    total = sum(TABLEORDER_LENGTHS) * SAMPLES_PER_INTERVAL
+    signals = {c: run.signal(PRE_SAMPLES + total, PRE_SAMPLES, 0.1 + 0.1 * c) for c in ALL}
+    for c in ALL:
+        run.feed(c, signals[c][:PRE_SAMPLES])
+    start = PRE_SAMPLES
+    for intervals, stalled in zip(TABLEORDER_LENGTHS, TABLEORDER_STALLED):
+        count = intervals * SAMPLES_PER_INTERVAL
+        before = len(run.accumulator.reports)
+        run.frame(ALL, intervals, {c: signals[c][start:start + count] for c in ALL})
+        start += count
+        if intervals == 1:
+            epoch = {}
+            for c, entries, frame_grants in run.epoch_frames:
+                epoch.setdefault(c, []).append((entries, frame_grants))
+            run.epoch_frames = []
+            summary = run.accumulator.totals(epoch)
+        else:
+            run.close_epoch()
+            summary = {}
+            for modem, value in run.accumulator.reports[before:]:
+                number, whole = summary.get(modem, (0, 0))
+                summary[modem] = (number + 1, whole + value)
+        assert set(summary) <= set(TABLEORDER_MODEMS)
+        assert all(word == (0, 0) for word in run.accumulator.tables.words.values()), "a word left uncleared"
+        run.mark(intervals)
+        run.mark(stalled)
+        for modem in TABLEORDER_MODEMS:
+            number, whole = summary.get(modem, (0, 0))
+            run.mark(number)
+            run.mark(whole & 0xFFFFFFFF)
+    return run
+
+
+MAPWAIT_EARLY = [(1, 0, 12, 903), (0, 1, 40, 901), (1, 2, 29, 902)]
+MAPWAIT_LATE = [(0, 3, 50, 904), (1, 0, 45, 905)]
+MAPWAIT_INSIDE = [(0, 1, 20, 906), (1, 3, 33, 907), (0, 2, 55, 908)]
+# a changed minislot's grant before its word, a modem of its own
+MAPWAIT_OLD = 240
+
+
+def mapwait():
+    run = Run("mapwait", 15)
+    run.reset_both()
+    run.set_report_count(1)
+    grants = [grouped_grants(run.rng, ALL, exclusive_pool(12), granted=0.85) for _ in range(2)]
+    for bank, c, m, modem in MAPWAIT_EARLY + MAPWAIT_LATE + MAPWAIT_INSIDE:
+        grants[bank][(c, m)] = modem - MAPWAIT_OLD
+    run.apply_map(run.map_block(grants[0], 0) + run.map_block(grants[1], 1))
+
+    # offered during frame 0, before any later strobe, so both banks are free and every word is written
+    # at once: frame 0 still uses its late grant in bank 0
+    early = [top_word(bank, c, m, {(c, m): modem}) for bank, c, m, modem in MAPWAIT_EARLY]
+    run.apply_map([run.map_single(word) for word in early])
+    run.frame(ALL, 8, pre=PRE_SAMPLES)
+
+    # offered after frame 1's strobe: bank 0's word waits for frame 0 to drain and goes to frame 2, and
+    # bank 1's word, taken behind it, goes to frame 1
+    late = [run.map_single(top_word(bank, c, m, {(c, m): modem})) for bank, c, m, modem in MAPWAIT_LATE]
+    run.apply_map(late[1:])
+    run.frame(ALL, 1)
+    run.apply_map(late[:1])
+
+    # offered after frame 2's strobe: bank 0's words go to frame 2, and bank 1's word, which waits for
+    # frame 1 to drain, to frame 3
+    inside = [run.map_single(top_word(bank, c, m, {(c, m): modem})) for bank, c, m, modem in MAPWAIT_INSIDE]
+    run.apply_map(inside[0::2])
+    run.frame(ALL, 1)
+    run.apply_map(inside[1:2])
+    run.frame(ALL, 1)
+    return run
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "frames": frames,
@@ -661,6 +752,8 @@ CASE_BUILDERS = {
     "mapload_onetable": mapload_onetable,
     "drainhold": drainhold,
     "bistskip": bistskip,
+    "tableorder": tableorder,
+    "mapwait": mapwait,
 }
 
 
