@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# nets within a tenth of a slew or load limit on the extracted parasitics get a strong driver: a buffer
+# nets within a tenth of a slew or load limit on the extracted parasitics, but for those kept from repair, get a strong driver: a buffer
 # is sized up, any other driver gets a buffer beside it. repair_design would estimate each net again and
 # miss the detours around the memories that made these nets long, and sign-off's extraction reads up to
 # 1% above this one. Every round checks again, since its rerouting lengthened a net from 408 to 550 fF
@@ -49,7 +49,7 @@ foreach line [split $checks "\n"] {
   if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((VIOLATED|MET)\)} $line -> name limit value]
       && $value > 0.9 * $limit} {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
-    if {$net ni $nets && [$net getSigType] ne "CLOCK"} {
+    if {$net ni $nets && [$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]} {
       lappend nets $net
     }
   }
@@ -190,7 +190,10 @@ if {[info exists ::env(ANTENNA_RATIO_MARGIN)] && $mode eq ""} {
     lassign [$iterm getAvgXY] found x y
     # numbered on from an earlier round's diodes, since a name in use gives no instance
     set inst [odb::dbInst_create $block $diode "margin_diode_[expr {$earlier + $diodes}]"]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     utl::info FLW 933 "$pin_name at [format %.2f $share] of its antenna limit: diode beside it"

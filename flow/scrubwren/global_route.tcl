@@ -44,11 +44,15 @@ foreach partition [$block getInsts] {
     }
   }
 }
+# the nets from the partitions' outputs are kept from repair, so each is opened for its diode
 set count 0
 foreach site $sites {
   lassign $site net x y
   set inst [odb::dbInst_create $block $diode partition_diode_$count]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr count
