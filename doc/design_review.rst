@@ -291,8 +291,8 @@ Five faults were seen at the ports of the RTL with the third patch, at ``LANES``
    * - D2
      - high
      - With one-interval frames, every minislot granted and frame n + 2's words offered from frame n + 1's strobe, 54 of 256 words were in when frame 2 started at ``LANES`` 24 and 4 at 20, and later frames used stale grants.
-     - D1's drain, a bank freed once the accumulator has taken the frame's last entry, and a map port that takes a word a cycle through a two-word buffer. Not possible at ``LANES`` 23 or fewer on the map's one port (R1).
-     - Bench test ``mapload``: passes at ``LANES`` 24; fails at 20 to 23, listed as a miss.
+     - D1's drain, and a map port that takes a word a cycle through a two-word buffer. The bank rule that release 2.0 first gave missed at ``LANES`` 23 or fewer (R1); the present rule is B3 below.
+     - Bench tests ``mapload``, ``mapload_long`` and ``mapload_onetable`` at ``LANES`` 24 and 20.
    * - D3
      - medium
      - A hold or ring reset during a drain lost, in about a third of trials, the run that the channel's last entry out of ``sym_*`` had ended.
@@ -311,18 +311,18 @@ Five faults were seen at the ports of the RTL with the third patch, at ``LANES``
    * - R1
      - high
      - At ``LANES`` 20 with back-to-back one-interval frames, a frame's 256 lookups end after frame n + 2 has taken the same bank, so no bank is ever free and the grants cannot be reloaded while the traffic runs.
-     - None in this design: a hold from the first lookup instead would let frame n + 2's words land before frame n is looked up. The limit is stated in the specification (Map and timing tables).
-     - ``mapload`` at ``LANES`` 20, a listed miss.
+     - A hold from the first lookup would let frame n + 2's words land before frame n is looked up. A hold from the next strobe (B3 below) has neither fault.
+     - ``mapload`` at ``LANES`` 20 (make test-lanes20).
    * - R2
      - medium
      - A frame of two or more intervals followed by a one-interval frame drains too long for frame n + 2's words to go in before it starts, at any lane count.
-     - None; stated in the specification.
-     - None.
+     - B3 below.
+     - Bench test ``mapload_long`` at ``LANES`` 24 and 20.
    * - R3
      - medium
      - When every run of a one-interval frame ends on a modem of one table, that table takes 512 cycles, and the bank frees about 20 cycles too late at ``LANES`` 24 (estimate).
-     - None; stated in the specification.
-     - Not simulated.
+     - B3 below.
+     - Bench test ``mapload_onetable`` at ``LANES`` 24 and 20.
    * - R4
      - none
      - A lookahead past a frame's last minislot would read the next frame's bank before its words are in.
@@ -335,6 +335,58 @@ Five faults were seen at the ports of the RTL with the third patch, at ``LANES``
      - Bench tests ``drainhold`` and ``settings``.
 
 The reading also asked which strobes count after ``rst_n``, whether the drop mark drops a minislot looked up ahead, how closed runs enter the queue, how many marks a hold released and asserted again gives, and whether a BIST run makes a mark. The interface manual and the specification now answer each.
+
+Table order and map banks
+-------------------------
+
+Three more faults were seen at the ports of release 2.0's RTL, at ``LANES`` 24 and 20 (B1 to B3). The timing accumulator, the map port and the channel slices were changed, and the change was then read against the requirements, the specification's Channel slices, Map and timing tables and Channel control sections, the interface manual's map port, Flow control, Resets and Conflicts sections and the changed modules alone, with the same rules (V1 to V4). That reading simulated V2 and V3 on its own stand-ins and worked the others on paper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - B1
+     - high
+     - Three updates of table 0 in successive cycles, modem 14, modem 16 and modem 14 again: the third read the table before the first one's write landed and was given no forwarded word, so modem 14's first run was lost; a read in the cycle before a clearing write counted the cleared runs again.
+     - A table takes a read only when the update issued in the cycle before is for the other table, so a read comes after the write of the update two before it, and the write register forwards to it when it holds the same modem's word.
+     - Bench test ``tableorder``: fails in 8 of its 10 frames (modem 14's totals wrong), then passes.
+   * - B2
+     - medium
+     - Words for bank 1, bank 0 and bank 1 offered back to back while bank 0 was in use: the port took the third into its buffer behind the second, which waited, and wrote it after the next frame of bank 1 had started, so that frame used the old grant.
+     - ``mac_map_ready`` stays 0 while the word that the port holds waits for a bank in use.
+     - Bench test ``mapwait``: fails (frames 0 and 1 report the old grants, words behind a waiting one taken 1,060 and 5,312 cycles after their bank was free), then passes.
+   * - B3
+     - high
+     - A bank was in use from a frame's first sample, so frame n + 2 held bank n mod 2 while frame n still drained from it: at ``LANES`` 20 to 23, or after a frame of two or more intervals, frame n + 2's words never went in before it was looked up.
+     - A frame's grants are kept only from the next strobe, from which the MAC may write its bank again, until the accumulator has taken its last entry. Each slice follows its frames at the sample port and counts, per bank, the sealed frames that have not finished.
+     - Bench tests ``mapload`` (``LANES`` 20), ``mapload_long`` and ``mapload_onetable``: fail with none or some of the words in, then all 256 at 24 and 20. ``mapload_onetable`` passes at ``LANES`` 24 on the previous RTL too.
+   * - V1
+     - medium
+     - One channel whose samples stop within frame n, or whose symbols ``sym_ready`` holds back for about a frame, keeps bank n mod 2 sealed, so frame n + 2's words wait and the other channels' frame n + 2 is looked up in frame n's grants.
+     - None: no time-out frees a bank, as before. The specification and the interface manual now state the condition of the rule and what the other channels read meanwhile.
+     - None.
+   * - V2
+     - low
+     - A word taken in the cycle after a strobe, for the bank that the strobe sealed, waits; the next word was taken behind it, since the ready that let it in was decided before the seal reached the port.
+     - ``mac_map_ready`` is 0 in the cycle after a strobe. A channel clear can still put a bank in use a cycle after the port judged it free; the interface manual says that one word can then enter behind a waiting one.
+     - Bench test ``mapwait``, third part (a word behind a waiting one); the cycle after a strobe itself has no test of its own.
+   * - V3
+     - low
+     - A BIST pause that began while an update was between read and compute masked its forward, so it read the word from before the previous write and could repeat a report.
+     - The forward is no longer masked by the pause.
+     - None on the project's bench.
+   * - V4
+     - low
+     - Entries of a frame without a later strobe kept its bank in use at the accumulator, so a late grant for that frame waited behind its drain, against the rule.
+     - Only a cleared channel's remaining entries keep their bank in use at the accumulator.
+     - None on the project's bench.
+
+The reading found no fault in the table order itself (its own random test of 14 seeds with ``rng_ready`` stalls kept every modem's sum), nor in the slices' frame tracking, for strobes and marked samples in the same or neighbouring cycles, dropped marks, seals and finished frames in one cycle, clears and a marked sample still in the slices.
 
 Risks
 -----

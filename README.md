@@ -127,7 +127,7 @@ The project needs the installed `signoff` command, which is its sign-off: only `
 
 ## Commands
 
-The test command is `make ci`. It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the bench's workload and full-load tests at `LANES` = 20 (with mapload as a listed miss), the ring reset's release check, the reset and clear window tests, the partition and the top through placement with the floorplan check, and sign-off's early checks on both placed levels.
+The test command is `make ci`. It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the bench's workload and full-load tests at `LANES` = 20, the ring reset's release check, the reset and clear window tests, the partition and the top through placement with the floorplan check, and sign-off's early checks on both placed levels.
 
 | command | result |
 |---|---|
@@ -136,7 +136,7 @@ The test command is `make ci`. It runs sign-off's function checks (lock, design,
 | `make signoff SIGNOFF_FLAGS=--record` | the same, with runs/signoff.csv renewed from the run's figures (`--release` applies the release bars instead) |
 | `make test-reset-window` | the ring reset and `rst_n` asserted with run P20's skew at every offset from a `clk` edge, watched at the ring's copies of REPORT_COUNT, GAIN, PHASE, FRAMES and the BIST results, and a BIST start queued during a run |
 | `make test-clear-window` | the ring reset asserted at every 20 ps offset with a skew at the channel clear's loads in the timing accumulator and the map port, each register group taking its next state with or without the clear at the edge inside the window |
-| `make test-lanes20` | the workload and the full-load tests at `LANES` 20 |
+| `make test-lanes20` | the workload and the full-load tests (mixed, the three mapload cases, drainhold, bistskip, tableorder, mapwait) at `LANES` 20 |
 | `make handoff` | hand-off views in build/handoff/{channel,scrubwren,block}: GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF per corner, SDC per mode, UPF; each read back by OpenROAD, OpenSTA or KLayout (needs a sign-off run for the SPEF) |
 | `make views-channel`, `make final-scrubwren` | the partition to GDS with its views per corner, and the top to GDS on them |
 | `make place-channel`, `make place-scrubwren` | a level through placement, every stage saved under build/LEVEL |
