@@ -698,6 +698,9 @@ def tableorder():
 MAPWAIT_EARLY = [(1, 0, 12, 903), (0, 1, 40, 901), (1, 2, 29, 902)]
 MAPWAIT_LATE = [(0, 3, 50, 904), (1, 0, 45, 905)]
 MAPWAIT_INSIDE = [(0, 1, 20, 906), (1, 3, 33, 907), (0, 2, 55, 908)]
+MAPWAIT_SEALING = [(1, 2, 14, 909), (0, 0, 60, 910), (1, 3, 41, 911)]
+MAPWAIT_DRAINING = [(0, 0, 24, 912), (0, 1, 37, 913), (0, 2, 46, 914), (0, 3, 58, 915)]
+MAPWAIT_DRAINING_LENGTH = 2
 # a changed minislot's grant before its word, a modem of its own
 MAPWAIT_OLD = 240
 
@@ -707,7 +710,7 @@ def mapwait():
     run.reset_both()
     run.set_report_count(1)
     grants = [grouped_grants(run.rng, ALL, exclusive_pool(12), granted=0.85) for _ in range(2)]
-    for bank, c, m, modem in MAPWAIT_EARLY + MAPWAIT_LATE + MAPWAIT_INSIDE:
+    for bank, c, m, modem in MAPWAIT_EARLY + MAPWAIT_LATE + MAPWAIT_INSIDE + MAPWAIT_SEALING + MAPWAIT_DRAINING:
         grants[bank][(c, m)] = modem - MAPWAIT_OLD
     run.apply_map(run.map_block(grants[0], 0) + run.map_block(grants[1], 1))
 
@@ -730,7 +733,20 @@ def mapwait():
     run.apply_map(inside[0::2])
     run.frame(ALL, 1)
     run.apply_map(inside[1:2])
+
+    # frame 3's strobe takes a word for bank 1 in its own cycle, and the word for bank 0 that the strobe
+    # seals comes in the next cycle: it goes to frame 4, and the word for bank 1 behind it still reaches
+    # frame 3
+    sealing = [run.map_single(top_word(bank, c, m, {(c, m): modem})) for bank, c, m, modem in MAPWAIT_SEALING]
+    run.apply_map(sealing[0::2])
     run.frame(ALL, 1)
+    run.apply_map(sealing[1:2])
+
+    # late grants offered while frame 4 drains with no later strobe are written at once, ahead of the
+    # lookups of their minislots
+    draining = [run.map_single(top_word(bank, c, m, {(c, m): modem})) for bank, c, m, modem in MAPWAIT_DRAINING]
+    run.apply_map(draining)
+    run.frame(ALL, MAPWAIT_DRAINING_LENGTH)
     return run
 
 

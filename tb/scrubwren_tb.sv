@@ -451,6 +451,7 @@ module scrubwren_tb;
   bit      strobe_request;
   logic [2:0] strobe_length;
   int      strobes_sent;
+  longint  strobe_cycle;
 
   always @(negedge clk) begin
     if (!map_pending && map_next < map_stop) begin
@@ -468,6 +469,7 @@ module scrubwren_tb;
     mac_frame = strobe_request;
     mac_frame_len = strobe_length;
     if (strobe_request) begin
+      strobe_cycle = cycle + 1;
       strobe_request = 1'b0;
       strobes_sent++;
     end
@@ -2732,12 +2734,18 @@ module scrubwren_tb;
     tally_on = 1'b0;
   endtask
 
-  // map words offered while no later strobe has sealed a bank are written at once, and a word that waits for
-  // a sealed bank holds back the word behind it; the words' grants show in the reports of the frames that use
+  // map words offered while no later strobe has sealed a bank are written at once, also late grants of a
+  // frame that drains, and a word that waits for a sealed bank holds back the word behind it, also one
+  // offered in the cycle after the strobe; the words' grants show in the reports of the frames that use
   // them, each run reporting alone
   localparam int MAPWAIT_EARLY = 2 * BANK_WORDS;
   localparam int MAPWAIT_LATE = MAPWAIT_EARLY + 3;
   localparam int MAPWAIT_INSIDE = MAPWAIT_LATE + 2;
+  localparam int MAPWAIT_SEALING = MAPWAIT_INSIDE + 3;
+  localparam int MAPWAIT_DRAINING = MAPWAIT_SEALING + 3;
+  localparam int MAPWAIT_DRAINING_WORDS = 4;
+  localparam int MAPWAIT_DRAINING_LENGTH = 2;
+  localparam int MAPWAIT_DRAINING_FIRST = 11 * ENTRIES_PER_INTERVAL;
 
   bit      ready_watch_on;
   longint  ready_cycles [$];
@@ -2790,6 +2798,38 @@ module scrubwren_tb;
     if (map_cycle[behind] > latest + 100)
       fail($sformatf("%s: the word behind the waiting one was taken %0d cycles after the sealed frame had left",
                      what, map_cycle[behind] - latest));
+  endtask
+
+  // strobes a frame in the cycle that takes word first, with the words up to last - 1 offered after it; the
+  // strobe goes out once mac_map_ready is 1 with word first on offer, as an idle port's ready is not given
+  task automatic strobe_with_words(input int intervals, input int first, input int last, output longint strobed);
+    longint start;
+    int count_before;
+    bit sent;
+    start = cycle;
+    sent = 1'b0;
+    forever begin
+      @(posedge clk);
+      #1;
+      if (mac_map_ready === 1'b1 && map_next == first)
+        break;
+      if (!sent)
+        map_send(first, last);
+      sent = 1'b1;
+      if (map_next != first || cycle - start > 1000) begin
+        fail("no cycle with mac_map_ready at 1 and the first word still on offer was found for the strobe");
+        break;
+      end
+    end
+    if (!sent)
+      map_send(first, last);
+    count_before = strobes_sent;
+    strobe_length = 3'(intervals - 1);
+    strobe_request = 1'b1;
+    while (strobes_sent == count_before)
+      @(posedge clk);
+    strobed = strobe_cycle;
+    repeat (5) @(posedge clk);
   endtask
 
   task automatic test_mapwait();
@@ -2848,9 +2888,50 @@ module scrubwren_tb;
       fail($sformatf("the word offered in the cycle after a transfer was taken %0d cycles after it, not at once",
                      map_cycle[MAPWAIT_INSIDE + 1] - map_cycle[MAPWAIT_INSIDE]));
 
-    // frame 3's strobe comes after every word is in
-    start_frame(4'b1111, 1);
+    // frame 3's strobe in the cycle that takes a word for bank 1; a word for bank 0, which the strobe seals,
+    // is offered next and taken before its bank is known, and one for bank 1 behind it must wait
+    wait_stopped(4'b1111, 40000);
+    repeat (4) @(posedge clk);
+    ready_cycles.delete();
+    ready_watch_on = 1'b1;
+    strobe_with_words(1, MAPWAIT_SEALING, MAPWAIT_SEALING + 3, offered);
+    for (int c = 0; c < CHANNELS; c++)
+      array_stop[c] += SAMPLES_PER_INTERVAL;
+    if (map_cycle[MAPWAIT_SEALING] != offered)
+      fail($sformatf("the word for bank 1 offered with frame 3's strobe was taken %0d cycles after the strobe",
+                     map_cycle[MAPWAIT_SEALING] - offered));
+    if (map_cycle[MAPWAIT_SEALING + 1] != offered + 1)
+      fail($sformatf("the word for bank 0 offered in the cycle after frame 3's strobe was taken %0d cycles after the strobe, not before its bank was known",
+                     map_cycle[MAPWAIT_SEALING + 1] - offered));
+    foreach (ready_cycles[index])
+      if (ready_cycles[index] == offered + 2)
+        fail("mac_map_ready was 1 in the cycle after the word for sealed bank 0 was taken");
+    check_wait_behind(MAPWAIT_SEALING + 1, MAPWAIT_SEALING + 2, 10 * ENTRIES_PER_INTERVAL - 1, offered,
+                      "after frame 3's strobe");
+
+    // frame 4 has no later strobe, so late grants offered while it drains are taken at once and used by
+    // its lookups; each word's minislot is well ahead of its channel's drain when it is offered
+    start_frame(4'b1111, MAPWAIT_DRAINING_LENGTH);
+    wait_entry_count(4'b1111, MAPWAIT_DRAINING_FIRST + 6 * 2 * MAPWAIT_DRAINING_LENGTH, 20000);
+    offered = cycle;
+    map_send(MAPWAIT_DRAINING, MAPWAIT_DRAINING + MAPWAIT_DRAINING_WORDS);
+    map_wait(20000);
+    for (int word = MAPWAIT_DRAINING; word < MAPWAIT_DRAINING + MAPWAIT_DRAINING_WORDS; word++)
+      if (map_cycle[word] > offered + 10)
+        fail($sformatf("a late grant for channel %0d minislot %0d of draining frame 4 was taken %0d cycles after it was offered",
+                       map_memory[word][7:6], map_memory[word][5:0], map_cycle[word] - offered));
     finish_traffic(20000);
+
+    // the accumulator looks a minislot up one ahead and takes up to three entries ahead of sym_
+    for (int word = MAPWAIT_DRAINING; word < MAPWAIT_DRAINING + MAPWAIT_DRAINING_WORDS; word++) begin
+      int c;
+      int ahead;
+      c = int'(map_memory[word][7:6]);
+      ahead = MAPWAIT_DRAINING_FIRST + 2 * MAPWAIT_DRAINING_LENGTH * (int'(map_memory[word][5:0]) - 1) - 4;
+      if (entry_cycle[c * ENTRY_DEPTH + ahead] <= offered + MAPWAIT_DRAINING_WORDS + 1)
+        fail($sformatf("the late grant for channel %0d minislot %0d was offered too late for the channel's lookup of it",
+                       c, map_memory[word][5:0]));
+    end
   endtask
 
   // test selection
@@ -2938,6 +3019,7 @@ module scrubwren_tb;
     strobe_request = 1'b0;
     strobe_length = '0;
     strobes_sent = 0;
+    strobe_cycle = 0;
     ring_head = 0;
     ring_tail = 0;
     ring_check_from = 1 << 30;
