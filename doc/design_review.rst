@@ -373,18 +373,18 @@ Three more faults were seen at the ports of release 2.0's RTL, at ``LANES`` 24 a
    * - V2
      - low
      - A word taken in the cycle after a strobe, for the bank that the strobe sealed, waits; the next word was taken behind it, since the ready that let it in was decided before the seal reached the port.
-     - ``mac_map_ready`` is 0 in the cycle after a strobe. A channel clear can still put a bank in use a cycle after the port judged it free; the interface manual says that one word can then enter behind a waiting one.
-     - Bench test ``mapwait``, third part (a word behind a waiting one); the cycle after a strobe itself has no test of its own.
+     - ``mac_map_ready`` is 0 in the second cycle after a strobe. A channel clear can still put a bank in use a cycle after the port judged it free; the interface manual says that one word can then enter behind a waiting one.
+     - Bench test ``mapwait``, its step at frame 3's strobe: fails on the RTL before the fix (the word behind the waiting one taken in the next cycle), then passes.
    * - V3
      - low
      - A BIST pause that began while an update was between read and compute masked its forward, so it read the word from before the previous write and could repeat a report.
      - The forward is no longer masked by the pause.
-     - None on the project's bench.
+     - None: the BIST start reaches ``clk`` through the ring's synchronizers, so the bench cannot place it in the one cycle after a table read from the ports.
    * - V4
      - low
      - Entries of a frame without a later strobe kept its bank in use at the accumulator, so a late grant for that frame waited behind its drain, against the rule.
      - Only a cleared channel's remaining entries keep their bank in use at the accumulator.
-     - None on the project's bench.
+     - Bench test ``mapwait``, its late grants during frame 4's drain: fails on the RTL before the fix (taken 466 to 469 cycles after they were offered, old modems reported), then passes.
 
 The reading found no fault in the table order itself (its own random test of 14 seeds with ``rng_ready`` stalls kept every modem's sum), nor in the slices' frame tracking, for strobes and marked samples in the same or neighbouring cycles, dropped marks, seals and finished frames in one cycle, clears and a marked sample still in the slices.
 
