@@ -1,0 +1,47 @@
+Release 2.1
+===========
+
+Three faults were seen at the ports of release 2.0's RTL, at ``LANES`` 24 and 20: updates of one table lost or counted twice, a map word for a free bank held behind one that waited, and frame n + 2's grants that could not be reloaded in time at ``LANES`` 20 to 23 or after a long frame. Each got a bench test that fails on release 2.0's RTL and passes on release 2.1's. The repaired RTL and the flow changes that the misses of run P37 called for went into one new layout of the top, run P38.
+
+Table order
+-----------
+
+A table took reads in up to three successive cycles, while each write landed three cycles after its read. An update two cycles behind one of the same modem, with an update of another modem of the same table between them, read the table before the first write and was given no forward, since the register stage after the read held the other modem. The bench test ``tableorder`` runs ten frames of one or two intervals on all four channels in step, with modems 14 and 16 of table 0 in alternate minislots (channel 1 the other way round), REPORT_COUNT 3, and random ``rng_ready`` in the last three frames. The accumulator decides the order of updates between channels, so the test compares, after each frame, every modem's number of reports and their total against the model, which checks that the totals do not depend on that order. On release 2.0's RTL 8 of the 10 frames fail::
+
+   frame 0 (1 intervals): modem 14 gave 64 reports with a total of 83, expected 64 with 729
+
+A table now takes a read only when the update issued in the cycle before is for the other table, one read every two cycles as the specification says, and the write register forwards to a read when it holds the same modem's word. One-table traffic slows to one update every two cycles, which the case ``mapload_onetable`` covers below.
+
+Map port
+--------
+
+``mac_map_ready`` followed the bank of the word offered in the cycle before, so a word for a bank in use could be taken, and the port then took one more word into its buffer and wrote the two in order. A word for a free bank waited behind one for a bank in use. The bench test ``mapwait`` offers words for bank 1, bank 0 and bank 1 back to back during an eight-interval frame, then a word for a sealed bank followed by one for a free bank after frame 1's strobe, and a word for a free bank, one for a sealed bank and one more after frame 2's strobe. On release 2.0's RTL frames 0 and 1 report the old grants (modems 661, 662 and 665), and the words behind a waiting one are taken 1,060 and 5,312 cycles after the sealed frame left. The port now holds ``mac_map_ready`` at 0 while its word waits for a bank in use.
+
+Map banks
+---------
+
+A bank was in use from a frame's first sample until the accumulator had taken its last entry. Frame n + 2 took bank n mod 2 at its first sample, while frame n drained from it, so at ``LANES`` 20 to 23 or after a frame of two or more intervals the bank was never free for frame n + 2's words. The grants now need keeping only from the next strobe, from which the MAC may write the bank again, until the frame's last entry has left the accumulator. Each channel's slice follows its frames at the sample port with its own count of the frame's samples, keeps the one frame that no strobe has followed yet, and counts per bank the frames that a strobe has sealed and that have not finished. The test ``mapload`` now measures every word of frame n + 2 against frame n + 2's first entry at ``sym_`` rather than its marked sample, and has two more cases: ``mapload_long`` (frames of 2, 3, 5 and 8 intervals, each followed by one-interval frames with reloads) and ``mapload_onetable`` (every granted modem even, so every run ends in table 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 2.0, ``LANES`` 24
+     - release 2.0, ``LANES`` 20
+     - release 2.1, 24 and 20
+   * - ``mapload``
+     - pass, 256 words
+     - fail, none of 256 words at any frame, 1,338 errors
+     - pass, 256
+   * - ``mapload_long``
+     - fail, 246 words at frame 2, 1 at frame 3, none later, 1,595 errors
+     - fail, none, 1,678 errors
+     - pass, 256
+   * - ``mapload_onetable``
+     - pass, 256
+     - fail, none, 1,402 errors
+     - pass, 256
+
+``mapload_onetable`` does not fail at ``LANES`` 24 on release 2.0's RTL. With release 2.1's table order and release 2.0's bank rule it had 255 of 256 words in at frame 2's marked sample, the miss that the table order was expected to cause, but all 256 before frame 2's first entry, the measure that the test now applies. With release 2.1's RTL ``make test-lanes20`` runs every mapload case as a plain test, and the pending row for ``LANES`` 20 is gone.
+
+A reading of the change against the requirements, the specification and the interface manual (design review, Table order and map banks) found four more cases. A word offered in the cycle after a strobe could still be taken behind a waiting one, since the seal reaches the port a cycle after the ready that it decides, so ``mac_map_ready`` is now 0 in the second cycle after ``mac_frame``. Waiting entries of a frame without a later strobe still held its bank at the accumulator, so late grants for that frame waited; only a cleared channel's remaining entries hold their bank there now. A BIST pause masked a forward. ``mapwait`` has a step for each of the first two that fails on the RTL before the mend. The pause has no test, since the ring's BIST start cannot be placed in one ``clk`` cycle from the ports. A channel whose samples stop or whose symbols are held back keeps its sealed bank, as before, and the specification now says what the other channels read meanwhile.

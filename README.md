@@ -67,6 +67,18 @@ signoff/pending lists what sign-off or the own checks of `make signoff` judge an
 - The top's clock trunk runs at the default wire width: a rule of double width and spacing broke the router's connectivity in the shift repair round (DRT-0206).
 - The message numbers FLW-0943 and FLW-0944 are used by both levels' clock scripts for different steps, so a log line must be read with its level.
 
+## Release 2.1
+
+Three faults were seen at the ports of release 2.0's RTL, at `LANES` 24 and 20 (design review, Table order and map banks; runs/release21.rst):
+
+| fault | repair | test, before and after |
+|---|---|---|
+| updates of one modem two cycles apart, with an update of another modem of the same table between them, were lost or counted twice | a table takes one read every two cycles, so a read follows the write of the update two before it, and the write register forwards to it | bench test `tableorder`: 8 of 10 frames report wrong totals, then pass |
+| the map port took a word for a free bank behind one that waited, and wrote it only after the other bank freed | `mac_map_ready` stays 0 while the port's word waits for a bank in use, and is 0 in the second cycle after a strobe | bench test `mapwait`: old grants reported and words behind a waiting one taken up to 5,312 cycles late, then pass |
+| frame n + 2's grants could not be loaded in time at `LANES` 20 to 23 or after a frame of two or more intervals | a frame's bank is kept from the next strobe until the accumulator has taken its last entry, so the MAC writes frame n + 2's grants once frame n has drained | bench tests `mapload` at `LANES` 20 and `mapload_long`: none or some of the 256 words in, then all 256 at 24 and 20 |
+
+A reading of the repair found that the map port could still take one word behind a waiting one in the cycle after a strobe, that the entries of a frame without a later strobe held its bank at the accumulator, and that a BIST pause could mask a table forward; each was mended, the first two with steps of `mapwait` that fail before the mend. The interface manual no longer describes the third patch or release 1.1, and states the delay of a CTRL or GAIN write beside the channel node's registers.
+
 ## Release 2.0
 
 Five faults were seen at the ports of release 1.0's RTL with the third patch (design review, Timing accumulator and map port; runs/release2.rst):
@@ -101,6 +113,7 @@ Release 1.0 is made at commit 20be604, whose flow inputs are those of run P18. `
 | doc/integration.rst | integration notes for the chip team: outline, pins, supply taps, clock entry, budgets, power sequences, scan, BIST, views |
 | runs/runs.rst | every implementation run with its figures, and a record of each run that decided something |
 | runs/release2.rst | release 2.0's faults, their tests and repairs, and its layouts (P28 to P37) |
+| runs/release21.rst | release 2.1's faults, their tests and repairs, and its layout (P38) |
 | runs/eco1.rst, runs/reset_windows.rst | ECO 1 from its first build to release 1.1, and the reset windows of release 1.0 that it removes |
 
 ## Layout of the repository
