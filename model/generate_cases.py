@@ -701,6 +701,7 @@ MAPWAIT_INSIDE = [(0, 1, 20, 906), (1, 3, 33, 907), (0, 2, 55, 908)]
 MAPWAIT_SEALING = [(1, 2, 14, 909), (0, 0, 60, 910), (1, 3, 41, 911)]
 MAPWAIT_DRAINING = [(0, 0, 24, 912), (0, 1, 37, 913), (0, 2, 46, 914), (0, 3, 58, 915)]
 MAPWAIT_DRAINING_LENGTH = 2
+MAPWAIT_DROPPED = [(0, 0, 8, 916), (0, 1, 11, 917), (0, 2, 5, 918), (0, 3, 30, 919)]
 # a changed minislot's grant before its word, a modem of its own
 MAPWAIT_OLD = 240
 
@@ -710,7 +711,7 @@ def mapwait():
     run.reset_both()
     run.set_report_count(1)
     grants = [grouped_grants(run.rng, ALL, exclusive_pool(12), granted=0.85) for _ in range(2)]
-    for bank, c, m, modem in MAPWAIT_EARLY + MAPWAIT_LATE + MAPWAIT_INSIDE + MAPWAIT_SEALING + MAPWAIT_DRAINING:
+    for bank, c, m, modem in MAPWAIT_EARLY + MAPWAIT_LATE + MAPWAIT_INSIDE + MAPWAIT_SEALING + MAPWAIT_DRAINING + MAPWAIT_DROPPED:
         grants[bank][(c, m)] = modem - MAPWAIT_OLD
     run.apply_map(run.map_block(grants[0], 0) + run.map_block(grants[1], 1))
 
@@ -747,6 +748,15 @@ def mapwait():
     draining = [run.map_single(top_word(bank, c, m, {(c, m): modem})) for bank, c, m, modem in MAPWAIT_DRAINING]
     run.apply_map(draining)
     run.frame(ALL, MAPWAIT_DRAINING_LENGTH)
+
+    # frame 6's strobe comes while frame 5 takes samples, so every channel drops its mark, and frame 7's
+    # strobe seals frame 5 alone: bank 0 holds no sealed frame and takes its words at once, for frame 8
+    run.frame(ALL, 1)
+    run.strobe()
+    run.frame(ALL, 1)
+    dropped = [run.map_single(top_word(bank, c, m, {(c, m): modem})) for bank, c, m, modem in MAPWAIT_DROPPED]
+    run.apply_map(dropped)
+    run.frame(ALL, 1)
     return run
 
 

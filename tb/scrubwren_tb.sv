@@ -2737,7 +2737,7 @@ module scrubwren_tb;
   // map words offered while no later strobe has sealed a bank are written at once, also late grants of a
   // frame that drains, and a word that waits for a sealed bank holds back the word behind it, also one
   // offered in the cycle after the strobe; the words' grants show in the reports of the frames that use
-  // them, each run reporting alone
+  // them, each run reporting alone; a mark that every channel drops makes no bank busy
   localparam int MAPWAIT_EARLY = 2 * BANK_WORDS;
   localparam int MAPWAIT_LATE = MAPWAIT_EARLY + 3;
   localparam int MAPWAIT_INSIDE = MAPWAIT_LATE + 2;
@@ -2746,6 +2746,9 @@ module scrubwren_tb;
   localparam int MAPWAIT_DRAINING_WORDS = 4;
   localparam int MAPWAIT_DRAINING_LENGTH = 2;
   localparam int MAPWAIT_DRAINING_FIRST = 11 * ENTRIES_PER_INTERVAL;
+  localparam int MAPWAIT_DROPPED = MAPWAIT_DRAINING + MAPWAIT_DRAINING_WORDS;
+  localparam int MAPWAIT_DROPPED_WORDS = 4;
+  localparam int MAPWAIT_DROPPED_FIRST = 13 * ENTRIES_PER_INTERVAL;
 
   bit      ready_watch_on;
   longint  ready_cycles [$];
@@ -2920,7 +2923,7 @@ module scrubwren_tb;
       if (map_cycle[word] > offered + 10)
         fail($sformatf("a late grant for channel %0d minislot %0d of draining frame 4 was taken %0d cycles after it was offered",
                        map_memory[word][7:6], map_memory[word][5:0], map_cycle[word] - offered));
-    finish_traffic(20000);
+    wait_entry_count(4'b1111, MAPWAIT_DROPPED_FIRST, 20000);
 
     // the accumulator looks a minislot up one ahead and takes up to three entries ahead of sym_
     for (int word = MAPWAIT_DRAINING; word < MAPWAIT_DRAINING + MAPWAIT_DRAINING_WORDS; word++) begin
@@ -2932,6 +2935,41 @@ module scrubwren_tb;
         fail($sformatf("the late grant for channel %0d minislot %0d was offered too late for the channel's lookup of it",
                        c, map_memory[word][5:0]));
     end
+
+    // frame 6's strobe halfway through frame 5's samples, dropped by every channel
+    start_frame(4'b1111, 1);
+    for (int c = 0; c < CHANNELS; c++)
+      while (array_next[c] < array_stop[c] - SAMPLES_PER_INTERVAL / 2)
+        @(posedge clk);
+    strobe(1);
+    for (int c = 0; c < CHANNELS; c++)
+      if (array_next[c] >= array_stop[c] - 4)
+        fail($sformatf("channel %0d had taken frame 5 before frame 6's strobe", c));
+
+    // frame 7's strobe seals frame 5 but no frame of bank 0, so once frame 5 has left the words for bank 0
+    // are taken at once and frame 8 reports their modems
+    start_frame(4'b1111, 1);
+    wait_entry_count(4'b1111, MAPWAIT_DROPPED_FIRST + ENTRIES_PER_INTERVAL, 20000);
+    offered = cycle;
+    map_send(MAPWAIT_DROPPED, MAPWAIT_DROPPED + MAPWAIT_DROPPED_WORDS);
+    map_wait(100);
+    for (int word = MAPWAIT_DROPPED; word < MAPWAIT_DROPPED + MAPWAIT_DROPPED_WORDS; word++)
+      if (word >= map_next)
+        fail($sformatf("the word for bank 0, channel %0d minislot %0d, was not taken in %0d cycles with frame 6's mark dropped",
+                       map_memory[word][7:6], map_memory[word][5:0], cycle - offered));
+      else if (map_cycle[word] > offered + 10)
+        fail($sformatf("the word for bank 0, channel %0d minislot %0d, was taken %0d cycles after it was offered with frame 6's mark dropped",
+                       map_memory[word][7:6], map_memory[word][5:0], map_cycle[word] - offered));
+    start_frame(4'b1111, 1);
+    finish_traffic(20000);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_expect(node_of(c), REG_STATUS, 8'h01, "mark of frame 6 dropped");
+      ring_write(node_of(c), REG_STATUS, 8'h01);
+    end
+    ring_settle();
+    for (int c = 0; c < CHANNELS; c++)
+      ring_expect(node_of(c), REG_STATUS, 8'h00, "dropped mark cleared");
   endtask
 
   // test selection
