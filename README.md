@@ -4,7 +4,7 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block of run P28, routed, with the partitions' layouts in place](doc/images/block.png)
 
-Release 2.0 is the present RTL: release 1.0's with the third patch of ECO 1 taken into it and five faults seen at the ports repaired (Release 2.0 below). Its layout is run P37, the steps of `make signoff` at this commit's flow, at eight threads in a fresh clone (runs/release2.rst). The partition, whose final database and views are byte for byte those of run P28, gives SIGNOFF PASS and passes the release bars. The top is not signed off: sign-off's slack check misses setup by 0.915 ns on frame loop 2's divider, its goals check misses the die area, and four of the project's own checks fail: UPF, flat timing's skew, clock-path slew and the strict antenna deck (Open items). Sign-off of the top passes 28 checks, among them hold in every mode and corner, electrical, clocks, crossings, DRC, LVS, IR, gate simulation, equivalence and mutants. Its record check failed only on the pending row of the old record, which is gone now that the run has renewed runs/signoff.csv. The top's repair stage stopped once on a diode naming fault, and its later rounds were run by hand with the stage's commands after the fix; sign-off and the own checks were run as `make signoff` runs them, in two parallel streams (runs/release2.rst, Run P37). Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
+Release 2.1 is the present RTL: release 2.0's with three more faults seen at the ports repaired (Release 2.1 below). The partition's RTL is unchanged, and its final database is byte for byte that of runs P28 and P37; it gives SIGNOFF PASS on this commit's bench. The top's layout of release 2.1 had not completed at this commit, so the top's figures below are still those of run P37, on release 2.0's RTL, and the top is not signed off: sign-off's slack check missed setup by 0.915 ns on frame loop 2's divider, its goals check misses the die area, and four of the project's own checks failed on P37 (Open items). The bench figures are this commit's. Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
 
 ## Targets and results
 
@@ -18,7 +18,7 @@ Each figure names its run (runs/runs.rst). Run P37 is release 2.0's layout: the 
 | clock-path slew (sign-off, typical) | 150 ps | 129.2 ps, at a ring node's register | P37 | met |
 | clock-path slew at every tree pin (make own-clock-slew) | 0.3 ns at every corner | 1.183 ns at slow at one buffer's input on the `clk` branch to the test clock mux's copy, three pins over | P37 | missed, open items |
 | throughput | frame's first entry within 2,944 cycles of its last sample, also a one-interval frame after an eight-interval one | 2,198 cycles at `LANES` 24, 2,713 at 20, with no sample waiting at one per 11.5 cycles (bench tests `workload` and `mixed`) | P37 (bench) | met |
-| map loading | frame n + 2's 256 grants in before it starts, one-interval frames at full load | all 256 at `LANES` 24; none at 20, at most 245 at 23 (bench test `mapload`) | P37 (bench) | met at 24, missed at 20 to 23 (open items) |
+| map loading | frame n + 2 looked up in the 256 grants written for it from frame n + 1's strobe, whatever the lengths of frames n and n + 1 | all 256 words in before frame n + 2's first entry at `LANES` 24 and 20, after one-interval frames, after frames of 2, 3, 5 and 8 intervals, and with every run in one table (bench tests `mapload`, `mapload_long`, `mapload_onetable`) | bench at this commit | met |
 | frame loop | 12 cycles from the last entry to the phase register | 11 cycles, held by an RTL assertion in every run | bench sweep | met |
 | static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV | P37 | met |
 | static IR drop at the top (sign-off) | 0.8% | 0.59% (7.12 mV on `VSS`) | P37 | met |
@@ -54,10 +54,12 @@ signoff/pending lists what sign-off or the own checks of `make signoff` judge an
 - The tree build copies the test clock mux, and the step that makes the copy was not found. The clock script gives the copy's flops leaf buffers of their own, names it without the hierarchy divider, whose use left its pins out of the flow's own parasitics (17 shift hold misses in run P30), and gives it the mux's functional constraint.
 - The top's hold repair put five delay cells between u_channel2's `bist_read_data` outputs and their isolation clamps (run P37, `make own-upf`), so with `VDD_CH` off those cells' inputs float on `VDD`. The clamps still force the collar's inputs low. The nets from the partitions' outputs to the clamps are not yet kept from repair.
 - The top's strip is sized from the synthesis at 52%, so with the top's growth since RTL freeze (25,843 to 29,722 cells) the block is 7,190,576 um2 against the locked 7,090,000 (goals). Three strips within that area ended their global route in congestion (GRT-0116): the frozen 85 rows at 55.8% at sizing (run P29), and 86 rows, the most that the area allows, with an overflow of 136 (P34) and, with Metal3 and Metal5 at a global-route adjustment of 0.05, of 10 (P35), at the band under the first timing table's east end. The flow keeps the 52% sizing.
-- mapload at `LANES` 20 to 23: frame n's lookups and frame n + 2's 256 writes do not fit in one interval on the map's one port, so at those lane counts with back-to-back one-interval frames at full load the grants cannot be reloaded (specification, Map and timing tables; `make test-lanes20` runs it as a listed miss). Two more limits of the bank rule have no test: a frame of two or more intervals followed by a one-interval frame keeps its bank past frame n + 2's start at any lane count, and one-interval frames whose runs all end on modems of one table free the bank about 20 cycles late at `LANES` 24 (estimate).
+- A channel whose samples stop within a frame, or whose symbols `sym_ready` holds back for about a frame, keeps its sealed frame's map bank, since no time-out frees a bank; the MAC's words for that bank wait, and the other channels' frames of that bank that are looked up meanwhile read its old grants (specification, Map and timing tables).
+- A BIST pause that begins in the cycle after a table read no longer masks the read's forward (design review, V3), but no test places a BIST start in that cycle, since the start reaches `clk` through the ring's synchronizers.
+- The bench tests `hold` and `settings` cut a frame that no strobe has sealed, so they no longer show that a channel clear frees a sealed frame's bank; `resets` holds a sealed bank's word through `rst_n`, and no test clears a channel while a word waits for its sealed bank.
 - The project's own checks were run on run P37. The floorplan check, the four-state, scan shift, power-off and BIST simulations, the ring release test and the reset and clear window tests pass. Four fail, each listed in signoff/pending: the UPF check (above), flat timing (the setup miss above, and a clock skew across the block of 0.758 ns at slow against 0.7, from channel 2's BIST port registers to the macro collar's, whose insertion is 4.645 ns), the strict antenna deck (two gate shapes in the top above partition 3's pins at a ratio of 206.5 against 200), and the clock-path slew check (three tree pins over 0.3 ns at slow, the worst 1.183 ns at the input of the buffer that repair put on the `clk` branch to the test clock mux's copy).
 - The reset window tests apply run P20's arrivals, measured on release 1.0's layout, and the clear window test a spread modelled from them, not the arrivals of release 2.0's layout.
-- Mutants that survive on release 2.0's RTL (sign-off's draw): the frame loop's flag that sends the status again after a ring reset, stuck at 0 (a ring reset always holds the channel, whose cleared values then equal the ring's reset values); the partition's frame read enable with the drain buffer term stuck; a BIST collar's enable without reset (the gated clock loads 0 before any access); the macro collar's map read enable stuck at 1 while idle; the despreader's result valid stuck at 1 in the frame writer; the ring node's frame output without reset; and a channel control's test mode inverted at its clock gate. None changes a port in two-state simulation.
+- Mutants that survive on release 2.1's RTL (sign-off's draw in the CI run of this commit's bench). At the top: the frame loop's flag that sends the status again after a ring reset, stuck at 0 (a ring reset always holds the channel, whose cleared values then equal the ring's reset values); the partition's frame read enable with the drain buffer term stuck; a BIST collar's enable without reset (the gated clock loads 0 before any access); the macro collar's map read enable stuck at 1 while idle; the ring node's frame output without reset; and a channel control's test mode inverted at its clock gate. In the partition: the frame drain's word take inverted at its bank register and stuck at 0 in its read enable, the frame writer's buffer select with the despreader's result valid stuck at 1, the chip writer's chip valid stuck at 1 at its row length, and the frame control's phase load stuck at 1. None of them changes a port in two-state simulation on the bench.
 - The top synthesizes to 29,722 cells against the plan's estimate of 12,500, over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar, and the partition to 18,472 against 16,000.
 - The code set's polynomial and start state were not checked against the DOCSIS 2.0 text, which was not available here.
 - No installed tool reads the whole UPF. OpenROAD's `read_upf` stops at its first line, and OpenSTA and KLayout read no UPF. `scripts/upf_check.py` (`make own-upf`) checks that every object the UPF names exists in the final netlists of its level.
