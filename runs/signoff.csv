@@ -8,7 +8,7 @@ channel,exceptions,12
 channel,hold_slack_ns,0.052292
 channel,max_delays_ns,40
 channel,period_ns,8.49
-channel,power_mw,36.0931
+channel,power_mw,36.0924
 channel,setup_slack_ns,0.31342
 channel,synth_cells,19255
 channel,timed_endpoints,15181

@@ -59,7 +59,7 @@ signoff/pending lists what sign-off or the own checks of `make signoff` judge an
 - The bench tests `hold` and `settings` cut a frame that no strobe has sealed, so they no longer show that a channel clear frees a sealed frame's bank; `resets` holds a sealed bank's word through `rst_n`, and no test clears a channel while a word waits for its sealed bank.
 - The project's own checks were run on run P37. The floorplan check, the four-state, scan shift, power-off and BIST simulations, the ring release test and the reset and clear window tests pass. Four fail, each listed in signoff/pending: the UPF check (above), flat timing (the setup miss above, and a clock skew across the block of 0.758 ns at slow against 0.7, from channel 2's BIST port registers to the macro collar's, whose insertion is 4.645 ns), the strict antenna deck (two gate shapes in the top above partition 3's pins at a ratio of 206.5 against 200), and the clock-path slew check (three tree pins over 0.3 ns at slow, the worst 1.183 ns at the input of the buffer that repair put on the `clk` branch to the test clock mux's copy).
 - The reset window tests apply run P20's arrivals, measured on release 1.0's layout, and the clear window test a spread modelled from them, not the arrivals of release 2.0's layout.
-- Mutants that survive on release 2.1's RTL (sign-off's draw in the CI run of this commit's bench). At the top: the frame loop's flag that sends the status again after a ring reset, stuck at 0 (a ring reset always holds the channel, whose cleared values then equal the ring's reset values); the partition's frame read enable with the drain buffer term stuck; a BIST collar's enable without reset (the gated clock loads 0 before any access); the macro collar's map read enable stuck at 1 while idle; the ring node's frame output without reset; and a channel control's test mode inverted at its clock gate. In the partition: the frame drain's word take inverted at its bank register and stuck at 0 in its read enable, the frame writer's buffer select with the despreader's result valid stuck at 1, the chip writer's chip valid stuck at 1 at its row length, and the frame control's phase load stuck at 1. None of them changes a port in two-state simulation on the bench.
+- Mutants that survive on release 2.1's RTL (sign-off's draw in the CI run of this commit's bench). At the top: the frame loop's flag that sends the status again after a ring reset, stuck at 0 (a ring reset always holds the channel, whose cleared values then equal the ring's reset values); the partition's frame read enable with the drain buffer term stuck; a BIST collar's enable without reset (the gated clock loads 0 before any access); the macro collar's map read enable stuck at 1 while idle; the ring node's frame output without reset; and a channel control's test mode inverted at its clock gate. In the partition: the frame drain's word take inverted at its bank register and stuck at 0 in its read enable, the frame writer's buffer select with the despreader's result valid stuck at 1, the chip writer's chip valid stuck at 1 at its row length, and the frame control's phase load stuck at 1. The bench catches none of them; for the first group, a reading of the RTL found that none changes a port in two-state simulation, and the partition's were not read.
 - The top synthesizes to 29,722 cells against the plan's estimate of 12,500, over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar, and the partition to 18,472 against 16,000.
 - The code set's polynomial and start state were not checked against the DOCSIS 2.0 text, which was not available here.
 - No installed tool reads the whole UPF. OpenROAD's `read_upf` stops at its first line, and OpenSTA and KLayout read no UPF. `scripts/upf_check.py` (`make own-upf`) checks that every object the UPF names exists in the final netlists of its level.
