@@ -45,3 +45,23 @@ A bank was in use from a frame's first sample until the accumulator had taken it
 ``mapload_onetable`` does not fail at ``LANES`` 24 on release 2.0's RTL. With release 2.1's table order and release 2.0's bank rule it had 255 of 256 words in at frame 2's marked sample, the miss that the table order was expected to cause, but all 256 before frame 2's first entry, the measure that the test now applies. With release 2.1's RTL ``make test-lanes20`` runs every mapload case as a plain test, and the pending row for ``LANES`` 20 is gone.
 
 A reading of the change against the requirements, the specification and the interface manual (design review, Table order and map banks) found four more cases. A word offered in the cycle after a strobe could still be taken behind a waiting one, since the seal reaches the port a cycle after the ready that it decides, so ``mac_map_ready`` is now 0 in the second cycle after ``mac_frame``. Waiting entries of a frame without a later strobe still held its bank at the accumulator, so late grants for that frame waited; only a cleared channel's remaining entries hold their bank there now. A BIST pause masked a forward. ``mapwait`` has a step for each of the first two that fails on the RTL before the mend. The pause has no test, since the ring's BIST start cannot be placed in one ``clk`` cycle from the ports. A channel whose samples stop or whose symbols are held back keeps its sealed bank, as before, and the specification now says what the other channels read meanwhile.
+
+Flow changes
+------------
+
+Two own checks of run P37 had a cause that the flow could remove. The UPF check failed on five hold delay cells that repair had put between channel 2's ``bist_read_data`` outputs and their clamps, so the nets from every partition output to its clamp are now kept from repair from the floorplan on (the database's do-not-touch flag). The database then refuses the flow's own connections to those nets, and the first global route of run P38 stopped on the first diode at a partition pin::
+
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net raw_bist_read_data\[0\]
+
+The global-route script and the route repair's margin diodes now open a kept net for their diode and close it again, and the repair's electrical round leaves kept nets alone. In P37 no diode of the router's own antenna repair landed on those nets, at global route or after detailed routing, and none did in P38's global route. The clock-path slew check failed on the test clock mux, a weak cell, which drove 860 um of wire to the ring tree's first buffer (1.18 ns at the slow corner). The tree script now puts a strong buffer beside the mux and a buffered run along the strip's bottom row to the middle of the ring's registers, where the tree builder roots the ring's tree.
+
+Run P38
+-------
+
+P38 is the top's layout at commit e913ad3, in the working build of the checkout at eight threads. The partition's stages were current, and its repair, final and views stages ran again because the route repair script had changed; its final database and views came out byte for byte those of runs P28 and P37, and its sign-off on this commit's bench passes::
+
+   SIGNOFF PASS channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top synthesized to 30,079 cells (29,722 in P37) on the same outline. The tree stage's estimate gave 3.841 ns of insertion and 0.428 ns of skew across the block at the slow corner, and its setup repair ended at +0.093 ns; global routing ended at -0.74 ns (-0.62 ns in P37). Detailed routing took 2 h 35 min against P37's 26 min: after the first pass ended clean, two of the antenna repair's routing passes each spent one guide iteration on a single tile, for 43 and 63 minutes, with 34 and 56 violations left before it. The repair stage's first round met the same in its own routing, with 25 violations left after its seventh iteration.
+
+To see whether the ring's new run caused the slow tiles, run P39 repeated P38 from the tree stage in a clone with the run taken out again (the mux driving its tree directly, as in P37). Its detailed routing took 33 minutes with no slow iteration, and its global route ended at -0.69 ns, but its first repair round then spent over 20 minutes in one guide iteration with 76 violations left, as P38's did. The slow tiles are therefore not the ring run's alone, and P39 was stopped so that P38 could use the machine.
