@@ -450,6 +450,28 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 0
      - 18,472, 29,722
      - top die 4,639.68 x 1,549.80 um
+   * - P38
+     - both
+     - e913ad3
+     - the partition current but for its repair, final and views stages, which ran again to the same database; the top from synthesis with release 2.1's RTL, the partitions' output nets kept from repair and a buffered run for the ring's clock; detailed routing took 2 h 35 min, two antenna passes each spending 43 and 63 minutes on one tile; the partition signed off on this commit's bench
+     - +0.313, -0.74 (global route)
+     - 0, -5.94 (global route)
+     - +0.052, -
+     - 0
+     - -
+     - 18,472, 30,079
+     - top die 4,639.68 x 1,549.80 um
+   * - P39
+     - scrubwren
+     - b8a6826
+     - P38 from the tree stage without the ring's run; detailed routing in 33 minutes, then stopped in the first repair round's routing, which spent over 20 minutes on one tile as P38's did
+     - -0.69 (global route)
+     - -5.58 (global route)
+     - -
+     - 0
+     - -
+     - 30,079
+     - as P38
 
 Records
 -------
@@ -464,3 +486,4 @@ Records
 - reset_windows.rst: the assertion of both resets at every qualified crossing of release 1.0's top (P20)
 - eco1.rst: ECO 1, the ring reset hold, from its first build to release 1.1 (P22 onward)
 - release2.rst: release 2.0's port faults, their tests and repairs, and its layouts (P28 to P37)
+- release21.rst: release 2.1's port faults, their tests and repairs, and its layouts (P38, P39)
