@@ -463,7 +463,7 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - top die 4,639.68 x 1,549.80 um
    * - P39
      - scrubwren
-     - b8a6826
+     - e913ad3
      - P38 from the tree stage without the ring's run; detailed routing in 33 minutes, then stopped in the first repair round's routing, which spent over 20 minutes on one tile as P38's did
      - -0.69 (global route)
      - -5.58 (global route)
