@@ -79,13 +79,13 @@ Clock entry
 
 Insertion delay is measured from the ``clk`` pin to the block's registers, and skew across all of them. The limits are 5.1 ns and 0.7 ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
-The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P37, release 2.0); the typical corner was not run. The skew at slow is over its limit (the README, Open items and known weaknesses).
+The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P38, release 2.1); the typical corner was not run. Both are within their limits.
 
 ========= ===================== ==========
 corner    insertion delay (ns)  skew (ns)
 ========= ===================== ==========
-slow      4.645                 0.758
-fast      2.109                 0.373
+slow      4.411                 0.489
+fast      1.982                 0.218
 ========= ===================== ==========
 
 Port budgets
@@ -166,11 +166,11 @@ Scan is full and shifts on ``clk`` at 25 MHz (40 ns) with ``test_mode`` and ``sc
 chains     scan flops per chain              registers
 ========== ================================= ==============================================
 0 to 15    876, 877, 876, 877 (k = 0 to 3)   chain k of partition c is chain 4c + k
-16 to 19   996, 997, 996, 997                the top's ``clk`` domain
+16 to 19   998, 999, 998, 999                the top's ``clk`` domain
 20         322                               the ring's registers
 ========== ================================= ==============================================
 
-The lengths are those of run P37. The longest chain loads in 997 cycles, 39.9 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P37 all 21 chains shifted intact.
+The lengths are those of run P38. The longest chain loads in 999 cycles, 40.0 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P38 all 21 chains shifted intact.
 
 Memory BIST
 -----------
@@ -219,21 +219,22 @@ Antennas
    Each level repairs the antennas of its nets with diodes. A net that crosses the block's edge is complete only in the chip, and the abstract carries no antenna areas, so the chip must check those nets on the merged layout. On the block's own merged layout the kit's antenna deck, made stricter at run time by ``make own-antenna``, reports no item (runs P18 and P26).
 
 IR drop
-   The block's limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the workload's power, measured from its taps and summed over both levels. At the workload's power that is 1.6%, shared as 0.8% (9.6 mV) in the top and 0.8% in the partition. The drop in the chip's grid up to the taps lies outside this budget and is left to the chip's analysis. At the workload sign-off reports 164.3 mW for the top, with the partitions counted only as far as their Liberty views state it, and 36.09 mW for one partition (run P37). Both are estimates. Summed over both levels at 1.25 times that power, the drop is 3.86 mV on ``VDD``, 4.59 mV on ``VDD_CH`` and 9.41 mV on ``VSS`` (run P37).
+   The block's limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the workload's power, measured from its taps and summed over both levels. At the workload's power that is 1.6%, shared as 0.8% (9.6 mV) in the top and 0.8% in the partition. The drop in the chip's grid up to the taps lies outside this budget and is left to the chip's analysis. At the workload sign-off reports 163.7 mW for the top, with the partitions counted only as far as their Liberty views state it, and 36.09 mW for one partition (run P38). Both are estimates. Summed over both levels at 1.25 times that power, the drop is 3.73 mV on ``VDD``, 4.59 mV on ``VDD_CH`` and 9.39 mV on ``VSS`` (run P38).
 
 Known limits
 ------------
 
-The figures below are from run P37, release 2.0's layout (the README, Open items and known weaknesses).
+The figures below are from run P38, release 2.1's layout (the README, Open items and known weaknesses).
 
 ================================ ==========================================================================================================
 limit                            figure
 ================================ ==========================================================================================================
-sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (run P37: setup -0.915 ns in frame loop 2's divider, a die area over its limit, and five delay cells ahead of isolation clamps); release 1.1 (run P26) is the last signed-off release
-map loading                      at ``LANES`` 24 frame n + 2's grants go in before it starts with one-interval frames at full load; not at 23 or fewer, and not after a frame of two or more intervals (specification, Map and timing tables)
-cells                            top 29,722 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000
+sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (run P38: setup -0.681 ns in frame loop 2's divider, a die area over its limit, and the ring's scan chain ending on a crossing's source); release 1.1 (run P26) is the last signed-off release
+map loading                      frame n + 2's grants go in before it is looked up while every channel takes samples at the sample rate and ``sym_ready`` stays 1; a stopped or stalled channel keeps its sealed bank, and the other channels then read its old grants (specification, Map and timing tables)
+cells                            top 30,079 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000
 outline                          the top's strip is sized at 52% of the grown synthesis, so the block is 4,639.68 x 1,549.80 um, over the die area of 7.09 mm2
-isolation                        five of u_channel2's ``bist_read_data`` outputs pass a delay cell on ``VDD`` before their clamps
+scan and crossings               the ring's scan chain ends on ``g_channel[0].u_ring_node/gain_stable``, which also feeds a synchronizer, so ``scan_out[20]`` is reached from a ``ring_clk`` flop that crosses into ``clk``
+clock-path slew                  0.355 ns at slow at four buffers of the ring's tree, against the project's 0.3 ns
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists
 metal fill                       none drawn
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text

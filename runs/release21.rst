@@ -58,10 +58,53 @@ The global-route script and the route repair's margin diodes now open a kept net
 Run P38
 -------
 
-P38 is the top's layout at commit e913ad3, in the working build of the checkout at eight threads. The partition's stages were current, and its repair, final and views stages ran again because the route repair script had changed; its final database and views came out byte for byte those of runs P28 and P37, and its sign-off on this commit's bench passes::
+P38 is the layout at commit e913ad3, the steps of ``make signoff`` in the checkout's own build at eight threads; sign-off and the own checks ran in three parallel streams once the top's final stage was done. The partition's stages were current, and its repair, final and views stages ran again because the route repair script had changed; its final database and views came out byte for byte those of runs P28 and P37, and its sign-off on this commit's bench passes::
 
    SIGNOFF PASS channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The top synthesized to 30,079 cells (29,722 in P37) on the same outline. The tree stage's estimate gave 3.841 ns of insertion and 0.428 ns of skew across the block at the slow corner, and its setup repair ended at +0.093 ns; global routing ended at -0.74 ns (-0.62 ns in P37). Detailed routing took 2 h 35 min against P37's 26 min: after the first pass ended clean, two of the antenna repair's routing passes each spent one guide iteration on a single tile, for 43 and 63 minutes, with 34 and 56 violations left before it. The repair stage's first round met the same in its own routing, with 25 violations left after its seventh iteration.
 
 To see whether the ring's new run caused the slow tiles, run P39 repeated P38 from the tree stage in a clone with the run taken out again (the mux driving its tree directly, as in P37). Its detailed routing took 33 minutes with no slow iteration, and its global route ended at -0.69 ns, but its first repair round then spent over 20 minutes in one guide iteration with 76 violations left, as P38's did. The slow tiles are therefore not the ring run's alone, and P39 was stopped so that P38 could use the machine.
+
+P38's repair rounds took the divider from -0.22 ns (the first round's own estimate) onward, and the stage ended at -0.38 ns in the flow's final report. The top's sign-off, run with ``--record``, passes 27 checks, among them hold in every mode and corner (worst +0.041 ns, at fast in func and chanoff), electrical, clocks (106.6 ps of clock slew at typical), DRC, LVS, IR (0.59%), gate simulation, equivalence, coverage and mutants::
+
+   FAIL  crossings    12 of 14 items passed, 171 s
+           fail synchroniser/g_channel[*].u_chan_ctrl.in_reset: g_channel[0].u_ring_node.gain_stable reaches scan_out[20], which is no flip-flop
+   OPEN  slack        58 of 60 items passed, 236 s
+           fail setup/func/slow_1p08V_125C: -0.68115 ns (at least 0), g_channel[2].u_frame_loop/u_divider/divisor_one[6]$_DFFE_PN0P_/Q to g_channel[2].u_frame_loop/u_divider/u_multiple_three/negative$_DFF_PN0_/D; 10 of 9479 endpoints miss, by 5.443 ns in all
+   SIGNOFF FAIL scrubwren (not signed off): 27 passed; failed: crossings; open: slack, goals; not applicable: frozen, rebuilt, faults, record
+
+The ring's scan chain is stitched by location, and with this placement it ends on ``g_channel[0].u_ring_node/gain_stable``, a ``ring_clk`` flop that also feeds a channel control's synchronizer, so the flop reaches the ``clk``-timed port ``scan_out[20]``. The check was right to fail it; in P37 the chain ended elsewhere. The stitching must keep a crossing's source from a chain's end, a change to the top's placement that P38 does not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P37
+     - P38
+   * - setup at slow (sign-off)
+     - -0.915 ns, 11 endpoints
+     - -0.681 ns, 10 endpoints
+   * - hold (sign-off)
+     - +0.046 ns
+     - +0.041 ns
+   * - UPF check
+     - five delay cells ahead of clamps
+     - pass
+   * - clock slew at every tree pin, slow
+     - 1.183 ns
+     - 0.355 ns
+   * - insertion and skew across the block, slow
+     - 4.645 and 0.758 ns
+     - 4.411 and 0.489 ns
+   * - IR summed at 1.25 times the power, ``VSS``
+     - 9.41 mV
+     - 9.39 mV
+   * - power of the top
+     - 164.3 mW
+     - 163.7 mW
+   * - crossings (sign-off)
+     - pass
+     - fail, the ring chain's end
+
+The floorplan check, the UPF check, the four-state, scan shift (21 chains, the longest 999 flops), power-off and BIST simulations, the summed IR drop, the ring release test and the reset and clear window tests pass on P38. Flat timing fails only on sign-off's setup miss. The clock-path slew check finds nine tree pins over 0.3 ns at slow, at the four twins that the clock script's fanout split left on the net of the buffer that the tree builder cloned from the ring run's last buffer. The strict antenna deck finds two gate shapes in the top above partition 2's pins at a ratio of 201.1 against 200 (206.5 above partition 3's in P37).

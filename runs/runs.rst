@@ -453,12 +453,12 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
    * - P38
      - both
      - e913ad3
-     - the partition current but for its repair, final and views stages, which ran again to the same database; the top from synthesis with release 2.1's RTL, the partitions' output nets kept from repair and a buffered run for the ring's clock; detailed routing took 2 h 35 min, two antenna passes each spending 43 and 63 minutes on one tile; the partition signed off on this commit's bench
-     - +0.313, -0.74 (global route)
-     - 0, -5.94 (global route)
-     - +0.052, -
+     - the steps of ``make signoff``: the partition current but for its repair, final and views stages, which ran again to the same database; the top from synthesis with release 2.1's RTL, the partitions' output nets kept from repair and a buffered run for the ring's clock; detailed routing took 2 h 35 min, two antenna passes spending 43 and 63 minutes on one tile; the partition passes sign-off, the top passes 27 checks, fails crossings (the ring chain's end) and is open on slack and goals, with the record renewed
+     - +0.313, -0.681
+     - 0, -5.443
+     - +0.052, +0.041
      - 0
-     - -
+     - 0
      - 18,472, 30,079
      - top die 4,639.68 x 1,549.80 um
    * - P39

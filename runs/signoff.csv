@@ -14,24 +14,26 @@ channel,synth_cells,19255
 channel,timed_endpoints,15181
 channel,wire_length_um,1.27459e+06
 scrubwren,bench_despread_cycles,2198
+scrubwren,bench_mapload_long_words_in_least,256
+scrubwren,bench_mapload_onetable_words_in_least,256
 scrubwren,bench_mapload_words_in_least,256
 scrubwren,bench_mixed_after_long_frame_cycles,2198
 scrubwren,bench_mixed_long_frame_cycles,2198
 scrubwren,bench_mixed_samples_waiting,0
 scrubwren,bench_mixed_short_frame_cycles,2198
-scrubwren,cell_area_um2,675822
+scrubwren,cell_area_um2,684005
 scrubwren,core_area_um2,7.11433e+06
 scrubwren,die_area_um2,7.19058e+06
-scrubwren,excepted_endpoints,10878
+scrubwren,excepted_endpoints,11014
 scrubwren,exceptions,39
-scrubwren,hold_slack_ns,0.045863
+scrubwren,hold_slack_ns,0.041201
 scrubwren,max_delays_ns,48.49
 scrubwren,period_ns,8.49
-scrubwren,power_mw,164.288
-scrubwren,setup_slack_ns,-0.915003
-scrubwren,synth_cells,33599
-scrubwren,timed_endpoints,40425
-scrubwren,wire_length_um,3.00358e+06
+scrubwren,power_mw,163.707
+scrubwren,setup_slack_ns,-0.681153
+scrubwren,synth_cells,34073
+scrubwren,timed_endpoints,40505
+scrubwren,wire_length_um,2.97762e+06
 scrubwren-eco1,bench_despread_cycles,2198
 scrubwren-eco1,cell_area_um2,583807
 scrubwren-eco1,core_area_um2,6.99197e+06
