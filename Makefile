@@ -37,7 +37,8 @@ GRT_SCRIPTS = $(wildcard flow/*/global_route.tcl) flow/lib/global_route.tcl flow
 ROUTE_SCRIPTS = flow/lib/fill.tcl flow/lib/antenna_route.tcl
 REPAIR_SCRIPTS = flow/lib/extract.tcl flow/lib/route_repair.tcl
 VIEWS_SCRIPTS = flow/lib/views.tcl
-up_to_place = $(filter-out $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS) $(REPAIR_SCRIPTS) $(VIEWS_SCRIPTS),$(1))
+ECO_SCRIPTS = flow/scrubwren/route_eco.tcl
+up_to_place = $(filter-out $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS) $(REPAIR_SCRIPTS) $(VIEWS_SCRIPTS) $(ECO_SCRIPTS),$(1))
 
 # stage digests: the content of a stage's own inputs and the digest of the stage before it, so that an
 # edit reaches every later stage; each is worked out once a run, when first needed, because the top's
@@ -73,11 +74,12 @@ scrubwren_cts = $(call digest,scrubwren_cts,--text=$(scrubwren_place) $(filter $
 scrubwren_grt = $(call digest,scrubwren_grt,--text=$(scrubwren_cts) $(filter $(GRT_SCRIPTS),$(SCRUBWREN_SCRIPTS)))
 scrubwren_route = $(call digest,scrubwren_route,--text=$(scrubwren_grt) $(ROUTE_SCRIPTS))
 scrubwren_repair = $(call digest,scrubwren_repair,--text=$(scrubwren_route) --text=rounds=func,func,shift,electrical $(REPAIR_SCRIPTS))
-scrubwren_final = $(call digest,scrubwren_final,--text=$(scrubwren_repair) --text=final --optional=$(CHANNEL_VIEWS)/channel.gds)
+scrubwren_eco = $(call digest,scrubwren_eco,--text=$(scrubwren_repair) --text=rounds=eco,shift,electrical $(ECO_SCRIPTS))
+scrubwren_final = $(call digest,scrubwren_final,--text=$(scrubwren_eco) --text=final --optional=$(CHANNEL_VIEWS)/channel.gds)
 
 # a stage runs when its database or stamp is missing or the stamp differs from its digest; it clears
 # its own stamp and those of the stages after it first, and writes its stamp once it has run through
-STAGES = synth floorplan place cts grt route repair final views
+STAGES = synth floorplan place cts grt route repair eco final views
 stamps = $(BUILD)/$(1)/stamps
 onward = $(if $(filter $(1),$(firstword $(2))),$(2),$(if $(2),$(call onward,$(1),$(wordlist 2,$(words $(2)),$(2)))))
 stale = $(shell test -f $(BUILD)/$(1)/$(3) && test "$$(cat $(call stamps,$(1))/$(2).sha256 2>/dev/null)" = $(4) || echo stale)
@@ -150,6 +152,22 @@ define repair_steps
 	cp $(BUILD)/$(1)/results/$(2).sdc $(BUILD)/$(1)/results/5_route.sdc
 endef
 
+# the top's last changes on the routed database, which the stages before it cannot make: a scan chain
+# that ends on a crossing's source gets another register at its end, and clock nets near the slew limit
+# a buffer halfway to their loads; a round in shift then repairs hold on the new chain links, and the
+# electrical round checks the nets that the two rerouted
+define eco_steps
+	rm -f $(foreach stem,5_8_eco 5_9_shift 5_10_electrical,$(BUILD)/$(1)/results/$(stem).odb)
+	$(call level,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_8_eco_extract REPAIR_SOURCE=$(2)
+	$(call level,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scrubwren/route_eco.tcl RUN_LOG_NAME_STEM=5_8_eco \
+	  REPAIR_SOURCE=$(2) REPAIR_TARGET=5_8_eco
+	test -f $(BUILD)/$(1)/results/5_8_eco.odb
+	$(call repair_round,$(1),5_8_eco,5_9_shift,shift)
+	$(call repair_round,$(1),5_9_shift,5_10_electrical,electrical)
+	cp $(BUILD)/$(1)/results/5_10_electrical.odb $(BUILD)/$(1)/results/5_route.odb
+	cp $(BUILD)/$(1)/results/5_10_electrical.sdc $(BUILD)/$(1)/results/5_route.sdc
+endef
+
 define final_steps
 	$(call level,$(1)) clean_finish
 	$(call level,$(1)) do-finish
@@ -182,7 +200,7 @@ endef
 .PHONY: synth-channel floorplan-channel place-channel abstract-channel check-channel eco-channel
 .PHONY: cts-channel grt-channel route-channel detail-route-channel repair-channel final-channel views-channel
 .PHONY: synth-scrubwren floorplan-scrubwren place-scrubwren check-scrubwren eco-scrubwren
-.PHONY: cts-scrubwren grt-scrubwren route-scrubwren detail-route-scrubwren repair-scrubwren final-scrubwren
+.PHONY: cts-scrubwren grt-scrubwren route-scrubwren detail-route-scrubwren repair-scrubwren route-eco-scrubwren final-scrubwren
 .PHONY: stamp-channel stamp-scrubwren
 .PHONY: ci ci-flow ci-function test-lanes20 test-ring-release test-reset-window test-clear-window clean-channel clean-scrubwren
 .PHONY: signoff handoff sources-channel own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna own-four-state own-scan own-power-off own-bist
@@ -268,13 +286,16 @@ cts-scrubwren: place-scrubwren
 grt-scrubwren: cts-scrubwren
 	$(call stage,scrubwren,grt,results/5_1_grt.odb,$(scrubwren_grt),$(call grt_steps,scrubwren))
 
-route-scrubwren: repair-scrubwren
+route-scrubwren: route-eco-scrubwren
 
 detail-route-scrubwren: grt-scrubwren
 	$(call stage,scrubwren,route,results/5_3_fillcell.odb,$(scrubwren_route),$(call route_steps,scrubwren))
 
 repair-scrubwren: detail-route-scrubwren
-	$(call stage,scrubwren,repair,results/5_route.odb,$(scrubwren_repair),$(call repair_steps,scrubwren,5_7_repair,shift))
+	$(call stage,scrubwren,repair,results/5_7_repair.odb,$(scrubwren_repair),$(call repair_steps,scrubwren,5_7_repair,shift))
+
+route-eco-scrubwren: repair-scrubwren
+	$(call stage,scrubwren,eco,results/5_10_electrical.odb,$(scrubwren_eco),$(call eco_steps,scrubwren,5_7_repair))
 
 final-scrubwren: route-scrubwren
 	$(call stage,scrubwren,final,results/6_final.gds,$(scrubwren_final),$(call final_steps,scrubwren))
@@ -287,8 +308,9 @@ stamp-scrubwren:
 	$(call adopt,scrubwren,cts,results/4_cts.odb,$(scrubwren_cts),place)
 	$(call adopt,scrubwren,grt,results/5_1_grt.odb,$(scrubwren_grt),cts)
 	$(call adopt,scrubwren,route,results/5_3_fillcell.odb,$(scrubwren_route),grt)
-	$(call adopt,scrubwren,repair,results/5_route.odb,$(scrubwren_repair),route)
-	$(call adopt,scrubwren,final,results/6_final.gds,$(scrubwren_final),repair)
+	$(call adopt,scrubwren,repair,results/5_7_repair.odb,$(scrubwren_repair),route)
+	$(call adopt,scrubwren,eco,results/5_10_electrical.odb,$(scrubwren_eco),repair)
+	$(call adopt,scrubwren,final,results/6_final.gds,$(scrubwren_final),eco)
 
 check-scrubwren:
 	$(PYTHON) scripts/check_floorplan.py scrubwren $(BUILD)/scrubwren

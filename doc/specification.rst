@@ -206,7 +206,7 @@ shift      40 ns      unused     ``scan_en`` 1, ``test_mode`` 1
 
 ``clk`` and ``ring_clk`` are asynchronous. Every crossing passes through a synchronizer wrapper or a qualified transfer whose enable is synchronized.
 
-Full scan is inserted by the flow and every chain shifts on ``clk`` at 25 MHz: four chains in each partition, four in the top's ``clk`` domain and one through the ring's registers, which the test clock mux clocks from ``clk`` when ``test_mode`` is 1. No chain crosses a power domain, and none ends on a synchronizer's first stage. In ``test_mode`` isolation is forced off, partition clock gates on and partition resets inactive, and both reset synchronizers pass their reset port straight through. Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their test enable on ``scan_en``: the partition clocks, the lane array, the interpolator, the frame loops, the timing accumulator and the BIST sequencer are gated.
+Full scan is inserted by the flow and every chain shifts on ``clk`` at 25 MHz: four chains in each partition, four in the top's ``clk`` domain and one through the ring's registers, which the test clock mux clocks from ``clk`` when ``test_mode`` is 1. No chain crosses a power domain, and none ends on a synchronizer's first stage or on a register that feeds another clock domain. In ``test_mode`` isolation is forced off, partition clock gates on and partition resets inactive, and both reset synchronizers pass their reset port straight through. Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their test enable on ``scan_en``: the partition clocks, the lane array, the interpolator, the frame loops, the timing accumulator and the BIST sequencer are gated.
 
 The slew at every pin of a clock tree must stay within 0.3 ns at every corner, and the SDC of every mode sets it as the clock-path maximum transition. The limit is set from the slow Liberty of the kit. Between input slews of 0.1 and 0.3 ns the delay of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` and the clock-to-output delay of ``sg13g2_dfrbpq_1`` and ``sg13g2_sdfrbpq_1`` rise by about 38 ps per 100 ps of input slew, and from 0.3 to 0.5 ns by about 25 ps. The table gives the later of rise and fall. A leaf buffer and its registers at the limit are therefore about 0.15 ns later than with a 0.1 ns clock, which is a fifth of the 0.7 ns skew budget, and at 0.5 ns they would be 0.25 ns later. With the tree's clusters of eight sinks and 100 um between buffers, a buffer drives about 37 fF (eight 2.7 fF clock pins and 100 um of clock wire at 0.145 fF/um), where ``sg13g2_buf_8`` gives an output slew of 52 ps and ``sg13g2_buf_16`` 39 ps. The limit is therefore reached only where a cell drives a long wire or a large load. An ``sg13g2_slgcp_1`` clock gate reaches 0.3 ns at 46 fF, so a gate that drives a partition's clock pin or more than one cluster needs a buffer beside it.
 
@@ -290,6 +290,8 @@ Inside the partition a ``sg13g2_buf_16`` at the clock pin drives the tree's root
 The top's registers hang on local trees from the tap nearest each of them, one ungated tree and one tree behind each clock gate. Each tree's root is padded with delay cells so that its registers' mean arrival meets the arrival at its partition's clock pin plus the partition's own mean latency from its clock pin to its registers, which the partition's views record for each corner. The ring's registers lie along the whole strip, so their tree behind the test clock mux is long. The mux therefore takes ``clk`` from the strip's entry, ahead of the taps, and its root is padded like the others, so that in shift the ring's registers are clocked with the rest of the top. Every SRAM is clocked from the tree 0.9 ns ahead of the registers that capture its read data. The top's registers spread along the strip, so the tree builder can leave a buffer whose loads lie far apart: one net of 976 um reached 0.318 ns of slew once routed. Where a tree buffer's farthest load is more than 600 um away, a copy of the buffer on the same input takes the loads beyond 300 um and stands halfway between the buffer's own driver and them, and a buffer whose loads all lie that far moves there itself. Insertion delay (limit 5.1 ns) and skew across the block (limit 0.7 ns) are measured on the routed levels by the project's flat timing script.
 
 Hold is repaired at the slow and fast corners on the flow's constraints, which leave ``scan_en`` and ``test_mode`` free, and, at the top, in a further round on the constraints of shift, in which the test clock mux puts the ring's registers on ``clk``. Each round first reads the extracted parasitics for nets within a tenth of a slew or load limit. A weak driver of such a net is replaced by ``sg13g2_buf_8``, or given one beside it, and a net that already has a strong driver gets a repeater halfway along its run, which at the top goes up the west margin and along the strip. In the first round at the top, a diode is also placed beside every gate input whose antenna ratio, as the router counts it, is above 70% of its limit, because the kit's stricter deck counts a diode only from the layer that joins it and, at the memories' pins, read up to 1.33 times the router's ratio. A last round at the top checks slew and load again on the flow's constraints and repairs nothing else, because the reroute of the shift round can lengthen a net after its check (a memory address net grew from 91 to 126 fF that way).
+
+The top's routed and repaired database then takes an ECO stage for two faults that the earlier stages cannot see. The chains are stitched by location after global placement, so a chain can end on a register that feeds a synchronizer, which then also reaches the scan output. In that case the nearest register before it that feeds no other domain and is no synchronizer's first stage moves to the end of the chain. A clock net whose slew at the flow's extraction is above 0.27 ns (nine tenths of the limit) and which drives no memory gets a ``sg13g2_buf_16`` halfway between its driver and its loads. Hold is then repaired on the flow's constraints and, in a round of its own, on those of shift, and a last round checks slew and load again.
 
 Power grid
 ----------
