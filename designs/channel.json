@@ -71,7 +71,7 @@
       "+test=backpressure",
       "+test=power",
       "+test=bist",
-      "+test=map",
+      "+test=map,clearwait",
       "+test=settings"
     ],
     "instance": "dut.u_channel0"

@@ -760,6 +760,41 @@ def mapwait():
     return run
 
 
+CLEARWAIT_CUT = 2
+CLEARWAIT_STALLED = 0
+CLEARWAIT_PART = SAMPLES_PER_INTERVAL // 2
+CLEARWAIT_WORDS = [(0, 17, 931), (2, 44, 932), (3, 9, 933)]
+# the grant that frame 0 reads at a minislot that a waiting word changes
+CLEARWAIT_OLD = 240
+
+
+def clearwait():
+    run = Run("clearwait", 16)
+    run.reset_both()
+    run.set_report_count(1)
+    grants = [grouped_grants(run.rng, ALL, exclusive_pool(12), granted=0.85) for _ in range(2)]
+    for c, m, modem in CLEARWAIT_WORDS:
+        grants[0][(c, m)] = modem - CLEARWAIT_OLD
+    run.apply_map(run.map_block(grants[0], 0) + run.map_block(grants[1], 1))
+
+    # channel 2's samples stop halfway through frame 0, so frame 1's strobe seals a frame of bank 0 that never
+    # drains there
+    others = [c for c in ALL if c != CLEARWAIT_CUT]
+    cut = run.signal(PRE_SAMPLES + CLEARWAIT_PART, PRE_SAMPLES)
+    run.feed(CLEARWAIT_CUT, cut)
+    run.frame(others, 1, pre=PRE_SAMPLES)
+    run.frame(others, 1)
+
+    # frame 2's words for bank 0 wait from frame 1's strobe until channel 2's hold has cut its frame and
+    # channel 0 has sent frame 0
+    words = [run.map_single(top_word(0, c, m, {(c, m): modem})) for c, m, modem in CLEARWAIT_WORDS]
+    run.apply_map(words)
+    run.reset_channel(CLEARWAIT_CUT)
+    run.feed_filler(CLEARWAIT_CUT)
+    run.frame(ALL, 1)
+    return run
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "frames": frames,
@@ -780,6 +815,7 @@ CASE_BUILDERS = {
     "bistskip": bistskip,
     "tableorder": tableorder,
     "mapwait": mapwait,
+    "clearwait": clearwait,
 }
 
 

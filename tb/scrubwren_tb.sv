@@ -2972,6 +2972,94 @@ module scrubwren_tb;
       ring_expect(node_of(c), REG_STATUS, 8'h00, "dropped mark cleared");
   endtask
 
+  // channel 2's samples stop halfway through frame 0, so frame 1's strobe seals a frame of bank 0 that never
+  // drains there. Frame 2's words for bank 0 wait through channel 2's hold while channel 0 holds back its own
+  // frame 0, go in once channel 0 has sent it, and frame 2 reports the new grants
+  localparam int CLEARWAIT_CUT = 2;
+  localparam int CLEARWAIT_STALLED = 0;
+  localparam int CLEARWAIT_PART = SAMPLES_PER_INTERVAL / 2;
+  localparam int CLEARWAIT_WORDS = 2 * BANK_WORDS;
+  localparam int CLEARWAIT_WORD_COUNT = 3;
+
+  task automatic test_clearwait();
+    longint offered;
+    longint held;
+    longint latest;
+    int last;
+    watchdog_limit = 60000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd1);
+    map_send(0, 2 * BANK_WORDS);
+    map_wait(2000);
+    release_channels(4'b1111, CTRL_RUN);
+
+    report_stop = counts[COUNT_REPORTS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      period[c] = 0;
+      array_stop[c] = PRE_SAMPLES;
+      expect_entries(c, counts[COUNT_ENTRIES + c]);
+    end
+
+    // frame 0, of which channel 2 takes half, with channel 0's symbols held back
+    sym_ready_mode[CLEARWAIT_STALLED] = READY_LOW;
+    wait_stopped(4'b1111, 2000);
+    start_frame(4'b1011, 1);
+    array_stop[CLEARWAIT_CUT] += CLEARWAIT_PART;
+
+    // frame 1's strobe seals frame 0 on every channel
+    start_frame(4'b1011, 1);
+    if (!stopped(CLEARWAIT_CUT) || array_next[CLEARWAIT_CUT] != PRE_SAMPLES + CLEARWAIT_PART)
+      fail("channel 2 had not taken its part of frame 0 by frame 1's strobe");
+    offered = cycle;
+    map_send(CLEARWAIT_WORDS, CLEARWAIT_WORDS + CLEARWAIT_WORD_COUNT);
+
+    // channels 1 and 3 send frame 0; channels 0 and 2 still hold bank 0
+    wait_entry_count(4'b1010, ENTRIES_PER_INTERVAL, 10000);
+    repeat (100) @(posedge clk);
+    if (map_next != CLEARWAIT_WORDS)
+      fail($sformatf("a word for bank 0 was taken %0d cycles after frame 1's strobe, while channels 0 and 2 held frame 0",
+                     map_cycle[CLEARWAIT_WORDS] - offered));
+    if (entry_next[CLEARWAIT_STALLED] != 0)
+      fail("channel 0 sent entries with sym_ready at 0");
+
+    // the hold cuts channel 2's frame 0, and channel 0's frame 0 still holds the bank
+    ring_write(node_of(CLEARWAIT_CUT), REG_CTRL, CTRL_RUN | CTRL_HOLD);
+    ring_settle();
+    expect_held[CLEARWAIT_CUT] = 1'b1;
+    held = cycle;
+    filler_on[CLEARWAIT_CUT] = 1'b1;
+    hold_filler(4'b0100);
+    repeat (400) @(posedge clk);
+    if (map_next != CLEARWAIT_WORDS)
+      fail($sformatf("a word for bank 0 was taken %0d cycles after channel 2's hold had landed, while channel 0 held frame 0",
+                     map_cycle[CLEARWAIT_WORDS] - held));
+
+    // channel 0 sends frame 0, and the words go in behind its last entry
+    sym_ready_mode[CLEARWAIT_STALLED] = READY_HIGH;
+    map_wait(10000);
+    wait_entry_count(4'b0001, ENTRIES_PER_INTERVAL, 10000);
+    last = CLEARWAIT_STALLED * ENTRY_DEPTH + ENTRIES_PER_INTERVAL - 1;
+    latest = entry_cycle[last];
+    if (map_next == CLEARWAIT_WORDS + CLEARWAIT_WORD_COUNT) begin
+      $display("words for bank 0 taken %0d cycles after channel 2's hold and %0d after channel 0's last entry of frame 0",
+               map_cycle[CLEARWAIT_WORDS] - held, map_cycle[CLEARWAIT_WORDS] - latest);
+      if (map_cycle[CLEARWAIT_WORDS] < entry_cycle[last - 8])
+        fail("a word for bank 0 was taken while channel 0 still sent frame 0");
+      if (map_cycle[CLEARWAIT_WORDS] > latest + 100)
+        fail($sformatf("the words for bank 0 were taken %0d cycles after channel 0 had sent frame 0 and channel 2 was held",
+                       map_cycle[CLEARWAIT_WORDS] - latest));
+    end
+
+    // channel 2 comes back with the held filler sample, and frame 2 reads the new grants
+    expect_held[CLEARWAIT_CUT] = 1'b0;
+    ring_write(node_of(CLEARWAIT_CUT), REG_CTRL, CTRL_RUN);
+    ring_settle();
+    start_frame(4'b1111, 1);
+    finish_traffic(20000);
+  endtask
+
   // test selection
 
   // the bench's state at time 0, which every test of a run starts from
@@ -3119,6 +3207,7 @@ module scrubwren_tb;
       "bistskip": test_bistskip();
       "tableorder": test_tableorder();
       "mapwait": test_mapwait();
+      "clearwait": test_clearwait();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
