@@ -3025,15 +3025,15 @@ module scrubwren_tb;
       fail("channel 0 sent entries with sym_ready at 0");
 
     // the hold cuts channel 2's frame 0, and channel 0's frame 0 still holds the bank
+    held = cycle;
     ring_write(node_of(CLEARWAIT_CUT), REG_CTRL, CTRL_RUN | CTRL_HOLD);
     ring_settle();
     expect_held[CLEARWAIT_CUT] = 1'b1;
-    held = cycle;
     filler_on[CLEARWAIT_CUT] = 1'b1;
     hold_filler(4'b0100);
     repeat (400) @(posedge clk);
     if (map_next != CLEARWAIT_WORDS)
-      fail($sformatf("a word for bank 0 was taken %0d cycles after channel 2's hold had landed, while channel 0 held frame 0",
+      fail($sformatf("a word for bank 0 was taken %0d cycles after channel 2's hold was written, while channel 0 held frame 0",
                      map_cycle[CLEARWAIT_WORDS] - held));
 
     // channel 0 sends frame 0, and the words go in behind its last entry
@@ -3043,7 +3043,7 @@ module scrubwren_tb;
     last = CLEARWAIT_STALLED * ENTRY_DEPTH + ENTRIES_PER_INTERVAL - 1;
     latest = entry_cycle[last];
     if (map_next == CLEARWAIT_WORDS + CLEARWAIT_WORD_COUNT) begin
-      $display("words for bank 0 taken %0d cycles after channel 2's hold and %0d after channel 0's last entry of frame 0",
+      $display("words for bank 0 taken %0d cycles after channel 2's hold was written and %0d after channel 0's last entry of frame 0",
                map_cycle[CLEARWAIT_WORDS] - held, map_cycle[CLEARWAIT_WORDS] - latest);
       if (map_cycle[CLEARWAIT_WORDS] < entry_cycle[last - 8])
         fail("a word for bank 0 was taken while channel 0 still sent frame 0");
