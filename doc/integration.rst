@@ -79,7 +79,7 @@ Clock entry
 
 Insertion delay is measured from the ``clk`` pin to the block's registers, and skew across all of them. The limits are 5.1 ns and 0.7 ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
-The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P38, release 2.1); the typical corner was not run. Both are within their limits.
+The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P40, release 2.1); the typical corner was not run. Both are within their limits.
 
 ========= ===================== ==========
 corner    insertion delay (ns)  skew (ns)
@@ -170,7 +170,7 @@ chains     scan flops per chain              registers
 20         322                               the ring's registers
 ========== ================================= ==============================================
 
-The lengths are those of run P38. The longest chain loads in 999 cycles, 40.0 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P38 all 21 chains shifted intact.
+The lengths are those of run P40. The longest chain loads in 999 cycles, 40.0 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P40 all 21 chains shifted intact.
 
 Memory BIST
 -----------
@@ -224,17 +224,15 @@ IR drop
 Known limits
 ------------
 
-The figures below are from run P38, release 2.1's layout (the README, Open items and known weaknesses).
+The figures below are from run P40, release 2.1's layout (the README, Open items and known weaknesses).
 
 ================================ ==========================================================================================================
 limit                            figure
 ================================ ==========================================================================================================
-sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (run P38: setup -0.681 ns in frame loop 2's divider, a die area over its limit, and the ring's scan chain ending on a crossing's source); release 1.1 (run P26) is the last signed-off release
+sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (run P40: setup -0.682 ns in frame loop 2's divider, and a die area over its limit); release 1.1 (run P26) is the last signed-off release
 map loading                      frame n + 2's grants go in before it is looked up while every channel takes samples at the sample rate and ``sym_ready`` stays 1; a stopped or stalled channel keeps its sealed bank, and the other channels then read its old grants (specification, Map and timing tables)
 cells                            top 30,079 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000
 outline                          the top's strip is sized at 52% of the grown synthesis, so the block is 4,639.68 x 1,549.80 um, over the die area of 7.09 mm2
-scan and crossings               the ring's scan chain ends on ``g_channel[0].u_ring_node/gain_stable``, which also feeds a synchronizer, so ``scan_out[20]`` is reached from a ``ring_clk`` flop that crosses into ``clk``
-clock-path slew                  0.355 ns at slow at four buffers of the ring's tree, against the project's 0.3 ns
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists
 metal fill                       none drawn
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text

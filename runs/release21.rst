@@ -108,3 +108,59 @@ The ring's scan chain is stitched by location, and with this placement it ends o
      - fail, the ring chain's end
 
 The floorplan check, the UPF check, the four-state, scan shift (21 chains, the longest 999 flops), power-off and BIST simulations, the summed IR drop, the ring release test and the reset and clear window tests pass on P38. Flat timing fails only on sign-off's setup miss. The clock-path slew check finds nine tree pins over 0.3 ns at slow, at the four twins that the clock script's fanout split left on the net of the buffer that the tree builder cloned from the ring run's last buffer. The strict antenna deck finds two gate shapes in the top above partition 2's pins at a ratio of 201.1 against 200 (206.5 above partition 3's in P37).
+
+Run P40
+-------
+
+Two of P38's misses had their cause at the end of the flow, not in the placement: the ring's scan chain ended on a crossing's source, and the ring tree's last buffers hung far from their driver. Both were mended on P38's routed and repaired database by a new stage of the top, ``make route-eco-scrubwren`` (``flow/scrubwren/route_eco.tcl``), which runs after the repair rounds and before the final stage, so that the stages before it stayed current. P40 is that stage, then the final stage and the steps of ``make signoff`` after it, at commit e5ed232 in the checkout's own build at eight threads.
+
+The stage follows each scan output back to the register that ends its chain. Where that register feeds a register or partition of another clock, through gates, the nearest register before it in the chain that does not, and that is no synchronizer's first stage, moves to the chain's end. It then reads the slew at every clock net's loads on the flow's extraction and puts a ``sg13g2_buf_16`` halfway between the driver and the loads of each net above 0.27 ns, nine tenths of the limit, except the memories' clock nets, which the tree clocks ahead of their capture registers on purpose::
+
+   [INFO FLW-0960] scan_out[20]: g_channel\[0\].u_ring_node/released$_DFF_PN0_ moved to the end of the chain, behind g_channel\[0\].u_ring_node/gain_stable$_DFF_PN0_
+   [INFO FLW-0961] clknet_twin_8: 5 loads at 0.355 ns moved behind clkbuf_slew_0 at (2712.6, 1268.9)
+   [INFO FLW-0961] net18849: 4 loads at 0.316 ns moved behind clkbuf_slew_1 at (2711.7, 1265.8)
+
+The first try also buffered timing table 1's clock net (0.287 ns), and was stopped so that the memories' nets are left out. Hold repair on the flow's constraints found nothing; the round in shift then put three delay cells ahead of ``g_channel[0].u_chan_ctrl/u_gain_sync/stage1``, whose source's output net the stage had rerouted, and the electrical round changed nothing. Each routing pass ended with no violation, and the three rounds took 13 minutes.
+
+The partition's sign-off ran again on its unchanged database (``SIGNOFF PASS channel: 29 passed``). The top's first sign-off of P40 ran beside the partition's and before it had finished, so it counted the partitions' power as zero (19.35 mW for the block), failed LVS and levels on a partition that no run had judged yet, and lost a DRC deck to the kernel's out-of-memory killer while the strict antenna deck ran beside it. It also failed crossings only because signoff/pending still listed the mended miss. With that row taken out, the top's sign-off ran again alone, after the partition's, and is open only on slack and goals::
+
+   OPEN  slack        58 of 60 items passed, 249 s
+           fail setup/func/slow_1p08V_125C: -0.68223 ns (at least 0), g_channel[2].u_frame_loop/u_divider/divisor_one[6]$_DFFE_PN0P_/Q to g_channel[2].u_frame_loop/u_divider/u_multiple_three/negative$_DFF_PN0_/D; 10 of 9479 endpoints miss, by 5.451 ns in all
+   PASS  crossings    14 of 14 items passed, 223 s
+   PASS  drc          3 of 3 items passed, 2864 s
+   SIGNOFF OPEN scrubwren (not signed off): 28 passed; open: slack, goals; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P38
+     - P40
+   * - setup at slow (sign-off)
+     - -0.681 ns, 10 endpoints, 5.443 ns in all
+     - -0.682 ns, 10 endpoints, 5.451 ns in all
+   * - hold (sign-off)
+     - +0.041 ns
+     - +0.041 ns
+   * - crossings (sign-off)
+     - fail, the ring chain's end
+     - pass
+   * - clock slew at every tree pin, slow
+     - 0.355 ns, nine pins over 0.3 ns
+     - 0.287 ns, at timing table 1's clock pins
+   * - insertion and skew across the block, slow
+     - 4.411 and 0.489 ns
+     - 4.411 and 0.489 ns
+   * - IR summed at 1.25 times the power, ``VSS``
+     - 9.39 mV
+     - 9.39 mV
+   * - power of the block
+     - 163.7 mW
+     - 163.7 mW
+   * - strict antenna deck
+     - 201.1 at two gate shapes
+     - 201.1 at the same two
+
+The own checks of ``make signoff`` ran on P40's final layout: the floorplan check, the UPF check, the four-state, scan shift (21 chains, the longest 999 flops), power-off and BIST simulations, the clock-path slew check, the summed IR drop, the ring release test and the reset and clear window tests pass. Flat timing fails only on sign-off's setup miss, and the strict antenna deck finds the two gate shapes of P38, inside partition 2's outline at its pin group, at 201.1 against 200. The flat timing, clock slew and summed IR checks ran on the second sign-off's outputs; their run on the first one's was stopped.
+
+The setup miss is P38's path, which the ECO stage does not touch. P38's second repair round took it from -0.663 to -0.399 ns on the flow's extraction by pin swaps and 15 resizes, and its rebuffering of the divider's nets failed (RSZ-0075). Most of the path's some 40 stages are AOI, OAI, NAND3, NAND4 and XOR2 cells that come in one size only in the kit. The path stays open, with the die area, after the attempts of runs P28 to P38.

@@ -472,6 +472,17 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - -
      - 30,079
      - as P38
+   * - P40
+     - both
+     - e913ad3
+     - P38's routed and repaired top through the new ECO stage (commit e5ed232): the ring's scan chain ends on a register that feeds no other clock, and two clock nets of the ring tree get a buffer halfway to their loads; then the final stage and the steps of ``make signoff`` after it; the partition passes sign-off, the top passes 28 checks and is open on slack and goals, with the record renewed
+     - +0.313, -0.682
+     - 0, -5.451
+     - +0.052, +0.041
+     - 0
+     - 0
+     - 18,472, 30,079
+     - top die 4,639.68 x 1,549.80 um
 
 Records
 -------
@@ -486,4 +497,4 @@ Records
 - reset_windows.rst: the assertion of both resets at every qualified crossing of release 1.0's top (P20)
 - eco1.rst: ECO 1, the ring reset hold, from its first build to release 1.1 (P22 onward)
 - release2.rst: release 2.0's port faults, their tests and repairs, and its layouts (P28 to P37)
-- release21.rst: release 2.1's port faults, their tests and repairs, and its layouts (P38, P39)
+- release21.rst: release 2.1's port faults, their tests and repairs, and its layouts (P38 to P40)
