@@ -230,7 +230,7 @@ The figures below are from run P40, release 2.1's layout (the README, Open items
 limit                            figure
 ================================ ==========================================================================================================
 sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (run P40: setup -0.682 ns in frame loop 2's divider, and a die area over its limit); release 1.1 (run P26) is the last signed-off release
-map loading                      frame n + 2's grants go in before it is looked up while every channel takes samples at the sample rate and ``sym_ready`` stays 1; a stopped or stalled channel keeps its sealed bank, and the other channels then read its old grants (specification, Map and timing tables)
+map loading                      frame n + 2's grants go in before it is looked up while every channel takes samples at the sample rate and ``sym_ready`` stays 1; a stopped or stalled channel keeps its sealed bank, and the frames of that bank looked up meanwhile, on every channel, read its old grants (specification, Map and timing tables)
 cells                            top 30,079 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000
 outline                          the top's strip is sized at 52% of the grown synthesis, so the block is 4,639.68 x 1,549.80 um, over the die area of 7.09 mm2
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists

@@ -74,7 +74,7 @@ bits      field    meaning
 
 The frame strobe starts a frame on every channel. Frames are numbered from 0 after ``rst_n``, and frame n uses map bank n mod 2. A strobe at either of the first two ``clk`` edges after ``rst_n`` is released has no effect, and every later strobe counts as a frame, whether or not a channel drops its mark. At the strobe each channel that is not in reset records a mark with the frame's bank and length, and the first sample that the channel accepts in a later cycle is sample 0 of that frame. A frame has ``mac_frame_len`` + 1 intervals of 128 chips, so 256 samples per interval.
 
-The MAC loads frame n + 2's grants into bank n mod 2 from the cycle after frame n + 1's strobe. A bank is in use from a strobe until the timing accumulator has taken the last entry, on every channel, of each frame of that bank whose marked sample was accepted in or before the strobe's cycle. ``mac_map_ready`` is 0 in the second cycle after ``mac_frame`` is 1. A word taken while its bank is free is written in the next cycle, and a word taken in or before a strobe's cycle is written for the frames before that strobe. A frame is looked up in its bank as it drains, so frame n + 2 is looked up in the words written for it once frame n has drained. That needs every channel to take samples at the sample rate with ``sym_ready`` at 1: a channel whose samples stop within a frame, or whose symbols are held back, keeps its bank until it drains or is held, and the other channels' frames of that bank that are looked up meanwhile read the grants that the bank held.
+The MAC loads frame n + 2's grants into bank n mod 2 from the cycle after frame n + 1's strobe, and from the cycle after frame n + 3's strobe it offers no further word of frame n + 2 (a word already offered stays until it is taken). A word of frame n + 2 that is taken after that strobe, or still waits at it, is written only once frame n + 2 has drained, and the words behind it wait for it. A bank is in use from a strobe until the timing accumulator has taken the last entry, on every channel, of each frame of that bank whose marked sample was accepted in or before the strobe's cycle. ``mac_map_ready`` is 0 in the second cycle after ``mac_frame`` is 1. A word taken while its bank is free is written in the next cycle, and if it was taken in or before a strobe's cycle, it is written for the frames before that strobe. A word that waits is written once no sealed frame of its bank is still draining. A frame is looked up in its bank as it drains, so frame n + 2 is looked up in the words written for it once frame n has drained. That needs every channel to take samples at the sample rate with ``sym_ready`` at 1: a channel whose samples stop within a frame, or whose symbols are held back, keeps its bank until it drains or is held, and the frames of that bank that are looked up meanwhile, on every channel, read the grants that the bank held.
 
 Ranging reports (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -155,7 +155,7 @@ The divider loads E div 128 as a signed remainder, so its digits give floor(256 
 Map and timing tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-The map (``RM_IHPSG13_1P_512x16_c2_bm_bist``) holds one 16-bit entry per bank, channel and minislot at address {bank, channel, minislot}: bit 15 granted and bits 9:0 the modem. Frame n is looked up in bank n mod 2, and the MAC loads frame n + 2's grants while frame n + 1 runs and frame n drains. A frame's grants are therefore kept from the MAC only from the next frame strobe, from which the MAC may write that bank again, until the timing accumulator has taken the frame's last entry on every channel. Each channel's slice follows its frames at the sample port: a frame whose marked sample the port accepted in or before the cycle of a later strobe (``mac_frame`` at 1) is sealed by that strobe, and a bank is in use while any channel has a sealed frame of it that the accumulator has not finished. A map write to a bank in use waits. A word that the port took in or before a strobe's cycle is written for the frames before that strobe. While every channel takes samples at the sample rate and ``sym_ready`` stays 1, frame n drains while frame n + 1 runs or soon after, so the MAC's words for frame n + 2 go in before frame n + 2 is looked up, at every lane count and whatever the lengths of frames n and n + 1. No time-out frees a bank: a channel whose samples stop within a frame, or whose symbols ``sym_ready`` holds back, keeps that frame's bank once it is sealed, until it drains or is held (CTRL.hold). The words for the bank wait meanwhile, so the other channels' frames of that bank that are looked up before then read the grants that the bank held. The entries that a channel's slice had taken before a clear keep their bank in use until the accumulator has looked them up.
+The map (``RM_IHPSG13_1P_512x16_c2_bm_bist``) holds one 16-bit entry per bank, channel and minislot at address {bank, channel, minislot}: bit 15 granted and bits 9:0 the modem. Frame n is looked up in bank n mod 2, and the MAC loads frame n + 2's grants while frame n + 1 runs and frame n drains. A frame's grants are therefore kept from the MAC only from the next frame strobe, from which the MAC may write that bank again, until the timing accumulator has taken the frame's last entry on every channel. Each channel's slice follows its frames at the sample port: a frame whose marked sample the port accepted in or before the cycle of a later strobe (``mac_frame`` at 1) is sealed by that strobe, and a bank is in use while any channel has a sealed frame of it that the accumulator has not finished. A map write to a bank in use waits. A word that the port took while its bank was free, in or before a strobe's cycle, is written for the frames before that strobe, and a word that waits is written once no sealed frame of its bank is still draining. While every channel takes samples at the sample rate and ``sym_ready`` stays 1, frame n drains while frame n + 1 runs or soon after, so the MAC's words for frame n + 2 go in before frame n + 2 is looked up, at every lane count and whatever the lengths of frames n and n + 1. No time-out frees a bank: a channel whose samples stop within a frame, or whose symbols ``sym_ready`` holds back, keeps that frame's bank once it is sealed, until it drains or is held (CTRL.hold). The words for the bank wait meanwhile, so the frames of that bank that are looked up before then, on every channel, read the grants that the bank held. The entries that a channel's slice had taken before a clear keep their bank in use until the accumulator has looked them up.
 
 Two timing tables (``RM_IHPSG13_1P_512x64_c2_bm_bist``) hold one 64-bit word per modem, table (modem mod 2) at address modem div 2: bits 31:0 the error sum in two's complement, and bits 47:32 the count of entries. A word is cleared when its count reaches REPORT_COUNT, at most 256, so neither field can overflow, and the report's 22-bit sum never saturates.
 

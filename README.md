@@ -54,7 +54,7 @@ signoff/pending lists what sign-off or the own checks of `make signoff` judge an
 - The scan chains are stitched by location after placement, which does not look at crossings, and the clock script's fanout split can leave several buffers on one long net. Both are mended on the routed top by its ECO stage (specification, Clock distribution), not where they arise, so each new placement relies on that stage: in run P38 the ring's chain ended on a synchronizer's source and the ring tree's twins read 0.355 ns of clock slew, and in P40 neither remains.
 - The top's strip is sized from the synthesis at 52%, so with the top's growth since RTL freeze (25,843 to 30,079 cells) the block is 7,190,576 um2 against the locked 7,090,000 (goals). Three strips within that area ended their global route in congestion (GRT-0116): the frozen 85 rows at 55.8% at sizing (run P29), and 86 rows, the most that the area allows, with an overflow of 136 (P34) and, with Metal3 and Metal5 at a global-route adjustment of 0.05, of 10 (P35), at the band under the first timing table's east end. The flow keeps the 52% sizing.
 - Detailed routing of the top took 2 h 35 min in run P38 against 26 min in P37: two routing passes of the antenna repair each spent one guide iteration on a single tile, for 43 and 63 minutes, and the first repair round met the same. A repeat without the ring's run (P39) routed in 33 minutes but slowed in its first repair round in the same way, so the cause was not found.
-- A channel whose samples stop within a frame, or whose symbols `sym_ready` holds back for about a frame, keeps its sealed frame's map bank, since no time-out frees a bank; the MAC's words for that bank wait, and the other channels' frames of that bank that are looked up meanwhile read its old grants (specification, Map and timing tables).
+- A channel whose samples stop within a frame, or whose symbols `sym_ready` holds back for about a frame, keeps its sealed frame's map bank, since no time-out frees a bank; the MAC's words for that bank wait, and the frames of that bank that are looked up meanwhile, on every channel, read its old grants (specification, Map and timing tables).
 - A BIST pause that begins in the cycle after a table read no longer masks the read's forward (design review, V3), but no test places a BIST start in that cycle, since the start reaches `clk` through the ring's synchronizers.
 - The bench tests `hold` and `settings` cut a frame that no strobe has sealed, and `resets` holds a sealed bank's word through `rst_n`. Bench test `clearwait` holds a channel whose samples stopped inside a sealed frame while a map word waits for that frame's bank and another channel's frame of the bank is held back by `sym_ready`. The word is taken once that channel has sent its frame, and the next frame of the bank reports the new grant. No test clears a channel while its slice holds entries of a sealed frame, which keep the bank in use until the accumulator has taken them.
 - The project's own checks were run on run P40. The floorplan check, the UPF check, the four-state, scan shift, power-off and BIST simulations, the clock-path slew check, the summed IR drop, the ring release test and the reset and clear window tests pass. Flat timing measures 4.411 ns of insertion and 0.489 ns of skew across the block at slow, both within their limits, and fails only on sign-off's setup miss (above). The strict antenna deck finds two gate shapes inside partition 2's outline, 10 um below its north edge at its pins, at a ratio of 201.1 against 200 on the top's wire to them (206.5 at partition 3's pins in P37).
