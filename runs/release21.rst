@@ -164,3 +164,44 @@ The partition's sign-off ran again on its unchanged database (``SIGNOFF PASS cha
 The own checks of ``make signoff`` ran on P40's final layout: the floorplan check, the UPF check, the four-state, scan shift (21 chains, the longest 999 flops), power-off and BIST simulations, the clock-path slew check, the summed IR drop, the ring release test and the reset and clear window tests pass. Flat timing fails only on sign-off's setup miss, and the strict antenna deck finds the two gate shapes of P38, inside partition 2's outline at its pin group, at 201.1 against 200. The flat timing, clock slew and summed IR checks ran on the second sign-off's outputs; their run on the first one's was stopped.
 
 The setup miss is P38's path, which the ECO stage does not touch. P38's second repair round took it from -0.663 to -0.399 ns on the flow's extraction by pin swaps and 15 resizes, and its rebuffering of the divider's nets failed (RSZ-0075). Most of the path's some 40 stages are AOI, OAI, NAND3, NAND4 and XOR2 cells that come in one size only in the kit. The path stays open, with the die area, after the attempts of runs P28 to P38.
+
+Placement trials after P40 (P41)
+--------------------------------
+
+P41 tried eight ways of giving frame loop 2's divider a compact place, each from the top's floorplan on P40's synthesis and the partition's P40 views, at eight threads, in scratch builds of commit 4009caa with the placement scripts changed. None was committed. Each trial was judged at placement, by the placement repair's end and an estimate on the placed database, and the two that looked best were taken through global routing. In P40's placement the divider's cells spread over x = 2,098 to 2,854 um (5% to 95% of its cells) in a band 98 um tall, and the placement estimate read -0.08 ns on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - P41a
+     - a placement region for the divider (odb group, inclusive and exclusive) in the column between the tables
+     - global placement stopped (GPL-0304): it counted 5.5 mm2 of fixed cells in the 67,931 um2 region and set its target density to 0, as in P31
+   * - P41b
+     - the column's head (345.6 x 196.6 um) blocked during global placement, the divider's cells then moved in, scaled from their placed positions; and the same at the column's foot
+     - -4.4 ns (head) and -3.8 ns (foot) on the divider at placement: placed around a blocked column, the divider had no order worth keeping
+   * - P41c
+     - as P41b, then the divider held in the column and every other cell placed again around it
+     - the placement repair stood at -0.78 ns (head, on frame loop 2's inputs) and -3.0 ns (foot, on the divider) after some 1,400 iterations, when it was stopped; the divider's buffers had been removed by name with ``remove_buffers``, which may have stripped every buffer of the top, and this was not checked
+   * - P41d
+     - the divider, and in a second try each frame loop's divider, as a ``placement_cluster``
+     - global placement stopped in both, the first in its timing-driven repair (RSZ-2008, a divider pin with no wire step)
+   * - P41e
+     - ``-timing_driven_net_weight_max 5`` in place of 1.9
+     - the same placement as P40's, to the wire length
+   * - P41f
+     - the first table 72 um further west, as far as partition 1's pin group allows, so that the column is 438 um wide
+     - the divider over 2,040 to 2,874 um; the timing accumulator took the added width
+   * - P41g
+     - the column's foot blocked during global placement, then the divider placed there in the arrangement that global placement gave frame loop 3's divider (2,278 of its 2,293 cells have the same names), scaled by 0.93 x 0.79, with its buffers at the middle of what they join
+     - the divider within 256 x 166 um and none of its paths among the misses at placement, but the accumulator's paths from the channel slices through the map port at -0.53 ns; the tree stage's repair ended at -0.965 ns on the map's enable (P38: +0.093 ns), and global routing overflowed (887: Metal5 569, Metal3 214, Metal4 62)
+   * - P41g, head
+     - as P41g at the column's head, between the tables' bodies
+     - -0.86 ns on the divider at placement, on its load path from the error adder in the band, and -0.76 ns on its loop
+   * - P41h
+     - P41f with a strip of 86 rows, within the die area
+     - global routing overflowed (26: Metal5 14, Metal3 11, Metal4 1) at the second table's west end, x = 2,678 to 2,728 um, where P35's 10 lay at the first table's east edge
+
+The band under the tables and the column between them are the only room near partition 2's pin group, and the timing accumulator, channel 2's slice and the strip's horizontal traffic already fill them. A compact divider there moves the accumulator away from the tables' pins and crowds the routing, and elsewhere its paths to the frame loop get long. P41g's change is kept as runs/p41_divider_template.patch, against commit 4009caa, for a later floorplan that makes room. The setup miss and the die area stay open with P40's figures.

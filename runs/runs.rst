@@ -483,6 +483,17 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - 0
      - 18,472, 30,079
      - top die 4,639.68 x 1,549.80 um
+   * - P41
+     - scrubwren
+     - e913ad3
+     - placement trials for frame loop 2's divider on P40's synthesis, with the placement scripts changed and not committed (release21.rst); P41g (the divider in the column's foot, in frame loop 3's arrangement) and P41h (86 rows) through global routing (GRT-0116)
+     - -
+     - -
+     - -
+     - 887 (P41g), 26 (P41h)
+     - -
+     - 30,079
+     - as P40; P41h 4,639.68 x 1,527.12 um
 
 Records
 -------
@@ -497,4 +508,4 @@ Records
 - reset_windows.rst: the assertion of both resets at every qualified crossing of release 1.0's top (P20)
 - eco1.rst: ECO 1, the ring reset hold, from its first build to release 1.1 (P22 onward)
 - release2.rst: release 2.0's port faults, their tests and repairs, and its layouts (P28 to P37)
-- release21.rst: release 2.1's port faults, their tests and repairs, and its layouts (P38 to P40)
+- release21.rst: release 2.1's port faults, their tests and repairs, its layouts (P38 to P40) and placement trials (P41)
