@@ -168,7 +168,7 @@ The setup miss is P38's path, which the ECO stage does not touch. P38's second r
 Placement trials after P40 (P41)
 --------------------------------
 
-P41 tried eight ways of giving frame loop 2's divider a compact place, each from the top's floorplan on P40's synthesis and the partition's P40 views, at eight threads, in scratch builds of commit 4009caa with the placement scripts changed. None was committed. Each trial was judged at placement, by the placement repair's end and an estimate on the placed database, and the two that looked best were taken through global routing. In P40's placement the divider's cells spread over x = 2,098 to 2,854 um (5% to 95% of its cells) in a band 98 um tall, and the placement estimate read -0.08 ns on it.
+P41 tried nine ways of giving frame loop 2's divider a compact place, each from the top's floorplan on P40's synthesis and the partition's P40 views, at eight threads, in scratch builds of commit 4009caa with the placement scripts changed. None was committed. Each trial was judged at placement, by the placement repair's end and an estimate on the placed database, and the two that looked best were taken through global routing. In P40's placement the divider's cells spread over x = 2,098 to 2,854 um (5% to 95% of its cells) in a band 98 um tall, and the placement estimate read -0.08 ns on it.
 
 .. list-table::
    :header-rows: 1
@@ -203,5 +203,8 @@ P41 tried eight ways of giving frame loop 2's divider a compact place, each from
    * - P41h
      - P41f with a strip of 86 rows, within the die area
      - global routing overflowed (26: Metal5 14, Metal3 11, Metal4 1) at the second table's west end, x = 2,678 to 2,728 um, where P35's 10 lay at the first table's east edge
+   * - P41i
+     - partition 2 mirrored (MY), so that its pin group lies at its east end, and the second table over its west part, 41 um from the first
+     - frame loop 2's divider within 501 x 117 um in open strip east of the tables, but the timing accumulator moved west under both tables and squeezed channels 0 and 1: -0.98 ns on frame loop 1's divider and -0.87 ns on frame loop 0's at placement (-0.09 and -0.05 ns in P40's placement), and the placement repair ended at -1.04 ns
 
-The band under the tables and the column between them are the only room near partition 2's pin group, and the timing accumulator, channel 2's slice and the strip's horizontal traffic already fill them. A compact divider there moves the accumulator away from the tables' pins and crowds the routing, and elsewhere its paths to the frame loop get long. P41g's change is kept as runs/p41_divider_template.patch, against commit 4009caa, for a later floorplan that makes room. The setup miss and the die area stay open with P40's figures.
+The band under the tables and the column between them are the only room near partition 2's pin group, and the timing accumulator, channel 2's slice and the strip's horizontal traffic already fill them. A compact divider there moves the accumulator away from the tables' pins and crowds the routing, elsewhere its paths to the frame loop get long, and with partition 2 mirrored the accumulator crowds the other frame loops instead. The strip has too little room under the tables for the top as it has grown. P41g's change is kept as runs/p41_divider_template.patch, against commit 4009caa, for a later floorplan that makes room. The setup miss and the die area stay open with P40's figures.

@@ -486,7 +486,7 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
    * - P41
      - scrubwren
      - e913ad3
-     - placement trials for frame loop 2's divider on P40's synthesis, with the placement scripts changed and not committed (release21.rst); P41g (the divider in the column's foot, in frame loop 3's arrangement) and P41h (86 rows) through global routing (GRT-0116)
+     - placement trials for frame loop 2's divider on P40's synthesis, with the placement scripts changed and not committed (release21.rst); P41g (the divider in the column's foot, in frame loop 3's arrangement) and P41h (86 rows) through global routing (GRT-0116); P41i, partition 2 mirrored, -1.04 ns after the placement repair
      - -
      - -
      - -

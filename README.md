@@ -50,7 +50,7 @@ The RTL was frozen at commit c8c38fc, with the outline below. Later RTL changes 
 
 signoff/pending lists what sign-off or the own checks of `make signoff` judge and what is open:
 
-- Setup at the top misses by 0.682 ns in run P40 (0.681 ns in P38, 0.915 ns in P37, 1.034 ns in P30, 0.694 ns in P28; func and chanoff, slow, 10 endpoints) on frame loop 2's divider, from `divisor_one[6]` to `u_multiple_three/negative`. Channel 2's slice sits under the column between the timing tables, which the timing accumulator holds, so the placer spreads frame loop 2's divider along the band under the tables, where the other three dividers pass. Drawn in to 400 um after placement (run P33) it lay in the band under the first table's east end, through which the strip's horizontal traffic passes, read -1.51 ns after detailed routing, and its repair stopped on congestion. The repair rounds on the routed top stop on the path, most of whose some 40 stages are cells that the kit has in one size only. Eight placement trials on P40's synthesis (P41, runs/release21.rst) did not find room for a compact divider: a placement region stops the placer, and the divider drawn compact into the column, in frame loop 3's arrangement, met at placement but took the timing accumulator from the tables' pins (-0.53 ns) and overflowed global routing. The frame loop takes 11 of its 12 cycles, and no change to the divider's RTL was made.
+- Setup at the top misses by 0.682 ns in run P40 (0.681 ns in P38, 0.915 ns in P37, 1.034 ns in P30, 0.694 ns in P28; func and chanoff, slow, 10 endpoints) on frame loop 2's divider, from `divisor_one[6]` to `u_multiple_three/negative`. Channel 2's slice sits under the column between the timing tables, which the timing accumulator holds, so the placer spreads frame loop 2's divider along the band under the tables, where the other three dividers pass. Drawn in to 400 um after placement (run P33) it lay in the band under the first table's east end, through which the strip's horizontal traffic passes, read -1.51 ns after detailed routing, and its repair stopped on congestion. The repair rounds on the routed top stop on the path, most of whose some 40 stages are cells that the kit has in one size only. Nine placement trials on P40's synthesis (P41, runs/release21.rst) did not find room for a compact divider: a placement region stops the placer, the divider drawn compact into the column, in frame loop 3's arrangement, met at placement but took the timing accumulator from the tables' pins (-0.53 ns) and overflowed global routing, and with partition 2 mirrored the accumulator squeezed frame loops 0 and 1 (-0.98 ns). The frame loop takes 11 of its 12 cycles, and no change to the divider's RTL was made.
 - The scan chains are stitched by location after placement, which does not look at crossings, and the clock script's fanout split can leave several buffers on one long net. Both are mended on the routed top by its ECO stage (specification, Clock distribution), not where they arise, so each new placement relies on that stage: in run P38 the ring's chain ended on a synchronizer's source and the ring tree's twins read 0.355 ns of clock slew, and in P40 neither remains.
 - The top's strip is sized from the synthesis at 52%, so with the top's growth since RTL freeze (25,843 to 30,079 cells) the block is 7,190,576 um2 against the locked 7,090,000 (goals). Three strips within that area ended their global route in congestion (GRT-0116): the frozen 85 rows at 55.8% at sizing (run P29), and 86 rows, the most that the area allows, with an overflow of 136 (P34) and, with Metal3 and Metal5 at a global-route adjustment of 0.05, of 10 (P35), at the band under the first timing table's east end, and with the first table moved 72 um west, of 26 at the second table's west end (P41h). The flow keeps the 52% sizing.
 - Detailed routing of the top took 2 h 35 min in run P38 against 26 min in P37: two routing passes of the antenna repair each spent one guide iteration on a single tile, for 43 and 63 minutes, and the first repair round met the same. A repeat without the ring's run (P39) routed in 33 minutes but slowed in its first repair round in the same way, so the cause was not found.
