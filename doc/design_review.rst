@@ -367,8 +367,8 @@ Three more faults were seen at the ports of release 2.0's RTL, at ``LANES`` 24 a
      - Bench tests ``mapload`` (``LANES`` 20), ``mapload_long`` and ``mapload_onetable``: fail with none or some of the words in, then all 256 at 24 and 20. ``mapload_onetable`` passes at ``LANES`` 24 on the previous RTL too.
    * - V1
      - medium
-     - One channel whose samples stop within frame n, or whose symbols ``sym_ready`` holds back for about a frame, keeps bank n mod 2 sealed, so frame n + 2's words wait and the other channels' frame n + 2 is looked up in frame n's grants.
-     - None: no time-out frees a bank, as before. The specification and the interface manual now state the condition of the rule and what the other channels read meanwhile.
+     - One channel whose samples stop within frame n, or whose symbols ``sym_ready`` holds back for about a frame, keeps bank n mod 2 sealed, so frame n + 2's words wait and frame n + 2 is looked up in frame n's grants on every channel, that channel included.
+     - None: no time-out frees a bank, as before. The specification and the interface manual now state the condition of the rule and what the frames of that bank read meanwhile on every channel.
      - None.
    * - V2
      - low
