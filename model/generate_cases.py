@@ -795,6 +795,36 @@ def clearwait():
     return run
 
 
+CLEARHELD_CUT = 0
+CLEARHELD_STALLED = 2
+CLEARHELD_WORDS = [(0, 30, 951), (3, 12, 952)]
+
+
+def clearheld():
+    run = Run("clearheld", 17)
+    run.reset_both()
+    run.set_report_count(1)
+
+    # only the cut channel is granted in bank 0, every minislot a modem of its own, so the other channels
+    # drain with rng_ready at 0 and every run of two entries reports
+    grants = {(CLEARHELD_CUT, m): 100 * CLEARHELD_CUT + 1 + m for m in range(MINISLOTS)}
+    run.apply_map(run.map_block(grants, 0))
+
+    # frame 0, whose drain on the cut channel the hold cuts where the stalled accumulator stopped it; frame 1's
+    # strobe seals it and no samples follow
+    run.frame(ALL, 1, pre=PRE_SAMPLES, cut=True)
+    run.mark(run.reports_so_far())
+    run.strobe()
+
+    # frame 2's words for bank 0 wait through the hold until the slice's entries of frame 0 are taken
+    words = [run.map_single(top_word(0, c, m, {(c, m): modem})) for c, m, modem in CLEARHELD_WORDS]
+    run.apply_map(words)
+    run.reset_channel(CLEARHELD_CUT)
+    run.feed_filler(CLEARHELD_CUT)
+    run.frame(ALL, 1)
+    return run
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "frames": frames,
@@ -816,6 +846,7 @@ CASE_BUILDERS = {
     "tableorder": tableorder,
     "mapwait": mapwait,
     "clearwait": clearwait,
+    "clearheld": clearheld,
 }
 
 

@@ -3060,6 +3060,146 @@ module scrubwren_tb;
     finish_traffic(20000);
   endtask
 
+  // channel 0's drain of sealed frame 0 stops where the accumulator, stalled by rng_ready, leaves entries in
+  // the slice, and channel 0 is held there. Frame 2's words for bank 0 wait while channel 2 holds back its own
+  // frame 0 and then while the slice's entries wait for the accumulator, and go in once rng_ready takes the
+  // reports. The runs that the entries taken before the hold end are reported, and frame 2 reports the new
+  // grants
+  localparam int CLEARHELD_CUT = 0;
+  localparam int CLEARHELD_STALLED = 2;
+  localparam logic [3:0] CLEARHELD_FREE = 4'b1010;
+  localparam int CLEARHELD_WORDS = BANK_WORDS;
+  localparam int CLEARHELD_WORD_COUNT = 2;
+  localparam int CLEARHELD_RUNS = ENTRIES_PER_INTERVAL / 2;
+
+  task automatic test_clearheld();
+    longint offered;
+    longint held;
+    longint drained;
+    longint released;
+    int sent;
+    int ending;
+    int reported;
+    watchdog_limit = 60000;
+    reset_both();
+    steady_checks_on = 1'b1;
+    wait_clear();
+    ring_write(NODE_GLOBAL, REG_REPORT_COUNT, 8'd1);
+    map_send(0, BANK_WORDS);
+    map_wait(1000);
+    release_channels(4'b1111, CTRL_RUN);
+
+    report_first = 0;
+    report_stop = mark(0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      period[c] = 0;
+      array_stop[c] = PRE_SAMPLES;
+      expect_entries(c, counts[COUNT_ENTRIES + c]);
+    end
+    entry_stop[CLEARHELD_CUT] = ENTRIES_PER_INTERVAL;
+
+    // frame 0 with reports held by rng_ready and channel 2's symbols held back
+    rng_offered_unready = 1'b0;
+    rng_ready_mode = READY_LOW;
+    sym_ready_mode[CLEARHELD_STALLED] = READY_LOW;
+    start_frame(4'b1111, 1);
+
+    // frame 1's strobe, with no samples behind it, seals frame 0 on every channel
+    wait_stopped(4'b1111, 4000);
+    repeat (4) @(posedge clk);
+    strobe(1);
+    repeat (5) @(posedge clk);
+    offered = cycle;
+    map_send(CLEARHELD_WORDS, CLEARHELD_WORDS + CLEARHELD_WORD_COUNT);
+
+    // channels 1 and 3 send frame 0 and channel 0 stops inside it
+    wait_entry_count(CLEARHELD_FREE, ENTRIES_PER_INTERVAL, 10000);
+    wait_stall("with rng_ready low");
+    sent = entry_next[CLEARHELD_CUT];
+    if (!rng_offered_unready)
+      fail("no report was offered while rng_ready was low");
+    if (sent == 0 || sent > ENTRIES_PER_INTERVAL - 8)
+      fail($sformatf("channel 0 stopped after %0d entries of frame 0, not inside it", sent));
+    if (entry_next[CLEARHELD_STALLED] != 0)
+      fail("channel 2 sent entries with sym_ready at 0");
+    if (map_next != CLEARHELD_WORDS)
+      fail($sformatf("a word for bank 0 was taken %0d cycles after frame 1's strobe, while channels 0 and 2 held frame 0",
+                     map_cycle[CLEARHELD_WORDS] - offered));
+
+    // the hold cuts channel 0's frame 0 behind the entries that its slice has taken
+    held = cycle;
+    ring_write(node_of(CLEARHELD_CUT), REG_CTRL, CTRL_RUN | CTRL_HOLD);
+    ring_settle();
+    expect_held[CLEARHELD_CUT] = 1'b1;
+    filler_on[CLEARHELD_CUT] = 1'b1;
+    hold_filler(4'(1 << CLEARHELD_CUT));
+    if (entry_next[CLEARHELD_CUT] != sent)
+      fail($sformatf("channel 0 sent %0d entries after its stall", entry_next[CLEARHELD_CUT] - sent));
+    $display("channel 0 held after %0d entries of frame 0", sent);
+    repeat (300) @(posedge clk);
+    if (map_next != CLEARHELD_WORDS)
+      fail($sformatf("a word for bank 0 was taken %0d cycles after channel 0's hold was written, while channel 2 held frame 0",
+                     map_cycle[CLEARHELD_WORDS] - held));
+
+    // channel 2 sends frame 0, which has no grant, so only channel 0's entries still hold the bank
+    sym_ready_mode[CLEARHELD_STALLED] = READY_HIGH;
+    wait_entry_count(4'(1 << CLEARHELD_STALLED), ENTRIES_PER_INTERVAL, 10000);
+    drained = entry_cycle[CLEARHELD_STALLED * ENTRY_DEPTH + ENTRIES_PER_INTERVAL - 1];
+    repeat (400) @(posedge clk);
+    if (map_next != CLEARHELD_WORDS)
+      fail($sformatf("a word for bank 0 was taken %0d cycles after channel 2 had sent frame 0, while channel 0's slice held entries of it and rng_ready was 0",
+                     map_cycle[CLEARHELD_WORDS] - drained));
+    if (reports_received != 0)
+      fail($sformatf("%0d reports taken with rng_ready at 0", reports_received));
+
+    // rng_ready takes the reports, the accumulator takes the slice's entries, and the words go in
+    released = cycle;
+    rng_ready_mode = READY_HIGH;
+    map_wait(2000);
+    if (map_next == CLEARHELD_WORDS + CLEARHELD_WORD_COUNT) begin
+      $display("words for bank 0 taken %0d cycles after rng_ready rose, %0d after channel 0's hold was written",
+               map_cycle[CLEARHELD_WORDS] - released, map_cycle[CLEARHELD_WORDS] - held);
+      if (map_cycle[CLEARHELD_WORDS] <= released)
+        fail("a word for bank 0 was taken before rng_ready rose");
+      if (map_cycle[CLEARHELD_WORDS] > released + 100)
+        fail($sformatf("the words for bank 0 were taken %0d cycles after rng_ready rose", map_cycle[CLEARHELD_WORDS] - released));
+    end
+
+    // every run that an entry taken before the hold ended is reported, and none after it
+    repeat (300) @(posedge clk);
+    reported = 0;
+    for (int run = 0; run < CLEARHELD_RUNS; run++) begin
+      ending = run == CLEARHELD_RUNS - 1 ? ENTRIES_PER_INTERVAL - 1 : 2 * run + 2;
+      reported += report_matched[run];
+      if (ending < sent && !report_matched[run])
+        fail($sformatf("channel 0 held after %0d entries: no report for modem %0d, whose run entry %0d ended",
+                       sent, report_memory[run][31:22], ending));
+      else if (ending >= sent && report_matched[run])
+        fail($sformatf("channel 0 held after %0d entries: modem %0d reported, whose run entry %0d would end",
+                       sent, report_memory[run][31:22], ending));
+    end
+    if (reports_received != reported)
+      fail($sformatf("%0d reports arrived for channel 0's frame 0, of which %0d were expected", reports_received, reported));
+
+    // channel 0 comes back with the held filler sample, and frame 2 reads the new grants
+    entry_next[CLEARHELD_CUT] = ENTRIES_PER_INTERVAL;
+    entry_stop[CLEARHELD_CUT] = counts[COUNT_ENTRIES + CLEARHELD_CUT];
+    report_first = mark(0);
+    report_stop = counts[COUNT_REPORTS];
+    expect_held[CLEARHELD_CUT] = 1'b0;
+    ring_write(node_of(CLEARHELD_CUT), REG_CTRL, CTRL_RUN);
+    ring_settle();
+    start_frame(4'b1111, 1);
+    wait_entries(4'b1111, 12000);
+    wait_reports(reported + report_stop - report_first, 3000);
+    repeat (300) @(posedge clk);
+    for (int index = report_first; index < report_stop; index++)
+      if (!report_matched[index]) begin
+        fail($sformatf("report %0d (modem %0d) of frame 2 never arrived", index, report_memory[index][31:22]));
+        break;
+      end
+  endtask
+
   // test selection
 
   // the bench's state at time 0, which every test of a run starts from
@@ -3208,6 +3348,7 @@ module scrubwren_tb;
       "tableorder": test_tableorder();
       "mapwait": test_mapwait();
       "clearwait": test_clearwait();
+      "clearheld": test_clearheld();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
