@@ -71,7 +71,7 @@
       "+test=backpressure",
       "+test=power",
       "+test=bist",
-      "+test=map,clearwait",
+      "+test=map,clearwait,clearheld",
       "+test=settings"
     ],
     "instance": "dut.u_channel0"

@@ -20,7 +20,7 @@ RUNS = [
     "+test=backpressure",
     "+test=power",
     "+test=bist",
-    "+test=map,clearwait",
+    "+test=map,clearwait,clearheld",
     "+test=settings",
     "+test=mixed,mapload,mapload_long,mapload_onetable,drainhold,bistskip,tableorder,mapwait",
 ]
