@@ -4,7 +4,7 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block of run P40, routed, with the partitions' layouts in place](doc/images/block.png)
 
-Release 2.1 is the present RTL: release 2.0's with three more faults seen at the ports repaired (Release 2.1 below). Its layout is run P40: run P38's routed top, built by the steps of `make signoff` at eight threads in the checkout's own build, taken through the top's ECO stage, which ends the ring's scan chain on a register that feeds no other clock and buffers two clock nets of the ring tree, then the final stage and sign-off (runs/release21.rst). The partition, whose final database and views are byte for byte those of runs P28 and P37, gives SIGNOFF PASS. The top is not signed off: sign-off's slack check misses setup by 0.682 ns on frame loop 2's divider, and its goals check misses the die area (Open items). Sign-off of the top passes its other 28 checks, among them crossings, hold in every mode and corner, electrical, clocks, DRC, LVS, IR, gate simulation, equivalence and mutants. The project's own checks pass on P40 but flat timing (sign-off's setup miss) and the strict antenna deck (a ratio of 201.1 against 200 at two gate shapes; Open items). Sign-off ran at commit e5ed232; the bench test `clearwait` came after it and runs in CI's function checks. Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
+Release 2.1 is the present RTL: release 2.0's with three more faults seen at the ports repaired (Release 2.1 below). Its layout is run P40: run P38's routed top, built by the steps of `make signoff` at eight threads in the checkout's own build, taken through the top's ECO stage, which ends the ring's scan chain on a register that feeds no other clock and buffers two clock nets of the ring tree, then the final stage and sign-off (runs/release21.rst). The partition, whose final database and views are byte for byte those of runs P28 and P37, gives SIGNOFF PASS. The top is not signed off: sign-off's slack check misses setup by 0.682 ns on frame loop 2's divider, and its goals check misses the die area (Open items). Sign-off of the top passes its other 28 checks, among them crossings, hold in every mode and corner, electrical, clocks, DRC, LVS, IR, gate simulation, equivalence and mutants. The project's own checks pass on P40 but flat timing (sign-off's setup miss) and the strict antenna deck (a ratio of 201.1 against 200 at two gate shapes; Open items). Sign-off ran at commit e5ed232; the bench tests `clearwait` and `clearheld` came after it and run in CI's function checks. Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
 
 ## Targets and results
 
