@@ -203,7 +203,7 @@ endef
 .PHONY: cts-scrubwren grt-scrubwren route-scrubwren detail-route-scrubwren repair-scrubwren route-eco-scrubwren final-scrubwren
 .PHONY: stamp-channel stamp-scrubwren
 .PHONY: ci ci-flow ci-function test-lanes20 test-ring-release test-reset-window test-clear-window clean-channel clean-scrubwren
-.PHONY: signoff handoff sources-channel own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna own-four-state own-scan own-power-off own-bist
+.PHONY: signoff handoff sources-channel own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna own-tm2-space own-four-state own-scan own-power-off own-bist
 
 # channel partition
 synth-channel:
@@ -377,7 +377,7 @@ sources-channel: floorplan-scrubwren
 SIGNOFF_OUT = $(BUILD)/signoff
 # --record renews runs/signoff.csv from the run, --release applies the release bars
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna test-ring-release own-four-state own-scan own-power-off own-bist test-reset-window test-clear-window
+OWN_CHECKS = own-flat-timing own-clock-slew own-ir own-utilization own-upf own-antenna own-tm2-space test-ring-release own-four-state own-scan own-power-off own-bist test-reset-window test-clear-window
 
 signoff:
 	$(MAKE) views-channel
@@ -432,6 +432,10 @@ own-upf:
 own-antenna:
 	$(PYTHON) scripts/antenna_strict.py $(TOP_RESULTS)/6_final.gds --top scrubwren --partition-cell channel \
 	  --work $(OWN_WORK)/antenna --report $(OWN_REPORTS)/antenna.txt
+
+# TopMetal2 space beside wide lines (rule TM2.bR), which the PDK's deck codes so that it finds nothing
+own-tm2-space:
+	$(PYTHON) scripts/tm2_wide_space.py $(TOP_RESULTS)/6_final.gds --top scrubwren --report $(OWN_REPORTS)/tm2_wide_space.txt
 
 # hand-off views of both levels and of the whole block from the final databases and the sign-off
 # parasitics, each read back once by an installed tool

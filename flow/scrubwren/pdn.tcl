@@ -34,11 +34,14 @@ odb::dbBox_create $::flow::column_region {*}$column_box
 set_voltage_domain -name COLUMN -region trunk_column -power VDD -ground VSS
 
 # strip: Metal1 rails tied to TopMetal1, and TopMetal2 straps over it starting with VSS at the bottom;
-# the first TopMetal1 pair lies within the column's width, so that the column's straps continue it
+# the first TopMetal1 pair lies within the column's width, so that the column's straps continue it;
+# the TopMetal2 straps stand 10 um apart, since beside a line wider than 5 um that runs alongside for
+# over 50 um the SG13G2 Layout Rules want 5 um (TopMetal2, TM2.bR), and the grid leaves out the last VDD
+# strap, which would cross the strip's top edge, so the strip has nine VSS straps and eight VDD straps
 define_pdn_grid -name strip -voltage_domains CORE
 add_pdn_stripe -grid strip -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid strip -layer TopMetal1 -width 3.28 -spacing 6.72 -pitch 30.0 -offset 3.5 -nets {VDD VSS}
-add_pdn_stripe -grid strip -layer TopMetal2 -width 10.0 -pitch 40.0 -offset 8.0 -nets {VSS VDD}
+add_pdn_stripe -grid strip -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 40.0 -offset 8.0 -nets {VSS VDD}
 add_pdn_connect -grid strip -layers {Metal1 TopMetal1}
 add_pdn_connect -grid strip -layers {TopMetal1 TopMetal2}
 
