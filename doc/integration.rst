@@ -58,19 +58,21 @@ The ``mac_`` and ``rng_`` pins lie between the two timing tables. The ports at t
 Supply taps
 -----------
 
-The supply pins are TopMetal2 rectangles. The ``VDD`` taps and the northern ``VSS`` taps lie on the strip's northernmost TopMetal2 straps, 22.53 um and 35.86 um inside the north edge. The southern ``VSS`` taps lie on the ``VSS`` spines at the south edge, and each ``VDD_CH`` tap at the middle of its partition's ``VDD_CH`` spine.
+The supply pins are TopMetal2 rectangles. The ``VDD`` taps and the northern ``VSS`` taps lie on the strip's northernmost ``VDD`` and ``VSS`` TopMetal2 straps, whose north edges are 42.32 um and 22.32 um inside the north edge. The southern ``VSS`` taps lie on the ``VSS`` spines at the south edge, and each ``VDD_CH`` tap at the middle of its partition's ``VDD_CH`` spine.
 
 ============ ===== =========== ================================================== =====================
 rail         taps  size (um)   centres, x (um)                                    y (um)
 ============ ===== =========== ================================================== =====================
-``VDD``      6     20 x 10     386.64, 1,159.92, 1,933.20, 2,706.48, 3,479.76,    1,490.81 to 1,500.81
+``VDD``      6     20 x 10     386.64, 1,159.92, 1,933.20, 2,706.48, 3,479.76,    1,497.48 to 1,507.48
                                4,253.04
-``VSS``      3     20 x 10     40.00, 2,319.84, 4,599.68 (north)                  1,477.48 to 1,487.48
+``VSS``      3     20 x 10     40.00, 2,319.84, 4,599.68 (north)                  1,517.48 to 1,527.48
 ``VSS``      3     10 x 20     20.00, 2,329.84, 4,629.68 (south edge)             0 to 20.00
 ``VDD_CH``   4     10 x 20     604.96, 1,754.88, 2,904.80, 4,054.72               581.57 to 601.57
 ============ ===== =========== ================================================== =====================
 
 A TopMetal1 bar above the partitions joins the four ``VDD_CH`` spines, so the rail is one net inside the block and is switched for all four partitions together.
+
+The tap positions are read from the floorplan that the present grid scripts build, whose strip straps stand 10 um apart. In run P40's layout, built by the grid scripts before that change, each strip ``VDD`` strap stood 3.33 um above its ``VSS`` strap, and the ``VDD`` taps lay at y = 1,530.81 to 1,540.81 um.
 
 Clock entry
 -----------
@@ -235,6 +237,7 @@ cells                            top 30,079 at synthesis against the estimate of
 outline                          the top's strip is sized at 52% of the grown synthesis, so the block is 4,639.68 x 1,549.80 um, over the die area of 7.09 mm2
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists
 metal fill                       none drawn
+TopMetal2 spacing                run P40's strip straps break rule TM2.bR of the SG13G2 Layout Rules nine times (3.33 um against 5 um beside 10 um lines); the present grid scripts draw them 10 um apart, and no layout from them has yet been routed (the README, Open items and known weaknesses)
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text
 surviving mutants                only timing that no port shows, unused reads, power-saving enables and registers that need no reset
 ================================ ==========================================================================================================

@@ -296,6 +296,6 @@ The top's routed and repaired database then takes an ECO stage for two faults th
 Power grid
 ----------
 
-Partitions tie their Metal1 rails to vertical TopMetal1 straps (3.28 um at a 30 um pitch), which carry the supply pins. Horizontal Metal5 straps (2.2 um, one pair every eight rows) join the TopMetal1 straps at every crossing. Each Metal5 strap is centred on a row, so that the rails' via stacks to TopMetal1 stand clear of it. Metal5 straps also cross each SRAM's Metal4 supply pins. The top owns TopMetal2. Over each partition a vertical TopMetal2 ``VDD_CH`` spine runs through the partition's centre with its tap at its middle, and horizontal fingers leave it east and west. A TopMetal1 ``VDD_CH`` bar in the keep-out band above the partitions joins the four spines, so that the rail is one net before the board ties its taps. Vertical ``VSS`` spines run over the partition edges and channels from the south edge to the strip, with ``VSS`` fingers between the ``VDD_CH`` fingers. In the strip TopMetal2 carries ``VDD`` and ``VSS`` straps over the top's own Metal1 rails and TopMetal1 straps. The trunk's column has rails and a TopMetal1 pair of its own, which continue the strip's first pair. ``VDD`` enters at six taps on the north edge, ``VDD_CH`` at four (one over each partition) and ``VSS`` at six, three on each long edge.
+Partitions tie their Metal1 rails to vertical TopMetal1 straps (3.28 um at a 30 um pitch), which carry the supply pins. Horizontal Metal5 straps (2.2 um, one pair every eight rows) join the TopMetal1 straps at every crossing. Each Metal5 strap is centred on a row, so that the rails' via stacks to TopMetal1 stand clear of it. Metal5 straps also cross each SRAM's Metal4 supply pins. The top owns TopMetal2. Over each partition a vertical TopMetal2 ``VDD_CH`` spine runs through the partition's centre with its tap at its middle, and horizontal fingers leave it east and west. A TopMetal1 ``VDD_CH`` bar in the keep-out band above the partitions joins the four spines, so that the rail is one net before the board ties its taps. Vertical ``VSS`` spines run over the partition edges and channels from the south edge to the strip, with ``VSS`` fingers between the ``VDD_CH`` fingers. In the strip TopMetal2 carries ``VDD`` and ``VSS`` straps over the top's own Metal1 rails and TopMetal1 straps: 10 um wide and 10 um apart, a pair every 40 um, nine of ``VSS`` and eight of ``VDD``, since the last ``VDD`` strap would cross the strip's top edge. Each runs the strip's width beside its neighbours, so the SG13G2 Layout Rules (TopMetal2, TM2.bR) want at least 5 um between them. The trunk's column has rails and a TopMetal1 pair of its own, which continue the strip's first pair. ``VDD`` enters at six taps on the north edge, ``VDD_CH`` at four (one over each partition) and ``VSS`` at six, three on each long edge.
 
 Static IR drop is limited to 2% at 1.25 times the workload's power, so to 1.6% at the workload's power, shared as 0.8% in the top and 0.8% in the partition.

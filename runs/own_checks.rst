@@ -120,3 +120,22 @@ A gate inside a memory is one of its input transistors, and the memory pin was t
 The diodes at the partition's edge now come from ``flow::edge_diodes`` (flow/lib/edge_diodes.tcl). On a copy of the P12 database after the clock tree (``4_cts.odb``) it added 964 diodes, one at each of the 126 signal inputs and at each of the 115 clamp gates that the outputs drive in each partition, and legalized them in under a second with check_placement clean. The farthest diode lies 47 um from its pin. The top has not been routed with it.
 
 The strict deck was seen to fail on ``late_driver.gds`` from tests/own, a gate of 0.13 um2 under 32 um2 of Metal1 whose driver joins on Metal2, at a ratio of 246.2 on Ant.b from Metal1 up, which is the hand figure. The PDK's deck passes the same layout, and the strict deck passes ``metal1_driver.gds``. A GDS whose partition cell is empty, a missing cell, a missing deck, a deck in which one edit finds no match and a one-second time limit each stop the check with a failure, and its report reader stops on a cut or altered report database.
+
+TopMetal2 space beside wide lines
+---------------------------------
+
+Rule TM2.bR of the SG13G2 Layout Rules (TopMetal2) wants 5.0 um between two TopMetal2 lines where at least one is wider than 5.0 um and they run side by side for more than 50.0 um. The PDK's KLayout deck holds the rule among its recommended rules and codes it as a separation check between the layer and its wide part (the layer sized in and out by 2.5 um). Run on ``close.gds`` from tests/own, two 10 um lines 200 um long and 3.33 um apart, its TopMetal2 table with the recommended rules enabled executes TM2.bR and reports no violation. The same separation check run alone in KLayout also reports none, while KLayout's space check on the one layer reports the pair. Sign-off's DRC does not report the rule either.
+
+The check (``scripts/tm2_wide_space.py``, ``make own-tm2-space``) merges the top cell's TopMetal2 shapes, takes the space check by projection at under 5.0 um with a run of more than 50.0 um, and keeps each pair of facing edges of which at least one lies on the boundary of a part at least 5.0 um wide. It reports the closest such space under 20 um and fails on any pair under 5.0 um. It also fails when the GDS, its top cell or the TopMetal2 layer is missing, when the layer is empty or has no wide part, and on any exception.
+
+==================================================== ========================================================
+layout                                               result
+==================================================== ========================================================
+``close.gds`` (tests/own)                            fail: one violation, 3.330 um over 200 um
+``spaced.gds``, the same lines 10 um apart           pass, closest 10.000 um
+``narrow.gds``, 4 um lines 3.33 um apart             pass, the pair not judged; no such space under 20 um
+floorplan of commit 05706e4 (the grid of run P40)    fail: nine violations, 3.330 um between each strip ``VSS`` strap and the ``VDD`` strap above it, over 4,593 to 4,598 um
+floorplan of commit de6ad9e                          pass, closest 10.000 um, 22 merged TopMetal2 polygons
+==================================================== ========================================================
+
+The two floorplans were built in a scratch folder on the partition's placement views, which do not enter the top's grid, and the check read a GDS written from the TopMetal2 wires and pins of each floorplan database, since no routed layout of either existed on this machine. The check has not yet run on a routed GDS.
