@@ -72,7 +72,7 @@ rail         taps  size (um)   centres, x (um)                                  
 
 A TopMetal1 bar above the partitions joins the four ``VDD_CH`` spines, so the rail is one net inside the block and is switched for all four partitions together.
 
-The tap positions are read from the floorplan that the present grid scripts build, whose strip straps stand 10 um apart. In run P40's layout, built by the grid scripts before that change, each strip ``VDD`` strap stood 3.33 um above its ``VSS`` strap, and the ``VDD`` taps lay at y = 1,530.81 to 1,540.81 um.
+The tap positions are read from the final database of run P42, routed with the present grid scripts, whose strip straps stand 10 um apart. In run P40's layout, built by the grid scripts before that change, each strip ``VDD`` strap stood 3.33 um above its ``VSS`` strap, and the ``VDD`` taps lay at y = 1,530.81 to 1,540.81 um.
 
 Clock entry
 -----------
@@ -237,7 +237,7 @@ cells                            top 30,079 at synthesis against the estimate of
 outline                          the top's strip is sized at 52% of the grown synthesis, so the block is 4,639.68 x 1,549.80 um, over the die area of 7.09 mm2
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists
 metal fill                       none drawn
-TopMetal2 spacing                run P40's strip straps break rule TM2.bR of the SG13G2 Layout Rules nine times (3.33 um against 5 um beside 10 um lines); the present grid scripts draw them 10 um apart, and no layout from them has yet been routed (the README, Open items and known weaknesses)
+TopMetal2 spacing                run P40's strip straps break rule TM2.bR of the SG13G2 Layout Rules nine times (3.33 um against 5 um beside 10 um lines); the present grid scripts draw them 10 um apart, and run P42's final GDS meets the rule, its closest such space 10.000 um (the README, Open items and known weaknesses)
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text
 surviving mutants                only timing that no port shows, unused reads, power-saving enables and registers that need no reset
 ================================ ==========================================================================================================

@@ -136,6 +136,14 @@ layout                                               result
 ``narrow.gds``, 4 um lines 3.33 um apart             pass, the pair not judged; no such space under 20 um
 floorplan of commit 05706e4 (the grid of run P40)    fail: nine violations, 3.330 um between each strip ``VSS`` strap and the ``VDD`` strap above it, over 4,593 to 4,598 um
 floorplan of commit de6ad9e                          pass, closest 10.000 um, 22 merged TopMetal2 polygons
+final GDS of run P42 (commit f6d8f2d)               pass, closest 10.000 um, 22 merged TopMetal2 polygons
 ==================================================== ========================================================
 
-The two floorplans were built in a scratch folder on the partition's placement views, which do not enter the top's grid, and the check read a GDS written from the TopMetal2 wires and pins of each floorplan database, since no routed layout of either existed on this machine. The check has not yet run on a routed GDS.
+The two floorplans were built in a scratch folder on the partition's placement views, which do not enter the top's grid, and the check read a GDS written from the TopMetal2 wires and pins of each floorplan database, since no routed layout of either existed on this machine. On run P42, the steps of ``make signoff`` from an empty build at commit f6d8f2d, ``make own-tm2-space`` read the top's final GDS with both levels' layouts and the SRAMs in place, in a stream of its own beside sign-off; its report::
+
+   TopMetal2: 22 merged polygons, 22 wide parts
+   closest wide-line space over such a run: 10.000 um
+   violations: 0
+   TM2_WIDE_SPACE PASS
+
+The top routes signals on Metal1 to TopMetal1 only, and the final GDS gives the same polygon count and closest space as the floorplan of commit de6ad9e.

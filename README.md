@@ -2,9 +2,9 @@
 
 Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel DOCSIS 2.0 headend receiver, on IHP SG13G2 at 117.76 MHz. Four hardened `channel` partitions on the switched `VDD_CH` rail interpolate each channel's samples to chip timing, despread every interval against all 128 codes at three phases, and send symbols with an early-late metric per code. The `scrubwren` top on `VDD` maps minislots to modems, accumulates every modem's timing error in two tables, issues ranging reports, closes a timing loop per channel, and holds the register ring, memory BIST and isolation clamps. It has 15 SRAM macros.
 
-![the whole block of run P40, routed, with the partitions' layouts in place](doc/images/block.png)
+![the whole block of run P42, routed, with the partitions' layouts in place](doc/images/block.png)
 
-Release 2.1 is the present RTL: release 2.0's with three more faults seen at the ports repaired (Release 2.1 below). Its layout is run P40: run P38's routed top, built by the steps of `make signoff` at eight threads in the checkout's own build, taken through the top's ECO stage, which ends the ring's scan chain on a register that feeds no other clock and buffers two clock nets of the ring tree, then the final stage and sign-off (runs/release21.rst). The partition, whose final database and views are byte for byte those of runs P28 and P37, gives SIGNOFF PASS. The top is not signed off: sign-off's slack check misses setup by 0.682 ns on frame loop 2's divider, and its goals check misses the die area (Open items). Sign-off of the top passes its other 28 checks, among them crossings, hold in every mode and corner, electrical, clocks, DRC, LVS, IR, gate simulation, equivalence and mutants. The project's own checks pass on P40 but flat timing (sign-off's setup miss) and the strict antenna deck (a ratio of 201.1 against 200 at two gate shapes; Open items). P40's strip also breaks rule TM2.bR of the SG13G2 Layout Rules at nine pairs of TopMetal2 straps, which sign-off's DRC does not report; the grid scripts now space those straps 10 um apart, and no layout from them has been routed yet (Open items). Sign-off ran at commit e5ed232; the bench tests `clearwait` and `clearheld` came after it and run in CI's function checks. Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
+Release 2.1 is the present RTL: release 2.0's with three more faults seen at the ports repaired (Release 2.1 below). Its layout is run P40: run P38's routed top, built by the steps of `make signoff` at eight threads in the checkout's own build, taken through the top's ECO stage, which ends the ring's scan chain on a register that feeds no other clock and buffers two clock nets of the ring tree, then the final stage and sign-off (runs/release21.rst). The partition, whose final database and views are byte for byte those of runs P28 and P37, gives SIGNOFF PASS. The top is not signed off: sign-off's slack check misses setup by 0.682 ns on frame loop 2's divider, and its goals check misses the die area (Open items). Sign-off of the top passes its other 28 checks, among them crossings, hold in every mode and corner, electrical, clocks, DRC, LVS, IR, gate simulation, equivalence and mutants. The project's own checks pass on P40 but flat timing (sign-off's setup miss) and the strict antenna deck (a ratio of 201.1 against 200 at two gate shapes; Open items). P40's strip also breaks rule TM2.bR of the SG13G2 Layout Rules at nine pairs of TopMetal2 straps, which sign-off's DRC does not report (Open items). The grid scripts now space those straps 10 um apart: run P42, the steps of `make signoff` from an empty build at commit f6d8f2d, routed both levels with them, and its final GDS meets the rule (`make own-tm2-space`, closest such space 10.000 um). Sign-off ran at commit e5ed232; the bench tests `clearwait` and `clearheld` came after it and run in CI's function checks. Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Each figure names its run (runs/runs.rst). Run P40 is release 2.1's layout: the 
 | power at the workload (sign-off) | none | top 163.7 mW, partition 36.09 mW | P40 | estimate, see the open items |
 | clock insertion delay and skew across the block | 5.1 ns and 0.7 ns | insertion 4.411 ns and skew 0.489 ns at slow, 1.982 and 0.218 ns at fast | P40, scripts/flat_timing.py | met |
 | antennas, strict deck on the whole block's GDS | ratio 200 and the deck's other rules | two gate shapes inside partition 2's outline at its pins, on the top's wire to them, at a ratio of 201.1 (206.5 at partition 3's pins in P37) | P40, scripts/antenna_strict.py | missed, open items |
-| TopMetal2 space beside lines wider than 5 um over a run of more than 50 um (rule TM2.bR, make own-tm2-space) | 5 um | P40's grid scripts: 3.33 um at nine pairs of strip straps; the present scripts: 10.000 um at the floorplan, the closest such space of all the top's TopMetal2 | floorplans of commits 05706e4 and de6ad9e | missed in P40's layout; met at the floorplan, not yet routed |
+| TopMetal2 space beside lines wider than 5 um over a run of more than 50 um (rule TM2.bR, make own-tm2-space) | 5 um | P40's layout: 3.33 um at nine pairs of strip straps; the present grid scripts: 10.000 um, the closest such space of all the block's TopMetal2 | P40 (its floorplan, commit 05706e4), P42 | missed in P40's layout; met in P42's |
 | power-off, BIST, scan shift and four-state simulations on the final netlists | as in the requirements | four-state, scan shift (21 chains, the longest 999 flops), power-off and BIST (all 15 macros with every channel powered, the 3 top macros alone with `VDD_CH` off) pass | P40 | met |
 | ring reset and `rst_n` with the layout's skew (REPORT_COUNT, GAIN, PHASE, FRAMES, BIST results, a queued BIST start) | no copy takes a value that its source never held | pass at 2,435 offsets at each corner for the ring reset, and 1,824 (slow) and 1,732 (fast) for `rst_n` | make test-reset-window, run P20's arrivals | met on the RTL |
 | ring reset with a skew at the timing accumulator's clear | no register of the accumulator or the map port takes a value from a partly arrived clear | pass at 424 offsets at each corner; no register group reads the clear | make test-clear-window | met on the RTL |
@@ -52,7 +52,7 @@ The RTL was frozen at commit c8c38fc, with the outline below. Later RTL changes 
 signoff/pending lists what sign-off or the own checks of `make signoff` judge and what is open:
 
 - Setup at the top misses by 0.682 ns in run P40 (0.681 ns in P38, 0.915 ns in P37, 1.034 ns in P30, 0.694 ns in P28; func and chanoff, slow, 10 endpoints) on frame loop 2's divider, from `divisor_one[6]` to `u_multiple_three/negative`. Channel 2's slice sits under the column between the timing tables, which the timing accumulator holds, so the placer spreads frame loop 2's divider along the band under the tables, where the other three dividers pass. Drawn in to 400 um after placement (run P33) it lay in the band under the first table's east end, through which the strip's horizontal traffic passes, read -1.51 ns after detailed routing, and its repair stopped on congestion. The repair rounds on the routed top stop on the path, most of whose some 40 stages are cells that the kit has in one size only. Nine placement trials on P40's synthesis (P41, runs/release21.rst) did not find room for a compact divider: a placement region stops the placer, the divider drawn compact into the column, in frame loop 3's arrangement, met at placement but took the timing accumulator from the tables' pins (-0.53 ns) and overflowed global routing, and with partition 2 mirrored the accumulator squeezed frame loops 0 and 1 (-0.98 ns). The frame loop takes 11 of its 12 cycles, and no change to the divider's RTL was made.
-- `scrubwren:drc:rule/TM2.bR`: in run P40's layout each of the strip's nine `VDD` TopMetal2 straps stood 3.33 um above its `VSS` strap over the strip's whole width, since the grid script set no spacing for the 10 um straps. Rule TM2.bR of the SG13G2 Layout Rules (TopMetal2) wants 5 um beside a line wider than 5 um where the two run side by side for more than 50 um, so the layout breaks it nine times. Sign-off's DRC does not report it, and neither does the PDK's KLayout deck with its recommended rules: the deck codes the rule as a separation between the layer and its own wide part, which finds nothing on two 10 um lines 3.33 um apart (tests/own/README.rst). `make own-tm2-space` (scripts/tm2_wide_space.py) measures the rule on the top's final GDS and is part of `make signoff`. The grid script now spaces the straps 10 um apart and leaves out the last `VDD` strap, which would cross the strip's top edge, so the `VDD` taps lie one strap lower. The check, run on the TopMetal2 shapes of the floorplan database, found the nine 3.33 um spaces at commit 05706e4, whose grid scripts built P40's, and none at commit de6ad9e, whose closest such space is 10.000 um. No layout with the new grid has been routed yet, so the block's last routed layout, P40's, still breaks the rule.
+- `scrubwren:drc:rule/TM2.bR`: in run P40's layout each of the strip's nine `VDD` TopMetal2 straps stood 3.33 um above its `VSS` strap over the strip's whole width, since the grid script set no spacing for the 10 um straps. Rule TM2.bR of the SG13G2 Layout Rules (TopMetal2) wants 5 um beside a line wider than 5 um where the two run side by side for more than 50 um, so the layout breaks it nine times. Sign-off's DRC does not report it, and neither does the PDK's KLayout deck with its recommended rules: the deck codes the rule as a separation between the layer and its own wide part, which finds nothing on two 10 um lines 3.33 um apart (tests/own/README.rst). `make own-tm2-space` (scripts/tm2_wide_space.py) measures the rule on the top's final GDS and is part of `make signoff`. The grid script now spaces the straps 10 um apart and leaves out the last `VDD` strap, which would cross the strip's top edge, so the `VDD` taps lie one strap lower. The check, run on the TopMetal2 shapes of the floorplan database, found the nine 3.33 um spaces at commit 05706e4, whose grid scripts built P40's. On the final GDS of run P42, routed with the present grid scripts, it passes: 22 merged TopMetal2 polygons, closest such space 10.000 um. P40's layout, whose figures the targets table still gives where it names P40, breaks the rule; P42's does not.
 - The scan chains are stitched by location after placement, which does not look at crossings, and the clock script's fanout split can leave several buffers on one long net. Both are mended on the routed top by its ECO stage (specification, Clock distribution), not where they arise, so each new placement relies on that stage: in run P38 the ring's chain ended on a synchronizer's source and the ring tree's twins read 0.355 ns of clock slew, and in P40 neither remains.
 - The top's strip is sized from the synthesis at 52%, so with the top's growth since RTL freeze (25,843 to 30,079 cells) the block is 7,190,576 um2 against the locked 7,090,000 (goals). Three strips within that area ended their global route in congestion (GRT-0116): the frozen 85 rows at 55.8% at sizing (run P29), and 86 rows, the most that the area allows, with an overflow of 136 (P34) and, with Metal3 and Metal5 at a global-route adjustment of 0.05, of 10 (P35), at the band under the first timing table's east end, and with the first table moved 72 um west, of 26 at the second table's west end (P41h). The flow keeps the 52% sizing.
 - Detailed routing of the top took 2 h 35 min in run P38 against 26 min in P37: two routing passes of the antenna repair each spent one guide iteration on a single tile, for 43 and 63 minutes, and the first repair round met the same. A repeat without the ring's run (P39) routed in 33 minutes but slowed in its first repair round in the same way, so the cause was not found.
