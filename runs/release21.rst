@@ -208,3 +208,48 @@ P41 tried nine ways of giving frame loop 2's divider a compact place, each from 
      - frame loop 2's divider within 501 x 117 um in open strip east of the tables, but the timing accumulator moved west under both tables and squeezed channels 0 and 1: -0.98 ns on frame loop 1's divider and -0.87 ns on frame loop 0's at placement (-0.09 and -0.05 ns in P40's placement), and the placement repair ended at -1.04 ns
 
 The band under the tables and the column between them are the only room near partition 2's pin group, and the timing accumulator, channel 2's slice and the strip's horizontal traffic already fill them. A compact divider there moves the accumulator away from the tables' pins and crowds the routing, elsewhere its paths to the frame loop get long, and with partition 2 mirrored the accumulator crowds the other frame loops instead. The strip has too little room under the tables for the top as it has grown. P41g's change is kept as runs/p41_divider_template.patch, against commit 4009caa, for a later floorplan that makes room. The setup miss and the die area stay open with P40's figures.
+
+Run P42
+-------
+
+P42 is the steps of ``make signoff`` from an empty build at commit f6d8f2d, at eight threads, with the grid scripts that space the strip's TopMetal2 straps 10 um apart. The RTL is release 2.1's (commit e913ad3). The partition was built from synthesis in 37 minutes, and its final database passes sign-off as before (``SIGNOFF PASS channel: 29 passed``). The top took 4 h 26 min from its synthesis (34,073 cells, 30,079 without the ABC buffers) to its final GDS: global routing ended with no overflow, detailed routing took 1 h 58 min, and the ECO stage again moved ``released`` to the end of scan chain 20 and buffered the ring tree's two nets (``clknet_twin_8`` at 0.554 ns, ``net18849`` at 0.279 ns before it). Sign-off of the top ran after the partition's::
+
+   OPEN  slack        58 of 60 items passed, 178 s
+           fail setup/func/slow_1p08V_125C: -0.61919 ns (at least 0), g_channel[2].u_frame_loop/u_divider/u_multiple_two/negative$_DFF_PN0_/Q to g_channel[2].u_frame_loop/u_divider/group[0]$_DFF_PN0_/D; 10 of 9479 endpoints miss, by 4.984 ns in all
+   PASS  drc          3 of 3 items passed, 2318 s
+   SIGNOFF OPEN scrubwren (not signed off): 28 passed; open: slack, goals; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P40
+     - P42
+   * - setup at slow (sign-off)
+     - -0.682 ns, 10 endpoints, 5.451 ns in all
+     - -0.619 ns, 10 endpoints, 4.984 ns in all
+   * - hold (sign-off)
+     - +0.041 ns
+     - +0.044 ns
+   * - clock slew at every tree pin, slow
+     - 0.287 ns, at timing table 1's clock pins
+     - 0.276 ns, at timing table 1's BIST clock pin
+   * - insertion and skew across the block, slow
+     - 4.411 and 0.489 ns
+     - 4.390 and 0.468 ns
+   * - IR summed at 1.25 times the power, ``VSS``
+     - 9.39 mV
+     - 9.39 mV
+   * - power of the block
+     - 163.7 mW
+     - 163.7 mW
+   * - TopMetal2 space beside wide lines (TM2.bR)
+     - 3.33 um at nine pairs of strip straps
+     - 10.000 um, no violation
+   * - strict antenna deck
+     - 201.1 at two gate shapes
+     - not run to its end
+
+The own checks ran on P42's final layout in streams beside sign-off, in the same build: the TopMetal2 space check, the floorplan check, the UPF check, the four-state, scan shift (21 chains, the longest 999 flops), power-off and BIST simulations, the ring release test and the reset and clear window tests pass. Flat timing, clock-path slew and the summed IR drop ran on the top's sign-off outputs once its parasitics and IR checks had ended: clock slew and IR pass, and flat timing fails only on sign-off's setup miss (-0.619 ns in func and chanoff at slow). The strict antenna deck was stopped in its first stream so that it would not run beside the top's DRC, and ``make signoff``'s own run of the checks was stopped after the top's sign-off, since the streams had run them; the deck's second run on P42 had not ended when these records were written, so P42 has no strict antenna figure.
+
+The setup miss stays in frame loop 2's divider; its worst path runs from ``u_multiple_two/negative`` to ``group[0]`` in P42, and from ``divisor_one[6]`` to ``u_multiple_three/negative`` in P40.

@@ -494,6 +494,17 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
      - -
      - 30,079
      - as P40; P41h 4,639.68 x 1,527.12 um
+   * - P42
+     - both
+     - e913ad3
+     - the steps of ``make signoff`` from an empty build at commit f6d8f2d, whose grid scripts space the strip's TopMetal2 straps 10 um apart (rule TM2.bR met on the final GDS, closest such space 10.000 um); detailed routing took 1 h 58 min; the partition passes sign-off, the top passes 28 checks and is open on slack and goals, with the record renewed
+     - +0.313, -0.619
+     - 0, -4.984
+     - +0.052, +0.044
+     - 0
+     - 0
+     - 18,472, 30,079
+     - top die 4,639.68 x 1,549.80 um
 
 Records
 -------
@@ -508,4 +519,4 @@ Records
 - reset_windows.rst: the assertion of both resets at every qualified crossing of release 1.0's top (P20)
 - eco1.rst: ECO 1, the ring reset hold, from its first build to release 1.1 (P22 onward)
 - release2.rst: release 2.0's port faults, their tests and repairs, and its layouts (P28 to P37)
-- release21.rst: release 2.1's port faults, their tests and repairs, its layouts (P38 to P40) and placement trials (P41)
+- release21.rst: release 2.1's port faults, their tests and repairs, its layouts (P38 to P40 and P42) and placement trials (P41)

@@ -21,19 +21,19 @@ scrubwren,bench_mixed_after_long_frame_cycles,2198
 scrubwren,bench_mixed_long_frame_cycles,2198
 scrubwren,bench_mixed_samples_waiting,0
 scrubwren,bench_mixed_short_frame_cycles,2198
-scrubwren,cell_area_um2,684145
+scrubwren,cell_area_um2,684357
 scrubwren,core_area_um2,7.11433e+06
 scrubwren,die_area_um2,7.19058e+06
-scrubwren,excepted_endpoints,11014
+scrubwren,excepted_endpoints,10996
 scrubwren,exceptions,39
-scrubwren,hold_slack_ns,0.041308
+scrubwren,hold_slack_ns,0.04446
 scrubwren,max_delays_ns,48.49
 scrubwren,period_ns,8.49
-scrubwren,power_mw,163.72
-scrubwren,setup_slack_ns,-0.682232
+scrubwren,power_mw,163.713
+scrubwren,setup_slack_ns,-0.619187
 scrubwren,synth_cells,34073
-scrubwren,timed_endpoints,40505
-scrubwren,wire_length_um,2.97791e+06
+scrubwren,timed_endpoints,40496
+scrubwren,wire_length_um,2.98434e+06
 scrubwren-eco1,bench_despread_cycles,2198
 scrubwren-eco1,cell_area_um2,583807
 scrubwren-eco1,core_area_um2,6.99197e+06
