@@ -248,8 +248,8 @@ P42 is the steps of ``make signoff`` from an empty build at commit f6d8f2d, at e
      - 10.000 um, no violation
    * - strict antenna deck
      - 201.1 at two gate shapes
-     - not run to its end
+     - 201.1 at the same two
 
-The own checks ran on P42's final layout in streams beside sign-off, in the same build: the TopMetal2 space check, the floorplan check, the UPF check, the four-state, scan shift (21 chains, the longest 999 flops), power-off and BIST simulations, the ring release test and the reset and clear window tests pass. Flat timing, clock-path slew and the summed IR drop ran on the top's sign-off outputs once its parasitics and IR checks had ended: clock slew and IR pass, and flat timing fails only on sign-off's setup miss (-0.619 ns in func and chanoff at slow). The strict antenna deck was stopped in its first stream so that it would not run beside the top's DRC, and ``make signoff``'s own run of the checks was stopped after the top's sign-off, since the streams had run them; the deck's second run on P42 had not ended when these records were written, so P42 has no strict antenna figure.
+The own checks ran on P42's final layout in streams beside sign-off, in the same build: the TopMetal2 space check, the floorplan check, the UPF check, the four-state, scan shift (21 chains, the longest 999 flops), power-off and BIST simulations, the ring release test and the reset and clear window tests pass. Flat timing, clock-path slew and the summed IR drop ran on the top's sign-off outputs once its parasitics and IR checks had ended: clock slew and IR pass, and flat timing fails only on sign-off's setup miss (-0.619 ns in func and chanoff at slow). The strict antenna deck was stopped in its first stream so that it would not run beside the top's DRC, and ``make signoff``'s own run of the checks was stopped after the top's sign-off, since the streams had run them; its second run, alone after the top's sign-off (16.0 min at two threads), finds P40's two gate shapes inside partition 2's outline at (2,544.445, 1,172.835) and (2,544.445, 1,174.560) um, at 201.1 against 200 (Ant.b, Metal4 to TopMetal2).
 
 The setup miss stays in frame loop 2's divider; its worst path runs from ``u_multiple_two/negative`` to ``group[0]`` in P42, and from ``divisor_one[6]`` to ``u_multiple_three/negative`` in P40.

@@ -59,7 +59,7 @@ signoff/pending lists what sign-off or the own checks of `make signoff` judge an
 - A channel whose samples stop within a frame, or whose symbols `sym_ready` holds back for about a frame, keeps its sealed frame's map bank, since no time-out frees a bank; the MAC's words for that bank wait, and the frames of that bank that are looked up meanwhile, on every channel, read its old grants (specification, Map and timing tables).
 - A BIST pause that begins in the cycle after a table read no longer masks the read's forward (design review, V3), but no test places a BIST start in that cycle, since the start reaches `clk` through the ring's synchronizers.
 - The bench tests `hold` and `settings` cut a frame that no strobe has sealed, and `resets` holds a sealed bank's word through `rst_n`. Bench test `clearwait` holds a channel whose samples stopped inside a sealed frame while a map word waits for that frame's bank and another channel's frame of the bank is held back by `sym_ready`. The word is taken once that channel has sent its frame, and the next frame of the bank reports the new grant. Bench test `clearheld` holds a channel whose drain of a sealed frame stopped where the timing accumulator, stalled by `rng_ready`, left entries in its slice. The map words for that frame's bank wait while another channel holds back its frame of the bank and then while the slice's entries wait, and are taken within 100 cycles of `rng_ready` rising. Exactly the runs that the entries taken before the hold end are reported, and the next frame of the bank reports the new grants. No test looks up a frame of that bank while the slice's entries wait, which would read the old grants.
-- The project's own checks were run on run P40. The floorplan check, the UPF check, the four-state, scan shift, power-off and BIST simulations, the clock-path slew check, the summed IR drop, the ring release test and the reset and clear window tests pass. Flat timing measures 4.411 ns of insertion and 0.489 ns of skew across the block at slow, both within their limits, and fails only on sign-off's setup miss (above). The strict antenna deck finds two gate shapes inside partition 2's outline, 10 um below its north edge at its pins, at a ratio of 201.1 against 200 on the top's wire to them (206.5 at partition 3's pins in P37). On run P42 the same checks pass, the TopMetal2 space check among them, flat timing fails only on sign-off's setup miss (-0.619 ns), and the strict antenna deck has not been run to its end (runs/release21.rst, Run P42).
+- The project's own checks were run on run P40. The floorplan check, the UPF check, the four-state, scan shift, power-off and BIST simulations, the clock-path slew check, the summed IR drop, the ring release test and the reset and clear window tests pass. Flat timing measures 4.411 ns of insertion and 0.489 ns of skew across the block at slow, both within their limits, and fails only on sign-off's setup miss (above). The strict antenna deck finds two gate shapes inside partition 2's outline, 10 um below its north edge at its pins, at a ratio of 201.1 against 200 on the top's wire to them (206.5 at partition 3's pins in P37). On run P42 the same checks pass, the TopMetal2 space check among them, flat timing fails only on sign-off's setup miss (-0.619 ns), and the strict antenna deck finds the same two gate shapes at 201.1 (runs/release21.rst, Run P42).
 - The reset window tests apply run P20's arrivals, measured on release 1.0's layout, and the clear window test a spread modelled from them, not the arrivals of release 2.0's layout.
 - Mutants that survive on release 2.1's RTL (sign-off's draw in the CI run of this commit's bench). At the top: the frame loop's flag that sends the status again after a ring reset, stuck at 0 (a ring reset always holds the channel, whose cleared values then equal the ring's reset values); the partition's frame read enable with the drain buffer term stuck; a BIST collar's enable without reset (the gated clock loads 0 before any access); the macro collar's map read enable stuck at 1 while idle; the ring node's frame output without reset; and a channel control's test mode inverted at its clock gate. In the partition: the frame drain's word take inverted at its bank register and stuck at 0 in its read enable, the frame writer's buffer select with the despreader's result valid stuck at 1, the chip writer's chip valid stuck at 1 at its row length, and the frame control's phase load stuck at 1. The bench catches none of them, and the partition's also survive the full-load run that only the top's bench has. For the top's, a reading of the RTL found that none changes a port in two-state simulation. For the partition's, a reading of the RTL found that the buffer select and the row length change no port of the partition, since the despreader's buffer tag and the interpolator's chip length keep their values for as long as the writers use them. The other three change a port of the partition only where the top does not look or never drives it, so no port of the top changes. The bank output differs only while no entry is offered. The frame buffer read after a word's take comes a cycle later, which delays an entry only if `out_ready` is 1 in the cycle after a transfer, and the slice's entry register never allows that. The phase register follows its input between loads, and the frame loop changes the phase only with `phase_valid` or while the channel is held in reset. Only a bench of the partition alone, which could drive `out_ready` and `phase` as the top never does, could show the last two.
 - The top synthesizes to 30,079 cells against the plan's estimate of 12,500, over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar, and the partition to 18,472 against 16,000.
