@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Scrubwren-UTD is delivered as one hard block, ``scrubwren``, on IHP SG13G2. It contains four instances of the hardened partition ``channel`` (``u_channel0`` to ``u_channel3``) on the switched rail ``VDD_CH``, and the top's logic, register ring, clamps and three SRAMs on the always-on rail ``VDD``. ``VSS`` is common to both, and both rails are 1.2 V. What is seen at the ports and in the ring's registers is given in the interface manual, and the floorplan, clocking and grid are derived in the specification. This manual describes release 2.0, whose top is not yet signed off (Known limits). Figures marked P26 are release 1.1's, the last signed-off release, which release 2.0's layout has not yet replaced.
+Scrubwren-UTD is delivered as one hard block, ``scrubwren``, on IHP SG13G2. It contains four instances of the hardened partition ``channel`` (``u_channel0`` to ``u_channel3``) on the switched rail ``VDD_CH``, and the top's logic, register ring, clamps and three SRAMs on the always-on rail ``VDD``. ``VSS`` is common to both, and both rails are 1.2 V. What is seen at the ports and in the ring's registers is given in the interface manual, and the floorplan, clocking and grid are derived in the specification. This manual describes release 2.1, whose top is not yet signed off (Known limits). Its layout is run P42, from which the figures below are taken.
 
 Outline
 -------
@@ -72,7 +72,7 @@ rail         taps  size (um)   centres, x (um)                                  
 
 A TopMetal1 bar above the partitions joins the four ``VDD_CH`` spines, so the rail is one net inside the block and is switched for all four partitions together.
 
-The tap positions are read from the final database of run P42, routed with the present grid scripts, whose strip straps stand 10 um apart. In run P40's layout, built by the grid scripts before that change, each strip ``VDD`` strap stood 3.33 um above its ``VSS`` strap, and the ``VDD`` taps lay at y = 1,530.81 to 1,540.81 um.
+The tap positions are read from the final database of run P42.
 
 Clock entry
 -----------
@@ -81,13 +81,13 @@ Clock entry
 
 Insertion delay is measured from the ``clk`` pin to the block's registers, and skew across all of them. The limits are 5.1 ns and 0.7 ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
-The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P40, release 2.1); the typical corner was not run. Both are within their limits.
+The figures below are the flat timing script's, on both levels' final netlists and extracted parasitics (run P42); the typical corner was not run. Both are within their limits.
 
 ========= ===================== ==========
 corner    insertion delay (ns)  skew (ns)
 ========= ===================== ==========
-slow      4.411                 0.489
-fast      1.982                 0.218
+slow      4.390                 0.468
+fast      1.990                 0.232
 ========= ===================== ==========
 
 Port budgets
@@ -172,7 +172,7 @@ chains     scan flops per chain              registers
 20         322                               the ring's registers
 ========== ================================= ==============================================
 
-The lengths are those of run P40. The longest chain loads in 999 cycles, 40.0 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P40 all 21 chains shifted intact.
+The lengths are those of run P42. The longest chain loads in 999 cycles, 40.0 us at 25 MHz. ``make own-scan`` (``scripts/scan_shift.py``) traces each chain in the final netlist of each level and shifts ones and then 0011 through it with only ``clk`` running. In run P42 all 21 chains shifted intact.
 
 Memory BIST
 -----------
@@ -189,7 +189,7 @@ step header       data   result
 5    ``rst_n``    none   clears the map and the timing tables, which the BIST leaves undefined
 ==== ============ ====== ====================================================================================
 
-Macro 3c is the chip buffer of channel c and 3c + 1 and 3c + 2 its frame buffers, 12 is the map and 13 and 14 are the timing tables. ``make own-bist`` (``scripts/bist_netlist.py``) runs this sequence on the final netlists with all channels powered and again with ``VDD_CH`` off. In runs P18 and P24 it passed in both runs.
+Macro 3c is the chip buffer of channel c and 3c + 1 and 3c + 2 its frame buffers, 12 is the map and 13 and 14 are the timing tables. ``make own-bist`` (``scripts/bist_netlist.py``) runs this sequence on the final netlists with all channels powered and again with ``VDD_CH`` off. In run P42 it passed in both runs.
 
 Views
 -----
@@ -215,29 +215,29 @@ Left to the chip
 ----------------
 
 Metal fill and density
-   No metal fill is drawn in the block, since the platform's density fill step only copies the database. Sign-off's DRC of both levels passed without it (runs P18 and P26). The chip's fill and density checks must cover the block's area on the merged layout.
+   No metal fill is drawn in the block, since the platform's density fill step only copies the database. Sign-off's DRC of both levels passed without it (run P42). The chip's fill and density checks must cover the block's area on the merged layout.
 
 Antennas
-   Each level repairs the antennas of its nets with diodes. A net that crosses the block's edge is complete only in the chip, and the abstract carries no antenna areas, so the chip must check those nets on the merged layout. On the block's own merged layout the kit's antenna deck, made stricter at run time by ``make own-antenna``, reports no item (runs P18 and P26).
+   Each level repairs the antennas of its nets with diodes. A net that crosses the block's edge is complete only in the chip, and the abstract carries no antenna areas, so the chip must check those nets on the merged layout. On the block's own merged layout the kit's antenna deck, made stricter at run time by ``make own-antenna``, reports two gate shapes inside partition 2's outline, 10 um below its north edge at its pins, at a ratio of 201.1 against 200 on the top's wire to them (run P42, Known limits).
 
 IR drop
-   The block's limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the workload's power, measured from its taps and summed over both levels. At the workload's power that is 1.6%, shared as 0.8% (9.6 mV) in the top and 0.8% in the partition. The drop in the chip's grid up to the taps lies outside this budget and is left to the chip's analysis. At the workload sign-off reports 163.7 mW for the top, with the partitions counted only as far as their Liberty views state it, and 36.09 mW for one partition (run P38). Both are estimates. Summed over both levels at 1.25 times that power, the drop is 3.73 mV on ``VDD``, 4.59 mV on ``VDD_CH`` and 9.39 mV on ``VSS`` (run P38).
+   The block's limit is 2% of 1.2 V (24 mV) on each rail at 1.25 times the workload's power, measured from its taps and summed over both levels. At the workload's power that is 1.6%, shared as 0.8% (9.6 mV) in the top and 0.8% in the partition. The drop in the chip's grid up to the taps lies outside this budget and is left to the chip's analysis. At the workload sign-off reports 163.7 mW for the top, with the partitions counted only as far as their Liberty views state it, and 36.09 mW for one partition (run P42). Both are estimates. Summed over both levels at 1.25 times that power, the drop is 3.70 mV on ``VDD``, 4.59 mV on ``VDD_CH`` and 9.39 mV on ``VSS`` (run P42).
 
 Known limits
 ------------
 
-The figures below are from run P40, release 2.1's layout (the README, Open items and known weaknesses).
+The figures below are from run P42, release 2.1's layout (the README, Open items and known weaknesses).
 
 ================================ ==========================================================================================================
 limit                            figure
 ================================ ==========================================================================================================
-sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (run P40: setup -0.682 ns in frame loop 2's divider, and a die area over its limit); release 1.1 (run P26) is the last signed-off release
+sign-off                         the partition gives SIGNOFF PASS; the top is not signed off (run P42: setup -0.619 ns in frame loop 2's divider, and a die area over its limit); release 1.1 (run P26) is the last signed-off release
 map loading                      frame n + 2's grants go in before it is looked up while every channel takes samples at the sample rate and ``sym_ready`` stays 1; a stopped or stalled channel keeps its sealed bank, and the frames of that bank looked up meanwhile, on every channel, read its old grants (specification, Map and timing tables)
 cells                            top 30,079 at synthesis against the estimate of 12,500 (ceiling 25,000), partition 18,472 against 16,000
 outline                          the top's strip is sized at 52% of the grown synthesis, so the block is 4,639.68 x 1,549.80 um, over the die area of 7.09 mm2
 power intent                     no installed tool reads the whole UPF; its names are checked against the netlists
 metal fill                       none drawn
-TopMetal2 spacing                run P40's strip straps break rule TM2.bR of the SG13G2 Layout Rules nine times (3.33 um against 5 um beside 10 um lines); the present grid scripts draw them 10 um apart, and run P42's final GDS meets the rule, its closest such space 10.000 um (the README, Open items and known weaknesses)
+antennas                         the strict antenna deck finds two gate shapes in partition 2 at its pins at 201.1 against 200, on the top's wire to them (Left to the chip)
 code set                         polynomial and start state not checked against the DOCSIS 2.0 text
 surviving mutants                only timing that no port shows, unused reads, power-saving enables and registers that need no reset
 ================================ ==========================================================================================================

@@ -253,3 +253,5 @@ P42 is the steps of ``make signoff`` from an empty build at commit f6d8f2d, at e
 The own checks ran on P42's final layout in streams beside sign-off, in the same build: the TopMetal2 space check, the floorplan check, the UPF check, the four-state, scan shift (21 chains, the longest 999 flops), power-off and BIST simulations, the ring release test and the reset and clear window tests pass. Flat timing, clock-path slew and the summed IR drop ran on the top's sign-off outputs once its parasitics and IR checks had ended: clock slew and IR pass, and flat timing fails only on sign-off's setup miss (-0.619 ns in func and chanoff at slow). The strict antenna deck was stopped in its first stream so that it would not run beside the top's DRC, and ``make signoff``'s own run of the checks was stopped after the top's sign-off, since the streams had run them; its second run, alone after the top's sign-off (16.0 min at two threads), finds P40's two gate shapes inside partition 2's outline at (2,544.445, 1,172.835) and (2,544.445, 1,174.560) um, at 201.1 against 200 (Ant.b, Metal4 to TopMetal2).
 
 The setup miss stays in frame loop 2's divider; its worst path runs from ``u_multiple_two/negative`` to ``group[0]`` in P42, and from ``divisor_one[6]`` to ``u_multiple_three/negative`` in P40.
+
+P42 is release 2.1's layout in place of P40. From commit de6ad9e on, the grid scripts draw the strip's TopMetal2 straps 10 um apart and leave out the last ``VDD`` strap, so ``make signoff`` builds P42's layout and no longer P40's, whose ``VDD`` taps lay 33.33 um higher, at y = 1,530.81 to 1,540.81 um, and whose nine strap pairs 3.33 um apart broke TM2.bR. The README, the integration notes and signoff/pending give P42's figures. Besides those in the table above, P42's sign-off reads 93.0 ps of clock-path slew at the typical corner at the top, at the macro collar's register (106.6 ps in P40), and flat timing reads 1.990 ns of insertion and 0.232 ns of skew at the fast corner (1.982 and 0.218 ns in P40); the summed IR drop on ``VDD`` is 3.70 mV (3.73 mV in P40).

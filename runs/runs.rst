@@ -497,7 +497,7 @@ Every implementation run, newest last. Slack is setup at the slow corner (1.08 V
    * - P42
      - both
      - e913ad3
-     - the steps of ``make signoff`` from an empty build at commit f6d8f2d, whose grid scripts space the strip's TopMetal2 straps 10 um apart (rule TM2.bR met on the final GDS, closest such space 10.000 um); detailed routing took 1 h 58 min; the partition passes sign-off, the top passes 28 checks and is open on slack and goals, with the record renewed
+     - release 2.1's layout: the steps of ``make signoff`` from an empty build at commit f6d8f2d, whose grid scripts space the strip's TopMetal2 straps 10 um apart (rule TM2.bR met on the final GDS, closest such space 10.000 um); detailed routing took 1 h 58 min; the partition passes sign-off, the top passes 28 checks and is open on slack and goals, with the record renewed
      - +0.313, -0.619
      - 0, -4.984
      - +0.052, +0.044

@@ -4,39 +4,39 @@ Scrubwren-UTD is the upstream S-CDMA timing and despread core of a four-channel 
 
 ![the whole block of run P42, routed, with the partitions' layouts in place](doc/images/block.png)
 
-Release 2.1 is the present RTL: release 2.0's with three more faults seen at the ports repaired (Release 2.1 below). Its layout is run P40: run P38's routed top, built by the steps of `make signoff` at eight threads in the checkout's own build, taken through the top's ECO stage, which ends the ring's scan chain on a register that feeds no other clock and buffers two clock nets of the ring tree, then the final stage and sign-off (runs/release21.rst). The partition, whose final database and views are byte for byte those of runs P28 and P37, gives SIGNOFF PASS. The top is not signed off: sign-off's slack check misses setup by 0.682 ns on frame loop 2's divider, and its goals check misses the die area (Open items). Sign-off of the top passes its other 28 checks, among them crossings, hold in every mode and corner, electrical, clocks, DRC, LVS, IR, gate simulation, equivalence and mutants. The project's own checks pass on P40 but flat timing (sign-off's setup miss) and the strict antenna deck (a ratio of 201.1 against 200 at two gate shapes; Open items). P40's strip also breaks rule TM2.bR of the SG13G2 Layout Rules at nine pairs of TopMetal2 straps, which sign-off's DRC does not report (Open items). The grid scripts now space those straps 10 um apart. Run P42, the steps of `make signoff` from an empty build at commit f6d8f2d at eight threads, routed both levels with them: its final GDS meets the rule (`make own-tm2-space`, closest such space 10.000 um), the partition gives SIGNOFF PASS, and the top passes 28 of its sign-off checks and is open on slack (-0.619 ns on frame loop 2's divider) and goals (die area), as P40's (runs/release21.rst, Run P42). The table below gives P40's figures where it names P40. P40's sign-off ran at commit e5ed232, before the bench tests `clearwait` and `clearheld`, which P42's sign-off bench and CI's function checks run. Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
+Release 2.1 is the present RTL: release 2.0's with three more faults seen at the ports repaired (Release 2.1 below). Its layout is run P42: both levels built by the steps of `make signoff` from an empty build at eight threads, the top taken through its ECO stage, which ends the ring's scan chain on a register that feeds no other clock and buffers two clock nets of the ring tree, then the final stage and sign-off (runs/release21.rst, Run P42). The partition gives SIGNOFF PASS. The top is not signed off: sign-off's slack check misses setup by 0.619 ns on frame loop 2's divider, and its goals check misses the die area (Open items). Sign-off of the top passes its other 28 checks, among them crossings, hold in every mode and corner, electrical, clocks, DRC, LVS, IR, gate simulation, equivalence and mutants. The project's own checks pass on P42 but flat timing (sign-off's setup miss) and the strict antenna deck (a ratio of 201.1 against 200 at two gate shapes; Open items). Release 1.1 (commit cef54ec, run P26) is the last signed-off release, and release 1.0 (commit 20be604) stays buildable from its own commit. ECO 1's patches and stage in eco/ are no longer part of the build or of CI; they run at commit 5aa4458.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst). Run P40 is release 2.1's layout: the partition, whose RTL is release 1.0's, and the top on its views, routed (run P38), taken through the top's ECO stage and signed off with the project's configurations at eight threads. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
+Each figure names its run (runs/runs.rst). Run P42 is release 2.1's layout: the partition, whose RTL is release 1.0's, and the top on its views, both built from an empty build by the steps of `make signoff`, the top taken through its ECO stage, and both signed off with the project's configurations at eight threads. Sign-off figures come from `signoff run`, the others from the project's own scripts on the same final netlists and sign-off outputs.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns (sign-off) | P40 | met |
-| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup -0.682 ns in func and chanoff at slow, 10 endpoints in frame loop 2's divider (-0.619 ns in P42, -0.681 ns in P38, -0.915 ns in P37); hold +0.041 ns at fast in func and chanoff (+0.044 ns in P42) | P40, P42 | setup missed, open items; hold met |
-| electrical limits at both levels | Liberty's slew, load and fanout | met at both levels | P40 | met |
-| clock-path slew (sign-off, typical) | 150 ps | 106.6 ps, at the macro collar's register | P40 | met |
-| clock-path slew at every tree pin (make own-clock-slew) | 0.3 ns at every corner | 0.287 ns at slow, at timing table 1's clock pins (0.355 ns at the ring tree's buffers in P38) | P40 | met |
+| setup and hold, partition, func and shift, slow, typical and fast, 5% OCV | no negative slack | setup +0.313 ns, hold +0.052 ns (sign-off) | P42 | met |
+| setup and hold at the top, func, chanoff and shift, slow, typical and fast (sign-off, partitions by their Liberty views) | no negative slack | setup -0.619 ns in func and chanoff at slow, 10 endpoints in frame loop 2's divider; hold +0.044 ns at fast in func and chanoff | P42 | setup missed, open items; hold met |
+| electrical limits at both levels | Liberty's slew, load and fanout | met at both levels | P42 | met |
+| clock-path slew (sign-off, typical) | 150 ps | 93.0 ps at the top, at the macro collar's register; 41.5 ps in the partition | P42 | met |
+| clock-path slew at every tree pin (make own-clock-slew) | 0.3 ns at every corner | 0.276 ns at slow, at timing table 1's BIST clock pin | P42 | met |
 | throughput | frame's first entry within 2,944 cycles of its last sample, also a one-interval frame after an eight-interval one | 2,198 cycles at `LANES` 24, 2,713 at 20, with no sample waiting at one per 11.5 cycles (bench tests `workload` and `mixed`) | bench at this commit | met |
 | map loading | frame n + 2 looked up in the 256 grants written for it from frame n + 1's strobe, whatever the lengths of frames n and n + 1 | all 256 words in before frame n + 2's first entry at `LANES` 24 and 20, after one-interval frames, after frames of 2, 3, 5 and 8 intervals, and with every run in one table (bench tests `mapload`, `mapload_long`, `mapload_onetable`) | bench at this commit | met |
 | frame loop | 12 cycles from the last entry to the phase register | 11 cycles, held by an RTL assertion in every run | bench sweep | met |
-| static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV | P40 | met |
-| static IR drop at the top (sign-off) | 0.8% | 0.59% (7.11 mV on `VSS`) | P40 | met |
-| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 3.73 mV, `VDD_CH` 4.59 mV, `VSS` 9.39 mV | P40, scripts/ir_sum.py | met |
-| power at the workload (sign-off) | none | top 163.7 mW, partition 36.09 mW | P40 | estimate, see the open items |
-| clock insertion delay and skew across the block | 5.1 ns and 0.7 ns | insertion 4.411 ns and skew 0.489 ns at slow, 1.982 and 0.218 ns at fast | P40, scripts/flat_timing.py | met |
-| antennas, strict deck on the whole block's GDS | ratio 200 and the deck's other rules | two gate shapes inside partition 2's outline at its pins, on the top's wire to them, at a ratio of 201.1 (206.5 at partition 3's pins in P37) | P40, scripts/antenna_strict.py | missed, open items |
-| TopMetal2 space beside lines wider than 5 um over a run of more than 50 um (rule TM2.bR, make own-tm2-space) | 5 um | P40's layout: 3.33 um at nine pairs of strip straps; the present grid scripts: 10.000 um, the closest such space of all the block's TopMetal2 | P40 (its floorplan, commit 05706e4), P42 | missed in P40's layout; met in P42's |
-| power-off, BIST, scan shift and four-state simulations on the final netlists | as in the requirements | four-state, scan shift (21 chains, the longest 999 flops), power-off and BIST (all 15 macros with every channel powered, the 3 top macros alone with `VDD_CH` off) pass | P40 | met |
+| static IR drop, partition, at the workload's power | 0.8% (9.6 mV) | 1.23 mV | P42 | met |
+| static IR drop at the top (sign-off) | 0.8% | 0.59% (7.11 mV on `VSS`) | P42 | met |
+| static IR drop, both levels summed, at 1.25 times the workload's power | 24 mV (2%) on each rail | `VDD` 3.70 mV, `VDD_CH` 4.59 mV, `VSS` 9.39 mV | P42, scripts/ir_sum.py | met |
+| power at the workload (sign-off) | none | top 163.7 mW, partition 36.09 mW | P42 | estimate, see the open items |
+| clock insertion delay and skew across the block | 5.1 ns and 0.7 ns | insertion 4.390 ns and skew 0.468 ns at slow, 1.990 and 0.232 ns at fast | P42, scripts/flat_timing.py | met |
+| antennas, strict deck on the whole block's GDS | ratio 200 and the deck's other rules | two gate shapes inside partition 2's outline at its pins, on the top's wire to them, at a ratio of 201.1 | P42, scripts/antenna_strict.py | missed, open items |
+| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (rule TM2.bR of the SG13G2 Layout Rules; make own-tm2-space, since neither sign-off's DRC nor the kit's deck reports it) | 5 um | 10.000 um, the closest such space | P42 | met |
+| power-off, BIST, scan shift and four-state simulations on the final netlists | as in the requirements | four-state, scan shift (21 chains, the longest 999 flops), power-off and BIST (all 15 macros with every channel powered, the 3 top macros alone with `VDD_CH` off) pass | P42 | met |
 | ring reset and `rst_n` with the layout's skew (REPORT_COUNT, GAIN, PHASE, FRAMES, BIST results, a queued BIST start) | no copy takes a value that its source never held | pass at 2,435 offsets at each corner for the ring reset, and 1,824 (slow) and 1,732 (fast) for `rst_n` | make test-reset-window, run P20's arrivals | met on the RTL |
 | ring reset with a skew at the timing accumulator's clear | no register of the accumulator or the map port takes a value from a partly arrived clear | pass at 424 offsets at each corner; no register group reads the clear | make test-clear-window | met on the RTL |
-| clock-domain crossings (sign-off) | every crossing has its scheme; the ring reset reaches only the synchronizers that its entry names | 14 of 14 items; the ring's scan chain, which ended on a synchronizer's source in P38, ends on `g_channel[0].u_ring_node/released` | P40 | met |
-| isolation of the partitions' outputs (make own-upf) | every output reaches its clamp with no other cell between | pass; the nets from the partitions' outputs to their clamps are kept from repair | P40 | met |
-| outline | about 3:1, die area at most 7,090,000 um2 | 4,639.68 x 1,549.80 um (2.99:1), 7,190,576 um2, with the strip sized at 52% of the grown synthesis; strips within the area did not route (P29, P34, P35) | P40 | area missed, open items |
-| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.8% | P40 | met |
-| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 30,079 top (25,843 at RTL freeze) | P38 | over the estimate |
-| coverage | 90% of lines and branches | top 99.3% of lines and 98.6% of branches | P40 | met; CI runs it on every landing |
-| mutants | sign-off's bars | top 86.7% of all mutants and 90.0% of control mutants caught | P40 | met; CI runs it on every landing |
+| clock-domain crossings (sign-off) | every crossing has its scheme; the ring reset reaches only the synchronizers that its entry names | 14 of 14 items; the ring's scan chain ends on `g_channel[0].u_ring_node/released` | P42 | met |
+| isolation of the partitions' outputs (make own-upf) | every output reaches its clamp with no other cell between | pass; the nets from the partitions' outputs to their clamps are kept from repair | P42 | met |
+| outline | about 3:1, die area at most 7,090,000 um2 | 4,639.68 x 1,549.80 um (2.99:1), 7,190,576 um2, with the strip sized at 52% of the grown synthesis | P42 | area missed, open items |
+| utilization at sizing | 54% partition, 52% top strip | 54.0%, 51.8% | P42 | met |
+| cells at synthesis (estimate) | 16,000 partition, 12,500 top | 18,472 partition, 30,079 top (25,843 at RTL freeze) | P42 | over the estimate |
+| coverage | 90% of lines and branches | top 99.3% of lines and 98.6% of branches, partition 99.6% and 99.6% | P42 | met; CI runs it on every landing |
+| mutants | sign-off's bars | top 86.7% of all mutants and 90.0% of control mutants caught, partition 93.3% and 85.0% | P42 | met; CI runs it on every landing |
 
 ## RTL freeze and later changes
 
@@ -51,16 +51,15 @@ The RTL was frozen at commit c8c38fc, with the outline below. Later RTL changes 
 
 signoff/pending lists what sign-off or the own checks of `make signoff` judge and what is open:
 
-- Setup at the top misses by 0.619 ns in run P42 and by 0.682 ns in run P40 (0.681 ns in P38, 0.915 ns in P37, 1.034 ns in P30, 0.694 ns in P28; func and chanoff, slow, 10 endpoints) on frame loop 2's divider, from `divisor_one[6]` to `u_multiple_three/negative` in P40 and from `u_multiple_two/negative` to `group[0]` in P42. Channel 2's slice sits under the column between the timing tables, which the timing accumulator holds, so the placer spreads frame loop 2's divider along the band under the tables, where the other three dividers pass. Drawn in to 400 um after placement (run P33) it lay in the band under the first table's east end, through which the strip's horizontal traffic passes, read -1.51 ns after detailed routing, and its repair stopped on congestion. The repair rounds on the routed top stop on the path, most of whose some 40 stages are cells that the kit has in one size only. Nine placement trials on P40's synthesis (P41, runs/release21.rst) did not find room for a compact divider: a placement region stops the placer, the divider drawn compact into the column, in frame loop 3's arrangement, met at placement but took the timing accumulator from the tables' pins (-0.53 ns) and overflowed global routing, and with partition 2 mirrored the accumulator squeezed frame loops 0 and 1 (-0.98 ns). The frame loop takes 11 of its 12 cycles, and no change to the divider's RTL was made.
-- `scrubwren:drc:rule/TM2.bR`: in run P40's layout each of the strip's nine `VDD` TopMetal2 straps stood 3.33 um above its `VSS` strap over the strip's whole width, since the grid script set no spacing for the 10 um straps. Rule TM2.bR of the SG13G2 Layout Rules (TopMetal2) wants 5 um beside a line wider than 5 um where the two run side by side for more than 50 um, so the layout breaks it nine times. Sign-off's DRC does not report it, and neither does the PDK's KLayout deck with its recommended rules: the deck codes the rule as a separation between the layer and its own wide part, which finds nothing on two 10 um lines 3.33 um apart (tests/own/README.rst). `make own-tm2-space` (scripts/tm2_wide_space.py) measures the rule on the top's final GDS and is part of `make signoff`. The grid script now spaces the straps 10 um apart and leaves out the last `VDD` strap, which would cross the strip's top edge, so the `VDD` taps lie one strap lower. The check, run on the TopMetal2 shapes of the floorplan database, found the nine 3.33 um spaces at commit 05706e4, whose grid scripts built P40's. On the final GDS of run P42, routed with the present grid scripts, it passes: 22 merged TopMetal2 polygons, closest such space 10.000 um. P40's layout, whose figures the targets table still gives where it names P40, breaks the rule; P42's does not.
-- The scan chains are stitched by location after placement, which does not look at crossings, and the clock script's fanout split can leave several buffers on one long net. Both are mended on the routed top by its ECO stage (specification, Clock distribution), not where they arise, so each new placement relies on that stage: in run P38 the ring's chain ended on a synchronizer's source and the ring tree's twins read 0.355 ns of clock slew, and in P40 neither remains.
+- Setup at the top misses by 0.619 ns in run P42 (func and chanoff, slow, 10 endpoints, 4.984 ns in all) on frame loop 2's divider, from `u_multiple_two/negative` to `group[0]`. Channel 2's slice sits under the column between the timing tables, which the timing accumulator holds, so the placer spreads frame loop 2's divider along the band under the tables, where the other three dividers pass. The repair rounds on the routed top stop on the path, about 40 cells, 14 of them buffers, whose A221OI, O21AI, NAND4 and XNOR2 cells the kit has in one size only. Placement trials (runs P33 and P41, runs/release21.rst) found no room for a compact divider: drawn in after placement it lay in the band through which the strip's horizontal traffic passes and its repair stopped on congestion; a placement region stops the placer; drawn compact into the column it took the timing accumulator from the tables' pins and overflowed global routing; and with partition 2 mirrored the accumulator squeezed frame loops 0 and 1. The frame loop takes 11 of its 12 cycles, and no change to the divider's RTL was made.
+- The scan chains are stitched by location after placement, which does not look at crossings, and the clock script's fanout split can leave several buffers on one long net. Both are mended on the routed top by its ECO stage (specification, Clock distribution), not where they arise, so each new placement relies on that stage: in run P42 it moved `g_channel[0].u_ring_node/released` to the end of the ring's chain and buffered the ring tree's two nets, one of which read 0.554 ns of clock slew before it.
 - The top's strip is sized from the synthesis at 52%, so with the top's growth since RTL freeze (25,843 to 30,079 cells) the block is 7,190,576 um2 against the locked 7,090,000 (goals). Three strips within that area ended their global route in congestion (GRT-0116): the frozen 85 rows at 55.8% at sizing (run P29), and 86 rows, the most that the area allows, with an overflow of 136 (P34) and, with Metal3 and Metal5 at a global-route adjustment of 0.05, of 10 (P35), at the band under the first timing table's east end, and with the first table moved 72 um west, of 26 at the second table's west end (P41h). The flow keeps the 52% sizing.
-- Detailed routing of the top took 2 h 35 min in run P38 against 26 min in P37: two routing passes of the antenna repair each spent one guide iteration on a single tile, for 43 and 63 minutes, and the first repair round met the same. A repeat without the ring's run (P39) routed in 33 minutes but slowed in its first repair round in the same way, so the cause was not found.
+- Detailed routing of the top took 1 h 58 min in run P42, and its time differs widely between layouts of the same design: in run P38 two passes of the antenna repair spent 43 and 63 minutes on a single tile, and a repeat (P39) slowed in its first repair round in the same way, so the cause was not found (runs/release21.rst).
 - A channel whose samples stop within a frame, or whose symbols `sym_ready` holds back for about a frame, keeps its sealed frame's map bank, since no time-out frees a bank; the MAC's words for that bank wait, and the frames of that bank that are looked up meanwhile, on every channel, read its old grants (specification, Map and timing tables).
 - A BIST pause that begins in the cycle after a table read no longer masks the read's forward (design review, V3), but no test places a BIST start in that cycle, since the start reaches `clk` through the ring's synchronizers.
 - The bench tests `hold` and `settings` cut a frame that no strobe has sealed, and `resets` holds a sealed bank's word through `rst_n`. Bench test `clearwait` holds a channel whose samples stopped inside a sealed frame while a map word waits for that frame's bank and another channel's frame of the bank is held back by `sym_ready`. The word is taken once that channel has sent its frame, and the next frame of the bank reports the new grant. Bench test `clearheld` holds a channel whose drain of a sealed frame stopped where the timing accumulator, stalled by `rng_ready`, left entries in its slice. The map words for that frame's bank wait while another channel holds back its frame of the bank and then while the slice's entries wait, and are taken within 100 cycles of `rng_ready` rising. Exactly the runs that the entries taken before the hold end are reported, and the next frame of the bank reports the new grants. No test looks up a frame of that bank while the slice's entries wait, which would read the old grants.
-- The project's own checks were run on run P40. The floorplan check, the UPF check, the four-state, scan shift, power-off and BIST simulations, the clock-path slew check, the summed IR drop, the ring release test and the reset and clear window tests pass. Flat timing measures 4.411 ns of insertion and 0.489 ns of skew across the block at slow, both within their limits, and fails only on sign-off's setup miss (above). The strict antenna deck finds two gate shapes inside partition 2's outline, 10 um below its north edge at its pins, at a ratio of 201.1 against 200 on the top's wire to them (206.5 at partition 3's pins in P37). On run P42 the same checks pass, the TopMetal2 space check among them, flat timing fails only on sign-off's setup miss (-0.619 ns), and the strict antenna deck finds the same two gate shapes at 201.1 (runs/release21.rst, Run P42).
-- The reset window tests apply run P20's arrivals, measured on release 1.0's layout, and the clear window test a spread modelled from them, not the arrivals of release 2.0's layout.
+- The project's own checks were run on run P42. The floorplan check, the UPF check, the TopMetal2 space check, the four-state, scan shift, power-off and BIST simulations, the clock-path slew check, the summed IR drop, the ring release test and the reset and clear window tests pass. Flat timing measures 4.390 ns of insertion and 0.468 ns of skew across the block at slow, both within their limits, and fails only on sign-off's setup miss (above). The strict antenna deck finds two gate shapes inside partition 2's outline, 10 um below its north edge at its pins, at a ratio of 201.1 against 200 on the top's wire to them.
+- The reset window tests apply run P20's arrivals, measured on release 1.0's layout, and the clear window test a spread modelled from them, not the arrivals of release 2.1's layout (run P42).
 - Mutants that survive on release 2.1's RTL (sign-off's draw in the CI run of this commit's bench). At the top: the frame loop's flag that sends the status again after a ring reset, stuck at 0 (a ring reset always holds the channel, whose cleared values then equal the ring's reset values); the partition's frame read enable with the drain buffer term stuck; a BIST collar's enable without reset (the gated clock loads 0 before any access); the macro collar's map read enable stuck at 1 while idle; the ring node's frame output without reset; and a channel control's test mode inverted at its clock gate. In the partition: the frame drain's word take inverted at its bank register and stuck at 0 in its read enable, the frame writer's buffer select with the despreader's result valid stuck at 1, the chip writer's chip valid stuck at 1 at its row length, and the frame control's phase load stuck at 1. The bench catches none of them, and the partition's also survive the full-load run that only the top's bench has. For the top's, a reading of the RTL found that none changes a port in two-state simulation. For the partition's, a reading of the RTL found that the buffer select and the row length change no port of the partition, since the despreader's buffer tag and the interpolator's chip length keep their values for as long as the writers use them. The other three change a port of the partition only where the top does not look or never drives it, so no port of the top changes. The bank output differs only while no entry is offered. The frame buffer read after a word's take comes a cycle later, which delays an entry only if `out_ready` is 1 in the cycle after a transfer, and the slice's entry register never allows that. The phase register follows its input between loads, and the frame loop changes the phase only with `phase_valid` or while the channel is held in reset. Only a bench of the partition alone, which could drive `out_ready` and `phase` as the top never does, could show the last two.
 - The top synthesizes to 30,079 cells against the plan's estimate of 12,500, over the locked ceiling of twice the estimate (25,000), though within sign-off's size bar, and the partition to 18,472 against 16,000.
 - The code set's polynomial and start state were not checked against the DOCSIS 2.0 text, which was not available here.
